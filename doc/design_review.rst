@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+worked concrete cases through it. The table keeps each finding, the fix that the plan and
+the design now carry, and the testbench run or flow run that covers it. Runs are named
+as ``slice:NAME`` for the slice testbench, ``top:NAME`` for the top testbench and
+``model:NAME`` for a case of the model comparison. Their results are in the run records.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Descriptor ports given to two clients on fixed alternate cycles allow half a
+       free-list pop per cycle, and 65-byte packets from eight ports need 0.65, so about
+       a quarter of line rate is refused with an empty buffer.
+     - Four free lists, one per regfile, allocated in turn, each with a cache of free
+       cells, and every regfile port arbitrated per cycle.
+     - ``slice:drain65``
+   * - R2
+     - high
+     - With cell links alone, the packet behind the head is found only at the head's
+       last cell, so one queue of 1,500-byte packets reads 0.82 word per cycle.
+     - A packet link in each packet's first-cell descriptor, written at the next
+       packet's SOP with ``wmask_in``. The queue keeps its first two packets in flops.
+     - ``slice:queue1500``
+   * - R3
+     - high
+     - A quantum written between the scheduler's read and its write-back is lost, while
+       the AXI write returned OKAY.
+     - Quantum and deficit are separate fields, each written under its own mask, and
+       the compute cycle takes a quantum written at the edge of its read.
+     - ``slice:quantum``
+   * - R4
+     - high
+     - A class quantum of 1,518 bytes needs seven visits for a 9,216-byte packet, and a
+       quantum of 60,000 wraps the 16-bit deficit.
+     - Every quantum is 9,216 to 56,320 bytes, 9,216 at reset, and other writes are
+       refused.
+     - ``slice:quantum``, ``top:latency``
+   * - R5
+     - high
+     - A newly active queue needed a pick, a read and a compute cycle plus a wait for the
+       slot, so the first latency table reached 15 cycles.
+     - The decision register is the offer register, and an idle scheduler reads the
+       arriving packet's queue at its enqueue. The table now sums to 12.
+     - ``top:latency``
+   * - R6
+     - medium
+     - Bank pairs given to reader and writer on alternate cycles put two thirds of the
+       reads of 65-byte packets from one port on one pair, so a slice draining alone
+       reads 0.75 word per cycle.
+     - Word *w* of cell *c* in bank ``2*w + c[0]``, each bank arbitrated per cycle with
+       the reader first, and a write buffer.
+     - ``slice:drain65``
+   * - R7
+     - high
+     - With a whole-packet credit rule and a pool of 64 words a 9,216-byte packet never
+       starts, and with a larger pool other slices' short packets take every credit.
+     - The fabric holds at least 288 words per uplink plus its round trip. An uplink
+       given a packet waits for its credits and takes no other packet meanwhile.
+     - ``top:credits``
+   * - R8
+     - high
+     - A core reset with words uncredited leaves the credit count wrong, and a registered
+       ``in_ready`` accepts a word in the first cycle of the reset.
+     - The fabric's link logic shares the core reset and credits start at zero. Every
+       ready output is gated by the reset itself.
+     - ``slice:reset``, ``top:core_reset``
+   * - R9
+     - high
+     - A read in flight when ``axi_rst_n`` pulses returns its old response to the first
+       read after the reset.
+     - After an AXI reset nothing is accepted until no access is outstanding in the
+       core, and a response with no request is dropped.
+     - ``top:axi_reset``
+   * - R10
+     - high
+     - A one-cycle ``cfg_ack`` pulse at the aligned core edge is never seen by the AXI
+       domain, so ``RVALID`` never rises.
+     - Every event between the domains is a level held until acknowledged.
+     - ``top:config``
+   * - R11
+     - medium
+     - The SRAMs alone draw 400 mW over 0.31 mm2 with one bump per rail per 5,000 um2, so
+       the top's share of the drop is spent before the logic.
+     - The 3% drop is shared as 0.5% in the slice and 2.5% in the top, and the M8 and M9
+       straps are sized under every bump.
+     - Top IR-drop run (first full pass)
+   * - R12
+     - medium
+     - About 1,460 macro inputs need 50 ps of hold, or three to five buffers each, which
+       adds 4,400 to 7,300 cells a slice.
+     - The macros' clock leads their channel registers by about 50 ps, and the hold
+       buffers are counted before the outline is fixed.
+     - Slice clock-tree run (first full pass)
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13
+     - high
+     - Two ports alternating 64-byte packets fill even and odd cells apart. Once the odd
+       ones drain, a 9,216-byte packet passes a total free-cell check but finds the even
+       lists empty half-way, and ``in_ready`` may not fall. A long packet in odd cells
+       read against 65-byte packets in odd cells also asks one bank for 7/6 access per
+       cycle.
+     - Cells rotate over the four lists within and across packets, so every packet
+       alternates ``c[0]`` and no bank is over-asked. A packet is admitted only when
+       each list holds its share of its cells, reserved at SOP. A packet can be refused
+       while the lists together still hold enough cells; the plan accepts that loss.
+     - ``slice:limits``, ``model:uneven_lists``, write-buffer assertion in every slice run
+   * - R14
+     - high
+     - A reset asserted just before an ``axi_clk`` edge reaches some flops in their
+       setup window while a write crosses, so part of the write is applied.
+     - Both edges of each reset pass a two-register synchronizer without asynchronous
+       clear, only its output is used, and the reset must last eight cycles of its
+       clock.
+     - ``top:axi_reset``, ``top:core_reset``, crossing check
+   * - R15
+     - high
+     - A visit ended by the port deficit while the class deficit remains, with a new
+       quantum added on the next visit, wraps the deficit (103,424 becomes 37,888) and
+       gives every class the port quantum whatever its own. The top has the same fault
+       when a max bucket empties mid-visit or the other uplink needs another slice.
+     - An interrupted visit keeps its deficit and resumes without a new quantum, at both
+       levels. Port and slice deficits are cleared when they have nothing to send.
+     - ``slice:quantum``, ``model:interrupted_visits``, ``top:shaping``
+   * - R16
+     - high
+     - Credits sent by the fabric before this block leaves its reset are lost, and with
+       more than a round trip lost a 9,216-byte packet never starts.
+     - The output ``up_link_ready`` rises once the credit counters count, and the
+       fabric sends no credit before it has seen it high.
+     - ``top:core_reset``, ``top:credits``
+   * - R17
+     - medium
+     - Resetting the pass-through registers with the slice drops up to eight words per
+       row of the egress block's bus, which has no ready.
+     - The pass-through registers have no reset, and a core reset does not disturb the
+       bus. At power-up the core reset is held for eight cycles with ``pt_in_valid``
+       known.
+     - ``slice:reset``, ``top:core_reset``

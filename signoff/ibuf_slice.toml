@@ -1,0 +1,126 @@
+include = "signoff/ibuf_slice.limits.toml"
+design = "designs/ibuf_slice.json"
+
+[files]
+synth = "build/flow/ibuf_slice/results/1_synth.v"
+odb = "build/flow/ibuf_slice/results/6_final.odb"
+gds = "build/flow/ibuf_slice/results/6_final.gds"
+
+# Buffer SRAMs and descriptor and class tables
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ibuf_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibuf_slice.sdc"]
+vars = { MODE = "shift" }
+
+# Port budgets, derived from the top's budgets and its floorplan
+
+# Ingress pins face the die edge, so the top's 450 ps budget gains only the short wire to the pad side
+[[timing.port]]
+name = "in_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Slice reset comes from one register in the spine
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_ns = [0.0, 0.4]
+
+# The uplink arbiter needs most of the cycle after the offer
+[[timing.port]]
+name = "offer_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+output_ns = [0.0, 0.83]
+
+# Take comes from an arbiter register across the spine
+[[timing.port]]
+name = "take*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_ns = [0.0, 0.4]
+
+# The top's 8-to-1 uplink multiplexer sits before its output register
+[[timing.port]]
+name = "ro_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+output_ns = [0.0, 0.78]
+
+# Configuration bus to and from registers in the spine
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.7]
+
+# Egress bus: the top's 610 ps in and 450 ps out, with a channel of at most 12 um between slices
+[[timing.port]]
+name = "pt_in_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_ns = [0.0, 0.666]
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+output_ns = [0.0, 0.5]
+
+# Scan and test controls, as at the top
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
