@@ -16,9 +16,7 @@ set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Hold the test controls at their value in each mode. They are static, so no path starts at them.
-set test_value [expr {$mode eq "func" ? 0 : 1}]
-set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
 
 # Drive and load every port
 # Views for the top leave the driver out, because write_timing_model adds it to every arc.

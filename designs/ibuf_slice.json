@@ -13,7 +13,7 @@
     "plusargs": ["+test=saturation", "+test=workload", "+test=drain65", "+test=queue1500", "+test=quantum", "+test=reset", "+test=limits"]
   },
   "spec": "doc/plan.rst",
-  "model": "model/ibuf_model.py",
+  "model": "model/slice_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/ibuf_slice.mk", "sdc": ["constraints/ibuf_slice.sdc"]},

@@ -17,7 +17,7 @@
     "plusargs": ["+test=workload", "+test=latency", "+test=credits", "+test=core_reset", "+test=axi_reset", "+test=config", "+test=shaping"]
   },
   "spec": "doc/plan.rst",
-  "model": "model/ibuf_model.py",
+  "model": "model/top_model.py",
   "macros": ["ibuf_slice", "fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/ibuf_top.mk", "sdc": ["constraints/ibuf_top.sdc"]},

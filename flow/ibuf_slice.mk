@@ -23,3 +23,25 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Fakeregfiles have no layout
 export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan: 54% of the core in cells and macros, at 4:3
+export SLICE_UTILIZATION = 0.54
+export SLICE_CORE_MARGIN = 1.35
+
+# Macros: SRAM pairs around 15 um bank channels, pass-through strips at both ends
+export SLICE_BANK_CHANNEL = 15
+export SLICE_PAIR_GAP = 2
+export SLICE_STRIP_WIDTH = 6
+export SLICE_NORTH_BAND = 42
+export SLICE_SOUTH_BAND = 20
+export SLICE_NORTH_GAP = 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# Routing: M1 to M6 for signals and supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,95 @@
+# Top constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::env(IBUF_MODE)]} {
+    set mode $::env(IBUF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "IBUF_MODE is $mode, expected func or shift"
+}
+
+# Core clock
+set period [expr {$mode eq "func" ? 1111 : 10000}]
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# AXI clock, divided from the core clock outside with rising edges aligned
+# In shift the test clock mux gives the AXI registers the core clock, so axi_clk is not declared.
+if {$mode eq "func"} {
+    create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
+    set_clock_uncertainty -setup 33 [get_clocks axi_clk]
+    set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+    set axi_clock axi_clk
+} else {
+    set axi_clock core_clk
+}
+
+# Hold the test controls at their value in each mode. They are static, so no path starts at them.
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
+
+# Drive and load every port
+if {![info exists ::env(IBUF_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Derate for variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the slices' SRAM and register file macros more where they are loaded, because they have a typical view only
+foreach macro [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}] {
+    set_timing_derate -early 0.90 -cell_delay $macro
+    set_timing_derate -late 1.10 -cell_delay $macro
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival $axi_clock]
+
+proc inputs {pattern} {
+    get_ports -filter "direction == input" $pattern
+}
+proc outputs {pattern} {
+    get_ports -filter "direction == output" $pattern
+}
+
+# Resets are asynchronous at the pins and pass through two-register synchronizers.
+# Bound each from its pin to the first stage within one core period, and leave out hold, which the synchronizer makes moot.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Hold has no meaning for an asynchronous pin.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+
+# MAC ingress
+set_input_delay {*}$outside -max 450 [inputs mac_*]
+set_input_delay {*}$outside -min 0 [inputs mac_*]
+set_output_delay {*}$outside -max 450 [outputs mac_*]
+set_output_delay {*}$outside -min 0 [outputs mac_*]
+
+# Uplinks and credits
+set_input_delay {*}$outside -max 560 [inputs up_*]
+set_input_delay {*}$outside -min 0 [inputs up_*]
+set_output_delay {*}$outside -max 560 [outputs up_*]
+set_output_delay {*}$outside -min 0 [outputs up_*]
+
+# Egress pass-through buses
+set_input_delay {*}$outside -max 610 [inputs pt_in_*]
+set_input_delay {*}$outside -min 0 [inputs pt_in_*]
+set_output_delay {*}$outside -max 450 [outputs pt_out_*]
+set_output_delay {*}$outside -min 0 [outputs pt_out_*]
+
+# AXI4-Lite, on its own clock's period
+set_input_delay {*}$axi_outside -max 1100 [inputs s_axi_*]
+set_input_delay {*}$axi_outside -min 0 [inputs s_axi_*]
+set_output_delay {*}$axi_outside -max 1100 [outputs s_axi_*]
+set_output_delay {*}$axi_outside -min 0 [outputs s_axi_*]
+
+# Test ports
+set test_budget [expr {0.3 * $period}]
+set_input_delay {*}$outside -max $test_budget [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $test_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

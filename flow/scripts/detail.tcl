@@ -1,0 +1,21 @@
+# Repair and detailed placement
+
+set stage_input 7_global.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Buffer ports and repair slew, capacitance and fanout
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legalize, then repair setup on the legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/8_detail.odb

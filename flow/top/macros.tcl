@@ -1,0 +1,62 @@
+# Top slice placement
+
+set stage_input 2_floorplan.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+
+set core [$block getCoreArea]
+set row_height [expr {round(0.270 * $dbu)}]
+set site_width [expr {round(0.054 * $dbu)}]
+set track_pitch [expr {round(0.048 * $dbu)}]
+set track_offset [expr {round(0.012 * $dbu)}]
+
+# Find the slices in index order
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ibuf_slice"} {
+        regexp {(\d+)} [$inst getName] -> index
+        lappend slices [list $index $inst]
+    }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+if {[llength $slices] != 8} {
+    error "expected 8 slices, found [llength $slices]"
+}
+
+# Centre of a slice pin in DBU
+proc pin_centre {inst pin axis} {
+    set box [[$inst findITerm $pin] getBBox]
+    expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}
+}
+
+# Place a slice on the row and site grid, stepping it until its M4 and M5 pins sit on tracks
+proc place_slice {inst x y orientation step} {
+    global core row_height site_width track_pitch track_offset dbu
+    $inst setOrient $orientation
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    while {([pin_centre $inst pt_in_valid y] - $track_offset) % $track_pitch} {
+        incr y [expr {$step * $row_height}]
+        $inst setLocation $x $y
+    }
+    while {([pin_centre $inst in_valid x] - $track_offset) % $track_pitch} {
+        incr x $site_width
+        $inst setLocation $x $y
+    }
+    $inst setPlacementStatus FIRM
+    puts [format "  %-24s %-3s at %9.3f %9.3f" [$inst getName] $orientation [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Place the south row upright and the north row mirrored, both with their north edges on the spine
+set master [[lindex $slices 0] getMaster]
+set width [$master getWidth]
+set height [$master getHeight]
+set pitch [expr {$width + round($::env(TOP_CHANNEL) * $dbu)}]
+puts "Slices"
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {[$core xMin] + $column * $pitch}]
+    place_slice [lindex $slices $column] $x [expr {[$core yMax] - $height}] MX -1
+    place_slice [lindex $slices [expr {$column + 4}]] $x [$core yMin] R0 1
+}
+
+write_db $::env(RESULTS_DIR)/3_macros.odb

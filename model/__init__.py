@@ -1,0 +1,1 @@
+# Kamacite-IBUF reference model

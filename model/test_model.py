@@ -1,0 +1,271 @@
+# Reference model checks
+
+import unittest
+from collections import deque
+
+from .case_file import expand
+from .slice_model import (DEFICIT_LIMIT, MAX_QUANTUM, MIN_QUANTUM, Packet, QUEUES, Scheduler,
+                          SliceModel, cells_of, checksum, list_shares, words_of)
+from .top_model import UplinkArbiter, latency_violations
+
+
+def queues_with(contents):
+    """Build the 64 queues from {(port, class): [lengths]}."""
+    queues = [deque() for _ in range(QUEUES)]
+    serial = 0
+    for (port, traffic_class), lengths in contents.items():
+        for length in lengths:
+            queues[8 * port + traffic_class].append(Packet(serial, port, traffic_class, length))
+            serial += 1
+    return queues
+
+
+def drain(scheduler, queues):
+    sent = []
+    while scheduler.backlogged(queues):
+        packet = scheduler.decide(queues)
+        if packet is not None:
+            sent.append((packet.port, packet.traffic_class))
+    return sent
+
+
+def runs(items):
+    grouped = []
+    for item in items:
+        if grouped and grouped[-1][0] == item:
+            grouped[-1][1] += 1
+        else:
+            grouped.append([item, 1])
+    return [tuple(group) for group in grouped]
+
+
+def send(model, length, port=0, traffic_class=0, words=None, eop=True):
+    words = words_of(length) if words is None else words
+    for index in range(words):
+        model.word(index == 0, eop and index == words - 1, length, port, traffic_class,
+                   expand(index + 1))
+
+
+class SizeChecks(unittest.TestCase):
+
+    def test_worked_sizes(self):
+        self.assertEqual(words_of(9216), 288)
+        self.assertEqual(cells_of(9216), 144)
+        self.assertEqual(words_of(1500), 47)
+        self.assertEqual((words_of(65), cells_of(65)), (3, 2))
+        self.assertEqual(MAX_QUANTUM + MIN_QUANTUM - 1, DEFICIT_LIMIT)
+
+    def test_list_shares(self):
+        self.assertEqual(list_shares(5, 2), [1, 1, 2, 1])
+        for cells in range(1, 145):
+            for first in range(4):
+                shares = list_shares(cells, first)
+                self.assertEqual(sum(shares), cells)
+                self.assertTrue(all(cells // 4 <= share <= cells // 4 + 1 for share in shares))
+
+    def test_checksum_follows_order(self):
+        self.assertEqual(checksum([]), 0x811C9DC5)
+        self.assertNotEqual(checksum([expand(1), expand(2)]), checksum([expand(2), expand(1)]))
+        self.assertNotEqual(checksum([expand(1), 0]), checksum([expand(1)]))
+
+
+class SchedulerChecks(unittest.TestCase):
+
+    def test_deficit_reaches_limit(self):
+        scheduler = Scheduler(8)
+        scheduler.port_quantum[0] = MAX_QUANTUM
+        scheduler.class_quantum[0] = MAX_QUANTUM
+        scheduler.class_quantum[1] = MAX_QUANTUM
+        queues = queues_with({(0, 0): [2048] * 22 + [2049, 9216], (0, 1): [64] * 3})
+        sent = drain(scheduler, queues)
+        self.assertEqual(scheduler.largest_deficit, DEFICIT_LIMIT)
+        self.assertIn(("class_end", 0, 0, 9216, 9215, 65535), scheduler.log)
+        self.assertEqual(runs(sent), [((0, 0), 23), ((0, 1), 3), ((0, 0), 1)])
+
+    def test_empty_queue_goes_on_first_visit(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(0, 0): [1500] * 12, (0, 1): [1500] * 12, (1, 3): [9216]})
+        drain(scheduler, queues)
+        first_at_port = next(entry for entry in scheduler.log if entry[1] == 1)
+        self.assertEqual(first_at_port[0], "go")
+        self.assertEqual(first_at_port[3], 9216)
+
+    def test_one_queue_loses_no_decision(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(3, 5): [1500] * 40})
+        sent = drain(scheduler, queues)
+        self.assertEqual(len(sent), 40)
+        self.assertEqual(len(scheduler.log), 40)
+
+    def test_interrupted_visit_resumes_without_quantum(self):
+        scheduler = Scheduler(8)
+        scheduler.class_quantum[0] = 12800
+        queues = queues_with({(0, 0): [64] * 300, (0, 1): [64] * 300, (1, 0): [64] * 200})
+        sent = drain(scheduler, queues)
+        self.assertEqual(runs(sent)[:6], [((0, 0), 144), ((1, 0), 144), ((0, 0), 56),
+                                          ((0, 1), 88), ((1, 0), 56), ((0, 1), 56)])
+
+    def test_port_end_keeps_class_visit(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(0, 0): [1000] * 12, (2, 0): [1000] * 2})
+        drain(scheduler, queues)
+        ends = [entry for entry in scheduler.log if entry[0] != "go"]
+        self.assertEqual(ends[0], ("port_end", 0, 0, 1000, 9216 + 216, 216))
+        self.assertNotIn("class_end", [entry[0] for entry in scheduler.log])
+
+    def test_deficits_cleared_on_empty(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(0, 0): [100], (0, 1): [100]})
+        drain(scheduler, queues)
+        self.assertEqual(scheduler.class_deficit[:2], [0, 0])
+        self.assertEqual(scheduler.port_deficit[0], 0)
+        self.assertFalse(scheduler.port_visit)
+
+
+class SliceChecks(unittest.TestCase):
+
+    def test_share_rule_follows_rotation(self):
+        model = SliceModel()
+        model.free = [0, 1, 1, 1]
+        model.next_list = 1
+        send(model, 192)
+        self.assertEqual(model.received_packets, 1)
+        self.assertEqual(model.free, [0, 0, 0, 0])
+        model.free = [0, 1, 0, 0]
+        send(model, 64)
+        self.assertEqual((model.received_packets, model.dropped_packets), (1, 1))
+
+    def test_threshold_exact_fit(self):
+        model = SliceModel()
+        model.config(True, 0x200, 24)
+        send(model, 64, port=7)
+        send(model, 64, port=7)
+        send(model, 1500)
+        send(model, 64)
+        self.assertEqual((model.received_packets, model.dropped_packets), (3, 1))
+        self.assertEqual(model.config(False, 0x300), (False, 24))
+        self.assertEqual(model.config(False, 0x40C), (False, 512 - 26))
+
+    def test_pad_cut_and_gap(self):
+        model = SliceModel()
+        send(model, 300, words=4)
+        self.assertEqual(len(model.decided[0].words), 10)
+        self.assertEqual(model.decided[0].words[4:], [0] * 6)
+        self.assertTrue(model.decided[0].error)
+        send(model, 100, words=4, eop=False)
+        model.word(False, False, 0, 0, 0, 5)
+        model.word(False, True, 0, 0, 0, 6)
+        self.assertTrue(model.decided[1].error)
+        self.assertEqual(len(model.decided[1].words), 4)
+        send(model, 640, words=6, eop=False)
+        model.idle()
+        model.word(False, True, 0, 0, 0, 7)
+        self.assertEqual(model.queues[0][0].words[6:], [0] * 14)
+        send(model, 63)
+        send(model, 9217, words=3)
+        self.assertEqual(model.error_packets, 5)
+        self.assertEqual(model.dropped_packets, 0)
+        self.assertEqual(model.received_packets, 3)
+
+    def test_config_ranges(self):
+        model = SliceModel()
+        self.assertEqual(model.config(True, 0x014, 9215), (True, 0))
+        self.assertEqual(model.config(True, 0x014, 56321), (True, 0))
+        self.assertEqual(model.config(True, 0x014, 56320), (False, 0))
+        self.assertEqual(model.config(False, 0x014), (False, 56320))
+        self.assertEqual(model.config(True, 0x11C, 9216), (False, 0))
+        self.assertEqual(model.config(True, 0x120, 9216)[0], True)
+        self.assertEqual(model.config(True, 0x2FC, 513)[0], True)
+        self.assertEqual(model.config(True, 0x002, 9216)[0], True)
+        self.assertEqual(model.config(True, 0x400, 0)[0], True)
+        self.assertEqual(model.config(False, 0x40C), (False, 512))
+        self.assertEqual(SliceModel(classes=4).config(False, 0x010)[0], True)
+
+    def test_class_beyond_classes_is_an_error(self):
+        model = SliceModel(classes=4)
+        send(model, 64, traffic_class=5)
+        self.assertEqual((model.error_packets, model.received_packets), (1, 0))
+
+
+class TopChecks(unittest.TestCase):
+
+    @staticmethod
+    def run_arbiter(arbiter, offers, cycles, credits=True):
+        taken = []
+        for cycle in range(cycles):
+            current = [offers[s][0] if offers[s] else None for s in range(8)]
+            take = arbiter.step(cycle, current, (credits, credits))
+            if take is not None:
+                slice_index, uplink = take
+                taken.append((cycle, slice_index, uplink, offers[slice_index].pop(0)))
+        return taken
+
+    def test_first_offer_goes_at_once(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [600, 600]
+        taken = self.run_arbiter(arbiter, {s: [] for s in range(8)} | {3: [64]}, 4)
+        self.assertEqual(taken, [(0, 3, 0, 64)])
+        self.assertEqual(arbiter.deficit[3], 9216 - 64)
+
+    def test_min_profile_first(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [600, 600]
+        arbiter.set_bucket(5, min_rate=100, min_burst=1000)
+        arbiter.min_tokens[5] = 1000 * 1024
+        offers = {s: [] for s in range(8)} | {0: [64], 5: [64]}
+        taken = self.run_arbiter(arbiter, offers, 2)
+        self.assertEqual(taken[0][1], 5)
+
+    def test_empty_max_bucket_is_not_eligible(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [600, 600]
+        arbiter.set_bucket(2, max_rate=0, max_burst=2000)
+        arbiter.max_tokens[2] = 0
+        offers = {s: [] for s in range(8)} | {2: [1000, 1000]}
+        self.assertEqual(self.run_arbiter(arbiter, offers, 5), [])
+        arbiter.max_tokens[2] = 1
+        self.assertEqual(len(self.run_arbiter(arbiter, offers, 100)), 1)
+        self.assertLess(arbiter.max_tokens[2], 0)
+
+    def test_uplink_waits_for_credits(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [0, 0]
+        offers = {s: [] for s in range(8)} | {0: [9216], 1: [64]}
+        taken = []
+        for cycle in range(400):
+            current = [offers[s][0] if offers[s] else None for s in range(8)]
+            take = arbiter.step(cycle, current, (True, False))
+            if take is not None:
+                taken.append((cycle, take[0], take[1]))
+                offers[take[0]].pop(0)
+        self.assertEqual(taken[0][1:], (0, 0))
+        self.assertGreaterEqual(taken[0][0], 288)
+        self.assertEqual(len(taken), 1)
+
+    def test_quantum_shares(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [10 ** 6, 10 ** 6]
+        for index, quantum in enumerate([24000, 24000, 12000, 12000]):
+            arbiter.set_quantum(index, quantum)
+        offers = {s: [] for s in range(8)} | {s: [1500] * 400 for s in range(4)}
+        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 6000)]
+        self.assertGreater(len(taken), 200)
+        self.assertAlmostEqual(taken.count(0) / taken.count(2), 2.0, delta=0.15)
+
+    def test_lone_heavy_slice_share(self):
+        # A busy slice is not ready, so the light slices start a new round while the heavy one
+        # streams. Its share then falls to theirs, which is the outcome of the round rule.
+        arbiter = UplinkArbiter()
+        arbiter.credits = [10 ** 6, 10 ** 6]
+        for index, quantum in enumerate([24000, 12000, 12000, 12000]):
+            arbiter.set_quantum(index, quantum)
+        offers = {s: [] for s in range(8)} | {s: [1500] * 400 for s in range(4)}
+        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 6000)]
+        self.assertAlmostEqual(taken.count(0) / taken.count(1), 1.0, delta=0.05)
+
+    def test_latency_bound(self):
+        self.assertEqual(latency_violations([100, 200], [114, 215]), [(200, 215)])
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,160 @@
+# Top reference model
+
+from dataclasses import dataclass
+
+from .slice_model import MAX_QUANTUM, MIN_QUANTUM, words_of
+
+SLICES = 8
+UPLINKS = 2
+TOKEN_SCALE = 1024
+LATENCY_BOUND = 14
+
+# A take in cycle t puts the first word on an uplink in t + 4 (slice read-out at t + 3).
+UPLINK_DELAY = 4
+
+
+@dataclass
+class Waiting:
+    slice_index: int
+    length: int
+
+
+class UplinkArbiter:
+    """Cycle-stepped deficit round-robin over the slices, with token buckets and credits."""
+
+    def __init__(self):
+        self.slice_quantum = [MIN_QUANTUM] * SLICES
+        self.min_rate = [0] * SLICES
+        self.min_burst = [0] * SLICES
+        self.max_rate = [65535] * SLICES
+        self.max_burst = [65535] * SLICES
+        self.min_tokens = [burst * TOKEN_SCALE for burst in self.min_burst]
+        self.max_tokens = [burst * TOKEN_SCALE for burst in self.max_burst]
+        self.deficit = [0] * SLICES
+        self.visit = [False] * SLICES
+        self.had_quantum = [False] * SLICES
+        self.last_taken = SLICES - 1
+        self.readout_free = [0] * SLICES
+        self.taken_cycle = [None] * SLICES
+        self.credits = [0] * UPLINKS
+        self.uplink_free = [0] * UPLINKS
+        self.waiting = [None] * UPLINKS
+        self.rounds = 0
+
+    def set_quantum(self, slice_index, value):
+        if not MIN_QUANTUM <= value <= MAX_QUANTUM:
+            return True
+        self.slice_quantum[slice_index] = value
+        return False
+
+    def set_bucket(self, slice_index, min_rate=None, min_burst=None, max_rate=None,
+                   max_burst=None):
+        for name, value in (("min_rate", min_rate), ("min_burst", min_burst),
+                            ("max_rate", max_rate), ("max_burst", max_burst)):
+            if value is not None:
+                if not 0 <= value <= 65535:
+                    return True
+                getattr(self, name)[slice_index] = value
+        return False
+
+    def ready(self, cycle, offers, index):
+        return (offers[index] is not None
+                and self.taken_cycle[index] != cycle - 1
+                and self.readout_free[index] <= cycle
+                and self.max_tokens[index] > 0
+                and not any(w is not None and w.slice_index == index for w in self.waiting))
+
+    def can_go(self, offers, index):
+        if self.visit[index]:
+            return self.deficit[index] >= offers[index]
+        return not self.had_quantum[index]
+
+    def order(self):
+        return [(self.last_taken + step) % SLICES for step in range(1, SLICES + 1)]
+
+    def commit(self, cycle, slice_index, length, uplink):
+        words = words_of(length)
+        self.credits[uplink] -= words
+        self.uplink_free[uplink] = cycle + words
+        self.readout_free[slice_index] = cycle + words
+        self.taken_cycle[slice_index] = cycle
+        self.min_tokens[slice_index] -= length * TOKEN_SCALE
+        self.max_tokens[slice_index] -= length * TOKEN_SCALE
+        self.last_taken = slice_index
+
+    def step(self, cycle, offers, credit_returns=(False, False)):
+        """Advance one cycle. offers[s] is the offered length or None.
+        Return (slice, uplink) of the take raised in this cycle, or None."""
+        take = self.arbitrate(cycle, offers)
+
+        # Refill the buckets
+        for index in range(SLICES):
+            self.min_tokens[index] = min(self.min_tokens[index] + self.min_rate[index],
+                                         self.min_burst[index] * TOKEN_SCALE)
+            self.max_tokens[index] = min(self.max_tokens[index] + self.max_rate[index],
+                                         self.max_burst[index] * TOKEN_SCALE)
+
+        # Count returned credits after the start was judged
+        for uplink in range(UPLINKS):
+            if credit_returns[uplink]:
+                self.credits[uplink] += 1
+        return take
+
+    def arbitrate(self, cycle, offers):
+
+        # Start a packet that was waiting for its credits
+        for uplink in range(UPLINKS):
+            waiting = self.waiting[uplink]
+            if (waiting is not None and self.credits[uplink] >= words_of(waiting.length)
+                    and self.uplink_free[uplink] <= cycle):
+                self.waiting[uplink] = None
+                self.commit(cycle, waiting.slice_index, waiting.length, uplink)
+                return waiting.slice_index, uplink
+
+        free = [u for u in range(UPLINKS)
+                if self.waiting[u] is None and self.uplink_free[u] <= cycle]
+        if not free:
+            return None
+        ready = [s for s in range(SLICES) if self.ready(cycle, offers, s)]
+        if not ready:
+            return None
+
+        # Begin a new round when no ready slice can go
+        going = [s for s in ready if self.can_go(offers, s)]
+        if not going:
+            self.rounds += 1
+            for index in range(SLICES):
+                if offers[index] is None:
+                    self.deficit[index] = 0
+                    self.visit[index] = False
+                elif self.visit[index] and self.deficit[index] < offers[index]:
+                    self.visit[index] = False
+                self.had_quantum[index] = False
+            going = [s for s in ready if self.can_go(offers, s)]
+
+        # Choose, min profile first
+        order = self.order()
+        preferred = [s for s in order if s in going and self.min_tokens[s] > 0]
+        others = [s for s in order if s in going and self.min_tokens[s] <= 0]
+        chosen = (preferred + others)[0]
+        length = offers[chosen]
+        if not self.visit[chosen]:
+            self.deficit[chosen] += self.slice_quantum[chosen]
+            self.visit[chosen] = True
+            self.had_quantum[chosen] = True
+        self.deficit[chosen] -= length
+
+        # Give it an uplink, or hold it there until the credits come
+        uplink = free[0]
+        if self.credits[uplink] >= words_of(length):
+            self.commit(cycle, chosen, length, uplink)
+            return chosen, uplink
+        self.waiting[uplink] = Waiting(chosen, length)
+        self.last_taken = chosen
+        return None
+
+
+def latency_violations(arrivals, departures, bound=LATENCY_BOUND):
+    """Pairs of (SOP accepted at slice ingress, up_sop) cycles that exceed the bound."""
+    return [(arrival, departure) for arrival, departure in zip(arrivals, departures)
+            if departure - arrival > bound]

@@ -1,0 +1,133 @@
+// State of one queue
+module queue_state (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        test_enable,
+  input  logic        enqueue,
+  input  logic [8:0]  enqueue_cell,
+  input  logic [13:0] enqueue_length,
+  input  logic        dequeue,
+  input  logic        land,
+  input  logic [8:0]  land_cell,
+  input  logic [13:0] land_length,
+  input  logic        occupancy_write,
+  input  logic [9:0]  occupancy_value,
+  output logic [9:0]  occupancy,
+  output logic        nonempty,
+  output logic        single,
+  output logic        at_least_two,
+  output logic        at_least_three,
+  output logic        head_valid,
+  output logic [8:0]  head_cell,
+  output logic [13:0] head_length,
+  output logic        next_valid,
+  output logic [8:0]  next_cell,
+  output logic [8:0]  tail_cell,
+  output logic        follow_fetch
+);
+
+  logic [9:0]  count;
+  logic [13:0] next_length;
+  logic        state_clock;
+  logic        occupancy_clock;
+
+  assign nonempty = count != 10'd0;
+  assign single = count == 10'd1;
+  assign at_least_two = count > 10'd1;
+  assign at_least_three = count > 10'd2;
+
+  // Ask for the next link when a fetch lands in a head whose successor is still unknown
+  assign follow_fetch = land & ~head_valid & ~next_valid & at_least_two;
+
+  ibuf_clock_gate u_state_gate (
+    .clock       (clock),
+    .enable      (enqueue | dequeue | land | ~reset_n),
+    .test_enable (test_enable),
+    .gated_clock (state_clock)
+  );
+
+  // Track the packet count and the tail packet
+  always_ff @(posedge state_clock) begin
+    if (!reset_n)
+      count <= 10'd0;
+    else
+      count <= count + 10'(enqueue) - 10'(dequeue);
+    if (enqueue)
+      tail_cell <= enqueue_cell;
+  end
+
+  // Move the head: next, a landing link, or a new packet
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (dequeue) begin
+      if (next_valid) begin
+        head_valid <= 1'b1;
+        head_cell <= next_cell;
+        head_length <= next_length;
+      end else if (land) begin
+        head_valid <= 1'b1;
+        head_cell <= land_cell;
+        head_length <= land_length;
+      end else if (enqueue && single) begin
+        head_valid <= 1'b1;
+        head_cell <= enqueue_cell;
+        head_length <= enqueue_length;
+      end else begin
+        head_valid <= 1'b0;
+      end
+    end else if (land && !head_valid) begin
+      head_valid <= 1'b1;
+      head_cell <= land_cell;
+      head_length <= land_length;
+    end else if (enqueue && !nonempty) begin
+      head_valid <= 1'b1;
+      head_cell <= enqueue_cell;
+      head_length <= enqueue_length;
+    end
+  end
+
+  // Fill the next packet from a new packet or a landing link
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
+    end else if (dequeue) begin
+      next_valid <= enqueue && count == 10'd2;
+      next_cell <= enqueue_cell;
+      next_length <= enqueue_length;
+    end else if (land && head_valid) begin
+      next_valid <= 1'b1;
+      next_cell <= land_cell;
+      next_length <= land_length;
+    end else if (enqueue && single) begin
+      next_valid <= 1'b1;
+      next_cell <= enqueue_cell;
+      next_length <= enqueue_length;
+    end
+  end
+
+  ibuf_clock_gate u_occupancy_gate (
+    .clock       (clock),
+    .enable      (occupancy_write | ~reset_n),
+    .test_enable (test_enable),
+    .gated_clock (occupancy_clock)
+  );
+
+  always_ff @(posedge occupancy_clock) begin
+    if (!reset_n)
+      occupancy <= 10'd0;
+    else
+      occupancy <= occupancy_value;
+  end
+
+  // Check the scheduler and fetch order
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (!(dequeue && !head_valid))
+        else $error("dequeue of a queue without a valid head");
+      assert (!(land && head_valid && next_valid))
+        else $error("link landed in a queue that did not wait for it");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1873 @@
+// Slice testbench
+`timescale 1ns / 1ps
+
+module ibuf_slice_tb;
+  import ibuf_slice_tb_pkg::*;
+
+  localparam int CELLS = 512;
+  localparam int INIT_CYCLES = 128;
+  localparam int READY_SLACK = 8;
+  localparam int CONFIG_LIMIT = 16;
+  localparam int QUANTUM_DEFAULT = 9216;
+  localparam int QUANTUM_MAX = 56320;
+  localparam int FREE_SLACK = 64;
+  localparam int MAX_PRINTED = 40;
+
+  // Register map
+  localparam logic [11:0] CLASS_QUANTUM = 12'h000;
+  localparam logic [11:0] PORT_QUANTUM = 12'h100;
+  localparam logic [11:0] QUEUE_THRESHOLD = 12'h200;
+  localparam logic [11:0] QUEUE_CELLS = 12'h300;
+  localparam logic [11:0] RX_PACKETS = 12'h400;
+  localparam logic [11:0] DROP_PACKETS = 12'h404;
+  localparam logic [11:0] ERROR_PACKETS = 12'h408;
+  localparam logic [11:0] FREE_CELLS = 12'h40C;
+
+  typedef enum int {TAKE_OFF, TAKE_ASAP, TAKE_RATE} take_mode_t;
+  typedef enum int {PT_IDLE, PT_RANDOM, PT_FULL} passthrough_mode_t;
+  typedef enum int {IDLE, PACKET, DISCARD} ingress_state_t;
+
+  typedef struct {
+    bit valid;
+    bit sop;
+    bit eop;
+    logic [255:0] data;
+    logic [13:0] length;
+    logic [2:0] port;
+    logic [2:0] traffic_class;
+  } beat_t;
+
+  typedef struct {
+    int ticket;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+  } config_request_t;
+
+  typedef struct {
+    bit error;
+    logic [31:0] rdata;
+    int cycle;
+  } config_response_t;
+
+  typedef struct {
+    int sop;
+    int start;
+    int finish;
+    int queue;
+    int length;
+    int words;
+  } read_entry_t;
+
+  // Pins
+  real period_ns = 1.111;
+  logic core_clk = 0;
+  logic rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+  logic in_valid = 0;
+  logic in_ready;
+  logic [255:0] in_data = 0;
+  logic in_sop = 0;
+  logic in_eop = 0;
+  logic [13:0] in_length = 0;
+  logic [2:0] in_port = 0;
+  logic [2:0] in_class = 0;
+  logic offer_valid;
+  logic [13:0] offer_length;
+  logic [2:0] offer_port;
+  logic [2:0] offer_class;
+  logic take = 0;
+  logic take_uplink = 0;
+  logic ro_valid;
+  logic [255:0] ro_data;
+  logic ro_sop;
+  logic ro_eop;
+  logic [4:0] ro_bytes;
+  logic [2:0] ro_port;
+  logic [2:0] ro_class;
+  logic ro_error;
+  logic ro_uplink;
+  logic cfg_valid = 0;
+  logic cfg_write = 0;
+  logic [11:0] cfg_addr = 0;
+  logic [31:0] cfg_wdata = 0;
+  logic cfg_ack;
+  logic cfg_error;
+  logic [31:0] cfg_rdata;
+  logic pt_in_valid = 0;
+  logic [511:0] pt_in_data = 0;
+  logic pt_out_valid;
+  logic [511:0] pt_out_data;
+
+  ibuf_slice dut (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_sop       (in_sop),
+    .in_eop       (in_eop),
+    .in_length    (in_length),
+    .in_port      (in_port),
+    .in_class     (in_class),
+    .offer_valid  (offer_valid),
+    .offer_length (offer_length),
+    .offer_port   (offer_port),
+    .offer_class  (offer_class),
+    .take         (take),
+    .take_uplink  (take_uplink),
+    .ro_valid     (ro_valid),
+    .ro_data      (ro_data),
+    .ro_sop       (ro_sop),
+    .ro_eop       (ro_eop),
+    .ro_bytes     (ro_bytes),
+    .ro_port      (ro_port),
+    .ro_class     (ro_class),
+    .ro_error     (ro_error),
+    .ro_uplink    (ro_uplink),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_error    (cfg_error),
+    .cfg_rdata    (cfg_rdata),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data)
+  );
+
+  // Run state
+  string test_name = "saturation";
+  int cycle = 0;
+  int errors = 0;
+  int watchdog_cycles = 20000;
+  int classes = 8;
+  int next_id = 1;
+
+  // Stimulus controls
+  take_mode_t take_mode = TAKE_OFF;
+  real take_rate = 0.0;
+  real take_cap = 4.0;
+  real take_tokens = 0.0;
+  int take_allowed = 0;
+  passthrough_mode_t passthrough_mode = PT_RANDOM;
+  int generator_epoch = 0;
+  bit generator_pause = 0;
+  int reset_cycles_left = 16;
+  bit reset_drive = 0;
+  beat_t mac_beats[$];
+  beat_t after_reset_beats[$];
+  beat_t mac_current;
+  bit presenting = 0;
+  config_request_t config_queue[$];
+  config_request_t after_reset_config[$];
+  config_request_t config_current;
+  config_response_t config_responses[int];
+  bit config_busy = 0;
+  int config_start = 0;
+  int config_ticket = 0;
+  int config_latency_max = 0;
+
+  // Register shadow
+  int class_quantum_shadow[64];
+  int port_quantum_shadow[8];
+  int threshold_shadow[64];
+
+  // Reset tracking
+  bit previous_reset_low = 1;
+  bit init_busy = 1;
+  int reset_fall = 0;
+  int reset_rise = 0;
+  int reset_count = 0;
+  bit first_cycle_ingress = 0;
+  bit first_cycle_config = 0;
+
+  // Ingress model
+  ingress_state_t ingress_state = IDLE;
+  packet_record current_packet;
+  packet_record packets[int];
+  int pad_owed = 0;
+  int pad_deadline = 0;
+
+  // Scoreboard
+  int pending[64][$];
+  read_job jobs[$];
+  read_entry_t read_log[$];
+  int outstanding[64];
+  int used_upper = 0;
+  int queue_upper[64];
+  int expect_rx = 0;
+  int expect_drop = 0;
+  int expect_error = 0;
+  int delivered = 0;
+  int offer_idle = 0;
+  int last_sop_cycle = 0;
+  bit previous_offer_valid = 0;
+  bit previous_take = 0;
+  bit previous_offer_checked = 0;
+  logic [13:0] previous_offer_length = 0;
+  logic [2:0] previous_offer_port = 0;
+  logic [2:0] previous_offer_class = 0;
+
+  // Measurement
+  int write_words = 0;
+  int read_words = 0;
+  int window_from = -1;
+  int window_to = -1;
+  int window_write = 0;
+  int window_read = 0;
+  int window_packets = 0;
+  int window_drops = 0;
+  bit pt_valid_history[8];
+  logic [511:0] pt_data_history[8];
+  int pt_mismatch[5];
+  int pt_transfers = 0;
+
+  // Scheduler reference
+  drr_reference models[2];
+  bit model_ok[2];
+  bit exact_active = 0;
+  int exact_skip = 0;
+  int exact_checked = 0;
+
+  // Failure report
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_PRINTED)
+      $display("FAIL cycle %0d: %s", cycle, message);
+    if (errors == MAX_PRINTED)
+      $display("FAIL further failures are counted but not printed");
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic int queue_of(int port, int traffic_class);
+    return 8 * port + traffic_class;
+  endfunction
+
+  function automatic int words_of(int length);
+    return (length + 31) / 32;
+  endfunction
+
+  function automatic int cells_of(int length);
+    return (length + 63) / 64;
+  endfunction
+
+  function automatic int random_class();
+    return $urandom_range(0, classes - 1);
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++)
+      word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic logic [511:0] random_bus();
+    logic [511:0] word;
+    for (int i = 0; i < 16; i++)
+      word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic void reset_shadow();
+    for (int q = 0; q < 64; q++) begin
+      class_quantum_shadow[q] = QUANTUM_DEFAULT;
+      threshold_shadow[q] = CELLS;
+    end
+    for (int p = 0; p < 8; p++)
+      port_quantum_shadow[p] = QUANTUM_DEFAULT;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Packet stimulus
+
+  // Queue the beats of one packet. The EOP goes on the last sent word, and an idle
+  // cycle can follow any word to break the packet.
+  function automatic int send_packet(int port, int traffic_class, int length,
+                                     admission_t admission = ADMIT, int sent_words = -1,
+                                     bit with_eop = 1, int gap_after = -1,
+                                     bit after_reset = 0);
+    int id = next_id;
+    packet_record record = new(id, admission);
+    next_id++;
+    record.port = port;
+    record.traffic_class = traffic_class;
+    record.length = length;
+    packets[id] = record;
+    if (sent_words < 0)
+      sent_words = words_of(length);
+
+    for (int k = 0; k < sent_words; k++) begin
+      beat_t beat;
+      beat.valid = 1;
+      beat.sop = (k == 0);
+      beat.eop = with_eop && (k == sent_words - 1);
+      beat.data = random_word();
+      beat.data[255:224] = id;
+      beat.data[223:208] = k;
+      beat.length = (k == 0) ? length : $urandom;
+      beat.port = (k == 0) ? port : $urandom;
+      beat.traffic_class = (k == 0) ? traffic_class : $urandom;
+      if (after_reset)
+        after_reset_beats.push_back(beat);
+      else
+        mac_beats.push_back(beat);
+      if (k == gap_after) begin
+        beat_t idle;
+        idle.valid = 0;
+        idle.sop = 0;
+        idle.eop = 0;
+        idle.data = 0;
+        idle.length = 0;
+        idle.port = 0;
+        idle.traffic_class = 0;
+        mac_beats.push_back(idle);
+      end
+    end
+
+    if (port < 8 && traffic_class < 8)
+      outstanding[queue_of(port, traffic_class)]++;
+    return id;
+  endfunction
+
+  // Queue one word outside any packet
+  function automatic void send_stray(bit with_eop);
+    beat_t beat;
+    beat.valid = 1;
+    beat.sop = 0;
+    beat.eop = with_eop;
+    beat.data = random_word();
+    beat.data[255:224] = 0;
+    beat.length = $urandom;
+    beat.port = $urandom;
+    beat.traffic_class = $urandom;
+    mac_beats.push_back(beat);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Monitor: ingress
+
+  function automatic void pad_packet(int last_cycle);
+    int missing = current_packet.words - current_packet.received;
+    for (int k = 0; k < missing; k++)
+      current_packet.data.push_back('0);
+    pad_owed += missing;
+    pad_deadline = last_cycle + missing + 2;
+  endfunction
+
+  function automatic void close_packet();
+    if (current_packet.error && current_packet.admission != DROP)
+      expect_error++;
+    current_packet = null;
+  endfunction
+
+  function automatic void continue_packet(int t);
+    if (current_packet.received == current_packet.words) begin
+      if (!in_eop) begin
+        current_packet.error = 1;
+        ingress_state = DISCARD;
+      end else begin
+        ingress_state = IDLE;
+      end
+      close_packet();
+    end else if (in_eop) begin
+      current_packet.error = 1;
+      pad_packet(t);
+      ingress_state = IDLE;
+      close_packet();
+    end
+  endfunction
+
+  function automatic void start_packet(int t);
+    int id = in_data[255:224];
+    int q;
+    packet_record record;
+
+    if (!packets.exists(id)) begin
+      fail($sformatf("bench: SOP word of unknown packet %0d", id));
+      ingress_state = DISCARD;
+      return;
+    end
+
+    // Take the packet's fields from the SOP word
+    record = packets[id];
+    record.length = in_length;
+    record.port = in_port;
+    record.traffic_class = in_class;
+    record.words = words_of(in_length);
+    record.cells = cells_of(in_length);
+    record.sop_cycle = t;
+    record.received = 1;
+    record.data.delete();
+    record.data.push_back(in_data);
+    record.bad = in_length < 64 || in_length > 9216 || in_class >= classes;
+    if (t >= window_from && t < window_to)
+      window_packets++;
+
+    // Drop a bad packet up to its EOP
+    if (record.bad) begin
+      expect_error++;
+      record.admission = DROP;
+      ingress_state = in_eop ? IDLE : DISCARD;
+      return;
+    end
+
+    // Record the expected admission
+    q = queue_of(in_port, in_class);
+    case (record.admission)
+      ADMIT: begin
+        expect_rx++;
+        pending[q].push_back(id);
+        used_upper += record.cells;
+        queue_upper[q] += record.cells;
+      end
+      DROP: begin
+        expect_drop++;
+      end
+      MAYBE: begin
+        record.may_drop = used_upper + record.cells > CELLS - FREE_SLACK
+                          || queue_upper[q] + record.cells > threshold_shadow[q];
+        pending[q].push_back(id);
+        used_upper += record.cells;
+        queue_upper[q] += record.cells;
+      end
+    endcase
+
+    current_packet = record;
+    ingress_state = PACKET;
+    continue_packet(t);
+  endfunction
+
+  function automatic void ingress_cycle(int t);
+    bit accepted = in_valid && in_ready;
+
+    // Check in_ready against reset, initialization and padding
+    if (!in_ready && !init_busy) begin
+      if (ingress_state == PACKET)
+        fail("in_ready low inside a packet");
+      else if (pad_owed > 0)
+        pad_owed--;
+      else if (t >= reset_rise + INIT_CYCLES + READY_SLACK)
+        fail("in_ready low outside reset, initialization and padding");
+    end
+    if (pad_owed > 0 && t > pad_deadline) begin
+      fail($sformatf("%0d padding cycles with in_ready low are missing", pad_owed));
+      pad_owed = 0;
+    end
+
+    // Follow the words the slice accepted
+    if (accepted) begin
+      write_words++;
+      if (t >= window_from && t < window_to)
+        window_write++;
+      if (in_sop)
+        last_sop_cycle = t;
+      if (in_sop) begin
+        if (ingress_state == PACKET)
+          fail("bench: SOP inside a packet");
+        start_packet(t);
+      end else if (ingress_state == PACKET) begin
+        current_packet.data.push_back(in_data);
+        current_packet.received++;
+        continue_packet(t);
+      end else if (ingress_state == DISCARD && in_eop) begin
+        ingress_state = IDLE;
+      end
+    end else if (ingress_state == PACKET && !in_valid && in_ready) begin
+      current_packet.error = 1;
+      pad_packet(t);
+      ingress_state = DISCARD;
+      close_packet();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Monitor: offers, takes and read-out
+
+  function automatic void resolve_drop(packet_record record);
+    int q = queue_of(record.port, record.traffic_class);
+    if (record.admission == ADMIT)
+      fail($sformatf("packet %0d of queue %0d (%0d bytes) was lost or overtaken",
+                     record.id, q, record.length));
+    else if (!record.may_drop)
+      fail($sformatf("packet %0d of queue %0d dropped while the buffer and queue had room",
+                     record.id, q));
+    else
+      expect_drop++;
+    if (record.sop_cycle >= window_from && record.sop_cycle < window_to)
+      window_drops++;
+    used_upper -= record.cells;
+    queue_upper[q] -= record.cells;
+    packets.delete(record.id);
+  endfunction
+
+  function automatic bit identify(read_job job, int t);
+    int q = queue_of(job.port, job.traffic_class);
+    int id;
+    int position = -1;
+    packet_record record;
+
+    if (!ro_valid || !ro_sop) begin
+      fail($sformatf("no first word 3 cycles after the take of queue %0d", q));
+      return 0;
+    end
+    id = ro_data[255:224];
+    foreach (pending[q][i])
+      if (pending[q][i] == id && position < 0)
+        position = i;
+    if (position < 0) begin
+      fail($sformatf("read-out of packet %0d, which is not waiting in queue %0d", id, q));
+      return 0;
+    end
+
+    // Earlier packets of the queue can only have been dropped
+    for (int i = 0; i < position; i++)
+      resolve_drop(packets[pending[q][i]]);
+    for (int i = 0; i <= position; i++)
+      void'(pending[q].pop_front());
+
+    record = packets[id];
+    job.record = record;
+    if (job.length != record.length)
+      fail($sformatf("offer_length %0d for packet %0d of %0d bytes", job.length, id,
+                     record.length));
+    if (record.admission == MAYBE)
+      expect_rx++;
+    queue_upper[q] -= record.cells;
+    job.log_index = read_log.size();
+    read_log.push_back('{record.sop_cycle, t, -1, q, record.length, record.words});
+    return 1;
+  endfunction
+
+  function automatic void check_word(read_job job, int k, int t);
+    packet_record record = job.record;
+    bit last = (k == record.words - 1);
+    logic [255:0] expected;
+    string problem = "";
+
+    if (!ro_valid) begin
+      fail($sformatf("gap in the read-out of packet %0d at word %0d", record.id, k));
+      return;
+    end
+    if (k >= record.data.size()) begin
+      fail($sformatf("word %0d of packet %0d read out before it arrived", k, record.id));
+      return;
+    end
+    expected = record.data[k];
+
+    if (ro_sop != (k == 0))
+      problem = {problem, " ro_sop"};
+    if (ro_eop != last)
+      problem = {problem, " ro_eop"};
+    if (ro_bytes != (last ? record.length % 32 : 0))
+      problem = {problem, $sformatf(" ro_bytes=%0d", ro_bytes)};
+    if (ro_port != record.port || ro_class != record.traffic_class)
+      problem = {problem, $sformatf(" ro_port/ro_class=%0d/%0d", ro_port, ro_class)};
+    if (ro_uplink != job.uplink)
+      problem = {problem, " ro_uplink"};
+    if (ro_error != (last && record.error))
+      problem = {problem, $sformatf(" ro_error=%0d", ro_error)};
+    if (ro_data !== expected)
+      problem = {problem, $sformatf(" ro_data=%h.. expected %h..", ro_data[255:192],
+                                    expected[255:192])};
+    if (problem != "" && !job.reported) begin
+      fail($sformatf("packet %0d (%0d bytes, port %0d class %0d) word %0d:%s", record.id,
+                     record.length, record.port, record.traffic_class, k, problem));
+      job.reported = 1;
+    end
+  endfunction
+
+  function automatic void readout_cycle(int t);
+    if (t < reset_fall + 3)
+      return;
+    if (ro_valid) begin
+      read_words++;
+      if (t >= window_from && t < window_to)
+        window_read++;
+    end
+
+    // Check the word due, or an idle read-out
+    if (jobs.size() > 0 && t >= jobs[0].start) begin
+      read_job job = jobs[0];
+      int k = t - job.start;
+      if (k == 0 && !identify(job, t)) begin
+        void'(jobs.pop_front());
+        return;
+      end
+      check_word(job, k, t);
+      if (k == job.record.words - 1) begin
+        used_upper -= job.record.cells;
+        delivered++;
+        read_log[job.log_index].finish = t;
+        packets.delete(job.record.id);
+        void'(jobs.pop_front());
+      end
+    end else if (ro_valid || ro_sop || ro_eop || ro_bytes != 0 || ro_port != 0
+                 || ro_class != 0 || ro_error || ro_uplink || ro_data != 0) begin
+      fail("read-out active or not 0 without a taken packet");
+    end
+  endfunction
+
+  function automatic void check_exact(int q, int length);
+    bit any = 0;
+    int expected_queue = -1;
+    int expected_length = 0;
+    if (exact_skip > 0) begin
+      exact_skip--;
+      return;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (model_ok[m]) begin
+        int modeled = models[m].decide();
+        if (m == 0 || expected_queue < 0) begin
+          expected_queue = modeled;
+          expected_length = models[m].last_length;
+        end
+        if (modeled != q || models[m].last_length != length)
+          model_ok[m] = 0;
+      end
+      any |= model_ok[m];
+    end
+    exact_checked++;
+    if (!any) begin
+      fail($sformatf("offer %0d of queue %0d (%0d bytes) breaks the round-robin order, expected queue %0d (%0d bytes)",
+                     exact_checked, q, length, expected_queue, expected_length));
+      exact_active = 0;
+    end
+  endfunction
+
+  function automatic void offer_cycle(int t);
+    if (t >= reset_fall + 3 && init_busy && offer_valid)
+      fail("offer_valid high during reset or initialization");
+    if (previous_offer_checked && !init_busy && !previous_take && previous_offer_valid
+        && (!offer_valid || offer_length != previous_offer_length
+            || offer_port != previous_offer_port || offer_class != previous_offer_class))
+      fail("offer changed without a take");
+    previous_offer_checked = !init_busy && t >= reset_fall + 3;
+    previous_offer_valid = offer_valid;
+    previous_take = take;
+    previous_offer_length = offer_length;
+    previous_offer_port = offer_port;
+    previous_offer_class = offer_class;
+    offer_idle = offer_valid ? 0 : offer_idle + 1;
+
+    // Turn each take into an expected read-out
+    if (take && !init_busy && t >= reset_fall + 3) begin
+      if (!offer_valid) begin
+        fail("bench: take without an offer");
+      end else begin
+        read_job job = new;
+        int q = queue_of(offer_port, offer_class);
+        job.start = t + 3;
+        job.port = offer_port;
+        job.traffic_class = offer_class;
+        job.length = offer_length;
+        job.uplink = take_uplink;
+        jobs.push_back(job);
+        outstanding[q]--;
+        if (offer_class >= classes)
+          fail($sformatf("offer of class %0d, at or above CLASSES", offer_class));
+        if (exact_active)
+          check_exact(q, offer_length);
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Monitor: configuration and pass-through
+
+  function automatic void config_cycle(int t);
+    int begin_cycle;
+    if (t < reset_fall + 2)
+      return;
+    if (cfg_ack && !cfg_valid)
+      fail("cfg_ack without a request");
+    if (cfg_ack && init_busy)
+      fail("cfg_ack during reset or initialization");
+    if (cfg_ack && cfg_valid && (cfg_write || cfg_error) && cfg_rdata != 0)
+      fail($sformatf("cfg_rdata %0d on a write or refused request", cfg_rdata));
+    if (cfg_ack && cfg_valid && config_start >= reset_rise + INIT_CYCLES + READY_SLACK
+        && t - config_start + 1 > config_latency_max)
+      config_latency_max = t - config_start + 1;
+
+    // Allow 16 cycles, counted from the end of initialization for a waiting request
+    begin_cycle = config_start;
+    if (begin_cycle < reset_rise + INIT_CYCLES + READY_SLACK)
+      begin_cycle = reset_rise + INIT_CYCLES + READY_SLACK;
+    if (cfg_valid && !cfg_ack && !init_busy && t == begin_cycle + CONFIG_LIMIT + 1)
+      fail($sformatf("no cfg_ack within %0d cycles for address 0x%03h", CONFIG_LIMIT, cfg_addr));
+  endfunction
+
+  function automatic void passthrough_cycle(int t);
+    pt_valid_history[t % 8] = pt_in_valid;
+    pt_data_history[t % 8] = pt_in_data;
+    if (pt_in_valid)
+      pt_transfers++;
+    if (t < 8)
+      return;
+    for (int d = 1; d <= 4; d++) begin
+      bit valid_then = pt_valid_history[(t - d) % 8];
+      bit wrong = pt_out_valid != valid_then
+                  || (valid_then && pt_out_data !== pt_data_history[(t - d) % 8]);
+      if (wrong)
+        pt_mismatch[d]++;
+      if (wrong && d == 2)
+        fail("pt_out differs from pt_in two cycles before");
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Monitor: reset
+
+  function automatic void reset_cycle(int t);
+    bit reset_low = !rst_n;
+    if (reset_low && !previous_reset_low) begin
+      reset_fall = t;
+      reset_count++;
+      $display("%s: rst_n asserted in cycle %0d", test_name, t);
+
+      // Forget every packet the reset throws away
+      jobs.delete();
+      for (int q = 0; q < 64; q++) begin
+        foreach (pending[q][i])
+          packets.delete(pending[q][i]);
+        pending[q].delete();
+        queue_upper[q] = 0;
+        outstanding[q] = 0;
+      end
+      current_packet = null;
+      ingress_state = IDLE;
+      pad_owed = 0;
+      used_upper = 0;
+      expect_rx = 0;
+      expect_drop = 0;
+      expect_error = 0;
+      exact_active = 0;
+      reset_shadow();
+    end
+    if (!reset_low && previous_reset_low) begin
+      reset_rise = t;
+      first_cycle_ingress = in_valid && in_sop;
+      first_cycle_config = cfg_valid;
+    end
+    previous_reset_low = reset_low;
+    init_busy = reset_low || t < reset_rise + INIT_CYCLES;
+    if (reset_low && in_ready)
+      fail("in_ready high while rst_n is low");
+    else if (init_busy && in_ready)
+      fail("in_ready high during initialization");
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drivers
+
+  function automatic void drive_reset();
+    if (reset_cycles_left > 0) begin
+      rst_n <= 0;
+      reset_cycles_left--;
+      reset_drive = 0;
+      return;
+    end
+    rst_n <= 1;
+    reset_drive = 1;
+
+    // Present the staged transfers in the first cycle after the reset
+    if (!rst_n) begin
+      mac_beats.delete();
+      presenting = 0;
+      foreach (after_reset_beats[i])
+        mac_beats.push_back(after_reset_beats[i]);
+      after_reset_beats.delete();
+      foreach (after_reset_config[i])
+        config_queue.push_back(after_reset_config[i]);
+      after_reset_config.delete();
+    end
+  endfunction
+
+  function automatic void drive_take();
+    bit take_next = 0;
+    int words = words_of(offer_length);
+    if (take_mode == TAKE_RATE) begin
+      take_tokens += take_rate;
+      if (take_tokens > take_cap)
+        take_tokens = take_cap;
+    end
+    if (reset_drive && rst_n && !init_busy && cycle >= reset_fall + 3 && take_mode != TAKE_OFF
+        && offer_valid && !take && cycle + 1 >= take_allowed
+        && (take_mode == TAKE_ASAP || take_tokens >= words)) begin
+      take_next = 1;
+      take_allowed = cycle + 1 + words;
+      if (take_mode == TAKE_RATE)
+        take_tokens -= words;
+    end
+    take <= take_next;
+    take_uplink <= $urandom_range(0, 1);
+  endfunction
+
+  function automatic void drive_ingress();
+    if (presenting && (!mac_current.valid || (in_valid && in_ready)))
+      presenting = 0;
+    if (!presenting && mac_beats.size() > 0) begin
+      mac_current = mac_beats.pop_front();
+      presenting = 1;
+    end
+    if (presenting && mac_current.valid) begin
+      in_valid <= 1;
+      in_sop <= mac_current.sop;
+      in_eop <= mac_current.eop;
+      in_data <= mac_current.data;
+      in_length <= mac_current.length;
+      in_port <= mac_current.port;
+      in_class <= mac_current.traffic_class;
+    end else begin
+      in_valid <= 0;
+      in_sop <= $urandom_range(0, 1);
+      in_eop <= $urandom_range(0, 1);
+      in_data <= random_word();
+      in_length <= $urandom;
+      in_port <= $urandom;
+      in_class <= $urandom;
+    end
+  endfunction
+
+  function automatic void drive_config();
+    if (config_busy && cfg_valid && cfg_ack) begin
+      config_responses[config_current.ticket] = '{cfg_error, cfg_rdata, cycle};
+      config_busy = 0;
+    end
+    if (!config_busy && config_queue.size() > 0 && reset_drive) begin
+      config_current = config_queue.pop_front();
+      config_busy = 1;
+      config_start = cycle + 1;
+      cfg_valid <= 1;
+      cfg_write <= config_current.write;
+      cfg_addr <= config_current.address;
+      cfg_wdata <= config_current.wdata;
+    end else if (!config_busy) begin
+      cfg_valid <= 0;
+      cfg_write <= $urandom_range(0, 1);
+      cfg_addr <= $urandom;
+      cfg_wdata <= $urandom;
+    end
+  endfunction
+
+  function automatic void drive_passthrough();
+    case (passthrough_mode)
+      PT_IDLE: pt_in_valid <= 0;
+      PT_RANDOM: pt_in_valid <= $urandom_range(0, 1);
+      PT_FULL: pt_in_valid <= 1;
+    endcase
+    pt_in_data <= random_bus();
+  endfunction
+
+  // Judge the cycle that just ended, then drive the next one
+  always @(posedge core_clk) begin
+    reset_cycle(cycle);
+    passthrough_cycle(cycle);
+    readout_cycle(cycle);
+    offer_cycle(cycle);
+    if (rst_n)
+      ingress_cycle(cycle);
+    config_cycle(cycle);
+
+    drive_reset();
+    drive_take();
+    drive_ingress();
+    drive_config();
+    drive_passthrough();
+
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    cycle++;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ingress_idle();
+    while (mac_beats.size() > 0 || presenting)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target)
+      @(posedge core_clk);
+  endtask
+
+  function automatic void open_window(int length);
+    window_from = cycle + 1;
+    window_to = window_from + length;
+    window_write = 0;
+    window_read = 0;
+    window_packets = 0;
+    window_drops = 0;
+  endfunction
+
+  task automatic config_access(input bit write, input logic [11:0] address,
+                               input logic [31:0] wdata, output logic [31:0] rdata,
+                               output bit error);
+    int ticket = ++config_ticket;
+    config_queue.push_back('{ticket, write, address, wdata});
+    while (!config_responses.exists(ticket))
+      @(posedge core_clk);
+    rdata = config_responses[ticket].rdata;
+    error = config_responses[ticket].error;
+    config_responses.delete(ticket);
+  endtask
+
+  function automatic void update_shadow(logic [11:0] address, int value);
+    if (address < 12'h100)
+      class_quantum_shadow[address / 4] = value;
+    else if (address < 12'h120)
+      port_quantum_shadow[(address - 12'h100) / 4] = value;
+    else if (address >= 12'h200 && address < 12'h300)
+      threshold_shadow[(address - 12'h200) / 4] = value;
+  endfunction
+
+  task automatic config_write(input logic [11:0] address, input logic [31:0] value,
+                              output bit error);
+    logic [31:0] rdata;
+    config_access(1, address, value, rdata, error);
+    if (!error)
+      update_shadow(address, value);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input int value, input string what);
+    logic [31:0] data;
+    bit error;
+    config_access(0, address, 0, data, error);
+    if (error)
+      fail($sformatf("%s: read of 0x%03h refused", what, address));
+    else if (data != value)
+      fail($sformatf("%s: 0x%03h reads %0d, expected %0d", what, address, data, value));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] value,
+                              input bit refused, input string what);
+    bit error;
+    config_write(address, value, error);
+    if (error != refused)
+      fail($sformatf("%s: write of %0d to 0x%03h %s", what, value, address,
+                     refused ? "accepted, expected cfg_error" : "refused"));
+  endtask
+
+  task automatic expect_read_refused(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    bit error;
+    config_access(0, address, 0, data, error);
+    if (!error)
+      fail($sformatf("%s: read of 0x%03h accepted, expected cfg_error", what, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    bit error;
+    config_access(0, address, 0, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h refused", address));
+    value = data;
+  endtask
+
+  // Wait for the power-up reset and initialization
+  task automatic wait_initialised();
+    while (init_busy || !in_ready) begin
+      @(posedge core_clk);
+      if (cycle > reset_rise + INIT_CYCLES + READY_SLACK + 200 && !(!rst_n)) begin
+        fail("in_ready did not rise after initialization");
+        finish_run();
+      end
+    end
+    $display("%s: initialization done, in_ready high in cycle %0d (rst_n high from %0d)",
+             test_name, cycle, reset_rise);
+  endtask
+
+  // Find CLASSES from the register map
+  task automatic probe_classes();
+    logic [31:0] data;
+    bit error;
+    int found = 8;
+    for (int c = 0; c < 8; c++) begin
+      config_access(0, CLASS_QUANTUM + 4 * c, 0, data, error);
+      if (error && found == 8)
+        found = c;
+      else if (!error && found < 8)
+        fail($sformatf("class %0d answers although class %0d does not", c, found));
+      else if (!error && data != QUANTUM_DEFAULT)
+        fail($sformatf("CLASS_QUANTUM[%0d] reads %0d after reset", c, data));
+    end
+    classes = found;
+    if (classes < 4)
+      fail($sformatf("only %0d classes answer, at least 4 are required", classes));
+    if (classes < 1)
+      classes = 1;
+    $display("%s: CLASSES is %0d by the register map", test_name, classes);
+  endtask
+
+  function automatic int pending_total();
+    int total = 0;
+    for (int q = 0; q < 64; q++)
+      total += pending[q].size();
+    return total;
+  endfunction
+
+  // Take everything and wait until the offers stop
+  task automatic drain(input string label, input int limit = 4000);
+    int start;
+    take_mode = TAKE_ASAP;
+    wait_ingress_idle();
+    start = cycle;
+    while ((jobs.size() > 0 || offer_idle < 32 || offer_valid) && cycle < start + limit)
+      @(posedge core_clk);
+    if (cycle >= start + limit)
+      fail($sformatf("%s: the slice did not drain within %0d cycles", label, limit));
+
+    // Whatever is left was never offered
+    for (int q = 0; q < 64; q++) begin
+      while (pending[q].size() > 0) begin
+        packet_record record = packets[pending[q][0]];
+        void'(pending[q].pop_front());
+        if (record.admission == ADMIT)
+          fail($sformatf("%s: packet %0d of queue %0d was never offered", label, record.id, q));
+        resolve_drop(record);
+      end
+    end
+    wait_cycles(16);
+    $display("%s: drained in cycle %0d, %0d packets read out so far", label, cycle, delivered);
+  endtask
+
+  // Compare the counters with the scoreboard while the slice is empty
+  task automatic check_counters(input string label);
+    expect_read(RX_PACKETS, expect_rx, {label, " RX_PACKETS"});
+    expect_read(DROP_PACKETS, expect_drop, {label, " DROP_PACKETS"});
+    expect_read(ERROR_PACKETS, expect_error, {label, " ERROR_PACKETS"});
+    expect_read(FREE_CELLS, CELLS, {label, " FREE_CELLS"});
+    $display("%s: counters agree: %0d admitted, %0d dropped, %0d with errors", label,
+             expect_rx, expect_drop, expect_error);
+  endtask
+
+  task automatic check_queues_empty(input string label);
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < classes; c++)
+        expect_read(QUEUE_CELLS + 4 * queue_of(p, c), 0, {label, " QUEUE_CELLS"});
+  endtask
+
+  // Traffic generators
+  int generator_length_min = 64;
+  int generator_length_max = 64;
+  int generator_skip_queue = -1;
+  int refill_targets[$];
+  int refill_depth = 16;
+  int refill_length = 64;
+
+  task automatic back_to_back_generator();
+    int epoch = generator_epoch;
+    int count = 0;
+    while (epoch == generator_epoch) begin
+      if (!generator_pause && mac_beats.size() < 4) begin
+        int port = count % 8;
+        int traffic_class = random_class();
+        int length = $urandom_range(generator_length_min, generator_length_max);
+        if (queue_of(port, traffic_class) != generator_skip_queue)
+          void'(send_packet(port, traffic_class, length));
+        count++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+  endtask
+
+  task automatic single_queue_generator(int port, int traffic_class);
+    int epoch = generator_epoch;
+    while (epoch == generator_epoch) begin
+      if (mac_beats.size() < 4)
+        void'(send_packet(port, traffic_class, 64));
+      else
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic refill_generator();
+    int epoch = generator_epoch;
+    while (epoch == generator_epoch) begin
+      int best = -1;
+      if (mac_beats.size() < 2)
+        foreach (refill_targets[i])
+          if (outstanding[refill_targets[i]] < refill_depth
+              && (best < 0 || outstanding[refill_targets[i]] < outstanding[best]))
+            best = refill_targets[i];
+      if (best >= 0)
+        void'(send_packet(best / 8, best % 8, refill_length));
+      else
+        @(posedge core_clk);
+    end
+  endtask
+
+  // Packets of each port arrive every period, the ports in turn
+  task automatic line_rate_generator(real period, int length, admission_t admission);
+    int epoch = generator_epoch;
+    real next_arrival[8];
+    for (int p = 0; p < 8; p++)
+      next_arrival[p] = cycle + 8 + p * period / 8.0;
+    while (epoch == generator_epoch) begin
+      for (int p = 0; p < 8; p++)
+        if (cycle >= next_arrival[p]) begin
+          void'(send_packet(p, random_class(), length, admission));
+          next_arrival[p] += period;
+        end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic stop_generators();
+    generator_epoch++;
+    wait_cycles(2);
+  endtask
+
+  // Read rate over whole packets read out between two cycles
+  function automatic real readout_rate(int first_entry, int from, int to);
+    int words = 0;
+    int start = -1;
+    int finish = -1;
+    for (int i = first_entry; i < read_log.size(); i++)
+      if (read_log[i].start >= from && read_log[i].finish >= 0 && read_log[i].finish < to) begin
+        if (start < 0)
+          start = read_log[i].start;
+        finish = read_log[i].finish;
+        words += read_log[i].words;
+      end
+    if (start < 0)
+      return 0.0;
+    return real'(words) / real'(finish - start + 1);
+  endfunction
+
+  // Group the read-out of some queues into visits of consecutive packets
+  int run_queue[$];
+  int run_bytes[$];
+
+  function automatic void collect_runs(int first_entry, int last_entry, int queues[$],
+                                       bit by_port = 0);
+    run_queue.delete();
+    run_bytes.delete();
+    for (int i = first_entry; i < last_entry; i++) begin
+      bit wanted = 0;
+      int key = by_port ? read_log[i].queue / 8 : read_log[i].queue;
+      foreach (queues[j])
+        if (queues[j] == read_log[i].queue)
+          wanted = 1;
+      if (!wanted)
+        continue;
+      if (run_queue.size() > 0 && run_queue[run_queue.size() - 1] == key)
+        run_bytes[run_bytes.size() - 1] += read_log[i].length;
+      else begin
+        run_queue.push_back(key);
+        run_bytes.push_back(read_log[i].length);
+      end
+    end
+  endfunction
+
+  // Fill the offer register and the decision behind it from port 7
+  task automatic send_primers();
+    take_mode = TAKE_OFF;
+    void'(send_packet(7, 0, 64));
+    void'(send_packet(7, 0, 64));
+    wait_ingress_idle();
+    wait_cycles(40);
+    if (!offer_valid)
+      fail("no offer 40 cycles after two packets");
+  endtask
+
+  function automatic void start_models();
+    for (int m = 0; m < 2; m++) begin
+      models[m] = new(classes, m == 0);
+      for (int q = 0; q < 64; q++)
+        models[m].class_quantum[q] = class_quantum_shadow[q];
+      for (int p = 0; p < 8; p++)
+        models[m].port_quantum[p] = port_quantum_shadow[p];
+      model_ok[m] = 1;
+    end
+  endfunction
+
+  function automatic void model_packet(int port, int traffic_class, int length);
+    void'(send_packet(port, traffic_class, length));
+    for (int m = 0; m < 2; m++)
+      models[m].push(queue_of(port, traffic_class), length);
+  endfunction
+
+  // Drain the preloaded queues and compare every offer with the reference
+  task automatic drain_exact(input string label);
+    exact_skip = 2;
+    exact_checked = 0;
+    exact_active = 1;
+    drain(label);
+    if (exact_active) begin
+      for (int m = 0; m < 2; m++)
+        if (model_ok[m] && models[m].any_backlogged())
+          fail($sformatf("%s: the reference still holds packets after the drain", label));
+      if (model_ok[0] && model_ok[1])
+        $display("%s: %0d offers follow the deficit round-robin order", label, exact_checked);
+      else
+        $display("%s: %0d offers follow the deficit round-robin order, with the %s deficit judged first when both fall short",
+                 label, exact_checked, model_ok[0] ? "class" : "port");
+    end
+    exact_active = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_saturation();
+    real write_rate;
+    real read_rate;
+    int delay = -1;
+
+    $display("saturation: 64-byte packets back to back over eight ports, every offer taken");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_ASAP;
+    generator_length_min = 64;
+    generator_length_max = 64;
+    fork
+      back_to_back_generator();
+    join_none
+
+    // Measure over a steady window
+    wait_cycles(300);
+    open_window(2000);
+    for (int i = 0; i < 8; i++) begin
+      int q = $urandom_range(0, 63);
+      if (q % 8 < classes)
+        expect_read(QUEUE_THRESHOLD + 4 * q, CELLS, "saturation threshold read");
+      wait_cycles(100);
+    end
+    wait_until(window_to + 1);
+    write_rate = real'(window_write) / 2000.0;
+    read_rate = real'(window_read) / 2000.0;
+    $display("saturation: window of 2000 cycles, %0d words written, %0d read", window_write,
+             window_read);
+    stop_generators();
+    drain("saturation");
+    check_counters("saturation");
+
+    if (write_rate < 0.99)
+      fail($sformatf("saturation: %0.4f words written per cycle, below 0.99", write_rate));
+    if (read_rate < 0.99)
+      fail($sformatf("saturation: %0.4f words read per cycle, below 0.99", read_rate));
+    for (int d = 1; d <= 4; d++)
+      if (pt_mismatch[d] == 0 && pt_transfers > 100)
+        delay = d;
+    $display("FIGURE write_words_per_cycle %0.4f", write_rate);
+    $display("FIGURE read_words_per_cycle %0.4f", read_rate);
+    $display("FIGURE passthrough_cycles %0d", delay);
+  endtask
+
+  task automatic run_workload();
+    real port_period = 26.88 / period_ns;
+    int free_cells = CELLS;
+    int steady_start;
+
+    $display("workload: eight 25GbE ports of 64-byte packets, takes at 0.25 word per cycle");
+    passthrough_mode = PT_FULL;
+    take_mode = TAKE_RATE;
+    take_rate = 0.25;
+    take_cap = 4.0;
+    take_tokens = 0.0;
+    fork
+      line_rate_generator(port_period, 64, MAYBE);
+    join_none
+
+    // Wait for the buffer to fill
+    while (free_cells >= 16 && cycle < 4000) begin
+      wait_cycles(64);
+      read_register(FREE_CELLS, free_cells);
+    end
+    $display("workload: %0d free cells in cycle %0d, steady window starts", free_cells, cycle);
+    steady_start = cycle + 1;
+    open_window(2000);
+    wait_until(window_to + 1);
+    stop_generators();
+    drain("workload");
+    check_counters("workload");
+
+    if (real'(window_read) / 2000.0 < 0.24)
+      fail($sformatf("workload: %0d words read in 2000 cycles with takes at 0.25 word per cycle",
+                     window_read));
+    $display("FIGURE workload_packets_per_cycle %0.4f", real'(window_packets) / 2000.0);
+    $display("FIGURE workload_write_words_per_cycle %0.4f", real'(window_write) / 2000.0);
+    $display("FIGURE workload_read_words_per_cycle %0.4f", real'(window_read) / 2000.0);
+    $display("FIGURE workload_drop_fraction %0.4f",
+             window_packets > 0 ? real'(window_drops) / real'(window_packets) : 0.0);
+    $display("FIGURE steady_start_ns %0.1f", steady_start * period_ns);
+    $display("FIGURE steady_end_ns %0.1f", (steady_start + 2000) * period_ns);
+  endtask
+
+  task automatic run_drain65();
+    real port_period = 27.2 / period_ns;
+    int first_entry = read_log.size();
+    real read_rate;
+
+    $display("drain65: 65-byte packets from eight ports in turn at line rate, every offer taken");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_ASAP;
+    fork
+      line_rate_generator(port_period, 65, ADMIT);
+    join_none
+    wait_cycles(400);
+    open_window(2400);
+    wait_until(window_to + 1);
+    stop_generators();
+    drain("drain65");
+    check_counters("drain65");
+
+    read_rate = readout_rate(first_entry, window_from, window_to);
+    $display("drain65: %0d words written and %0d read in the window", window_write, window_read);
+    if (read_rate < 0.98)
+      fail($sformatf("drain65: %0.4f words read per cycle, below 0.98", read_rate));
+    $display("FIGURE drain65_write_words_per_cycle %0.4f", real'(window_write) / 2400.0);
+    $display("FIGURE drain65_read_words_per_cycle %0.4f", read_rate);
+  endtask
+
+  task automatic run_queue1500();
+    int traffic_class = 1 % classes;
+    int q = queue_of(2, traffic_class);
+    int single_lengths[3] = '{64, 1500, 9216};
+    int first_entry;
+    int queue_cells;
+    real read_rate;
+
+    // Preload one queue with takes withheld
+    $display("queue1500: preload 21 packets of 1,500 bytes into queue %0d", q);
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < 21; i++)
+      void'(send_packet(2, traffic_class, 1500));
+    wait_ingress_idle();
+    wait_cycles(32);
+    expect_read(FREE_CELLS, CELLS - 21 * 24, "queue1500 preloaded FREE_CELLS");
+    read_register(QUEUE_CELLS + 4 * q, queue_cells);
+    $display("queue1500: QUEUE_CELLS reads %0d with the offer and one decision made", queue_cells);
+    if (queue_cells != 20 * 24 && queue_cells != 19 * 24)
+      fail($sformatf("queue1500: QUEUE_CELLS %0d, expected 456 or 480", queue_cells));
+    if (!offer_valid || offer_length != 1500)
+      fail("queue1500: no offer of the preloaded queue");
+
+    // Drain at one word per cycle
+    first_entry = read_log.size();
+    drain("queue1500 preload");
+    read_rate = readout_rate(first_entry, 0, cycle);
+    $display("queue1500: %0d packets read back to back at %0.4f words per cycle",
+             read_log.size() - first_entry, read_rate);
+    if (read_log.size() - first_entry != 21)
+      fail("queue1500: not all 21 packets were read");
+    if (read_rate < 0.99)
+      fail($sformatf("queue1500: %0.4f words read per cycle, below 0.99", read_rate));
+    $display("FIGURE queue1500_read_words_per_cycle %0.4f", read_rate);
+
+    // Stream the queue while it fills
+    $display("queue1500: 24 packets of 1,500 bytes back to back, taken as offered");
+    first_entry = read_log.size();
+    for (int i = 0; i < 24; i++)
+      void'(send_packet(2, traffic_class, 1500));
+    drain("queue1500 stream");
+    $display("queue1500: streamed at %0.4f words per cycle after the first packet",
+             readout_rate(first_entry + 1, 0, cycle));
+
+    // Cut-through of single packets into an empty slice
+    foreach (single_lengths[i]) begin
+      first_entry = read_log.size();
+      void'(send_packet(5, 0, single_lengths[i]));
+      drain("queue1500 cut-through");
+      if (read_log.size() > first_entry)
+        $display("queue1500: a %0d-byte packet into an empty slice starts on ro_sop %0d cycles after its SOP",
+                 single_lengths[i], read_log[first_entry].start - read_log[first_entry].sop);
+    end
+    check_counters("queue1500");
+    check_queues_empty("queue1500");
+  endtask
+
+  task automatic quantum_range(input logic [11:0] address, input string what);
+    expect_write(address, 9215, 1, what);
+    expect_read(address, 9216, what);
+    expect_write(address, 9216, 0, what);
+    expect_read(address, 9216, what);
+    expect_write(address, 56320, 0, what);
+    expect_read(address, 56320, what);
+    expect_write(address, 56321, 1, what);
+    expect_read(address, 56320, what);
+    expect_write(address, 0, 1, what);
+    expect_write(address, 65535, 1, what);
+    expect_write(address, 32'h0001_2400, 1, what);
+    expect_read(address, 56320, what);
+    expect_write(address, 9216, 0, what);
+  endtask
+
+  task automatic run_quantum();
+    int values[16] = '{10000, 56320, 9216, 30000, 12345, 40000, 9217, 56319,
+                       20000, 33333, 9216, 50000, 15000, 27648, 44444, 18432};
+    int range_queues[3] = '{0, 25, 56 + classes - 1};
+    int range_ports[3] = '{0, 5, 7};
+    int first_entry;
+    int last_entry;
+    int queues[$];
+    int checked;
+    int total;
+    int second;
+    int port_bytes[8];
+
+    // Range of every kind of quantum
+    $display("quantum: writes at 9,215, 9,216, 56,320 and 56,321 with read-back");
+    foreach (range_queues[i])
+      quantum_range(CLASS_QUANTUM + 4 * range_queues[i],
+                    $sformatf("CLASS_QUANTUM[%0d]", range_queues[i]));
+    foreach (range_ports[i])
+      quantum_range(PORT_QUANTUM + 4 * range_ports[i],
+                    $sformatf("PORT_QUANTUM[%0d]", range_ports[i]));
+
+    // Write the quantum of the only busy queue while it streams
+    $display("quantum: class quantum writes while queue 1 streams alone");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_ASAP;
+    fork
+      single_queue_generator(0, 1);
+    join_none
+    wait_cycles(100);
+    open_window(1000);
+    for (int i = 0; i < 16; i++) begin
+      expect_write(CLASS_QUANTUM + 4, values[i], 0, "streaming quantum write");
+      wait_cycles($urandom_range(0, 3));
+      expect_read(CLASS_QUANTUM + 4, values[i], "streaming quantum read-back");
+      expect_read(CLASS_QUANTUM, QUANTUM_DEFAULT, "neighbour quantum read-back");
+      if (i == 5)
+        expect_write(PORT_QUANTUM, 20000, 0, "streaming port quantum write");
+      if (i == 9)
+        expect_read(PORT_QUANTUM, 20000, "streaming port quantum read-back");
+      if (i == 10)
+        expect_write(PORT_QUANTUM, QUANTUM_DEFAULT, 0, "streaming port quantum write");
+      wait_cycles($urandom_range(0, 5));
+    end
+    wait_until(window_to + 1);
+    stop_generators();
+    drain("quantum single queue");
+    if (real'(window_read) / 1000.0 < 0.99)
+      fail($sformatf("quantum: one queue alone reads %0.4f words per cycle, below 0.99",
+                     real'(window_read) / 1000.0));
+    $display("FIGURE single_queue_read_words_per_cycle %0.4f", real'(window_read) / 1000.0);
+
+    // Byte shares of two classes of one port with quanta of 9,216 and 18,432
+    $display("quantum: queues 0 and 1 kept backlogged with quanta 9,216 and 18,432");
+    send_primers();
+    refill_targets = '{0, 1};
+    refill_depth = 16;
+    refill_length = 64;
+    fork
+      refill_generator();
+    join_none
+    while (outstanding[0] < 16 || outstanding[1] < 16)
+      @(posedge core_clk);
+    wait_ingress_idle();
+    first_entry = read_log.size();
+    take_mode = TAKE_ASAP;
+    wait_cycles(1800);
+    last_entry = read_log.size();
+    stop_generators();
+    drain("quantum shares");
+    queues = '{0, 1};
+    collect_runs(first_entry, last_entry, queues);
+    checked = 0;
+    total = 0;
+    second = 0;
+    for (int i = 0; i + 1 < run_queue.size(); i++) begin
+      int expected = class_quantum_shadow[run_queue[i]];
+      checked++;
+      total += run_bytes[i];
+      if (run_queue[i] == 1)
+        second += run_bytes[i];
+      if (run_bytes[i] != expected)
+        fail($sformatf("quantum: visit %0d of queue %0d sent %0d bytes, its quantum is %0d", i,
+                       run_queue[i], run_bytes[i], expected));
+    end
+    if (checked < 4)
+      fail($sformatf("quantum: only %0d complete visits seen", checked));
+    $display("quantum: %0d visits, queue 1 has %0.4f of the bytes", checked,
+             total > 0 ? real'(second) / real'(total) : 0.0);
+    if (total == 0 || real'(second) / real'(total) < 0.647 || real'(second) / real'(total) > 0.687)
+      fail("quantum: queue 1 share is not 2/3 within 0.02");
+    $display("FIGURE class_share_two_to_one %0.4f", total > 0 ? real'(second) / real'(total) : 0.0);
+
+    // Exact order of two preloaded classes with unequal quanta and mixed lengths
+    $display("quantum: preloaded classes 1 and 2 of port 1, quanta 9,216 and 12,000");
+    expect_write(CLASS_QUANTUM + 4 * 9, 9216, 0, "scenario quantum");
+    expect_write(CLASS_QUANTUM + 4 * 10, 12000, 0, "scenario quantum");
+    send_primers();
+    start_models();
+    total = 0;
+    while (total < 250) begin
+      int length = $urandom_range(64, 200);
+      model_packet(1, 1, length);
+      total += cells_of(length);
+    end
+    while (total < 504) begin
+      int length = $urandom_range(64, 200);
+      if (total + cells_of(length) > 504)
+        length = 64;
+      model_packet(1, 2, length);
+      total += cells_of(length);
+    end
+    wait_ingress_idle();
+    wait_cycles(16);
+    drain_exact("quantum unequal classes");
+
+    // Exact order with a large class quantum over small port visits
+    $display("quantum: port quanta 9,216 with class quantum 56,320 on port 3");
+    expect_write(CLASS_QUANTUM + 4 * 25, 56320, 0, "scenario quantum");
+    expect_write(PORT_QUANTUM + 4 * 3, 9216, 0, "scenario quantum");
+    expect_write(PORT_QUANTUM + 4 * 4, 9216, 0, "scenario quantum");
+    send_primers();
+    start_models();
+    for (int i = 0; i < 250; i++)
+      model_packet(3, 1, 64);
+    for (int i = 0; i < 60; i++)
+      model_packet(3, 2, 64);
+    for (int i = 0; i < 198; i++)
+      model_packet(4, 1, 64);
+    wait_ingress_idle();
+    wait_cycles(16);
+    drain_exact("quantum class over port visits");
+
+    // The same classes kept backlogged for a whole class quantum
+    $display("quantum: classes 1 and 2 of port 3 and class 1 of port 4 kept backlogged");
+    send_primers();
+    refill_targets = '{25, 26, 33};
+    fork
+      refill_generator();
+    join_none
+    while (outstanding[25] < 16 || outstanding[26] < 16 || outstanding[33] < 16)
+      @(posedge core_clk);
+    wait_ingress_idle();
+    first_entry = read_log.size();
+    take_mode = TAKE_ASAP;
+    queues = '{25, 26};
+    do begin
+      wait_cycles(100);
+      last_entry = read_log.size();
+      collect_runs(first_entry, last_entry, queues);
+    end while (run_queue.size() < 3 && cycle < watchdog_cycles - 2000);
+    stop_generators();
+    drain("quantum sustained");
+    if (run_queue.size() < 3) begin
+      fail("quantum: fewer than two complete class visits on port 3");
+    end else begin
+      for (int i = 0; i < 2; i++)
+        if (run_bytes[i] != class_quantum_shadow[run_queue[i]])
+          fail($sformatf("quantum: visit %0d of queue %0d sent %0d bytes over the port visits, its quantum is %0d",
+                         i, run_queue[i], run_bytes[i], class_quantum_shadow[run_queue[i]]));
+      $display("quantum: port 3 class visits of %0d and %0d bytes", run_bytes[0], run_bytes[1]);
+    end
+
+    // Every whole port visit sends the port quantum
+    queues = '{25, 26, 33};
+    collect_runs(first_entry, last_entry, queues, 1);
+    total = 0;
+    port_bytes = '{default: 0};
+    for (int i = 0; i + 1 < run_queue.size(); i++) begin
+      port_bytes[run_queue[i]] += run_bytes[i];
+      total += run_bytes[i];
+      if (run_bytes[i] != port_quantum_shadow[run_queue[i]])
+        fail($sformatf("quantum: visit %0d of port %0d sent %0d bytes, its quantum is %0d", i,
+                       run_queue[i], run_bytes[i], port_quantum_shadow[run_queue[i]]));
+    end
+    $display("quantum: %0d port visits, port 3 has %0.4f of the bytes", run_queue.size() - 1,
+             total > 0 ? real'(port_bytes[3]) / real'(total) : 0.0);
+    check_counters("quantum");
+  endtask
+
+  task automatic stage_after_reset_config(input bit write, input logic [11:0] address,
+                                          input logic [31:0] wdata, output int ticket);
+    ticket = ++config_ticket;
+    after_reset_config.push_back('{ticket, write, address, wdata});
+  endtask
+
+  task automatic wait_response(input int ticket, output logic [31:0] rdata, output bit error,
+                               output int ack_cycle);
+    while (!config_responses.exists(ticket))
+      @(posedge core_clk);
+    rdata = config_responses[ticket].rdata;
+    error = config_responses[ticket].error;
+    ack_cycle = config_responses[ticket].cycle;
+    config_responses.delete(ticket);
+  endtask
+
+  // Assert rst_n in mid-packet while a packet streams out
+  task automatic reset_mid_traffic(input int hold, input bit write, input logic [11:0] address,
+                                   input logic [31:0] wdata, input int port, input int length,
+                                   output logic [31:0] rdata);
+    int ticket;
+    int ack_cycle;
+    int id;
+    bit error;
+    int start = cycle;
+
+    while (!(presenting && mac_current.valid && !mac_current.sop && !mac_current.eop && ro_valid)
+           && cycle < start + 1000)
+      @(posedge core_clk);
+    if (cycle >= start + 1000)
+      $display("reset: no cycle with both a packet arriving and one leaving, reset anyway");
+    generator_pause = 1;
+    id = send_packet(port, 0, length, ADMIT, -1, 1, -1, 1);
+    stage_after_reset_config(write, address, wdata, ticket);
+    reset_cycles_left = hold;
+    wait_response(ticket, rdata, error, ack_cycle);
+    $display("reset: rst_n high from cycle %0d, request acknowledged in cycle %0d", reset_rise,
+             ack_cycle);
+    if (!first_cycle_ingress || !first_cycle_config)
+      fail("bench: the transfers were not offered in the first cycle after the reset");
+    if (error)
+      fail($sformatf("reset: request to 0x%03h after the reset refused", address));
+    if (ack_cycle < reset_rise + INIT_CYCLES)
+      fail("reset: request acknowledged during initialization");
+    wait_ingress_idle();
+    $display("reset: packet %0d offered in cycle %0d accepted in cycle %0d", id, reset_rise,
+             last_sop_cycle);
+    generator_pause = 0;
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] rdata;
+
+    // Change some registers, then run mixed traffic
+    $display("reset: mixed traffic with every offer taken");
+    expect_write(CLASS_QUANTUM + 4 * 5, 30000, 0, "reset setup");
+    expect_write(PORT_QUANTUM + 4 * 2, 20000, 0, "reset setup");
+    expect_write(QUEUE_THRESHOLD + 4 * 10, 300, 0, "reset setup");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_ASAP;
+    generator_length_min = 64;
+    generator_length_max = 700;
+    generator_skip_queue = 10;
+    fork
+      back_to_back_generator();
+    join_none
+    wait_cycles(400);
+
+    // Reset for 10 cycles, then read a changed register in the first cycle after
+    reset_mid_traffic(10, 0, CLASS_QUANTUM + 4 * 5, 0, 3, 200, rdata);
+    if (rdata != QUANTUM_DEFAULT)
+      fail($sformatf("reset: CLASS_QUANTUM[5] reads %0d after the reset", rdata));
+    expect_read(PORT_QUANTUM + 4 * 2, QUANTUM_DEFAULT, "reset default");
+    expect_read(QUEUE_THRESHOLD + 4 * 10, CELLS, "reset default");
+    wait_cycles(400);
+
+    // Reset for 8 cycles, then write a threshold in the first cycle after
+    reset_mid_traffic(8, 1, QUEUE_THRESHOLD + 4 * 3, 77, 0, 64, rdata);
+    update_shadow(QUEUE_THRESHOLD + 4 * 3, 77);
+    expect_read(QUEUE_THRESHOLD + 4 * 3, 77, "reset write after reset");
+    wait_cycles(300);
+    stop_generators();
+    drain("reset");
+    check_counters("reset");
+    check_queues_empty("reset");
+    if (reset_count != 2)
+      fail($sformatf("bench: %0d resets seen, expected 2", reset_count));
+  endtask
+
+  task automatic run_limits();
+    logic [11:0] unmapped[6] = '{12'h120, 12'h1FC, 12'h410, 12'h500, 12'h800, 12'hFFC};
+    logic [11:0] read_only[6] = '{12'h300, 12'h3FC, 12'h400, 12'h404, 12'h408, 12'h40C};
+    int edge_lengths[9] = '{64, 65, 95, 96, 97, 127, 128, 129, 9216};
+    int blockers[3];
+    int q_threshold = queue_of(5, 2 % classes);
+    int q_zero = queue_of(5, 3 % classes);
+    int cells;
+
+    // Register map errors
+    $display("limits: register map errors");
+    expect_read_refused(12'h001, "unaligned");
+    expect_read_refused(12'h202, "unaligned");
+    begin
+      bit error;
+      config_write(12'h203, 5, error);
+      if (!error)
+        fail("unaligned write accepted");
+    end
+    expect_read(QUEUE_THRESHOLD, CELLS, "unaligned write changed nothing");
+    foreach (unmapped[i]) begin
+      expect_read_refused(unmapped[i], "unmapped");
+      expect_write(unmapped[i], 9216, 1, "unmapped");
+    end
+    foreach (read_only[i])
+      expect_write(read_only[i], 7, 1, "read-only");
+    expect_read(FREE_CELLS, CELLS, "read-only write changed nothing");
+    expect_read(RX_PACKETS, 0, "read-only write changed nothing");
+    expect_write(QUEUE_THRESHOLD + 4 * 9, 513, 1, "threshold range");
+    expect_read(QUEUE_THRESHOLD + 4 * 9, CELLS, "threshold range");
+    expect_write(QUEUE_THRESHOLD + 4 * 9, 0, 0, "threshold range");
+    expect_read(QUEUE_THRESHOLD + 4 * 9, 0, "threshold range");
+    expect_write(QUEUE_THRESHOLD + 4 * 9, CELLS, 0, "threshold range");
+    if (classes < 8) begin
+      for (int c = classes; c < 8; c++) begin
+        expect_read_refused(CLASS_QUANTUM + 4 * queue_of(6, c), "class at or above CLASSES");
+        expect_write(CLASS_QUANTUM + 4 * queue_of(6, c), 9216, 1, "class at or above CLASSES");
+        expect_read_refused(QUEUE_THRESHOLD + 4 * queue_of(6, c), "class at or above CLASSES");
+        expect_write(QUEUE_THRESHOLD + 4 * queue_of(6, c), 100, 1, "class at or above CLASSES");
+        expect_read_refused(QUEUE_CELLS + 4 * queue_of(6, c), "class at or above CLASSES");
+      end
+    end else begin
+      $display("limits: all 8 classes exist, so no class address is out of range");
+    end
+
+    // Bad lengths and classes, each followed by a good packet
+    $display("limits: lengths 63 and 9,217 are dropped and counted");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_ASAP;
+    void'(send_packet(1, 0, 63));
+    void'(send_packet(1, 0, 64));
+    void'(send_packet(2, 1, 9217));
+    void'(send_packet(2, 1, 65));
+    if (classes < 8) begin
+      void'(send_packet(3, classes, 128));
+      void'(send_packet(3, 0, 128));
+    end
+    drain("limits bad packets");
+    check_counters("limits bad packets");
+
+    // EOP and length disagreements
+    $display("limits: early EOP, late EOP, in_valid low inside a packet and stray words");
+    void'(send_packet(0, 0, 200, ADMIT, 4));
+    void'(send_packet(0, 1, 64));
+    void'(send_packet(1, 0, 128, ADMIT, 1));
+    void'(send_packet(1, 1, 100, ADMIT, 7));
+    void'(send_packet(2, 0, 96, ADMIT, 5, 0));
+    void'(send_packet(2, 1, 70));
+    void'(send_packet(3, 0, 256, ADMIT, 8, 1, 2));
+    void'(send_packet(3, 1, 64));
+    send_stray(0);
+    send_stray(1);
+    void'(send_packet(4, 0, 97));
+    foreach (edge_lengths[i])
+      void'(send_packet(i % 8, i % classes, edge_lengths[i]));
+    drain("limits disagreements");
+    check_counters("limits disagreements");
+
+    // Hold the decisions with three packets of port 6
+    $display("limits: queue threshold of 10 cells on queue %0d", q_threshold);
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < 3; i++)
+      blockers[i] = send_packet(6, 0, 64);
+    wait_ingress_idle();
+    wait_cycles(40);
+    expect_write(QUEUE_THRESHOLD + 4 * q_threshold, 10, 0, "threshold");
+    expect_write(QUEUE_THRESHOLD + 4 * q_zero, 0, 0, "threshold");
+    wait_cycles(4);
+    for (int i = 0; i < 5; i++)
+      void'(send_packet(5, 2 % classes, 100, ADMIT));
+    void'(send_packet(5, 2 % classes, 100, DROP));
+    void'(send_packet(5, 2 % classes, 64, DROP));
+    void'(send_packet(5, 3 % classes, 64, DROP));
+    wait_ingress_idle();
+    wait_cycles(8);
+    expect_read(QUEUE_CELLS + 4 * q_threshold, 10, "queue at its threshold");
+    expect_read(QUEUE_CELLS + 4 * q_zero, 0, "queue with threshold 0");
+    expect_read(DROP_PACKETS, expect_drop, "threshold drops");
+    expect_write(QUEUE_THRESHOLD + 4 * q_threshold, 11, 0, "threshold");
+    wait_cycles(4);
+    void'(send_packet(5, 2 % classes, 64, ADMIT));
+    wait_ingress_idle();
+    wait_cycles(8);
+    expect_read(QUEUE_CELLS + 4 * q_threshold, 11, "queue at its threshold");
+    begin
+      int blocked;
+      read_register(QUEUE_CELLS + 4 * queue_of(6, 0), blocked);
+      if (blocked != 1 && blocked != 2)
+        fail($sformatf("QUEUE_CELLS of the held queue reads %0d, expected 1 or 2", blocked));
+    end
+    expect_read(FREE_CELLS, CELLS - used_upper, "FREE_CELLS below threshold");
+
+    // Fill the buffer
+    $display("limits: fill the buffer with %0d cells in use", used_upper);
+    for (int i = 0; i < 4; i++) begin
+      admission_t admission = used_upper + 144 <= CELLS ? ADMIT : DROP;
+      void'(send_packet(i, 0, 9216, admission));
+      wait_ingress_idle();
+      wait_cycles(8);
+      expect_read(FREE_CELLS, CELLS - used_upper, "FREE_CELLS while filling");
+    end
+    cells = CELLS - used_upper;
+    $display("limits: %0d cells left", cells);
+    void'(send_packet(4, 1 % classes, 64 * (cells + 1), DROP));
+    void'(send_packet(4, 1 % classes, 64 * cells, ADMIT));
+    void'(send_packet(4, 2 % classes, 64, DROP));
+    wait_ingress_idle();
+    wait_cycles(8);
+    expect_read(FREE_CELLS, 0, "full buffer");
+    expect_read(QUEUE_CELLS + 4 * queue_of(0, 0), 144, "full buffer queue");
+    expect_read(DROP_PACKETS, expect_drop, "full buffer drops");
+    expect_read(RX_PACKETS, expect_rx, "full buffer admissions");
+
+    // Empty everything and restore the thresholds
+    drain("limits full buffer", 6000);
+    expect_write(QUEUE_THRESHOLD + 4 * q_threshold, CELLS, 0, "threshold");
+    expect_write(QUEUE_THRESHOLD + 4 * q_zero, CELLS, 0, "threshold");
+    check_counters("limits");
+    check_queues_empty("limits");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock and run selection
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    reset_shadow();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": watchdog_cycles = 12000;
+      "quantum": watchdog_cycles = 24000;
+      "limits": watchdog_cycles = 14000;
+      default: watchdog_cycles = 10000;
+    endcase
+    $display("%s: start, clock period %0.3f ns", test_name, period_ns);
+    wait_initialised();
+    probe_classes();
+
+    case (test_name)
+      "saturation": run_saturation();
+      "workload": run_workload();
+      "drain65": run_drain65();
+      "queue1500": run_queue1500();
+      "quantum": run_quantum();
+      "reset": run_reset();
+      "limits": run_limits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (config_latency_max > 0)
+      $display("%s: longest configuration round trip %0d cycles", test_name, config_latency_max);
+    finish_run();
+  end
+
+endmodule

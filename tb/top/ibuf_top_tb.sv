@@ -1,0 +1,1993 @@
+// Kamacite-IBUF top testbench
+`timescale 1ns/1ps
+
+module ibuf_top_tb;
+
+  import ibuf_tb_pkg::*;
+
+  // Inputs change this long after a clock edge, away from every sampling edge
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // Fabric round trip: a word's credit reaches the top FABRIC_DELAY + 6 cycles after its take
+  localparam int FABRIC_DELAY = 10;
+  localparam int ROUND_TRIP = FABRIC_DELAY + 6;
+  localparam int LARGE_POOL = 1024;
+
+  // Packet length mixes
+  localparam int MIX_SMALL = 0;
+  localparam int MIX_MIXED = 1;
+  localparam int MIX_JUMBO = 2;
+
+  string test_name;
+  real period_ns;
+  int errors = 0;
+
+  // Loop bounds kept in variables, so the compiler does not unroll the bench's loops
+  int slice_count = SLICES;
+  int uplink_count = UPLINKS;
+  int queue_count = QUEUES;
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint edge_count = 0;
+  realtime high_time;
+  realtime low_time;
+
+  // Resets
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // Test controls
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  // MAC ingress
+  logic [7:0] mac_valid = 8'h00;
+  logic [7:0] mac_ready;
+  logic [2047:0] mac_data = '0;
+  logic [7:0] mac_sop = 8'h00;
+  logic [7:0] mac_eop = 8'h00;
+  logic [111:0] mac_length = '0;
+  logic [23:0] mac_port = '0;
+  logic [23:0] mac_class = '0;
+
+  // Uplinks
+  logic [1:0] up_valid;
+  logic [511:0] up_data;
+  logic [1:0] up_sop;
+  logic [1:0] up_eop;
+  logic [9:0] up_bytes;
+  logic [5:0] up_slice;
+  logic [5:0] up_port;
+  logic [5:0] up_class;
+  logic [1:0] up_error;
+  logic [1:0] up_credit;
+  logic up_link_ready;
+
+  // Egress buses
+  logic [1:0] pt_in_valid;
+  logic [1023:0] pt_in_data;
+  logic [1:0] pt_out_valid;
+  logic [1023:0] pt_out_data;
+
+  // AXI4-Lite
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  ibuf_top dut (
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mac_valid     (mac_valid),
+    .mac_ready     (mac_ready),
+    .mac_data      (mac_data),
+    .mac_sop       (mac_sop),
+    .mac_eop       (mac_eop),
+    .mac_length    (mac_length),
+    .mac_port      (mac_port),
+    .mac_class     (mac_class),
+    .up_valid      (up_valid),
+    .up_data       (up_data),
+    .up_sop        (up_sop),
+    .up_eop        (up_eop),
+    .up_bytes      (up_bytes),
+    .up_slice      (up_slice),
+    .up_port       (up_port),
+    .up_class      (up_class),
+    .up_error      (up_error),
+    .up_credit     (up_credit),
+    .up_link_ready (up_link_ready),
+    .pt_in_valid   (pt_in_valid),
+    .pt_in_data    (pt_in_data),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_data   (pt_out_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // Fabric
+  int credit_pool = LARGE_POOL;
+  logic [1:0] credit_hold = 2'b00;
+  logic [1:0] fabric_idle;
+
+  for (genvar u = 0; u < UPLINKS; u++) begin : fabric
+    ibuf_tb_fabric link (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .link_ready (up_link_ready),
+      .word_valid (up_valid[u]),
+      .hold       (credit_hold[u]),
+      .pool       (credit_pool),
+      .delay      (FABRIC_DELAY),
+      .credit     (up_credit[u]),
+      .idle       (fabric_idle[u])
+    );
+  end
+
+  // Egress bus
+  int passthrough_percent = 75;
+  bit passthrough_enable = 1'b1;
+  int passthrough_errors;
+  longint passthrough_words;
+
+  ibuf_tb_passthrough passthrough (
+    .core_clk      (core_clk),
+    .valid_percent (passthrough_percent),
+    .enable        (passthrough_enable),
+    .pt_in_valid   (pt_in_valid),
+    .pt_in_data    (pt_in_data),
+    .pt_out_valid  (pt_out_valid),
+    .pt_out_data   (pt_out_data),
+    .errors        (passthrough_errors),
+    .words         (passthrough_words)
+  );
+
+  // AXI response checker
+  int axi_errors;
+  int axi_responses;
+
+  ibuf_tb_axi_monitor axi_monitor (
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rresp     (s_axi_rresp),
+    .rdata     (s_axi_rdata),
+    .errors    (axi_errors),
+    .responses (axi_responses)
+  );
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR [cycle %0d] %s", edge_count, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[cycle %0d] %s: %s", edge_count, test_name, message);
+  endfunction
+
+  // Clock generation
+
+  // Both clocks rise in one step, so each domain samples the other's values from before the edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    high_time = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time);
+      edge_count++;
+      core_clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(high_time);
+      core_clk = 1'b0;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Scoreboard state
+
+  packet_t packets[$];
+  int mac_queue [SLICES][$];
+  int expected [SLICES][QUEUES][$];
+  int classes = 8;
+  int reset_count = 0;
+
+  // Upper bounds of the cells held, for the admission rules
+  int slice_cells [SLICES];
+  int queue_cells [SLICES][QUEUES];
+
+  // Counts since the last core reset, for the slice counters
+  int sent_count [SLICES];
+  int drop_count [SLICES];
+  int error_count [SLICES];
+
+  // Register model
+  int top_register [int];
+  int class_quantum [SLICES][QUEUES];
+  int port_quantum [SLICES][PORTS];
+  int queue_threshold [SLICES][QUEUES];
+
+  function automatic void reset_register_model();
+    for (int s = 0; s < slice_count; s++) begin
+      top_register[SLICE_QUANTUM + 4*s] = QUANTUM_MIN;
+      top_register[MIN_RATE + 4*s] = 0;
+      top_register[MIN_BURST + 4*s] = 0;
+      top_register[MAX_RATE + 4*s] = FIELD16_MAX;
+      top_register[MAX_BURST + 4*s] = FIELD16_MAX;
+      for (int q = 0; q < queue_count; q++) begin
+        class_quantum[s][q] = QUANTUM_MIN;
+        queue_threshold[s][q] = THRESHOLD_MAX;
+      end
+      for (int p = 0; p < PORTS; p++)
+        port_quantum[s][p] = QUANTUM_MIN;
+    end
+  endfunction
+
+  // Core reset tracking, in core edges. The pin is sampled low at core_low_edge and high at core_high_edge.
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  longint core_low_edge = -1000;
+  longint core_high_edge = NEVER;
+  bit core_pin_before = 1'b1;
+  longint axi_low_edge = -1000;
+  longint axi_high_edge = NEVER;
+  bit axi_pin_before = 1'b1;
+  bit link_was_ready = 1'b0;
+
+  // MAC model state
+  int mac_id [SLICES];
+  int mac_index [SLICES];
+  bit mac_gap_done [SLICES];
+  bit mac_abandon [SLICES];
+  bit generator_on [SLICES];
+  int generator_load [SLICES];
+  int generator_mix [SLICES];
+  longint generator_next [SLICES];
+
+  // Uplink monitor state
+  int up_id [UPLINKS];
+  int up_index [UPLINKS];
+  longint credit_pulses [UPLINKS];
+  longint credit_used [UPLINKS];
+  longint pulse_history [UPLINKS][64];
+  longint credit_restart = -1000;
+  longint uplink_words = 0;
+  longint last_first_word [SLICES];
+
+  // Byte shares by take cycle
+  longint share_start = NEVER;
+  longint share_end = NEVER;
+  longint share_bytes [SLICES];
+
+  // Latency trials
+  int worst_latency = 0;
+  int trials_sent = 0;
+  int trials_seen = 0;
+
+  // Packet creation
+
+  function automatic int new_packet(int slice, int length, int port, int class_index, packet_kind_t kind,
+                                    int early_words = 0, int extra_words = 0);
+    packet_t packet;
+    packet.slice = slice;
+    packet.port = port;
+    packet.class_index = class_index;
+    packet.length = length;
+    packet.kind = kind;
+    packet.stated_words = words_of(length);
+    packet.cells = cells_of(length);
+    packet.data_words = packet.stated_words;
+    packet.sent_words = packet.stated_words;
+    packet.error = 1'b0;
+    packet.must_drop = 1'b0;
+    packet.must_admit = 1'b0;
+    packet.trial = 1'b0;
+    packet.not_before = 0;
+    packet.accept_cycle = -1;
+    packet.first_cycle = -1;
+    packet.take_cycle = -1;
+    packet.uplink = -1;
+    packet.state = WAITING;
+    packet.reset_count = reset_count;
+    case (kind)
+      EARLY_EOP: begin
+        packet.data_words = early_words;
+        packet.sent_words = early_words;
+        packet.error = 1'b1;
+      end
+      LATE_EOP: begin
+        packet.sent_words = packet.stated_words + extra_words;
+        packet.error = 1'b1;
+      end
+      VALID_GAP: begin
+        packet.data_words = early_words;
+        packet.sent_words = early_words + extra_words;
+        packet.error = 1'b1;
+      end
+      MISSING_EOP:
+        packet.error = 1'b1;
+      BAD_LENGTH, BAD_CLASS:
+        packet.must_drop = 1'b1;
+      default: ;
+    endcase
+    packets.push_back(packet);
+    return packets.size() - 1;
+  endfunction
+
+  function automatic int send(int slice, int length, int port, int class_index, longint not_before = 0,
+                              packet_kind_t kind = NORMAL, int early_words = 0, int extra_words = 0);
+    int id;
+    id = new_packet(slice, length, port, class_index, kind, early_words, extra_words);
+    packets[id].not_before = not_before;
+    mac_queue[slice].push_back(id);
+    return id;
+  endfunction
+
+  function automatic int random_length(int mix);
+    int pick;
+    case (mix)
+      MIX_SMALL: return 64;
+      MIX_JUMBO: return LARGEST_PACKET;
+      default: begin
+        pick = $urandom_range(9);
+        if (pick < 4)
+          return 64;
+        if (pick < 6)
+          return 65 + $urandom_range(190);
+        if (pick < 8)
+          return 256 + $urandom_range(1262);
+        return 1518;
+      end
+    endcase
+  endfunction
+
+  // Start a paced source, in percent of the slice's eight 25GbE ports. Above 100 the MAC sends back to back.
+  task automatic start_traffic(int slice, int load, int mix);
+    generator_load[slice] = load;
+    generator_mix[slice] = mix;
+    generator_next[slice] = (edge_count + 1) * 1000;
+    generator_on[slice] = 1'b1;
+  endtask
+
+  task automatic stop_traffic(int slice);
+    generator_on[slice] = 1'b0;
+  endtask
+
+  task automatic stop_all_traffic();
+    for (int s = 0; s < slice_count; s++)
+      generator_on[s] = 1'b0;
+  endtask
+
+  // Pace a new packet on the wire time of its bytes, preamble and gap included
+  function automatic void run_generator(int slice, longint next_cycle);
+    int length;
+    int id;
+    longint wire_milli;
+    if (!generator_on[slice] || mac_queue[slice].size() != 0)
+      return;
+    length = random_length(generator_mix[slice]);
+    id = send(slice, length, $urandom_range(PORTS - 1), $urandom_range(classes - 1), generator_next[slice] / 1000);
+    wire_milli = longint'(length + 20) * 36 * 100 / generator_load[slice];
+    generator_next[slice] += wire_milli;
+    if (generator_next[slice] < next_cycle * 1000)
+      generator_next[slice] = next_cycle * 1000;
+  endfunction
+
+  // Ingress acceptance
+
+  function automatic bit slice_busy(int slice);
+    for (int u = 0; u < uplink_count; u++)
+      if (up_id[u] >= 0 && packets[up_id[u]].slice == slice)
+        return 1'b1;
+    for (int q = 0; q < queue_count; q++)
+      if (expected[slice][q].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A trial needs its own slice idle, at most one other slice busy, and credits on both uplinks
+  function automatic void check_trial_setup(int id);
+    int busy;
+    busy = 0;
+    if (slice_busy(packets[id].slice))
+      fail($sformatf("latency trial %0d: slice %0d is not idle", id, packets[id].slice));
+    for (int s = 0; s < slice_count; s++)
+      if (s != packets[id].slice && slice_busy(s))
+        busy++;
+    if (busy > 1)
+      fail($sformatf("latency trial %0d: %0d other slices busy, both uplinks may be in use", id, busy));
+    for (int u = 0; u < uplink_count; u++)
+      if (credit_pulses[u] - credit_used[u] < packets[id].stated_words + 8)
+        fail($sformatf("latency trial %0d: uplink %0d holds too few credits", id, u));
+  endfunction
+
+  function automatic void accept_packet(int id, longint cycle);
+    int s;
+    int q;
+    int share;
+    bit valid;
+    s = packets[id].slice;
+    q = 8 * packets[id].port + packets[id].class_index;
+    if (packets[id].trial)
+      check_trial_setup(id);
+    packets[id].accept_cycle = cycle;
+    packets[id].state = ACCEPTED;
+    packets[id].reset_count = reset_count;
+
+    // Decide whether the admission rules leave the slice any choice
+    valid = packets[id].kind != BAD_LENGTH && packets[id].kind != BAD_CLASS && packets[id].class_index < classes;
+    if (!valid)
+      packets[id].must_drop = 1'b1;
+    share = (packets[id].cells + 3) / 4;
+    packets[id].must_admit = valid && !packets[id].must_drop
+                             && LIST_CELLS - slice_cells[s] >= share
+                             && queue_cells[s][q] + packets[id].cells <= queue_threshold[s][q];
+    if (!packets[id].must_drop) begin
+      slice_cells[s] += packets[id].cells;
+      queue_cells[s][q] += packets[id].cells;
+    end
+    if (!valid)
+      error_count[s]++;
+    expected[s][q].push_back(id);
+  endfunction
+
+  // MAC model
+
+  always @(posedge core_clk) begin
+    longint cycle;
+    int id;
+    int index;
+    logic [7:0] valid;
+    logic [7:0] sop;
+    logic [7:0] eop;
+    logic [2047:0] data;
+    logic [111:0] length;
+    logic [23:0] port;
+    logic [23:0] class_field;
+    logic [19:0] fill;
+    cycle = edge_count - 1;
+    valid = '0;
+    sop = '0;
+    eop = '0;
+    data = mac_data;
+    length = mac_length;
+    port = mac_port;
+    class_field = mac_class;
+
+    for (int s = 0; s < slice_count; s++) begin
+
+      // Complete the transfer of the cycle that ends here
+      if (mac_valid[s] && mac_ready[s] && mac_id[s] >= 0) begin
+        id = mac_id[s];
+        if (mac_index[s] == 0)
+          accept_packet(id, cycle);
+        mac_index[s]++;
+        if (mac_index[s] == packets[id].sent_words)
+          mac_id[s] = -1;
+      end
+
+      // Check that the slice takes every word inside a packet
+      if (mac_valid[s] && !mac_ready[s] && mac_id[s] >= 0 && mac_index[s] > 0
+          && packets[mac_id[s]].reset_count == reset_count && core_high_edge != NEVER
+          && edge_count > core_high_edge + 2 + INIT_CYCLES + 4
+          && !(packets[mac_id[s]].kind == VALID_GAP && mac_gap_done[s]))
+        fail($sformatf("slice %0d: mac_ready low inside packet %0d at word %0d", s, mac_id[s], mac_index[s]));
+
+      // Leave a packet cut by a core reset, or keep sending its words for the slice to discard
+      if (mac_abandon[s]) begin
+        mac_id[s] = -1;
+        mac_abandon[s] = 1'b0;
+      end
+
+      run_generator(s, edge_count);
+
+      // Pick the next packet
+      if (mac_id[s] < 0 && mac_queue[s].size() != 0 && packets[mac_queue[s][0]].not_before <= edge_count) begin
+        mac_id[s] = mac_queue[s].pop_front();
+        mac_index[s] = 0;
+        mac_gap_done[s] = 1'b0;
+      end
+
+      // Present a word for the cycle that starts here
+      id = mac_id[s];
+      if (id >= 0) begin
+        index = mac_index[s];
+        if (packets[id].kind == VALID_GAP && index == packets[id].data_words && !mac_gap_done[s]) begin
+          mac_gap_done[s] = 1'b1;
+        end else begin
+          valid[s] = 1'b1;
+          sop[s] = index == 0;
+          eop[s] = index == packets[id].sent_words - 1 && packets[id].kind != MISSING_EOP;
+          data[256*s +: 256] = packet_word(id, index, packets[id].length);
+          fill = filler(id, index);
+          if (index == 0) begin
+            length[14*s +: 14] = packets[id].length[13:0];
+            port[3*s +: 3] = packets[id].port[2:0];
+            class_field[3*s +: 3] = packets[id].class_index[2:0];
+          end else begin
+            length[14*s +: 14] = fill[13:0];
+            port[3*s +: 3] = fill[16:14];
+            class_field[3*s +: 3] = fill[19:17];
+          end
+        end
+      end
+    end
+
+    mac_valid <= valid;
+    mac_sop <= sop;
+    mac_eop <= eop;
+    mac_data <= data;
+    mac_length <= length;
+    mac_port <= port;
+    mac_class <= class_field;
+  end
+
+  // Uplink scoreboard
+
+  function automatic void leave_queue(int id);
+    int s;
+    int q;
+    s = packets[id].slice;
+    q = 8 * packets[id].port + packets[id].class_index;
+    if (!packets[id].must_drop)
+      queue_cells[s][q] -= packets[id].cells;
+  endfunction
+
+  function automatic void free_cells(int id);
+    if (!packets[id].must_drop)
+      slice_cells[packets[id].slice] -= packets[id].cells;
+  endfunction
+
+  function automatic void mark_dropped(int id, string reason);
+    leave_queue(id);
+    free_cells(id);
+    packets[id].state = DROPPED;
+    if (packets[id].must_admit)
+      fail($sformatf("packet %0d (slice %0d port %0d class %0d, %0d bytes) was admissible but %s", id,
+                     packets[id].slice, packets[id].port, packets[id].class_index, packets[id].length, reason));
+    else if (!packets[id].must_drop)
+      drop_count[packets[id].slice]++;
+  endfunction
+
+  // Find the packet by its first word among those waiting in its queue. Those before it were dropped.
+  function automatic int identify(int slice, int port, int class_index, logic [255:0] first_word, int uplink);
+    int q;
+    int found;
+    int id;
+    q = 8 * port + class_index;
+    found = -1;
+    for (int k = 0; k < expected[slice][q].size(); k++) begin
+      id = expected[slice][q][k];
+      if (packet_word(id, 0, packets[id].length) == first_word) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("uplink %0d: unknown packet from slice %0d port %0d class %0d, first word %h", uplink,
+                     slice, port, class_index, first_word[63:0]));
+      return -1;
+    end
+    for (int k = 0; k < found; k++)
+      mark_dropped(expected[slice][q].pop_front(), "was overtaken in its queue or lost");
+    id = expected[slice][q].pop_front();
+    if (packets[id].must_drop)
+      fail($sformatf("uplink %0d: packet %0d should have been dropped", uplink, id));
+    leave_queue(id);
+    return id;
+  endfunction
+
+  // A packet starts only when its uplink held credits for all its words at the take
+  function automatic void check_credits(int id, int uplink, longint cycle);
+    longint take;
+    longint available;
+    take = cycle - TAKE_TO_UPLINK;
+    packets[id].take_cycle = take;
+    if (take > credit_restart) begin
+      available = pulse_history[uplink][(take - 1) % 64] - credit_used[uplink];
+      if (available < packets[id].stated_words)
+        fail($sformatf("uplink %0d: packet %0d of %0d words taken in cycle %0d with %0d credits", uplink, id,
+                       packets[id].stated_words, take, available));
+      credit_used[uplink] += packets[id].stated_words;
+    end
+  endfunction
+
+  function automatic void start_on_uplink(int id, int uplink, longint cycle);
+    int latency;
+    packets[id].first_cycle = cycle;
+    packets[id].uplink = uplink;
+    check_credits(id, uplink, cycle);
+    last_first_word[packets[id].slice] = cycle;
+    if (packets[id].take_cycle >= share_start && packets[id].take_cycle < share_end)
+      share_bytes[packets[id].slice] += packets[id].length;
+    if (packets[id].trial) begin
+      latency = int'(cycle - packets[id].accept_cycle);
+      trials_seen++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      note($sformatf("trial slice %0d port %0d class %0d, %0d bytes: %0d cycles", packets[id].slice,
+                     packets[id].port, packets[id].class_index, packets[id].length, latency));
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("packet %0d at an empty queue took %0d cycles to the uplink", id, latency));
+    end
+  endfunction
+
+  function automatic void finish_on_uplink(int id);
+    free_cells(id);
+    packets[id].state = SENT;
+    sent_count[packets[id].slice]++;
+    if (packets[id].kind != NORMAL)
+      error_count[packets[id].slice]++;
+  endfunction
+
+  function automatic bit in_core_reset(longint edge_index);
+    return edge_index >= core_low_edge && (core_high_edge == NEVER || edge_index <= core_high_edge + 4);
+  endfunction
+
+  function automatic void watch_uplink(int u, longint cycle);
+    logic valid;
+    logic [255:0] data;
+    logic sop;
+    logic eop;
+    logic [4:0] bytes;
+    logic [2:0] slice;
+    logic [2:0] port;
+    logic [2:0] class_field;
+    logic error;
+    int id;
+    int index;
+    logic [255:0] expected_data;
+    bit last;
+    valid = up_valid[u];
+    data = up_data[256*u +: 256];
+    sop = up_sop[u];
+    eop = up_eop[u];
+    bytes = up_bytes[5*u +: 5];
+    slice = up_slice[3*u +: 3];
+    port = up_port[3*u +: 3];
+    class_field = up_class[3*u +: 3];
+    error = up_error[u];
+
+    if (!valid) begin
+      if (data != '0 || sop || eop || bytes != 0 || slice != 0 || port != 0 || class_field != 0 || error)
+        fail($sformatf("uplink %0d: outputs not zero while up_valid is low", u));
+      if (up_id[u] != -1) begin
+        if (up_id[u] >= 0 && in_core_reset(edge_count))
+          packets[up_id[u]].state = LOST;
+        else if (up_id[u] >= 0)
+          fail($sformatf("uplink %0d: packet %0d stopped after %0d words", u, up_id[u], up_index[u]));
+        up_id[u] = -1;
+      end
+      return;
+    end
+    uplink_words++;
+
+    // Start of a packet
+    if (sop) begin
+      if (up_id[u] >= 0)
+        fail($sformatf("uplink %0d: SOP inside packet %0d", u, up_id[u]));
+      id = identify(slice, port, class_field, data, u);
+      up_id[u] = id < 0 ? -2 : id;
+      up_index[u] = 0;
+      if (id >= 0)
+        start_on_uplink(id, u, cycle);
+    end else if (up_id[u] == -1) begin
+      fail($sformatf("uplink %0d: word without SOP", u));
+      up_id[u] = -2;
+    end
+
+    // Skip the words of a packet that could not be identified
+    if (up_id[u] == -2) begin
+      if (eop)
+        up_id[u] = -1;
+      return;
+    end
+
+    // Compare the word
+    id = up_id[u];
+    index = up_index[u];
+    last = index == packets[id].stated_words - 1;
+    expected_data = index < packets[id].data_words ? packet_word(id, index, packets[id].length) : '0;
+    if (data !== expected_data)
+      fail($sformatf("uplink %0d: packet %0d word %0d data %h, expected %h", u, id, index, data[63:0],
+                     expected_data[63:0]));
+    if (slice != packets[id].slice || port != packets[id].port || class_field != packets[id].class_index)
+      fail($sformatf("uplink %0d: packet %0d word %0d shows slice %0d port %0d class %0d", u, id, index, slice,
+                     port, class_field));
+    if (eop != last)
+      fail($sformatf("uplink %0d: packet %0d word %0d of %0d has up_eop %b", u, id, index,
+                     packets[id].stated_words, eop));
+    if (bytes != (last ? packets[id].length % 32 : 0))
+      fail($sformatf("uplink %0d: packet %0d word %0d has up_bytes %0d", u, id, index, bytes));
+    if (error != (last && packets[id].error))
+      fail($sformatf("uplink %0d: packet %0d word %0d has up_error %b", u, id, index, error));
+    up_index[u]++;
+    if (last || eop) begin
+      finish_on_uplink(id);
+      up_id[u] = -1;
+    end
+  endfunction
+
+  // Reset tracking and the rules on ready outputs
+
+  function automatic void track_resets();
+    if (!core_rst_n && core_pin_before) begin
+      core_low_edge = edge_count;
+      core_high_edge = NEVER;
+    end
+    if (core_rst_n && !core_pin_before)
+      core_high_edge = edge_count;
+    core_pin_before = core_rst_n;
+    if (axi_clk) begin
+      if (!axi_rst_n && axi_pin_before) begin
+        axi_low_edge = edge_count;
+        axi_high_edge = NEVER;
+      end
+      if (axi_rst_n && !axi_pin_before)
+        axi_high_edge = edge_count;
+      axi_pin_before = axi_rst_n;
+    end
+  endfunction
+
+  function automatic bit between(longint edge_index, longint first, longint last_from_release, longint release_edge);
+    return edge_index >= first && (release_edge == NEVER || edge_index <= release_edge + last_from_release);
+  endfunction
+
+  // The core domain is in reset at edges low+2 to high+1, the slices one edge later, and the slices
+  // then initialize for 128 cycles. The AXI readies follow the core's ready level, which is one
+  // register behind the synchronizer. AXI-domain limits count two core edges per AXI edge.
+  function automatic void check_reset_rules();
+    bit core_reset_active;
+    core_reset_active = between(edge_count, core_low_edge + 3, 3 + INIT_CYCLES, core_high_edge);
+    if (core_reset_active && mac_ready != 8'h00)
+      fail($sformatf("mac_ready %b high in core reset or initialization", mac_ready));
+    if (between(edge_count, core_low_edge + 3, 2, core_high_edge)) begin
+      if (up_link_ready)
+        fail("up_link_ready high in core reset");
+      if (up_valid != 2'b00)
+        fail("up_valid high in core reset");
+    end
+    if (link_was_ready && !up_link_ready && !between(edge_count, core_low_edge, 2, core_high_edge))
+      fail("up_link_ready fell outside a core reset");
+    link_was_ready = up_link_ready;
+
+    // Sample the AXI outputs only at AXI edges
+    if (axi_clk) begin
+      if (core_reset_active && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high while the core domain is in reset or initializing");
+      if (between(edge_count, axi_low_edge + 4, 2, axi_high_edge)
+          && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high in AXI reset");
+      if (between(edge_count, axi_low_edge + 6, 4, axi_high_edge) && (s_axi_bvalid || s_axi_rvalid))
+        fail("AXI response valid in AXI reset");
+    end
+  endfunction
+
+  // Restart the scoreboard when a core reset is applied, and empty it when the pin is released
+  function automatic void follow_core_reset();
+    if (edge_count == core_low_edge) begin
+      for (int u = 0; u < uplink_count; u++) begin
+        credit_pulses[u] = 0;
+        credit_used[u] = 0;
+      end
+      credit_restart = edge_count;
+      for (int s = 0; s < slice_count; s++) begin
+        generator_on[s] = 1'b0;
+        if (s % 2 == 1)
+          mac_abandon[s] = 1'b1;
+      end
+    end
+    if (edge_count == core_high_edge && core_low_edge > 0) begin
+      reset_count++;
+      for (int s = 0; s < slice_count; s++) begin
+        for (int q = 0; q < queue_count; q++) begin
+          foreach (expected[s][q][k])
+            packets[expected[s][q][k]].state = LOST;
+          expected[s][q].delete();
+          queue_cells[s][q] = 0;
+        end
+        slice_cells[s] = 0;
+        sent_count[s] = 0;
+        drop_count[s] = 0;
+        error_count[s] = 0;
+      end
+      reset_register_model();
+    end
+  endfunction
+
+  function automatic void record_credits(longint cycle);
+    for (int u = 0; u < uplink_count; u++) begin
+      if (up_credit[u])
+        credit_pulses[u]++;
+      pulse_history[u][cycle % 64] = credit_pulses[u];
+    end
+  endfunction
+
+  // A slice streams one packet at a time, so it never shows on both uplinks at once
+  function automatic void check_one_stream();
+    if (up_valid == 2'b11 && up_slice[2:0] == up_slice[5:3])
+      fail($sformatf("slice %0d shows on both uplinks", up_slice[2:0]));
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint cycle;
+    cycle = edge_count - 1;
+    track_resets();
+    check_reset_rules();
+    record_credits(cycle);
+    for (int u = 0; u < uplink_count; u++)
+      watch_uplink(u, cycle);
+    check_one_stream();
+    follow_core_reset();
+  end
+
+  // AXI master
+
+  longint read_accepted_edge = -1;
+  longint write_accepted_edge = -1;
+
+  // Inputs of each channel are driven only by the agent that owns it
+  task automatic axi_write_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read_idle();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Start at an AXI edge, or one core cycle later when phase is 1
+  task automatic axi_align(int phase);
+    @(posedge axi_clk);
+    if (phase != 0)
+      @(posedge core_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, input int phase, output logic [1:0] response, output bit done);
+    int address_wait;
+    int data_wait;
+    int ready_wait;
+    bit address_done;
+    bit data_done;
+    int timeout;
+    done = 1'b0;
+    response = 2'bxx;
+    address_wait = order == DATA_FIRST ? 1 + $urandom_range(2) : 0;
+    data_wait = order == ADDRESS_FIRST ? 1 + $urandom_range(2) : 0;
+    ready_wait = $urandom_range(2);
+    axi_align(phase);
+    s_axi_awaddr = address;
+    s_axi_awprot = 3'($urandom_range(7));
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = address_wait == 0;
+    s_axi_wvalid = data_wait == 0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    timeout = 0;
+
+    // Send both channels, the later one a few cycles after the first
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_write_idle();
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      if (address_wait > 0)
+        address_wait--;
+      if (data_wait > 0)
+        data_wait--;
+      timeout++;
+      if (timeout > 1000) begin
+        fail($sformatf("AXI write to %h not accepted", address));
+        axi_write_idle();
+        return;
+      end
+      #(DRIVE_DELAY);
+      s_axi_awvalid = !address_done && address_wait == 0;
+      s_axi_wvalid = !data_done && data_wait == 0;
+    end
+    write_accepted_edge = edge_count;
+
+    // Take the response
+    timeout = 0;
+    forever begin
+      if (ready_wait == 0)
+        s_axi_bready = 1'b1;
+      else
+        ready_wait--;
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_write_idle();
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        break;
+      end
+      timeout++;
+      if (timeout > 1000) begin
+        fail($sformatf("AXI write to %h not answered", address));
+        axi_write_idle();
+        return;
+      end
+      #(DRIVE_DELAY);
+    end
+    #(DRIVE_DELAY);
+    s_axi_bready = 1'b0;
+    done = 1'b1;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, input int phase, output logic [31:0] data,
+                          output logic [1:0] response, output bit done);
+    int ready_wait;
+    int timeout;
+    done = 1'b0;
+    response = 2'bxx;
+    data = 'x;
+    ready_wait = $urandom_range(2);
+    axi_align(phase);
+    s_axi_araddr = address;
+    s_axi_arprot = 3'($urandom_range(7));
+    s_axi_arvalid = 1'b1;
+    timeout = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_read_idle();
+        return;
+      end
+      if (s_axi_arready)
+        break;
+      timeout++;
+      if (timeout > 1000) begin
+        fail($sformatf("AXI read of %h not accepted", address));
+        axi_read_idle();
+        return;
+      end
+    end
+    read_accepted_edge = edge_count;
+    #(DRIVE_DELAY);
+    s_axi_arvalid = 1'b0;
+    timeout = 0;
+    forever begin
+      if (ready_wait == 0)
+        s_axi_rready = 1'b1;
+      else
+        ready_wait--;
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_read_idle();
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+        break;
+      end
+      timeout++;
+      if (timeout > 1000) begin
+        fail($sformatf("AXI read of %h not answered", address));
+        axi_read_idle();
+        return;
+      end
+      #(DRIVE_DELAY);
+    end
+    #(DRIVE_DELAY);
+    s_axi_rready = 1'b0;
+    done = 1'b1;
+  endtask
+
+  // Register map rules
+
+  function automatic bit slice_address(logic [15:0] address, output int slice, output int offset);
+    slice = (int'(address) - int'(SLICE_BASE)) / 'h1000;
+    offset = int'(address[11:0]);
+    return address >= SLICE_BASE;
+  endfunction
+
+  // Expected outcome of an access by the register map. Reads of live counts return known = 0.
+  function automatic bit register_rule(logic [15:0] address, bit write, logic [31:0] data, logic [3:0] strobe,
+                                       output bit known, output int value);
+    int slice;
+    int offset;
+    int index;
+    int low;
+    int high;
+    bit read_only;
+    known = 1'b1;
+    value = 0;
+    low = 0;
+    high = 0;
+    read_only = 1'b0;
+    if (write && strobe != 4'hF)
+      return 1'b0;
+    if (address[1:0] != 2'b00)
+      return 1'b0;
+
+    if (slice_address(address, slice, offset)) begin
+      index = offset / 4;
+      if (offset < 'h100) begin
+        if (index % 8 >= classes)
+          return 1'b0;
+        value = class_quantum[slice][index];
+        low = QUANTUM_MIN;
+        high = QUANTUM_MAX;
+      end else if (offset < 'h120) begin
+        value = port_quantum[slice][index - 'h40];
+        low = QUANTUM_MIN;
+        high = QUANTUM_MAX;
+      end else if (offset >= 'h200 && offset < 'h300) begin
+        if ((index - 'h80) % 8 >= classes)
+          return 1'b0;
+        value = queue_threshold[slice][index - 'h80];
+        low = 0;
+        high = THRESHOLD_MAX;
+      end else if (offset >= 'h300 && offset < 'h400) begin
+        if ((index - 'hC0) % 8 >= classes)
+          return 1'b0;
+        read_only = 1'b1;
+        known = 1'b0;
+      end else if (offset >= 'h400 && offset <= 'h40C) begin
+        read_only = 1'b1;
+        known = 1'b0;
+      end else begin
+        return 1'b0;
+      end
+    end else if (address < MIN_RATE) begin
+      value = top_register[int'(address)];
+      low = QUANTUM_MIN;
+      high = QUANTUM_MAX;
+    end else if (address >= MIN_RATE && address < MAX_BURST + 'h20) begin
+      value = top_register[int'(address)];
+      low = 0;
+      high = FIELD16_MAX;
+    end else if (address == UPLINK_CREDITS || address == UPLINK_CREDITS + 4) begin
+      read_only = 1'b1;
+      known = 1'b0;
+    end else begin
+      return 1'b0;
+    end
+
+    if (write)
+      return !read_only && data >= low && data <= high;
+    return 1'b1;
+  endfunction
+
+  function automatic void model_write(logic [15:0] address, logic [31:0] data);
+    int slice;
+    int offset;
+    int index;
+    if (slice_address(address, slice, offset)) begin
+      index = offset / 4;
+      if (offset < 'h100)
+        class_quantum[slice][index] = data;
+      else if (offset < 'h120)
+        port_quantum[slice][index - 'h40] = data;
+      else
+        queue_threshold[slice][index - 'h80] = data;
+    end else begin
+      top_register[int'(address)] = data;
+    end
+  endfunction
+
+  // Accesses are queued to two agents, one per direction, so each AXI task has a single call site.
+  // An agent judges each response against the register map when the access ends.
+  localparam int JUDGE_MAP = 0;
+  localparam int JUDGE_VALUE = 1;
+  localparam int JUDGE_NONE = 2;
+
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int order;
+    int phase;
+    int judge;
+    int expected;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    bit done;
+    bit finished;
+  } access_t;
+
+  access_t accesses[$];
+  int write_requests[$];
+  int read_requests[$];
+  int access_count = 0;
+
+  function automatic int post_access(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     int order, int phase, int judge, int expected);
+    access_t access;
+    access.write = write;
+    access.address = address;
+    access.data = data;
+    access.strobe = strobe;
+    access.order = order;
+    access.phase = phase;
+    access.judge = judge;
+    access.expected = expected;
+    access.response = 2'bxx;
+    access.read_data = '0;
+    access.done = 1'b0;
+    access.finished = 1'b0;
+    accesses.push_back(access);
+    if (write)
+      write_requests.push_back(accesses.size() - 1);
+    else
+      read_requests.push_back(accesses.size() - 1);
+    return accesses.size() - 1;
+  endfunction
+
+  function automatic void judge_access(int id);
+    bit known;
+    int value;
+    bit good;
+    logic [1:0] wanted;
+    logic [15:0] address;
+    address = accesses[id].address;
+    access_count++;
+    if (!accesses[id].done || accesses[id].judge == JUDGE_NONE)
+      return;
+    good = register_rule(address, accesses[id].write, accesses[id].data, accesses[id].strobe, known, value);
+    wanted = good ? OKAY : SLVERR;
+    if (accesses[id].write) begin
+      if (accesses[id].response !== wanted)
+        fail($sformatf("write %0d to %h (strobe %b): response %b, expected %b", accesses[id].data, address,
+                       accesses[id].strobe, accesses[id].response, wanted));
+      if (good)
+        model_write(address, accesses[id].data);
+    end else begin
+      if (accesses[id].judge == JUDGE_VALUE) begin
+        known = 1'b1;
+        value = accesses[id].expected;
+      end
+      if (accesses[id].response !== wanted)
+        fail($sformatf("read of %h: response %b, expected %b", address, accesses[id].response, wanted));
+      else if (good && known && accesses[id].read_data !== value)
+        fail($sformatf("read of %h: %0d, expected %0d", address, accesses[id].read_data, value));
+      else if (!good && accesses[id].read_data !== 0)
+        fail($sformatf("read of %h refused with data %h", address, accesses[id].read_data));
+    end
+  endfunction
+
+  initial begin : write_agent
+    int id;
+    logic [1:0] response;
+    bit done;
+    forever begin
+      while (write_requests.size() == 0)
+        @(posedge core_clk);
+      id = write_requests.pop_front();
+      axi_write(accesses[id].address, accesses[id].data, accesses[id].strobe, accesses[id].order,
+                accesses[id].phase, response, done);
+      accesses[id].response = response;
+      accesses[id].done = done;
+      judge_access(id);
+      accesses[id].finished = 1'b1;
+    end
+  end
+
+  initial begin : read_agent
+    int id;
+    logic [1:0] response;
+    logic [31:0] data;
+    bit done;
+    forever begin
+      while (read_requests.size() == 0)
+        @(posedge core_clk);
+      id = read_requests.pop_front();
+      axi_read(accesses[id].address, accesses[id].phase, data, response, done);
+      accesses[id].response = response;
+      accesses[id].read_data = data;
+      accesses[id].done = done;
+      judge_access(id);
+      accesses[id].finished = 1'b1;
+    end
+  end
+
+  task automatic wait_access(int id);
+    while (!accesses[id].finished)
+      @(posedge core_clk);
+  endtask
+
+  // Write, then check the response against the map
+  task automatic write_register(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                int order = TOGETHER, int phase = 0);
+    wait_access(post_access(1'b1, address, data, strobe, order, phase, JUDGE_MAP, 0));
+  endtask
+
+  // Read, then check the response and the value against the map
+  task automatic check_register(logic [15:0] address, int phase = 0);
+    wait_access(post_access(1'b0, address, '0, 4'hF, TOGETHER, phase, JUDGE_MAP, 0));
+  endtask
+
+  // Read a live count and compare it with the scoreboard's
+  task automatic expect_register(logic [15:0] address, int value);
+    wait_access(post_access(1'b0, address, '0, 4'hF, TOGETHER, 0, JUDGE_VALUE, value));
+  endtask
+
+  // Read without judging, for accesses cut by a reset
+  task automatic read_raw(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit done);
+    int id;
+    id = post_access(1'b0, address, '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    wait_access(id);
+    data = accesses[id].read_data;
+    response = accesses[id].response;
+    done = accesses[id].done;
+  endtask
+
+  function automatic logic [15:0] slice_register(int slice, logic [15:0] offset);
+    return SLICE_BASE + 16'(slice) * 16'h1000 + offset;
+  endfunction
+
+  // Common steps
+
+
+  task automatic start_up();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    int waited;
+    reset_register_model();
+    wait_cycles(RESET_CYCLES + 2);
+    #(0.37);
+    axi_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // Wait for the slices to rebuild their free lists
+    waited = 0;
+    while (mac_ready != 8'hFF || !up_link_ready) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4 * INIT_CYCLES) begin
+        fail("slices not ready after reset");
+        break;
+      end
+    end
+    note($sformatf("ready %0d cycles after reset", waited));
+
+    // Find the classes per port from the first class quantum that is refused
+    classes = 8;
+    for (int c = 7; c >= 4; c--) begin
+      read_raw(slice_register(0, CLASS_QUANTUM + 4 * c), data, response, done);
+      if (response == OKAY)
+        break;
+      classes = c;
+    end
+    note($sformatf("%0d classes per port", classes));
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge core_clk);
+    #(0.37);
+    core_rst_n = 1'b0;
+    note("core reset asserted");
+    wait_cycles(cycles);
+    #(0.41);
+    core_rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  task automatic pulse_axi_reset(int axi_cycles);
+    @(posedge axi_clk);
+    #(0.53);
+    axi_rst_n = 1'b0;
+    repeat (axi_cycles) @(posedge axi_clk);
+    #(0.29);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Wait until every packet has left and the uplinks are quiet, then count what is left as dropped
+  task automatic drain(int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64) begin
+      @(posedge core_clk);
+      waited++;
+      if (up_valid == 2'b00 && mac_valid == 8'h00 && all_macs_idle())
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > limit) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end
+    for (int s = 0; s < slice_count; s++)
+      for (int q = 0; q < queue_count; q++)
+        while (expected[s][q].size() != 0)
+          mark_dropped(expected[s][q].pop_front(), "never appeared");
+    note($sformatf("drained in %0d cycles", waited));
+  endtask
+
+  function automatic bit all_macs_idle();
+    for (int s = 0; s < slice_count; s++)
+      if (mac_id[s] >= 0 || mac_queue[s].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Compare the slice counters with the scoreboard
+  task automatic check_counters(int slice, bit all = 1'b1);
+    expect_register(slice_register(slice, RX_PACKETS), sent_count[slice]);
+    if (all) begin
+      expect_register(slice_register(slice, DROP_PACKETS), drop_count[slice]);
+      expect_register(slice_register(slice, ERROR_PACKETS), error_count[slice]);
+      expect_register(slice_register(slice, FREE_CELLS), SLICE_CELLS);
+    end
+  endtask
+
+  // Let the fabric return every credit, then read both counters
+  task automatic check_credit_counters();
+    int waited;
+    waited = 0;
+    while (fabric_idle != 2'b11 && waited < 4 * LARGE_POOL) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(4);
+    for (int u = 0; u < uplink_count; u++)
+      expect_register(UPLINK_CREDITS + 4 * u, credit_pool);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint start_edge;
+    longint start_words;
+    longint window;
+    real rate;
+    credit_pool = LARGE_POOL;
+    passthrough_percent = 100;
+    start_up();
+
+    note("all 64 ports at line rate with 64-byte packets");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 100, MIX_SMALL);
+    wait_cycles(300);
+
+    window = 2000;
+    start_edge = edge_count;
+    start_words = uplink_words;
+    note("steady window starts");
+    wait_cycles(int'(window));
+    rate = real'(uplink_words - start_words) / real'(window);
+    note($sformatf("%0d words in %0d cycles", uplink_words - start_words, window));
+    $display("FIGURE uplink_words_per_cycle %.4f", rate);
+    $display("FIGURE window_start_ns %.1f", start_edge * period_ns);
+    $display("FIGURE window_end_ns %.1f", edge_count * period_ns);
+    stop_all_traffic();
+    wait_cycles(100);
+  endtask
+
+  // Send one packet at an empty queue and wait until it has started on an uplink
+  task automatic latency_trial(int slice, int port, int class_index, int length);
+    int id;
+    int waited;
+    id = new_packet(slice, length, port, class_index % classes, NORMAL);
+    packets[id].trial = 1'b1;
+    trials_sent++;
+    packets[id].not_before = edge_count + 1;
+    mac_queue[slice].push_back(id);
+    waited = 0;
+    while (packets[id].first_cycle < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("latency trial packet %0d never reached an uplink", id));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_slice_idle(int slice);
+    int waited;
+    waited = 0;
+    while (slice_busy(slice) || mac_id[slice] >= 0 || mac_queue[slice].size() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("slice %0d never became idle", slice));
+        break;
+      end
+    end
+  endtask
+
+  // Wait for a first word of the given slice on an uplink, then the phase
+  task automatic align_to_slice(int slice, int phase);
+    longint seen;
+    seen = last_first_word[slice];
+    for (int i = 0; i < 100 && last_first_word[slice] == seen; i++)
+      @(posedge core_clk);
+    wait_cycles(phase);
+  endtask
+
+  task automatic run_latency();
+    int trial;
+    int slice;
+    credit_pool = LARGE_POOL;
+    start_up();
+    for (int s = 0; s < slice_count; s++)
+      last_first_word[s] = -1;
+
+    // Idle uplinks, arrival phase swept against the cycle count
+    note("empty queues, both uplinks idle");
+    for (trial = 0; trial < 16; trial++) begin
+      wait_cycles(3 + trial % 4);
+      latency_trial(trial % 8, (3 * trial) % 8, (5 * trial) % 8, 64);
+      wait_slice_idle(trial % 8);
+    end
+
+    // A large packet streams on one uplink while small ones arrive in other slices
+    note("large packet at an empty queue, then small ones beside it");
+    latency_trial(0, 2, 1, LARGEST_PACKET);
+    for (trial = 0; trial < 10; trial++) begin
+      slice = 1 + trial % 7;
+      wait_cycles(2 + trial % 5);
+      latency_trial(slice, trial % 8, (trial + 3) % 8, 64);
+      wait_slice_idle(slice);
+    end
+    wait_slice_idle(0);
+
+    // One slice sends back to back on one uplink, and trials are aligned to its takes
+    note("one slice streaming back to back, trials aligned to its packets");
+    start_traffic(7, 200, MIX_SMALL);
+    wait_cycles(40);
+    for (trial = 0; trial < 16; trial++) begin
+      slice = trial % 7;
+      align_to_slice(7, trial % 8);
+      latency_trial(slice, (5 * trial) % 8, trial % 8, 64);
+      wait_slice_idle(slice);
+    end
+    for (trial = 0; trial < 2; trial++) begin
+      slice = 3 + 2 * trial;
+      align_to_slice(7, 1 + trial);
+      latency_trial(slice, 7 - trial, 2 + trial, LARGEST_PACKET);
+      wait_slice_idle(slice);
+    end
+    stop_traffic(7);
+    drain(2000);
+
+    $display("FIGURE empty_queue_latency_cycles %0d", worst_latency);
+    if (trials_seen != trials_sent)
+      fail($sformatf("%0d of %0d latency trials measured", trials_seen, trials_sent));
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, s == 0);
+  endtask
+
+  // Every large packet must start within one round of the other slices' quanta, plus the wait for its
+  // uplink's credits (the packet on it and the round trip), plus the empty-queue latency.
+  localparam int LARGE_WAIT_BOUND = LATENCY_BOUND + (SLICES - 1) * (LARGEST_WORDS + 2) / 2 + LARGEST_WORDS
+                                    + ROUND_TRIP;
+
+  task automatic run_credits();
+    int large_ids [$];
+    int id;
+    int wait_cycles_seen;
+    int worst;
+    credit_pool = LARGEST_WORDS + ROUND_TRIP;
+    start_up();
+    note($sformatf("credit pool %0d words per uplink", credit_pool));
+
+    // Small packets from four slices load both uplinks past their rate
+    for (int s = 0; s < 4; s++)
+      start_traffic(s, 80, MIX_SMALL);
+    start_traffic(7, 20, MIX_MIXED);
+
+    // Large packets from three other slices, each into an idle slice
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(k == 0 ? 150 : 180);
+      wait_slice_idle(4 + k % 3);
+      id = send(4 + k % 3, LARGEST_PACKET, k % 8, (3 * k) % classes, edge_count + 1);
+      large_ids.push_back(id);
+    end
+    wait_cycles(600);
+    stop_all_traffic();
+    note("traffic stopped");
+    drain(6000);
+
+    worst = 0;
+    foreach (large_ids[k]) begin
+      id = large_ids[k];
+      if (packets[id].state != SENT)
+        continue;
+      wait_cycles_seen = int'(packets[id].first_cycle - packets[id].accept_cycle);
+      if (wait_cycles_seen > worst)
+        worst = wait_cycles_seen;
+      if (wait_cycles_seen > LARGE_WAIT_BOUND)
+        fail($sformatf("large packet %0d from slice %0d waited %0d cycles, bound %0d", id, packets[id].slice,
+                       wait_cycles_seen, LARGE_WAIT_BOUND));
+    end
+    note($sformatf("longest wait of a large packet %0d cycles, bound %0d", worst, LARGE_WAIT_BOUND));
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, 1'b0);
+    check_credit_counters();
+  endtask
+
+  task automatic run_core_reset();
+    int read_id;
+    longint release_edge;
+    credit_pool = LARGE_POOL;
+    start_up();
+
+    // Leave non-default settings that the reset must clear
+    write_register(SLICE_QUANTUM + 4 * 2, 20000);
+    write_register(MAX_RATE + 4 * 1, 30000);
+    write_register(MIN_BURST + 4 * 6, 777);
+    write_register(slice_register(3, CLASS_QUANTUM + 4 * 9), 30000);
+    write_register(slice_register(5, QUEUE_THRESHOLD + 4 * 3), 100);
+
+    note("traffic on every slice");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 40, MIX_MIXED);
+    wait_cycles(500);
+
+    // Reset with a read in flight and the MACs in mid-packet
+    read_id = post_access(1'b0, slice_register(4, FREE_CELLS), '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    wait_cycles(3);
+    pulse_core_reset(RESET_CYCLES);
+    release_edge = edge_count;
+
+    // Offer a packet on every cut slice and a write in the first cycle after the reset
+    for (int s = 1; s < slice_count; s += 2)
+      void'(send(s, 64 + 32 * s, s, s % classes, release_edge));
+    write_register(SLICE_QUANTUM + 4 * 6, 25000);
+    note($sformatf("first write after the reset accepted %0d cycles after release", write_accepted_edge - release_edge));
+    wait_access(read_id);
+    if (!accesses[read_id].done || (accesses[read_id].response !== SLVERR && accesses[read_id].response !== OKAY))
+      fail($sformatf("read in flight at the core reset answered %b", accesses[read_id].response));
+
+    // Check that every setting is back at its default
+    check_register(SLICE_QUANTUM + 4 * 2);
+    check_register(MAX_RATE + 4 * 1);
+    check_register(MIN_BURST + 4 * 6);
+    check_register(SLICE_QUANTUM + 4 * 6);
+    check_register(slice_register(3, CLASS_QUANTUM + 4 * 9));
+    check_register(slice_register(5, QUEUE_THRESHOLD + 4 * 3));
+
+    note("traffic after the reset");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 40, MIX_MIXED);
+    wait_cycles(500);
+    stop_all_traffic();
+    drain(4000);
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, s % 2 == 1);
+    check_credit_counters();
+  endtask
+
+  task automatic run_axi_reset();
+    int id;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    logic [15:0] stale_address;
+    logic [15:0] fresh_address;
+    int old_value;
+    credit_pool = LARGE_POOL;
+    start_up();
+
+    // Give each register a value of its own
+    for (int s = 0; s < slice_count; s++)
+      write_register(SLICE_QUANTUM + 4 * s, 10000 + 1000 * s);
+    stale_address = slice_register(6, CLASS_QUANTUM + 4 * 5);
+    fresh_address = slice_register(2, PORT_QUANTUM + 4 * 1);
+    write_register(stale_address, 23456);
+    write_register(fresh_address, 34567);
+    write_register(MAX_BURST + 4 * 3, 54321);
+
+    note("traffic on every slice");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 40, MIX_MIXED);
+    wait_cycles(100);
+
+    // Reset the AXI domain at several points of a slice read, then read another register at once
+    for (int k = 0; k < 5; k++) begin
+      read_accepted_edge = -1;
+      id = post_access(1'b0, stale_address, '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+      while (read_accepted_edge < 0)
+        @(posedge core_clk);
+      repeat (k) @(posedge axi_clk);
+      pulse_axi_reset(9);
+      wait_access(id);
+      note($sformatf("AXI reset %0d AXI cycles after a read was accepted", k));
+      check_register(fresh_address);
+      check_register(SLICE_QUANTUM + 4 * k);
+    end
+
+    // Reset the AXI domain just after a write is accepted. It takes effect entirely or not at all.
+    for (int k = 0; k < 2; k++) begin
+      logic [15:0] address;
+      address = k == 0 ? SLICE_QUANTUM + 4 * 4 : stale_address;
+      if (k == 0)
+        old_value = top_register[int'(address)];
+      else
+        old_value = class_quantum[6][5];
+      write_accepted_edge = -1;
+      id = post_access(1'b1, address, 40000 + k, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+      while (write_accepted_edge < 0)
+        @(posedge core_clk);
+      pulse_axi_reset(9);
+      wait_access(id);
+      read_raw(address, data, response, done);
+      if (response !== OKAY || (data !== old_value && data !== 40000 + k))
+        fail($sformatf("write cut by the AXI reset left %0d at %h", data, address));
+      note($sformatf("write cut by the AXI reset left %0d", data));
+      model_write(address, data);
+    end
+
+    // Check that the configuration is intact
+    for (int s = 0; s < slice_count; s++)
+      check_register(SLICE_QUANTUM + 4 * s);
+    check_register(stale_address);
+    check_register(fresh_address);
+    check_register(MAX_BURST + 4 * 3);
+
+    stop_all_traffic();
+    drain(4000);
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, s == 2);
+  endtask
+
+  logic [15:0] unmapped_top [7] = '{16'h0020, 16'h003C, 16'h00C0, 16'h0108, 16'h0200, 16'h4000, 16'h7FFC};
+
+  task automatic run_config();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    int order;
+    int phase;
+    int id;
+    int held;
+    int q;
+    int pick;
+    logic [15:0] address;
+    credit_pool = LARGE_POOL;
+    credit_hold = 2'b11;
+    start_up();
+
+    // Reset values of the top registers
+    note("top registers at reset");
+    for (int s = 0; s < slice_count; s++) begin
+      check_register(SLICE_QUANTUM + 4 * s, s % 2);
+      check_register(MIN_RATE + 4 * s, (s + 1) % 2);
+    end
+    for (int s = 0; s < slice_count; s += 3) begin
+      check_register(MIN_BURST + 4 * s);
+      check_register(MAX_RATE + 4 * s, 1);
+      check_register(MAX_BURST + 4 * s);
+    end
+
+    // Range limits, read back after each write
+    note("range limits and refused writes");
+    for (int k = 0; k < 10; k++) begin
+      address = k < 3 ? SLICE_QUANTUM + 4 * (3 * k + 1) : MIN_RATE + 4 * (2 * k + 1);
+      order = k % 3;
+      phase = k % 2;
+      if (address < MIN_RATE) begin
+        write_register(address, QUANTUM_MIN - 1, 4'hF, order, phase);
+        write_register(address, QUANTUM_MAX + 1, 4'hF, (order + 1) % 3, 1 - phase);
+        write_register(address, QUANTUM_MAX, 4'hF, (order + 2) % 3, phase);
+        check_register(address, 1 - phase);
+        write_register(address, QUANTUM_MIN, 4'hF, order, 1 - phase);
+      end else begin
+        write_register(address, FIELD16_MAX + 1, 4'hF, order, phase);
+        write_register(address, 32'h8000_0000 | 12345, 4'hF, (order + 1) % 3, 1 - phase);
+        write_register(address, FIELD16_MAX, 4'hF, (order + 2) % 3, phase);
+        check_register(address, 1 - phase);
+        write_register(address, 4321 + k, 4'hF, order, 1 - phase);
+      end
+      check_register(address, phase);
+    end
+    write_register(SLICE_QUANTUM + 4 * 5, 30000, 4'hF, ADDRESS_FIRST, 1);
+    write_register(SLICE_QUANTUM + 4 * 5, 40000, 4'b0111, DATA_FIRST, 0);
+    write_register(SLICE_QUANTUM + 4 * 5, 40000, 4'b0000, TOGETHER, 1);
+    check_register(SLICE_QUANTUM + 4 * 5);
+    write_register(UPLINK_CREDITS, 5, 4'hF, DATA_FIRST, 1);
+    write_register(UPLINK_CREDITS + 4, 5);
+
+    // Put the bucket settings back, so no slice is held back later in the run
+    for (int s = 0; s < slice_count; s++) begin
+      write_register(MIN_RATE + 4 * s, 0, 4'hF, s % 3, s % 2);
+      write_register(MAX_RATE + 4 * s, FIELD16_MAX, 4'hF, (s + 1) % 3, (s + 1) % 2);
+      write_register(MAX_BURST + 4 * s, FIELD16_MAX, 4'hF, (s + 2) % 3, s % 2);
+    end
+
+    // Addresses outside the map
+    note("unmapped addresses");
+    for (int k = 0; k < 7; k++) begin
+      address = unmapped_top[k];
+      check_register(address, k % 2);
+      write_register(address, QUANTUM_MIN, 4'hF, k % 3, (k + 1) % 2);
+    end
+    for (int s = 0; s < slice_count; s += 2) begin
+      check_register(slice_register(s, 'h120), s % 2);
+      check_register(slice_register(s, 'h410));
+      check_register(slice_register(s, 'hFFC));
+      write_register(slice_register(s, 'h500), QUANTUM_MIN, 4'hF, s % 3, 1);
+      check_register(slice_register(s, 'h102));
+      write_register(slice_register(s, 'h101), QUANTUM_MIN);
+    end
+
+    // Slice registers in every slice, with round trips that differ in length
+    note("slice registers");
+    for (int s = 0; s < slice_count; s++) begin
+      q = (9 * s + 3) % QUEUES;
+      phase = s % 2;
+      address = slice_register(s, CLASS_QUANTUM + 4 * q);
+      check_register(address, phase);
+      write_register(address, QUANTUM_MIN - 1, 4'hF, s % 3, phase);
+      write_register(address, QUANTUM_MAX + 1, 4'hF, (s + 1) % 3, 1 - phase);
+      write_register(address, 20000 + 1000 * s, 4'hF, (s + 2) % 3, phase);
+      check_register(address, 1 - phase);
+      address = slice_register(s, PORT_QUANTUM + 4 * (s % PORTS));
+      write_register(address, QUANTUM_MAX, 4'hF, s % 3, 1 - phase);
+      check_register(address, phase);
+      write_register(address, 65536 + QUANTUM_MAX, 4'hF, (s + 1) % 3, phase);
+      check_register(address, 1 - phase);
+      address = slice_register(s, QUEUE_THRESHOLD + 4 * q);
+      write_register(address, THRESHOLD_MAX + 1, 4'hF, s % 3, phase);
+      write_register(address, 0, 4'hF, (s + 1) % 3, 1 - phase);
+      check_register(address, phase);
+      write_register(address, THRESHOLD_MAX, 4'hF, (s + 2) % 3, phase);
+      write_register(slice_register(s, QUEUE_CELLS + 4 * q), 1, 4'hF, s % 3, phase);
+      write_register(slice_register(s, RX_PACKETS), 1, 4'hF, (s + 1) % 3, 1 - phase);
+      write_register(slice_register(s, FREE_CELLS), 1, 4'hF, (s + 2) % 3, phase);
+      expect_register(slice_register(s, FREE_CELLS), SLICE_CELLS);
+      expect_register(slice_register(s, QUEUE_CELLS + 4 * q), 0);
+      if (classes < 8) begin
+        write_register(slice_register(s, CLASS_QUANTUM + 4 * 7), QUANTUM_MIN, 4'hF, s % 3, phase);
+        check_register(slice_register(s, QUEUE_THRESHOLD + 4 * 7), phase);
+      end
+    end
+
+    // Fill one queue while the fabric holds its credits, then lower its threshold under it
+    note("queue occupancy and threshold with credits held");
+    q = 8 * 2 + 3 % classes;
+    for (int k = 0; k < 6; k++)
+      void'(send(1, 64, 2, 3 % classes, edge_count + 1));
+    wait_cycles(40);
+    read_raw(slice_register(1, QUEUE_CELLS + 4 * q), data, response, done);
+    held = int'(data);
+    if (held != 4 && held != 5)
+      fail($sformatf("QUEUE_CELLS holds %0d cells with six queued and at most two offered", held));
+    expect_register(slice_register(1, RX_PACKETS), 6);
+    expect_register(slice_register(1, FREE_CELLS), SLICE_CELLS - 6);
+    write_register(slice_register(1, QUEUE_THRESHOLD + 4 * q), held + 1);
+    void'(send(1, 64, 2, 3 % classes, edge_count + 1));
+    id = send(1, 64, 2, 3 % classes, edge_count + 1);
+    packets[id].must_drop = 1'b1;
+    wait_cycles(30);
+    expect_register(slice_register(1, DROP_PACKETS), 1);
+    expect_register(slice_register(1, QUEUE_CELLS + 4 * q), held + 1);
+    drop_count[1]++;
+
+    // Release the credits and let the queue drain
+    credit_hold = 2'b00;
+    drain(3000);
+    check_counters(1);
+    write_register(slice_register(1, QUEUE_THRESHOLD + 4 * q), THRESHOLD_MAX);
+
+    // Packets whose EOP disagrees with their length, and packets that must be refused
+    note("malformed packets");
+    void'(send(2, 200, 1, 1, edge_count + 1, EARLY_EOP, 3));
+    void'(send(2, 64, 2, 0, 0));
+    void'(send(2, 300, 3, 2 % classes, 0, LATE_EOP, 0, 4));
+    void'(send(2, 131, 4, 0, 0, VALID_GAP, 2, 3));
+    void'(send(2, 100, 5, 1, 0, MISSING_EOP));
+    void'(send(2, 64, 5, 1, 0));
+    void'(send(2, 40, 6, 0, 0, BAD_LENGTH));
+    void'(send(2, LARGEST_PACKET + 64, 6, 0, 0, BAD_LENGTH));
+    void'(send(2, 64, 6, 0, 0));
+    void'(send(2, 96, 0, 0, 0, EARLY_EOP, 1));
+    if (classes < 8)
+      void'(send(2, 64, 7, 7, 0, BAD_CLASS));
+    void'(send(2, 64, 7, 0, 0));
+    drain(3000);
+    check_counters(2);
+
+    // Reads and writes during traffic, so the slices answer after different numbers of cycles
+    note("accesses during traffic");
+    for (int s = 0; s < 4; s++)
+      start_traffic(s, 60, MIX_MIXED);
+    for (int k = 0; k < 32; k++) begin
+      int s;
+      s = (5 * k) % SLICES;
+      pick = k % 4;
+      phase = (k / 4) % 2;
+      q = (7 * k) % QUEUES;
+      case (pick)
+        0: address = slice_register(s, CLASS_QUANTUM + 4 * q);
+        1: address = slice_register(s, PORT_QUANTUM + 4 * (k % PORTS));
+        2: address = slice_register(s, QUEUE_THRESHOLD + 4 * q);
+        default: address = SLICE_QUANTUM + 4 * s;
+      endcase
+      if (k % 3 == 0)
+        write_register(address, pick == 2 ? 300 + k : QUANTUM_MIN + 97 * k, 4'hF, k % 3, phase);
+      check_register(address, phase);
+      check_register(slice_register(s, RX_PACKETS), 1 - phase);
+    end
+    stop_all_traffic();
+    drain(4000);
+    for (int s = 0; s < 4; s++)
+      check_counters(s, 1'b0);
+    check_credit_counters();
+    note($sformatf("%0d accesses, %0d responses", access_count, axi_responses));
+  endtask
+
+  task automatic run_shaping();
+    longint window;
+    longint low;
+    longint high;
+    longint share_bound;
+    credit_pool = LARGE_POOL;
+    start_up();
+
+    // Slice 0 capped at 4 bytes per cycle, slice 5 promised 12 with a larger quantum
+    write_register(MAX_RATE + 4 * 0, 4 * 1024);
+    write_register(MAX_BURST + 4 * 0, 512);
+    write_register(SLICE_QUANTUM + 4 * 5, QUANTUM_MAX);
+    write_register(MIN_RATE + 4 * 5, 12 * 1024);
+    write_register(MIN_BURST + 4 * 5, 2048);
+
+    note("all slices at line rate with 64-byte packets");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 100, MIX_SMALL);
+    wait_cycles(400);
+    window = 2000;
+    share_start = edge_count;
+    share_end = edge_count + window;
+    wait_cycles(int'(window) + TAKE_TO_UPLINK + 2);
+    for (int s = 0; s < slice_count; s++)
+      note($sformatf("slice %0d: %0d bytes in %0d cycles", s, share_bytes[s], window));
+
+    // A bucket starts the window at most full and ends it above minus one packet
+    low = 4 * window - 512 - 64;
+    high = 4 * window + 512 + 64;
+    if (share_bytes[0] < low || share_bytes[0] > high)
+      fail($sformatf("slice 0 sent %0d bytes under its max rate, expected %0d to %0d", share_bytes[0], low, high));
+    low = 12 * window - 2048 - 64;
+    if (share_bytes[5] < low)
+      fail($sformatf("slice 5 sent %0d bytes under its min rate, expected at least %0d", share_bytes[5], low));
+
+    // Backlogged slices with equal quanta stay within one quantum and two packets of each other
+    share_bound = QUANTUM_MIN + 2 * 64;
+    for (int a = 1; a < slice_count; a++)
+      for (int b = 1; b < slice_count; b++)
+        if (a != 5 && b != 5 && share_bytes[a] - share_bytes[b] > share_bound)
+          fail($sformatf("slice %0d sent %0d bytes more than slice %0d", a, share_bytes[a] - share_bytes[b], b));
+    stop_all_traffic();
+    wait_cycles(50);
+  endtask
+
+  // Run selection
+
+  task automatic finish_run();
+    errors += passthrough_errors + axi_errors;
+    $display("FIGURE cycles %0d", edge_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  localparam int WATCHDOG_CYCLES = 20000;
+
+  initial begin
+    wait_cycles(WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  initial begin
+    for (int s = 0; s < slice_count; s++) begin
+      mac_id[s] = -1;
+      mac_index[s] = 0;
+      mac_abandon[s] = 1'b0;
+      generator_on[s] = 1'b0;
+      slice_cells[s] = 0;
+      sent_count[s] = 0;
+      drop_count[s] = 0;
+      error_count[s] = 0;
+      share_bytes[s] = 0;
+      last_first_word[s] = -1;
+      for (int q = 0; q < queue_count; q++)
+        queue_cells[s][q] = 0;
+    end
+    for (int u = 0; u < uplink_count; u++) begin
+      up_id[u] = -1;
+      up_index[u] = 0;
+      credit_pulses[u] = 0;
+      credit_used[u] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    note("start");
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "credits": run_credits();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "config": run_config();
+      "shaping": run_shaping();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note("done");
+    finish_run();
+  end
+
+endmodule
