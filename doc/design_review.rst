@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who
-worked concrete cases through it. The table keeps each finding, the fix that the plan and
+The plan was reviewed before design work by working concrete cases through it, and
+again after a first revision. The table keeps each finding, the fix that the plan and
 the design now carry, and the testbench run or flow run that covers it. Runs are named
 as ``slice:NAME`` for the slice testbench, ``top:NAME`` for the top testbench and
 ``model:NAME`` for a case of the model comparison. Their results are in the run records.
@@ -161,3 +161,30 @@ Findings of the second review
        bus. At power-up the core reset is held for eight cycles with ``pt_in_valid``
        known.
      - ``slice:reset``, ``top:core_reset``
+
+Later findings
+--------------
+
+These were found while the design was built and tested, by the reference model or by a
+testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - medium
+     - Four backlogged slices with ``SLICE_QUANTUM`` of 20,000, 10,000, 10,000 and
+       10,000 bytes get equal shares in the reference model. One slice can fill only
+       one uplink, so when the light slices have spent their quanta the free uplink
+       starts a new round at once, and the heavy quantum never shows. Weights hold only
+       when two or more slices share the larger quantum.
+     - Open. Holding the second uplink idle until the heavy visit ends would keep the
+       weights but lose throughput, so the rule is kept for now and the limitation is
+       stated here.
+     - ``model`` share tests of the uplink arbiter

@@ -227,8 +227,13 @@ and is not given another packet meanwhile.
 
 The fabric must have at least 288 words of buffer on each uplink plus its credit round
 trip, and return all of it as credits after each core reset. It must send no credit
-before it has sampled ``up_link_ready`` high. ``up_link_ready`` is low while the core
-domain is in reset and goes high in the first cycle in which the credit counters count.
+before it has sampled ``up_link_ready`` high. ``up_link_ready`` is low from the cycle
+after ``core_rst_n`` is sampled low, and rises two cycles after it is sampled high, in
+the first cycle in which the credit counters count.
+
+The credit round trip *R* is the number of cycles from a cycle in which a word is on
+``up_`` to the cycle in which the fabric raises ``up_credit`` for it, plus 6 cycles in
+the top. With 288 + *R* words of credit, an uplink never waits for credits.
 
 Latency
 -------
@@ -309,6 +314,10 @@ Top registers:
      - 0
      - Credits held by uplink *u*, 12 bits
 
+Only the addresses in this table are mapped. Any other address below ``0x8000`` (for
+example ``0x0020`` to ``0x003C``, after the eight ``SLICE_QUANTUM`` registers) answers
+``SLVERR`` and changes nothing, and a refused read returns 0.
+
 Slice registers, at offsets from the slice's base:
 
 .. list-table::
@@ -363,7 +372,8 @@ Slice registers, at offsets from the slice's base:
      - Cells in the free lists, reserved cells excluded
 
 The counters wrap at 2^32. ``QUEUE_CELLS`` counts the cells of packets admitted to the
-queue and not yet offered.
+queue and not yet chosen by the scheduler. A chosen packet waits in the offer register
+or in the one decision behind it.
 
 Scheduling
 ----------
@@ -395,8 +405,12 @@ A core reset alone:
 - does not touch the egress buses: ``pt_out`` keeps following ``pt_in`` two cycles per
   slice through the reset, so ``pt_in_valid`` must be known from power-up, and the core
   reset must be held at least eight cycles at power-up,
-- makes the AXI slave answer any access it had accepted with ``SLVERR``, and accept
-  nothing until the core domain has finished initializing.
+- makes the AXI slave answer any access it had accepted and not yet answered with
+  ``SLVERR``. The slave sees the core reset through a register of its own, so
+  ``awready``, ``wready`` and ``arready`` are low in every AXI cycle that begins at or
+  after the second core edge after ``core_rst_n`` is sampled low, until the core domain
+  has finished initializing. An access accepted in the AXI cycle under way at that edge
+  is answered with ``SLVERR``.
 
 No ready output is high in a cycle in which the logic behind it is in reset: each is
 gated by the reset itself. An access in the first cycle after a reset ends waits until

@@ -31,6 +31,44 @@ Levels
      - Uplink arbiter, uplink multiplexers and credits, AXI4-Lite slave, configuration
        bus, reset synchronizers
 
+Classes per port
+~~~~~~~~~~~~~~~~
+
+``CLASSES`` sets the number of traffic classes per port, from 4 to 8. It does not change
+throughput, because the scheduler makes one decision every two cycles whatever the number
+of queues. It does set the slice's size, since every queue keeps its head, next and tail
+packets and its counts in flops. The first synthesis of the slice at eight classes gave
+66,744 cells, far above the planned 23,000. The counts below compare the values of
+``CLASSES`` with the same Yosys script, before technology mapping, and with the ORFS
+synthesis of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLASSES``
+     - Queues
+     - Generic cells
+     - ASAP7 cells
+   * - 8
+     - 64
+     - 50,118
+     - 66,744
+   * - 6
+     - 48
+     - 40,224
+     - not run
+   * - 5
+     - 40
+     - 35,270
+     - not run
+   * - 4
+     - 32
+     - 30,791
+     - 41,180
+
+``CLASSES`` is therefore 4, the value that comes nearest 23,000 cells a slice. It also
+keeps the slice below the specification's ceiling of 46,000 cells.
+
 Sizes and margins
 -----------------
 
@@ -375,15 +413,21 @@ before, its read-out will be free when the packet's first word comes, and its ma
 bucket holds a positive number of tokens. An uplink is *free* when its current packet
 ends before a packet taken now would start.
 
-The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (17 bits), a
+The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits), a
 flag saying that its visit is in progress and a flag saying that it has had its quantum
-in this round. A ready slice *can go* if its visit is in progress and ``Ds`` covers its
-offered length, or if its visit is not in progress and it has not had its quantum in this
-round (a new visit, which adds ``Qs``). Among the slices that can go, those whose min
-bucket holds a positive number of tokens come first, and within each group the first in
-round-robin order after the slice taken last is chosen. When no ready slice can go, a
-new round begins: visits whose deficit no longer covers their offer end, slices with no
-offer lose their deficit, and every slice may have its quantum again.
+in this round. A ready slice *can go* if ``Ds`` covers its offered length (its visit
+goes on), or if it has not had its quantum in this round (a new visit, which adds ``Qs``
+to ``Ds``). A visit carried over from an earlier round therefore still gets this round's
+quantum once ``Ds`` no longer covers the offer, and ``Ds + Qs`` fits 16 bits. Among the
+slices that can go, those whose min bucket holds a positive number of tokens come first,
+and within each group the first in round-robin order after the slice chosen last is
+chosen. One pointer serves both uplinks.
+
+When an uplink is free and some slice is ready but none can go, a new round begins in
+that cycle: slices with no offer lose their deficit, every slice may have its quantum
+again, and a packet is chosen in the same cycle. A slice that is held, or was taken in
+the cycle before, still shows the packet already charged, and the round leaves its
+deficit alone.
 
 A slice whose visit is interrupted, because its read-out is busy, its max bucket is
 empty or the other uplink was chosen, keeps its deficit and resumes its visit without a
@@ -396,8 +440,13 @@ uplink keeps the packet and waits for its credits, the slice is held for it, and
 uplink is given no other packet meanwhile.
 
 Each token bucket holds a signed count in 1/1,024 byte. In every cycle it gains its
-rate, up to its burst, and each packet taken from the slice subtracts the packet's length
-from both of its buckets. After a core reset, each bucket holds its burst.
+rate but never holds more than its burst. A packet subtracts its length from each of its
+slice's buckets that holds a positive count in the cycle of the take. A bucket at zero or
+below is not charged, so it never falls below minus one packet. Over *W* cycles a slice
+therefore takes at most ``rate * W / 1024`` bytes plus its burst and one packet, and a
+backlogged slice that the arbiter never leaves waiting at a full bucket takes at least
+``rate * W / 1024`` bytes less its burst and one packet. After a core reset, each bucket
+holds its burst.
 
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,14 +31,14 @@ class UplinkArbiter:
         self.min_tokens = [burst * TOKEN_SCALE for burst in self.min_burst]
         self.max_tokens = [burst * TOKEN_SCALE for burst in self.max_burst]
         self.deficit = [0] * SLICES
-        self.visit = [False] * SLICES
         self.had_quantum = [False] * SLICES
-        self.last_taken = SLICES - 1
+        self.last_chosen = SLICES - 1
         self.readout_free = [0] * SLICES
         self.taken_cycle = [None] * SLICES
         self.credits = [0] * UPLINKS
         self.uplink_free = [0] * UPLINKS
         self.waiting = [None] * UPLINKS
+        self.charges = []
         self.rounds = 0
 
     def set_quantum(self, slice_index, value):
@@ -57,20 +57,22 @@ class UplinkArbiter:
                 getattr(self, name)[slice_index] = value
         return False
 
+    def held(self, index):
+        return any(w is not None and w.slice_index == index for w in self.waiting)
+
     def ready(self, cycle, offers, index):
         return (offers[index] is not None
                 and self.taken_cycle[index] != cycle - 1
                 and self.readout_free[index] <= cycle
                 and self.max_tokens[index] > 0
-                and not any(w is not None and w.slice_index == index for w in self.waiting))
+                and not self.held(index))
 
     def can_go(self, offers, index):
-        if self.visit[index]:
-            return self.deficit[index] >= offers[index]
-        return not self.had_quantum[index]
+        """Go on while the deficit covers the offer, or start a new visit with this round's quantum."""
+        return self.deficit[index] >= offers[index] or not self.had_quantum[index]
 
     def order(self):
-        return [(self.last_taken + step) % SLICES for step in range(1, SLICES + 1)]
+        return [(self.last_chosen + step) % SLICES for step in range(1, SLICES + 1)]
 
     def commit(self, cycle, slice_index, length, uplink):
         words = words_of(length)
@@ -78,21 +80,25 @@ class UplinkArbiter:
         self.uplink_free[uplink] = cycle + words
         self.readout_free[slice_index] = cycle + words
         self.taken_cycle[slice_index] = cycle
-        self.min_tokens[slice_index] -= length * TOKEN_SCALE
-        self.max_tokens[slice_index] -= length * TOKEN_SCALE
-        self.last_taken = slice_index
+        self.charges.append((slice_index, length))
 
     def step(self, cycle, offers, credit_returns=(False, False)):
         """Advance one cycle. offers[s] is the offered length or None.
         Return (slice, uplink) of the take raised in this cycle, or None."""
+        self.charges = []
         take = self.arbitrate(cycle, offers)
 
-        # Refill the buckets
+        # Gain the rate up to the burst, and charge a taken packet to each bucket that holds tokens
+        costs = [0] * SLICES
+        for index, length in self.charges:
+            costs[index] = length * TOKEN_SCALE
         for index in range(SLICES):
+            min_cost = costs[index] if self.min_tokens[index] > 0 else 0
+            max_cost = costs[index] if self.max_tokens[index] > 0 else 0
             self.min_tokens[index] = min(self.min_tokens[index] + self.min_rate[index],
-                                         self.min_burst[index] * TOKEN_SCALE)
+                                         self.min_burst[index] * TOKEN_SCALE) - min_cost
             self.max_tokens[index] = min(self.max_tokens[index] + self.max_rate[index],
-                                         self.max_burst[index] * TOKEN_SCALE)
+                                         self.max_burst[index] * TOKEN_SCALE) - max_cost
 
         # Count returned credits after the start was judged
         for uplink in range(UPLINKS):
@@ -119,30 +125,29 @@ class UplinkArbiter:
         if not ready:
             return None
 
-        # Begin a new round when no ready slice can go
+        # Begin a new round when no ready slice can go, and choose in the same cycle. A slice taken in
+        # the cycle before, or held, still shows the packet already charged, so the round leaves it alone.
         going = [s for s in ready if self.can_go(offers, s)]
         if not going:
             self.rounds += 1
             for index in range(SLICES):
-                if offers[index] is None:
+                settled = self.taken_cycle[index] != cycle - 1 and not self.held(index)
+                if settled and offers[index] is None:
                     self.deficit[index] = 0
-                    self.visit[index] = False
-                elif self.visit[index] and self.deficit[index] < offers[index]:
-                    self.visit[index] = False
                 self.had_quantum[index] = False
-            going = [s for s in ready if self.can_go(offers, s)]
+            going = ready
 
-        # Choose, min profile first
+        # Choose after the slice chosen last, min profile first
         order = self.order()
         preferred = [s for s in order if s in going and self.min_tokens[s] > 0]
         others = [s for s in order if s in going and self.min_tokens[s] <= 0]
         chosen = (preferred + others)[0]
         length = offers[chosen]
-        if not self.visit[chosen]:
+        if self.deficit[chosen] < length:
             self.deficit[chosen] += self.slice_quantum[chosen]
-            self.visit[chosen] = True
             self.had_quantum[chosen] = True
         self.deficit[chosen] -= length
+        self.last_chosen = chosen
 
         # Give it an uplink, or hold it there until the credits come
         uplink = free[0]
@@ -150,7 +155,6 @@ class UplinkArbiter:
             self.commit(cycle, chosen, length, uplink)
             return chosen, uplink
         self.waiting[uplink] = Waiting(chosen, length)
-        self.last_taken = chosen
         return None
 
 

@@ -1,6 +1,6 @@
 // Ingress buffer slice
 module ibuf_slice #(
-  parameter  int CLASSES = 8,
+  parameter  int CLASSES = 4,
   localparam int QUEUES = 8 * CLASSES,
   localparam int QBITS = $clog2(QUEUES)
 ) (

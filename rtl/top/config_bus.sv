@@ -37,6 +37,7 @@ module config_bus (
   localparam logic [15:0] QUANTUM_MAX = 16'd56320;
 
   logic [7:0]  init_count;
+  logic        ready_q;
   logic        start;
   logic        top_access;
   logic        slice_access;
@@ -67,12 +68,17 @@ module config_bus (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       init_count <= 8'd0;
-      core_ready <= 1'b0;
-    end else if (!core_ready) begin
+      ready_q <= 1'b0;
+    end else if (!ready_q) begin
       init_count <= init_count + 8'd1;
-      core_ready <= init_count == READY_CYCLES - 8'd1;
+      ready_q <= init_count == READY_CYCLES - 8'd1;
     end
   end
+
+  // Gate the ready level by the reset itself
+  // The AXI domain registers this level, so it must fall with the synchronized reset and not one
+  // cycle later, for the AXI readies to be low in every AXI cycle that starts in the reset.
+  assign core_ready = ready_q & reset_n;
 
   // Accept a request once the last one is finished
   assign core_busy = waiting_q | acknowledge;

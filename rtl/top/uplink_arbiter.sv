@@ -29,12 +29,15 @@ module uplink_arbiter (
   logic            chosen_uplink;
   logic [11:0]     chosen_credits;
   logic [7:0]      ready;
+  logic [7:0]      had_quantum;
+  logic [7:0]      covers;
+  logic [7:0]      can_go_now;
   logic [7:0]      can_go;
   logic [7:0]      enough;
   logic [7:0]      min_positive;
   logic [7:0]      max_positive;
   logic [7:0]      preferred;
-  logic [7:0]      from_last;
+  logic [7:0]      after_last;
   logic [7:0]      pick;
   logic            grant;
   logic            give;
@@ -47,16 +50,21 @@ module uplink_arbiter (
   logic            take_uplink_next;
   logic [7:0]      settled;
 
-  logic [1:0][7:0] last_q;
+  logic [7:0]      last_q;
   logic [1:0]      hold_ready_q;
+
+  // Positions above any that is set
+  function automatic logic [7:0] above(input logic [7:0] position);
+    logic [7:0] upper;
+    upper[0] = 1'b0;
+    for (int i = 1; i < 8; i++)
+      upper[i] = upper[i-1] | position[i-1];
+    return upper;
+  endfunction
 
   // Lowest request
   function automatic logic [7:0] lowest(input logic [7:0] request);
-    logic [7:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < 8; i++)
-      below[i] = below[i-1] | request[i-1];
-    return request & ~below;
+    return request & ~above(request);
   endfunction
 
   // First request in round-robin order
@@ -84,23 +92,22 @@ module uplink_arbiter (
   assign release_uplink = !releasing[0];
   assign release_take = {8{release_any}} & held & (release_uplink ? slice_uplink : ~slice_uplink);
 
-  // Pick from the slice that the uplink took last, min profile first
-  // Starting at that slice, not after it, lets a visit go on until its deficit runs out, so that the
-  // quanta set the shares. An uplink is free exactly when the slice streaming on it is, so the visit
-  // costs no cycle.
-  always_comb begin
-    logic [7:0] last;
-    last = last_q[chosen_uplink];
-    from_last[0] = last[0];
-    for (int i = 1; i < 8; i++)
-      from_last[i] = (last & ~(8'hFE << i)) != 8'd0;
-  end
+  // Find the slices that can go, and begin a new round when an uplink waits and none can
+  // A slice goes on with its visit while its deficit covers the offer, and starts a new visit when it
+  // has not had its quantum in this round. After a new round every ready slice can go, so the round
+  // costs no cycle. Rounds begin only when there is a choice to make, because a round in a cycle in
+  // which every slice is busy would give the quanta again before the visits have used them.
+  assign can_go_now = ready & (covers | ~had_quantum);
+  assign new_round = grant & (ready != 8'd0) & (can_go_now == 8'd0);
+  assign can_go = new_round ? ready : can_go_now;
+
+  // Pick after the slice chosen last, min profile first
+  assign after_last = above(last_q);
 
   assign preferred = can_go & min_positive;
-  assign pick = preferred != 8'd0 ? first_from(preferred, from_last) : first_from(can_go, from_last);
+  assign pick = preferred != 8'd0 ? first_from(preferred, after_last) : first_from(can_go, after_last);
   assign grant = (uplink_free != 2'b00) & !release_any;
   assign give = grant & (can_go != 8'd0);
-  assign new_round = can_go == 8'd0;
 
   // Take at once with enough credits, else hold the uplink
   assign take_next = (pick & enough & {8{grant}}) | release_take;
@@ -130,16 +137,16 @@ module uplink_arbiter (
       start_words = start_words | ({9{take[s]}} & words[s]);
   end
 
+  // Remember the slice chosen last
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      last_q <= 8'h80;
+    else if (give)
+      last_q <= pick;
+  end
+
   for (genvar u = 0; u < 2; u++) begin : gen_uplink
     logic [13:0] held_length;
-
-    // Remember the slice taken last on this uplink
-    always_ff @(posedge clock) begin
-      if (!reset_n)
-        last_q[u] <= 8'd1;
-      else if (give & chosen_uplink == 1'(u))
-        last_q[u] <= pick;
-    end
 
     // Compare the held packet with the credits a cycle ahead
     // Credits only grow while the uplink is held, so the registered result is never too early.
@@ -160,9 +167,6 @@ module uplink_arbiter (
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
     logic [15:0] deficit;
-    logic [15:0] with_quantum;
-    logic        had_quantum;
-    logic        covers;
     logic        charge;
     logic        forfeit;
     logic        deficit_clock;
@@ -170,27 +174,24 @@ module uplink_arbiter (
     logic        free;
     logic        uplink;
     logic        held_q;
-    logic        given;
-    logic [13:0] given_length;
 
     // Count the offer's words
     assign words[s] = offer_length[s][13:5] + {8'd0, offer_length[s][4:0] != 5'd0};
 
-    // Go on the deficit, or on this round's quantum
-    // The quantum is added only once the deficit runs short of the offer, so the deficit stays below
-    // 9,216 + 56,320 and fits 16 bits.
-    assign covers = deficit >= {2'd0, offer_length[s]};
-    assign can_go[s] = ready[s] & (covers | !had_quantum);
+    // Add the quantum only once the deficit runs short of the offer
+    // The deficit is then below the offer, so deficit plus quantum stays below 9,216 + 56,320 and fits
+    // 16 bits.
+    assign covers[s] = deficit >= {2'd0, offer_length[s]};
 
     // Check the credits of the chosen uplink
     // Compare credits times 32 with the length, which gives the rounded-up word count without an adder.
     assign enough[s] = {chosen_credits, 5'd0} >= {3'd0, offer_length[s]};
 
     // Charge the deficit, or clear it when a new round finds no offer
-    // Just after a take, or while held, the offer is the packet already charged, so it is left alone.
+    // Just after a take, or while held, the offer is the packet already charged, so a new round
+    // leaves the slice alone.
     assign charge = grant & pick[s];
     assign forfeit = new_round & settled[s] & !offer_valid[s];
-    assign with_quantum = deficit + slice_quantum[s];
 
     ibuf_clock_gate deficit_gate (
       .clock       (clock),
@@ -202,22 +203,22 @@ module uplink_arbiter (
     always_ff @(posedge deficit_clock) begin
       if (!reset_n)
         deficit <= 16'd0;
-      else if (forfeit)
+      else if (!charge)
         deficit <= 16'd0;
-      else if (covers)
+      else if (covers[s])
         deficit <= deficit - {2'd0, offer_length[s]};
       else
-        deficit <= with_quantum - {2'd0, offer_length[s]};
+        deficit <= deficit + slice_quantum[s] - {2'd0, offer_length[s]};
     end
 
     // Mark the quantum taken, and free it again at a new round
     always_ff @(posedge clock) begin
       if (!reset_n)
-        had_quantum <= 1'b0;
-      else if (charge & !covers)
-        had_quantum <= 1'b1;
+        had_quantum[s] <= 1'b0;
+      else if (charge & !covers[s])
+        had_quantum[s] <= 1'b1;
       else if (new_round)
-        had_quantum <= 1'b0;
+        had_quantum[s] <= 1'b0;
     end
 
     // Hold the packet on its uplink until the credits are in
@@ -262,25 +263,14 @@ module uplink_arbiter (
     assign slice_uplink[s] = uplink;
     assign held[s] = held_q;
 
-    // Charge both buckets in the cycle after the pick, from registers
-    always_ff @(posedge clock) begin
-      if (!reset_n)
-        given <= 1'b0;
-      else
-        given <= charge;
-    end
-
-    always_ff @(posedge clock) begin
-      given_length <= offer_length[s];
-    end
-
+    // Charge both buckets at the take, while the offer still shows the taken packet
     token_bucket min_bucket (
       .clock    (clock),
       .reset_n  (reset_n),
       .rate     (min_rate[s]),
       .burst    (min_burst[s]),
-      .charge   (given),
-      .length   (given_length),
+      .charge   (take[s]),
+      .length   (offer_length[s]),
       .positive (min_positive[s])
     );
 
@@ -289,8 +279,8 @@ module uplink_arbiter (
       .reset_n  (reset_n),
       .rate     (max_rate[s]),
       .burst    (max_burst[s]),
-      .charge   (given),
-      .length   (given_length),
+      .charge   (take[s]),
+      .length   (offer_length[s]),
       .positive (max_positive[s])
     );
   end

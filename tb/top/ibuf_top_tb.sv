@@ -8,9 +8,11 @@ module ibuf_top_tb;
   // Inputs change this long after a clock edge, away from every sampling edge
   localparam realtime DRIVE_DELAY = 0.1;
 
-  // Fabric round trip: a word's credit reaches the top FABRIC_DELAY + 6 cycles after its take
+  // Credit round trip: the fabric model raises up_credit FABRIC_DELAY + 1 cycles after the word is on up_,
+  // and the top adds six cycles (the take is judged a cycle before it is raised, the word is on up_ four
+  // cycles after the take, and a credit pulse counts two cycles after it)
   localparam int FABRIC_DELAY = 10;
-  localparam int ROUND_TRIP = FABRIC_DELAY + 6;
+  localparam int ROUND_TRIP = FABRIC_DELAY + 1 + 6;
   localparam int LARGE_POOL = 1024;
 
   // Packet length mixes
@@ -305,6 +307,7 @@ module ibuf_top_tb;
   int up_id [UPLINKS];
   int up_index [UPLINKS];
   longint credit_pulses [UPLINKS];
+  longint words_on [UPLINKS];
   longint credit_used [UPLINKS];
   longint pulse_history [UPLINKS][64];
   longint credit_restart = -1000;
@@ -315,6 +318,14 @@ module ibuf_top_tb;
   longint share_start = NEVER;
   longint share_end = NEVER;
   longint share_bytes [SLICES];
+
+  // Order of the slices' packets on the uplinks
+  bit check_rotation = 1'b0;
+  int last_started = -1;
+  int rotation_breaks = 0;
+
+  // Packets cut on an uplink by a core reset
+  int cut_packets = 0;
 
   // Latency trials
   int worst_latency = 0;
@@ -657,6 +668,13 @@ module ibuf_top_tb;
     last_first_word[packets[id].slice] = cycle;
     if (packets[id].take_cycle >= share_start && packets[id].take_cycle < share_end)
       share_bytes[packets[id].slice] += packets[id].length;
+    if (count_idle && packets[id].length == LARGEST_PACKET)
+      jumbo_starts++;
+    if (check_rotation) begin
+      if (last_started >= 0 && packets[id].slice != (last_started + 1) % SLICES)
+        rotation_breaks++;
+      last_started = packets[id].slice;
+    end
     if (packets[id].trial) begin
       latency = int'(cycle - packets[id].accept_cycle);
       trials_seen++;
@@ -709,15 +727,17 @@ module ibuf_top_tb;
       if (data != '0 || sop || eop || bytes != 0 || slice != 0 || port != 0 || class_field != 0 || error)
         fail($sformatf("uplink %0d: outputs not zero while up_valid is low", u));
       if (up_id[u] != -1) begin
-        if (up_id[u] >= 0 && in_core_reset(edge_count))
+        if (up_id[u] >= 0 && in_core_reset(edge_count)) begin
           packets[up_id[u]].state = LOST;
-        else if (up_id[u] >= 0)
+          cut_packets++;
+        end else if (up_id[u] >= 0)
           fail($sformatf("uplink %0d: packet %0d stopped after %0d words", u, up_id[u], up_index[u]));
         up_id[u] = -1;
       end
       return;
     end
     uplink_words++;
+    words_on[u]++;
 
     // Start of a packet
     if (sop) begin
@@ -790,32 +810,40 @@ module ibuf_top_tb;
     return edge_index >= first && (release_edge == NEVER || edge_index <= release_edge + last_from_release);
   endfunction
 
-  // The core domain is in reset at edges low+2 to high+1, the slices one edge later, and the slices
-  // then initialize for 128 cycles. The AXI readies follow the core's ready level, which is one
-  // register behind the synchronizer. AXI-domain limits count two core edges per AXI edge.
+  // Edges count core cycles, and a check at edge e judges cycle e-1. A pin sampled low at edge low gives a
+  // synchronized reset that is low in cycles low+1 to high, where high is the edge that samples the pin high.
+  // The core logic is reset at edges low+2 to high+1, the slices one edge later, and the slices then
+  // initialize for 128 cycles. The AXI slave sees the core reset through a register of its own, so its
+  // readies are low in every AXI cycle that begins at edge low+2 or later, until initialization ends.
   function automatic void check_reset_rules();
-    bit core_reset_active;
-    core_reset_active = between(edge_count, core_low_edge + 3, 3 + INIT_CYCLES, core_high_edge);
-    if (core_reset_active && mac_ready != 8'h00)
+    bit slices_closed;
+    bit axi_closed;
+    slices_closed = between(edge_count, core_low_edge + 3, 3 + INIT_CYCLES, core_high_edge);
+    axi_closed = between(edge_count, core_low_edge + 4, 3 + INIT_CYCLES, core_high_edge);
+    if (slices_closed && mac_ready != 8'h00)
       fail($sformatf("mac_ready %b high in core reset or initialization", mac_ready));
-    if (between(edge_count, core_low_edge + 3, 2, core_high_edge)) begin
-      if (up_link_ready)
-        fail("up_link_ready high in core reset");
-      if (up_valid != 2'b00)
-        fail("up_valid high in core reset");
-    end
-    if (link_was_ready && !up_link_ready && !between(edge_count, core_low_edge, 2, core_high_edge))
-      fail("up_link_ready fell outside a core reset");
+
+    // up_link_ready follows the synchronized reset on both edges, and only it
+    if (between(edge_count, core_low_edge + 2, 2, core_high_edge) && up_link_ready)
+      fail("up_link_ready high in core reset");
+    if (edge_count == core_low_edge + 1 && link_was_ready && !up_link_ready && edge_count > 4)
+      fail("up_link_ready fell before the core reset passed its synchronizer");
+    if (link_was_ready && !up_link_ready && edge_count != core_low_edge + 2 && edge_count > 4)
+      fail("up_link_ready fell other than with the synchronized core reset");
+    if (core_low_edge > 0 && edge_count == core_high_edge + 3 && !up_link_ready)
+      fail("up_link_ready not high two cycles after the core reset pin was sampled high");
+    if (between(edge_count, core_low_edge + 3, 2, core_high_edge) && up_valid != 2'b00)
+      fail("up_valid high in core reset");
     link_was_ready = up_link_ready;
 
     // Sample the AXI outputs only at AXI edges
     if (axi_clk) begin
-      if (core_reset_active && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("AXI ready high while the core domain is in reset or initializing");
+      if (axi_closed && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high in an AXI cycle that began in core reset or initialization");
       if (between(edge_count, axi_low_edge + 4, 2, axi_high_edge)
           && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail("AXI ready high in AXI reset");
-      if (between(edge_count, axi_low_edge + 6, 4, axi_high_edge) && (s_axi_bvalid || s_axi_rvalid))
+      if (between(edge_count, axi_low_edge + 4, 4, axi_high_edge) && (s_axi_bvalid || s_axi_rvalid))
         fail("AXI response valid in AXI reset");
     end
   endfunction
@@ -826,6 +854,7 @@ module ibuf_top_tb;
       for (int u = 0; u < uplink_count; u++) begin
         credit_pulses[u] = 0;
         credit_used[u] = 0;
+        words_on[u] = 0;
       end
       credit_restart = edge_count;
       for (int s = 0; s < slice_count; s++) begin
@@ -866,11 +895,25 @@ module ibuf_top_tb;
       fail($sformatf("slice %0d shows on both uplinks", up_slice[2:0]));
   endfunction
 
+  // Count the idle cycles of each uplink that the arbiter's one take per cycle does not explain
+  bit count_idle = 1'b0;
+  longint idle_cycles [UPLINKS];
+  longint jumbo_starts = 0;
+
+  function automatic void count_idle_cycles();
+    if (!count_idle)
+      return;
+    for (int u = 0; u < uplink_count; u++)
+      if (!up_valid[u] && !(up_valid[1 - u] && up_sop[1 - u]))
+        idle_cycles[u]++;
+  endfunction
+
   always @(posedge core_clk) begin
     longint cycle;
     cycle = edge_count - 1;
     track_resets();
     check_reset_rules();
+    count_idle_cycles();
     record_credits(cycle);
     for (int u = 0; u < uplink_count; u++)
       watch_uplink(u, cycle);
@@ -1099,7 +1142,7 @@ module ibuf_top_tb;
       end else begin
         return 1'b0;
       end
-    end else if (address < MIN_RATE) begin
+    end else if (address < SLICE_QUANTUM + 4 * SLICES) begin
       value = top_register[int'(address)];
       low = QUANTUM_MIN;
       high = QUANTUM_MAX;
@@ -1291,16 +1334,38 @@ module ibuf_top_tb;
   // Common steps
 
 
+  // Every output of the design, to show that a reset pin reaches none of them before a clock edge
+  function automatic logic [1699:0] outputs_now();
+    return {scan_out, mac_ready, up_valid, up_data, up_sop, up_eop, up_bytes, up_slice, up_port, up_class,
+            up_error, up_link_ready, pt_out_valid, pt_out_data, s_axi_awready, s_axi_wready, s_axi_bvalid,
+            s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+  endfunction
+
+  // Change a reset pin between clock edges, and check that no output moves with it
+  task automatic drive_reset_pin(bit core, bit level);
+    logic [1699:0] earlier;
+    earlier = outputs_now();
+    if (core)
+      core_rst_n = level;
+    else
+      axi_rst_n = level;
+    #(0.05);
+    if (outputs_now() !== earlier)
+      fail($sformatf("an output changed with the %s reset pin, before any clock edge", core ? "core" : "AXI"));
+  endtask
+
   task automatic start_up();
     logic [31:0] data;
     logic [1:0] response;
     bit done;
     int waited;
     reset_register_model();
-    wait_cycles(RESET_CYCLES + 2);
+
+    // Hold both resets for RESET_CYCLES of the slower clock
+    wait_cycles(2 * RESET_CYCLES + 2);
     #(0.37);
-    axi_rst_n = 1'b1;
-    core_rst_n = 1'b1;
+    drive_reset_pin(1'b0, 1'b1);
+    drive_reset_pin(1'b1, 1'b1);
 
     // Wait for the slices to rebuild their free lists
     waited = 0;
@@ -1328,21 +1393,21 @@ module ibuf_top_tb;
   task automatic pulse_core_reset(int cycles);
     @(posedge core_clk);
     #(0.37);
-    core_rst_n = 1'b0;
+    drive_reset_pin(1'b1, 1'b0);
     note("core reset asserted");
     wait_cycles(cycles);
     #(0.41);
-    core_rst_n = 1'b1;
+    drive_reset_pin(1'b1, 1'b1);
     note("core reset released");
   endtask
 
   task automatic pulse_axi_reset(int axi_cycles);
     @(posedge axi_clk);
     #(0.53);
-    axi_rst_n = 1'b0;
+    drive_reset_pin(1'b0, 1'b0);
     repeat (axi_cycles) @(posedge axi_clk);
     #(0.29);
-    axi_rst_n = 1'b1;
+    drive_reset_pin(1'b0, 1'b1);
   endtask
 
   // Wait until every packet has left and the uplinks are quiet, then count what is left as dropped
@@ -1416,13 +1481,19 @@ module ibuf_top_tb;
       start_traffic(s, 100, MIX_SMALL);
     wait_cycles(300);
 
+    // With every slice backlogged and ready, and no min profile, each take is of the slice after the one
+    // chosen last
     window = 2000;
     start_edge = edge_count;
     start_words = uplink_words;
     note("steady window starts");
+    check_rotation = 1'b1;
     wait_cycles(int'(window));
+    check_rotation = 1'b0;
     rate = real'(uplink_words - start_words) / real'(window);
     note($sformatf("%0d words in %0d cycles", uplink_words - start_words, window));
+    if (rotation_breaks != 0)
+      fail($sformatf("%0d packets in the window did not follow round-robin order over the slices", rotation_breaks));
     $display("FIGURE uplink_words_per_cycle %.4f", rate);
     $display("FIGURE window_start_ns %.1f", start_edge * period_ns);
     $display("FIGURE window_end_ns %.1f", edge_count * period_ns);
@@ -1530,6 +1601,47 @@ module ibuf_top_tb;
   localparam int LARGE_WAIT_BOUND = LATENCY_BOUND + (SLICES - 1) * (LARGEST_WORDS + 2) / 2 + LARGEST_WORDS
                                     + ROUND_TRIP;
 
+  // Saturate both uplinks with 9,216-byte packets among small ones. With a pool of 288 + R words no packet
+  // waits for credits, so an uplink is idle only in a cycle in which the other one starts a packet (the
+  // arbiter takes one packet per cycle, so two uplinks that free together start a cycle apart).
+  task automatic run_jumbo_saturation();
+    longint start_words;
+    longint window;
+    real rate;
+    note("9,216-byte packets from three slices among small ones, both uplinks saturated");
+    for (int s = 0; s < 4; s++)
+      start_traffic(s, 25, MIX_SMALL);
+    for (int s = 4; s < 7; s++)
+      start_traffic(s, 200, MIX_JUMBO);
+    start_traffic(7, 25, MIX_MIXED);
+    wait_cycles(300);
+
+    // The fabric has returned its whole pool before the window: all it owes is in flight
+    for (int u = 0; u < uplink_count; u++)
+      if (credit_pool + words_on[u] - credit_pulses[u] > FABRIC_DELAY + 2)
+        fail($sformatf("fabric of uplink %0d still owes %0d credits", u, credit_pool + words_on[u] - credit_pulses[u]));
+
+    window = 1500;
+    start_words = uplink_words;
+    jumbo_starts = 0;
+    for (int u = 0; u < uplink_count; u++)
+      idle_cycles[u] = 0;
+    count_idle = 1'b1;
+    wait_cycles(int'(window));
+    count_idle = 1'b0;
+    rate = real'(uplink_words - start_words) / real'(window);
+    note($sformatf("%0d words and %0d packets of 9,216 bytes in %0d cycles, %0d and %0d idle cycles unexplained",
+                   uplink_words - start_words, jumbo_starts, window, idle_cycles[0], idle_cycles[1]));
+    $display("FIGURE credits_uplink_words_per_cycle %.4f", rate);
+    if (jumbo_starts < 4)
+      fail($sformatf("only %0d packets of 9,216 bytes started in the window", jumbo_starts));
+    for (int u = 0; u < uplink_count; u++)
+      if (idle_cycles[u] != 0)
+        fail($sformatf("uplink %0d idle in %0d cycles with a pool of 288 + R words", u, idle_cycles[u]));
+    stop_all_traffic();
+    drain(6000);
+  endtask
+
   task automatic run_credits();
     int large_ids [$];
     int id;
@@ -1555,6 +1667,7 @@ module ibuf_top_tb;
     stop_all_traffic();
     note("traffic stopped");
     drain(6000);
+    run_jumbo_saturation();
 
     worst = 0;
     foreach (large_ids[k]) begin
@@ -1574,8 +1687,55 @@ module ibuf_top_tb;
     check_credit_counters();
   endtask
 
+  // With the AXI port idle, a core reset closes the AXI readies from the first AXI cycle that begins at or
+  // after the second core edge after the pin is sampled low, and not before. Phase 1 lowers the pin one
+  // core cycle later than phase 0, so the two phases put that edge on and off an AXI edge.
+  task automatic check_core_reset_edges(int phase);
+    longint edge_seen;
+    bit open;
+    int waited;
+    @(posedge axi_clk);
+    if (phase != 0)
+      @(posedge core_clk);
+    #(0.37);
+    drive_reset_pin(1'b1, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      @(posedge axi_clk);
+      edge_seen = edge_count;
+      #(0.05);
+      open = s_axi_awready && s_axi_wready && s_axi_arready;
+      if (edge_seen < core_low_edge + 2 && !open)
+        fail($sformatf("AXI readies low in an AXI cycle that began %0d core edges after the core reset pin was sampled low",
+                       edge_seen - core_low_edge));
+    end
+    wait_cycles(2);
+    #(0.41);
+    drive_reset_pin(1'b1, 1'b1);
+
+    // Wait for the core to initialize, then access it in the first AXI cycle it allows
+    waited = 0;
+    while (!(s_axi_awready && s_axi_arready) && waited < 4 * INIT_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("AXI readies high %0d cycles after the core reset pin rose", waited));
+    check_register(SLICE_QUANTUM + 4 * phase);
+    write_register(MIN_RATE + 4 * phase, 100 + phase);
+    check_register(MIN_RATE + 4 * phase);
+  endtask
+
+  function automatic bit long_packet_on_uplink();
+    for (int u = 0; u < uplink_count; u++)
+      if (up_id[u] >= 0 && packets[up_id[u]].stated_words - up_index[u] > 16)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic run_core_reset();
     int read_id;
+    int write_id;
+    int first_read_id;
+    int waited;
     longint release_edge;
     credit_pool = LARGE_POOL;
     start_up();
@@ -1584,7 +1744,7 @@ module ibuf_top_tb;
     write_register(SLICE_QUANTUM + 4 * 2, 20000);
     write_register(MAX_RATE + 4 * 1, 30000);
     write_register(MIN_BURST + 4 * 6, 777);
-    write_register(slice_register(3, CLASS_QUANTUM + 4 * 9), 30000);
+    write_register(slice_register(3, CLASS_QUANTUM + 4 * (8 + 1 % classes)), 30000);
     write_register(slice_register(5, QUEUE_THRESHOLD + 4 * 3), 100);
 
     note("traffic on every slice");
@@ -1592,27 +1752,46 @@ module ibuf_top_tb;
       start_traffic(s, 40, MIX_MIXED);
     wait_cycles(500);
 
-    // Reset with a read in flight and the MACs in mid-packet
+    // Reset for the shortest time allowed, with the MACs in mid-packet, a long packet on an uplink and a
+    // slice read just accepted. The core cannot answer that read before it is in reset, so it is refused.
+    waited = 0;
+    while (!long_packet_on_uplink() && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 2000)
+      fail("no long packet on an uplink");
+    read_accepted_edge = -1;
     read_id = post_access(1'b0, slice_register(4, FREE_CELLS), '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
-    wait_cycles(3);
-    pulse_core_reset(RESET_CYCLES);
+    while (read_accepted_edge < 0)
+      @(posedge core_clk);
+    cut_packets = 0;
+    pulse_core_reset(8);
     release_edge = edge_count;
 
-    // Offer a packet on every cut slice and a write in the first cycle after the reset
+    // Offer a packet on every cut slice, a write and a read in the first cycle after the reset
     for (int s = 1; s < slice_count; s += 2)
       void'(send(s, 64 + 32 * s, s, s % classes, release_edge));
-    write_register(SLICE_QUANTUM + 4 * 6, 25000);
+    write_id = post_access(1'b1, SLICE_QUANTUM + 4 * 6, 25000, 4'hF, TOGETHER, 0, JUDGE_MAP, 0);
+    first_read_id = post_access(1'b0, slice_register(6, PORT_QUANTUM + 4 * 2), '0, 4'hF, TOGETHER, 0, JUDGE_MAP, 0);
+    wait_access(write_id);
+    wait_access(first_read_id);
     note($sformatf("first write after the reset accepted %0d cycles after release", write_accepted_edge - release_edge));
+    if (!accesses[write_id].done || !accesses[first_read_id].done)
+      fail("an access in the first cycle after the core reset was not served");
     wait_access(read_id);
-    if (!accesses[read_id].done || (accesses[read_id].response !== SLVERR && accesses[read_id].response !== OKAY))
-      fail($sformatf("read in flight at the core reset answered %b", accesses[read_id].response));
+    if (!accesses[read_id].done || accesses[read_id].response !== SLVERR || accesses[read_id].read_data !== 0)
+      fail($sformatf("read accepted as the core reset began answered %b with %h", accesses[read_id].response,
+                     accesses[read_id].read_data));
+    if (cut_packets == 0)
+      fail("the core reset cut no packet on an uplink");
 
     // Check that every setting is back at its default
     check_register(SLICE_QUANTUM + 4 * 2);
     check_register(MAX_RATE + 4 * 1);
     check_register(MIN_BURST + 4 * 6);
     check_register(SLICE_QUANTUM + 4 * 6);
-    check_register(slice_register(3, CLASS_QUANTUM + 4 * 9));
+    check_register(slice_register(3, CLASS_QUANTUM + 4 * (8 + 1 % classes)));
     check_register(slice_register(5, QUEUE_THRESHOLD + 4 * 3));
 
     note("traffic after the reset");
@@ -1624,23 +1803,105 @@ module ibuf_top_tb;
     for (int s = 0; s < slice_count; s++)
       check_counters(s, s % 2 == 1);
     check_credit_counters();
+
+    note("core resets on an idle AXI port, at both AXI phases");
+    check_core_reset_edges(0);
+    check_core_reset_edges(1);
+  endtask
+
+  // With the port idle, the readies follow the synchronized AXI reset on both edges, and only it
+  task automatic check_axi_reset_edges();
+    int waited;
+    @(posedge axi_clk);
+    #(DRIVE_DELAY);
+    if (!(s_axi_awready && s_axi_wready && s_axi_arready))
+      fail("AXI readies not all high on an idle port");
+    #(0.43);
+    drive_reset_pin(1'b0, 1'b0);
+    @(posedge axi_clk);
+    #(0.05);
+    if (!(s_axi_awready && s_axi_wready && s_axi_arready))
+      fail("AXI readies fell before the AXI reset passed its synchronizer");
+    @(posedge axi_clk);
+    #(0.05);
+    if (s_axi_awready || s_axi_wready || s_axi_arready)
+      fail("AXI readies high once the synchronized AXI reset is low");
+    repeat (6) @(posedge axi_clk);
+    #(0.29);
+    drive_reset_pin(1'b0, 1'b1);
+    @(posedge axi_clk);
+    #(0.05);
+    if (s_axi_awready || s_axi_wready || s_axi_arready)
+      fail("AXI readies rose before the AXI reset release passed its synchronizer");
+    waited = 0;
+    while (!(s_axi_awready && s_axi_wready && s_axi_arready) && waited < 10) begin
+      @(posedge axi_clk);
+      #(0.05);
+      waited++;
+    end
+    if (waited == 10)
+      fail("AXI readies not high again on an idle port after the AXI reset");
+    note($sformatf("AXI readies high %0d AXI cycles after the release passed the synchronizer", waited + 1));
+  endtask
+
+  // Values of a quantum with every bit of one inverted in the other, to see a write applied in part
+  localparam int PATTERN_LOW = 10922;
+  localparam int PATTERN_HIGH = 54613;
+
+  // Let axi_rst_n fall in a chosen core cycle after a write is posted. The write is driven at the second
+  // AXI edge after the post and transferred at the next one, so the offsets cover a reset that reaches
+  // the slave before the request is raised, while the core holds it, and after the core has answered.
+  task automatic cut_write(logic [15:0] address, int offset, output bit applied);
+    int id;
+    int read_id;
+    int other_id;
+    int value;
+    logic [15:0] other;
+    write_register(address, PATTERN_LOW);
+    @(posedge axi_clk);
+    #(0.2);
+    id = post_access(1'b1, address, PATTERN_HIGH, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    repeat (offset) @(posedge core_clk);
+    #(0.3);
+    drive_reset_pin(1'b0, 1'b0);
+    repeat (8) @(posedge axi_clk);
+    #(0.29);
+    drive_reset_pin(1'b0, 1'b1);
+
+    // Read the register and write another one in the first cycle after the reset
+    other = MAX_BURST + 16'(4 * (offset % SLICES));
+    read_id = post_access(1'b0, address, '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    other_id = post_access(1'b1, other, 1000 + offset, 4'hF, TOGETHER, 0, JUDGE_MAP, 0);
+    wait_access(id);
+    wait_access(read_id);
+    wait_access(other_id);
+    value = int'(accesses[read_id].read_data);
+    if (!accesses[read_id].done || accesses[read_id].response !== OKAY
+        || (value != PATTERN_LOW && value != PATTERN_HIGH))
+      fail($sformatf("write to %h cut by the AXI reset %0d cycles after it was posted left %0d (response %b)",
+                     address, offset, value, accesses[read_id].response));
+    if (!accesses[other_id].done)
+      fail("write in the first cycle after the AXI reset not served");
+    applied = value == PATTERN_HIGH;
+    model_write(address, value);
   endtask
 
   task automatic run_axi_reset();
     int id;
-    logic [31:0] data;
-    logic [1:0] response;
-    bit done;
     logic [15:0] stale_address;
     logic [15:0] fresh_address;
-    int old_value;
+    logic [15:0] address;
+    int applied_count;
+    int dropped_count;
+    bit applied;
     credit_pool = LARGE_POOL;
     start_up();
+    check_axi_reset_edges();
 
     // Give each register a value of its own
     for (int s = 0; s < slice_count; s++)
       write_register(SLICE_QUANTUM + 4 * s, 10000 + 1000 * s);
-    stale_address = slice_register(6, CLASS_QUANTUM + 4 * 5);
+    stale_address = slice_register(6, CLASS_QUANTUM + 4 * (8 * 5 + 3 % classes));
     fresh_address = slice_register(2, PORT_QUANTUM + 4 * 1);
     write_register(stale_address, 23456);
     write_register(fresh_address, 34567);
@@ -1658,37 +1919,37 @@ module ibuf_top_tb;
       while (read_accepted_edge < 0)
         @(posedge core_clk);
       repeat (k) @(posedge axi_clk);
-      pulse_axi_reset(9);
+      pulse_axi_reset(8);
       wait_access(id);
       note($sformatf("AXI reset %0d AXI cycles after a read was accepted", k));
       check_register(fresh_address);
       check_register(SLICE_QUANTUM + 4 * k);
     end
 
-    // Reset the AXI domain just after a write is accepted. It takes effect entirely or not at all.
-    for (int k = 0; k < 2; k++) begin
-      logic [15:0] address;
-      address = k == 0 ? SLICE_QUANTUM + 4 * 4 : stale_address;
-      if (k == 0)
-        old_value = top_register[int'(address)];
+    // Reset the AXI domain at each core cycle of a write's crossing, to a top and to a slice register.
+    // Each write takes effect entirely or not at all.
+    applied_count = 0;
+    dropped_count = 0;
+    for (int k = 0; k < 12; k++) begin
+      if (k % 2 == 0)
+        address = SLICE_QUANTUM + 16'(4 * ((k / 2) % SLICES));
       else
-        old_value = class_quantum[6][5];
-      write_accepted_edge = -1;
-      id = post_access(1'b1, address, 40000 + k, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
-      while (write_accepted_edge < 0)
-        @(posedge core_clk);
-      pulse_axi_reset(9);
-      wait_access(id);
-      read_raw(address, data, response, done);
-      if (response !== OKAY || (data !== old_value && data !== 40000 + k))
-        fail($sformatf("write cut by the AXI reset left %0d at %h", data, address));
-      note($sformatf("write cut by the AXI reset left %0d", data));
-      model_write(address, data);
+        address = slice_register(k / 2, CLASS_QUANTUM + 16'(4 * (8 * (k / 2) + k % classes)));
+      cut_write(address, k / 2, applied);
+      if (applied)
+        applied_count++;
+      else
+        dropped_count++;
     end
+    note($sformatf("writes cut by the AXI reset: %0d applied, %0d not", applied_count, dropped_count));
+    if (applied_count == 0 || dropped_count == 0)
+      fail("the AXI resets did not fall on both sides of a write's crossing");
 
     // Check that the configuration is intact
-    for (int s = 0; s < slice_count; s++)
+    for (int s = 0; s < slice_count; s++) begin
       check_register(SLICE_QUANTUM + 4 * s);
+      check_register(MAX_BURST + 4 * s);
+    end
     check_register(stale_address);
     check_register(fresh_address);
     check_register(MAX_BURST + 4 * 3);
@@ -1782,7 +2043,7 @@ module ibuf_top_tb;
     // Slice registers in every slice, with round trips that differ in length
     note("slice registers");
     for (int s = 0; s < slice_count; s++) begin
-      q = (9 * s + 3) % QUEUES;
+      q = 8 * ((5 * s + 3) % PORTS) + (s + 1) % classes;
       phase = s % 2;
       address = slice_register(s, CLASS_QUANTUM + 4 * q);
       check_register(address, phase);
@@ -1819,8 +2080,9 @@ module ibuf_top_tb;
     wait_cycles(40);
     read_raw(slice_register(1, QUEUE_CELLS + 4 * q), data, response, done);
     held = int'(data);
-    if (held != 4 && held != 5)
-      fail($sformatf("QUEUE_CELLS holds %0d cells with six queued and at most two offered", held));
+    if (held != 4)
+      fail($sformatf("QUEUE_CELLS holds %0d cells with six queued, expected 4 (the offer and one decision behind it have left)",
+                     held));
     expect_register(slice_register(1, RX_PACKETS), 6);
     expect_register(slice_register(1, FREE_CELLS), SLICE_CELLS - 6);
     write_register(slice_register(1, QUEUE_THRESHOLD + 4 * q), held + 1);
@@ -1911,7 +2173,10 @@ module ibuf_top_tb;
     for (int s = 0; s < slice_count; s++)
       note($sformatf("slice %0d: %0d bytes in %0d cycles", s, share_bytes[s], window));
 
-    // A bucket starts the window at most full and ends it above minus one packet
+    // A bucket never holds more than its burst, and a packet is charged only while it holds tokens, so it
+    // never falls below minus one packet. Over the window the slice therefore sends its rate times the
+    // window within the burst plus one packet, as long as the arbiter never leaves it waiting at a full
+    // bucket (it rotates over the slices that can go).
     low = 4 * window - 512 - 64;
     high = 4 * window + 512 + 64;
     if (share_bytes[0] < low || share_bytes[0] > high)
@@ -1971,6 +2236,8 @@ module ibuf_top_tb;
       up_index[u] = 0;
       credit_pulses[u] = 0;
       credit_used[u] = 0;
+      words_on[u] = 0;
+      idle_cycles[u] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
