@@ -16,7 +16,10 @@ set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Hold the test controls at their value in each mode. They are static, so no path starts at them.
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
+# The flow leaves them free (IBUF_FLOW), so that shift paths get hold repair at the functional period.
+if {![info exists ::env(IBUF_FLOW)]} {
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
+}
 
 # Drive and load every port
 # Views for the top leave the driver out, because write_timing_model adds it to every arc.
@@ -84,3 +87,12 @@ set_input_delay {*}$outside -max $test_budget [get_ports {test_mode scan_en scan
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# Scan enable in the flow
+# scan_en is 0 in func mode and changes only on the 10 ns shift clock, so nine functional
+# cycles (9 x 1.111 ns = 10 ns) give its tree exactly the shift budget. Sign-off holds it
+# constant in both modes by case analysis.
+if {[info exists ::env(IBUF_FLOW)]} {
+    set_multicycle_path 9 -setup -from [get_ports scan_en]
+    set_multicycle_path 8 -hold -from [get_ports scan_en]
+}

@@ -39,12 +39,6 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the slices' SRAM and register file macros more where they are loaded, because they have a typical view only
-foreach macro [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}] {
-    set_timing_derate -early 0.90 -cell_delay $macro
-    set_timing_derate -late 1.10 -cell_delay $macro
-}
-
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -49,7 +49,10 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=config",
-      "+test=shaping"
+      "+test=shaping",
+      "+test=scheduler",
+      "+test=occupancy",
+      "+test=arbiter"
     ]
   },
   "spec": "doc/plan.rst",

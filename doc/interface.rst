@@ -188,7 +188,9 @@ Offer and take
 
 The slice's scheduler decides, by deficit round-robin (see the plan), which packet goes
 next, and presents it as the offer. ``offer_valid`` and the offer fields are register
-outputs and stay unchanged until the packet is taken. An offered packet is committed:
+outputs and stay unchanged until the packet is taken. The offer fields have no reset and
+are unknown until the first offer, so they must be used only while ``offer_valid`` is
+high. An offered packet is committed:
 its deficits are already charged and it has left its queue.
 
 The top takes the offer by raising ``take`` for one cycle, in a cycle in which

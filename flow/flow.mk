@@ -17,13 +17,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(IBUF_ROOT)/$(FLO
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(IBUF_ROOT)/flow/ibuf_slice.mk
 SLICE_RESULTS = $(FLOW_BUILD)/results/asap7/ibuf_slice/$(FLOW_VARIANT)
 SLICE_SETTINGS = flow/ibuf_slice.mk flow/common.mk flow/scripts/open.tcl constraints/ibuf_slice.sdc
-slice_stage = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+slice_stage = $(SLICE_ORFS) run IBUF_FLOW=1 RUN_SCRIPT=$(IBUF_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 $(SLICE_RESULTS)/1_synth.odb: FORCE
 	$(SLICE_ORFS) synth
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/floorplan.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/floorplan)
-$(SLICE_RESULTS)/3_macros.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/macros.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/2_scan.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/scan)
+$(SLICE_RESULTS)/3_macros.odb: $(SLICE_RESULTS)/2_scan.odb flow/slice/macros.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/macros)
 $(SLICE_RESULTS)/4_pins.odb: $(SLICE_RESULTS)/3_macros.odb flow/slice/pins.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/pins)
@@ -33,14 +35,22 @@ $(SLICE_RESULTS)/6_taps.odb: $(SLICE_RESULTS)/5_grid.odb flow/scripts/taps.tcl $
 	$(call slice_stage,scripts/taps)
 $(SLICE_RESULTS)/7_global.odb: $(SLICE_RESULTS)/6_taps.odb flow/slice/place.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/place)
-$(SLICE_RESULTS)/8_detail.odb: $(SLICE_RESULTS)/7_global.odb flow/scripts/detail.tcl $(SLICE_SETTINGS)
-	$(call slice_stage,scripts/detail)
+$(SLICE_RESULTS)/8_detail.odb: $(SLICE_RESULTS)/7_global.odb flow/slice/detail.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/detail)
 
 # Slice views for the top, one corner a session
-SLICE_VIEWS = $(SLICE_RESULTS)/ibuf_slice.lef $(SLICE_RESULTS)/ibuf_slice_slow.lib $(SLICE_RESULTS)/ibuf_slice_fast.lib
+SLICE_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/views
+SLICE_VIEWS = $(SLICE_VIEW_FOLDER)/ibuf_slice.lef $(SLICE_VIEW_FOLDER)/ibuf_slice_slow.lib $(SLICE_VIEW_FOLDER)/ibuf_slice_fast.lib
+slice_view = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+             VIEW_CORNER=$(1) VIEW_INPUT=$(2) VIEW_FOLDER=$(IBUF_ROOT)/$(SLICE_VIEW_FOLDER)
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/8_detail.odb flow/slice/views.tcl $(SLICE_SETTINGS)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
-	$(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(call slice_view,slow,8_detail.odb)
+	$(call slice_view,fast,8_detail.odb)
+
+# Slice abstract from the grid, so that the top can start before placement
+.PHONY: flow-lef-slice
+flow-lef-slice: $(SLICE_RESULTS)/5_grid.odb
+	$(call slice_view,none,5_grid.odb)
 
 # Top stages, with the slices as abstracts
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(IBUF_ROOT)/flow/ibuf_top.mk
@@ -62,58 +72,135 @@ $(TOP_RESULTS)/6_taps.odb: $(TOP_RESULTS)/5_grid.odb flow/scripts/taps.tcl $(TOP
 	$(call top_stage,scripts/taps)
 $(TOP_RESULTS)/7_global.odb: $(TOP_RESULTS)/6_taps.odb flow/top/place.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/place)
-$(TOP_RESULTS)/8_detail.odb: $(TOP_RESULTS)/7_global.odb flow/scripts/detail.tcl $(TOP_SETTINGS)
-	$(call top_stage,scripts/detail)
+$(TOP_RESULTS)/8_detail.odb: $(TOP_RESULTS)/7_global.odb flow/top/detail.tcl $(TOP_SETTINGS)
+	$(call top_stage,top/detail)
 
-.PHONY: flow-synth-slice flow-place-slice flow-timing-slice flow-views-slice
+# Typical view of the slice, which sign-off times the top with at the typical corner
+TOP_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_top/views
+SLICE_TYPICAL = $(TOP_VIEW_FOLDER)/ibuf_slice_typical.lib
+$(SLICE_TYPICAL): $(SLICE_RESULTS)/8_detail.odb flow/top/slice_typical.tcl constraints/ibuf_slice.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/top/slice_typical.tcl RUN_LOG_NAME_STEM=slice_typical \
+	    SLICE_ODB=$(IBUF_ROOT)/$(SLICE_RESULTS)/8_detail.odb SLICE_SDC=$(IBUF_ROOT)/constraints/ibuf_slice.sdc SLICE_TYPICAL_LIB=$(IBUF_ROOT)/$@ \
+	    SLICE_MACRO_LIBS="$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)"
+
+.PHONY: flow-synth-top flow-place-top flow-timing-top flow-picture-top flow-early-top
+flow-synth-top: $(TOP_RESULTS)/1_synth.odb
+flow-place-top: $(TOP_RESULTS)/8_detail.odb
+
+# Placed timing in both modes
+flow-timing-top: $(TOP_RESULTS)/8_detail.odb
+	$(TOP_ORFS) run IBUF_MODE=func RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing_func TIMING_INPUT=8_detail.odb
+	$(TOP_ORFS) run IBUF_MODE=shift RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing_shift TIMING_INPUT=8_detail.odb
+
+# Picture of the placed top
+TOP_PICTURE_FOLDER = $(FLOW_BUILD)/ibuf_top/picture
+flow-picture-top: $(TOP_RESULTS)/8_detail.odb flow/top/picture.tcl flow/top/picture.py
+	mkdir -p $(TOP_PICTURE_FOLDER)
+	PICTURE_ODB=$(TOP_RESULTS)/8_detail.odb PICTURE_BOXES=$(TOP_PICTURE_FOLDER)/boxes.csv PICTURE_BUMPS=$(TOP_RESULTS)/bumps.csv \
+	    openroad -exit -no_splash -no_init -threads $(NUM_CORES) flow/top/picture.tcl
+	$(PYTHON_EXE) flow/top/picture.py --boxes $(TOP_PICTURE_FOLDER)/boxes.csv --out runs/top_floorplan.png
+
+# Sign-off's early checks on the placed top
+flow-early-top: $(TOP_RESULTS)/8_detail.odb $(SLICE_TYPICAL)
+	signoff run signoff/ibuf_top.toml --early $(TOP_RESULTS)/8_detail.odb
+
+# Floorplan targets on the placed top, and the same check on a wrong top layer and a wrong bump
+TOP_CHECK_FOLDER = $(FLOW_BUILD)/ibuf_top/check_fails
+top_check = CHECK_ODB=$(TOP_RESULTS)/8_detail.odb CHECK_SETTINGS=$(1) CHECK_BUMPS=$(2) \
+            openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_top_floorplan.tcl
+.PHONY: flow-check-top flow-check-top-fails
+flow-check-top: $(TOP_RESULTS)/8_detail.odb
+	$(call top_check,flow/ibuf_top.mk,$(TOP_RESULTS)/bumps.csv)
+flow-check-top-fails: $(TOP_RESULTS)/8_detail.odb
+	mkdir -p $(TOP_CHECK_FOLDER)
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/ibuf_top.mk > $(TOP_CHECK_FOLDER)/ibuf_top.mk
+	sed '3s/,VSS,/,VDD,/' $(TOP_RESULTS)/bumps.csv > $(TOP_CHECK_FOLDER)/bumps.csv
+	if $(call top_check,$(TOP_CHECK_FOLDER)/ibuf_top.mk,$(TOP_CHECK_FOLDER)/bumps.csv) > $(TOP_CHECK_FOLDER)/check.log 2>&1; then \
+	    echo "check_top_floorplan passed a bad input"; exit 1; fi
+	grep -E "check routing_layers +FAIL.*MAX_ROUTING_LAYER is M8" $(TOP_CHECK_FOLDER)/check.log
+	grep -E "check bumps +FAIL.*B0_1 is VDD" $(TOP_CHECK_FOLDER)/check.log
+	@echo "check_top_floorplan failed on both faults, as it should"
+
+.PHONY: flow-synth-slice flow-place-slice flow-timing-slice flow-views-slice flow-picture-slice flow-cells-slice
 flow-synth-slice: $(SLICE_RESULTS)/1_synth.odb
 flow-place-slice: $(SLICE_RESULTS)/8_detail.odb
 flow-views-slice: $(SLICE_VIEWS)
+
+# Placed timing in both modes, functional as sign-off reads it and shift with scan_en free
 flow-timing-slice: $(SLICE_RESULTS)/8_detail.odb
-	$(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing TIMING_INPUT=8_detail.odb
+	$(SLICE_ORFS) run IBUF_MODE=func RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing_func TIMING_INPUT=8_detail.odb
+	$(SLICE_ORFS) run IBUF_MODE=shift IBUF_FLOW=1 RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing_shift TIMING_INPUT=8_detail.odb
 
-.PHONY: flow-synth-top flow-place-top flow-timing-top
-flow-synth-top: $(TOP_RESULTS)/1_synth.odb
-flow-place-top: $(TOP_RESULTS)/8_detail.odb
-flow-timing-top: $(TOP_RESULTS)/8_detail.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/timing.tcl RUN_LOG_NAME_STEM=9_timing TIMING_INPUT=8_detail.odb
+# Cell counts by kind and Vt, and areas
+flow-cells-slice: $(SLICE_RESULTS)/8_detail.odb
+	REPORT_ODB=$(SLICE_RESULTS)/8_detail.odb openroad -exit -no_splash -no_init flow/scripts/cell_report.tcl
 
-# Continuous integration: the slice through global placement, with the flow's checks in both modes
-.PHONY: flow-ci
+# Picture of the placed slice
+SLICE_PICTURE_FOLDER = $(FLOW_BUILD)/ibuf_slice/picture
+flow-picture-slice: $(SLICE_RESULTS)/8_detail.odb flow/scripts/picture.tcl flow/scripts/picture.py
+	mkdir -p $(SLICE_PICTURE_FOLDER)
+	PICTURE_ODB=$(SLICE_RESULTS)/8_detail.odb PICTURE_BOXES=$(SLICE_PICTURE_FOLDER)/boxes.csv \
+	    openroad -exit -no_splash -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
+	$(PYTHON_EXE) flow/scripts/picture.py --boxes $(SLICE_PICTURE_FOLDER)/boxes.csv --out runs/slice_placed.png
+
+# Continuous integration: the slice through global placement, with the flow's own checks in both modes
+CHECK_FOLDER = $(FLOW_BUILD)/check_fails
+slice_checks = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$(1) \
+               IBUF_MODE=$(2) CHECK_ODB=$(IBUF_ROOT)/$(3) CHECK_SDC=$(IBUF_ROOT)/$(4) CHECK_FOLDER=$(IBUF_ROOT)/$(CHECK_FOLDER) $(5)
+.PHONY: flow-ci flow-ci-checks
 flow-ci: $(SLICE_RESULTS)/7_global.odb
-	$(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func CHECK_INPUT=7_global.odb IBUF_MODE=func
-	$(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift CHECK_INPUT=7_global.odb IBUF_MODE=shift
-	$(MAKE) --no-print-directory flow-check-slice FLOOR_CHECK_INPUT=7_global.odb
+	@date +"flow-ci: checks start at %T"
+	$(MAKE) --no-print-directory flow-ci-checks flow-check-slice flow-early-slice \
+	    FLOOR_CHECK_INPUT=7_global.odb FLOOR_CHECK_STAGE=global EARLY_INPUT=7_global.odb
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the shift
+# check leaves scan_en free as the flow does. Sign-off's early run judges shift with it held.
+flow-ci-checks:
+	mkdir -p $(CHECK_FOLDER)
+	$(call slice_checks,func,func,$(SLICE_RESULTS)/7_global.odb,constraints/ibuf_slice.sdc)
+	$(call slice_checks,shift,shift,$(SLICE_RESULTS)/7_global.odb,constraints/ibuf_slice.sdc,IBUF_FLOW=1)
 
 # Floorplan and scan targets on the placed slice
 FLOOR_CHECK_INPUT ?= 8_detail.odb
-.PHONY: flow-check-slice flow-check-fails
+FLOOR_CHECK_STAGE ?= detail
+.PHONY: flow-check-slice floorplan-check
 flow-check-slice:
-	CHECK_ODB=$(SLICE_RESULTS)/$(FLOOR_CHECK_INPUT) CHECK_SETTINGS=flow/ibuf_slice.mk \
-	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+	CHECK_ODB=$(SLICE_RESULTS)/$(FLOOR_CHECK_INPUT) CHECK_SETTINGS=flow/ibuf_slice.mk CHECK_STAGE=$(FLOOR_CHECK_STAGE) \
+	    openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+floorplan-check: flow-check-slice
 
-# Run the check on settings with the wrong top layer, and expect it to fail on that
-flow-check-fails: $(SLICE_RESULTS)/7_global.odb
-	mkdir -p $(FLOW_BUILD)/check_fails
-	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' flow/ibuf_slice.mk > $(FLOW_BUILD)/check_fails/ibuf_slice.mk
-	if CHECK_ODB=$(SLICE_RESULTS)/7_global.odb CHECK_SETTINGS=$(FLOW_BUILD)/check_fails/ibuf_slice.mk \
-	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_fails/check.log 2>&1; then \
-	    echo "check_floorplan passed settings with M7"; exit 1; fi
-	grep "routing_layers .*FAIL.*MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/check_fails/check.log
-	@echo "check_floorplan failed on the altered settings, as it should"
+# Sign-off's early checks on the placed slice, both modes
+EARLY_INPUT ?= 8_detail.odb
+.PHONY: flow-early flow-early-slice
+flow-early: flow-early-slice
+flow-early-slice:
+	signoff run signoff/ibuf_slice.toml --early $(SLICE_RESULTS)/$(EARLY_INPUT)
 
-# Run the flow's checks on constraints with a name that matches nothing and a port without a delay
-.PHONY: flow-ci-fails
+# Show that each of the flow's own checks fails on one bad input
+# Each run must fail, and its log must name the check that caught the fault.
+expect_failure = if $(1) > $(CHECK_FOLDER)/$(2).log 2>&1; then echo "$(2): the checks passed a bad input"; exit 1; fi; \
+                 grep -E "$(3)" $(CHECK_FOLDER)/$(2).log && echo "$(2): failed as it should"
+slice_fault = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/ci_faults.tcl RUN_LOG_NAME_STEM=ci_fault_$(1) CHECK_FAULT=$(1) \
+              CHECK_ODB=$(IBUF_ROOT)/$(SLICE_RESULTS)/7_global.odb CHECK_FOLDER=$(IBUF_ROOT)/$(CHECK_FOLDER)
+.PHONY: flow-ci-fails flow-check-fails
 flow-ci-fails: $(SLICE_RESULTS)/7_global.odb
-	mkdir -p $(FLOW_BUILD)/check_fails
-	grep -v "get_ports rst_n" constraints/ibuf_slice.sdc > $(FLOW_BUILD)/check_fails/ibuf_slice.sdc
-	echo "set_false_path -from [get_ports no_such_port]" >> $(FLOW_BUILD)/check_fails/ibuf_slice.sdc
-	if $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_fails CHECK_INPUT=7_global.odb \
-	    IBUF_MODE=func SDC_FILE=$(IBUF_ROOT)/$(FLOW_BUILD)/check_fails/ibuf_slice.sdc > $(FLOW_BUILD)/check_fails/ci.log 2>&1; then \
-	    echo "the flow's checks passed altered constraints"; exit 1; fi
-	grep "constraint_names .*FAIL" $(FLOW_BUILD)/check_fails/ci.log
-	grep "timing_setup .*FAIL" $(FLOW_BUILD)/check_fails/ci.log
-	@echo "the flow's checks failed on the altered constraints, as they should"
+	mkdir -p $(CHECK_FOLDER)
+	grep -v "get_ports in_ready" constraints/ibuf_slice.sdc > $(CHECK_FOLDER)/unconstrained.sdc
+	$(call expect_failure,$(call slice_checks,unconstrained,func,$(SLICE_RESULTS)/7_global.odb,$(CHECK_FOLDER)/unconstrained.sdc),unconstrained,check timing_setup +FAIL.*unconstrained)
+	cp constraints/ibuf_slice.sdc $(CHECK_FOLDER)/unmatched.sdc
+	echo "set_multicycle_path 2 -setup -to [get_pins no_such_register/D]" >> $(CHECK_FOLDER)/unmatched.sdc
+	$(call expect_failure,$(call slice_checks,unmatched,func,$(SLICE_RESULTS)/7_global.odb,$(CHECK_FOLDER)/unmatched.sdc),unmatched,check constraint_names +FAIL)
+	$(call slice_fault,macro)
+	$(call expect_failure,$(call slice_checks,macro,func,$(CHECK_FOLDER)/bad_macro.odb,constraints/ibuf_slice.sdc),macro,check macro_placement +FAIL.*off the.*overlaps)
+	$(call slice_fault,supply)
+	$(call expect_failure,$(call slice_checks,supply,func,$(CHECK_FOLDER)/bad_supply.odb,constraints/ibuf_slice.sdc),supply,check supply_pins +FAIL)
+
+# Run the floorplan check on settings with the wrong top layer
+flow-check-fails: $(SLICE_RESULTS)/7_global.odb
+	mkdir -p $(CHECK_FOLDER)
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' flow/ibuf_slice.mk > $(CHECK_FOLDER)/ibuf_slice.mk
+	$(call expect_failure,CHECK_ODB=$(SLICE_RESULTS)/7_global.odb CHECK_SETTINGS=$(CHECK_FOLDER)/ibuf_slice.mk CHECK_STAGE=global \
+	    openroad -exit -no_splash -no_init scripts/check_floorplan.tcl,floorplan,check routing_layers +FAIL.*MAX_ROUTING_LAYER is M7)
 
 .PHONY: FORCE
 FORCE:

@@ -24,7 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Fakeregfiles have no layout
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: 54% of the core in cells and macros, at 4:3
+# Floorplan: 54% of the core in cells and macros, near 4:3 unless the SRAM band needs more width
 export SLICE_UTILIZATION = 0.54
 export SLICE_CORE_MARGIN = 1.35
 

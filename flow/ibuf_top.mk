@@ -1,4 +1,4 @@
-# Top settings for ORFS synthesis
+# Top flow settings
 
 export DESIGN_NAME = ibuf_top
 export DESIGN_NICKNAME = ibuf_top
@@ -8,32 +8,43 @@ include $(IBUF_ROOT)/flow/common.mk
 export VERILOG_FILES = $(filter-out %/ibuf_clock_gate.sv,$(wildcard $(IBUF_ROOT)/rtl/common/*.sv)) \
                        $(IBUF_ROOT)/flow/cells/ibuf_clock_gate.v \
                        $(sort $(wildcard $(IBUF_ROOT)/rtl/top/*.sv)) \
-                       $(IBUF_ROOT)/rtl/slice/ibuf_slice.sv
+                       $(sort $(wildcard $(IBUF_ROOT)/rtl/slice/*.sv))
 export SYNTH_BLACKBOXES = ibuf_slice
+export SYNTH_CANONICALIZE_TCL = $(IBUF_ROOT)/flow/top/canonicalize.tcl
 export SDC_FILE = $(IBUF_ROOT)/constraints/ibuf_top.sdc
 
 # Slice views from the placed slice
-SLICE_VIEWS = $(WORK_HOME)/results/asap7/ibuf_slice/$(FLOW_VARIANT)
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ibuf_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ibuf_slice_slow.lib
+SLICE_VIEW_DIR ?= $(WORK_HOME)/ibuf_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/ibuf_slice.lef
+# Synthesis takes the slice from its RTL as a black box. That RTL names the memories, so their views are read too.
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(KIT_LIB)/$(macro).lib)
 
 # Both corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ibuf_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ibuf_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/ibuf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/ibuf_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.* ibuf_slice
 
-# Floorplan: two rows of four slices around the spine
+# Floorplan: two rows of four slices around the spine, with rows for the port buffers at the die's edges
 export TOP_CHANNEL = 10.8
 export TOP_SPINE_DENSITY = 0.45
-export TOP_SPINE_MIN = 60
-export TOP_CORE_MARGIN = 2.16
+export TOP_SPINE_MIN = 72
+export TOP_EDGE_BAND = 3.24
+export TOP_END_BAND = 8.64
+export TOP_CORE_MARGIN = 1.08
 export TOP_BUMP_PITCH = 50
+export TOP_BUMP_SIZE = 20
 
-# Placement
+# Power grid: an M8 and M9 mesh with a strap of each net every 10 um, so each bump covers two of its own
+export TOP_MESH_WIDTH = 1.6
+export TOP_MESH_PITCH = 10
+
+# Placement, with the configuration bus held to 40 um in the middle of the spine
 export PLACE_DENSITY = 0.55
+export TOP_CONFIG_WIDTH = 40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export MACRO_ROWS_HALO_X = 1
+# Rows are cut 6 um beside the slices, so the channels hold no cells.
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 
 # Routing: M1 to M7 for signals, M8 and M9 for supply only

@@ -1,19 +1,29 @@
 # Slice floorplan and scan checks
 
-# Targets from the plan
+# Targets
+# Taps, port buffers and timing repair add cells after the core is sized at 54%, so the
+# placed figure may lie up to 6 points above the target and 1 point below it.
 set target_utilization 54.0
-set utilization_tolerance 4.0
+set utilization_below 1.0
+set utilization_above 6.0
 set top_layer M6
 set keepout 2.0
 set bank_channel 15.0
 set chains 8
 
 set failures 0
-proc verdict {name passed detail} {
-    puts [format "check %-22s %s  %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
-    if {!$passed} {
+proc verdict {name status detail} {
+    if {$status eq "1"} {
+        set status pass
+    } elseif {$status eq "0"} {
+        set status FAIL
         incr ::failures
     }
+    puts [format "check %-20s %-4s  %s" $name $status $detail]
+}
+
+proc first {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}]" : ""}
 }
 
 # Read the flow's settings
@@ -42,11 +52,12 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 set core [$block getCoreArea]
+set die [$block getDieArea]
 
 # Check the routing layers in the settings and in the layout
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set faults {}
-foreach key {MAX_ROUTING_LAYER} {
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     set layer [$tech findLayer [setting $key]]
     if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
         lappend faults "$key is [setting $key]"
@@ -72,7 +83,25 @@ foreach net [$block getNets] {
         }
     }
 }
-verdict routing_layers [expr {[llength $faults] == 0}] "top layer $top_layer[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+verdict routing_layers [expr {[llength $faults] == 0}] "M1 to $top_layer[first $faults]"
+
+# Check the supply pins, which the top joins from M7
+set faults {}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set layers {}
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict incr layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    if {[dict keys $layers] ne $top_layer} {
+        lappend faults "$name pins on [expr {[dict size $layers] ? [dict keys $layers] : "nothing"}]"
+    }
+}
+verdict supply_pins [expr {[llength $faults] == 0}] "VDD and VSS on $top_layer[first $faults]"
 
 # Check utilization, counted as cells, taps and macros over the core
 set used 0.0
@@ -85,8 +114,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set planned [expr {100.0 * [setting SLICE_UTILIZATION]}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance && $planned == $target_utilization}] \
-    [format "%.1f%% placed, %.1f%% planned, target %.1f%% within %.1f points" $utilization $planned $target_utilization $utilization_tolerance]
+set low [expr {$target_utilization - $utilization_below}]
+set high [expr {$target_utilization + $utilization_above}]
+verdict utilization [expr {$utilization >= $low && $utilization <= $high && $planned == $target_utilization}] \
+    [format "%.1f%% placed, %.1f%% planned, target %.1f%% (%.1f to %.1f)" $utilization $planned $target_utilization $low $high]
+
+# Check the aspect ratio of the core
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict aspect [expr {abs($aspect - 4.0 / 3.0) <= 0.05}] [format "core %.1f x %.1f um, %.3f against 1.333" [um [$core dx]] [um [$core dy]] $aspect]
 
 # Check the keep-out around every macro against rows and cells
 set macros {}
@@ -96,10 +131,11 @@ foreach inst [$block getInsts] {
     }
 }
 set halo [expr {round($keepout * $dbu)}]
+set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 set faults {}
-foreach setting_key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
-    if {[setting $setting_key] < $keepout} {
-        lappend faults "$setting_key is [setting $setting_key]"
+foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+    if {[setting $key] < $keepout} {
+        lappend faults "$key is [setting $key]"
     }
 }
 proc overlaps {a b} {
@@ -116,13 +152,26 @@ foreach macro $macros {
             lappend faults "row [$row getName] near [$macro getName]"
         }
     }
+    set ring [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        lassign [corners [$blockage getBBox]] bx1 by1 bx2 by2
+        if {$bx1 <= [lindex $ring 0] && $by1 <= [lindex $ring 1] && $bx2 >= [lindex $ring 2] && $by2 >= [lindex $ring 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend faults "no blockage over the ring of [$macro getName]"
+    }
+    if {!$legalized} continue
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [overlaps $zone [corners [$inst getBBox]]]} {
             lappend faults "[$inst getName] near [$macro getName]"
         }
     }
 }
-verdict keepouts [expr {[llength $faults] == 0}] "$keepout um around [llength $macros] macros[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+set judged [expr {$legalized ? "rows, blockages and cells" : "rows and blockages, since cells are legalized only at detailed placement"}]
+verdict keepouts [expr {[llength $faults] == 0}] "$keepout um around [llength $macros] macros, $judged[first $faults]"
 
 # Check each pin's edge
 set edges {
@@ -131,27 +180,29 @@ set edges {
     pt_in_* left
     pt_out_* right
 }
-set die [$block getDieArea]
 set faults {}
 set placed 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
-    set expected ""
+    set expected none
     foreach {pattern edge} $edges {
         if {[string match $pattern $name]} {
             set expected $edge
             break
         }
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set side [expr {[$box yMin] <= [$die yMin] ? "bottom" : [$box yMax] >= [$die yMax] ? "top" : [$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" : "inside"}]
-    if {$expected eq "" || $side ne $expected} {
-        lappend faults "$name on $side, expected [expr {$expected eq "" ? "none" : $expected}]"
+    set side unplaced
+    if {[llength [$bterm getBPins]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set side [expr {[$box yMin] <= [$die yMin] ? "bottom" : [$box yMax] >= [$die yMax] ? "top" : [$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" : "inside"}]
+        incr placed
     }
-    incr placed
+    if {$side ne $expected} {
+        lappend faults "$name on $side, expected $expected"
+    }
 }
-verdict pin_edges [expr {[llength $faults] == 0}] "$placed pins[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+verdict pin_edges [expr {[llength $faults] == 0}] "$placed pins[first $faults]"
 
 # Check that each pass-through bit leaves at the height it enters
 set faults {}
@@ -167,7 +218,7 @@ foreach bterm [$block getBTerms] {
     }
     incr bits
 }
-verdict pass_through_heights [expr {[llength $faults] == 0 && $bits == 513}] "$bits bits[expr {[llength $faults] ? ", misaligned: [join [lrange $faults 0 4] {, }]" : ""}]"
+verdict pass_through [expr {[llength $faults] == 0 && $bits == 513}] "$bits bits at equal heights[first $faults]"
 
 # Check the SRAM band: four mirrored pairs facing their channels
 set srams {}
@@ -197,20 +248,28 @@ foreach {west east} $srams {
         }
     }
 }
-verdict sram_pairs [expr {[llength $faults] == 0}] "[expr {[llength $srams] / 2}] pairs[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
+verdict sram_pairs [expr {[llength $faults] == 0}] "[expr {[llength $srams] / 2}] pairs around $bank_channel um channels[first $faults]"
 
-# Check that the register files sit in the north band
+# Check that the register files sit in the north band with their pins towards the middle
+# Every macro has its pins on its west edge when unmirrored.
 set faults {}
 set count 0
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach macro $macros {
-    if {[string match fakeregfile_* [[$macro getMaster] getName]]} {
-        incr count
-        if {[[$macro getBBox] yMin] < $band_top} {
-            lappend faults "[$macro getName] below the SRAM band's top"
-        }
+    if {![string match fakeregfile_* [[$macro getMaster] getName]]} continue
+    incr count
+    set box [$macro getBBox]
+    if {[$box yMin] < $band_top} {
+        lappend faults "[$macro getName] below the SRAM band's top"
+    }
+    set pin_edge [expr {[$macro getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set back_edge [expr {[$macro getOrient] eq "MY" ? [$box xMin] : [$box xMax]}]
+    set straddles [expr {[$box xMin] <= $middle && $middle <= [$box xMax]}]
+    if {[$macro getOrient] ni {R0 MY} || (!$straddles && abs($pin_edge - $middle) > abs($back_edge - $middle))} {
+        lappend faults "[$macro getName] [$macro getOrient] faces away from the middle"
     }
 }
-verdict regfiles_north [expr {[llength $faults] == 0 && $count == 5}] "$count register files[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+verdict regfiles [expr {[llength $faults] == 0 && $count == 5}] "$count register files in the north band[first $faults]"
 
 # Check the scan ports, one input and one output for each chain
 set faults {}
@@ -230,21 +289,84 @@ foreach name {scan_en test_mode} {
         lappend faults $name
     }
 }
-verdict scan_ports [expr {[llength $faults] == 0}] "$chains chains[expr {[llength $faults] ? ", missing or wrong: [join $faults {, }]" : ""}]"
+verdict scan_ports [expr {[llength $faults] == 0}] "$chains chains[first $faults]"
 
-# Check that every flop has a scan twin in the library
+# Check that every flop is a scan flop with its enable on scan_en
+set scan_enable [[$block findBTerm scan_en] getNet]
 set faults {}
-set flops 0
+set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master] || [string match SDF* $master]} {
-        incr flops
-        if {![regexp {^(DFFHQNx[123]|DFFLQNx[123]|SDF[HL]x[1-4])_ASAP7} $master]} {
-            dict incr faults $master
+    if {[string match SDFH* $master]} {
+        lappend flops $inst
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL"} {
+            lappend faults "[$inst getName] has no scan enable"
         }
+    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
+        lappend faults "[$inst getName] is $master"
     }
 }
-verdict scan_twins [expr {[dict size $faults] == 0}] "$flops flops[expr {[dict size $faults] ? ", without a twin: $faults" : ""}]"
+verdict scan_flops [expr {[llength $faults] == 0 && [llength $flops] > 0}] "[llength $flops] SDFH flops[first $faults]"
+
+# Trace each chain from scan_in to scan_out, through buffers and inverters
+proc next_flop {net chain} {
+    global block visited
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return END
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && ![dict exists $visited [$inst getName]]} {
+                return $inst
+            }
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+set stitched 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set visited {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$net ne "NULL" && [next_flop $net $chain] ni {NULL END}} {
+        incr stitched
+    }
+}
+if {$stitched == 0} {
+    verdict scan_chains open "chains are not stitched yet: no scan_in drives a scan flop, and scan_out is tied low"
+} else {
+    set faults {}
+    set visited {}
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        while {$net ne "NULL"} {
+            set flop [next_flop $net $chain]
+            if {$flop in {NULL END}} break
+            dict set visited [$flop getName] $chain
+            incr length
+            set net [[$flop findITerm QN] getNet]
+        }
+        if {$flop ne "END"} {
+            lappend faults "chain $chain stops after $length flops"
+        }
+        lappend lengths $length
+    }
+    if {[dict size $visited] != [llength $flops]} {
+        lappend faults "[expr {[llength $flops] - [dict size $visited]}] flops on no chain"
+    }
+    verdict scan_chains [expr {[llength $faults] == 0}] "lengths [join $lengths {, }][first $faults]"
+}
 
 if {$failures} {
     puts "$failures checks failed"

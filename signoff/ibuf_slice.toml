@@ -2,9 +2,9 @@ include = "signoff/ibuf_slice.limits.toml"
 design = "designs/ibuf_slice.json"
 
 [files]
-synth = "build/flow/ibuf_slice/results/1_synth.v"
-odb = "build/flow/ibuf_slice/results/6_final.odb"
-gds = "build/flow/ibuf_slice/results/6_final.gds"
+synth = "build/flow/results/asap7/ibuf_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ibuf_slice/base/8_detail.odb"
+gds = "build/flow/results/asap7/ibuf_slice/base/final.gds"
 
 # Buffer SRAMs and descriptor and class tables
 [[macro]]
@@ -23,12 +23,12 @@ model = ["models/fakeregfile_64x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/ibuf_slice.sdc"]
-vars = { MODE = "func" }
+vars = { IBUF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ibuf_slice.sdc"]
-vars = { MODE = "shift" }
+vars = { IBUF_MODE = "shift" }
 
 # Port budgets, derived from the top's budgets and its floorplan
 
@@ -118,9 +118,9 @@ name = "core_clk"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# Scan chains are stitched after placement
+# Scan flops and their chains
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "Scan flops replace the plain flops after the floorplan, and the chains are stitched after placement. The RTL ties scan_out low."

@@ -3,16 +3,16 @@ design = "designs/ibuf_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/ibuf_top/results/1_synth.v"
-odb = "build/flow/ibuf_top/results/6_final.odb"
-gds = "build/flow/ibuf_top/results/6_final.gds"
+synth = "build/flow/results/asap7/ibuf_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ibuf_top/base/final.odb"
+gds = "build/flow/results/asap7/ibuf_top/base/final.gds"
 
 # Hardened slice, placed eight times
 [[macro]]
 name = "ibuf_slice"
 lef = "build/flow/ibuf_slice/views/ibuf_slice.lef"
-gds = "build/flow/ibuf_slice/results/6_final.gds"
-lib = { slow = "build/flow/ibuf_slice/views/ibuf_slice_slow.lib", fast = "build/flow/ibuf_slice/views/ibuf_slice_fast.lib" }
+gds = "build/flow/results/asap7/ibuf_slice/base/final.gds"
+lib = { slow = "build/flow/ibuf_slice/views/ibuf_slice_slow.lib", typical = "build/flow/ibuf_top/views/ibuf_slice_typical.lib", fast = "build/flow/ibuf_slice/views/ibuf_slice_fast.lib" }
 report = "build/signoff/ibuf_slice/report.json"
 
 # Memories inside the slice
@@ -32,12 +32,12 @@ model = ["models/fakeregfile_64x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/ibuf_top.sdc"]
-vars = { MODE = "func" }
+vars = { IBUF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ibuf_top.sdc"]
-vars = { MODE = "shift" }
+vars = { IBUF_MODE = "shift" }
 
 # Reset pins are asynchronous; both edges pass a two-register synchronizer in their own domain
 [[crossing]]

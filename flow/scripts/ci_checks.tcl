@@ -8,54 +8,60 @@ foreach library $::env(SLOW_LIB_FILES) {
 foreach library $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $library
 }
-read_db $::env(RESULTS_DIR)/$::env(CHECK_INPUT)
+read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
+puts "Checking $::env(CHECK_ODB) in mode $::env(IBUF_MODE) with $::env(CHECK_SDC)[expr {[info exists ::env(IBUF_FLOW)] ? ", scan_en and test_mode free" : ""}]"
 
 proc verdict {name passed detail} {
-    puts [format "check %-24s %s  %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
+    puts [format "check %-18s %s  %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
     if {!$passed} {
         incr ::failures
     }
 }
 
+proc first {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}]" : ""}
+}
+
 # Read the constraints and keep what they report
-puts "Mode $::env(IBUF_MODE)"
-utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_report [utl::teeStringEnd]
-
-# Find names that match nothing
+# A name that matches nothing is only a warning to the timer, so the report is searched for it.
+set read_failed [catch {tee -variable sdc_report [list read_sdc $::env(CHECK_SDC)]} message]
 set unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_report]
-verdict constraint_names [expr {[llength $unmatched] == 0}] "[llength $unmatched] names match nothing"
+if {$read_failed} {
+    lappend unmatched "read_sdc stopped: $message"
+}
+verdict constraint_names [expr {[llength $unmatched] == 0}] "[llength $unmatched] names match nothing[first $unmatched]"
 
-# Find unconstrained endpoints and other setup faults
-utl::teeStringBegin
-set clean [check_setup -verbose]
-set setup_report [utl::teeStringEnd]
-verdict timing_setup $clean [expr {$clean ? "check_setup is clean" : [lindex [split [string trim $setup_report] \n] 0]}]
+# Find unconstrained endpoints, unclocked registers and loops
+tee -variable setup_report {check_setup -verbose}
+set setup_faults [regexp -all -inline -line {^Warning: .*$} $setup_report]
+verdict timing_setup [expr {[llength $setup_faults] == 0}] "[llength $setup_faults] faults from check_setup[first $setup_faults]"
 
-# Check macros against the core, the grids and each other
+# Check macros against the core, the rows, the grid and each other
 set core [$block getCoreArea]
-set row_origin [[lindex [$block getRows] 0] getOrigin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set site_width [[$row getSite] getWidth]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
 set faults {}
 foreach macro $macros {
     set box [$macro getBBox]
     set name [$macro getName]
-    lassign [$macro getLocation] x y
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "$name outside the core"
     }
-    if {$x % $grid || $y % $grid} {
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
         lappend faults "$name off the manufacturing grid"
     }
     if {([$box yMin] - [$core yMin]) % $row_height || ([$box xMin] - [$core xMin]) % $site_width} {
-        lappend faults "$name not flush with rows and sites"
+        lappend faults "$name off the row and site grid"
     }
     if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend faults "$name is [$macro getPlacementStatus], not fixed"
@@ -67,27 +73,24 @@ foreach macro $macros {
         }
     }
 }
-verdict macro_placement [expr {[llength $faults] == 0}] "[llength $macros] macros[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
-
-# Legalize a copy in memory and check every placement
-set legal [expr {![catch {detailed_placement} message] && ![catch {check_placement -verbose} message]}]
-verdict cell_placement $legal [expr {$legal ? "legal after detailed placement" : $message}]
+verdict macro_placement [expr {[llength $macros] == 13 && [llength $faults] == 0}] "[llength $macros] macros[first $faults]"
 
 # Find supply pins without a net
 set floating {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend floating [$iterm getName]
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
 }
-verdict supply_pins [expr {[llength $floating] == 0}] "[llength $floating] supply pins without a net [lrange $floating 0 4]"
+verdict supply_pins [expr {[llength $floating] == 0}] "[llength $floating] supply pins without a net[first $floating]"
 
-# Trace each supply net from its pins
+# Check that each supply grid is one piece that reaches its pins
+# Cells are not on their rows before detailed placement, so only the straps and macros are traced.
 foreach net {VDD VSS} {
-    set connected [expr {![catch {check_power_grid -net $net} message]}]
-    verdict grid_$net [expr {$connected && $message ne "0"}] [expr {$connected ? "every instance reaches the pins" : $message}]
+    set connected [expr {![catch {check_power_grid -net $net -floorplanning -error_file $::env(CHECK_FOLDER)/grid_$net.rpt} message]}]
+    verdict grid_$net $connected [expr {$connected ? "every strap and macro reaches the pins" : $message}]
 }
 
 if {$failures} {

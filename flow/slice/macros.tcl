@@ -1,6 +1,6 @@
 # Slice macro placement
 
-set stage_input 2_floorplan.odb
+set stage_input 2_scan.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 set core [$block getCoreArea]
@@ -79,7 +79,8 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set channel $::env(SLICE_BANK_CHANNEL)
 set pair_width [expr {2 * $sram_width + $channel}]
 set gap [expr {(($core_right - $core_left) - 2 * $::env(SLICE_STRIP_WIDTH) - 4 * $pair_width) / 3.0}]
-set band_bottom [expr {$core_top - $::env(SLICE_NORTH_BAND) - $sram_height}]
+set north_band [expr {max($::env(SLICE_NORTH_BAND), ($core_top - $core_bottom - $sram_height) / 2)}]
+set band_bottom [expr {$core_top - $north_band - $sram_height}]
 puts "Buffer SRAMs, [format %.2f $gap] um between pairs"
 set x [expr {$core_left + $::env(SLICE_STRIP_WIDTH)}]
 foreach bank $banks {

@@ -5,18 +5,41 @@ source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set track_pitch 0.048
+set track_offset 0.012
+set pin_depth 0.192
 
-# Collect the ports of an interface
-proc ports {args} {
-    set names {}
-    foreach pattern $args {
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+# List a bus bit by bit, from bit 0 up
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
     }
-    return $names
+    return $bits
+}
+
+# Snap a coordinate to the M4 or M5 track grid
+proc on_track {value} {
+    global track_pitch track_offset
+    expr {$track_offset + round(($value - $track_offset) / $track_pitch) * $track_pitch}
+}
+
+# Spread pins in order along the north or south edge on M5
+proc spread {names edge} {
+    global core_left core_right die_height pin_depth
+    set step [expr {($core_right - $core_left) / [llength $names]}]
+    set y [expr {$edge eq "north" ? $die_height - $pin_depth / 2 : $pin_depth / 2}]
+    set index 0
+    foreach name $names {
+        set x [on_track [expr {$core_left + ($index + 0.5) * $step}]]
+        place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
+        incr index
+    }
+    puts [format "%d pins on the %s edge, %.3f um apart" [llength $names] $edge $step]
 }
 
 # Find the SRAM band's vertical span
@@ -31,31 +54,47 @@ foreach inst [$block getInsts] {
 }
 
 # Give each pass-through bit one height on both edges, on every third M4 track across the band
-set pass_in [concat pt_in_valid [lmap bit [lsort -integer [lmap name [ports pt_in_data*] {regsub {.*\[(\d+)\]} $name {\1}}]] {string cat "pt_in_data\[$bit\]"}]]
-set track_pitch 0.048
-set track_offset 0.012
+set pass_in [concat pt_in_valid [bus pt_in_data 512]]
 set pitch [expr {3 * $track_pitch}]
 set span [expr {([llength $pass_in] - 1) * $pitch}]
-set first [expr {($band_bottom + $band_top - $span) / 2}]
-set first [expr {$track_offset + round(($first - $track_offset) / $track_pitch) * $track_pitch}]
+set first [on_track [expr {($band_bottom + $band_top - $span) / 2}]]
 puts [format "Pass-through pins from %.3f to %.3f um" $first [expr {$first + $span}]]
-set pin_size {0.192 0.024}
 set index 0
 foreach name $pass_in {
     set y [expr {$first + $index * $pitch}]
     set partner [string map {pt_in pt_out} $name]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size $pin_size -force_to_die_boundary
-    place_pin -pin_name $partner -layer M4 -location [list $die_width $y] -pin_size $pin_size -force_to_die_boundary
+    place_pin -pin_name $name -layer M4 -location [list [expr {$pin_depth / 2}] $y] \
+        -pin_size [list $pin_depth 0.024] -force_to_die_boundary
+    place_pin -pin_name $partner -layer M4 -location [list [expr {$die_width - $pin_depth / 2}] $y] \
+        -pin_size [list $pin_depth 0.024] -force_to_die_boundary
     incr index
 }
 
-# Ingress on the south edge
-set_io_pin_constraint -region bottom:* -pin_names [ports in_*]
+# Put the ingress on the south edge, controls between the data halves
+# The reset pin gates in_ready directly, so in_ready takes the middle of the south edge and
+# rst_n the middle of the north edge, next to the clock, to keep that feed-through short.
+set ingress_control [concat in_valid in_sop in_eop [bus in_length 14] [bus in_port 3] [bus in_class 3]]
+set south [concat [bus in_data 128] $ingress_control [lrange [bus in_data 256] 128 end]]
+spread [linsert $south [expr {[llength $south] / 2}] in_ready] south
 
-# Spine side on the north edge
-set north [ports core_clk rst_n test_mode scan_* offer_* take* ro_* cfg_*]
-set_io_pin_constraint -region top:* -pin_names $north
+# Put the spine side on the north edge, read-out first from the west
+# The clock pin goes to the middle of the edge too, so the tree starts from the centre of the slice.
+set readout [concat [bus ro_data 256] ro_valid ro_sop ro_eop [bus ro_bytes 5] [bus ro_port 3] [bus ro_class 3] ro_error ro_uplink]
+set offer [concat offer_valid [bus offer_length 14] [bus offer_port 3] [bus offer_class 3] take take_uplink]
+set control [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+set config [concat cfg_valid cfg_write [bus cfg_addr 12] [bus cfg_wdata 32] cfg_ack cfg_error [bus cfg_rdata 32]]
+set north [concat $readout $offer $control $config]
+spread [linsert $north [expr {[llength $north] / 2}] core_clk rst_n] north
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# Confirm that every signal port has a pin
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing]} {
+    error "[llength $missing] ports have no pin: [lrange $missing 0 9]"
+}
 
 write_db $::env(RESULTS_DIR)/4_pins.odb

@@ -4,25 +4,63 @@ set stage_input 6_taps.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 set core [$block getCoreArea]
-set strip [expr {round($::env(SLICE_STRIP_WIDTH) * $dbu)}]
 
-# Keep a pass-through stage in a strip at one end of the slice
-proc fence {name cells x1 x2} {
-    global block core
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x1 [$core yMin] $x2 [$core yMax]
-    foreach cell $cells {
-        $region addInst [sta::sta_to_db_inst $cell]
+# Find the row that holds a height, with its orientation
+proc row_at {y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $y && $y < [$box yMax]} {
+            return $row
+        }
     }
-    puts "Fence $name holds [llength $cells] registers"
+    error "no row at $y"
 }
 
-# Fence the first stage at the west end and the second at the east end
-set first_stage [get_fanout -from [get_ports pt_in_*] -flat -endpoints_only -only_cells]
-set second_stage [get_fanin -to [get_ports pt_out_*] -flat -startpoints_only -only_cells]
-fence pass_west $first_stage [$core xMin] [expr {[$core xMin] + $strip}]
-fence pass_east $second_stage [expr {[$core xMax] - $strip}] [$core xMax]
+# Place one register of a strip beside its pin, two bits to a row
+# Pins stand 0.144 um apart and rows 0.27 um, so at most two bits share a row.
+proc place_beside {register pin side} {
+    global block core site_width used
+    set inst [sta::sta_to_db_inst $register]
+    set pin_box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+    set row [row_at [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set y [[$row getBBox] yMin]
+    set column [expr {[dict exists $used $side,$y] ? [dict get $used $side,$y] : 0}]
+    dict set used $side,$y [expr {$column + 1}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$side eq "west" ? [$core xMin] + 2 * $site_width + $column * $width \
+                                 : [$core xMax] - 2 * $site_width - ($column + 1) * $width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# Keep the scan flops of a set of cells
+proc registers {cells} {
+    set found {}
+    foreach cell $cells {
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+# Put the pass-through stages in strips at the west and east ends, each register at its bit's height
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set used {}
+set placed 0
+foreach pin [get_ports {pt_in_valid pt_in_data[*]}] {
+    set bit [string map {pt_in pt_out} [get_full_name $pin]]
+    set west [registers [get_fanout -from $pin -flat -endpoints_only -only_cells]]
+    set east [registers [get_fanin -to [get_ports $bit] -flat -startpoints_only -only_cells]]
+    if {[llength $west] != 1 || [llength $east] != 1} {
+        error "[get_full_name $pin] reaches [llength $west] registers and $bit [llength $east]"
+    }
+    place_beside $west $pin west
+    place_beside $east [get_ports $bit] east
+    incr placed
+}
+puts "Placed $placed pass-through bits in the end strips"
 
 # Place with timing and routability in view
 set_dont_use $::env(DONT_USE_CELLS)

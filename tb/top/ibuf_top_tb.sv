@@ -327,6 +327,11 @@ module ibuf_top_tb;
   // Packets cut on an uplink by a core reset
   int cut_packets = 0;
 
+  // Order of each slice's packets on the uplinks, and the packets a run must deliver
+  bit record_order = 1'b0;
+  int seen_order [SLICES][$];
+  int run_ids[$];
+
   // Latency trials
   int worst_latency = 0;
   int trials_sent = 0;
@@ -670,6 +675,8 @@ module ibuf_top_tb;
       share_bytes[packets[id].slice] += packets[id].length;
     if (count_idle && packets[id].length == LARGEST_PACKET)
       jumbo_starts++;
+    if (record_order)
+      seen_order[packets[id].slice].push_back(id);
     if (check_rotation) begin
       if (last_started >= 0 && packets[id].slice != (last_started + 1) % SLICES)
         rotation_breaks++;
@@ -1804,6 +1811,24 @@ module ibuf_top_tb;
       check_counters(s, s % 2 == 1);
     check_credit_counters();
 
+    // Reset the core with a write and a read accepted and not yet answered, and expect SLVERR for both
+    note("core reset with a write and a read outstanding");
+    write_accepted_edge = -1;
+    read_accepted_edge = -1;
+    write_id = post_access(1'b1, slice_register(5, PORT_QUANTUM + 4 * 3), 20000, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    read_id = post_access(1'b0, slice_register(2, FREE_CELLS), '0, 4'hF, TOGETHER, 0, JUDGE_NONE, 0);
+    while (write_accepted_edge < 0 || read_accepted_edge < 0)
+      @(posedge core_clk);
+    pulse_core_reset(8);
+    wait_access(write_id);
+    wait_access(read_id);
+    if (!accesses[write_id].done || accesses[write_id].response !== SLVERR)
+      fail($sformatf("write outstanding at the core reset answered %b", accesses[write_id].response));
+    if (!accesses[read_id].done || accesses[read_id].response !== SLVERR || accesses[read_id].read_data !== 0)
+      fail($sformatf("read outstanding at the core reset answered %b with %h", accesses[read_id].response,
+                     accesses[read_id].read_data));
+    check_register(slice_register(5, PORT_QUANTUM + 4 * 3));
+
     note("core resets on an idle AXI port, at both AXI phases");
     check_core_reset_edges(0);
     check_core_reset_edges(1);
@@ -2195,6 +2220,427 @@ module ibuf_top_tb;
     wait_cycles(50);
   endtask
 
+  // Slice scheduler reference
+
+  // Lengths waiting in each queue, and the queues in the order the plan's rules send them
+  int model_queue [SLICES][QUEUES][$];
+  int model_order [SLICES][$];
+
+  function automatic bit model_backlogged(int slice, int port, int class_index);
+    return model_queue[slice][8 * port + class_index].size() != 0;
+  endfunction
+
+  function automatic bit model_port_backlogged(int slice, int port);
+    for (int c = 0; c < classes; c++)
+      if (model_backlogged(slice, port, c))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // First backlogged class of a port at or after a pointer, in round-robin order
+  function automatic int model_class_from(int slice, int port, int pointer);
+    int class_index;
+    for (int k = 0; k < classes; k++) begin
+      class_index = (pointer + k) % classes;
+      if (model_backlogged(slice, port, class_index))
+        return class_index;
+    end
+    return pointer;
+  endfunction
+
+  // First backlogged port at or after a pointer, in round-robin order
+  function automatic int model_port_from(int slice, int pointer);
+    int port;
+    for (int k = 0; k < PORTS; k++) begin
+      port = (pointer + k) % PORTS;
+      if (model_port_backlogged(slice, port))
+        return port;
+    end
+    return pointer;
+  endfunction
+
+  // Apply the two-level decision rules to queues that are all filled before the first decision, from fresh
+  // deficits, and list the queue of every packet sent
+  function automatic void predict_order(int slice, int first_port, int first_class [PORTS], output int port_ends,
+                                        output int class_ends);
+    int port_deficit [PORTS];
+    int class_deficit [QUEUES];
+    bit class_visit [PORTS];
+    int class_pointer [PORTS];
+    bit port_visit;
+    bit other_class;
+    bit other_port;
+    int port;
+    int class_index;
+    int q;
+    int length;
+    int class_effective;
+    int port_effective;
+    port_ends = 0;
+    class_ends = 0;
+    port_visit = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_deficit[p] = 0;
+      class_visit[p] = 1'b0;
+      class_pointer[p] = first_class[p];
+    end
+    for (int k = 0; k < QUEUES; k++)
+      class_deficit[k] = 0;
+    model_order[slice].delete();
+    port = model_port_from(slice, first_port);
+    class_pointer[port] = model_class_from(slice, port, class_pointer[port]);
+
+    while (model_port_backlogged(slice, port)) begin
+      class_index = class_pointer[port];
+      q = 8 * port + class_index;
+      length = model_queue[slice][q][0];
+      other_class = 1'b0;
+      for (int c = 0; c < classes; c++)
+        if (c != class_index && model_backlogged(slice, port, c))
+          other_class = 1'b1;
+      other_port = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (p != port && model_port_backlogged(slice, p))
+          other_port = 1'b1;
+
+      // Keep a visit's deficit, or start a new visit with its quantum
+      if (class_visit[port] && (class_deficit[q] >= length || other_class))
+        class_effective = class_deficit[q];
+      else
+        class_effective = class_deficit[q] + class_quantum[slice][q];
+      if (port_visit && (port_deficit[port] >= length || other_port))
+        port_effective = port_deficit[port];
+      else
+        port_effective = port_deficit[port] + port_quantum[slice][port];
+
+      if (class_effective >= length && port_effective >= length) begin
+
+        // Send the head packet, and end the visits whose queues it empties
+        void'(model_queue[slice][q].pop_front());
+        model_order[slice].push_back(q);
+        class_deficit[q] = class_effective - length;
+        port_deficit[port] = port_effective - length;
+        class_visit[port] = 1'b1;
+        port_visit = 1'b1;
+        if (!model_backlogged(slice, port, class_index)) begin
+          class_deficit[q] = 0;
+          class_visit[port] = 1'b0;
+          class_pointer[port] = model_class_from(slice, port, class_index);
+        end
+        if (!model_port_backlogged(slice, port)) begin
+          port_deficit[port] = 0;
+          port_visit = 1'b0;
+          port = model_port_from(slice, port);
+          class_pointer[port] = model_class_from(slice, port, class_pointer[port]);
+        end
+      end else if (class_effective < length) begin
+
+        // End the class visit and move to the port's next class
+        class_ends++;
+        class_deficit[q] = class_effective;
+        class_visit[port] = 1'b0;
+        class_pointer[port] = model_class_from(slice, port, (class_index + 1) % classes);
+      end else begin
+
+        // End the port visit and leave its class visit in progress
+        port_ends++;
+        port_deficit[port] = port_effective;
+        port_visit = 1'b0;
+        class_deficit[q] = class_effective;
+        class_visit[port] = 1'b1;
+        port = model_port_from(slice, (port + 1) % PORTS);
+        class_pointer[port] = model_class_from(slice, port, class_pointer[port]);
+      end
+    end
+  endfunction
+
+  // Queue packets of one length on one queue, and give them to the reference
+  function automatic void send_burst(int slice, int port, int class_index, int length, int count, longint not_before,
+                                     bit reference);
+    int id;
+    for (int k = 0; k < count; k++) begin
+      id = send(slice, length, port, class_index, not_before);
+      run_ids.push_back(id);
+      if (reference)
+        model_queue[slice][8 * port + class_index].push_back(length);
+    end
+  endfunction
+
+  task automatic wait_macs_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!all_macs_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("the MACs did not finish sending");
+        break;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // Every packet of the run must have reached an uplink
+  function automatic void check_all_sent();
+    int missing;
+    missing = 0;
+    foreach (run_ids[k])
+      if (packets[run_ids[k]].state != SENT)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("%0d of %0d packets never reached an uplink", missing, run_ids.size()));
+  endfunction
+
+  // Ports of a slice in the scheduler run, and the heavy and light classes of ports b and c. The heavy class
+  // is the lower one, so it is visited first whatever the reset value of the class pointer.
+  function automatic void pick_classes(int slice, output int port_a, output int port_b, output int port_c,
+                                       output int class_b [2], output int class_c [2]);
+    int first;
+    int second;
+    port_a = slice;
+    port_b = (slice + 3) % PORTS;
+    port_c = (slice + 6) % PORTS;
+    first = (slice + 2) % classes;
+    second = (slice + 3) % classes;
+    class_b[0] = first < second ? first : second;
+    class_b[1] = first < second ? second : first;
+    first = (slice + 1) % classes;
+    second = slice % classes;
+    class_c[0] = first < second ? first : second;
+    class_c[1] = first < second ? second : first;
+  endfunction
+
+  // Each slice is filled behind held credits, so all its queues are backlogged when the first decision after the
+  // primer is made. Port a holds two classes, and ports b and c each hold more than a port quantum over two
+  // classes, so their visits end on the class and on the port deficit. The order of every packet is compared
+  // with the plan's rules.
+  task automatic run_scheduler();
+    int port_a;
+    int port_b;
+    int port_c;
+    int class_b [2];
+    int class_c [2];
+    int first_class [PORTS];
+    int primer [SLICES][2];
+    int port_ends;
+    int class_ends;
+    int id;
+    int mismatch;
+    longint bulk_start;
+    credit_pool = LARGE_POOL;
+    credit_hold = 2'b11;
+    start_up();
+
+    // Primer: two packets at an idle slice become the offer and the decision behind it
+    note("two packets per slice to fill the offer and the decision behind it");
+    for (int s = 0; s < slice_count; s++)
+      for (int k = 0; k < 2; k++)
+        primer[s][k] = send(s, 128, s, s % classes, 0);
+    bulk_start = edge_count + 60;
+
+    // Unequal quanta, port b at the reset value
+    for (int s = 0; s < slice_count; s++) begin
+      pick_classes(s, port_a, port_b, port_c, class_b, class_c);
+      write_register(slice_register(s, CLASS_QUANTUM + 4 * (8 * port_a + (s + 1) % classes)), 12288);
+      write_register(slice_register(s, CLASS_QUANTUM + 4 * (8 * port_b + class_b[1])), 10240);
+      write_register(slice_register(s, PORT_QUANTUM + 4 * port_c), 10240 + 64 * s);
+    end
+
+    // Fill every slice behind the held credits
+    note("filling three ports per slice behind held credits");
+    for (int s = 0; s < slice_count; s++) begin
+      pick_classes(s, port_a, port_b, port_c, class_b, class_c);
+      send_burst(s, port_a, s % classes, 128, 8, bulk_start, 1'b1);
+      send_burst(s, port_a, (s + 1) % classes, 192, 6, bulk_start, 1'b1);
+      send_burst(s, port_b, class_b[0], 1024, 10, bulk_start, 1'b1);
+      send_burst(s, port_b, class_b[1], 512, 4, bulk_start, 1'b1);
+      send_burst(s, port_c, class_c[0], 960, 12, bulk_start, 1'b1);
+      send_burst(s, port_c, class_c[1], 64, 3, bulk_start, 1'b1);
+    end
+    wait_macs_idle(3000);
+
+    note("credits released");
+    record_order = 1'b1;
+    credit_hold = 2'b00;
+    drain(8000);
+    record_order = 1'b0;
+    check_all_sent();
+
+    // Compare each slice's order with the reference
+    for (int s = 0; s < slice_count; s++) begin
+      if (seen_order[s].size() < 2 || seen_order[s][0] != primer[s][0] || seen_order[s][1] != primer[s][1]) begin
+        fail($sformatf("slice %0d: the primer packets did not leave first", s));
+        continue;
+      end
+
+      // A port's class pointer at reset is free, so each port starts at the class it is first seen with
+      for (int p = 0; p < PORTS; p++)
+        first_class[p] = 0;
+      for (int k = seen_order[s].size() - 1; k >= 2; k--)
+        first_class[packets[seen_order[s][k]].port] = packets[seen_order[s][k]].class_index;
+      first_class[s] = s % classes;
+      predict_order(s, s, first_class, port_ends, class_ends);
+      if (port_ends == 0 || class_ends == 0)
+        fail($sformatf("slice %0d: the reference ended %0d port and %0d class visits on a deficit", s, port_ends,
+                       class_ends));
+
+      mismatch = -1;
+      for (int k = 0; k < model_order[s].size() && mismatch < 0; k++) begin
+        if (k + 2 >= seen_order[s].size()) begin
+          mismatch = k;
+        end else begin
+          id = seen_order[s][k + 2];
+          if (8 * packets[id].port + packets[id].class_index != model_order[s][k])
+            mismatch = k;
+        end
+      end
+      if (mismatch < 0 && seen_order[s].size() != model_order[s].size() + 2)
+        mismatch = model_order[s].size();
+      if (mismatch >= 0) begin
+        id = mismatch + 2 < seen_order[s].size() ? seen_order[s][mismatch + 2] : -1;
+        fail($sformatf("slice %0d: packet %0d after the primer came from port %0d class %0d, expected port %0d class %0d",
+                       s, mismatch, id < 0 ? -1 : packets[id].port, id < 0 ? -1 : packets[id].class_index,
+                       mismatch < model_order[s].size() ? model_order[s][mismatch] / 8 : -1,
+                       mismatch < model_order[s].size() ? model_order[s][mismatch] % 8 : -1));
+      end else begin
+        note($sformatf("slice %0d: %0d packets in order, %0d port and %0d class visits ended on a deficit", s,
+                       model_order[s].size(), port_ends, class_ends));
+      end
+    end
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, s % 4 == 0);
+  endtask
+
+  // Every queue of every slice holds three or four packets behind held credits, the last with a length of
+  // 512 bytes or more, so links land while the queue's head is valid. QUEUE_CELLS of every queue is read while
+  // nothing moves.
+  task automatic run_occupancy();
+    int cells [SLICES][QUEUES];
+    int held_cells [SLICES];
+    int sent [SLICES];
+    int heavy_port;
+    int heavy_class;
+    int q;
+    int short_count;
+    int last_length;
+    int heavy_lengths [3] = '{1024, 2112, 1536};
+    longint bulk_start;
+    credit_pool = LARGE_POOL;
+    credit_hold = 2'b11;
+    start_up();
+
+    // Primer: two packets at an idle slice become the offer and the decision behind it
+    for (int s = 0; s < slice_count; s++) begin
+      for (int k = 0; k < 2; k++)
+        run_ids.push_back(send(s, 64, 0, 0, 0));
+      held_cells[s] = 2;
+      sent[s] = 2;
+      for (int k = 0; k < QUEUES; k++)
+        cells[s][k] = 0;
+    end
+    bulk_start = edge_count + 40;
+
+    note("filling every queue behind held credits");
+    for (int s = 0; s < slice_count; s++) begin
+      heavy_port = (s + 5) % PORTS;
+      heavy_class = (s + 2) % classes;
+      for (int k = 0; k < QUEUES; k++) begin
+
+        // Start with the heavy queue, while every free list has room for its large packets
+        q = k == 0 ? 8 * heavy_port + heavy_class : (k <= 8 * heavy_port + heavy_class ? k - 1 : k);
+        if (q % 8 >= classes)
+          continue;
+        last_length = 512 + (37 * q + 11 * s) % 64;
+        short_count = 2 + (q + s) % 2;
+        send_burst(s, q / 8, q % 8, 64, short_count, bulk_start, 1'b0);
+        cells[s][q] += short_count;
+        sent[s] += short_count;
+        if (q == 8 * heavy_port + heavy_class) begin
+          for (int k2 = 0; k2 < 3; k2++) begin
+            send_burst(s, q / 8, q % 8, heavy_lengths[k2], 1, bulk_start, 1'b0);
+            cells[s][q] += cells_of(heavy_lengths[k2]);
+            sent[s]++;
+          end
+        end
+        send_burst(s, q / 8, q % 8, last_length, 1, bulk_start, 1'b0);
+        cells[s][q] += cells_of(last_length);
+        sent[s]++;
+        held_cells[s] += cells[s][q];
+      end
+    end
+    wait_macs_idle(3000);
+
+    // Read every queue's occupancy
+    note("reading QUEUE_CELLS of every queue");
+    for (int s = 0; s < slice_count; s++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < classes; c++)
+          expect_register(slice_register(s, QUEUE_CELLS + 4 * (8 * p + c)), cells[s][8 * p + c]);
+      expect_register(slice_register(s, FREE_CELLS), SLICE_CELLS - held_cells[s]);
+      expect_register(slice_register(s, RX_PACKETS), sent[s]);
+      note($sformatf("slice %0d: %0d packets and %0d cells held", s, sent[s], held_cells[s]));
+    end
+
+    note("credits released");
+    credit_hold = 2'b00;
+    drain(8000);
+    check_all_sent();
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, 1'b1);
+  endtask
+
+  // Every slice stays backlogged with packets of just over half a quantum, so most visits leave a deficit that
+  // the next one uses. Counted from an idle start, a slice that is ready in every round has sent between
+  // (r - 1) quanta less one packet and r quanta during round r, so the shares of any two slices, in quanta,
+  // differ by at most one plus a packet over a quantum.
+  task automatic run_arbiter();
+    int lengths [SLICES] = '{4700, 4660, 4760, 4620, 4700, 4680, 4740, 4640};
+    real share;
+    real low;
+    real high;
+    real bound;
+    longint window;
+    credit_pool = LARGE_POOL;
+    start_up();
+
+    // Fill the slices while their max buckets are empty, then keep them backlogged
+    note("every slice filling with an empty max bucket");
+    for (int s = 0; s < slice_count; s++)
+      write_register(MAX_BURST + 4 * s, 0);
+    for (int s = 0; s < slice_count; s++)
+      for (int n = 0; n < 16; n++)
+        void'(send(s, lengths[s], (n + s) % PORTS, n % classes, 0));
+    wait_cycles(350);
+
+    window = 3900;
+    share_start = edge_count;
+    share_end = edge_count + window;
+    note("max buckets refilled");
+    for (int s = 0; s < slice_count; s++)
+      write_register(MAX_BURST + 4 * s, FIELD16_MAX);
+    wait_cycles(int'(share_end - edge_count) + TAKE_TO_UPLINK + 2);
+
+    low = 1.0e9;
+    high = 0.0;
+    bound = 0.0;
+    for (int s = 0; s < slice_count; s++) begin
+      share = real'(share_bytes[s]) / real'(QUANTUM_MIN);
+      if (share < low)
+        low = share;
+      if (share > high)
+        high = share;
+      if (real'(lengths[s]) / real'(QUANTUM_MIN) > bound)
+        bound = real'(lengths[s]) / real'(QUANTUM_MIN);
+      note($sformatf("slice %0d: %0d bytes, %.2f quanta", s, share_bytes[s], share));
+    end
+    bound += 1.0;
+    if (low < 2.0)
+      fail($sformatf("a backlogged slice sent only %.2f quanta", low));
+    if (high - low > bound)
+      fail($sformatf("shares of %.2f to %.2f quanta differ by more than %.2f", low, high, bound));
+    stop_all_traffic();
+  endtask
+
   // Run selection
 
   task automatic finish_run();
@@ -2251,6 +2697,9 @@ module ibuf_top_tb;
       "axi_reset": run_axi_reset();
       "config": run_config();
       "shaping": run_shaping();
+      "scheduler": run_scheduler();
+      "occupancy": run_occupancy();
+      "arbiter": run_arbiter();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");

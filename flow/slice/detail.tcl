@@ -1,9 +1,14 @@
-# Repair and detailed placement
+# Slice repair and detailed placement
 
 set stage_input 7_global.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# Let repair size the scan flops
+# Synthesis keeps every SDF cell out of its mapping, so the list bars them too. Only the
+# rising-edge SDFH twins may replace one another here.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
@@ -12,7 +17,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Legalize, then repair setup on the legal placement
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,21 @@
+# Top repair and detailed placement
+
+set stage_input 7_global.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Buffer ports and repair slew, capacitance and fanout
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legalize, then repair setup on the legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/8_detail.odb
