@@ -33,7 +33,8 @@
       "+test=queue1500",
       "+test=quantum",
       "+test=reset",
-      "+test=limits"
+      "+test=limits",
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",

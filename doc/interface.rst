@@ -165,7 +165,8 @@ accepted word by word up to its EOP, and nothing of it is read out.
 - Each of the four free lists holds the packet's share of cells. The packet's cells
   come from the lists in turn, starting at the list after the one that gave the last
   cell of the previous admitted packet, so a packet of *n* cells takes ``n/4`` or
-  ``n/4+1`` cells from each list.
+  ``n/4+1`` cells from each list. After a reset the first admitted packet starts at
+  list 0.
 
 The length in the SOP word is authoritative. When the EOP word and the length disagree,
 the packet is admitted as usual and read out at its stated length with ``ro_error`` on
@@ -178,7 +179,9 @@ its last word.
   starts a new packet.
 - ``in_valid`` is low in a cycle inside a packet: the packet ends early, as if the last
   accepted word had carried EOP, and is padded. Words that follow without SOP are
-  discarded up to the next EOP.
+  discarded up to the next EOP. The cycle without a word counts as the first padding
+  cycle, so ``in_ready`` is low for one cycle fewer than the missing words, and the next
+  word is accepted in the same cycle as after an EOP on the last accepted word.
 - A word without SOP between packets is discarded.
 
 Each rejected or marked packet is counted in the slice's counters (see `Registers`_).
@@ -403,7 +406,8 @@ A core reset alone:
   reset value, clears every deficit and refills every token bucket to its burst,
 - sets the credit counters to 0 and lowers ``up_link_ready``,
 - rebuilds the free lists, which takes 128 cycles after the slice's reset ends, during
-  which ``in_ready`` stays low and configuration requests are not acknowledged,
+  which ``in_ready`` stays low and configuration requests are not acknowledged
+  (``in_ready`` rises no earlier than 129 cycles after ``rst_n`` is sampled high),
 - does not touch the egress buses: ``pt_out`` keeps following ``pt_in`` two cycles per
   slice through the reset, so ``pt_in_valid`` must be known from power-up, and the core
   reset must be held at least eight cycles at power-up,

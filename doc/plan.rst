@@ -341,6 +341,16 @@ Then exactly one of these happens:
   backlogged port. The class visit of port *p* stays in progress with ``Dc = Ec``, and
   resumes without a new quantum when the port is visited again.
 
+When both ``Ec < L`` and ``Ep < L``, the class visit ends (the second outcome).
+
+A pointer moves when its visit ends, by the backlog at that decision. The class pointer
+moves to the next backlogged class of the port after it, or with none to the class after
+it. The port pointer moves to the next backlogged port after it, whose visit starts at
+its first backlogged class at or after its class pointer. Packets that arrive later do
+not change these choices. With no port backlogged the scheduler is idle, and the first
+packet to arrive makes its queue the current one at its enqueue, whether or not the
+decision queue has room.
+
 Because every quantum covers the largest packet, a new visit always sends at least one
 packet, a packet at an empty queue goes on its first visit, and a deficit never exceeds
 65,535. Because an interrupted class visit resumes without a new quantum, each class gets

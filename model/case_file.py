@@ -1,5 +1,8 @@
 # Case files and their replay
 
+import re
+from pathlib import Path
+
 from .slice_model import MASK32, SliceModel
 
 WORD = 1
@@ -11,6 +14,7 @@ QUIET = 6
 END = 15
 ALL_TAKES = MASK32
 HEADER = "// Made by tests/gen_cases.py. Do not edit by hand, run the generator instead."
+SLICE_TOP = Path(__file__).resolve().parent.parent / "rtl" / "slice" / "ibuf_slice.sv"
 
 # The next SOP must come this many cycles after a SOP that made a decision on arrival.
 DECISION_SETTLE_CYCLES = 12
@@ -52,12 +56,33 @@ def decode(entry):
     return fields
 
 
-def write_case(path, name, entries):
+def design_classes(path=SLICE_TOP):
+    """The default of the slice's CLASSES parameter, as the RTL states it."""
+    match = re.search(r"parameter\s+int\s+CLASSES\s*=\s*(\d+)", Path(path).read_text())
+    if not match:
+        raise ValueError(f"no CLASSES parameter in {path}")
+    return int(match.group(1))
+
+
+def write_case(path, name, entries, classes):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
         handle.write(f"// Case {name}\n")
+        handle.write(f"// Classes {classes}\n")
         for entry in entries:
             handle.write(f"{entry:016x}\n")
+
+
+def case_classes(path):
+    """The CLASSES value a case was made for, from its header, or None."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"//\s*Classes\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+            if not line.startswith("//"):
+                break
+    return None
 
 
 def read_case(path):

@@ -66,7 +66,12 @@ class Packet:
 
 
 class Scheduler:
-    """Two-level deficit round-robin over the classes of a port and the ports."""
+    """Two-level deficit round-robin over the classes of a port and the ports.
+
+    The pointers name what is served next. When a visit ends, its pointer moves at once to
+    the next backlogged class or port after it in round-robin order, by the backlog of that
+    moment; with nothing backlogged the scheduler idles, and the first packet to arrive then
+    chooses its queue at its enqueue."""
 
     def __init__(self, classes):
         self.classes = classes
@@ -74,12 +79,11 @@ class Scheduler:
         self.port_quantum = [MIN_QUANTUM] * PORTS
         self.class_deficit = [0] * QUEUES
         self.port_deficit = [0] * PORTS
-
-        # Pointers rest on the last index after reset, so port 0 and class 0 go first.
-        self.class_pointer = [classes - 1] * PORTS
+        self.class_pointer = [0] * PORTS
         self.class_visit = [False] * PORTS
-        self.port_pointer = PORTS - 1
+        self.port_pointer = 0
         self.port_visit = False
+        self.idle = True
         self.largest_deficit = 0
         self.log = []
 
@@ -92,28 +96,56 @@ class Scheduler:
     def backlogged(self, queues):
         return any(self.port_backlogged(queues, p) for p in range(PORTS))
 
+    def arrive(self, queues, port, traffic_class):
+        """A packet arrives. An idle scheduler takes its queue as the current one."""
+        if self.idle:
+            self.idle = False
+            self.port_pointer = port
+            self.class_pointer[port] = traffic_class
+
     @staticmethod
-    def after(pointer, count, test):
-        for step in range(1, count + 1):
-            candidate = (pointer + step) % count
+    def from_start(start, count, test):
+        """The first index at or after start, in round-robin order, that passes test."""
+        for step in range(count):
+            candidate = (start + step) % count
             if test(candidate):
                 return candidate
         return None
 
+    def next_class(self, queues, port, traffic_class):
+        """Move the class pointer past a class whose visit ended."""
+        self.class_pointer[port] = self.from_start(
+            traffic_class + 1, self.classes,
+            lambda c: c != traffic_class and self.queue_backlogged(queues, port, c))
+        if self.class_pointer[port] is None:
+            self.class_pointer[port] = (traffic_class + 1) % self.classes
+
+    def next_port(self, queues, port):
+        """Move to the next backlogged port and its entry class, or idle."""
+        following = self.from_start(port + 1, PORTS,
+                                    lambda p: p != port and self.port_backlogged(queues, p))
+        if following is None:
+            self.idle = True
+            return
+        self.port_pointer = following
+        self.class_pointer[following] = self.from_start(
+            self.class_pointer[following], self.classes,
+            lambda c: self.queue_backlogged(queues, following, c))
+
     def decide(self, queues):
         """Make one decision. Return the packet that goes, or None."""
-
-        # Pick the port and class
-        if self.port_visit:
-            port = self.port_pointer
-        else:
-            port = self.after(self.port_pointer, PORTS,
-                              lambda p: self.port_backlogged(queues, p))
-        if self.class_visit[port]:
-            traffic_class = self.class_pointer[port]
-        else:
-            traffic_class = self.after(self.class_pointer[port], self.classes,
-                                       lambda c: self.queue_backlogged(queues, port, c))
+        if self.idle:
+            # Backlog without an arrival to choose it: search from the pointers as they stand
+            self.idle = False
+            self.port_pointer = self.from_start(self.port_pointer, PORTS,
+                                                lambda p: self.port_backlogged(queues, p))
+            if self.port_pointer is None:
+                raise AssertionError("decision with no backlog")
+            self.class_pointer[self.port_pointer] = self.from_start(
+                self.class_pointer[self.port_pointer], self.classes,
+                lambda c: self.queue_backlogged(queues, self.port_pointer, c))
+        port = self.port_pointer
+        traffic_class = self.class_pointer[port]
         queue = 8 * port + traffic_class
         if not queues[queue]:
             raise AssertionError(f"decision on empty queue {queue}")
@@ -142,25 +174,25 @@ class Scheduler:
             packet = queues[queue].popleft()
             self.class_deficit[queue] = class_effective - length
             self.port_deficit[port] = port_effective - length
-            self.class_pointer[port] = traffic_class
             self.class_visit[port] = True
-            self.port_pointer = port
             self.port_visit = True
             if not queues[queue]:
                 self.class_deficit[queue] = 0
                 self.class_visit[port] = False
+                self.next_class(queues, port, traffic_class)
             if not self.port_backlogged(queues, port):
                 self.port_deficit[port] = 0
                 self.port_visit = False
+                self.next_port(queues, port)
             self.log.append(("go", port, traffic_class, length,
                              class_effective, port_effective))
             return packet
 
-        # End the class visit
+        # End the class visit; when both fall short, the class visit ends first
         if class_effective < length:
             self.class_deficit[queue] = class_effective
             self.class_visit[port] = False
-            self.class_pointer[port] = traffic_class
+            self.next_class(queues, port, traffic_class)
             self.log.append(("class_end", port, traffic_class, length,
                              class_effective, port_effective))
             return None
@@ -168,10 +200,9 @@ class Scheduler:
         # End the port visit and keep the class visit open
         self.port_deficit[port] = port_effective
         self.port_visit = False
-        self.port_pointer = port
         self.class_deficit[queue] = class_effective
-        self.class_pointer[port] = traffic_class
         self.class_visit[port] = True
+        self.next_port(queues, port)
         self.log.append(("port_end", port, traffic_class, length,
                          class_effective, port_effective))
         return None
@@ -221,6 +252,7 @@ class SliceModel:
         self.serial += 1
         self.next_list = (self.next_list + cells) % LISTS
         self.received_packets += 1
+        self.scheduler.arrive(self.queues, port, traffic_class)
         self.queues[queue].append(packet)
         self.queue_cells[queue] += cells
         if self.schedule():

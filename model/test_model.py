@@ -29,6 +29,15 @@ def drain(scheduler, queues):
     return sent
 
 
+def drain_packets(scheduler, queues):
+    sent = []
+    while scheduler.backlogged(queues):
+        packet = scheduler.decide(queues)
+        if packet is not None:
+            sent.append(packet)
+    return sent
+
+
 def runs(items):
     grouped = []
     for item in items:
@@ -112,6 +121,32 @@ class SchedulerChecks(unittest.TestCase):
         ends = [entry for entry in scheduler.log if entry[0] != "go"]
         self.assertEqual(ends[0], ("port_end", 0, 0, 1000, 9216 + 216, 216))
         self.assertNotIn("class_end", [entry[0] for entry in scheduler.log])
+
+    def test_idle_arrival_is_chosen(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({})
+        scheduler.arrive(queues, 5, 1)
+        queues[8 * 5 + 1].append(Packet(0, 5, 1, 64))
+        queues[8 * 2 + 0].append(Packet(1, 2, 0, 64))
+        self.assertEqual([(p.port, p.traffic_class) for p in drain_packets(scheduler, queues)],
+                         [(5, 1), (2, 0)])
+
+    def test_port_chosen_when_visit_ends(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(5, 0): [64], (0, 0): [64]})
+        scheduler.arrive(queues, 5, 0)
+        self.assertEqual(scheduler.decide(queues).port, 5)
+        queues[8 * 7].append(Packet(9, 7, 0, 64))
+        self.assertEqual(scheduler.decide(queues).port, 0)
+        self.assertEqual(scheduler.decide(queues).port, 7)
+
+    def test_emptied_class_goes_after_the_others(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(0, 1): [64]})
+        drain(scheduler, queues)
+        queues = queues_with({(0, 0): [64], (0, 1): [64], (0, 2): [64]})
+        scheduler.idle = True
+        self.assertEqual(drain(scheduler, queues), [(0, 2), (0, 0), (0, 1)])
 
     def test_deficits_cleared_on_empty(self):
         scheduler = Scheduler(8)

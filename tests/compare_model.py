@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.case_file import read_case, replay  # noqa: E402
+from model.case_file import case_classes, design_classes, read_case, replay  # noqa: E402
 
 BUILD_DIR = ROOT / "build" / "model"
 CASES_DIR = ROOT / "tests" / "cases"
@@ -44,7 +44,7 @@ def gather_sources(patterns):
     return sources
 
 
-def build(patterns):
+def build(patterns, classes=None):
     sources = gather_sources(patterns)
     if not any(source.stem == "ibuf_slice" for source in sources):
         return None, "no ibuf_slice source found"
@@ -54,8 +54,8 @@ def build(patterns):
     # Warnings go to the log only, because the lint of the RTL is not this test's job.
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "compare_slice_tb",
-               "--build-jobs", "4", "-Mdir", str(BUILD_DIR / "obj"), "-o", "compare_slice_tb",
-               str(BENCH)] + [str(source) for source in sources]
+               "--build-jobs", "8", "-Mdir", str(BUILD_DIR / "obj"), "-o", "compare_slice_tb",
+               f"-GCLASSES={classes or 0}", str(BENCH)] + [str(source) for source in sources]
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
@@ -110,9 +110,13 @@ class CaseResult:
     lines: list = field(default_factory=list)
 
 
-def check_case(binary, case_path):
+def check_case(binary, case_path, classes):
     started = time.time()
-    model = replay(read_case(case_path))
+    made_for = case_classes(case_path)
+    if made_for != classes:
+        return CaseResult(False, [f"case made for CLASSES={made_for}, the slice has {classes}: "
+                                  "run tests/gen_cases.py"])
+    model = replay(read_case(case_path), classes)
     summary = f"{len(model.packet_lines)} packets, {len(model.control_lines)} control lines"
     if model.hazards:
         return CaseResult(False, [f"SOP words too close to a decision at {model.hazards}"])
@@ -151,6 +155,10 @@ def main():
                         help="slice source globs, relative to the repository")
     parser.add_argument("--self-check", action="store_true",
                         help="also show that a perturbed expectation is reported")
+    parser.add_argument("--classes", type=int,
+                        help="build the slice with this CLASSES (default: the RTL's own)")
+    parser.add_argument("--cases-dir", type=Path, default=CASES_DIR,
+                        help="folder of the cases (default: tests/cases)")
     arguments = parser.parse_args()
     started = time.time()
     passed = failed = 0
@@ -163,12 +171,14 @@ def main():
 
     # Build the testbench
     say("== build")
-    binary, note = build(arguments.sources)
+    classes = arguments.classes or design_classes()
+    say(f"CLASSES {classes}{'' if arguments.classes else ', the RTL default'}")
+    binary, note = build(arguments.sources, arguments.classes)
     say(f"build: {'ok' if binary else 'FAIL'} ({note}, {time.time() - started:.0f} s)")
 
     # Run each case
     say("== cases")
-    paths = sorted(CASES_DIR.glob("*.hex"))
+    paths = sorted(arguments.cases_dir.glob("*.hex"))
     if arguments.cases:
         paths = [path for path in paths if path.stem in arguments.cases]
     if not paths:
@@ -176,7 +186,7 @@ def main():
         failed += 1
     ran = None
     for number, path in enumerate(paths, 1):
-        result = check_case(binary, path)
+        result = check_case(binary, path, classes)
         say(f"[{number}/{len(paths)}] {path.stem}: {'pass' if result.ok else 'FAIL'}"
             f" ({result.summary})")
         for line in result.differences[:SHOWN_MISMATCHES]:
@@ -193,7 +203,7 @@ def main():
         if ran is not None:
             ok, note = self_check(ran.model, ran.lines)
         elif paths:
-            ok, note = self_check(replay(read_case(paths[0])), None)
+            ok, note = self_check(replay(read_case(paths[0]), classes), None)
             note += ", against the model alone because no case ran"
         else:
             ok, note = False, "no case to perturb"

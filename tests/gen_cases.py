@@ -10,7 +10,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.case_file import (ALL_TAKES, END, IDLE, QUIET, READ, TAKES, WRITE,  # noqa: E402
-                             DECISION_SETTLE_CYCLES, Replay, encode, encode_word, write_case)
+                             DECISION_SETTLE_CYCLES, Replay, design_classes, encode, encode_word,
+                             write_case)
 from model.slice_model import CELLS, words_of  # noqa: E402
 
 CASES_DIR = ROOT / "tests" / "cases"
@@ -23,14 +24,21 @@ def queue_of(port, traffic_class):
 
 
 class CaseBuilder:
-    """Writes case entries and feeds them to a live model, so a case can react to its state."""
+    """Writes case entries and feeds them to a live model, so a case can react to its state.
+    Classes are written for eight and folded onto the slice's CLASSES, unless a packet asks
+    for a class at or above CLASSES on purpose."""
+
+    classes = 8
 
     def __init__(self, name, seed):
         self.name = name
         self.random = random.Random(seed)
         self.entries = []
-        self.replay = Replay()
+        self.replay = Replay(self.classes)
         self.tag = seed << 20
+
+    def fold(self, traffic_class):
+        return traffic_class % self.classes
 
     @property
     def model(self):
@@ -53,20 +61,20 @@ class CaseBuilder:
         self.add(encode(READ, 0, address))
 
     def class_quantum(self, port, traffic_class, value):
-        self.write(4 * queue_of(port, traffic_class), value)
+        self.write(4 * queue_of(port, self.fold(traffic_class)), value)
 
     def port_quantum(self, port, value):
         self.write(0x100 + 4 * port, value)
 
     def threshold(self, port, traffic_class, value):
-        self.write(0x200 + 4 * queue_of(port, traffic_class), value)
+        self.write(0x200 + 4 * queue_of(port, self.fold(traffic_class)), value)
 
     def counters(self):
         for address in COUNTERS:
             self.read(address)
 
     def queue_cells(self, port, traffic_class):
-        self.read(0x300 + 4 * queue_of(port, traffic_class))
+        self.read(0x300 + 4 * queue_of(port, self.fold(traffic_class)))
 
     # Traffic
 
@@ -74,10 +82,12 @@ class CaseBuilder:
         self.add(encode(IDLE, cycles))
 
     def packet(self, port, traffic_class, length, sent=None, eop=True, gap_after=None,
-               trailing=0, trailing_eop=True):
+               trailing=0, trailing_eop=True, raw_class=False):
         """Send one packet. sent overrides the word count, eop=False leaves out its EOP,
-        gap_after puts an idle cycle after that many words, and trailing adds words
-        without SOP after it."""
+        gap_after puts an idle cycle after that many words, trailing adds words without
+        SOP after it, and raw_class keeps a class at or above CLASSES."""
+        if not raw_class:
+            traffic_class = self.fold(traffic_class)
         decisions = len(self.model.arrival_decisions)
         words = words_of(length) if sent is None else sent
         for index in range(words):
@@ -155,7 +165,7 @@ def class_port_quanta():
     for port in range(8):
         case.read(0x100 + 4 * port)
     for port, traffic_class in heavy:
-        case.read(4 * queue_of(port, traffic_class))
+        case.read(4 * queue_of(port, case.fold(traffic_class)))
 
     queues = list(heavy) + light
     weights = [12] * len(heavy) + [1] * len(light)
@@ -246,7 +256,7 @@ def queue_threshold():
     for (port, traffic_class), value in limits.items():
         case.threshold(port, traffic_class, value)
     for (port, traffic_class) in limits:
-        case.read(0x200 + 4 * queue_of(port, traffic_class))
+        case.read(0x200 + 4 * queue_of(port, case.fold(traffic_class)))
 
     # Keep the first decisions away from the limited queues
     case.packet(0, 0, 64)
@@ -315,6 +325,8 @@ def pad_and_cut():
         case.packet(6, 3, 63, sent=2)
         case.packet(6, 3, 9217, sent=3)
         case.packet(7, 0, 0, sent=1)
+        if case.classes < 8:
+            case.packet(1, case.classes, 128, raw_class=True)
         case.packet(7, 4, 1000, sent=40)
         case.packet(0, 2, 96, sent=2)
         case.packet(3, 0, 9216, sent=10)
@@ -361,21 +373,63 @@ def jumbo_deficits():
     return case.finish()
 
 
+def uneven_lists():
+    """Review R13: two ports alternate 64-byte packets with takes withheld, so one fills the
+    even cells and the other the odd ones. Once the odd ones drain, a 9,216-byte packet is
+    refused whole, and single cells go only to the lists that hold them."""
+    case = CaseBuilder("uneven_lists", 9)
+    port_a, port_b = 5, 2
+    case.port_quantum(port_b, 56320)
+    case.class_quantum(port_b, 0, 56320)
+
+    # Start port B on an odd list
+    if case.model.next_list % 2 == 0:
+        case.packet(7, 0, 64)
+        case.drain()
+    for _ in range(CELLS // 2):
+        case.packet(port_b, 0, 64)
+        case.packet(port_a, 0, 64)
+    case.packet(port_a, 0, 64)
+    case.counters()
+
+    # B's first packet, A's first and the rest of B leave
+    case.takes(CELLS // 2 + 1)
+    case.counters()
+    case.queue_cells(port_a, 0)
+    case.queue_cells(port_b, 0)
+    for length in (9216, 64, 64, 64, 64, 9216, 128):
+        case.packet(port_b, 0, length)
+    case.counters()
+
+    # With the even cells free again, jumbo packets fit
+    case.drain()
+    for port in (port_b, port_a, port_b):
+        case.packet(port, 0, 9216)
+    case.drain()
+    return case.finish()
+
+
 CASES = [class_port_quanta, one_queue_1500, ports_64_65, interrupted_visits,
-         queue_threshold, buffer_full, pad_and_cut, jumbo_deficits]
+         queue_threshold, buffer_full, pad_and_cut, jumbo_deficits, uneven_lists]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the slice comparison cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--classes", type=int,
+                        help="CLASSES of the slice (default: the RTL's own)")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
+    CaseBuilder.classes = arguments.classes or design_classes()
+    if not 4 <= CaseBuilder.classes <= 8:
+        raise SystemExit(f"CLASSES {CaseBuilder.classes} is outside 4 to 8")
+    print(f"CLASSES {CaseBuilder.classes}")
 
     for function in CASES:
         entries = function()
         path = arguments.out / f"{function.__name__}.hex"
-        write_case(path, function.__name__, entries)
-        replay = Replay()
+        write_case(path, function.__name__, entries, CaseBuilder.classes)
+        replay = Replay(CaseBuilder.classes)
         for entry in entries:
             replay.apply(entry)
         model = replay.model

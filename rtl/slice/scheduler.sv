@@ -53,6 +53,11 @@ module scheduler #(
       first_from = lowest(mask);
   endfunction
 
+  // Class after a class, wrapping at CLASSES
+  function automatic logic [2:0] class_after(input logic [2:0] class_index);
+    class_after = (int'(class_index) == CLASSES - 1) ? 3'd0 : class_index + 3'd1;
+  endfunction
+
   // Queue index of a port and class
   function automatic logic [QBITS-1:0] queue_of(input logic [2:0] port, input logic [2:0] class_index);
     queue_of = QBITS'(int'(port) * CLASSES + int'(class_index));
@@ -153,14 +158,9 @@ module scheduler #(
   logic [15:0] new_port_deficit;
 
   logic        take;
-  logic        second_valid;
   logic [28:0] decision_data;
   logic [28:0] first_data;
-  logic [28:0] second_data;
-  logic        first_load;
-  logic        second_load;
   logic        first_clock;
-  logic        second_clock;
 
   // Split the backlog by port
   always_comb begin
@@ -185,14 +185,22 @@ module scheduler #(
   // A read at an enqueue starts new visits on a new pointer, so its picks are cleared here.
   always_ff @(posedge clock) begin
     other_class <= (|class_others) & !fast_read;
-    class_next <= first_from(class_others, current_class);
+    // The pointer moves past a class whose visit ends: to the next backlogged class, else to
+    // the class after it. A read at an enqueue decides the arriving class, set at this edge.
+    if (fast_read)
+      class_next <= class_after(arrival_class);
+    else if (|class_others)
+      class_next <= first_from(class_others, current_class);
+    else
+      class_next <= class_after(current_class);
     other_port <= (|port_others) & !fast_read;
     port_next_pick <= port_next;
     port_next_class <= entry_class[port_next];
   end
 
   // Choose what reads the class table
-  assign room = !second_valid;
+  // The decision register must be free by the compute cycle: empty now, or moving to the offer now.
+  assign room = !offer_valid | offer_taken;
   assign idle = ready & !active & !compute;
   assign normal_read = active & !compute & room & queue_head_valid[current_queue];
   assign fast_read = idle & room & arrival_valid;
@@ -308,7 +316,7 @@ module scheduler #(
   assign class_end = decided & class_hold & !class_cover;
   assign port_end = decided & !class_end & !port_ok;
   assign last_class = selected_single & !other_class;
-  assign class_advance = class_end | (send & selected_single & other_class);
+  assign class_advance = class_end | (send & selected_single);
   assign port_move = port_end | (send & last_class & other_port);
   assign go_idle = send & last_class & !other_port;
 
@@ -426,43 +434,37 @@ module scheduler #(
     assign port_quantum[port] = quantum;
   end
 
-  // Queue the decisions behind the offer
+  // Hold one decision behind the read-out's offer register
+  // A read starts only when this register is free by the compute cycle, so a decision always has room.
   assign take = offer_taken & offer_valid;
   assign decision_data = {selected_length, port_pointer, current_class, selected_cell};
-  assign first_load = (send & (!offer_valid | take)) | (take & second_valid);
-  assign second_load = send & offer_valid & !take;
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       offer_valid <= 1'b0;
-      second_valid <= 1'b0;
-    end
-    else begin
-      offer_valid <= send | second_valid | (offer_valid & !take);
-      second_valid <= second_load | (second_valid & !take);
-    end
+    else
+      offer_valid <= send | (offer_valid & !take);
   end
 
   ibuf_clock_gate first_gate (
     .clock       (clock),
-    .enable      (first_load),
+    .enable      (send),
     .test_enable (test_enable),
     .gated_clock (first_clock)
   );
 
-  ibuf_clock_gate second_gate (
-    .clock       (clock),
-    .enable      (second_load),
-    .test_enable (test_enable),
-    .gated_clock (second_clock)
-  );
-
-  // The second entry is never full while a decision is computed, so it moves up alone.
   always_ff @(posedge first_clock)
-    first_data <= second_valid ? second_data : decision_data;
+    first_data <= decision_data;
 
-  always_ff @(posedge second_clock)
-    second_data <= decision_data;
+  // Check that a decision never meets a full decision register
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (!(send && offer_valid))
+        else $error("decision made while the decision register is full");
+      assert (!(compute && !head_present))
+        else $error("compute cycle without a head in the queue read");
+    end
+  end
 
   assign offer_length = first_data[28:15];
   assign offer_port = first_data[14:12];

@@ -10,7 +10,9 @@ module ibuf_slice_tb;
   localparam int CONFIG_LIMIT = 16;
   localparam int QUANTUM_DEFAULT = 9216;
   localparam int QUANTUM_MAX = 56320;
-  localparam int FREE_SLACK = 64;
+  localparam int LIST_CELLS = 128;
+  // A cell counts as free for an SOP within this many cycles of its last word's read-out
+  localparam int FREE_WINDOW = 3;
   localparam int MAX_PRINTED = 40;
 
   // Register map
@@ -159,6 +161,9 @@ module ibuf_slice_tb;
   real take_cap = 4.0;
   real take_tokens = 0.0;
   int take_allowed = 0;
+  int take_budget = -1;
+  int take_offset = 0;
+  int take_at = -1;
   passthrough_mode_t passthrough_mode = PT_RANDOM;
   int generator_epoch = 0;
   bit generator_pause = 0;
@@ -205,6 +210,13 @@ module ibuf_slice_tb;
   int outstanding[64];
   int used_upper = 0;
   int queue_upper[64];
+
+  // Admission judged afterwards by the rule of the interface, once every fate is known
+  packet_record admission_log[$];
+  int admission_next_list = 0;
+  int admission_checked = 0;
+  int admission_dropped = 0;
+  int admission_short_list = 0;
   int expect_rx = 0;
   int expect_drop = 0;
   int expect_error = 0;
@@ -231,6 +243,7 @@ module ibuf_slice_tb;
   logic [511:0] pt_data_history[8];
   int pt_mismatch[5];
   int pt_transfers = 0;
+  int pt_reset_words = 0;
 
   // Scheduler reference
   drr_reference models[2];
@@ -249,6 +262,9 @@ module ibuf_slice_tb;
   endfunction
 
   function automatic void finish_run();
+    if (admission_checked > 0)
+      $display("%s: %0d admissions judged by the list and threshold rule, %0d drops, %0d of them for a short list while the lists together held the packet",
+               test_name, admission_checked, admission_dropped, admission_short_list);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -348,6 +364,19 @@ module ibuf_slice_tb;
     return id;
   endfunction
 
+  // Queue one cycle without a word
+  function automatic void send_idle();
+    beat_t idle;
+    idle.valid = 0;
+    idle.sop = 0;
+    idle.eop = 0;
+    idle.data = 0;
+    idle.length = 0;
+    idle.port = 0;
+    idle.traffic_class = 0;
+    mac_beats.push_back(idle);
+  endfunction
+
   // Queue one word outside any packet
   function automatic void send_stray(bit with_eop);
     beat_t beat;
@@ -432,6 +461,8 @@ module ibuf_slice_tb;
 
     // Record the expected admission
     q = queue_of(in_port, in_class);
+    record.threshold = threshold_shadow[q];
+    admission_log.push_back(record);
     case (record.admission)
       ADMIT: begin
         expect_rx++;
@@ -440,11 +471,11 @@ module ibuf_slice_tb;
         queue_upper[q] += record.cells;
       end
       DROP: begin
+        // A packet read out after all fails at its read-out, so the drop is its fate here
         expect_drop++;
+        record.fate = FATE_DROPPED;
       end
       MAYBE: begin
-        record.may_drop = used_upper + record.cells > CELLS - FREE_SLACK
-                          || queue_upper[q] + record.cells > threshold_shadow[q];
         pending[q].push_back(id);
         used_upper += record.cells;
         queue_upper[q] += record.cells;
@@ -480,6 +511,10 @@ module ibuf_slice_tb;
         window_write++;
       if (in_sop)
         last_sop_cycle = t;
+      if (in_sop && take_offset > 0) begin
+        take_at = t + take_offset;
+        take_offset = 0;
+      end
       if (in_sop) begin
         if (ingress_state == PACKET)
           fail("bench: SOP inside a packet");
@@ -492,8 +527,12 @@ module ibuf_slice_tb;
         ingress_state = IDLE;
       end
     end else if (ingress_state == PACKET && !in_valid && in_ready) begin
+      // The cycle without a word is the first padding cycle, so the next word can come
+      // when it could have after an EOP on the last accepted word
       current_packet.error = 1;
       pad_packet(t);
+      if (pad_owed > 0)
+        pad_owed--;
       ingress_state = DISCARD;
       close_packet();
     end
@@ -504,12 +543,11 @@ module ibuf_slice_tb;
 
   function automatic void resolve_drop(packet_record record);
     int q = queue_of(record.port, record.traffic_class);
+    // A packet of unknown admission is judged later by check_admissions
+    record.fate = FATE_DROPPED;
     if (record.admission == ADMIT)
       fail($sformatf("packet %0d of queue %0d (%0d bytes) was lost or overtaken",
                      record.id, q, record.length));
-    else if (!record.may_drop)
-      fail($sformatf("packet %0d of queue %0d dropped while the buffer and queue had room",
-                     record.id, q));
     else
       expect_drop++;
     if (record.sop_cycle >= window_from && record.sop_cycle < window_to)
@@ -546,6 +584,8 @@ module ibuf_slice_tb;
 
     record = packets[id];
     job.record = record;
+    record.fate = FATE_ADMITTED;
+    record.ro_start = t;
     if (job.length != record.length)
       fail($sformatf("offer_length %0d for packet %0d of %0d bytes", job.length, id,
                      record.length));
@@ -624,6 +664,121 @@ module ibuf_slice_tb;
                  || ro_class != 0 || ro_error || ro_uplink || ro_data != 0) begin
       fail("read-out active or not 0 without a taken packet");
     end
+  endfunction
+
+  // Judge every admission since the last check by the interface's rule, now that each
+  // packet's fate and read-out are known. Frees are known to within FREE_WINDOW cycles and
+  // decisions to within the two-entry decision queue, so only a clear breach is reported.
+  function automatic void check_admissions(string label);
+    int free_cycle[$];
+    int free_list[$];
+    int order[$];
+    int take_order[$];
+    int allocated[4];
+    int certain[4];
+    int possible[4];
+    int certain_next = 0;
+    int possible_next = 0;
+    int next_list = admission_next_list;
+
+    // Give each packet its first list, in SOP order
+    foreach (admission_log[i]) begin
+      packet_record record = admission_log[i];
+      if (record.fate == FATE_UNKNOWN) begin
+        fail($sformatf("%s: packet %0d was neither read out nor dropped", label, record.id));
+        admission_log.delete();
+        return;
+      end
+      record.first_list = next_list;
+      if (record.fate == FATE_ADMITTED) begin
+        next_list = (next_list + record.cells) % 4;
+        take_order.push_back(record.ro_start - 3);
+        for (int j = 0; j < record.cells; j++) begin
+          int last_word = 2 * j + 1 < record.words ? 2 * j + 1 : record.words - 1;
+          free_cycle.push_back(record.ro_start + last_word);
+          free_list.push_back((record.first_list + j) % 4);
+        end
+      end
+    end
+    take_order.sort();
+    foreach (free_cycle[i])
+      order.push_back(i);
+    order.sort() with (free_cycle[item]);
+    for (int k = 0; k < 4; k++) begin
+      allocated[k] = 0;
+      certain[k] = 0;
+      possible[k] = 0;
+    end
+
+    // Replay the lists and the queue occupancies at each SOP
+    foreach (admission_log[i]) begin
+      packet_record record = admission_log[i];
+      int s = record.sop_cycle;
+      int q = queue_of(record.port, record.traffic_class);
+      int share[4];
+      bit lists_surely = 1;
+      bit lists_maybe = 1;
+      int total_free = 0;
+      int occupancy_max = 0;
+      int occupancy_min = 0;
+      int second_take = 1 << 30;
+      int later = 0;
+
+      while (certain_next < order.size() && free_cycle[order[certain_next]] <= s - FREE_WINDOW) begin
+        certain[free_list[order[certain_next]]]++;
+        certain_next++;
+      end
+      while (possible_next < order.size() && free_cycle[order[possible_next]] <= s + FREE_WINDOW) begin
+        possible[free_list[order[possible_next]]]++;
+        possible_next++;
+      end
+      for (int k = 0; k < 4; k++) begin
+        share[k] = record.cells / 4 + (((k - record.first_list + 4) % 4) < record.cells % 4 ? 1 : 0);
+        if (share[k] > LIST_CELLS - allocated[k] + certain[k])
+          lists_surely = 0;
+        total_free += LIST_CELLS - allocated[k] + certain[k];
+        if (share[k] > LIST_CELLS - allocated[k] + possible[k])
+          lists_maybe = 0;
+      end
+
+      // At most two packets are decided and not yet taken, and decisions go in take order
+      foreach (take_order[j])
+        if (take_order[j] > s + FREE_WINDOW && later < 2) begin
+          later++;
+          second_take = take_order[j];
+        end
+      for (int j = 0; j < i; j++) begin
+        packet_record earlier = admission_log[j];
+        int taken_at = earlier.ro_start - 3;
+        if (earlier.fate != FATE_ADMITTED || queue_of(earlier.port, earlier.traffic_class) != q)
+          continue;
+        if (taken_at >= s - FREE_WINDOW)
+          occupancy_max += earlier.cells;
+        if (taken_at > second_take)
+          occupancy_min += earlier.cells;
+      end
+
+      if (record.fate == FATE_ADMITTED) begin
+        if (!lists_maybe)
+          fail($sformatf("%s: packet %0d of queue %0d (%0d cells from list %0d) admitted although a free list lacked its share",
+                         label, record.id, q, record.cells, record.first_list));
+        if (occupancy_min + record.cells > record.threshold)
+          fail($sformatf("%s: packet %0d of queue %0d admitted above the threshold of %0d cells (%0d held)",
+                         label, record.id, q, record.threshold, occupancy_min));
+        for (int k = 0; k < 4; k++)
+          allocated[k] += share[k];
+      end else begin
+        admission_dropped++;
+        if (!lists_surely && total_free >= record.cells && occupancy_max + record.cells <= record.threshold)
+          admission_short_list++;
+        if (lists_surely && occupancy_max + record.cells <= record.threshold)
+          fail($sformatf("%s: packet %0d of queue %0d (%0d cells from list %0d) dropped while every free list held its share and the queue had room",
+                         label, record.id, q, record.cells, record.first_list));
+      end
+      admission_checked++;
+    end
+    admission_next_list = next_list;
+    admission_log.delete();
   endfunction
 
   function automatic void check_exact(int q, int length);
@@ -731,6 +886,8 @@ module ibuf_slice_tb;
         pt_mismatch[d]++;
       if (wrong && d == 2)
         fail("pt_out differs from pt_in two cycles before");
+      if (d == 2 && valid_then && !wrong && (!rst_n || init_busy))
+        pt_reset_words++;
     end
   endfunction
 
@@ -757,6 +914,8 @@ module ibuf_slice_tb;
       ingress_state = IDLE;
       pad_owed = 0;
       used_upper = 0;
+      admission_log.delete();
+      admission_next_list = 0;
       expect_rx = 0;
       expect_drop = 0;
       expect_error = 0;
@@ -769,7 +928,8 @@ module ibuf_slice_tb;
       first_cycle_config = cfg_valid;
     end
     previous_reset_low = reset_low;
-    init_busy = reset_low || t < reset_rise + INIT_CYCLES;
+    // The slice registers rst_n once, so its reset ends one cycle after the pin rises
+    init_busy = reset_low || t < reset_rise + 1 + INIT_CYCLES;
     if (reset_low && in_ready)
       fail("in_ready high while rst_n is low");
     else if (init_busy && in_ready)
@@ -811,12 +971,25 @@ module ibuf_slice_tb;
         take_tokens = take_cap;
     end
     if (reset_drive && rst_n && !init_busy && cycle >= reset_fall + 3 && take_mode != TAKE_OFF
-        && offer_valid && !take && cycle + 1 >= take_allowed
+        && offer_valid && !take && cycle + 1 >= take_allowed && take_budget != 0
         && (take_mode == TAKE_ASAP || take_tokens >= words)) begin
       take_next = 1;
       take_allowed = cycle + 1 + words;
+      if (take_budget > 0)
+        take_budget--;
       if (take_mode == TAKE_RATE)
         take_tokens -= words;
+    end
+
+    // One take placed a given number of cycles after an SOP
+    if (take_at >= 0 && cycle + 1 == take_at) begin
+      if (!offer_valid || take || cycle + 1 < take_allowed)
+        fail("bench: no offer to take in the placed cycle");
+      else begin
+        take_next = 1;
+        take_allowed = cycle + 1 + words;
+      end
+      take_at = -1;
     end
     take <= take_next;
     take_uplink <= $urandom_range(0, 1);
@@ -1040,7 +1213,9 @@ module ibuf_slice_tb;
     take_mode = TAKE_ASAP;
     wait_ingress_idle();
     start = cycle;
-    while ((jobs.size() > 0 || offer_idle < 32 || offer_valid) && cycle < start + limit)
+    // The idle count starts at the drain, so packets still on their way from the ingress count
+    while ((jobs.size() > 0 || offer_idle < 32 || cycle < start + 32 || offer_valid)
+           && cycle < start + limit)
       @(posedge core_clk);
     if (cycle >= start + limit)
       fail($sformatf("%s: the slice did not drain within %0d cycles", label, limit));
@@ -1055,6 +1230,7 @@ module ibuf_slice_tb;
         resolve_drop(record);
       end
     end
+    check_admissions(label);
     wait_cycles(16);
     $display("%s: drained in cycle %0d, %0d packets read out so far", label, cycle, delivered);
   endtask
@@ -1207,7 +1383,8 @@ module ibuf_slice_tb;
         models[m].class_quantum[q] = class_quantum_shadow[q];
       for (int p = 0; p < 8; p++)
         models[m].port_quantum[p] = port_quantum_shadow[p];
-      model_ok[m] = 1;
+      // When both deficits fall short, the class visit ends first (the plan's second outcome)
+      model_ok[m] = m == 0;
     end
   endfunction
 
@@ -1603,6 +1780,94 @@ module ibuf_slice_tb;
     check_counters("quantum");
   endtask
 
+  // Write and read back two patterns, then the reset value
+  task automatic register_patterns(input logic [11:0] address, input int patterns[2],
+                                   input int reset_value);
+    foreach (patterns[i]) begin
+      expect_write(address, patterns[i], 0, "register patterns");
+      expect_read(address, patterns[i], "register patterns");
+    end
+    expect_write(address, reset_value, 0, "register patterns");
+  endtask
+
+  // Wait until two queues have nothing waiting or being read, and return the cycles taken
+  task automatic wait_queues_empty(input int q, input int other, output int waited);
+    int start;
+    wait_ingress_idle();
+    start = cycle;
+    while ((pending[q].size() > 0 || pending[other].size() > 0 || jobs.size() > 0)
+           && cycle < start + 400)
+      @(posedge core_clk);
+    if (cycle >= start + 400)
+      fail($sformatf("queues: queues %0d and %0d did not empty within 400 cycles", q, other));
+    waited = cycle - start;
+  endtask
+
+  // Every queue in turn, with the other class of its pair. Packets of the two alternate with
+  // takes withheld, so the pair fills the lists unevenly, then the queue streams while its
+  // packets keep arriving: refills then delay link fetches and links land in waiting heads.
+  // Last, with two decisions held and one or two packets waiting, each new packet arrives
+  // while a single take, placed one to three cycles after its SOP, lets a decision go, so
+  // that an arrival meets a departure on a queue of one and of two packets.
+  task automatic run_queues();
+    int longest = 0;
+    int waited;
+    $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, then arrivals meeting single takes",
+             8 * classes);
+    passthrough_mode = PT_RANDOM;
+    watchdog_cycles = cycle + 2000 + 400 * 8 * classes;
+    for (int p = 0; p < 8; p++) begin
+      for (int c = 0; c < classes; c++) begin
+        int q = queue_of(p, c);
+        int pair = queue_of(p, (c ^ 1) < classes ? c ^ 1 : 0);
+
+        // Every bit of the queue's registers, and of the port's, both ways
+        register_patterns(QUEUE_THRESHOLD + 4 * q, '{341, 170}, CELLS);
+        register_patterns(CLASS_QUANTUM + 4 * q, '{21845, 43690}, QUANTUM_DEFAULT);
+        if (c == 0)
+          register_patterns(PORT_QUANTUM + 4 * p, '{21845, 43690}, QUANTUM_DEFAULT);
+
+        take_mode = TAKE_OFF;
+        for (int i = 0; i < 8; i++) begin
+          void'(send_packet(p, c, 64));
+          void'(send_packet(p, pair % 8, 64));
+        end
+        wait_ingress_idle();
+        wait_cycles($urandom_range(2, 6));
+        take_mode = TAKE_ASAP;
+        for (int i = 0; i < 24; i++) begin
+          void'(send_packet(p, c, $urandom_range(0, 3) == 0 ? 65 : 64));
+          if ($urandom_range(0, 2) == 0)
+            send_idle();
+        end
+        wait_queues_empty(q, pair, waited);
+        if (waited > longest)
+          longest = waited;
+
+        take_mode = TAKE_OFF;
+        for (int depth = 1; depth <= 2; depth++) begin
+          for (int i = 0; i < 2 + depth; i++)
+            void'(send_packet(p, c, 64));
+          wait_ingress_idle();
+          wait_cycles(6);
+          for (int offset = 1; offset <= 3; offset++) begin
+            take_offset = offset;
+            void'(send_packet(p, c, 64));
+            wait_ingress_idle();
+            wait_cycles(6);
+          end
+          take_mode = TAKE_ASAP;
+          wait_queues_empty(q, pair, waited);
+          take_mode = TAKE_OFF;
+        end
+      end
+    end
+    $display("queues: every pair emptied at most %0d cycles after its stream", longest);
+    drain("queues");
+    check_counters("queues");
+    check_queues_empty("queues");
+  endtask
+
   task automatic stage_after_reset_config(input bit write, input logic [11:0] address,
                                           input logic [31:0] wdata, output int ticket);
     ticket = ++config_ticket;
@@ -1655,10 +1920,11 @@ module ibuf_slice_tb;
 
   task automatic run_reset();
     logic [31:0] rdata;
+    int q_changed = queue_of(0, classes - 1);
 
     // Change some registers, then run mixed traffic
     $display("reset: mixed traffic with every offer taken");
-    expect_write(CLASS_QUANTUM + 4 * 5, 30000, 0, "reset setup");
+    expect_write(CLASS_QUANTUM + 4 * q_changed, 30000, 0, "reset setup");
     expect_write(PORT_QUANTUM + 4 * 2, 20000, 0, "reset setup");
     expect_write(QUEUE_THRESHOLD + 4 * 10, 300, 0, "reset setup");
     passthrough_mode = PT_RANDOM;
@@ -1672,9 +1938,9 @@ module ibuf_slice_tb;
     wait_cycles(400);
 
     // Reset for 10 cycles, then read a changed register in the first cycle after
-    reset_mid_traffic(10, 0, CLASS_QUANTUM + 4 * 5, 0, 3, 200, rdata);
+    reset_mid_traffic(10, 0, CLASS_QUANTUM + 4 * q_changed, 0, 3, 200, rdata);
     if (rdata != QUANTUM_DEFAULT)
-      fail($sformatf("reset: CLASS_QUANTUM[5] reads %0d after the reset", rdata));
+      fail($sformatf("reset: CLASS_QUANTUM[%0d] reads %0d after the reset", q_changed, rdata));
     expect_read(PORT_QUANTUM + 4 * 2, QUANTUM_DEFAULT, "reset default");
     expect_read(QUEUE_THRESHOLD + 4 * 10, CELLS, "reset default");
     wait_cycles(400);
@@ -1690,6 +1956,10 @@ module ibuf_slice_tb;
     check_queues_empty("reset");
     if (reset_count != 2)
       fail($sformatf("bench: %0d resets seen, expected 2", reset_count));
+    $display("reset: %0d pass-through words crossed in two cycles during the resets and initialization",
+             pt_reset_words);
+    if (pt_reset_words < 100)
+      fail("reset: too few pass-through words during the resets to show the bus undisturbed");
   endtask
 
   task automatic run_limits();
@@ -1831,6 +2101,78 @@ module ibuf_slice_tb;
     expect_write(QUEUE_THRESHOLD + 4 * q_zero, CELLS, 0, "threshold");
     check_counters("limits");
     check_queues_empty("limits");
+    run_uneven_lists();
+  endtask
+
+  // Two ports that alternate 64-byte packets fill even and odd cells apart (review R13)
+  task automatic run_uneven_lists();
+    int port_a = 5;
+    int port_b = 2;
+    int q_a = queue_of(port_a, 0);
+    int q_b = queue_of(port_b, 0);
+    int odd_list;
+
+    // Start port B on an odd list, so that B takes lists 1 and 3 and A lists 0 and 2
+    take_mode = TAKE_ASAP;
+    if (admission_next_list % 2 == 0) begin
+      void'(send_packet(7, 0, 64));
+      drain("limits list alignment");
+    end
+    if (admission_next_list % 2 == 0)
+      fail("bench: the lists did not align");
+    odd_list = admission_next_list;
+    $display("limits: ports %0d and %0d alternate 64-byte packets from list %0d with takes withheld",
+             port_b, port_a, odd_list);
+
+    // Port B's single visit covers its whole backlog
+    expect_write(PORT_QUANTUM + 4 * port_b, QUANTUM_MAX, 0, "uneven lists");
+    expect_write(CLASS_QUANTUM + 4 * q_b, QUANTUM_MAX, 0, "uneven lists");
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < CELLS / 2; i++) begin
+      void'(send_packet(port_b, 0, 64, ADMIT));
+      void'(send_packet(port_a, 0, 64, ADMIT));
+    end
+    void'(send_packet(port_a, 0, 64, DROP));
+    wait_ingress_idle();
+    wait_cycles(16);
+    expect_read(FREE_CELLS, 0, "uneven lists full");
+
+    // Take B's first packet, A's first (both decided at arrival) and the rest of B
+    take_budget = CELLS / 2 + 1;
+    take_mode = TAKE_ASAP;
+    while (take_budget > 0 || jobs.size() > 0)
+      @(posedge core_clk);
+    take_mode = TAKE_OFF;
+    take_budget = -1;
+    wait_cycles(16);
+    expect_read(QUEUE_CELLS + 4 * q_b, 0, "port B drained");
+    expect_read(QUEUE_CELLS + 4 * q_a, CELLS / 2 - 3, "port A held");
+    expect_read(FREE_CELLS, CELLS / 2 + 1, "odd lists free");
+
+    // Lists 0 and 2 hold one cell between them: a jumbo packet is refused whole, and
+    // single cells are admitted while their list has room
+    $display("limits: 257 free cells, %0d of them odd; a 9,216-byte packet from list %0d", CELLS / 2,
+             odd_list);
+    void'(send_packet(port_b, 0, 9216, DROP));
+    void'(send_packet(port_b, 0, 64, ADMIT));
+    void'(send_packet(port_b, 0, 64, ADMIT));
+    void'(send_packet(port_b, 0, 64, ADMIT));
+    void'(send_packet(port_b, 0, 64, DROP));
+    void'(send_packet(port_b, 0, 9216, DROP));
+    wait_ingress_idle();
+    wait_cycles(16);
+    expect_read(FREE_CELLS, CELLS / 2 - 2, "uneven lists after the refusals");
+    expect_read(DROP_PACKETS, expect_drop, "uneven lists refusals");
+
+    // Once A drains, the same jumbo packet is admitted and read back
+    drain("limits uneven lists", 6000);
+    void'(send_packet(port_b, 0, 9216, ADMIT));
+    void'(send_packet(port_a, 0, 9216, ADMIT));
+    void'(send_packet(port_b, 0, 9216, ADMIT));
+    drain("limits jumbo after the lists refill");
+    expect_write(PORT_QUANTUM + 4 * port_b, QUANTUM_DEFAULT, 0, "uneven lists");
+    expect_write(CLASS_QUANTUM + 4 * q_b, QUANTUM_DEFAULT, 0, "uneven lists");
+    check_counters("limits uneven lists");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1863,6 +2205,7 @@ module ibuf_slice_tb;
       "quantum": run_quantum();
       "reset": run_reset();
       "limits": run_limits();
+      "queues": run_queues();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (config_latency_max > 0)

@@ -2,6 +2,7 @@
 package ibuf_slice_tb_pkg;
 
   typedef enum int {ADMIT, DROP, MAYBE} admission_t;
+  typedef enum int {FATE_UNKNOWN, FATE_ADMITTED, FATE_DROPPED} fate_t;
 
   // One packet as sent and as it must be read out
   class packet_record;
@@ -14,14 +15,18 @@ package ibuf_slice_tb_pkg;
     admission_t admission;
     bit bad;
     bit error;
-    bit may_drop;
     int received;
     int sop_cycle;
+    int threshold;
+    int fate;
+    int first_list;
+    int ro_start;
     logic [255:0] data[$];
 
     function new(int id, admission_t admission);
       this.id = id;
       this.admission = admission;
+      this.fate = FATE_UNKNOWN;
     endfunction
   endclass
 

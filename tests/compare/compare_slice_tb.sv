@@ -2,7 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module compare_slice_tb;
+module compare_slice_tb #(
+  // 0 keeps the slice's own CLASSES
+  parameter int CLASSES = 0
+);
 
   localparam int ENTRIES = 65536;
   localparam int RESET_CYCLES = 16;
@@ -79,7 +82,11 @@ module compare_slice_tb;
   logic         pt_out_valid;
   logic [511:0] pt_out_data;
 
-  ibuf_slice dut (.*);
+  if (CLASSES == 0) begin : g_default
+    ibuf_slice dut (.*);
+  end else begin : g_classes
+    ibuf_slice #(.CLASSES(CLASSES)) dut (.*);
+  end
 
   always #0.5 core_clk = ~core_clk;
 
@@ -161,7 +168,8 @@ module compare_slice_tb;
           done = 1'b1;
         end
         QUIET: begin
-          if (quiet_cycles >= command[31:0]) begin
+          // Count only quiet cycles inside this entry, after the takes it follows were allowed
+          if (quiet_cycles >= command[31:0] && waited >= command[31:0]) begin
             $display("QUIET takes=%0d", take_count);
             take_limit <= take_count;
             done = 1'b1;
