@@ -4,35 +4,47 @@ SHELL := /bin/bash
 LEVELS := ibuf_slice ibuf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-mutants test-model test-early lock signoff help
+.PHONY: all test test-function test-mutants test-model test-fourstate test-early lock help
 
 all: test
 
 -include flow/flow.mk
 
-# Project lock
+# Compare the sign-off limits with the locked ones
 lock:
 	signoff lock
 
-# Design rules and testbenches, both levels
+# Check design rules and testbenches at both levels
 test-function:
 	@set -e; for level in $(LEVELS); do \
 	  echo "== $$level: lock, design, bench"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
 	done
 
-# Mutants, both levels
+# Run the mutant draws at both levels
 test-mutants:
 	@set -e; for level in $(LEVELS); do \
 	  echo "== $$level: mutants"; \
 	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants; \
 	done
 
-# Reference model against the slice RTL
+# Compare the slice RTL with the reference model
 test-model:
 	python3 tests/compare_model.py
 
-# Constraints and taps before routing
-test-early: flow-early
+# Check that no control output is unknown after reset
+test-fourstate:
+	python3 scripts/fourstate.py
 
-test: lock test-function test-mutants test-model flow-ci test-early floorplan-check
+# Run sign-off's early check on the top's synthesized netlist (flow-ci runs the slice's)
+# CI places no slice, so the top has no slice views here, and paths into the slices are
+# judged only by flow-early-top on the placed top.
+.PHONY: flow-early-top-ci
+flow-early-top-ci:
+	$(TOP_ORFS) $(IBUF_ROOT)/$(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/ibuf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+test-early: flow-early-top-ci
+
+# CI: functions, model, slice flow through global placement, early checks
+test: lock test-function test-mutants test-model test-fourstate flow-ci flow-ci-fails flow-check-fails test-early

@@ -38,6 +38,56 @@ $(SLICE_RESULTS)/7_global.odb: $(SLICE_RESULTS)/6_taps.odb flow/slice/place.tcl 
 $(SLICE_RESULTS)/8_detail.odb: $(SLICE_RESULTS)/7_global.odb flow/slice/detail.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/detail)
 
+# Slice scan chains, clock tree, routing and final database, after the placement that CI checks
+$(SLICE_RESULTS)/9_stitch.odb: $(SLICE_RESULTS)/8_detail.odb flow/slice/stitch.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/stitch)
+$(SLICE_RESULTS)/10_tree.odb: $(SLICE_RESULTS)/9_stitch.odb flow/slice/tree.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/tree)
+$(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/global_route.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/global_route)
+$(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/route)
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/12_route.odb flow/slice/final.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,slice/final)
+$(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
+
+# Stream out with the platform's KLayout step, which reads 6_final.def
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(SLICE_ORFS) do-gds
+
+# Final slice views for the top, one corner a session
+SLICE_FINAL_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/final_views
+SLICE_FINAL_VIEWS = $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice.lef $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_slow.lib $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_fast.lib
+slice_final_view = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(1) \
+                   VIEW_CORNER=$(1) VIEW_FOLDER=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER)
+$(SLICE_FINAL_VIEWS) &: $(SLICE_RESULTS)/6_final.odb flow/slice/final_views.tcl $(SLICE_SETTINGS)
+	$(call slice_final_view,slow)
+	$(call slice_final_view,fast)
+
+# Picture of the routed slice from its GDS
+.PHONY: flow-picture-routed-slice
+flow-picture-routed-slice: $(SLICE_RESULTS)/6_final.gds flow/slice/picture_routed.py
+	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(SLICE_RESULTS)/6_final.gds --out runs/slice_routed.png
+
+.PHONY: flow-route-slice flow-final-slice flow-final-views-slice
+flow-route-slice: $(SLICE_RESULTS)/12_route.odb
+flow-final-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
+flow-final-views-slice: $(SLICE_FINAL_VIEWS)
+
+# Shift a pattern through every chain of the final netlist, and show that a swapped pair of scan outputs fails
+SCAN_SHIFT_FOLDER = build/scan_shift
+.PHONY: flow-scan-shift flow-scan-shift-fails
+flow-scan-shift: $(SLICE_RESULTS)/6_final.v
+	scripts/scan_shift.sh $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/scan_chains.txt $(SCAN_SHIFT_FOLDER)/final
+flow-scan-shift-fails: $(SLICE_RESULTS)/6_final.v
+	mkdir -p $(SCAN_SHIFT_FOLDER)/swapped
+	sed -e 's/\.Y(scan_out\[0\])/.Y(SWAP_PLACEHOLDER)/' -e 's/\.Y(scan_out\[1\])/.Y(scan_out[0])/' -e 's/\.Y(SWAP_PLACEHOLDER)/.Y(scan_out[1])/' \
+	    $(SLICE_RESULTS)/6_final.v > $(SCAN_SHIFT_FOLDER)/swapped/swapped.v
+	if scripts/scan_shift.sh $(SCAN_SHIFT_FOLDER)/swapped/swapped.v $(SLICE_RESULTS)/scan_chains.txt $(SCAN_SHIFT_FOLDER)/swapped; then \
+	    echo "scan_shift passed a netlist with swapped scan outputs"; exit 1; fi
+	grep -E "^FAIL: 2 chains shift wrongly" $(SCAN_SHIFT_FOLDER)/swapped/simulation.log
+	@echo "scan_shift failed on the swapped pair, as it should"
+
 # Slice views for the top, one corner a session
 SLICE_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/views
 SLICE_VIEWS = $(SLICE_VIEW_FOLDER)/ibuf_slice.lef $(SLICE_VIEW_FOLDER)/ibuf_slice_slow.lib $(SLICE_VIEW_FOLDER)/ibuf_slice_fast.lib

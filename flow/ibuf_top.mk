@@ -39,9 +39,9 @@ export TOP_BUMP_SIZE = 20
 export TOP_MESH_WIDTH = 1.6
 export TOP_MESH_PITCH = 10
 
-# Placement, with the configuration bus held to 40 um in the middle of the spine
+# Placement, with the configuration bus and the AXI slave held to 50 um in the middle of the spine
 export PLACE_DENSITY = 0.55
-export TOP_CONFIG_WIDTH = 40
+export TOP_CONFIG_WIDTH = 50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Rows are cut 6 um beside the slices, so the channels hold no cells.
 export MACRO_ROWS_HALO_X = 6

@@ -138,6 +138,24 @@ Worst paths of slice-place-3
 The scheduler paths are the decision cycle described above. They now meet, but with under
 5 ps of margin before the clock tree and routing.
 
+slice-place-4
+-------------
+
+The same flow ran again on the RTL of commit 7d30278, in which the scheduler keeps one
+decision behind the offer register and its class pointer moves past a class whose visit
+ends. It gave 46,666 cells (6,960 scan flops), 56.6% utilization and 7.6% SLVT, with the
+slow-corner setup at -28.6 ps (TNS -38.7 ps)::
+
+   Corner slow
+     setup WNS    -28.6 ps  TNS      -38.7 ps
+   Corner fast
+     hold  WNS    -12.3 ps  TNS   -11529.4 ps
+
+The worst endpoint is still ``in_ready`` from ``rst_n``, followed by ``in_class`` into the
+ingress's occupancy lookup. The feed-through is the next fix: a reset budget of about
+300 ps, which the one spine register that drives ``rst_n`` can meet, would leave it about
+70 ps of margin, and it needs the top's flat timing to confirm.
+
 What was not checked
 --------------------
 

@@ -8,6 +8,7 @@ odb = "build/flow/results/asap7/ibuf_top/base/final.odb"
 gds = "build/flow/results/asap7/ibuf_top/base/final.gds"
 
 # Hardened slice, placed eight times
+# Its typical view is written by the top's flow, from the slice's placed database.
 [[macro]]
 name = "ibuf_slice"
 lef = "build/flow/ibuf_slice/views/ibuf_slice.lef"
@@ -39,7 +40,7 @@ name = "shift"
 sdc = ["constraints/ibuf_top.sdc"]
 vars = { IBUF_MODE = "shift" }
 
-# Reset pins are asynchronous; both edges pass a two-register synchronizer in their own domain
+# Reset pins are asynchronous, and both edges pass a two-register synchronizer in their own domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
@@ -51,4 +52,4 @@ reason = "asynchronous reset pins, synchronized on both edges"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "the RTL ties scan_out low until the chains are stitched after placement"

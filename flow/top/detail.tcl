@@ -10,9 +10,10 @@ buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize, then repair setup on the legal placement
+# Repair aims 30 ps past zero, because routed wires on M2 to M4 are slower than the placement estimate.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -setup -setup_margin 30 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,21 +20,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep the configuration bus in the middle of the spine
-# Its registers drive all eight slices, whose pins span the die wherever the registers sit, so wire
-# length alone pulls them to the AXI port at the east end, 850 um from the west slices.
+# Keep the configuration bus and the AXI slave in the middle of the spine
+# The bus registers drive all eight slices, whose pins span the die wherever the registers sit, so wire
+# length alone pulls them to the AXI port at the east end, 850 um from the west slices. The slave goes
+# with them, because its port budget leaves 1.1 ns for the wire from the east end.
 set half [expr {round($::env(TOP_CONFIG_WIDTH) / 2.0 * $dbu)}]
 set middle [expr {($west + $east) / 2}]
-set region [odb::dbRegion_create $block configuration]
+set region [odb::dbRegion_create $block control]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$middle - $half}] $bottom [expr {$middle + $half}] $top
-set group [odb::dbGroup_create $region configuration]
+set group [odb::dbGroup_create $region control]
 foreach inst [$block getInsts] {
-    if {[string match configuration.* [$inst getName]]} {
+    if {[string match configuration.* [$inst getName]] || [string match axi.* [$inst getName]]} {
         $group addInst $inst
     }
 }
-puts [format "Configuration bus: %d cells from x %.1f to %.1f um" [llength [$group getInsts]] \
+puts [format "Configuration bus and AXI slave: %d cells from x %.1f to %.1f um" [llength [$group getInsts]] \
     [expr {double($middle - $half) / $dbu}] [expr {double($middle + $half) / $dbu}]]
 
 # Place with timing and routability in view

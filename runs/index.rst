@@ -1,0 +1,127 @@
+Runs
+====
+
+Each flow run that decided something is listed here, with its record. Setup figures are
+at the slow corner and hold figures at the fast corner, in ``func`` mode. Until the clock
+tree is built, timing comes from placement parasitics with ideal clocks, and every figure
+that involves the SRAMs or register files rests on their typical-only views, so it is an
+estimate. Overflow is the global placer's own figure at the end of global placement. No
+run has been routed yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - slice-synth-1
+     - slice, 8 classes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,744 cells, 8,067 um2
+     - :doc:`slice_synth`
+   * - slice-synth-2
+     - slice, 4 classes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,180 cells, 5,124 um2
+     - :doc:`slice_synth`
+   * - slice-place-1
+     - slice, 8 classes
+     - detailed placement
+     - -144.1
+     - -89,103
+     - -12.9
+     - 0.099
+     - not routed
+     - 9,818 um2, 57.9%
+     - :doc:`slice_place`
+   * - slice-place-2
+     - slice
+     - detailed placement
+     - -33.0
+     - -33.0
+     - -12.3
+     - 0.099
+     - not routed
+     - 6,188 um2, 56.4%
+     - :doc:`slice_place`
+   * - slice-place-3
+     - slice
+     - detailed placement
+     - -7.2
+     - -7.2
+     - -12.3
+     - 0.099
+     - not routed
+     - 6,264 um2, 56.7%
+     - :doc:`slice_place`
+   * - slice-place-4
+     - slice, scheduler fix
+     - detailed placement
+     - -28.6
+     - -38.7
+     - -12.3
+     - 0.0995
+     - not routed
+     - 6,286 um2, 56.6%
+     - :doc:`slice_place`
+   * - top-place-1
+     - top, provisional slice abstract
+     - detailed placement
+     - -902.5
+     -
+     -
+     -
+     - not routed
+     -
+     - :doc:`top_place`
+   * - top-place-3
+     - top
+     - detailed placement
+     - 3.0
+     - 0
+     - -5.4
+     -
+     - not routed
+     - die 911.5 x 401.8 um
+     - :doc:`top_place`
+   * - top-place-6
+     - top
+     - detailed placement
+     - 27.0
+     - 0
+     - 17.7
+     -
+     - not routed
+     - die 911.5 x 401.8 um
+     - :doc:`top_place`
+   * - top-place-8
+     - top, final rerun from synthesis
+     - detailed placement
+     - 22.1
+     - 0
+     - 18.1
+     -
+     - not routed
+     - die 911.5 x 401.8 um
+     - :doc:`top_place`
+
+Slice utilization counts cells and macros over the core. The slice runs from
+slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
+only as an estimate, gave -120 ps and -105 ps of setup slack.

@@ -4,23 +4,47 @@ Kamacite-IBUF is the oversubscription ingress buffer of a carrier-access aggrega
 switch. It takes 64 ports of 25GbE, buffers their packets in 64-byte cells and sends them
 to the switch fabric on two 256-bit credit-based uplinks at 900 MHz, a 3.5 to 1
 oversubscription. Eight hardened slices (`ibuf_slice`, 13 SRAM macros each) serve eight
-ports each and schedule them by two-level deficit round-robin; the top (`ibuf_top`) in the
-spine between the two rows of slices chooses among the slices with min and max token
+ports each and schedule them by two-level deficit round-robin. The top (`ibuf_top`) in
+the spine between the two rows of slices chooses among the slices with min and max token
 buckets. It is built in ASAP7.
 
+<img src="runs/top_floorplan.png" width="480" alt="Top floorplan with the eight slices and the bump array">
+
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the run records in [runs/](runs/).
 
 ## Status
 
-Work in progress: the specification, the macro wrappers and the sign-off configuration
-are in place; the RTL, testbenches and flow are being written.
+The design is **not signed off**. Both levels are placed at 1.111 ns. No clock tree,
+routing, GDS or full `signoff run` exists yet, so timing in both modes, IR drop, DRC and
+LVS are open. The slice figures below come from the RTL of commit 7d30278 (runs slice-synth-2 and
+slice-place-4), the top's from placed slice views (run top-place-8); every
+run is listed in [runs/index.rst](runs/index.rst). Timing figures are from placement parasitics with ideal
+clocks, and rest on the typical-only SRAM and register file views, so they are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | slice setup WNS -28.6 ps (slice-place-4), top +22.1 ps at placement and about -105 ps with a global-route estimate (top-place-8) | slice-place, top-place |
+| Hold | 8 ps uncertainty | slice -12.3 ps and top +18.1 ps at the fast corner, before the clock tree | slice-place |
+| Both modes closed | func and shift | open: no clock tree or routing | |
+| Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
+| Uplink throughput | 2 words per cycle | 2.0 | top:workload |
+| Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
+| Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
+| Slice size | about 23,000 cells, 46,000 at most | 41,180 synthesized, 46,666 placed | slice-synth-2 |
+| Top size | about 18,000 cells, 36,000 at most | 23,442 synthesized, 40,252 placed (18,763 of them buffers) | top-place |
+| Slice utilization | 54% | 56.6% placed, before the clock tree | slice-place |
+| Channels between slices | 12 um at most | 11.0 um | top-place |
+| SLVT share | 25% of cells at most | 7.6% in the placed slice, 7.1% in the placed top | slice-place |
+| Static IR drop | 3% per rail at 1.25 times peak power | not run | |
+| DRC and LVS | no class of error beyond a stock block's | not run | |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also needs OpenROAD-flow-scripts with the ASAP7 platform,
-Yosys with `read_slang`, OpenROAD, Verilator 5 and Python 3.11.
+Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog and Python 3.
 
 ## Testing
 
@@ -29,5 +53,16 @@ make test
 ```
 
 runs the lock comparison, the design rules and testbenches of both levels under
-`signoff`, the mutants, the model comparison, the slice flow through global placement,
-`signoff run --early` at both levels and the floorplan check. CI runs the same command.
+`signoff`, the mutant draws of both levels, the model comparison, the four-state reset
+check, the slice flow through global placement with the flow's own checks in both modes,
+the floorplan check and `signoff run --early` at both levels. Each own check is also run
+once on a bad input and must fail there. CI runs the same command.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make flow-place-slice` | the slice from synthesis to detailed placement |
+| `make flow-views-slice` | the slice's abstract LEF and Liberty, one corner per session |
+| `make flow-place-top` | the top with the slices as abstracts, to detailed placement |
+| `make flow-timing-slice`, `make flow-timing-top` | placed timing at both corners |
