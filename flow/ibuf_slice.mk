@@ -45,3 +45,25 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Routing: M1 to M6 for signals and supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Scan chains: buffers at the ports, 5.4 um bands for the snake through each stripe
+export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export SLICE_SCAN_BAND = 5.4
+
+# Clock tree: BUFx12 only, macro clock pins 50 ps ahead of their registers, 10 ps of hold margin
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SLICE_MACRO_CLOCK_LEAD = 50
+export SLICE_HOLD_MARGIN = 10
+
+# Hold repair may add buffers up to 5% of the instances: beyond about 2,700 it kept adding them on
+# the scan paths without reducing the total miss
+export SLICE_HOLD_BUFFER_PERCENT = 5
+export SLICE_ROUTE_HOLD_BUFFER_PERCENT = 1
+
+# Setup repair after the tree and after global routing, off for now
+# Each pass takes about 12 s on the whole slice, and the worst misses are clock gate enables that
+# lose the gated tree's latency, which sizing and buffering cannot recover.
+export SLICE_SETUP_ITERATIONS = 0
+
+# Detailed routing stops after 40 iterations, and what is left shows in the sign-off's routing check
+export SLICE_ROUTE_ITERATIONS = 40

@@ -5,8 +5,9 @@ Each flow run that decided something is listed here, with its record. Setup figu
 at the slow corner and hold figures at the fast corner, in ``func`` mode. Until the clock
 tree is built, timing comes from placement parasitics with ideal clocks, and every figure
 that involves the SRAMs or register files rests on their typical-only views, so it is an
-estimate. Overflow is the global placer's own figure at the end of global placement. No
-run has been routed yet, so no DRC count exists.
+estimate. Overflow is the global placer's own figure at the end of global placement, or
+the global router's count of overflowing edges where the run reached it. No run has been
+routed in detail yet, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,16 @@ run has been routed yet, so no DRC count exists.
      - not routed
      - die 911.5 x 401.8 um
      - :doc:`top_place`
+   * - slice-route-1
+     - slice, scan chains and clock tree
+     - global routing, stopped
+     - -216.4
+     - -144,758
+     - -28.6
+     - 53,870 edges (global route)
+     - not routed
+     - 2,732 hold buffers
+     - :doc:`slice_route`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used

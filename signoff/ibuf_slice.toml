@@ -3,8 +3,8 @@ design = "designs/ibuf_slice.json"
 
 [files]
 synth = "build/flow/results/asap7/ibuf_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ibuf_slice/base/8_detail.odb"
-gds = "build/flow/results/asap7/ibuf_slice/base/final.gds"
+odb = "build/flow/results/asap7/ibuf_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/ibuf_slice/base/6_final.gds"
 
 # Buffer SRAMs and descriptor and class tables
 [[macro]]
@@ -123,4 +123,4 @@ load_ff = 10.0
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops replace the plain flops after the floorplan, and the chains are stitched after placement. The RTL ties scan_out low."
+reason = "Scan flops replace the plain flops after the floorplan. After detailed placement, eight chains are stitched by location, each from a buffered scan_in bit to a buffered scan_out bit in place of the RTL's tie to 0."

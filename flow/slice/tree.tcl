@@ -1,0 +1,169 @@
+# Slice clock tree
+
+set stage_input 9_stitch.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+
+# Take the macros' clock pins off the root
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# They are hung on the register tree afterwards, at a chosen lead.
+set root [[$block findBTerm core_clk] getNet]
+set macro_pins {}
+foreach iterm [$root getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "Took [llength $macro_pins] macro clock pins off the root"
+
+# Build the tree from BUFx12 on the M5 clock estimate
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(SLICE_CLOCK_BUFFER) -root_buf $::env(SLICE_CLOCK_BUFFER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the early arrival of every register's clock, beside the macros and clock gates
+proc early_arrival {pin} {
+    get_property $pin arrival_min_rise
+}
+worst_slack -max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fake* $master]} continue
+    set total [expr {$total + [early_arrival $pin]}]
+    incr count
+}
+set register_arrival [expr {$total / $count}]
+set target [expr {$register_arrival - $::env(SLICE_MACRO_CLOCK_LEAD)}]
+puts [format "Registers' mean early clock arrival %.1f ps over %d pins, macro target %.1f ps" $register_arrival $count $target]
+
+# List the nets of the ungated tree with the early arrival at their drivers
+# Only buffers are followed from the root, so no macro ends up behind a clock gate.
+set tree_nets {}
+set frontier [list $root]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            lassign [$output getAvgXY] found x y
+            lappend tree_nets [list [$output getNet] [early_arrival [get_pins [$inst getName]/Y]] $x $y]
+            lappend next [$output getNet]
+        }
+    }
+    set frontier $next
+}
+puts "[llength $tree_nets] nets in the ungated tree"
+
+# Pick the tree net whose arrival, plus a buffer, comes nearest a target at a point
+# Each micron from the driver counts as 0.5 ps, so a far net of the right arrival loses to a near one.
+proc nearest_net {target x y} {
+    global tree_nets dbu
+    set best ""
+    set best_score 1e9
+    foreach candidate $tree_nets {
+        lassign $candidate net arrival net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        set score [expr {abs($arrival + 15.0 - $target) + 0.5 * $distance}]
+        if {$score < $best_score} {
+            set best_score $score
+            set best $net
+        }
+    }
+    return $best
+}
+
+# Give each macro clock pin a buffer of its own at the pin, fed from the tree
+set clock_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
+set macro_buffers {}
+set index 0
+foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $clock_master "macro_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    [$buffer findITerm A] connect [nearest_net $target $x $y]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $iterm $buffer $x $y]
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# Measure each lead and move the buffer's input once by the error
+proc macro_lead {iterm} {
+    global register_arrival
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    expr {$register_arrival - [early_arrival $pin]}
+}
+foreach entry $macro_buffers {
+    lassign $entry iterm buffer x y
+    set error [expr {[macro_lead $iterm] - $::env(SLICE_MACRO_CLOCK_LEAD)}]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [nearest_net [expr {$target + $error}] $x $y]
+}
+estimate_parasitics -placement
+
+# Report the lead that each macro pin got
+foreach entry $macro_buffers {
+    lassign $entry iterm buffer
+    puts [format "  %-50s %-5s from %-30s leads the registers by %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [[[$buffer findITerm A] getNet] getName] [macro_lead $iterm]]
+}
+
+# Read the constraints again with budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+puts "After the tree"
+foreach corner {slow fast} {
+    puts [format "  %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
+# Repair setup if asked, then hold with the kit's hold buffers freed
+if {$::env(SLICE_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(SLICE_SETUP_ITERATIONS) -verbose
+}
+detailed_placement
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set before [llength [$block getInsts]]
+# The margin cannot be met on a few scan inputs, so repair stops at the buffer limit (RSZ-0060)
+# with the misses themselves repaired. Keep going past that error.
+if {[catch {repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN) -setup_margin 0 \
+        -max_buffer_percent $::env(SLICE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "Hold repair stopped: $message"
+}
+puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing on the legal placement
+estimate_parasitics -placement
+puts "After repair"
+foreach corner {slow fast} {
+    puts [format "  %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_clock_skew
+
+write_db $::env(RESULTS_DIR)/10_tree.odb

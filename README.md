@@ -40,6 +40,27 @@ clocks, and rest on the typical-only SRAM and register file views, so they are e
 | Static IR drop | 3% per rail at 1.25 times peak power | not run | |
 | DRC and LVS | no class of error beyond a stock block's | not run | |
 
+Open items:
+
+- Clock trees, routing, GDS, the slice's final views and a whole `signoff run` at
+  either level have not been run.
+- The slice's worst path is the feed-through from `rst_n` to `in_ready`, which the plan
+  gates with the reset pin (-28.6 ps). A tighter reset budget at the slice is the next
+  fix, once flat timing at the top confirms it.
+- Hold at the slice's SRAM and register file inputs (-12.3 ps) waits for the clock tree,
+  which is to let the macros' clock lead their registers.
+- The top's global-route estimate misses by about 105 ps, on the core reset's fan-out
+  into the uplink multiplexers and on the token buckets' one-cycle update.
+- Scan flops are in both levels but the chains are not stitched, so the scan shift
+  simulation has not run.
+- The uplink arbiter's slice weights show only when two or more slices share the larger
+  quantum (finding R18 in the review table).
+- Gate-level simulation from random starts has not run. An RTL assertion in the slice's
+  read-out (a take without an offer) can fire there before reset acts.
+- Coverage is not yet measured.
+- The slice's cell count is 1.8 times the plan's estimate and the top's 1.3 times, so
+  the block has 8 x 41,180 + 23,442 = 352,882 cells against about 202,000.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only
