@@ -14,7 +14,12 @@ module token_bucket (
   logic signed [27:0] limit;
   logic               full;
   logic signed [27:0] cost;
+  logic signed [27:0] filled;
+  logic signed [27:0] grown;
+  logic signed [27:0] filled_less_one;
+  logic signed [27:0] grown_less_one;
   logic signed [27:0] next_level;
+  logic               next_positive;
 
   // Gain the rate up to the burst, in 1/1024 byte
   // The level is compared with the burst less the rate, which needs no adder after the level, so the
@@ -28,7 +33,16 @@ module token_bucket (
   // rate therefore stays at 0 and takes effect as soon as a rate is written.
   assign cost = charge & positive ? signed'({4'd0, length, 10'd0}) : 28'sd0;
 
-  assign next_level = (full ? ceiling : level + signed'({12'd0, rate})) - cost;
+  // Charge both outcomes of the saturation beside the compare
+  // The sign is taken from each sum less one, so the positive flag needs neither a zero test nor the
+  // adder after the saturation mux.
+  assign filled = ceiling - cost;
+  assign grown = level + signed'({12'd0, rate}) - cost;
+  assign filled_less_one = ceiling + ~cost;
+  assign grown_less_one = level + signed'({12'd0, rate}) + ~cost;
+
+  assign next_level = full ? filled : grown;
+  assign next_positive = full ? !filled_less_one[27] : !grown_less_one[27];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -36,7 +50,7 @@ module token_bucket (
       positive <= burst != 16'd0;
     end else begin
       level <= next_level;
-      positive <= !next_level[27] & (next_level != 28'sd0);
+      positive <= next_positive;
     end
   end
 
