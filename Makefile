@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := ibuf_slice ibuf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-mutants test-model test-fourstate test-early lock help
+.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help
 
 all: test
 
@@ -28,6 +28,13 @@ test-mutants:
 	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants; \
 	done
 
+# Measure line and branch coverage of the testbenches at both levels
+test-coverage:
+	@set -e; for level in $(LEVELS); do \
+	  echo "== $$level: coverage"; \
+	  signoff run signoff/$$level.toml --only coverage --out $(SIGNOFF_OUT)/$$level.coverage; \
+	done
+
 # Compare the slice RTL with the reference model
 test-model:
 	python3 tests/compare_model.py
@@ -47,4 +54,4 @@ flow-early-top-ci:
 test-early: flow-early-top-ci
 
 # CI: functions, model, slice flow through global placement, early checks
-test: lock test-function test-mutants test-model test-fourstate flow-ci flow-ci-fails flow-check-fails test-early
+test: lock test-function test-mutants test-coverage test-model test-fourstate flow-ci flow-ci-fails flow-check-fails test-early

@@ -19,7 +19,8 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 The design is **not signed off**. Both levels are placed at 1.111 ns. No clock tree,
 routing, GDS or full `signoff run` exists yet, so timing in both modes, IR drop, DRC and
 LVS are open. The slice figures below come from the RTL of commit 7d30278 (runs slice-synth-2 and
-slice-place-4), the top's from placed slice views (run top-place-8); every
+slice-place-4), the top's from placed slice views (run top-place-8, before the token bucket change of
+commit e243448); every
 run is listed in [runs/index.rst](runs/index.rst). Timing figures are from placement parasitics with ideal
 clocks, and rest on the typical-only SRAM and register file views, so they are estimates.
 
@@ -57,7 +58,6 @@ Open items:
   quantum (finding R18 in the review table).
 - Gate-level simulation from random starts has not run. An RTL assertion in the slice's
   read-out (a take without an offer) can fire there before reset acts.
-- Coverage is not yet measured.
 - The slice's cell count is 1.8 times the plan's estimate and the top's 1.3 times, so
   the block has 8 x 41,180 + 23,442 = 352,882 cells against about 202,000.
 
@@ -74,9 +74,12 @@ make test
 ```
 
 runs the lock comparison, the design rules and testbenches of both levels under
-`signoff`, the mutant draws of both levels, the model comparison, the four-state reset
+`signoff`, the mutant draws and line and branch coverage of both levels (the slice at
+100% and 99.0%, the top at 100% and 98.6%, against 90%), the model comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
-the floorplan check and `signoff run --early` at both levels. Each own check is also run
+the floorplan check and `signoff run --early` at both levels. CI places no slice, so the
+top's early run there reads its synthesized netlist without slice views, and paths into
+the slices are judged only by `make flow-early-top` on the placed top. Each own check is also run
 once on a bad input and must fail there. CI runs the same command.
 
 ## Building
