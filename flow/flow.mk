@@ -23,8 +23,8 @@ $(SLICE_RESULTS)/1_synth.odb: FORCE
 	$(SLICE_ORFS) synth
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/floorplan.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/floorplan)
-$(SLICE_RESULTS)/2_scan.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan.tcl $(SLICE_SETTINGS)
-	$(call slice_stage,slice/scan)
+$(SLICE_RESULTS)/2_scan.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/scan)
 $(SLICE_RESULTS)/3_macros.odb: $(SLICE_RESULTS)/2_scan.odb flow/slice/macros.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/macros)
 $(SLICE_RESULTS)/4_pins.odb: $(SLICE_RESULTS)/3_macros.odb flow/slice/pins.tcl $(SLICE_SETTINGS)
@@ -112,7 +112,9 @@ $(TOP_RESULTS)/1_synth.odb: $(SLICE_VIEWS) FORCE
 	$(TOP_ORFS) synth
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/floorplan.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/floorplan)
-$(TOP_RESULTS)/3_macros.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/macros.tcl $(TOP_SETTINGS)
+$(TOP_RESULTS)/2_scan.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan.tcl $(TOP_SETTINGS)
+	$(call top_stage,scripts/scan)
+$(TOP_RESULTS)/3_macros.odb: $(TOP_RESULTS)/2_scan.odb flow/top/macros.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/macros)
 $(TOP_RESULTS)/4_pins.odb: $(TOP_RESULTS)/3_macros.odb flow/top/pins.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/pins)

@@ -122,6 +122,16 @@ routed in detail yet, so no DRC count exists.
      - not routed
      - die 911.5 x 401.8 um
      - :doc:`top_place`
+   * - top-place-9
+     - top, scan flops, token bucket change
+     - detailed placement
+     - 30.8
+     - 0
+     - 15.8
+     -
+     - not routed
+     - die 911.5 x 401.8 um
+     - :doc:`top_place`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped

@@ -175,6 +175,25 @@ The region went back to the configuration bus and the AXI slave. By then the top
 grown to 23,442 cells and the slice's new views had moved 112 of its spine-side pins by up
 to 0.8 um, so top-place-8 ran again from synthesis with the settings of top-place-6.
 
+top-place-9
+-----------
+
+The spine's 2,146 flops were swapped for SDFH scan flops after the floorplan, with the
+stage that the slice uses, and the token buckets charge both saturation outcomes in
+parallel (commit e243448). The run started again from synthesis, with the slice views of
+top-place-8::
+
+   Swapped 2146 flops: SDFHx1_ASAP7_75t_L 2146
+   Corner slow
+     setup WNS     30.8 ps  TNS        0.0 ps
+   Corner fast
+     hold  WNS     15.8 ps  TNS        0.0 ps
+
+The worst endpoint is still a min bucket's positive flag (+30.8 ps), followed by the
+credit return registers and the uplink output registers. The placed top has 38,709 cells
+besides 10,348 taps, 11.1% of them SLVT. In ``shift`` setup has 838.4 ps of slack, on the
+AXI reset's bound. The global-route estimate was not repeated for this run.
+
 Limiting paths
 --------------
 

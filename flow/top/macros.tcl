@@ -1,6 +1,6 @@
 # Top slice placement
 
-set stage_input 2_floorplan.odb
+set stage_input 2_scan.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 set core [$block getCoreArea]

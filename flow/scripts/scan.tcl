@@ -1,4 +1,4 @@
-# Slice scan flops
+# Scan flop swap
 
 set stage_input 2_floorplan.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
