@@ -142,6 +142,26 @@ routed in detail yet, so no DRC count exists.
      - not routed
      - 2,732 hold buffers
      - :doc:`slice_route`
+   * - slice-exp-A3
+     - slice, pass-through pins in the south band, no M4 and M6 adjustment
+     - global routing
+     - -16.1 (placed)
+     -
+     -
+     - 3,196 edges (global route)
+     - not routed
+     - core unchanged
+     - :doc:`slice_experiments`
+   * - slice-exp-B4
+     - slice, clock gates split and moved to their registers
+     - clock tree, before hold repair
+     - -149.8
+     - -85,587
+     -
+     -
+     - not routed
+     -
+     - :doc:`slice_experiments`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
