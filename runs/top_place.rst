@@ -192,7 +192,13 @@ top-place-8::
 The worst endpoint is still a min bucket's positive flag (+30.8 ps), followed by the
 credit return registers and the uplink output registers. The placed top has 38,709 cells
 besides 10,348 taps, 11.1% of them SLVT. In ``shift`` setup has 838.4 ps of slack, on the
-AXI reset's bound. The global-route estimate was not repeated for this run.
+AXI reset's bound. The global-route estimate was not repeated for this run. The early
+sign-off run on this database passed in both modes::
+
+   PASS  placement    2 of 2 items passed, 21 s
+   PASS  exceptions   3 of 3 items passed, 110 s
+   PASS  constrained  19 of 19 items passed, 111 s
+   PASS  sdc          21 of 21 items passed, 117 s
 
 Limiting paths
 --------------
