@@ -47,7 +47,10 @@ Open items:
   level have not been run. The top has no clock tree yet.
 - After the slice's clock tree, setup misses by 163 ps on the clock gates' enables,
   because the gates are clocked about 300 ps before their registers, and global routing
-  overflows on M4 in the 15 um channels beside the buffer SRAMs (slice-route-1).
+  overflows over the SRAM band, where the pass-through bus crosses four macro pairs
+  (slice-route-1). Moving the pass-through pins and taking the M4 and M6 adjustment off
+  cut the overflow from 52,089 to 3,196 edges in an experiment, not yet in the flow
+  (slice-exp-A3).
 - The slice's worst path is the feed-through from `rst_n` to `in_ready`, which the plan
   gates with the reset pin (-28.6 ps). A tighter reset budget at the slice is the next
   fix, once flat timing at the top confirms it.
