@@ -4,11 +4,12 @@ SHELL := /bin/bash
 LEVELS := ibuf_slice ibuf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help
+.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help signoff handoff
 
 all: test
 
 -include flow/flow.mk
+include tests/assertions.mk
 
 # Compare the sign-off limits with the locked ones
 lock:
@@ -54,4 +55,36 @@ flow-early-top-ci:
 test-early: flow-early-top-ci
 
 # CI: functions, model, slice flow through global placement, early checks
-test: lock test-function test-mutants test-coverage test-model test-fourstate flow-ci flow-ci-fails flow-check-fails test-early
+test: lock test-function test-assertions test-assertions-fails test-mutants test-coverage test-model test-fourstate flow-ci flow-ci-fails flow-check-fails test-early
+
+# Rebuild both levels to GDS, sign off each in both modes, then run the own scripts
+# A level's run ends OPEN, not FAIL, when every miss stands in signoff/pending.
+.PHONY: signoff-slice signoff-top signoff-scripts
+signoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run signoff/ibuf_slice.toml
+signoff-top: $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run signoff/ibuf_top.toml
+signoff-scripts:
+	$(MAKE) --no-print-directory flow-scan-shift flow-scan-shift-fails flow-scan-shift-top flow-scan-shift-top-fails
+	$(MAKE) --no-print-directory test-fourstate flow-bumps-check
+	$(MAKE) --no-print-directory flow-targets flow-targets-fails
+	$(MAKE) --no-print-directory flow-flat-timing flow-flat-timing-fails
+signoff:
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-scripts
+
+# Collect the hand-off views of both levels
+HANDOFF = build/handoff
+handoff: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)/ibuf_slice $(HANDOFF)/ibuf_top
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ibuf_slice/ibuf_slice.gds
+	cp $(SLICE_FINAL_VIEWS) $(HANDOFF)/ibuf_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ibuf_slice/ibuf_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ibuf_slice/ibuf_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/ibuf_slice/ibuf_slice.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ibuf_top/ibuf_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ibuf_top/ibuf_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ibuf_top/ibuf_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/ibuf_top/ibuf_top.sdc
+	@ls -l $(HANDOFF)/*

@@ -49,8 +49,9 @@ proc outputs {pattern} {
     get_ports -filter "direction == output" $pattern
 }
 
-# Reset, from a register in the spine
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# Reset, from a register of its own beside the slice
+# It passes straight to in_ready, so its budget leaves that feed-through 361 ps.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Ingress, at the die edge beside the slice's south edge

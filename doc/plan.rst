@@ -161,7 +161,8 @@ one clock. Clock gates (the wrapper ``ibuf_clock_gate``) are open while ``scan_e
 
 Each reset pin is asynchronous. Both of its edges pass through a two-register
 synchronizer (the wrapper ``ibuf_synchronizer``) without asynchronous clear, and only its
-output is used, also to gate the ready outputs. A reset that reached the flops directly
+output is used, also to gate the ready outputs. The core synchronizer's second register
+is duplicated, and the copy serves only the uplink multiplexers, whose selects it gates. A reset that reached the flops directly
 could release some of them in one cycle and some in the next, and ASAP7 scan flops have
 no asynchronous reset, so every register is reset synchronously. The top drives each
 slice's ``rst_n`` from its synchronized core reset through one register, and each slice
@@ -360,7 +361,9 @@ packet every two cycles.
 
 Pipeline. A decision takes exactly two cycles. In the first, the regfile entry of the
 current queue is read, and the head length, the round-robin picks and the backlog flags
-are registered. In the second, the regfile output is compared and updated against *L*,
+are registered. The head is taken as the queue will hold it after that edge, so a packet
+enqueued or a link that lands in the same cycle is seen, and no dequeue can fall in a read
+cycle. In the second, the regfile output is compared and updated against *L*,
 the next class and port are chosen, and the deficit is written back with ``wmask_in``
 on bits 31:16 only. The next decision reads in the following cycle, so it sees the
 write. A configuration write of a class quantum uses the write port in the first cycle

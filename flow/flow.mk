@@ -57,12 +57,14 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
 
 # Final slice views for the top, one corner a session
 SLICE_FINAL_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/final_views
-SLICE_FINAL_VIEWS = $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice.lef $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_slow.lib $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_fast.lib
+SLICE_FINAL_VIEWS = $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice.lef $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_slow.lib $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_fast.lib \
+                    $(SLICE_FINAL_VIEW_FOLDER)/ibuf_slice_typical.lib
 slice_final_view = $(SLICE_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/slice/final_views.tcl RUN_LOG_NAME_STEM=final_views_$(1) \
                    VIEW_CORNER=$(1) VIEW_FOLDER=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER)
 $(SLICE_FINAL_VIEWS) &: $(SLICE_RESULTS)/6_final.odb flow/slice/final_views.tcl $(SLICE_SETTINGS)
 	$(call slice_final_view,slow)
 	$(call slice_final_view,fast)
+	$(call slice_final_view,typical)
 
 # Picture of the routed slice from its GDS
 .PHONY: flow-picture-routed-slice
@@ -103,12 +105,12 @@ flow-lef-slice: $(SLICE_RESULTS)/5_grid.odb
 	$(call slice_view,none,5_grid.odb)
 
 # Top stages, with the slices as abstracts
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(IBUF_ROOT)/flow/ibuf_top.mk
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(IBUF_ROOT)/flow/ibuf_top.mk SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER)
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/ibuf_top/$(FLOW_VARIANT)
 TOP_SETTINGS = flow/ibuf_top.mk flow/common.mk flow/scripts/open.tcl constraints/ibuf_top.sdc
 top_stage = $(TOP_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
-$(TOP_RESULTS)/1_synth.odb: $(SLICE_VIEWS) FORCE
+$(TOP_RESULTS)/1_synth.odb: $(SLICE_FINAL_VIEWS) FORCE
 	$(TOP_ORFS) synth
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/floorplan.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/floorplan)
@@ -127,14 +129,6 @@ $(TOP_RESULTS)/7_global.odb: $(TOP_RESULTS)/6_taps.odb flow/top/place.tcl $(TOP_
 $(TOP_RESULTS)/8_detail.odb: $(TOP_RESULTS)/7_global.odb flow/top/detail.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/detail)
 
-# Typical view of the slice, which sign-off times the top with at the typical corner
-TOP_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_top/views
-SLICE_TYPICAL = $(TOP_VIEW_FOLDER)/ibuf_slice_typical.lib
-$(SLICE_TYPICAL): $(SLICE_RESULTS)/8_detail.odb flow/top/slice_typical.tcl constraints/ibuf_slice.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/top/slice_typical.tcl RUN_LOG_NAME_STEM=slice_typical \
-	    SLICE_ODB=$(IBUF_ROOT)/$(SLICE_RESULTS)/8_detail.odb SLICE_SDC=$(IBUF_ROOT)/constraints/ibuf_slice.sdc SLICE_TYPICAL_LIB=$(IBUF_ROOT)/$@ \
-	    SLICE_MACRO_LIBS="$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)"
-
 .PHONY: flow-synth-top flow-place-top flow-timing-top flow-picture-top flow-early-top
 flow-synth-top: $(TOP_RESULTS)/1_synth.odb
 flow-place-top: $(TOP_RESULTS)/8_detail.odb
@@ -152,8 +146,14 @@ flow-picture-top: $(TOP_RESULTS)/8_detail.odb flow/top/picture.tcl flow/top/pict
 	    openroad -exit -no_splash -no_init -threads $(NUM_CORES) flow/top/picture.tcl
 	$(PYTHON_EXE) flow/top/picture.py --boxes $(TOP_PICTURE_FOLDER)/boxes.csv --out runs/top_floorplan.png
 
+# Compare the committed bump feed points with those that the grid stage wrote
+.PHONY: flow-bumps-check
+flow-bumps-check: $(TOP_RESULTS)/5_grid.odb
+	diff -u signoff/ibuf_top.bumps.toml $(TOP_RESULTS)/bump_sources.toml
+	@echo "signoff/ibuf_top.bumps.toml matches the grid stage's feed points"
+
 # Sign-off's early checks on the placed top
-flow-early-top: $(TOP_RESULTS)/8_detail.odb $(SLICE_TYPICAL)
+flow-early-top: $(TOP_RESULTS)/8_detail.odb $(SLICE_FINAL_VIEWS)
 	signoff run signoff/ibuf_top.toml --early $(TOP_RESULTS)/8_detail.odb
 
 # Floorplan targets on the placed top, and the same check on a wrong top layer and a wrong bump
@@ -256,3 +256,7 @@ flow-check-fails: $(SLICE_RESULTS)/7_global.odb
 
 .PHONY: FORCE
 FORCE:
+
+# Top back end, target checks and flat timing
+include flow/top_backend.mk
+include flow/targets.mk

@@ -24,14 +24,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Fakeregfiles have no layout
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: 54% of the core in cells and macros, near 4:3 unless the SRAM band needs more width
+# Floorplan: 54% of the routed core in cells and macros, near 4:3 unless the SRAM band needs more width
+# Cells grew by 1.30 from the scan netlist to the clock tree with hold buffers (5,417 to 7,046 um2),
+# and routing repair adds more, so the core is sized for 1.35 times the scan netlist's cell area.
 export SLICE_UTILIZATION = 0.54
+export SLICE_CELL_GROWTH = 1.35
 export SLICE_CORE_MARGIN = 1.35
 
 # Macros: SRAM pairs around 15 um bank channels, pass-through strips at both ends
 export SLICE_BANK_CHANNEL = 15
 export SLICE_PAIR_GAP = 2
-export SLICE_STRIP_WIDTH = 6
+export SLICE_STRIP_WIDTH = 10
 export SLICE_NORTH_BAND = 42
 export SLICE_SOUTH_BAND = 20
 export SLICE_NORTH_GAP = 4
@@ -50,9 +53,13 @@ export MAX_ROUTING_LAYER = M6
 export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SLICE_SCAN_BAND = 5.4
 
-# Clock tree: BUFx12 only, macro clock pins 50 ps ahead of their registers, 10 ps of hold margin
+# Clock tree: BUFx12 only, macro clock pins 50 ps ahead of their registers at the slow corner,
+# gated branches within 15 ps of the free registers' mean, 10 ps of hold margin
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SLICE_MACRO_CLOCK_LEAD = 50
+export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export SLICE_GATE_BALANCE_TOLERANCE = 15
+export SLICE_GATE_DELAY_ROUNDS = 4
 export SLICE_HOLD_MARGIN = 10
 
 # Hold repair may add buffers up to 5% of the instances: beyond about 2,700 it kept adding them on
@@ -60,10 +67,9 @@ export SLICE_HOLD_MARGIN = 10
 export SLICE_HOLD_BUFFER_PERCENT = 5
 export SLICE_ROUTE_HOLD_BUFFER_PERCENT = 1
 
-# Setup repair after the tree and after global routing, off for now
-# Each pass takes about 12 s on the whole slice, and the worst misses are clock gate enables that
-# lose the gated tree's latency, which sizing and buffering cannot recover.
-export SLICE_SETUP_ITERATIONS = 0
+# Setup repair after the tree and after global routing
+# Each pass takes about 12 s on the whole slice.
+export SLICE_SETUP_ITERATIONS = 20
 
 # Detailed routing stops after 40 iterations, and what is left shows in the sign-off's routing check
 export SLICE_ROUTE_ITERATIONS = 40

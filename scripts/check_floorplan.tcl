@@ -1,11 +1,12 @@
 # Slice floorplan and scan checks
 
 # Targets
-# Taps, port buffers and timing repair add cells after the core is sized at 54%, so the
-# placed figure may lie up to 6 points above the target and 1 point below it.
+# The core is sized at 54% for the routed cell area, which the clock tree, hold buffers and
+# routing repair reach after placement, so the placed figure may lie up to 6 points below the
+# target and 1 point above it.
 set target_utilization 54.0
-set utilization_below 1.0
-set utilization_above 6.0
+set utilization_below 6.0
+set utilization_above 1.0
 set top_layer M6
 set keepout 2.0
 set bank_channel 15.0

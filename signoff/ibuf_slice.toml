@@ -41,13 +41,13 @@ load_ff = 10.0
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Slice reset comes from one register in the spine
+# Slice reset comes from a register of its own in the spine, beside the slice
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.25]
 
 # The uplink arbiter needs most of the cycle after the offer
 [[timing.port]]

@@ -1,19 +1,18 @@
-include = "signoff/ibuf_top.limits.toml"
+include = ["signoff/ibuf_top.limits.toml", "signoff/ibuf_top.bumps.toml"]
 design = "designs/ibuf_top.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/asap7/ibuf_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ibuf_top/base/final.odb"
-gds = "build/flow/results/asap7/ibuf_top/base/final.gds"
+odb = "build/flow/results/asap7/ibuf_top/base/6_final.odb"
+gds = "build/flow/results/asap7/ibuf_top/base/6_final.gds"
 
 # Hardened slice, placed eight times
-# Its typical view is written by the top's flow, from the slice's placed database.
 [[macro]]
 name = "ibuf_slice"
-lef = "build/flow/ibuf_slice/views/ibuf_slice.lef"
-gds = "build/flow/results/asap7/ibuf_slice/base/final.gds"
-lib = { slow = "build/flow/ibuf_slice/views/ibuf_slice_slow.lib", typical = "build/flow/ibuf_top/views/ibuf_slice_typical.lib", fast = "build/flow/ibuf_slice/views/ibuf_slice_fast.lib" }
+lef = "build/flow/ibuf_slice/final_views/ibuf_slice.lef"
+gds = "build/flow/results/asap7/ibuf_slice/base/6_final.gds"
+lib = { slow = "build/flow/ibuf_slice/final_views/ibuf_slice_slow.lib", typical = "build/flow/ibuf_slice/final_views/ibuf_slice_typical.lib", fast = "build/flow/ibuf_slice/final_views/ibuf_slice_fast.lib" }
 report = "build/signoff/ibuf_slice/report.json"
 
 # Memories inside the slice

@@ -6,7 +6,12 @@ set corner $::env(VIEW_CORNER)
 
 # Load one corner only, or every view gets the slow clock-to-output
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb

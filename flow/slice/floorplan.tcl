@@ -31,9 +31,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cells %.0f um2 with %d flops as scan flops, macros %.0f um2" $cell_area $flops $macro_area]
 
-# Size the core for the target utilization at 4:3
+# Size the core for the target utilization of the routed slice at 4:3
 set utilization $::env(SLICE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set routed_cell_area [expr {$cell_area * $::env(SLICE_CELL_GROWTH)}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * 4.0 / 3.0)}]
 
 # Widen it if the SRAM band and the end strips need more
@@ -61,9 +62,10 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%% now and %.1f%% planned when routed" \
     $core_width $core_height $die_width $die_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100.0 * ($routed_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make rows and tracks
 initialize_floorplan -site $::env(PLACE_SITE) \

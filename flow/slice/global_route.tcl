@@ -7,6 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Route on M2 to M6, clocks from M4
 source $::env(FASTROUTE_TCL)
+# Take the platform's adjustment off M4 and M6, which carry the channels' and the band's horizontal routes
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M6 0
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
 

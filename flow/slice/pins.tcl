@@ -53,11 +53,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Give each pass-through bit one height on both edges, on every third M4 track across the band
+# Give each pass-through bit one height on both edges, on every M4 track of the south band
+# The SRAMs block M1 to M4, so a bus at the band's height can cross them on M6 alone, and that
+# overflowed global routing over the inner macro pairs.
 set pass_in [concat pt_in_valid [bus pt_in_data 512]]
-set pitch [expr {3 * $track_pitch}]
+set pitch $track_pitch
 set span [expr {([llength $pass_in] - 1) * $pitch}]
-set first [on_track [expr {($band_bottom + $band_top - $span) / 2}]]
+set south_top [expr {$band_bottom - $::env(MACRO_ROWS_HALO_Y)}]
+set first [on_track [expr {([$core yMin] / double($dbu) + $south_top - $span) / 2}]]
 puts [format "Pass-through pins from %.3f to %.3f um" $first [expr {$first + $span}]]
 set index 0
 foreach name $pass_in {

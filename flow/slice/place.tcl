@@ -16,8 +16,8 @@ proc row_at {y} {
     error "no row at $y"
 }
 
-# Place one register of a strip beside its pin, two bits to a row
-# Pins stand 0.144 um apart and rows 0.27 um, so at most two bits share a row.
+# Place one register of a strip beside its pin, side by side in its row
+# Pins stand 0.048 um apart and rows 0.27 um, so five or six bits share a row.
 proc place_beside {register pin side} {
     global block core site_width used
     set inst [sta::sta_to_db_inst $register]

@@ -24,25 +24,100 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the early arrival of every register's clock, beside the macros and clock gates
-proc early_arrival {pin} {
-    get_property $pin arrival_min_rise
+# Use the slow corner's late clock arrivals, where the leads and skew cost setup
+proc late_arrival {pin} {
+    get_property $pin arrival_max_rise
 }
-worst_slack -max
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || [string match fake* $master]} continue
-    set total [expr {$total + [early_arrival $pin]}]
-    incr count
-}
-set register_arrival [expr {$total / $count}]
-set target [expr {$register_arrival - $::env(SLICE_MACRO_CLOCK_LEAD)}]
-puts [format "Registers' mean early clock arrival %.1f ps over %d pins, macro target %.1f ps" $register_arrival $count $target]
 
-# List the nets of the ungated tree with the early arrival at their drivers
+# Find the clock gate that feeds a register, or root for a free register
+proc feeding_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return root
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return root
+}
+
+# Group the registers' late clock arrivals by the gate that feeds them
+proc register_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || [string match fake* $master]} continue
+        set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+        dict lappend groups [feeding_gate $iterm] [late_arrival $pin]
+    }
+    return $groups
+}
+
+proc mean {values} {
+    expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Delay the gated branches that the tree clocks early
+# The tree builder balances gated branches against the free registers coarsely, and clocked some
+# up to 100 ps early. A buffer after the gate moves its registers without moving its enable check.
+set delay_master [[ord::get_db] findMaster $::env(SLICE_GATE_DELAY_BUFFER)]
+set added 0
+for {set round 1} {$round <= $::env(SLICE_GATE_DELAY_ROUNDS)} {incr round} {
+    set groups [register_groups]
+    set free_arrival [mean [dict get $groups root]]
+    set early 0
+    dict for {gate arrivals} $groups {
+        if {$gate eq "root" || $free_arrival - [mean $arrivals] < $::env(SLICE_GATE_BALANCE_TOLERANCE)} continue
+        set output [[$block findInst $gate] findITerm GCLK]
+        set branch [$output getNet]
+        set buffer [odb::dbInst_create $block $delay_master "gate_delay_$added"]
+        set net [odb::dbNet_create $block "gate_delay_net_$added"]
+        $net setSigType CLOCK
+        $output disconnect
+        $output connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        lassign [$output getAvgXY] found x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr added
+        incr early
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts [format "Round %d: free registers at %.1f ps, %d early gated branches delayed" $round $free_arrival $early]
+    if {$early == 0} break
+}
+set groups [register_groups]
+set spread {}
+dict for {gate arrivals} $groups {
+    lappend spread [mean $arrivals]
+}
+puts [format "Added %d gate delay buffers, branch means from %.1f to %.1f ps" $added \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Find the mean clock arrival of the registers, beside the macros and clock gates
+set all_arrivals {}
+dict for {gate arrivals} $groups {
+    lappend all_arrivals {*}$arrivals
+}
+set register_arrival [mean $all_arrivals]
+set target [expr {$register_arrival - $::env(SLICE_MACRO_CLOCK_LEAD)}]
+puts [format "Registers' mean late clock arrival %.1f ps over %d pins, macro target %.1f ps" $register_arrival \
+    [llength $all_arrivals] $target]
+
+# List the nets of the ungated tree with the late arrival at their drivers
 # Only buffers are followed from the root, so no macro ends up behind a clock gate.
 set tree_nets {}
 set frontier [list $root]
@@ -55,7 +130,7 @@ while {[llength $frontier]} {
             set output [$inst findITerm Y]
             if {[$output getNet] eq "NULL"} continue
             lassign [$output getAvgXY] found x y
-            lappend tree_nets [list [$output getNet] [early_arrival [get_pins [$inst getName]/Y]] $x $y]
+            lappend tree_nets [list [$output getNet] [late_arrival [get_pins [$inst getName]/Y]] $x $y]
             lappend next [$output getNet]
         }
     }
@@ -105,7 +180,7 @@ estimate_parasitics -placement
 proc macro_lead {iterm} {
     global register_arrival
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    expr {$register_arrival - [early_arrival $pin]}
+    expr {$register_arrival - [late_arrival $pin]}
 }
 foreach entry $macro_buffers {
     lassign $entry iterm buffer x y

@@ -110,7 +110,13 @@ module ibuf_slice #(
   logic [QUEUES-1:0]    queue_single;
   logic [QUEUES*14-1:0] head_length;
   logic [QUEUES*9-1:0]  head_cell;
+  logic [QUEUES-1:0]    upcoming_nonempty;
+  logic [QUEUES-1:0]    upcoming_single;
+  logic [QUEUES-1:0]    upcoming_head_valid;
+  logic [QUEUES*14-1:0] upcoming_head_length;
+  logic [QUEUES*9-1:0]  upcoming_head_cell;
   logic                 dequeue;
+  logic                 dequeue_possible;
   logic [QBITS-1:0]     dequeue_queue;
   logic                 schedule_valid;
   logic [13:0]          schedule_length;
@@ -240,7 +246,13 @@ module ibuf_slice #(
     .queue_single          (queue_single),
     .head_length           (head_length),
     .head_cell             (head_cell),
+    .upcoming_nonempty     (upcoming_nonempty),
+    .upcoming_single       (upcoming_single),
+    .upcoming_head_valid   (upcoming_head_valid),
+    .upcoming_head_length  (upcoming_head_length),
+    .upcoming_head_cell    (upcoming_head_cell),
     .dequeue               (dequeue),
+    .dequeue_possible      (dequeue_possible),
     .dequeue_queue         (dequeue_queue)
   );
 
@@ -256,7 +268,13 @@ module ibuf_slice #(
     .queue_single       (queue_single),
     .head_length        (head_length),
     .head_cell          (head_cell),
+    .upcoming_nonempty  (upcoming_nonempty),
+    .upcoming_single    (upcoming_single),
+    .upcoming_head_valid (upcoming_head_valid),
+    .upcoming_head_length (upcoming_head_length),
+    .upcoming_head_cell (upcoming_head_cell),
     .dequeue            (dequeue),
+    .dequeue_possible   (dequeue_possible),
     .dequeue_queue      (dequeue_queue),
     .arrival_valid      (enqueue_valid),
     .arrival_queue      (enqueue_queue),

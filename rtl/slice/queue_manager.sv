@@ -40,7 +40,13 @@ module queue_manager #(
   output logic [QUEUES-1:0]    queue_single,
   output logic [QUEUES*14-1:0] head_length,
   output logic [QUEUES*9-1:0]  head_cell,
+  output logic [QUEUES-1:0]    upcoming_nonempty,
+  output logic [QUEUES-1:0]    upcoming_single,
+  output logic [QUEUES-1:0]    upcoming_head_valid,
+  output logic [QUEUES*14-1:0] upcoming_head_length,
+  output logic [QUEUES*9-1:0]  upcoming_head_cell,
   input  logic                 dequeue,
+  input  logic                 dequeue_possible,
   input  logic [QBITS-1:0]     dequeue_queue
 );
 
@@ -282,6 +288,7 @@ module queue_manager #(
       .enqueue_cell    (enqueue_cell),
       .enqueue_length  (enqueue_length),
       .dequeue         (queue_dequeue[q]),
+      .dequeue_possible (dequeue_possible && dequeue_queue == QBITS'(q)),
       .land            (queue_land[q]),
       .land_cell       (land_cell),
       .land_length     (land_length),
@@ -298,7 +305,12 @@ module queue_manager #(
       .next_valid      (next_valid[q]),
       .next_cell       (next_cell[q]),
       .tail_cell       (tail_cell[q]),
-      .follow_fetch    (follow_fetch[q])
+      .follow_fetch    (follow_fetch[q]),
+      .upcoming_nonempty    (upcoming_nonempty[q]),
+      .upcoming_single      (upcoming_single[q]),
+      .upcoming_head_valid  (upcoming_head_valid[q]),
+      .upcoming_head_cell   (upcoming_head_cell[9*q +: 9]),
+      .upcoming_head_length (upcoming_head_length[14*q +: 14])
     );
 
     assign head_length[14*q +: 14] = queue_head_length[q];

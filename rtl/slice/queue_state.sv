@@ -7,6 +7,7 @@ module queue_state (
   input  logic [8:0]  enqueue_cell,
   input  logic [13:0] enqueue_length,
   input  logic        dequeue,
+  input  logic        dequeue_possible,
   input  logic        land,
   input  logic [8:0]  land_cell,
   input  logic [13:0] land_length,
@@ -23,7 +24,12 @@ module queue_state (
   output logic        next_valid,
   output logic [8:0]  next_cell,
   output logic [8:0]  tail_cell,
-  output logic        follow_fetch
+  output logic        follow_fetch,
+  output logic        upcoming_nonempty,
+  output logic        upcoming_single,
+  output logic        upcoming_head_valid,
+  output logic [8:0]  upcoming_head_cell,
+  output logic [13:0] upcoming_head_length
 );
 
   logic [9:0]  count;
@@ -39,9 +45,31 @@ module queue_state (
   // Ask for the next link when a fetch lands in a head whose successor is still unknown
   assign follow_fetch = land & ~head_valid & ~next_valid & at_least_two;
 
+  // Give the state after this edge for a queue that is not dequeued now
+  // The scheduler reads it in its table read cycle, in which no dequeue is made.
+  assign upcoming_nonempty = reset_n & (nonempty | enqueue);
+  assign upcoming_single = reset_n & (enqueue ? !nonempty : single);
+  assign upcoming_head_valid = reset_n & (head_valid | land | (enqueue & !nonempty));
+
+  always_comb begin
+    if (land && !head_valid) begin
+      upcoming_head_cell = land_cell;
+      upcoming_head_length = land_length;
+    end else if (enqueue && !nonempty) begin
+      upcoming_head_cell = enqueue_cell;
+      upcoming_head_length = enqueue_length;
+    end else begin
+      upcoming_head_cell = head_cell;
+      upcoming_head_length = head_length;
+    end
+  end
+
+  // Open the state gate in every decision cycle on this queue, not only on a dequeue
+  // The dequeue settles late in the cycle, too late for the gate's latch, and every register below
+  // holds its value when no event comes.
   ibuf_clock_gate u_state_gate (
     .clock       (clock),
-    .enable      (enqueue | dequeue | land | ~reset_n),
+    .enable      (enqueue | dequeue_possible | land | ~reset_n),
     .test_enable (test_enable),
     .gated_clock (state_clock)
   );
@@ -125,6 +153,8 @@ module queue_state (
     if (reset_n) begin
       assert (!(dequeue && !head_valid))
         else $error("dequeue of a queue without a valid head");
+      assert (!(dequeue && !dequeue_possible))
+        else $error("dequeue outside a decision cycle on this queue");
       assert (!(land && head_valid && next_valid))
         else $error("link landed in a queue that did not wait for it");
     end

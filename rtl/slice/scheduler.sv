@@ -13,7 +13,13 @@ module scheduler #(
   input  logic [QUEUES-1:0]    queue_single,
   input  logic [QUEUES*14-1:0] head_length,
   input  logic [QUEUES*9-1:0]  head_cell,
+  input  logic [QUEUES-1:0]    upcoming_nonempty,
+  input  logic [QUEUES-1:0]    upcoming_single,
+  input  logic [QUEUES-1:0]    upcoming_head_valid,
+  input  logic [QUEUES*14-1:0] upcoming_head_length,
+  input  logic [QUEUES*9-1:0]  upcoming_head_cell,
   output logic                 dequeue,
+  output logic                 dequeue_possible,
   output logic [QBITS-1:0]     dequeue_queue,
   input  logic                 arrival_valid,
   input  logic [QBITS-1:0]     arrival_queue,
@@ -124,6 +130,10 @@ module scheduler #(
   logic [8:0]  selected_cell;
   logic        selected_single;
   logic        head_present;
+  logic [13:0] live_length;
+  logic [8:0]  live_cell;
+  logic        live_single;
+  logic        live_present;
 
   logic [15:0] length;
   logic [15:0] class_deficit;
@@ -269,25 +279,34 @@ module scheduler #(
       select[queue] <= read_queue == QBITS'(queue);
   end
 
-  // Select the head of the decided queue
-  // A queue reached at its enqueue shows its head only now, so the head is taken here for every decision.
+  // Register the head of the queue being read, as it will stand in the compute cycle
+  // A queue reached at its enqueue shows its head only after the read edge, so the queue's next state
+  // is taken. Reads never meet a compute cycle, so no dequeue changes it.
+  always_ff @(posedge clock) begin
+    selected_length <= upcoming_head_length[14*read_queue +: 14];
+    selected_cell <= upcoming_head_cell[9*read_queue +: 9];
+    selected_single <= upcoming_single[read_queue];
+    head_present <= upcoming_nonempty[read_queue] & upcoming_head_valid[read_queue];
+  end
+
+  // Select the head of the decided queue from the queue state, for the check below
   always_comb begin
     for (int bit_index = 0; bit_index < 14; bit_index++) begin
       logic [QUEUES-1:0] column;
       for (int queue = 0; queue < QUEUES; queue++)
         column[queue] = head_length[queue*14 + bit_index];
-      selected_length[bit_index] = |(column & select);
+      live_length[bit_index] = |(column & select);
     end
     for (int bit_index = 0; bit_index < 9; bit_index++) begin
       logic [QUEUES-1:0] column;
       for (int queue = 0; queue < QUEUES; queue++)
         column[queue] = head_cell[queue*9 + bit_index];
-      selected_cell[bit_index] = |(column & select);
+      live_cell[bit_index] = |(column & select);
     end
   end
 
-  assign selected_single = |(queue_single & select);
-  assign head_present = |(queue_nonempty & queue_head_valid & select);
+  assign live_single = |(queue_single & select);
+  assign live_present = |(queue_nonempty & queue_head_valid & select);
 
   // Compare the class deficit
   assign length = {2'd0, selected_length};
@@ -348,6 +367,7 @@ module scheduler #(
   assign new_port_deficit = last_class ? 16'd0 : port_keep ? port_shortfall[15:0] : port_sum_left;
 
   assign dequeue = send;
+  assign dequeue_possible = compute;
   assign dequeue_queue = decision_queue;
 
   // Move the pointers
@@ -399,7 +419,9 @@ module scheduler #(
     logic        quantum_clock;
     logic [15:0] quantum;
 
-    assign deficit_enable = !reset_n | (send & (port_pointer == 3'(port)));
+    // Open the deficit gate in every compute cycle of this port, and load only on a send
+    // The send settles too late for the gate's latch.
+    assign deficit_enable = !reset_n | (compute & (port_pointer == 3'(port)));
     assign quantum_enable = !reset_n | (port_access & quantum_write & (quantum_index[2:0] == 3'(port)));
 
     ibuf_clock_gate deficit_gate (
@@ -419,7 +441,7 @@ module scheduler #(
     always_ff @(posedge deficit_clock) begin
       if (!reset_n)
         deficit <= 16'd0;
-      else
+      else if (send)
         deficit <= new_port_deficit;
     end
 
@@ -446,15 +468,17 @@ module scheduler #(
       offer_valid <= send | (offer_valid & !take);
   end
 
+  // Open the gate in every compute cycle, and load only on a send, which settles too late for the latch
   ibuf_clock_gate first_gate (
     .clock       (clock),
-    .enable      (send),
+    .enable      (compute),
     .test_enable (test_enable),
     .gated_clock (first_clock)
   );
 
   always_ff @(posedge first_clock)
-    first_data <= decision_data;
+    if (send)
+      first_data <= decision_data;
 
   // Check that a decision never meets a full decision register
   always_ff @(posedge clock) begin
@@ -463,6 +487,9 @@ module scheduler #(
         else $error("decision made while the decision register is full");
       assert (!(compute && !head_present))
         else $error("compute cycle without a head in the queue read");
+      assert (!(compute && (head_present != live_present || (live_present
+                && (selected_length != live_length || selected_cell != live_cell || selected_single != live_single)))))
+        else $error("registered head differs from the queue state in a compute cycle");
     end
   end
 

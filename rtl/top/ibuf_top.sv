@@ -63,6 +63,7 @@ module ibuf_top (
 
   logic              axi_clock;
   logic              core_reset_n;
+  logic              mux_reset_n;
   logic              axi_reset_n;
   logic [7:0]        slice_reset_n;
 
@@ -129,6 +130,7 @@ module ibuf_top (
     .core_reset_pin_n (core_rst_n),
     .axi_reset_pin_n  (axi_rst_n),
     .core_reset_n     (core_reset_n),
+    .mux_reset_n      (mux_reset_n),
     .axi_reset_n      (axi_reset_n),
     .slice_reset_n    (slice_reset_n)
   );
@@ -224,7 +226,7 @@ module ibuf_top (
 
   uplink_mux mux (
     .clock       (core_clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (mux_reset_n),
     .scan_enable (scan_en),
     .ro_valid    (ro_valid),
     .ro_data     (ro_data),

@@ -5,15 +5,20 @@ module reset_sync (
   input  logic       core_reset_pin_n,
   input  logic       axi_reset_pin_n,
   output logic       core_reset_n,
+  output logic       mux_reset_n,
   output logic       axi_reset_n,
   output logic [7:0] slice_reset_n
 );
 
   // Synchronize both edges of each reset
-  ibuf_synchronizer core_synchronizer (
+  // The uplink multiplexers get a copy of their own, because the reset gates their 256-bit selects
+  // and the shared copy fans out across the whole spine.
+  ibuf_synchronizer #(
+    .COPIES (2)
+  ) core_synchronizer (
     .clock    (core_clock),
     .data_in  (core_reset_pin_n),
-    .data_out (core_reset_n)
+    .data_out ({mux_reset_n, core_reset_n})
   );
 
   ibuf_synchronizer axi_synchronizer (

@@ -1,0 +1,63 @@
+# Top global routing
+
+set ::clock_tree_built 1
+set stage_input 10_tree.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Route signals on M2 to M7, clocks from M4, and keep M8 and M9 for the supply mesh
+source $::env(FASTROUTE_TCL)
+# Take the platform's adjustment off M4 and M6, which carry the long routes along the spine
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M6 0
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
+
+# Time on the routes, with budgets from the routed tree
+proc report_corners {title} {
+    puts $title
+    foreach corner {slow fast} {
+        puts [format "  %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+report_corners "At global routing"
+
+# Repair slew and capacitance, then reroute what moved
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
+
+# Repair setup if asked, then hold, then reroute what moved
+estimate_parasitics -global_routing
+if {$::env(TOP_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(TOP_SETUP_ITERATIONS) -verbose
+}
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set before [llength [$block getInsts]]
+# The margin cannot be met on a few scan inputs, so repair stops at the buffer limit (RSZ-0060)
+# with the misses themselves repaired. Keep going past that error.
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0 \
+        -max_buffer_percent $::env(TOP_ROUTE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "Hold repair stopped: $message"
+}
+puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
+
+# Repair antennas on the guides
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/11_antennas.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_corners "After repair"
+write_db $::env(RESULTS_DIR)/11_global_route.odb

@@ -1,0 +1,305 @@
+# Top clock trees
+
+set stage_input 9_stitch.odb
+source $::env(IBUF_ROOT)/flow/scripts/open.tcl
+
+set db [ord::get_db]
+set clock_master [$db findMaster $::env(TOP_CLOCK_BUFFER)]
+set delay_master [$db findMaster $::env(TOP_CLOCK_DELAY_CELL)]
+set insertion(slow) $::env(TOP_SLICE_INSERTION_SLOW)
+set insertion(fast) $::env(TOP_SLICE_INSERTION_FAST)
+
+# Take the slices' clock pins off the root
+# The slices carry their own trees, so their pins are hung on a tree of their own afterwards,
+# clocked ahead of the top's registers by the slices' insertion delay.
+set root [[$block findBTerm core_clk] getNet]
+set slice_pins {}
+foreach iterm [$root getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend slice_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "Took [llength $slice_pins] slice clock pins off the root"
+
+# Build the register trees from BUFx12 on the M5 clock estimate
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(TOP_CLOCK_BUFFER) -root_buf $::env(TOP_CLOCK_BUFFER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency of a clock pin at a corner, midway between early and late
+# The SDC derates every delay by 5% either way and the slow corner is always the later one, so the
+# latest arrival over both corners is the slow corner's late arrival and the earliest the fast one's early.
+proc latency {pin corner} {
+    if {$corner eq "slow"} {
+        expr {[get_property $pin arrival_max_rise] / 1.05}
+    } else {
+        expr {[get_property $pin arrival_min_rise] / 0.95}
+    }
+}
+
+# Mean latency of a clock's registers, clock gates left out
+# all_registers gives the core clock the AXI registers too, since axi_clk is generated from it.
+proc register_latency {clock corner} {
+    worst_slack -max
+    set total 0.0
+    set count 0
+    set axi_pins {}
+    if {$clock ne "axi_clk"} {
+        set axi_pins [lmap pin [all_registers -clock axi_clk -clock_pins] {get_full_name $pin}]
+    }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[lsearch -exact $axi_pins [get_full_name $pin]] >= 0} continue
+        set total [expr {$total + [latency $pin $corner]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# Mean latency of the slices' clock pins
+proc slice_latency {corner} {
+    global slice_pins
+    worst_slack -max
+    set total 0.0
+    foreach iterm $slice_pins {
+        set total [expr {$total + [latency [get_pins [[$iterm getInst] getName]/core_clk] $corner]}]
+    }
+    expr {$total / [llength $slice_pins]}
+}
+
+# Make a clock buffer at a point, driving a new net
+proc add_clock_buffer {master name input x y} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+
+    # Join the group of a placement region that holds the point, or legalizing pushes the buffer out of it
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $buffer
+            }
+        }
+    }
+    return $net
+}
+
+# Put a chain of delay cells between a net and its loads, leaving out the loads listed in keep
+proc add_delay {net count name x y {keep {}}} {
+    global delay_master
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [lsearch -exact $keep $iterm] < 0} {
+            lappend loads $iterm
+        }
+    }
+    set output $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set output [add_clock_buffer $delay_master "${name}_$stage" $output $x $y]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# Find where a port's pin sits, pulled inside the core
+set core [$block getCoreArea]
+proc port_point {name} {
+    global block core
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+    return [list $x $y]
+}
+
+# Group the slice pins in columns, north and south pins together
+set columns {}
+set middle_y 0
+foreach iterm $slice_pins {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns $x [list $iterm $x $y]
+    incr middle_y $y
+}
+set middle_y [expr {$middle_y / [llength $slice_pins]}]
+set column_xs [lsort -integer [dict keys $columns]]
+if {[llength $column_xs] != 4} {
+    error "expected the slice clock pins in 4 columns, found [llength $column_xs]"
+}
+
+# Run a trunk from the clock port to the middle of the slice columns
+# The H-tree below it has equal wires to every slice pin, so the slices are clocked together.
+set centre_x [expr {([lindex $column_xs 0] + [lindex $column_xs 3]) / 2}]
+lassign [port_point core_clk] port_x port_y
+set trunk_step [expr {round($::env(TOP_SLICE_TRUNK_STEP) * $dbu)}]
+set trunk_length [expr {abs($centre_x - $port_x) + abs($middle_y - $port_y)}]
+set trunk_stages [expr {max(1, int(ceil(double($trunk_length) / $trunk_step)))}]
+set net $root
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+    set fraction [expr {double($stage) / $trunk_stages}]
+    set net [add_clock_buffer $clock_master "slice_clock_trunk_$stage" $net \
+        [expr {$port_x + $fraction * ($centre_x - $port_x)}] [expr {$port_y + $fraction * ($middle_y - $port_y)}]]
+}
+set trunk_first [[$block findInst slice_clock_trunk_0] findITerm A]
+set centre_net [add_clock_buffer $clock_master slice_clock_centre $net $centre_x $middle_y]
+
+# Branch to each pair of columns, then to each column, whose net drives its north and south slice
+foreach side {0 1} {
+    set pair [lrange $column_xs [expr {2 * $side}] [expr {2 * $side + 1}]]
+    set pair_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+    set pair_net [add_clock_buffer $clock_master "slice_clock_pair_$side" $centre_net $pair_x $middle_y]
+    foreach column_x $pair {
+        set index [lsearch $column_xs $column_x]
+        set column_net [add_clock_buffer $clock_master "slice_clock_column_$index" $pair_net $column_x $middle_y]
+        foreach entry [dict get $columns $column_x] {
+            [lindex $entry 0] connect $column_net
+        }
+    }
+}
+global_connect
+estimate_parasitics -placement
+
+# Measure the slices' and registers' latencies
+proc report_balance {title} {
+    global insertion slice_pins
+    puts $title
+    foreach corner {slow fast} {
+        set registers [register_latency core_clk $corner]
+        set slices [slice_latency $corner]
+        puts [format "  %s: registers %.1f ps, slice pins %.1f ps, slice registers %.1f ps, skew to the top %.1f ps" \
+            $corner $registers $slices [expr {$slices + $insertion($corner)}] [expr {$slices + $insertion($corner) - $registers}]]
+    }
+}
+report_balance "Before balancing"
+
+# Delay whichever side is early, on the register side at the root, past the slice trunk
+# The chain scales with the corner unlike the long trunk wires, so the error is taken as the mean of
+# both corners, which leaves the skew equal and opposite at the two. Each stage's delay is measured
+# on a first chain that falls short, and the rest is added once.
+proc balance_error {} {
+    global insertion
+    set total 0.0
+    foreach corner {slow fast} {
+        set total [expr {$total + [slice_latency $corner] + $insertion($corner) - [register_latency core_clk $corner]}]
+    }
+    expr {$total / 2}
+}
+set error [balance_error]
+set guess $::env(TOP_CLOCK_DELAY_GUESS)
+if {$error > 0} {
+    set chain_name core_clock_delay
+    set keep [list $trunk_first]
+} else {
+    set chain_name slice_clock_delay
+    set keep {}
+    foreach iterm [$root getITerms] {
+        if {$iterm ne $trunk_first && ![$iterm isOutputSignal]} {
+            lappend keep $iterm
+        }
+    }
+}
+set first_count [expr {int(floor(abs($error) / $guess))}]
+if {$first_count > 0} {
+    set chain_end [add_delay $root $first_count ${chain_name}_a $port_x $port_y $keep]
+    estimate_parasitics -placement
+    set remaining [balance_error]
+    set stage_delay [expr {(abs($error) - abs($remaining)) / $first_count}]
+    set second_count [expr {int(round(abs($remaining) / $stage_delay))}]
+    puts [format "Delay chain %s: %d stages of %.1f ps, %d more for the %.1f ps left" \
+        $chain_name $first_count $stage_delay $second_count $remaining]
+    if {$second_count > 0 && $remaining * $error > 0} {
+        add_delay $chain_end $second_count ${chain_name}_b $port_x $port_y
+        estimate_parasitics -placement
+    }
+}
+report_balance "After balancing"
+
+# Delay the AXI clock so that its registers meet the core registers' mean latency
+proc axi_error {} {
+    set total 0.0
+    foreach corner {slow fast} {
+        set total [expr {$total + [register_latency core_clk $corner] - [register_latency axi_clk $corner]}]
+    }
+    expr {$total / 2}
+}
+set axi_error [axi_error]
+lassign [port_point axi_clk] axi_x axi_y
+set axi_root [[$block findBTerm axi_clk] getNet]
+set first_count [expr {int(floor($axi_error / $guess))}]
+if {$first_count > 0} {
+    set chain_end [add_delay $axi_root $first_count axi_clock_delay_a $axi_x $axi_y]
+    estimate_parasitics -placement
+    set remaining [axi_error]
+    set stage_delay [expr {($axi_error - $remaining) / $first_count}]
+    set second_count [expr {int(round($remaining / $stage_delay))}]
+    puts [format "AXI delay chain: %d stages of %.1f ps, %d more for the %.1f ps left" \
+        $first_count $stage_delay $second_count $remaining]
+    if {$second_count > 0} {
+        add_delay $chain_end $second_count axi_clock_delay_b $axi_x $axi_y
+        estimate_parasitics -placement
+    }
+}
+foreach corner {slow fast} {
+    puts [format "  %s: core registers %.1f ps, AXI registers %.1f ps" $corner \
+        [register_latency core_clk $corner] [register_latency axi_clk $corner]]
+}
+global_connect
+
+# Read the constraints again with budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_balance "Balance on the legal placement"
+report_clock_skew
+proc report_corners {title} {
+    puts $title
+    foreach corner {slow fast} {
+        puts [format "  %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+report_corners "After the tree"
+
+# Repair setup if asked, then hold with the kit's hold buffers freed
+detailed_placement
+estimate_parasitics -placement
+if {$::env(TOP_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(TOP_SETUP_ITERATIONS) -verbose
+}
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set before [llength [$block getInsts]]
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin 0 \
+        -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "Hold repair stopped: $message"
+}
+puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing on the legal placement
+estimate_parasitics -placement
+report_corners "After repair"
+report_balance "Balance after repair"
+foreach iterm $slice_pins {
+    set pin [get_pins [[$iterm getInst] getName]/core_clk]
+    puts [format "  %-24s clock pin at %.1f ps slow, %.1f ps fast" [[$iterm getInst] getName] [latency $pin slow] [latency $pin fast]]
+}
+report_clock_skew
+report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_db $::env(RESULTS_DIR)/10_tree.odb

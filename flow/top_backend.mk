@@ -1,0 +1,76 @@
+# Top back end, included by flow/flow.mk after the top's placement stages
+
+# Scan chains
+export TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+
+# Clock trees: BUFx12 for the register trees and the slices' H-tree, a trunk buffer every 120 um
+export TOP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export TOP_SLICE_TRUNK_STEP = 120
+
+# Mean clock latency of the slice's registers, midway between early and late, measured on its tree
+# (ps). The top clocks the slice pins this much ahead of its own registers. Measure it again
+# whenever the slice is rebuilt.
+export TOP_SLICE_INSERTION_SLOW = 450
+export TOP_SLICE_INSERTION_FAST = 300
+
+# Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_DELAY_GUESS = 25
+
+# Hold repair after the tree and after global routing, setup repair off
+export TOP_HOLD_MARGIN = 10
+export TOP_HOLD_BUFFER_PERCENT = 5
+export TOP_ROUTE_HOLD_BUFFER_PERCENT = 1
+export TOP_SETUP_ITERATIONS = 0
+
+# Detailed routing
+export TOP_ROUTE_ITERATIONS = 40
+
+# Stages run with scan_en free and with the routed slice's views
+TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/top_backend.mk
+top_backend_stage = $(call top_stage,$(1)) IBUF_FLOW=1 SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER)
+
+$(TOP_RESULTS)/9_stitch.odb: $(TOP_RESULTS)/8_detail.odb flow/top/stitch.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,top/stitch)
+$(TOP_RESULTS)/scan_chains.txt: $(TOP_RESULTS)/9_stitch.odb
+$(TOP_RESULTS)/10_tree.odb: $(TOP_RESULTS)/9_stitch.odb $(SLICE_FINAL_VIEWS) flow/top/tree.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,top/tree)
+$(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_route.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,top/global_route)
+$(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,top/route)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/12_route.odb flow/top/final.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,top/final)
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.odb
+
+# Stream out with the platform's KLayout step, which reads 6_final.def and merges the slice's GDS
+# The fakerams have no layout in the platform, so they stay empty cells (GDS_ALLOW_EMPTY).
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER) ADDITIONAL_GDS=$(IBUF_ROOT)/$(SLICE_RESULTS)/6_final.gds
+
+.PHONY: flow-route-top flow-final-top
+flow-route-top: $(TOP_RESULTS)/12_route.odb
+flow-final-top: $(TOP_RESULTS)/6_final.gds
+
+# Picture of the routed top from its GDS
+.PHONY: flow-picture-routed-top
+flow-picture-routed-top: $(TOP_RESULTS)/6_final.gds flow/slice/picture_routed.py
+	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(TOP_RESULTS)/6_final.gds --out runs/top_routed.png
+
+# Shift a pattern through every top chain and its slices, and show that a swapped pair of scan outputs fails
+TOP_SCAN_SHIFT_FOLDER = build/scan_shift_top
+top_scan_shift = scripts/scan_shift_top.sh $(1) $(TOP_RESULTS)/scan_chains.txt \
+                 $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/scan_chains.txt $(TOP_SCAN_SHIFT_FOLDER)/$(2)
+.PHONY: flow-scan-shift-top flow-scan-shift-top-fails
+flow-scan-shift-top: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(SLICE_RESULTS)/6_final.v
+	$(call top_scan_shift,$(TOP_RESULTS)/6_final.v,final)
+flow-scan-shift-top-fails: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt $(SLICE_RESULTS)/6_final.v
+	mkdir -p $(TOP_SCAN_SHIFT_FOLDER)/swapped
+	perl -0pe 's/(assign scan_out\[0\] = )(\S+);(.*?)(assign scan_out\[1\] = )(\S+);/$$1$$5;$$3$$4$$2;/s' \
+	    $(TOP_RESULTS)/6_final.v > $(TOP_SCAN_SHIFT_FOLDER)/swapped/swapped.v
+	if cmp -s $(TOP_RESULTS)/6_final.v $(TOP_SCAN_SHIFT_FOLDER)/swapped/swapped.v; then \
+	    echo "the scan outputs were not swapped"; exit 1; fi
+	if $(call top_scan_shift,$(TOP_SCAN_SHIFT_FOLDER)/swapped/swapped.v,swapped); then \
+	    echo "scan_shift_top passed a netlist with swapped scan outputs"; exit 1; fi
+	grep -E "^FAIL: 2 chains shift wrongly" $(TOP_SCAN_SHIFT_FOLDER)/swapped/simulation.log
+	@echo "scan_shift_top failed on the swapped pair, as it should"

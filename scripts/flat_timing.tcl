@@ -1,0 +1,151 @@
+# Flat timing of the top with its eight slices
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set name "${mode}_$corner"
+file mkdir $out
+puts "Flat timing, mode $mode, corner $corner"
+
+proc fail {check message} {
+    puts "check flat_${check}_$::name FAIL  $message"
+    exit 1
+}
+
+# Check that every input exists before the long reads
+set parasitics [expr {![info exists ::env(FLAT_PARASITICS)] || $::env(FLAT_PARASITICS) ne "none"}]
+set inputs [list {*}$::env(FLAT_LIBERTY) {*}$::env(FLAT_MACRO_LIBERTY) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)]
+if {$parasitics} {
+    lappend inputs $::env(FLAT_SLICE_SPEF) $::env(FLAT_TOP_SPEF)
+}
+foreach path $inputs {
+    if {![file readable $path]} {
+        fail inputs "cannot read $path"
+    }
+}
+if {[llength $::env(FLAT_LIBERTY)] == 0 || [llength $::env(FLAT_MACRO_LIBERTY)] != 3} {
+    fail inputs "expected the corner's cell Liberty and three macro views, got [llength $::env(FLAT_LIBERTY)] and [llength $::env(FLAT_MACRO_LIBERTY)]"
+}
+
+# Read the corner's cells and the macros' typical views
+foreach path [list {*}$::env(FLAT_LIBERTY) {*}$::env(FLAT_MACRO_LIBERTY)] {
+    if {[catch {read_liberty $path} message]} {
+        fail inputs "read_liberty $path: $message"
+    }
+}
+
+# Link the slice netlist under each slice instance of the top
+# The slice's own Liberty view is never read here, so the instances link to the netlist and not to an abstract.
+foreach path [list $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_NETLIST)] {
+    puts "Reading $path"
+    if {[catch {read_verilog $path} message]} {
+        fail inputs "read_verilog $path: $message"
+    }
+}
+if {[catch {link_design ibuf_top} message] || ![string is true -strict $message]} {
+    fail inputs "link_design ibuf_top: $message"
+}
+set slices [get_cells -filter "ref_name == ibuf_slice" *]
+set hierarchical [lmap slice $slices {get_property $slice is_hierarchical}]
+if {[llength $slices] != 8 || "false" in $hierarchical || 0 in $hierarchical} {
+    fail inputs "[llength $slices] slice instances linked, hierarchical: $hierarchical, expected 8 from the slice netlist"
+}
+puts "Linked [llength [get_cells -hierarchical *]] instances, [llength $slices] slices flat"
+
+# Constrain the mode as sign-off reads it, with the tree built
+set ::env(IBUF_MODE) $mode
+set ::clock_tree_built 1
+if {[catch {source $::env(FLAT_SDC)} message]} {
+    fail inputs "$::env(FLAT_SDC): $message"
+}
+
+# Derate the SRAM and register file macros by 10%, as the slice does, because they have a typical view only
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Release scan_en in shift, because OpenSTA passes no rising edge through a clock gate whose
+# test enable is held at 1. The slices' gated registers would be left untimed otherwise.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Read the top's parasitics, then the slice's once for each instance, after the SDC's loads
+if {$parasitics} {
+    puts "Reading $::env(FLAT_TOP_SPEF)"
+    if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
+        fail inputs "read_spef $::env(FLAT_TOP_SPEF): $message"
+    }
+    foreach slice $slices {
+        set path [get_full_name $slice]
+        puts "Reading $::env(FLAT_SLICE_SPEF) for $path"
+        if {[catch {read_spef -path $path $::env(FLAT_SLICE_SPEF)} message]} {
+            fail inputs "read_spef -path $path: $message"
+        }
+    }
+    # Count only drivers with loads: dummy clock loads and unused inputs have no wire to annotate
+    with_output_to_variable report {
+        report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $report]} {
+        fail parasitics "cannot read the annotation report"
+    }
+    set missing {}
+    foreach line [lrange [split $report \n] 1 end] {
+        set driver [string trim $line]
+        if {$driver eq "" || [string match Found* $driver]} continue
+        if {[get_pins -quiet $driver] ne ""} {
+            set net [get_nets -quiet -of_objects [get_pins $driver]]
+        } elseif {[get_ports -quiet $driver] ne ""} {
+            set net [get_nets -quiet $driver]
+        } else {
+            fail parasitics "cannot find the unannotated driver $driver"
+        }
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+            lappend missing $driver
+        }
+    }
+    set file [open $out/unannotated_$name.rpt w]
+    puts $file [join $missing \n]
+    close $file
+    if {[llength $missing]} {
+        fail parasitics "[llength $missing] loaded nets without parasitics, such as [lindex $missing 0], listed in $out/unannotated_$name.rpt"
+    }
+    puts "Parasitics on every loaded net"
+} else {
+    puts "No parasitics: wires count as ideal, so the slack is an estimate only"
+}
+
+# Fail on any unconstrained endpoint or port, clockless register or loop
+with_output_to_variable setup_report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
+}
+if {[string trim $setup_report] ne ""} {
+    set file [open $out/check_setup_$name.rpt w]
+    puts $file $setup_report
+    close $file
+    puts [join [lrange [split $setup_report \n] 0 20] \n]
+    fail constrained "check_setup reports problems, listed in $out/check_setup_$name.rpt"
+}
+puts "check flat_constrained_$name PASS  no unconstrained endpoint, clockless register or loop"
+
+# Report the worst paths of each kind
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/setup_$name.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/hold_$name.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+
+# Summarize slack in ns, the units of sign-off's figures
+set failed 0
+foreach {kind side} {setup max hold min} {
+    set wns [expr {1e9 * [sta::worst_slack_cmd $side]}]
+    set tns [expr {1e9 * [sta::total_negative_slack_cmd $side]}]
+    puts [format "flat %s %s %s wns %.3f tns %.3f" $mode $corner $kind $wns $tns]
+    set passed [expr {$wns >= 0}]
+    puts [format "check flat_%s_%s %s  wns %.3f ns, tns %.3f ns vs 0" $kind $name [expr {$passed ? "PASS" : "FAIL"}] $wns $tns]
+    if {!$passed} {
+        incr failed
+    }
+}
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,97 @@
+// Scan-shift testbench for the stitched top
+`timescale 1ns/1ps
+module scan_shift_top_tb;
+  localparam CHAINS = 8;
+  localparam EXTRA = 256;
+
+  reg core_clk = 0;
+  reg axi_clk = 0;
+  reg scan_en = 1;
+  reg test_mode = 1;
+  reg core_rst_n = 1;
+  reg axi_rst_n = 1;
+  reg [CHAINS-1:0] scan_in = 0;
+  wire [CHAINS-1:0] scan_out;
+
+  // The test clock mux gives the AXI registers core_clk, so axi_clk stays low
+  ibuf_top dut (
+    .core_clk(core_clk), .axi_clk(axi_clk), .core_rst_n(core_rst_n), .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  integer length [0:CHAINS-1];
+  integer longest;
+  integer cycles;
+  integer chain;
+  integer cycle;
+  integer errors [0:CHAINS-1];
+  integer failed;
+  reg [31:0] lfsr [0:CHAINS-1];
+  reg [8*16-1:0] name;
+  integer value;
+  reg sent [0:CHAINS-1][0:16383];
+  reg expected;
+
+  always #5 core_clk = ~core_clk;
+
+  initial begin
+    // Read each chain's length from the stitch record
+    longest = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      length[chain] = 0;
+      errors[chain] = 0;
+      lfsr[chain] = 32'h1234_5678 * (chain + 1) + 17;
+    end
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      $sformat(name, "length%0d=%%d", chain);
+      if (!$value$plusargs(name, value)) begin
+        $display("FAIL: +length%0d is missing", chain);
+        $finish;
+      end
+      length[chain] = value;
+    end
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      if (length[chain] > longest)
+        longest = length[chain];
+    cycles = longest + EXTRA;
+    if (cycles > 16384) begin
+      $display("FAIL: %0d cycles do not fit the record of sent bits", cycles);
+      $finish;
+    end
+    $display("Shifting %0d cycles through %0d chains, the longest %0d flops", cycles, CHAINS, longest);
+
+    // Drive a different random stream into each chain and compare the output, delayed by the
+    // chain's length and inverted when the length is odd
+    for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+      @(negedge core_clk);
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        if (cycle >= length[chain]) begin
+          expected = sent[chain][cycle - length[chain]] ^ length[chain][0];
+          if (scan_out[chain] !== expected) begin
+            if (errors[chain] < 3)
+              $display("chain %0d: cycle %0d scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
+            errors[chain] = errors[chain] + 1;
+          end
+        end
+        lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
+        sent[chain][cycle] = lfsr[chain][0];
+        scan_in[chain] = sent[chain][cycle];
+      end
+      if (cycle % 1000 == 0)
+        $display("  cycle %0d", cycle);
+    end
+
+    // Report each chain
+    failed = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      $display("chain %0d: %0d flops, %0d bits compared, %0d wrong", chain, length[chain], cycles - length[chain], errors[chain]);
+      if (errors[chain] != 0)
+        failed = failed + 1;
+    end
+    if (failed)
+      $display("FAIL: %0d chains shift wrongly", failed);
+    else
+      $display("PASS: every chain shifts its pattern through");
+    $finish;
+  end
+endmodule
