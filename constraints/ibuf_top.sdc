@@ -27,7 +27,13 @@ if {$mode eq "func"} {
 }
 
 # Hold the test controls at their value in each mode. They are static, so no path starts at them.
-set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
+# The flow leaves scan_en free (IBUF_FLOW), so that shift paths get hold repair at the functional period.
+# test_mode stays held, because with it free the test clock mux gives the AXI registers core_clk as well.
+if {![info exists ::env(IBUF_FLOW)]} {
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {test_mode scan_en}]
+} else {
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
+}
 
 # Drive and load every port
 if {![info exists ::env(IBUF_VIEWS)]} {
@@ -87,3 +93,21 @@ set_input_delay {*}$outside -max $test_budget [get_ports {test_mode scan_en scan
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# scan_en is 0 in func mode and changes only on the 10 ns shift clock, so nine core cycles
+# (9 x 1.111 ns = 10 ns) or five AXI cycles give its tree the shift budget. Sign-off holds it
+# constant in both modes by case analysis.
+if {[info exists ::env(IBUF_FLOW)]} {
+    set_multicycle_path 9 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+    set_multicycle_path 8 -hold -end -from [get_ports scan_en] -to [get_clocks core_clk]
+    if {$mode eq "func"} {
+        set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks axi_clk]
+        set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks axi_clk]
+    }
+
+    # Scan inputs are timed only while scan_en is 1, so their setup gets the shift period too.
+    # The links between slices run up to 700 um and need it. Their hold stays at the functional edge.
+    set scan_inputs [get_pins -quiet {*/SI gen_slice*/scan_in*}]
+    set_multicycle_path 9 -setup -to $scan_inputs
+    set_multicycle_path 8 -hold -end -to $scan_inputs
+}

@@ -52,7 +52,8 @@
       "+test=shaping",
       "+test=scheduler",
       "+test=occupancy",
-      "+test=arbiter"
+      "+test=arbiter",
+      "+test=refill"
     ]
   },
   "spec": "doc/plan.rst",

@@ -99,6 +99,13 @@ $(SLICE_VIEWS) &: $(SLICE_RESULTS)/8_detail.odb flow/slice/views.tcl $(SLICE_SET
 	$(call slice_view,slow,8_detail.odb)
 	$(call slice_view,fast,8_detail.odb)
 
+# Slice views from the clock tree, so that the top's tree can start before the slice is routed
+SLICE_TREE_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/tree_views
+.PHONY: flow-tree-views-slice
+flow-tree-views-slice: $(SLICE_RESULTS)/10_tree.odb
+	$(call slice_view,slow,10_tree.odb) VIEW_TREE=1 VIEW_FOLDER=$(IBUF_ROOT)/$(SLICE_TREE_VIEW_FOLDER)
+	$(call slice_view,fast,10_tree.odb) VIEW_TREE=1 VIEW_FOLDER=$(IBUF_ROOT)/$(SLICE_TREE_VIEW_FOLDER)
+
 # Slice abstract from the grid, so that the top can start before placement
 .PHONY: flow-lef-slice
 flow-lef-slice: $(SLICE_RESULTS)/5_grid.odb

@@ -71,5 +71,8 @@ export SLICE_ROUTE_HOLD_BUFFER_PERCENT = 1
 # Each pass takes about 12 s on the whole slice.
 export SLICE_SETUP_ITERATIONS = 20
 
+# Global routing gives up on the last overflow after 20 extra iterations
+export SLICE_CONGESTION_ITERATIONS = 20
+
 # Detailed routing stops after 40 iterations, and what is left shows in the sign-off's routing check
 export SLICE_ROUTE_ITERATIONS = 40

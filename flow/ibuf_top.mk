@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fake
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/ibuf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/ibuf_slice_fast.lib
-export GDS_ALLOW_EMPTY = fake.* ibuf_slice
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan: two rows of four slices around the spine, with rows for the port buffers at the die's edges
 export TOP_CHANNEL = 10.8

@@ -10,8 +10,8 @@ export TOP_SLICE_TRUNK_STEP = 120
 # Mean clock latency of the slice's registers, midway between early and late, measured on its tree
 # (ps). The top clocks the slice pins this much ahead of its own registers. Measure it again
 # whenever the slice is rebuilt.
-export TOP_SLICE_INSERTION_SLOW = 450
-export TOP_SLICE_INSERTION_FAST = 300
+export TOP_SLICE_INSERTION_SLOW = 510
+export TOP_SLICE_INSERTION_FAST = 270
 
 # Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L

@@ -72,15 +72,16 @@ if {$mode eq "shift"} {
 }
 
 # Read the top's parasitics, then the slice's once for each instance, after the SDC's loads
+# Reduce each net as it is read, because the full networks of eight slices took 38 GB.
 if {$parasitics} {
     puts "Reading $::env(FLAT_TOP_SPEF)"
-    if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
+    if {[catch {read_spef -reduce $::env(FLAT_TOP_SPEF)} message]} {
         fail inputs "read_spef $::env(FLAT_TOP_SPEF): $message"
     }
     foreach slice $slices {
         set path [get_full_name $slice]
         puts "Reading $::env(FLAT_SLICE_SPEF) for $path"
-        if {[catch {read_spef -path $path $::env(FLAT_SLICE_SPEF)} message]} {
+        if {[catch {read_spef -reduce -path $path $::env(FLAT_SLICE_SPEF)} message]} {
             fail inputs "read_spef -path $path: $message"
         }
     }

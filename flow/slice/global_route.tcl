@@ -10,8 +10,12 @@ source $::env(FASTROUTE_TCL)
 # Take the platform's adjustment off M4 and M6, which carry the channels' and the band's horizontal routes
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M6 0
+# Leave the last overflow to the detailed router
+# About 800 edges stay over capacity at the pass-through strips' south corners and in the middle
+# bank channel after 50 extra iterations, against 28% usage over the whole slice.
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
+global_route -congestion_iterations $::env(SLICE_CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
 
 # Time on the routes, with budgets from the routed tree
 proc report_corners {title} {
@@ -31,7 +35,7 @@ report_corners "At global routing"
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
 
 # Repair setup if asked, then hold, then reroute what moved
 estimate_parasitics -global_routing
@@ -50,7 +54,7 @@ puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
 
 # Repair antennas on the guides
 repair_antennas -iterations 5

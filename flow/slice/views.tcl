@@ -23,7 +23,9 @@ if {$corner eq "none"} {
 }
 
 # Read the constraints without port drivers, which write_timing_model would add to every arc
+# Budgets follow the built tree when the view comes from a database after it.
 set ::env(IBUF_VIEWS) 1
+set ::clock_tree_built [expr {[info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE)}]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -7,9 +7,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Route signals on M2 to M7, clocks from M4, and keep M8 and M9 for the supply mesh
 source $::env(FASTROUTE_TCL)
-# Take the platform's adjustment off M4 and M6, which carry the long routes along the spine
-set_global_routing_layer_adjustment M4 0
-set_global_routing_layer_adjustment M6 0
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
 

@@ -29,6 +29,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(TOP_CLOCK_BUFFER) -root_buf $::env(TOP_CLOCK_BUFFER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set axi_clock_pins {}
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend axi_clock_pins $pin
+    }
+}
+set axi_clock_names [lmap pin $axi_clock_pins {get_full_name $pin}]
 
 # Latency of a clock pin at a corner, midway between early and late
 # The SDC derates every delay by 5% either way and the slow corner is always the later one, so the
@@ -42,18 +49,25 @@ proc latency {pin corner} {
 }
 
 # Mean latency of a clock's registers, clock gates left out
-# all_registers gives the core clock the AXI registers too, since axi_clk is generated from it.
+# all_registers gives the core clock the AXI registers too, since axi_clk is generated from it, so
+# those are listed once and kept apart. In shift mode that list still names the AXI registers.
 proc register_latency {clock corner} {
+    global axi_clock_pins axi_clock_names
     worst_slack -max
     set total 0.0
     set count 0
-    set axi_pins {}
-    if {$clock ne "axi_clk"} {
-        set axi_pins [lmap pin [all_registers -clock axi_clk -clock_pins] {get_full_name $pin}]
+    if {$clock eq "axi_clk"} {
+        set pins $axi_clock_pins
+    } else {
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            if {[lsearch -exact $axi_clock_names [get_full_name $pin]] < 0} {
+                lappend pins $pin
+            }
+        }
     }
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        if {[lsearch -exact $axi_pins [get_full_name $pin]] >= 0} continue
+    foreach pin $pins {
         set total [expr {$total + [latency $pin $corner]}]
         incr count
     }
@@ -253,6 +267,129 @@ foreach corner {slow fast} {
     puts [format "  %s: core registers %.1f ps, AXI registers %.1f ps" $corner \
         [register_latency core_clk $corner] [register_latency axi_clk $corner]]
 }
+
+# Find the test clock muxes behind the AXI registers, past the tree's buffers and clock gates
+# Repair may have cloned the mux, so every AXI register is followed back.
+proc clock_mux {net} {
+    while {1} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return $driver
+        }
+    }
+}
+set muxes {}
+foreach pin $axi_clock_pins {
+    set mux [clock_mux [[sta::sta_to_db_pin $pin] getNet]]
+    if {[lsearch -exact $muxes $mux] < 0} {
+        lappend muxes $mux
+    }
+}
+
+# Find the gates that pass core_clk to the muxes in test mode, and their inputs on the core tree
+# Each of a mux's inputs is followed back through the tree's buffers to the gate that drives it.
+set test_inputs {}
+foreach mux $muxes {
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set gate ""
+        while {$net ne "NULL"} {
+            set gate ""
+            foreach source [$net getITerms] {
+                if {[$source isOutputSignal]} {
+                    set gate [$source getInst]
+                }
+            }
+            if {$gate eq "" || ![string match BUF* [[$gate getMaster] getName]]} break
+            set net [[$gate findITerm A] getNet]
+        }
+        if {$gate eq ""} continue
+        foreach input [$gate getITerms] {
+            set net [$input getNet]
+            if {![$input isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"
+                    && [lsearch -exact $test_inputs $input] < 0} {
+                lappend test_inputs $input
+            }
+        }
+    }
+    puts "Test clock mux [$mux getName]"
+}
+if {[llength $test_inputs] == 0} {
+    error "no test clock gate found ahead of [llength $muxes] clock muxes"
+}
+
+# Mean shift-mode latency of the AXI registers, which then run on core_clk
+proc shift_error {} {
+    set total 0.0
+    foreach corner {slow fast} {
+        set total [expr {$total + [register_latency core_clk $corner] - [register_latency axi_clk $corner]}]
+    }
+    expr {$total / 2}
+}
+
+# List the nets of the core clock's ungated tree with the arrival at their drivers
+# Only buffers are followed from the root, so the AXI clock's own nets are never picked.
+proc core_tree_nets {} {
+    global root
+    set found {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm Y]
+                if {[$output getNet] eq "NULL"} continue
+                lassign [$output getAvgXY] ok x y
+                lappend found [list [$output getNet] [latency [get_pins [$inst getName]/Y] slow] $x $y]
+                lappend next [$output getNet]
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# Hang each test clock gate on the core tree net that brings the AXI registers to the core registers
+# in shift mode, each micron from the gate counting as 0.5 ps. A second pass takes up the error left.
+set_case_analysis 1 [get_ports test_mode]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set error [shift_error]
+    puts [format "Shift mode: AXI registers %.1f ps from the core registers" [expr {-$error}]]
+    set candidates [core_tree_nets]
+    foreach input $test_inputs {
+        set name [[$input getInst] getName]/[[$input getMTerm] getName]
+        set target [expr {[latency [get_pins $name] slow] + $error}]
+        lassign [$input getAvgXY] ok gate_x gate_y
+        set best ""
+        set best_score 1e9
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y
+            set score [expr {abs($arrival - $target) + 0.5 * (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best $net
+            }
+        }
+        $input disconnect
+        $input connect $best
+        puts "  $name on [$best getName]"
+    }
+    estimate_parasitics -placement
+}
+puts [format "Shift mode: AXI registers %.1f ps from the core registers" [expr {-[shift_error]}]]
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 
 # Read the constraints again with budgets from the built tree

@@ -301,6 +301,7 @@ module ibuf_top_tb;
   bit generator_on [SLICES];
   int generator_load [SLICES];
   int generator_mix [SLICES];
+  int generator_queue [SLICES];
   longint generator_next [SLICES];
 
   // Uplink monitor state
@@ -415,9 +416,11 @@ module ibuf_top_tb;
   endfunction
 
   // Start a paced source, in percent of the slice's eight 25GbE ports. Above 100 the MAC sends back to back.
-  task automatic start_traffic(int slice, int load, int mix);
+  // A queue of -1 spreads the packets over random ports and classes.
+  task automatic start_traffic(int slice, int load, int mix, int queue = -1);
     generator_load[slice] = load;
     generator_mix[slice] = mix;
+    generator_queue[slice] = queue;
     generator_next[slice] = (edge_count + 1) * 1000;
     generator_on[slice] = 1'b1;
   endtask
@@ -439,7 +442,10 @@ module ibuf_top_tb;
     if (!generator_on[slice] || mac_queue[slice].size() != 0)
       return;
     length = random_length(generator_mix[slice]);
-    id = send(slice, length, $urandom_range(PORTS - 1), $urandom_range(classes - 1), generator_next[slice] / 1000);
+    if (generator_queue[slice] >= 0)
+      id = send(slice, length, generator_queue[slice] / 8, generator_queue[slice] % 8, generator_next[slice] / 1000);
+    else
+      id = send(slice, length, $urandom_range(PORTS - 1), $urandom_range(classes - 1), generator_next[slice] / 1000);
     wire_milli = longint'(length + 20) * 36 * 100 / generator_load[slice];
     generator_next[slice] += wire_milli;
     if (generator_next[slice] < next_cycle * 1000)
@@ -2641,6 +2647,62 @@ module ibuf_top_tb;
     stop_all_traffic();
   endtask
 
+  // Each slice sends all its packets to one queue, which frees cells in the order they were taken and keeps the
+  // four free lists level, so 64-byte packets fill all 512 cells. Two slices at a time then get both uplinks
+  // while their packets keep arriving at 140% of line rate, just below one packet every two cycles, and the
+  // empty lists refill with cells freed and taken in the same cycles.
+  task automatic run_refill();
+    int queue [SLICES];
+    credit_pool = LARGE_POOL;
+    start_up();
+
+    // Give each slice one queue
+    for (int s = 0; s < slice_count; s++)
+      queue[s] = 8 * ((s + 3) % PORTS) + s % classes;
+
+    // Fill every slice to its last cell
+    note("every slice filling behind an empty max bucket");
+    for (int s = 0; s < slice_count; s++)
+      write_register(MAX_BURST + 4 * s, 0);
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 200, MIX_SMALL, queue[s]);
+    wait_cycles(1150);
+    for (int s = 0; s < slice_count; s++) begin
+      expect_register(slice_register(s, FREE_CELLS), 0);
+      expect_register(slice_register(s, RX_PACKETS), SLICE_CELLS);
+    end
+
+    // Drain two slices at a time while their packets keep arriving, then fill them again
+    for (int first = 0; first < slice_count; first += 2) begin
+      note($sformatf("slices %0d and %0d draining while packets arrive", first, first + 1));
+      for (int s = first; s < first + 2; s++) begin
+        stop_traffic(s);
+        write_register(MAX_BURST + 4 * s, FIELD16_MAX);
+      end
+      for (int s = first; s < first + 2; s++)
+        start_traffic(s, 140, MIX_SMALL, queue[s]);
+      wait_cycles(300);
+      for (int s = first; s < first + 2; s++) begin
+        write_register(MAX_BURST + 4 * s, 0);
+        start_traffic(s, 200, MIX_SMALL, queue[s]);
+      end
+    end
+    wait_cycles(300);
+
+    // Check that every slice is full again
+    for (int s = 0; s < slice_count; s++)
+      expect_register(slice_register(s, FREE_CELLS), 0);
+
+    // Send everything that was admitted
+    note("traffic stopped, max buckets refilled");
+    stop_all_traffic();
+    for (int s = 0; s < slice_count; s++)
+      write_register(MAX_BURST + 4 * s, FIELD16_MAX);
+    drain(6000);
+    for (int s = 0; s < slice_count; s++)
+      check_counters(s, 1'b1);
+  endtask
+
   // Run selection
 
   task automatic finish_run();
@@ -2700,6 +2762,7 @@ module ibuf_top_tb;
       "scheduler": run_scheduler();
       "occupancy": run_occupancy();
       "arbiter": run_arbiter();
+      "refill": run_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");
