@@ -56,8 +56,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
 
-# Repair antennas on the guides
-repair_antennas -iterations 5
+# Check antennas on the guides
+# The kit has no antenna rules and no diode cell, and repair_antennas drops the routes when it finds none.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/11_antennas.rpt
 global_connect
