@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := ibuf_slice ibuf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help signoff handoff
+.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help signoff views
 
 all: test
 
@@ -75,8 +75,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts
 
 # Collect the hand-off views of both levels
-HANDOFF = build/handoff
-handoff: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_RESULTS)/6_final.gds
+HANDOFF = build/views
+views: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/ibuf_slice $(HANDOFF)/ibuf_top
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ibuf_slice/ibuf_slice.gds
 	cp $(SLICE_FINAL_VIEWS) $(HANDOFF)/ibuf_slice/

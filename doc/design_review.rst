@@ -96,14 +96,17 @@ Findings of the first review
        the top's share of the drop is spent before the logic.
      - The 3% drop is shared as 0.5% in the slice and 2.5% in the top, and the M8 and M9
        straps are sized under every bump.
-     - Top IR-drop run (first full pass)
+     - Slice sign-off run (ir); the top's IR-drop run is open, because the top is not routed
+       yet (top-route-2)
    * - R12
      - medium
      - About 1,460 macro inputs need 50 ps of hold, or three to five buffers each, which
        adds 4,400 to 7,300 cells a slice.
      - The macros' clock leads their channel registers by about 50 ps, and the hold
        buffers are counted before the outline is fixed.
-     - Slice clock-tree run (first full pass)
+     - slice-route-3: the 18 macro clock pins lead the registers by 42 to 99 ps at the
+       slow corner against a target of 50 ps, 3,329 hold buffers after the tree, and the
+       core sized for them
 
 Findings of the second review
 -----------------------------

@@ -125,6 +125,27 @@ A slice must therefore write and read one word in every cycle in the worst case
 (65-byte packets), and decide at most every two cycles. The top must take one packet
 per cycle when both uplinks carry 64-byte packets.
 
+Floorplan
+---------
+
+A slice is placed eight times, in two rows of four around the spine, the north row
+mirrored so that every slice faces the spine with its read-out and configuration pins.
+Its core is sized at RTL freeze for 54% utilization, counted as cells plus macros over the
+core, from the cell area of the routed slice: 1.35 times the scan netlist's 5,594 um2, with
+12,594 um2 of macros. That gives a core of 223.1 by 167.4 um, a 4:3 rectangle (die 225.8 by
+170.1 um). The four SRAM pairs sit in a band across the slice with 15 um channels between
+the macros of each pair, the register files in the north band, and the pass-through
+registers in 10 um strips at the west and east ends, beside their pins in the south band.
+
+The top's die is 956.9 by 421.2 um. The slices stand 11.0 um apart in each row, and the
+spine between the rows is 71.3 um high.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ab3ebd5. Any later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, which its commit message names.
+
 Clocks, resets and modes
 ------------------------
 

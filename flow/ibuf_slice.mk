@@ -74,5 +74,6 @@ export SLICE_SETUP_ITERATIONS = 20
 # Global routing gives up on the last overflow after 20 extra iterations
 export SLICE_CONGESTION_ITERATIONS = 20
 
-# Detailed routing stops after 40 iterations, and what is left shows in the sign-off's routing check
-export SLICE_ROUTE_ITERATIONS = 40
+# Detailed routing stops after two passes, and what is left shows in the sign-off's routing check
+# The first pass took 20 minutes and left 20,222 violations, and the second ran at 30 minutes a pass.
+export SLICE_ROUTE_ITERATIONS = 2

@@ -6,8 +6,8 @@ at the slow corner and hold figures at the fast corner, in ``func`` mode. Until 
 tree is built, timing comes from placement parasitics with ideal clocks, and every figure
 that involves the SRAMs or register files rests on their typical-only views, so it is an
 estimate. Overflow is the global placer's own figure at the end of global placement, or
-the global router's count of overflowing edges where the run reached it. No run has been
-routed in detail yet, so no DRC count exists.
+the global router's count of overflowing edges where the run reached it. The DRC count is
+the detailed router's own count of violations at its last pass.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,51 @@ routed in detail yet, so no DRC count exists.
      - not routed
      -
      - :doc:`slice_experiments`
+   * - slice-route-2
+     - slice, gates opened on the decision cycle, core 211.8 x 157.7 um
+     - global routing, stopped
+     - -133.1 (tree)
+     - -93,214 (tree)
+     - +6.3
+     - 1,367 edges after 50 extra iterations
+     - not routed
+     - 3,320 hold buffers
+     - :doc:`slice_route_2`
+   * - slice-route-3
+     - slice, registered head, gated branches balanced, core 223.1 x 167.4 um
+     - final database and GDS, sign-off run
+     - -86.3 (sign-off)
+     - -2,682 (sign-off)
+     - -11.1 (sign-off)
+     - 218 edges after 20 extra iterations
+     - 4,200 after three passes
+     - 7,283 um2 of cells, 53.2%
+     - :doc:`slice_route_2`
+   * - top-route-1
+     - top, placed slice views
+     - detailed routing, stopped
+     - -573.7 (global route)
+     - -205,652 (global route)
+     - -30.8 (global route)
+     - 0 edges after 14 extra iterations
+     - 20,317 after 1.3 passes, stopped
+     - 2,499 + 508 hold buffers
+     - :doc:`top_route`
+   * - top-route-2
+     - top, slice views with their clock tree
+     - global routing, stopped
+     - -365.9 (tree)
+     - -60,319 (tree)
+     - -172.3 (tree)
+     - stopped after 26 extra iterations
+     - not routed
+     - 2,528 hold buffers
+     - :doc:`top_route`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
 only as an estimate, gave -120 ps and -105 ps of setup slack.
+
+The own target checks, flat timing and the scan shift through both levels are recorded in
+:doc:`targets`, the mutant survivors of the frozen RTL in :doc:`mutants`, and sign-off's
+figures of each recorded run in ``signoff.csv``.

@@ -1,5 +1,6 @@
 include = "signoff/ibuf_slice.limits.toml"
 design = "designs/ibuf_slice.json"
+patience = 2
 
 [files]
 synth = "build/flow/results/asap7/ibuf_slice/base/1_2_yosys.v"
@@ -117,6 +118,12 @@ input_pct = [0, 30]
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Test mode at the slice pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The slice has no test clock mux and no reset bypass, so nothing inside reads test_mode. The pin is kept so that the slice's test controls match the top's, and the chains are stitched without it."
 
 # Scan flops and their chains
 [[inserted]]
