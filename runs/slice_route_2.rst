@@ -154,7 +154,9 @@ the macros, power, the constraints and the corners. These failed:
      - nets at the congested strip corners
    * - routing, drc, lvs
      - 4,002 router markers, 599 deck markers in rules that stock blocks pass, 317 shorts
-     - detailed routing stopped after three passes
+       in LVS; 832 places where the M2 supply rails touch the macros' obstructions
+     - detailed routing stopped after three passes; the grid's rails run into the macros'
+       edges
    * - ir
      - 0.65% (VDD) and 0.61% (VSS) against 0.4% at the workload's 111.5 mW
      - M5 and M6 straps too sparse for the SRAMs' 95 mW
@@ -169,7 +171,10 @@ the macros, power, the constraints and the corners. These failed:
      - no row in ``runs/signoff.csv``
      - the run was repeated with ``--record``
 
-Every remaining miss has a row in ``signoff/pending``.
+Every remaining miss has a row in ``signoff/pending``. The repeated run with ``--record``
+ended ``SIGNOFF FAIL`` with 20 checks passed, routing failed and seven checks open, because
+the supply rails' shorts against the macros' obstructions were not yet in the list. They have
+a row since, and no run has followed.
 
 What failed or was not checked
 ------------------------------

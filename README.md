@@ -17,7 +17,8 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 ## Status
 
 The design is **not signed off**. The slice is routed to GDS and `signoff run` has run on
-it whole, in both modes, with the misses listed in [signoff/pending](signoff/pending). The
+it whole, in both modes (`SIGNOFF FAIL`: 20 checks passed, seven open, and routing failed
+on supply shorts that were listed in [signoff/pending](signoff/pending) only after the run). The
 top is placed, stitched and has its clock tree, but is not routed, so it has no GDS and no
 sign-off run yet. The RTL is frozen at commit ab3ebd5. The slice figures below come from
 that RTL and the flow of the commit that adds this text (run slice-route-3), the top's from
@@ -54,6 +55,9 @@ Open items:
   late leaf clock buffer (216 ps), and by up to 49 ps on 150 internal endpoints (the
   descriptor fetch registers and the new registered head). Hold misses by up to 11 ps on
   the same ingress registers, and 22 pins exceed the 320 ps slew limit by up to 29 ps.
+- The slice's M2 supply rails touch the SRAM and register file obstructions at their edges
+  in 832 places, which sign-off's routing check reports as shorts. The grid has to stop at
+  the macro halos.
 - The slice's static drop is 0.65% (VDD) and 0.61% (VSS) at the workload's 111.5 mW,
   against its 0.4% share. Its M5 and M6 straps need to be denser over the SRAMs.
 - Sign-off's RTL check could not pair 6 RTL registers (`class_next`, `admit_queue`) with
