@@ -49,7 +49,7 @@ Runs
        the run was stopped at 30% of the second with 20,317.
    * - top-route-2
      - slice clock tree
-     - global routing
+     - clock tree (global routing stopped)
      - -365.9 ps, -60,319 ps after the tree
      - -172.3 ps
      - Placement again with slice views that include the slices' clock tree.
@@ -77,6 +77,11 @@ of wire against 1.4 mm on M7. The top's global routing now keeps the platform's 
 
 What failed or was not checked
 ------------------------------
+
+- top-route-2 ran its placement, stitch and tree stages by calling the flow with the
+  slice's clock-tree views (``flow-tree-views-slice``) in place of the final views that
+  ``make`` gives the top, because the slice was still being routed. Its global routing was
+  stopped after 26 extra iterations to free the machine for the slice's detailed routing.
 
 - No top run was routed in detail, so the top has no GDS, no SPEF, no DRC count and no
   sign-off run in either mode.
