@@ -155,8 +155,8 @@ the macros, power, the constraints and the corners. These failed:
    * - routing, drc, lvs
      - 4,002 router markers, 599 deck markers in rules that stock blocks pass, 317 shorts
        in LVS; 832 places where the M2 supply rails touch the macros' obstructions
-     - detailed routing stopped after three passes; the grid's rails run into the macros'
-       edges
+     - detailed routing stopped after three passes; the grid's M2 rails reach the macros'
+       edges, not traced further
    * - ir
      - 0.65% (VDD) and 0.61% (VSS) against 0.4% at the workload's 111.5 mW
      - M5 and M6 straps too sparse for the SRAMs' 95 mW
