@@ -56,7 +56,7 @@ Open items:
   descriptor fetch registers and the new registered head). Hold misses by up to 11 ps on
   the same ingress registers, and 22 pins exceed the 320 ps slew limit by up to 29 ps.
 - The slice's M2 supply rails touch the SRAM and register file obstructions at their edges
-  in 832 places (at the bottom edge of the SRAM band, y = 41.04 um), which sign-off's
+  in 832 places (the five that the report names lie on the SRAMs' bottom edge at y = 41.04 um), which sign-off's
   routing check reports as shorts. Why the grid's rails reach the macros there is not traced
   yet.
 - The slice's static drop is 0.65% (VDD) and 0.61% (VSS) at the workload's 111.5 mW,
