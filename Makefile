@@ -66,7 +66,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
 	signoff run signoff/ibuf_top.toml
 signoff-scripts:
 	$(MAKE) --no-print-directory flow-scan-shift flow-scan-shift-fails flow-scan-shift-top flow-scan-shift-top-fails
-	$(MAKE) --no-print-directory test-fourstate flow-bumps-check
+	$(MAKE) --no-print-directory test-fourstate flow-bumps-check flow-rails-check-fails
 	$(MAKE) --no-print-directory flow-targets flow-targets-fails
 	$(MAKE) --no-print-directory flow-flat-timing flow-flat-timing-fails
 signoff:

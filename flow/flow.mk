@@ -29,7 +29,7 @@ $(SLICE_RESULTS)/3_macros.odb: $(SLICE_RESULTS)/2_scan.odb flow/slice/macros.tcl
 	$(call slice_stage,slice/macros)
 $(SLICE_RESULTS)/4_pins.odb: $(SLICE_RESULTS)/3_macros.odb flow/slice/pins.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/pins)
-$(SLICE_RESULTS)/5_grid.odb: $(SLICE_RESULTS)/4_pins.odb flow/slice/grid.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/5_grid.odb: $(SLICE_RESULTS)/4_pins.odb flow/slice/grid.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/grid)
 $(SLICE_RESULTS)/6_taps.odb: $(SLICE_RESULTS)/5_grid.odb flow/scripts/taps.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,scripts/taps)
@@ -47,7 +47,7 @@ $(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/gl
 	$(call slice_stage,slice/global_route)
 $(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/route)
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/12_route.odb flow/slice/final.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/12_route.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/final)
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
 
@@ -127,7 +127,7 @@ $(TOP_RESULTS)/3_macros.odb: $(TOP_RESULTS)/2_scan.odb flow/top/macros.tcl $(TOP
 	$(call top_stage,top/macros)
 $(TOP_RESULTS)/4_pins.odb: $(TOP_RESULTS)/3_macros.odb flow/top/pins.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/pins)
-$(TOP_RESULTS)/5_grid.odb: $(TOP_RESULTS)/4_pins.odb flow/top/grid.tcl $(TOP_SETTINGS)
+$(TOP_RESULTS)/5_grid.odb: $(TOP_RESULTS)/4_pins.odb flow/top/grid.tcl flow/scripts/trim_rails.tcl $(TOP_SETTINGS)
 	$(call top_stage,top/grid)
 $(TOP_RESULTS)/6_taps.odb: $(TOP_RESULTS)/5_grid.odb flow/scripts/taps.tcl $(TOP_SETTINGS)
 	$(call top_stage,scripts/taps)
@@ -158,6 +158,13 @@ flow-picture-top: $(TOP_RESULTS)/8_detail.odb flow/top/picture.tcl flow/top/pict
 flow-bumps-check: $(TOP_RESULTS)/5_grid.odb
 	diff -u signoff/ibuf_top.bumps.toml $(TOP_RESULTS)/bump_sources.toml
 	@echo "signoff/ibuf_top.bumps.toml matches the grid stage's feed points"
+
+# The grid stages' rail checks: pass on the top's grid, fail on rails over a slice and on rails cut
+# back past the straps
+.PHONY: flow-rails-check-fails
+flow-rails-check-fails: $(TOP_RESULTS)/5_grid.odb scripts/rails_check_fails.tcl flow/scripts/trim_rails.tcl
+	RAILS_ODB=$(TOP_RESULTS)/5_grid.odb TOP_SLICE_GRID_HALO=$$(sed -n 's/^export TOP_SLICE_GRID_HALO = //p' flow/ibuf_top.mk) \
+	    openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/rails_check_fails.tcl
 
 # Sign-off's early checks on the placed top
 flow-early-top: $(TOP_RESULTS)/8_detail.odb $(SLICE_FINAL_VIEWS)

@@ -39,6 +39,9 @@ export TOP_BUMP_SIZE = 20
 export TOP_MESH_WIDTH = 1.6
 export TOP_MESH_PITCH = 10
 
+# The core grid's M5 and M6 straps and its rails stop this far (um) from the slices
+export TOP_SLICE_GRID_HALO = 1
+
 # Placement, with the configuration bus and the AXI slave held to 50 um in the middle of the spine
 export PLACE_DENSITY = 0.55
 export TOP_CONFIG_WIDTH = 50

@@ -7,24 +7,28 @@ export TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_SLICE_TRUNK_STEP = 120
 
-# Mean clock latency of the slice's registers, midway between early and late, measured on its tree
-# (ps). The top clocks the slice pins this much ahead of its own registers. Measure it again
-# whenever the slice is rebuilt.
-export TOP_SLICE_INSERTION_SLOW = 510
-export TOP_SLICE_INSERTION_FAST = 270
+# Mean clock latency of the slice's registers in ps, midway between early and late, measured on the
+# routed slice's final database with its extracted parasitics. The top clocks the slice pins this
+# much ahead of its own registers. Measure it again whenever the slice is rebuilt.
+export TOP_SLICE_INSERTION_SLOW = 442
+export TOP_SLICE_INSERTION_FAST = 258
 
 # Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_GUESS = 25
 
-# Hold repair after the tree and after global routing, setup repair off
+# Setup repair, then hold repair, after the tree and after global routing
 export TOP_HOLD_MARGIN = 10
-export TOP_HOLD_BUFFER_PERCENT = 5
+export TOP_HOLD_BUFFER_PERCENT = 10
 export TOP_ROUTE_HOLD_BUFFER_PERCENT = 1
-export TOP_SETUP_ITERATIONS = 0
+export TOP_SETUP_ITERATIONS = 20
 
-# Detailed routing
-export TOP_ROUTE_ITERATIONS = 40
+# Global routing: ten extra iterations against overflow, and what is left goes to the detailed router
+export TOP_CONGESTION_ITERATIONS = 10
+
+# Detailed routing: three passes (0 to 2), as in the slice, so that the stage ends in bounded time
+# and the violations left are listed
+export TOP_ROUTE_ITERATIONS = 2
 
 # Stages run with scan_en free and with the routed slice's views
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/top_backend.mk
@@ -35,9 +39,9 @@ $(TOP_RESULTS)/9_stitch.odb: $(TOP_RESULTS)/8_detail.odb flow/top/stitch.tcl $(T
 $(TOP_RESULTS)/scan_chains.txt: $(TOP_RESULTS)/9_stitch.odb
 $(TOP_RESULTS)/10_tree.odb: $(TOP_RESULTS)/9_stitch.odb $(SLICE_FINAL_VIEWS) flow/top/tree.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/tree)
-$(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_route.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_route.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/global_route)
-$(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/route)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/12_route.odb flow/top/final.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/final)

@@ -4,6 +4,18 @@ set ::clock_tree_built 1
 set stage_input 12_route.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
+# Take the rails off the macros, for a database whose grid was built before the grid stage trimmed
+# them. The rails there serve no cell and carry no signal, so nothing is routed again. On a database
+# from the present grid stage this finds nothing to cut.
+source $::env(IBUF_ROOT)/flow/scripts/trim_rails.tcl
+trim_rails $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)
+if {[rails_over_macros] > 0} {
+    error "[rails_over_macros] rail shapes still cross the macros"
+}
+if {[floating_rails] > 0} {
+    error "[floating_rails] rail pieces have no via up from them"
+}
+
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def

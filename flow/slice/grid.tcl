@@ -35,4 +35,14 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Cut the rails back from the macros, which pdngen runs across them since the rows are cut later
+source $::env(IBUF_ROOT)/flow/scripts/trim_rails.tcl
+trim_rails $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)
+if {[rails_over_macros] > 0} {
+    error "[rails_over_macros] rail shapes still cross the macros"
+}
+if {[floating_rails] > 0} {
+    error "[floating_rails] rail pieces have no via up from them"
+}
+
 write_db $::env(RESULTS_DIR)/5_grid.odb

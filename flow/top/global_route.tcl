@@ -5,10 +5,22 @@ set stage_input 10_tree.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Take the rails off the slices, for a database whose grid was built before the grid stage trimmed
+# them. On a database from the present grid stage this finds nothing to cut.
+source $::env(IBUF_ROOT)/flow/scripts/trim_rails.tcl
+trim_rails $::env(TOP_SLICE_GRID_HALO) $::env(TOP_SLICE_GRID_HALO)
+if {[rails_over_macros] > 0} {
+    error "[rails_over_macros] rail shapes still cross the slices"
+}
+if {[floating_rails] > 0} {
+    error "[floating_rails] rail pieces have no via up from them"
+}
+
 # Route signals on M2 to M7, clocks from M4, and keep M8 and M9 for the supply mesh
 source $::env(FASTROUTE_TCL)
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
+global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
 
 # Time on the routes, with budgets from the routed tree
 proc report_corners {title} {

@@ -35,10 +35,23 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the slices' M6 straps to the M7 straps above them
-define_pdn_grid -name slices -macro -cells ibuf_slice -voltage_domains CORE -halo {1 1 1 1}
+set halo $::env(TOP_SLICE_GRID_HALO)
+define_pdn_grid -name slices -macro -cells ibuf_slice -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Cut the rails back from the slices, which pdngen runs across them since the rows are cut later
+# They stop at the slices' grid halo, where the M5 straps stop, so that every piece, the short ones
+# at the die's east and west ends too, keeps a via to a strap of its net.
+source $::env(IBUF_ROOT)/flow/scripts/trim_rails.tcl
+trim_rails $::env(TOP_SLICE_GRID_HALO) $::env(TOP_SLICE_GRID_HALO)
+if {[rails_over_macros] > 0} {
+    error "[rails_over_macros] rail shapes still cross the slices"
+}
+if {[floating_rails] > 0} {
+    error "[floating_rails] rail pieces have no via up from them"
+}
 
 # Read the bump map
 set bumps {}

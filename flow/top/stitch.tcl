@@ -48,13 +48,13 @@ puts "Stitching $flop_count scan flops into $chain_count chains, $synchronizers 
 set flops [lsort -integer -index 2 $flops]
 set band_size [expr {int(ceil(double($flop_count) / $chain_count))}]
 
-# Order a band east along its south half and back west along its north half
-# Every chain then starts and ends at the west end, near the scan ports and the first slice.
+# Order a band from east to west
+# Each chain runs through the slices first, from the scan port to slice 0 and on to slice 7 at the
+# east end, and then west through its band of top flops to the scan output at the west edge. The
+# last flop of a chain then sits beside its scan port, so the port's path in the functional mode is
+# short, where the 900 um link from slice 7 to the port was not.
 proc band_order {band} {
-    set middle [expr {[llength $band] / 2}]
-    set south [lsort -integer -index 1 [lrange $band 0 [expr {$middle - 1}]]]
-    set north [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
-    concat $south $north
+    lsort -integer -decreasing -index 1 $band
 }
 
 # Make a buffer and place it at a point for the legalizer to settle
@@ -77,17 +77,17 @@ proc inside {box} {
     return [list $x $y]
 }
 
-set first_slice [lindex $slices 0]
 set last_slice [lindex $slices end]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lrange $flops [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
     set order [band_order $band]
 
-    # Take the buffered scan input off the first slice and start the chain on it
-    set slice_input [$first_slice findITerm "scan_in\[$chain\]"]
-    set previous [$slice_input getNet]
-    $slice_input disconnect
+    # Start the top's part of the chain on the last slice's scan output
+    set previous [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
+    if {$previous eq "NULL"} {
+        error "[$last_slice getName] scan_out\[$chain\] has no net"
+    }
 
     # Link each flop's scan input to the output of the flop before it
     foreach flop $order {
@@ -103,13 +103,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         puts $chain_file "$chain [$inst getName]"
     }
 
-    # Hand the chain to the slices through a buffer beside the last flop
-    set last [lindex $order end]
-    set link [odb::dbNet_create $block "scan_chain_${chain}_slices"]
-    add_buffer "scan_slice_buffer_$chain" $previous $link [lindex $last 1] [lindex $last 2]
-    $slice_input connect $link
-
-    # Drive the scan output from the last slice, in place of the tie it shared with other ports
+    # Drive the scan output from the last flop, in place of the tie it shared with other ports
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
@@ -121,9 +115,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $scan_out connect $out_net
-    set slice_output [[$last_slice findITerm "scan_out\[$chain\]"] getNet]
-    add_buffer "scan_out_buffer_$chain" $slice_output $out_net {*}[inside [[lindex [$scan_out getBPins] 0] getBBox]]
-    puts [format "  chain %d: %d flops, from %s to %s, then the slices" $chain [llength $order] \
+    add_buffer "scan_out_buffer_$chain" $previous $out_net {*}[inside [[lindex [$scan_out getBPins] 0] getBBox]]
+    set last [lindex $order end]
+    puts [format "  chain %d: the slices, then %d flops from %s to %s" $chain [llength $order] \
         [[lindex $order 0 0] getName] [[lindex $last 0] getName]]
 }
 close $chain_file
