@@ -19,10 +19,10 @@ ibuf_slice,core_area_um2,37342.6
 ibuf_slice,die_area_um2,38404.2
 ibuf_slice,excepted_endpoints,0
 ibuf_slice,exceptions,1
-ibuf_slice,hold_slack_ns,-0.01114
+ibuf_slice,hold_slack_ns,-0.011099
 ibuf_slice,period_ns,1.111
-ibuf_slice,power_mw,111.455
-ibuf_slice,setup_slack_ns,-0.086299
+ibuf_slice,power_mw,111.45
+ibuf_slice,setup_slack_ns,-0.085224
 ibuf_slice,synth_cells,44421
 ibuf_slice,timed_endpoints,32796
 ibuf_slice,wire_length_um,682583
