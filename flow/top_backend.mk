@@ -23,12 +23,15 @@ export TOP_HOLD_BUFFER_PERCENT = 10
 export TOP_ROUTE_HOLD_BUFFER_PERCENT = 1
 export TOP_SETUP_ITERATIONS = 20
 
-# Global routing: ten extra iterations against overflow, and what is left goes to the detailed router
-export TOP_CONGESTION_ITERATIONS = 10
+# Global routing: no extra iterations against overflow, which goes to the detailed router as it is.
+# Its first pass leaves about 10,000 overflowing edges, nearly all on the horizontal layers (M2, M4
+# and M6) and 40% of them in the 50 um of the spine's middle where the configuration registers are
+# held. Extra iterations took up to 20 minutes each, and 30 of them had not cleared it.
+export TOP_CONGESTION_ITERATIONS = 0
 
-# Detailed routing: three passes (0 to 2), as in the slice, so that the stage ends in bounded time
-# and the violations left are listed
-export TOP_ROUTE_ITERATIONS = 2
+# Detailed routing: two passes (0 and 1), so that the stage ends in bounded time and the violations
+# left are listed. The slice's third pass took its violations only from 5,101 to 4,200.
+export TOP_ROUTE_ITERATIONS = 1
 
 # Stages run with scan_en free and with the routed slice's views
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/top_backend.mk

@@ -176,10 +176,37 @@ ended ``SIGNOFF FAIL`` with 20 checks passed, routing failed and seven checks op
 the supply rails' shorts against the macros' obstructions were not yet in the list. They have
 a row since, and no run has followed.
 
+Rails over the macros
+---------------------
+
+The 832 shorts came from the grid stage. pdngen lays the M1 and M2 rails along the rows as
+they stand, and the rows are cut around the macros only later, at the tap stage, so every
+rail ran straight across every macro, with one M1 to M2 via array along its whole length.
+The five shorts that the report names lie on the SRAMs' bottom edges (y = 41.04 um), where
+a rail overlaps the macro's M2 obstruction by half its width.
+
+``flow/scripts/trim_rails.tcl`` now cuts each rail and its via array into the pieces outside
+each macro grown by the row halo (2 um), and gives each piece an array of its own. The grid
+stage runs it after pdngen, and checks that no rail enters a macro and that every M1 and M2
+rail piece keeps a via up from it. The final stage runs it too, so the routed database of
+slice-route-3 could be trimmed without routing again: nothing under a macro is a cell or a
+signal. A first version of the trim removed the whole via arrays that it met, which left the
+rail pieces beside the macros on M1 alone; sign-off's grid check failed on 2,000 cut-off pins
+and LVS on two opens, and the check of the rail pieces' vias was extended to M1 after that
+run. ``make flow-rails-check-fails`` shows both checks failing on a faulty grid.
+
+The final stage, the GDS, the views and sign-off then ran again on slice-route-3 with the
+rails trimmed. Sign-off ended ``SIGNOFF OPEN``: 20 checks passed, and every miss stands in
+``signoff/pending``. The shorts against the macros are gone. The static drop on VSS rose from
+0.61% to 0.71% with the rails under the macros taken away; VDD stayed at 0.65%. Setup is -85.2 ps at ``in_ready`` and hold -11.1 ps at FF, as before.
+
 What failed or was not checked
 ------------------------------
 
 - Global routing was not brought to zero overflow before detailed routing, and detailed
   routing was stopped after three passes with 4,200 violations.
 - The late leaf buffer at the ingress registers was found but not fixed.
-- No ECO stage has run on the routed slice.
+- No ECO stage has run on the routed slice for timing or routing violations; the rail trim
+  in the final stage is the only change made to the routed database.
+- The grid stage's trim has run in a slice flow through global placement (the flow's CI
+  stages), but no slice has been routed from a grid that was trimmed at the grid stage.

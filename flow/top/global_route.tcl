@@ -36,11 +36,19 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_corners "At global routing"
 
-# Repair slew and capacitance, then reroute what moved
+# Route every net again after a repair
+# With overflow left, the incremental router goes on rerouting the nets near each overflowing
+# edge, and ran for over 25 minutes after the first repair here, where a whole route takes a
+# minute.
+proc route_again {report} {
+    detailed_placement
+    global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/$report -verbose
+}
+
+# Repair slew and capacitance, then reroute
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
+route_again 11_congestion_design.rpt
 
 # Repair setup if asked, then hold, then reroute what moved
 estimate_parasitics -global_routing
@@ -57,9 +65,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_marg
 }
 puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
+route_again 11_congestion_timing.rpt
 
 # Check antennas on the guides
 # The kit has no antenna rules and no diode cell, and repair_antennas drops the routes when it finds none.
