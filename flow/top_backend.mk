@@ -25,8 +25,8 @@ export TOP_SETUP_ITERATIONS = 20
 
 # Global routing: no extra iterations against overflow, which goes to the detailed router as it is.
 # Its first pass leaves about 10,000 overflowing edges, nearly all on the horizontal layers (M2, M4
-# and M6) and 40% of them in the 50 um of the spine's middle where the configuration registers are
-# held. Extra iterations took up to 20 minutes each, and 30 of them had not cleared it.
+# and M6), and half of those that its congestion report lists lie in the 50 um of the spine's
+# middle where the configuration registers are held. Extra iterations took up to 20 minutes each, and 30 of them had not cleared it.
 export TOP_CONGESTION_ITERATIONS = 0
 
 # Detailed routing: two passes (0 and 1), so that the stage ends in bounded time and the violations
@@ -62,7 +62,8 @@ flow-final-top: $(TOP_RESULTS)/6_final.gds
 # Picture of the routed top from its GDS
 .PHONY: flow-picture-routed-top
 flow-picture-routed-top: $(TOP_RESULTS)/6_final.gds flow/slice/picture_routed.py
-	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(TOP_RESULTS)/6_final.gds --out runs/top_routed.png
+	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(TOP_RESULTS)/6_final.gds --out runs/top_routed.png \
+	    --width 1400 --layers M4,M6,M7 --no-outlines
 
 # Shift a pattern through every top chain and its slices, and show that a swapped pair of scan outputs fails
 TOP_SCAN_SHIFT_FOLDER = build/scan_shift_top

@@ -202,6 +202,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 2,528 hold buffers
      - :doc:`top_route`
+   * - top-route-3
+     - top, routed slice's views
+     - GDS
+     - -279.1 (routed)
+     - -48,651 (routed)
+     - -59.3 (routed)
+     - 10,926 edges, no extra iterations
+     - 14,000 after two passes
+     - 2,261 + 194 hold buffers
+     - :doc:`top_route`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used

@@ -52,3 +52,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties scan_out low until the chains are stitched after placement"
+
+# The AXI4-Lite slave answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is 0,
+# and it ignores the protection inputs, as the interface specification states.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]"]
+reason = "The slave ignores the AXI protection attributes, as the interface specification states."

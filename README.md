@@ -16,23 +16,25 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is **not signed off**. The slice is routed to GDS and `signoff run` has run on
-it whole, in both modes (`SIGNOFF FAIL`: 20 checks passed, seven open, and routing failed
-on supply shorts that were listed in [signoff/pending](signoff/pending) only after the run). The
-top is placed, stitched and has its clock tree, but is not routed, so it has no GDS and no
-sign-off run yet. The RTL is frozen at commit ab3ebd5. The slice figures below come from
-that RTL and the flow of the commit that adds this text (run slice-route-3), the top's from
-the same RTL with slice views written from the slice's clock tree (run top-route-2). Every
-run is listed in [runs/index.rst](runs/index.rst). Figures that involve the SRAMs or
-register files rest on their typical-only views, so they are estimates.
+The design is **not signed off**. Both levels are routed to GDS. The slice's `signoff run`
+has run whole, in both modes, and ends `SIGNOFF OPEN`: 20 checks passed and every miss
+stands in [signoff/pending](signoff/pending). The top (run top-route-3) is routed with
+14,000 detailed-routing violations left, and its sign-off run has not been recorded yet.
+The RTL is frozen at commit ab3ebd5. The slice figures below come from that RTL and run
+slice-route-3, whose final stage ran again with the rails cut back from the macros; the
+top's from the same RTL and run top-route-3, both with the flow of the commit that adds
+this text. Every run is listed in [runs/index.rst](runs/index.rst). Figures that involve
+the SRAMs or register files rest on their typical-only views, so they are estimates.
 
 <img src="runs/slice_routed.png" width="360" alt="Routed slice">
+
+<img src="runs/top_routed.png" width="720" alt="Routed top, M4, M6 and M7">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -86 ps at `in_ready` and -49 ps inside (150 endpoints), after routing and extraction | slice sign-off |
 | Hold, slice | 8 ps uncertainty | -11 ps (FF) and -10 ps (SS), 5 to 11 endpoints, in both modes | slice sign-off |
-| Clock and hold, top | as above | -366 ps setup and -172 ps hold after the clock tree, not routed | top-route-2 |
+| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 | top-route-3 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
@@ -42,7 +44,7 @@ register files rest on their typical-only views, so they are estimates.
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Channels between slices | 12 um at most | 11.0 um | top-route-2 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 12.1% in the top after its tree | slice-route-3, top-route-2 |
-| Static IR drop | 3% per rail at 1.25 times peak power | slice 0.65% (VDD) and 0.61% (VSS) at the workload's power, against its 0.4% share; top not run | slice sign-off |
+| Static IR drop | 3% per rail at 1.25 times peak power | slice 0.65% (VDD) and 0.71% (VSS) at the workload's power, against its 0.4% share; top not recorded yet | slice sign-off |
 | DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations | slice sign-off |
 
 Open items:
@@ -55,27 +57,29 @@ Open items:
   late leaf clock buffer (216 ps), and by up to 49 ps on 150 internal endpoints (the
   descriptor fetch registers and the new registered head). Hold misses by up to 11 ps on
   the same ingress registers, and 22 pins exceed the 320 ps slew limit by up to 29 ps.
-- The slice's M2 supply rails touch the SRAM and register file obstructions at their edges
-  in 832 places (the five that the report names lie on the SRAMs' bottom edge at y = 41.04 um), which sign-off's
-  routing check reports as shorts. Why the grid's rails reach the macros there is not traced
-  yet.
-- The slice's static drop is 0.65% (VDD) and 0.61% (VSS) at the workload's 111.5 mW,
+- The grid stages laid the M1 and M2 rails across every macro. They are now cut back
+  from the macros (`flow/scripts/trim_rails.tcl`, checked in every stage that runs it);
+  the slice's routed database was trimmed at its final stage, and the top's at global
+  routing, since neither was rebuilt from its grid stage.
+- The slice's static drop is 0.65% (VDD) and 0.71% (VSS) at the workload's 111.5 mW,
   against its 0.4% share. Its M5 and M6 straps need to be denser over the SRAMs.
 - Sign-off's RTL check could not pair 6 RTL registers (`class_next`, `admit_queue`) with
   16 registers that synthesis left with generic names, so 2,663 register next states and
   66 macro inputs are not proved. The synthesized netlist passes the equivalence check.
-- The top is not routed. A first top run reached detailed routing and was stopped with
-  20,317 violations after more than 90 minutes. After the tree of top-route-2, setup
-  misses by 366 ps at clock gate enables in the spine, which the tree clocks about 300 ps
-  before their launching registers, and hold repair ran out of buffers at -172 ps.
-- The top's sign-off run, its IR drop at each slice placement, and flat timing across the
-  hierarchy have not run, because each needs the routed top. The own scripts for them
-  exist (`make flow-targets`, `make flow-flat-timing`) and were tried only on stand-in
-  data.
-- The top's scan shift simulation ran on the top's netlist after its clock tree with the
-  routed slice's netlist, not on a routed top.
-- `make signoff` has not run from a clean checkout to the end. Its slice half ran stage by
-  stage in this checkout, and its top half stops at the top's detailed routing.
+- The top's global routing overflows by about 10,000 edges on M2, M4 and M6, half of the
+  listed ones in the 50 um of the spine's middle where the configuration registers are held,
+  and its detailed routing was stopped after two passes with 14,000 violations. The next top
+  placement needs a wider region for those registers or a taller spine.
+- Top setup misses by up to 279 ps at the uplink arbiter's deficit clock gates, whose
+  enables start at the slices' offers (about 620 ps after the slice's clock pin) and pass
+  the whole uplink decision. Hold misses by up to 59 ps at the MAC inputs of slices 2 and
+  6, whose H-tree columns came out 40 ps later than the others after routing. No ECO stage
+  has run at either level.
+- The top's sign-off run, its IR drop at each slice placement and flat timing across the
+  hierarchy are not recorded yet.
+- `make signoff` has not run from a clean checkout to the end. Both levels were built stage
+  by stage in this checkout, and the top's routing stages ran on the placement of
+  top-route-2, which was made with slice views from the slice's clock tree.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
 - The slice's cell count is 1.9 times the plan's estimate and the top's 1.3 times, so
