@@ -96,8 +96,10 @@ Findings of the first review
        the top's share of the drop is spent before the logic.
      - The 3% drop is shared as 0.5% in the slice and 2.5% in the top, and the M8 and M9
        straps are sized under every bump.
-     - Slice sign-off run (ir); the top's IR-drop run is open, because the top is not routed
-       yet (top-route-2)
+     - Slice sign-off run (ir): 0.65% (VDD) and 0.71% (VSS) against the slice's limit of
+       0.4%. Top sign-off's ir check (top-route-3): 4.0% (VDD) and 6.3% (VSS) against the
+       top's limit of 2%, and ``make flow-targets``: 5.0 to 8.7% at the slice placements
+       against 3%. The fix does not hold yet; open
    * - R12
      - medium
      - About 1,460 macro inputs need 50 ps of hold, or three to five buffers each, which

@@ -46,6 +46,10 @@ FLAT_CORNERS = SS FF
 FLAT_INPUTS = $(foreach level,$(FLAT_TOP) $(FLAT_SLICE),$(level)/layout/final.v $(foreach corner,$(FLAT_CORNERS),$(level)/parasitics/$(corner).spef))
 FLAT_OPTIONS ?=
 flat_liberty = $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))
+# The reset pins are asynchronous, bounded by set_max_delay alone in the SDC up to the first stage
+# of their synchronizers
+export FLAT_ASYNC_PORTS = core_rst_n axi_rst_n
+export FLAT_ASYNC_ENDPOINTS = resets.core_synchronizer.first_stage* resets.axi_synchronizer.first_stage*
 flow-flat-timing: $(FLAT_INPUTS) constraints/ibuf_top.sdc scripts/flat_timing.tcl scripts/flat_timing.py
 	FLAT_LIBERTY_SS="$(call flat_liberty,SS)" FLAT_LIBERTY_FF="$(call flat_liberty,FF)" \
 	    $(PYTHON_EXE) scripts/flat_timing.py --top $(FLAT_TOP) --slice $(FLAT_SLICE) --sdc constraints/ibuf_top.sdc \

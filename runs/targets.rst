@@ -4,50 +4,58 @@ Own target checks and scan shift across the levels
 These runs measure what ``signoff`` does not: the slice's utilization, the channels between
 slices, the SLVT share at both levels, the drop at each slice placement, flat timing, and a
 shift through the top's chains and the slices' chains together. They ran on the routed slice
-of slice-route-3 and on the top of top-route-2 after its clock tree, because the top is not
-routed yet.
+of slice-route-3 (with its rails cut back from the macros) and the routed top of
+top-route-3.
 
 Target checks
 -------------
 
-``scripts/check_targets.tcl`` ran with ``CHECK_TARGETS="utilization channels slvt"``, the
-slice's ``6_final.odb`` and the top's ``10_tree.odb``::
+``make flow-targets`` ran ``scripts/check_targets.tcl`` on both final databases and on the
+IR results of the slice's sign-off run and of the top's (from the top's whole run, which
+finished its ``ir`` check before it was killed, see :doc:`top_route`)::
 
    check utilization        PASS  53.23% vs 54.0% (53.0 to 55.0), cells and taps 7283 + macros 12594 over core 37343 um2, outline at 54.0% 224.2 x 168.9 um
    check channels           PASS  widest 10.962 um vs at most 12.0 um, between gen_slice[0].slice and gen_slice[1].slice
    check slvt_slice         PASS  12.60% vs at most 25.0%, 6764 SLVT of 53673 cells
-   check slvt_top           PASS  12.14% vs at most 25.0%, 5126 SLVT of 42215 cells
+   check slvt_top           PASS  15.25% vs at most 25.0%, 6439 SLVT of 42226 cells
+   IR gen_slice[1].slice   VSS 8.730%  top 43.94 mV + slice 4.94 mV
+   IR gen_slice[4].slice   VSS 8.736%  top 43.98 mV + slice 4.94 mV
+   IR gen_slice[6].slice   VDD 5.809%  top 27.95 mV + slice 4.58 mV
+   check ir_drop            FAIL  worst 8.736% vs at most 3.0% per rail, at gen_slice[4].slice VSS
 
-The top's SLVT share is that of its clock-tree database, not of a routed top.
-
-The drop at each of the eight slice placements reads the top's sign-off IR results, which do
-not exist yet, so that check was not run here. ``make flow-targets`` needs them and stops
-before it starts. Each of the four checks was seen to fail on a bad input (a slice with four
-extra SRAMs, a slice with half its cells swapped to SLVT, a top with one slice moved 4 um, and
-an IR file with 30 mV less inside slice 5), but on stand-in databases and a stand-in IR file
-written before the routed slice existed. ``make flow-targets-fails`` has not run on the
-routed data.
+The drop at a slice placement is the top's worst drop over the slice's outline plus the
+slice's own worst drop, against the 3% of the specification. Every placement misses on both
+rails: VDD from 5.0% to 5.8%, VSS from 7.7% to 8.7%. The top's share is 24 to 28 mV on VDD
+and 38 to 44 mV on VSS, against the slice's 4.6 and 4.9 mV. Each check was seen to fail on a
+bad input before (a slice with four extra SRAMs, a slice with half its cells swapped to SLVT,
+a top with one slice moved 4 um, and an IR file with 30 mV less inside slice 5), on stand-in
+databases and a stand-in IR file; ``make flow-targets-fails`` has not run on the routed data.
 
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` was not run on routed data, because the top has no netlist or
-parasitics from a routed layout. On stand-ins (placed netlists and placement parasitics of
-both levels, 507,881 instances with eight slices), the sessions were stopped at 24 and 38 GB
-of memory before timing finished, so the script now reduces each net's parasitics as it reads
-them. That change has not been tried.
+``make flow-flat-timing`` reads sign-off's netlists and parasitics of both levels
+(``layout/final.v`` and ``parasitics/CORNER.spef`` of each), links the top with its eight
+slices flat (471,722 instances) and reads the slice's parasitics once for each copy.
+
+A first run reduced each net's parasitics as it read them, as the script did since the
+stand-in runs ran out of memory. On the routed data it left 14,842 nets that cross into a
+slice without parasitics, and the script failed on that. The script now reads the full
+networks, which took about 5 GB, and every loaded net then had parasitics. Its check of the
+constraints failed next on the two reset pins, which the SDC bounds with ``set_max_delay``
+alone, and on the synchronizer stages that they feed. Those are now left out by name
+(``FLAT_ASYNC_PORTS``), and only where every start point of an endpoint is such a pin.
 
 Scan shift through the hierarchy
 --------------------------------
 
-``scripts/scan_shift_top.sh`` shifted a pattern through every top chain on the netlist of the
-top's ``10_tree.odb`` with the routed slice's ``6_final.v``. Each chain runs through 266 to
-268 top flops and chain *k* of all eight slices::
+``make flow-scan-shift-top`` shifted a pattern through every chain of the routed top's
+``6_final.v`` with the routed slice's ``6_final.v``. Each chain runs through chain *k* of all
+eight slices and then 266 to 268 top flops::
 
    chain 0: 7228 flops, 256 bits compared, 0 wrong
    chain 7: 7170 flops, 314 bits compared, 0 wrong
    PASS: every chain shifts its pattern through
 
-The top netlist is not a routed one, so ``make flow-scan-shift-top`` and its ``-fails`` run
-have not run. The script was seen to fail on a copy with two scan outputs swapped, on
-stand-in netlists of both levels.
+``make flow-scan-shift-top-fails`` failed on a copy with two scan outputs swapped, as it
+should (``FAIL: 2 chains shift wrongly``).

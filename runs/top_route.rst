@@ -139,6 +139,64 @@ and at the configuration block's read data (-225 ps). The worst hold paths are t
 inputs of slices 2 and 6 (``in_port``, ``in_length``, -59 ps), whose clock pins came out
 latest on the H-tree. The GDS (``make flow-final-top``) merges the slice's GDS.
 
+Sign-off
+--------
+
+``signoff run signoff/ibuf_top.toml --record`` ran on the final database, GDS and synthesis
+netlist of top-route-3. A first start stopped at once on the ``structure`` check: two
+constant AXI response bits and six unread protection inputs, which the interface
+specification gives, and which ``signoff/ibuf_top.toml`` now allows with that reason. The
+second start ran 20 minutes and was then killed by the machine's out-of-memory handler, when
+one of its processes passed 43 GB, while ``routing`` and ``drc`` were running and before
+``lvs`` had started. It wrote no report and no record. Its finished checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, design, bench, size, structure, equiv, placement, coverage, rtl, parasitics,
+       corners, power, grid, macros, mutants
+     - pass (mutants: survivors 11, 12, 91, 104 and 107, as listed in :doc:`mutants`)
+     -
+   * - crossings
+     - fail: the core reset synchronizer's first stage feeds two second stages
+     - the copy of the second stage that serves the uplink multiplexers; it has to come
+       from the second stage, an RTL change
+   * - gatesim
+     - fail: every run, on the synthesized and the final netlist, from every start
+     - the slices' RTL assertions (``free_list``'s spill check) act at 1 ns, before the
+       reset has passed the top's synchronizer and the slice's reset registers
+   * - electrical
+     - fail: 17 pins over the slew limit, worst 3.2 ns
+     - ``test_mode`` runs unbuffered across the die: repair leaves an input under case
+       analysis alone
+   * - slack
+     - fail: setup -279 ps (531 endpoints), output setup -100 ps at ``up_link_ready``,
+       hold -60 ps at FF (1,017 endpoints)
+     - as in the flow's final report above
+   * - ir
+     - fail: 6.3% (VSS) and 4.0% (VDD) against 2%
+     - worst over slices 4 and 6; the path from the bumps to the slices' M6 is not analysed
+
+The checks that the killed run did not finish ran alone, each with its own ``--out``:
+
+- ``--only lvs``: its one process passed 44 GB and was stopped before the machine's 47 GB
+  ran out. The row in ``signoff/pending`` starts
+  with ``tool:``, and ``make flow-route-shorts-top`` stands in: it reads the router's last
+  report and fails on its 4,597 shorts (4,481 on metal, 116 on cuts; 337 of them touch a
+  supply net). It proves nothing about opens or the merged GDS.
+- ``--only exceptions,clocks,constrained,sdc,levels,goals``: exceptions, constrained and
+  sdc pass. clocks fails on port skew (130 ps against 56 ps at the slices' reset registers,
+  which get the clock 130 ps after the mean) and on those registers' clock slew (161 ps
+  against 60 ps at the typical corner). levels is open, since the slice's run is open.
+  goals had no bench figures in a run without the bench, so it says nothing here.
+
+Every miss above has a row in ``signoff/pending``. No whole run of the top has finished, so
+``runs/signoff.csv`` has no row for the top.
+
 Causes
 ------
 

@@ -72,16 +72,19 @@ if {$mode eq "shift"} {
 }
 
 # Read the top's parasitics, then the slice's once for each instance, after the SDC's loads
-# Reduce each net as it is read, because the full networks of eight slices took 38 GB.
+# Full networks by default: reduced as they were read, the nets that cross into a slice kept no
+# parasitics (14,842 of them on the routed top). FLAT_REDUCE=1 reduces each net as it is read,
+# for estimated parasitics, whose full networks of eight slices took 38 GB.
+set reduce [expr {[info exists ::env(FLAT_REDUCE)] && $::env(FLAT_REDUCE) eq "1" ? "-reduce" : ""}]
 if {$parasitics} {
     puts "Reading $::env(FLAT_TOP_SPEF)"
-    if {[catch {read_spef -reduce $::env(FLAT_TOP_SPEF)} message]} {
+    if {[catch {read_spef {*}$reduce $::env(FLAT_TOP_SPEF)} message]} {
         fail inputs "read_spef $::env(FLAT_TOP_SPEF): $message"
     }
     foreach slice $slices {
         set path [get_full_name $slice]
         puts "Reading $::env(FLAT_SLICE_SPEF) for $path"
-        if {[catch {read_spef -reduce -path $path $::env(FLAT_SLICE_SPEF)} message]} {
+        if {[catch {read_spef {*}$reduce -path $path $::env(FLAT_SLICE_SPEF)} message]} {
             fail inputs "read_spef -path $path: $message"
         }
     }
@@ -119,17 +122,60 @@ if {$parasitics} {
 }
 
 # Fail on any unconstrained endpoint or port, clockless register or loop
+# The asynchronous reset pins (FLAT_ASYNC_PORTS) have no input delay: the SDC bounds them with
+# set_max_delay alone, and check_setup then lists them and the first synchronizer stages that they
+# feed (FLAT_ASYNC_ENDPOINTS, glob patterns of pins). Those lines are left out, by name.
+set async_ports {}
+if {[info exists ::env(FLAT_ASYNC_PORTS)]} {
+    set async_ports $::env(FLAT_ASYNC_PORTS)
+}
+set async_endpoints {}
+if {[info exists ::env(FLAT_ASYNC_ENDPOINTS)]} {
+    set async_endpoints $::env(FLAT_ASYNC_ENDPOINTS)
+}
 with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
 }
-if {[string trim $setup_report] ne ""} {
-    set file [open $out/check_setup_$name.rpt w]
-    puts $file $setup_report
-    close $file
-    puts [join [lrange [split $setup_report \n] 0 20] \n]
-    fail constrained "check_setup reports problems, listed in $out/check_setup_$name.rpt"
+set kept {}
+set excused {}
+foreach line [split $setup_report \n] {
+    set item [string trim $line]
+    if {$item eq "" || [string match "Warning*" $item]} {
+        lappend kept $line
+        continue
+    }
+    if {[lsearch -exact $async_ports $item] >= 0} {
+        lappend excused $item
+        continue
+    }
+    set matched 0
+    foreach pattern $async_endpoints {
+        if {[string match $pattern $item]} {
+            set matched 1
+        }
+    }
+    if {$matched} {
+        lappend excused $item
+        continue
+    }
+    lappend kept $line
 }
-puts "check flat_constrained_$name PASS  no unconstrained endpoint, clockless register or loop"
+set problems [lsearch -all -inline -not -glob [lmap line $kept {string trim $line}] "Warning*"]
+set problems [lsearch -all -inline -not -exact $problems ""]
+if {[llength $excused]} {
+    puts "Left out, as asynchronous reset pins and their synchronizers' first stages: [join $excused {, }]"
+}
+set constrained_failed 0
+if {[llength $problems]} {
+    set file [open $out/check_setup_$name.rpt w]
+    puts $file [join $kept \n]
+    close $file
+    puts [join [lrange $kept 0 20] \n]
+    puts "check flat_constrained_$name FAIL  check_setup reports problems, listed in $out/check_setup_$name.rpt"
+    set constrained_failed 1
+} else {
+    puts "check flat_constrained_$name PASS  no unconstrained endpoint, clockless register or loop"
+}
 
 # Report the worst paths of each kind
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/setup_$name.rpt
@@ -149,4 +195,4 @@ foreach {kind side} {setup max hold min} {
         incr failed
     }
 }
-exit [expr {$failed ? 1 : 0}]
+exit [expr {$failed || $constrained_failed ? 1 : 0}]

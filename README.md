@@ -19,7 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 The design is **not signed off**. Both levels are routed to GDS. The slice's `signoff run`
 has run whole, in both modes, and ends `SIGNOFF OPEN`: 20 checks passed and every miss
 stands in [signoff/pending](signoff/pending). The top (run top-route-3) is routed with
-14,000 detailed-routing violations left, and its sign-off run has not been recorded yet.
+14,000 detailed-routing violations left. Its whole `signoff run` was killed by the machine's
+out-of-memory handler after 20 minutes, so it has no report and no record; its finished
+checks and the rest, run alone, are in [runs/top_route.rst](runs/top_route.rst), and every
+miss is in [signoff/pending](signoff/pending). Sign-off's LVS of the top does not fit in the
+machine's 47 GB: that row starts with `tool:`, and `make flow-route-shorts-top` stands in.
 The RTL is frozen at commit ab3ebd5. The slice figures below come from that RTL and run
 slice-route-3, whose final stage ran again with the rails cut back from the macros; the
 top's from the same RTL and run top-route-3, both with the flow of the commit that adds
@@ -40,12 +44,12 @@ the SRAMs or register files rest on their typical-only views, so they are estima
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
 | Slice size | about 23,000 cells, 46,000 at most | 44,434 synthesized, 53,673 routed with fill left out | slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 24,103 synthesized, 42,215 after the clock tree | top-route-2 |
+| Top size | about 18,000 cells, 36,000 at most | 24,103 synthesized, 42,226 routed with fill left out | top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
-| Channels between slices | 12 um at most | 11.0 um | top-route-2 |
-| SLVT share | 25% of cells at most | 12.6% in the routed slice, 12.1% in the top after its tree | slice-route-3, top-route-2 |
-| Static IR drop | 3% per rail at 1.25 times peak power | slice 0.65% (VDD) and 0.71% (VSS) at the workload's power, against its 0.4% share; top not recorded yet | slice sign-off |
-| DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations | slice sign-off |
+| Channels between slices | 12 um at most | 11.0 um | top-route-3 |
+| SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
+| Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.65% (VDD) and 0.71% (VSS) against its 0.4% share; top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
+| DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations; top: LVS cannot run (memory), 4,597 shorts in the router's last pass | slice sign-off, `make flow-route-shorts-top` |
 
 Open items:
 
@@ -75,8 +79,15 @@ Open items:
   the whole uplink decision. Hold misses by up to 59 ps at the MAC inputs of slices 2 and
   6, whose H-tree columns came out 40 ps later than the others after routing. No ECO stage
   has run at either level.
-- The top's sign-off run, its IR drop at each slice placement and flat timing across the
-  hierarchy are not recorded yet.
+- The top's static drop is 4.0% (VDD) and 6.3% (VSS) in sign-off's ir check, against the
+  top's 2%, and 5.0 to 8.7% with the slice's own drop at each slice placement, against 3%.
+  The path from the bumps through M9 to M7 and the slices' M6 has not been analysed.
+- Top sign-off also fails on crossings (the core reset synchronizer's first stage feeds two
+  second stages, an RTL change), on every gate-level run (the slices' RTL assertions act
+  before the reset has reached the slices from a random start, and need to wait for a
+  reset), on `test_mode`'s 3.2 ns slew (unbuffered across the die) and on 130 ps of clock
+  skew at the slices' reset registers.
+- Flat timing across the hierarchy: see [runs/targets.rst](runs/targets.rst).
 - `make signoff` has not run from a clean checkout to the end. Both levels were built stage
   by stage in this checkout, and the top's routing stages ran on the placement of
   top-route-2, which was made with slice views from the slice's clock tree.
