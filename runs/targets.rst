@@ -44,7 +44,28 @@ slice without parasitics, and the script failed on that. The script now reads th
 networks, which took about 5 GB, and every loaded net then had parasitics. Its check of the
 constraints failed next on the two reset pins, which the SDC bounds with ``set_max_delay``
 alone, and on the synchronizer stages that they feed. Those are now left out by name
-(``FLAT_ASYNC_PORTS``), and only where every start point of an endpoint is such a pin.
+(``FLAT_ASYNC_PORTS`` and ``FLAT_ASYNC_ENDPOINTS`` in ``flow/targets.mk``). The third run
+timed all four sessions::
+
+   mode   corner  setup wns  setup tns   hold wns   hold tns  (ns)
+   func   SS         -0.384    -86.271     -0.086     -2.552
+   func   FF          0.067      0.000     -0.083    -60.566
+   shift  SS          0.963      0.000     -0.046     -0.429
+   shift  FF          1.015      0.000     -0.046     -4.234
+
+Flat, the worst setup path of ``func`` at SS ends inside slices 0 and 4, at their
+configuration registers (``u_slice_config.quantum_index[2]``, -384 ps), which the top's own
+run, timed by the slice's Liberty view, cannot see; the top's own worst was -279 ps at the
+deficit clock gates. The worst hold paths end at the ingress registers of slices 6 and 2
+(``u_ingress.r1_port[0]``, -86 ps at SS and -83 ps at FF), from the MAC inputs, 26 ps worse
+than the top's own figure at the slices' pins. Every session fails. The constraint check
+also fails in ``shift``, on ``axi_clk``, which the SDC leaves undeclared in that mode; the
+script does not know that the test clock mux blocks it there.
+
+The summary's lines that name a worst path are wrong: they name the first path of each
+report file, which is the reset pins' ``set_max_delay`` group, not the worst path. The slack
+figures above come from the sessions' own totals. The top's report has no figures to show
+beside them, since no whole sign-off run of the top finished.
 
 Scan shift through the hierarchy
 --------------------------------

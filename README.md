@@ -87,7 +87,10 @@ Open items:
   before the reset has reached the slices from a random start, and need to wait for a
   reset), on `test_mode`'s 3.2 ns slew (unbuffered across the die) and on 130 ps of clock
   skew at the slices' reset registers.
-- Flat timing across the hierarchy: see [runs/targets.rst](runs/targets.rst).
+- Flat timing across the hierarchy fails in every session: in `func`, setup -384 ps at SS
+  at the slices' configuration registers, fed from the top's configuration bus, and hold
+  -86 ps at SS and -83 ps at FF at the ingress registers of slices 6 and 2; in `shift`,
+  hold -46 ps ([runs/targets.rst](runs/targets.rst)).
 - `make signoff` has not run from a clean checkout to the end. Both levels were built stage
   by stage in this checkout, and the top's routing stages ran on the placement of
   top-route-2, which was made with slice views from the slice's clock tree.
