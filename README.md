@@ -36,8 +36,8 @@ the SRAMs or register files rest on their typical-only views, so they are estima
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -86 ps at `in_ready` and -49 ps inside (150 endpoints), after routing and extraction | slice sign-off |
-| Hold, slice | 8 ps uncertainty | -11 ps (FF) and -10 ps (SS), 5 to 11 endpoints, in both modes | slice sign-off |
+| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -85 ps at `in_ready` and -46 ps inside (146 endpoints), after routing and extraction | slice sign-off |
+| Hold, slice | 8 ps uncertainty | -11 ps (FF) and -9 ps (SS), 5 to 11 endpoints, in both modes | slice sign-off |
 | Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 | top-route-3 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
@@ -57,8 +57,8 @@ Open items:
   which sign-off's LVS sees as 317 shorts. Global routing left 218 overflowing edges at
   the pass-through strips' corners and in the middle bank channel, and each routing pass
   took 20 to 30 minutes.
-- Slice setup misses by 86 ps at `in_ready`, from the ingress occupancy registers behind a
-  late leaf clock buffer (216 ps), and by up to 49 ps on 150 internal endpoints (the
+- Slice setup misses by 85 ps at `in_ready`, from the ingress occupancy registers behind a
+  late leaf clock buffer (216 ps), and by up to 46 ps on 146 internal endpoints (the
   descriptor fetch registers and the new registered head). Hold misses by up to 11 ps on
   the same ingress registers, and 22 pins exceed the 320 ps slew limit by up to 29 ps.
 - The grid stages laid the M1 and M2 rails across every macro. They are now cut back
