@@ -31,7 +31,7 @@ flow-targets-fails: $(TARGET_SLICE_ODB) $(TARGET_TOP_ODB) $(TARGET_IR_FILES) scr
 	FAULT_FOLDER=$(TARGET_FAULT_FOLDER) SLICE_ODB=$(TARGET_SLICE_ODB) TOP_ODB=$(TARGET_TOP_ODB) TOP_IR=$(TARGET_TOP_IR) \
 	    openroad -exit -no_splash -no_init scripts/check_targets_faults.tcl
 	$(call target_failure,utilization,$(TARGET_FAULT_FOLDER)/crowded_slice.odb,$(TARGET_TOP_ODB),$(TARGET_TOP_IR),utilization,check utilization +FAIL)
-	$(call target_failure,channels,$(TARGET_SLICE_ODB),$(TARGET_FAULT_FOLDER)/wide_channel_top.odb,$(TARGET_TOP_IR),channels,check channels +FAIL +widest 15.0)
+	$(call target_failure,channels,$(TARGET_SLICE_ODB),$(TARGET_FAULT_FOLDER)/wide_channel_top.odb,$(TARGET_TOP_IR),channels,check channels +FAIL +widest)
 	$(call target_failure,slvt,$(TARGET_FAULT_FOLDER)/slvt_slice.odb,$(TARGET_TOP_ODB),$(TARGET_TOP_IR),slvt,check slvt_slice +FAIL)
 	$(call target_failure,ir,$(TARGET_SLICE_ODB),$(TARGET_TOP_ODB),$(TARGET_FAULT_FOLDER)/ir,ir,check ir_drop +FAIL.*gen_slice\[5\]\.slice VDD)
 	$(call target_failure,ir,$(TARGET_SLICE_ODB),$(TARGET_TOP_ODB),$(TARGET_FAULT_FOLDER)/no_ir,unreadable_ir,check ir_drop +FAIL +cannot run)

@@ -26,10 +26,16 @@ finished its ``ir`` check before it was killed, see :doc:`top_route`)::
 The drop at a slice placement is the top's worst drop over the slice's outline plus the
 slice's own worst drop, against the 3% of the specification. Every placement misses on both
 rails: VDD from 5.0% to 5.8%, VSS from 7.7% to 8.7%. The top's share is 24 to 28 mV on VDD
-and 38 to 44 mV on VSS, against the slice's 4.6 and 4.9 mV. Each check was seen to fail on a
-bad input before (a slice with four extra SRAMs, a slice with half its cells swapped to SLVT,
-a top with one slice moved 4 um, and an IR file with 30 mV less inside slice 5), on stand-in
-databases and a stand-in IR file; ``make flow-targets-fails`` has not run on the routed data.
+and 38 to 44 mV on VSS, against the slice's 4.6 and 4.9 mV.
+
+``make flow-targets-fails`` then gave each check a bad input made from the routed data, and
+each failed on it: a slice with four extra SRAMs (68.27%), the top with the second slice
+moved 4 um east (widest channel 14.962 um), a slice with half its cells swapped to SLVT
+(56.02%), the top's IR file with 30 mV less inside slice 5 (10.816% there, named as the
+worst) and a missing IR folder (``cannot run``). Its pattern for the channel fault named the
+stand-in's width (15.0 um) and was loosened to the check's name and word ``widest``. With
+the real drop already failing, the IR fault shows only that the check names the placement
+that was made worst.
 
 Flat timing
 -----------

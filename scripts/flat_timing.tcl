@@ -177,9 +177,9 @@ if {[llength $problems]} {
     puts "check flat_constrained_$name PASS  no unconstrained endpoint, clockless register or loop"
 }
 
-# Report the worst paths of each kind
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/setup_$name.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $out/hold_$name.rpt
+# Report the worst paths of each kind, across the path groups by slack, so the first is the worst
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $out/setup_$name.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $out/hold_$name.rpt
 report_checks -path_delay max -group_path_count 10 -format end -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
