@@ -68,10 +68,18 @@ than the top's own figure at the slices' pins. Every session fails. The constrai
 also fails in ``shift``, on ``axi_clk``, which the SDC leaves undeclared in that mode; the
 script does not know that the test clock mux blocks it there.
 
-The summary's lines that name a worst path are wrong: they name the first path of each
-report file, which is the reset pins' ``set_max_delay`` group, not the worst path. The slack
-figures above come from the sessions' own totals. The top's report has no figures to show
-beside them, since no whole sign-off run of the top finished.
+The summary's lines that name a worst path first named the first path of each report file,
+the reset pins' ``set_max_delay`` group, and not the worst path. The reports are now sorted by
+slack across the groups, and a fourth run, with the same slack figures, names them::
+
+   Worst setup func SS: -384.421 from configuration.cfg_addr[11]$_DFF_P_ to gen_slice[0].slice/u_slice_config.quantum_index[2]$_DFF_P_
+   Worst hold func SS: -86.169 from mac_port[18] to gen_slice[6].slice/u_ingress.r1_port[0]$_DFF_P_
+   Worst hold func FF: -82.929 from mac_port[18] to gen_slice[6].slice/u_ingress.r1_port[0]$_DFF_P_
+   Worst hold shift FF: -45.984 from mac_port[18] to gen_slice[6].slice/u_ingress.r1_port[0]$_DFF_P_
+
+The worst setup path runs from the top's configuration address register into the slice's
+configuration block. The top's report has no figures to show beside these, since no whole
+sign-off run of the top finished.
 
 Scan shift through the hierarchy
 --------------------------------
