@@ -188,9 +188,11 @@ The checks that the killed run did not finish ran alone, each with its own ``--o
   with ``tool:``, and ``make flow-route-shorts-top`` stands in: it reads the router's last
   report and fails on its 4,597 shorts (4,481 on metal, 116 on cuts; 337 of them touch a
   supply net). It proves nothing about opens or the merged GDS.
-- ``--only routing,drc``: routing fails on the router's rule violations, 13,910 in all, of
-  which 12,242 lie between x = 500 and 550 um, the 50 um where the configuration registers
-  are held.
+- ``--only routing,drc``: routing finds no open net (0 of 52,179) and fails on 3,940 shorts
+  and on the router's rule violations, 13,910 in all, of which 12,242 lie between x = 500
+  and 550 um, the 50 um where the configuration registers are held. drc ran the deck on 826
+  of the die's 4,128 windows (100 minutes) and fails on 3,150 markers in 16 rules that stock
+  blocks pass, most of them M4 spacing and bends (M4.S.2 1,110, M4.AUX.3 646, M4.S.1 590).
 - ``--only exceptions,clocks,constrained,sdc,levels,goals``: exceptions, constrained and
   sdc pass. clocks fails on port skew (130 ps against 56 ps at the slices' reset registers,
   which get the clock 130 ps after the mean) and on those registers' clock slew (161 ps

@@ -49,7 +49,7 @@ the SRAMs or register files rest on their typical-only views, so they are estima
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
 | Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.65% (VDD) and 0.71% (VSS) against its 0.4% share; top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
-| DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations; top: LVS cannot run (memory), 4,597 shorts in the router's last pass | slice sign-off, `make flow-route-shorts-top` |
+| DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
 
 Open items:
 
