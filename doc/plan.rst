@@ -120,6 +120,9 @@ The figures below follow from the port rates and the 900 MHz clock (period 1.111
    * - Credit pool per uplink
      - 288 words plus the credit round trip
      - at least 288 + R words
+   * - Takes from one slice
+     - one in three cycles, since the top registers the offer
+     - 0.333 per cycle, against 0.331 for 64-byte packets
 
 A slice must therefore write and read one word in every cycle in the worst case
 (65-byte packets), and decide at most every two cycles. The top must take one packet
@@ -139,6 +142,52 @@ registers in 10 um strips at the west and east ends, beside their pins in the so
 
 The top's die is 956.9 by 421.2 um. The slices stand 11.0 um apart in each row, and the
 spine between the rows is 71.3 um high.
+
+The slices block M1 to M6 and M7 runs north to south, so every east-west signal of the
+top runs in the spine on M2, M4 and M6. The spine's height must therefore carry the
+signals that cross its busiest vertical cut. The uplink multiplexer sits near the middle
+of the second column, where its output bus to the west end and the read-out buses of the
+first column meet those of the third and fourth. The table counts the worst cut, just
+west of the multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Signals across the worst cut
+     - Count
+   * - Read-out of slices 0, 1, 4 and 5 (data 256, valid, SOP, EOP, bytes 5, port 3,
+       class 3, error, uplink), eastward
+     - 1,084
+   * - Uplink output bus (data 256, valid, SOP, EOP, bytes 5, slice 3, port 3, class 3,
+       error), both uplinks, westward
+     - 542
+   * - Offers of four slices (valid and a 14-bit length)
+     - 60
+   * - Takes and the take's uplink
+     - 9
+   * - Configuration: the shared request (write, address 12, data 32), and each of four
+       stages' request, acknowledge, error and read data (35)
+     - 185
+   * - Scan chains, slice resets, ``test_mode`` and ``scan_en``
+     - 20
+   * - Total
+     - 1,900
+
+The horizontal tracks per micron of spine are 27.8 on M2 (pitch 36 nm), 20.8 on M4 (48
+nm) and 15.6 on M6 (64 nm). The M6 straps of the core grid take 2.0 of them, and M2 is
+counted at half, since the spine's cells reach their pins on it. That leaves 48.3 tracks
+per micron, and at a use of 60% the worst cut needs 1,900 / (0.6 x 48.3) = 66 um of
+spine. The spine's cells at a density of 45% need about the same, so the spine is sized
+by the larger of the two, and the floorplan stage takes 72 um at least. The
+configuration registers are no longer held to one region in the middle: in the first
+full pass, that region held the configuration bus and the AXI slave in 50 um of the
+spine's width and gave half of global routing's overflow.
+
+A read-out merged beside each column, with each uplink's data carried west as a chain
+of registers, would cut the read-out's share of the worst cut from 1,626 to 542
+signals. It costs a cycle of latency that the budget below no longer has after the offer
+register, so it is not built.
 
 RTL freeze
 ----------
@@ -424,8 +473,8 @@ Top
    * - Unit
      - Job
    * - ``uplink_arbiter``
-     - Deficit round-robin over the slices, with min and max token buckets, assigning
-       each packet to an uplink
+     - Offer registers, and deficit round-robin over the slices with min and max token
+       buckets, assigning each packet to an uplink
    * - ``uplink_mux``
      - Two 8-to-1 multiplexers of the read-out buses onto ``up0`` and ``up1``, and the
        output registers
@@ -435,16 +484,26 @@ Top
      - AXI4-Lite slave in the AXI domain and the handshake to the core domain
    * - ``config_bus``
      - Top registers, and the per-slice configuration requests and responses
+   * - ``config_stage``
+     - One register stage of a slice's configuration bus in each direction, placed
+       beside that slice
    * - ``reset_sync``
      - The synchronizers of both resets and the slices' reset register
 
 Uplink arbiter
 ~~~~~~~~~~~~~~
 
+The arbiter registers each slice's offer as it enters the spine and decides from the
+registered copy, so the decision has a whole cycle and starts at a register beside it
+rather than at a register inside a slice. The copy lags the slice by one cycle, so a
+taken packet's offer is seen for two cycles after the take.
+
 The arbiter takes at most one packet per cycle, and raises ``take`` from a register.
-A slice is *ready* in a cycle when its offer is valid, it was not taken in the cycle
-before, its read-out will be free when the packet's first word comes, and its max
-bucket holds a positive number of tokens. An uplink is *free* when its current packet
+A slice is *ready* in a cycle when its registered offer is valid, it was not taken in
+either of the two cycles before, its read-out will be free when the packet's first word
+comes, and its max bucket holds a positive number of tokens. One slice can therefore be
+taken at most once in three cycles, which still carries eight ports at line rate on
+64-byte packets (see Sizes and margins). An uplink is *free* when its current packet
 ends before a packet taken now would start.
 
 The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits), a
@@ -460,8 +519,8 @@ chosen. One pointer serves both uplinks.
 When an uplink is free and some slice is ready but none can go, a new round begins in
 that cycle: slices with no offer lose their deficit, every slice may have its quantum
 again, and a packet is chosen in the same cycle. A slice that is held, or was taken in
-the cycle before, still shows the packet already charged, and the round leaves its
-deficit alone.
+either of the two cycles before, still shows the packet already charged, and the round
+leaves its deficit alone.
 
 A slice whose visit is interrupted, because its read-out is busy, its max bucket is
 empty or the other uplink was chosen, keeps its deficit and resumes its visit without a
@@ -496,6 +555,8 @@ Uplink credits and latency
      - 1
    * - First four words out of the write buffer
      - 2
+   * - Offer register at the spine
+     - 1
    * - Arbitration into the ``take`` register
      - 1
    * - Reader start, bank read and read-out register
@@ -505,7 +566,7 @@ Uplink credits and latency
    * - Worst alignment of the arbiter's round and the uplink
      - 2
    * - Total
-     - 12, against a bound of 14
+     - 13, against a bound of 14
 
 AXI slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,3 +583,14 @@ then no access is outstanding in the core. While the core domain is in reset or
 initializing, the slave refuses with ``SLVERR`` any access it has accepted and accepts no
 new one. The core's ready level is registered in the core domain and read by the AXI
 domain as a level.
+
+Each slice's configuration bus passes through a ``config_stage`` placed beside that
+slice's configuration pins, so every wire across the spine runs from a register to a
+register. The bus sends the stage a request for one cycle with the write flag, address
+and data. The stage registers them, raises ``cfg_valid`` and holds the request until the
+slice's ``cfg_ack``. It sees ``cfg_ack`` directly, so ``cfg_valid`` is low in the cycle
+after the acknowledge, as the slice's configuration interface requires. The stage
+registers the acknowledge, error and read data and returns them to the bus a cycle later.
+The bus has one slice access outstanding at a time and takes the response from the stage
+that it addressed. A slice access therefore takes two cycles more than the slice's own
+acknowledge, which the AXI handshake absorbs.
