@@ -167,6 +167,65 @@ Findings of the second review
        known.
      - ``slice:reset``, ``top:core_reset``
 
+Findings of the review of the spine and the arbiter's timing
+------------------------------------------------------------
+
+The first full layout missed setup at the uplink arbiter's deficits and routed the spine
+with overflow. A revision of the plan registered the slices' offers at the spine, put a
+configuration stage beside each slice and sized the spine from its worst cut. It was
+reviewed by working cases through a cycle model of its rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - high
+     - With the offers registered, a slice could be taken only once in three cycles,
+       0.8% above line rate on 64-byte packets. Slice 0 at line rate loses a cycle
+       whenever another slice's offer wins the round-robin, and with one 25GbE port of
+       traffic on slice 1 it is served at 0.3293 packets per cycle against 0.3307
+       arriving, so its buffer fills while the uplinks are three quarters busy.
+     - The offers are not registered. The decision stays in one cycle, and the
+       deficits' update moves to the next cycle from registered charge, cover and
+       length, with a forfeited deficit read as zero. The outputs are unchanged cycle
+       for cycle, so no rate changes.
+     - The whole top testbench, unchanged, ``top:workload``, ``top:latency`` (11
+       cycles)
+   * - R20
+     - medium
+     - With the same cap, two slices with 64-byte packets fill only 1.33 of the two
+       words per cycle, and the plan did not say that three slices are needed.
+     - As R19: no cap beyond the read-out's own, so two slices fill both uplinks as
+       before.
+     - ``top:workload``, the model's share tests of the uplink arbiter
+   * - R21
+     - low
+     - The spine's cut table summed the read-out as 271 bits a slice and the uplink bus
+       as 271, left out four scan hops, and counted M2 and M6 tracks above what the
+       technology LEF and the core grid leave. The height still held, by 1 um.
+     - Recounted (1,924 signals, 45.3 tracks per micron, 71 um needed), and the spine
+       is 76 um at least.
+     - ``make flow-spine-cuts-top`` on the placed top
+   * - R22
+     - medium
+     - The revision left the slice's reset of the configuration stage unstated. A stage
+       without reset keeps a request accepted before a core reset and applies it to the
+       slice after the reset, although AXI answered ``SLVERR``.
+     - A core reset clears the stage's request with the bus's.
+     - ``top:core_reset`` (a slice read accepted as the reset comes)
+   * - R23
+     - low
+     - After an AXI reset the slave waited for the core's acknowledge to be low, which
+       is also low while a slice access is still outstanding.
+     - The plan names the core's busy level, which the slave reads.
+     - ``top:axi_reset``
+
 Later findings
 --------------
 

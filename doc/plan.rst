@@ -120,9 +120,6 @@ The figures below follow from the port rates and the 900 MHz clock (period 1.111
    * - Credit pool per uplink
      - 288 words plus the credit round trip
      - at least 288 + R words
-   * - Takes from one slice
-     - one in three cycles, since the top registers the offer
-     - 0.333 per cycle, against 0.331 for 64-byte packets
 
 A slice must therefore write and read one word in every cycle in the worst case
 (65-byte packets), and decide at most every two cycles. The top must take one packet
@@ -140,15 +137,14 @@ core, from the cell area of the routed slice: 1.35 times the scan netlist's 5,59
 the macros of each pair, the register files in the north band, and the pass-through
 registers in 10 um strips at the west and east ends, beside their pins in the south band.
 
-The top's die is 956.9 by 421.2 um. The slices stand 11.0 um apart in each row, and the
-spine between the rows is 71.3 um high.
+The slices stand 11.0 um apart in each row, and the spine between them is sized from the
+wiring that it must carry, as below. The die follows from the two rows and the spine.
 
 The slices block M1 to M6 and M7 runs north to south, so every east-west signal of the
-top runs in the spine on M2, M4 and M6. The spine's height must therefore carry the
-signals that cross its busiest vertical cut. The uplink multiplexer sits near the middle
-of the second column, where its output bus to the west end and the read-out buses of the
-first column meet those of the third and fourth. The table counts the worst cut, just
-west of the multiplexer.
+top runs in the spine on M2, M4 and M6. The uplink multiplexer sits near the middle of
+the second column, where its output bus to the west end and the read-out buses of the
+first column meet those of the third and fourth. The table counts the busiest cut, just
+west of the multiplexer, and rounds each group up where the pins' positions decide it.
 
 .. list-table::
    :header-rows: 1
@@ -156,38 +152,39 @@ west of the multiplexer.
 
    * - Signals across the worst cut
      - Count
-   * - Read-out of slices 0, 1, 4 and 5 (data 256, valid, SOP, EOP, bytes 5, port 3,
-       class 3, error, uplink), eastward
-     - 1,084
-   * - Uplink output bus (data 256, valid, SOP, EOP, bytes 5, slice 3, port 3, class 3,
-       error), both uplinks, westward
-     - 542
+   * - Read-out of four slices (data 256, valid, SOP, EOP, bytes 5, port 3, class 3,
+       error, uplink), eastward
+     - 1,088
+   * - Uplink output buses (data 256, valid, SOP, EOP, bytes 5, slice 3, port 3,
+       class 3, error), both uplinks, westward
+     - 548
    * - Offers of four slices (valid and a 14-bit length)
      - 60
-   * - Takes and the take's uplink
-     - 9
-   * - Configuration: the shared request (write, address 12, data 32), and each of four
-       stages' request, acknowledge, error and read data (35)
+   * - Takes of four slices and the take's uplink
+     - 5
+   * - Configuration: the shared request (write, address 12, data 32), and four stages'
+       request, acknowledge, error and read data (35 each)
      - 185
-   * - Scan chains, slice resets, ``test_mode`` and ``scan_en``
-     - 20
+   * - Four scan chain hops of 8 bits, four slice resets, ``test_mode`` and ``scan_en``
+     - 38
    * - Total
-     - 1,900
+     - 1,924
 
-The horizontal tracks per micron of spine are 27.8 on M2 (pitch 36 nm), 20.8 on M4 (48
-nm) and 15.6 on M6 (64 nm). The M6 straps of the core grid take 2.0 of them, and M2 is
-counted at half, since the spine's cells reach their pins on it. That leaves 48.3 tracks
-per micron, and at a use of 60% the worst cut needs 1,900 / (0.6 x 48.3) = 66 um of
-spine. The spine's cells at a density of 45% need about the same, so the spine is sized
-by the larger of the two, and the floorplan stage takes 72 um at least. The
-configuration registers are no longer held to one region in the middle: in the first
-full pass, that region held the configuration bus and the AXI slave in 50 um of the
-spine's width and gave half of global routing's overflow.
+The horizontal tracks per micron of spine are counted from the technology LEF and the
+core grid. M2 has seven tracks in each 270 nm row, one of them under the supply rail, and
+counts at half, since the spine's cells reach their pins on it: 11.1 per um. M4 gives
+20.8 (pitch 48 nm). M6 gives 15.6 (pitch 64 nm), less 2.2 under the core grid's straps:
+13.4. That is 45.3 tracks per micron, and at a use of 60% the worst cut needs 1,924 /
+(0.6 x 45.3) = 71 um of spine. The floorplan stage takes 76 um at least, for a use of
+56%, or more where the spine's cells at 45% density need it. The configuration registers
+are not held to one region: in the first full pass, a region of 50 um in the middle of
+the spine held the configuration bus and the AXI slave and gave half of global routing's
+overflow.
 
-A read-out merged beside each column, with each uplink's data carried west as a chain
-of registers, would cut the read-out's share of the worst cut from 1,626 to 542
-signals. It costs a cycle of latency that the budget below no longer has after the offer
-register, so it is not built.
+A read-out merged beside each column, with each uplink's data carried west as a chain of
+registers, would cut the read-out's share of the worst cut from 1,636 to 548 signals.
+It costs a cycle, which would bring the planned empty-queue latency to 13 and the
+measured one to 12, and it is not built while the spine above routes.
 
 RTL freeze
 ----------
@@ -473,8 +470,8 @@ Top
    * - Unit
      - Job
    * - ``uplink_arbiter``
-     - Offer registers, and deficit round-robin over the slices with min and max token
-       buckets, assigning each packet to an uplink
+     - Deficit round-robin over the slices, with min and max token buckets, assigning
+       each packet to an uplink
    * - ``uplink_mux``
      - Two 8-to-1 multiplexers of the read-out buses onto ``up0`` and ``up1``, and the
        output registers
@@ -493,17 +490,10 @@ Top
 Uplink arbiter
 ~~~~~~~~~~~~~~
 
-The arbiter registers each slice's offer as it enters the spine and decides from the
-registered copy, so the decision has a whole cycle and starts at a register beside it
-rather than at a register inside a slice. The copy lags the slice by one cycle, so a
-taken packet's offer is seen for two cycles after the take.
-
 The arbiter takes at most one packet per cycle, and raises ``take`` from a register.
-A slice is *ready* in a cycle when its registered offer is valid, it was not taken in
-either of the two cycles before, its read-out will be free when the packet's first word
-comes, and its max bucket holds a positive number of tokens. One slice can therefore be
-taken at most once in three cycles, which still carries eight ports at line rate on
-64-byte packets (see Sizes and margins). An uplink is *free* when its current packet
+A slice is *ready* in a cycle when its offer is valid, it was not taken in the cycle
+before, its read-out will be free when the packet's first word comes, and its max
+bucket holds a positive number of tokens. An uplink is *free* when its current packet
 ends before a packet taken now would start.
 
 The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits), a
@@ -519,8 +509,17 @@ chosen. One pointer serves both uplinks.
 When an uplink is free and some slice is ready but none can go, a new round begins in
 that cycle: slices with no offer lose their deficit, every slice may have its quantum
 again, and a packet is chosen in the same cycle. A slice that is held, or was taken in
-either of the two cycles before, still shows the packet already charged, and the round
-leaves its deficit alone.
+the cycle before, still shows the packet already charged, and the round leaves its
+deficit alone.
+
+The decision and the deficits' update are split over two cycles. In the cycle of the
+choice, the arbiter registers which slice it charges, whether the deficit covered the
+offer, and every slice's offered length, and the deficit is updated from these registers
+in the next cycle. The adder and the deficit's clock gate are then off the decision path,
+which starts at the slices' offers. A charged slice is busy in the next cycle and cannot
+be chosen, so the only deficit read before its update is one that a new round forfeited,
+and the arbiter treats that as zero. The arbiter's outputs are the same, cycle for cycle,
+as with the update in the cycle of the choice.
 
 A slice whose visit is interrupted, because its read-out is busy, its max bucket is
 empty or the other uplink was chosen, keeps its deficit and resumes its visit without a
@@ -555,8 +554,6 @@ Uplink credits and latency
      - 1
    * - First four words out of the write buffer
      - 2
-   * - Offer register at the spine
-     - 1
    * - Arbitration into the ``take`` register
      - 1
    * - Reader start, bank read and read-out register
@@ -566,7 +563,7 @@ Uplink credits and latency
    * - Worst alignment of the arbiter's round and the uplink
      - 2
    * - Total
-     - 13, against a bound of 14
+     - 12, against a bound of 14
 
 AXI slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,8 +575,9 @@ request once (top register, or a slice over its configuration bus), raises the
 acknowledge with the response, and lowers it after the request falls. Both levels last
 at least one AXI cycle, so each side sees the other's edge exactly once.
 
-After an AXI reset the slave accepts nothing until the core's acknowledge is low, and
-then no access is outstanding in the core. While the core domain is in reset or
+After an AXI reset the slave accepts nothing until the core's busy level is low. That
+level is high from the core's acceptance of a request until its acknowledge falls, so
+once it is low no access is outstanding in the core. While the core domain is in reset or
 initializing, the slave refuses with ``SLVERR`` any access it has accepted and accepts no
 new one. The core's ready level is registered in the core domain and read by the AXI
 domain as a level.
@@ -592,5 +590,6 @@ slice's ``cfg_ack``. It sees ``cfg_ack`` directly, so ``cfg_valid`` is low in th
 after the acknowledge, as the slice's configuration interface requires. The stage
 registers the acknowledge, error and read data and returns them to the bus a cycle later.
 The bus has one slice access outstanding at a time and takes the response from the stage
-that it addressed. A slice access therefore takes two cycles more than the slice's own
-acknowledge, which the AXI handshake absorbs.
+that it addressed. A core reset clears the stage's request with the bus's, so no access
+accepted before the reset reaches a slice after it. A slice access takes two cycles more
+than the slice's own acknowledge, which the AXI handshake absorbs.
