@@ -14,11 +14,11 @@ module config_bus (
   output logic              core_ready,
   output logic              core_busy,
 
-  output logic [7:0]        cfg_valid,
+  output logic [7:0]        cfg_request,
   output logic              cfg_write,
   output logic [11:0]       cfg_addr,
   output logic [31:0]       cfg_wdata,
-  input  logic [7:0]        cfg_ack,
+  input  logic [7:0]        cfg_response,
   input  logic [7:0]        cfg_error,
   input  logic [7:0][31:0]  cfg_rdata,
 
@@ -63,6 +63,7 @@ module config_bus (
   logic        response_clock;
   logic        request_clock;
   logic        waiting_q;
+  logic [7:0]  target_q;
 
   // Count the initialization after reset
   always_ff @(posedge clock) begin
@@ -174,7 +175,7 @@ module config_bus (
       register_value = {4'd0, uplink_credits[register_index[0]]};
   end
 
-  // Present a slice request until its acknowledge
+  // Send a slice request to its stage for one cycle
   ibuf_clock_gate request_gate (
     .clock       (clock),
     .enable      (start & slice_access),
@@ -190,11 +191,21 @@ module config_bus (
 
   always_ff @(posedge clock) begin
     if (!reset_n)
-      cfg_valid <= 8'd0;
+      cfg_request <= 8'd0;
     else if (start & slice_access)
-      cfg_valid <= 8'd1 << request_address[14:12];
+      cfg_request <= 8'd1 << request_address[14:12];
+    else
+      cfg_request <= 8'd0;
+  end
+
+  // Remember the addressed slice until its stage responds
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      target_q <= 8'd0;
+    else if (start & slice_access)
+      target_q <= 8'd1 << request_address[14:12];
     else if (slice_done)
-      cfg_valid <= 8'd0;
+      target_q <= 8'd0;
   end
 
   always_ff @(posedge clock) begin
@@ -207,13 +218,13 @@ module config_bus (
   end
 
   // Collect the slice response
-  assign slice_done = (cfg_valid & cfg_ack) != 8'd0;
-  assign slice_error = (cfg_valid & cfg_error) != 8'd0;
+  assign slice_done = (target_q & cfg_response) != 8'd0;
+  assign slice_error = (target_q & cfg_error) != 8'd0;
 
   always_comb begin
     slice_data = 32'd0;
     for (int s = 0; s < 8; s++)
-      slice_data = slice_data | ({32{cfg_valid[s]}} & cfg_rdata[s]);
+      slice_data = slice_data | ({32{target_q[s]}} & cfg_rdata[s]);
   end
 
   // Hold the response until the request falls

@@ -82,13 +82,21 @@ module ibuf_top (
   logic [7:0]        ro_error;
   logic [7:0]        ro_uplink;
 
-  logic [7:0]        cfg_valid;
+  logic [7:0]        cfg_request;
   logic              cfg_write;
   logic [11:0]       cfg_addr;
   logic [31:0]       cfg_wdata;
-  logic [7:0]        cfg_ack;
+  logic [7:0]        cfg_response;
   logic [7:0]        cfg_error;
   logic [7:0][31:0]  cfg_rdata;
+
+  logic [7:0]        slice_cfg_valid;
+  logic [7:0]        slice_cfg_write;
+  logic [7:0][11:0]  slice_cfg_addr;
+  logic [7:0][31:0]  slice_cfg_wdata;
+  logic [7:0]        slice_cfg_ack;
+  logic [7:0]        slice_cfg_error;
+  logic [7:0][31:0]  slice_cfg_rdata;
 
   logic [1:0][11:0]  credits;
   logic [1:0]        start_valid;
@@ -181,13 +189,13 @@ module ibuf_top (
       .ro_class     (ro_class[s]),
       .ro_error     (ro_error[s]),
       .ro_uplink    (ro_uplink[s]),
-      .cfg_valid    (cfg_valid[s]),
-      .cfg_write    (cfg_write),
-      .cfg_addr     (cfg_addr),
-      .cfg_wdata    (cfg_wdata),
-      .cfg_ack      (cfg_ack[s]),
-      .cfg_error    (cfg_error[s]),
-      .cfg_rdata    (cfg_rdata[s]),
+      .cfg_valid    (slice_cfg_valid[s]),
+      .cfg_write    (slice_cfg_write[s]),
+      .cfg_addr     (slice_cfg_addr[s]),
+      .cfg_wdata    (slice_cfg_wdata[s]),
+      .cfg_ack      (slice_cfg_ack[s]),
+      .cfg_error    (slice_cfg_error[s]),
+      .cfg_rdata    (slice_cfg_rdata[s]),
       .pt_in_valid  (egress_valid[s/4][s%4]),
       .pt_in_data   (egress_data[s/4][s%4]),
       .pt_out_valid (egress_valid[s/4][s%4+1]),
@@ -195,6 +203,29 @@ module ibuf_top (
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Register each slice's configuration bus beside the slice
+  for (genvar s = 0; s < 8; s++) begin : gen_config
+    config_stage stage (
+      .clock           (core_clk),
+      .reset_n         (core_reset_n),
+      .scan_enable     (scan_en),
+      .request         (cfg_request[s]),
+      .request_write   (cfg_write),
+      .request_address (cfg_addr),
+      .request_data    (cfg_wdata),
+      .response        (cfg_response[s]),
+      .response_error  (cfg_error[s]),
+      .response_data   (cfg_rdata[s]),
+      .cfg_valid       (slice_cfg_valid[s]),
+      .cfg_write       (slice_cfg_write[s]),
+      .cfg_addr        (slice_cfg_addr[s]),
+      .cfg_wdata       (slice_cfg_wdata[s]),
+      .cfg_ack         (slice_cfg_ack[s]),
+      .cfg_error       (slice_cfg_error[s]),
+      .cfg_rdata       (slice_cfg_rdata[s])
+    );
+  end
 
   uplink_arbiter arbiter (
     .clock         (core_clk),
@@ -293,11 +324,11 @@ module ibuf_top (
     .response_data   (response_data),
     .core_ready      (core_ready),
     .core_busy       (core_busy),
-    .cfg_valid       (cfg_valid),
+    .cfg_request     (cfg_request),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .cfg_ack         (cfg_ack),
+    .cfg_response    (cfg_response),
     .cfg_error       (cfg_error),
     .cfg_rdata       (cfg_rdata),
     .uplink_credits  (credits),

@@ -169,6 +169,10 @@ module uplink_arbiter (
     logic [15:0] deficit;
     logic        charge;
     logic        forfeit;
+    logic        charge_q;
+    logic        forfeit_q;
+    logic        covers_q;
+    logic [13:0] length_q;
     logic        deficit_clock;
     logic [8:0]  busy_count;
     logic        free;
@@ -180,8 +184,8 @@ module uplink_arbiter (
 
     // Add the quantum only once the deficit runs short of the offer
     // The deficit is then below the offer, so deficit plus quantum stays below 9,216 + 56,320 and fits
-    // 16 bits.
-    assign covers[s] = deficit >= {2'd0, offer_length[s]};
+    // 16 bits. A deficit forfeited in the cycle before still holds its old value, so it covers nothing.
+    assign covers[s] = !forfeit_q & (deficit >= {2'd0, offer_length[s]});
 
     // Check the credits of the chosen uplink
     // Compare credits times 32 with the length, which gives the rounded-up word count without an adder.
@@ -193,9 +197,27 @@ module uplink_arbiter (
     assign charge = grant & pick[s];
     assign forfeit = new_round & settled[s] & !offer_valid[s];
 
+    // Register the charge, and update the deficit a cycle later
+    // This keeps the adder and the clock gate off the decision path. A charged slice is busy in the
+    // next cycle, so only a forfeited deficit is read before its update, and covers masks it.
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        charge_q <= 1'b0;
+        forfeit_q <= 1'b0;
+      end else begin
+        charge_q <= charge;
+        forfeit_q <= forfeit;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      covers_q <= covers[s];
+      length_q <= offer_length[s];
+    end
+
     ibuf_clock_gate deficit_gate (
       .clock       (clock),
-      .enable      (charge | forfeit | !reset_n),
+      .enable      (charge_q | forfeit_q | !reset_n),
       .test_enable (scan_enable),
       .gated_clock (deficit_clock)
     );
@@ -203,12 +225,12 @@ module uplink_arbiter (
     always_ff @(posedge deficit_clock) begin
       if (!reset_n)
         deficit <= 16'd0;
-      else if (!charge)
+      else if (!charge_q)
         deficit <= 16'd0;
-      else if (covers[s])
-        deficit <= deficit - {2'd0, offer_length[s]};
+      else if (covers_q)
+        deficit <= deficit - {2'd0, length_q};
       else
-        deficit <= deficit + slice_quantum[s] - {2'd0, offer_length[s]};
+        deficit <= deficit + slice_quantum[s] - {2'd0, length_q};
     end
 
     // Mark the quantum taken, and free it again at a new round
