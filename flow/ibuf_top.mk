@@ -28,7 +28,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan: two rows of four slices around the spine, with rows for the port buffers at the die's edges
 export TOP_CHANNEL = 10.8
 export TOP_SPINE_DENSITY = 0.45
-export TOP_SPINE_MIN = 72
+export TOP_SPINE_MIN = 76
 export TOP_EDGE_BAND = 3.24
 export TOP_END_BAND = 8.64
 export TOP_CORE_MARGIN = 1.08
@@ -42,9 +42,10 @@ export TOP_MESH_PITCH = 10
 # The core grid's M5 and M6 straps and its rails stop this far (um) from the slices
 export TOP_SLICE_GRID_HALO = 1
 
-# Placement, with the configuration bus and the AXI slave held to 50 um in the middle of the spine
+# Placement, with each configuration stage held within 20 um of its slice's configuration pins
 export PLACE_DENSITY = 0.55
-export TOP_CONFIG_WIDTH = 50
+export TOP_STAGE_DEPTH = 20
+export TOP_STAGE_MARGIN = 10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Rows are cut 6 um beside the slices, so the channels hold no cells.
 export MACRO_ROWS_HALO_X = 6

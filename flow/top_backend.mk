@@ -96,3 +96,17 @@ flow-scan-shift-top-fails: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.t
 	    echo "scan_shift_top passed a netlist with swapped scan outputs"; exit 1; fi
 	grep -E "^FAIL: 2 chains shift wrongly" $(TOP_SCAN_SHIFT_FOLDER)/swapped/simulation.log
 	@echo "scan_shift_top failed on the swapped pair, as it should"
+
+# Signals across each vertical cut of the placed top's spine, against 60% of its horizontal tracks
+# M2 counts six of its seven tracks a row at half, and M6 loses the core grid's straps (2.2 of 15.6 tracks per um).
+SPINE_CUTS = CUTS_STEP=10 CUTS_USE_LIMIT=0.6 CUTS_LAYERS="M2 0.4 M4 1.0 M6 0.86"
+.PHONY: flow-spine-cuts-top flow-spine-cuts-top-fails
+flow-spine-cuts-top: $(TOP_RESULTS)/8_detail.odb scripts/spine_cuts.tcl
+	CUTS_ODB=$(TOP_RESULTS)/8_detail.odb $(SPINE_CUTS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/spine_cuts.tcl
+flow-spine-cuts-top-fails: $(TOP_RESULTS)/8_detail.odb scripts/spine_cuts.tcl
+	mkdir -p $(TOP_CHECK_FOLDER)
+	if CUTS_ODB=$(TOP_RESULTS)/8_detail.odb CUTS_HEIGHT=20 $(SPINE_CUTS) openroad -exit -no_splash -no_init -threads $(NUM_CORES) \
+	    scripts/spine_cuts.tcl > $(TOP_CHECK_FOLDER)/spine_cuts.log 2>&1; then \
+	    echo "spine_cuts passed a spine of 20 um"; exit 1; fi
+	grep -E "check spine_cuts FAIL" $(TOP_CHECK_FOLDER)/spine_cuts.log
+	@echo "spine_cuts failed on a spine of 20 um, as it should"

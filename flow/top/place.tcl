@@ -20,23 +20,46 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep the configuration bus and the AXI slave in the middle of the spine
-# The bus registers drive all eight slices, whose pins span the die wherever the registers sit, so wire
-# length alone pulls them to the AXI port at the east end, 850 um from the west slices. The slave goes
-# with them, because its port budget leaves 1.1 ns for the wire from the east end.
-set half [expr {round($::env(TOP_CONFIG_WIDTH) / 2.0 * $dbu)}]
-set middle [expr {($west + $east) / 2}]
-set region [odb::dbRegion_create $block control]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$middle - $half}] $bottom [expr {$middle + $half}] $top
-set group [odb::dbGroup_create $region control]
+# Hold each configuration stage beside its slice's configuration pins
+# The stage's request and response run across the spine from register to register, and only the
+# short hop from the stage to the slice carries the slice's own input and output delays.
+set stage_depth [expr {round($::env(TOP_STAGE_DEPTH) * $dbu)}]
+set stage_margin [expr {round($::env(TOP_STAGE_MARGIN) * $dbu)}]
 foreach inst [$block getInsts] {
-    if {[string match configuration.* [$inst getName]] || [string match axi.* [$inst getName]]} {
-        $group addInst $inst
+    if {![[$inst getMaster] isBlock]} continue
+    regexp {(\d+)} [$inst getName] -> index
+    set pins_west 1e12
+    set pins_east -1e12
+    foreach iterm [$inst getITerms] {
+        if {![string match cfg_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set pins_west [expr {min($pins_west, [$box xMin])}]
+        set pins_east [expr {max($pins_east, [$box xMax])}]
+    }
+    if {[$inst getOrient] eq "MX"} {
+        set edge [[$inst getBBox] yMin]
+        set low [expr {$edge - $stage_depth}]
+        set high $edge
+    } else {
+        set edge [[$inst getBBox] yMax]
+        set low $edge
+        set high [expr {$edge + $stage_depth}]
+    }
+    set region [odb::dbRegion_create $block config_stage_$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$pins_west - $stage_margin}] $low [expr {$pins_east + $stage_margin}] $high
+    set group [odb::dbGroup_create $region config_stage_$index]
+    foreach stage_inst [$block getInsts] {
+        if {[regexp "^gen_config\\\\?\\\[$index\\\\?\\\]\\.stage\\." [$stage_inst getName]]} {
+            $group addInst $stage_inst
+        }
+    }
+    puts [format "Configuration stage %d: %d cells from x %.1f to %.1f um" $index [llength [$group getInsts]] \
+        [expr {double($pins_west - $stage_margin) / $dbu}] [expr {double($pins_east + $stage_margin) / $dbu}]]
+    if {[llength [$group getInsts]] == 0} {
+        error "configuration stage $index has no cells"
     }
 }
-puts [format "Configuration bus and AXI slave: %d cells from x %.1f to %.1f um" [llength [$group getInsts]] \
-    [expr {double($middle - $half) / $dbu}] [expr {double($middle + $half) / $dbu}]]
 
 # Place with timing and routability in view
 set_dont_use $::env(DONT_USE_CELLS)
