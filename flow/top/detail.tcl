@@ -5,6 +5,14 @@ source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Leave the egress bus unbuffered between its ports and the end slices
+# Its 1,026 bits enter and leave beside the slices' own pins, 8.6 um away, and a buffer for each
+# in the end bands overflowed the west edge's vertical layers.
+foreach port [get_ports {pt_in_* pt_out_*}] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+puts "Egress ports left unbuffered: [llength [get_ports {pt_in_* pt_out_*}]]"
+
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
