@@ -22,3 +22,18 @@ test-assertions-fails:
 	    echo "assertion_bench passed a scheduler with a wrong head length"; exit 1; fi
 	grep -E "Assertion failed.*registered head differs from the queue state" $(ASSERTION_FAILS)/*.log
 	@echo "assertion_bench failed on the wrong head length, as it should"
+
+# Announce one word fewer for each packet in the uplink multiplexer of a copy of the RTL
+ASSERTION_TOP_FAILS = $(ASSERTION_FOLDER)/top_fails
+.PHONY: test-assertions-top-fails
+test-assertions-fails: test-assertions-top-fails
+test-assertions-top-fails:
+	rm -rf $(ASSERTION_TOP_FAILS)
+	mkdir -p $(ASSERTION_TOP_FAILS)
+	cp -r rtl $(ASSERTION_TOP_FAILS)/rtl
+	sed -i -e "s/remaining <= words_qq;/remaining <= words_qq - 9'd1;/" $(ASSERTION_TOP_FAILS)/rtl/top/uplink_mux.sv
+	grep -F "words_qq - 9'd1;" $(ASSERTION_TOP_FAILS)/rtl/top/uplink_mux.sv
+	if scripts/assertion_bench.py ibuf_top --rtl $(ASSERTION_TOP_FAILS)/rtl --build $(ASSERTION_TOP_FAILS); then \
+	    echo "assertion_bench passed an uplink multiplexer that announces too few words"; exit 1; fi
+	grep -E "Assertion failed.*read-out word on uplink . in a cycle that no take announced" $(ASSERTION_TOP_FAILS)/*.log
+	@echo "assertion_bench failed on the short announcement, as it should"

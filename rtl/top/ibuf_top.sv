@@ -268,6 +268,8 @@ module ibuf_top (
     .ro_class    (ro_class),
     .ro_error    (ro_error),
     .ro_uplink   (ro_uplink),
+    .start_valid (start_valid),
+    .start_words (start_words),
     .up_valid    (up_valid),
     .up_data     (up_data),
     .up_sop      (up_sop),

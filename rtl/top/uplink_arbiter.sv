@@ -52,6 +52,7 @@ module uplink_arbiter (
 
   logic [7:0]      last_q;
   logic [1:0]      hold_ready_q;
+  logic [7:0][13:0] taken_length;
 
   // Positions above any that is set
   function automatic logic [7:0] above(input logic [7:0] position);
@@ -153,7 +154,7 @@ module uplink_arbiter (
     always_comb begin
       held_length = 14'd0;
       for (int s = 0; s < 8; s++)
-        held_length = held_length | ({14{held[s] & slice_uplink[s] == 1'(u)}} & offer_length[s]);
+        held_length = held_length | ({14{held[s] & slice_uplink[s] == 1'(u)}} & taken_length[s]);
     end
 
     always_ff @(posedge clock) begin
@@ -179,8 +180,11 @@ module uplink_arbiter (
     logic        uplink;
     logic        held_q;
 
-    // Count the offer's words
-    assign words[s] = offer_length[s][13:5] + {8'd0, offer_length[s][4:0] != 5'd0};
+    // Count the taken packet's words from the registered length
+    // The offer holds until the edge after the take, so in the take's cycle and while the slice is held
+    // the length registered a cycle earlier is the taken packet's, and these paths start at a register.
+    assign taken_length[s] = length_q;
+    assign words[s] = length_q[13:5] + {8'd0, length_q[4:0] != 5'd0};
 
     // Add the quantum only once the deficit runs short of the offer
     // The deficit is then below the offer, so deficit plus quantum stays below 9,216 + 56,320 and fits
@@ -285,14 +289,14 @@ module uplink_arbiter (
     assign slice_uplink[s] = uplink;
     assign held[s] = held_q;
 
-    // Charge both buckets at the take, while the offer still shows the taken packet
+    // Charge both buckets at the take, with the taken packet's registered length
     token_bucket min_bucket (
       .clock    (clock),
       .reset_n  (reset_n),
       .rate     (min_rate[s]),
       .burst    (min_burst[s]),
       .charge   (take[s]),
-      .length   (offer_length[s]),
+      .length   (length_q),
       .positive (min_positive[s])
     );
 
@@ -302,7 +306,7 @@ module uplink_arbiter (
       .rate     (max_rate[s]),
       .burst    (max_burst[s]),
       .charge   (take[s]),
-      .length   (offer_length[s]),
+      .length   (length_q),
       .positive (max_positive[s])
     );
   end

@@ -13,6 +13,8 @@ module uplink_mux (
   input  logic [7:0][2:0]   ro_class,
   input  logic [7:0]        ro_error,
   input  logic [7:0]        ro_uplink,
+  input  logic [1:0]        start_valid,
+  input  logic [8:0]        start_words,
 
   output logic [1:0]        up_valid,
   output logic [1:0][255:0] up_data,
@@ -36,6 +38,12 @@ module uplink_mux (
     logic [2:0]   class_number;
     logic         error;
     logic         load;
+    logic         start_q;
+    logic         start_qq;
+    logic [8:0]   words_q;
+    logic [8:0]   words_qq;
+    logic [8:0]   remaining;
+    logic         expected;
     logic         gated_clock;
     logic         valid_q;
     logic [255:0] data_q;
@@ -78,8 +86,45 @@ module uplink_mux (
       valid_q <= select != 8'd0;
     end
 
-    // Load the word, and once more after a packet to return the outputs to 0
-    assign load = (select != 8'd0) | valid_q | !reset_n;
+    // Count the words that the takes announce
+    // A take in cycle t brings its words on ro_ in cycles t+3 to t+2+W, so the gate's enable comes from
+    // registers and not from the slices' read-out outputs across the spine.
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        start_q <= 1'b0;
+        start_qq <= 1'b0;
+      end else begin
+        start_q <= start_valid[u];
+        start_qq <= start_q;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      words_q <= start_words;
+      words_qq <= words_q;
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n)
+        remaining <= 9'd0;
+      else if (start_qq)
+        remaining <= words_qq;
+      else if (remaining != 9'd0)
+        remaining <= remaining - 9'd1;
+    end
+
+    assign expected = remaining != 9'd0;
+
+    // Check that every word came when announced
+    always_ff @(posedge clock) begin
+      if (reset_n) begin
+        assert (!(select != 8'd0 && !expected))
+          else $error("read-out word on uplink %0d in a cycle that no take announced", u);
+      end
+    end
+
+    // Load each announced word, and once more after a packet to return the outputs to 0
+    assign load = expected | valid_q | !reset_n;
 
     ibuf_clock_gate gate (
       .clock       (clock),
