@@ -8,10 +8,14 @@ estimate_parasitics -placement
 # Leave the egress bus unbuffered between its ports and the end slices
 # Its 1,026 bits enter and leave beside the slices' own pins, 8.6 um away, and a buffer for each
 # in the end bands overflowed the west edge's vertical layers.
-foreach port [get_ports {pt_in_* pt_out_*}] {
-    set_dont_touch [get_nets -of_objects $port]
+set egress 0
+foreach bterm [$block getBTerms] {
+    if {[string match pt_in_* [$bterm getName]] || [string match pt_out_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        incr egress
+    }
 }
-puts "Egress ports left unbuffered: [llength [get_ports {pt_in_* pt_out_*}]]"
+puts "Egress ports left unbuffered: $egress"
 
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
