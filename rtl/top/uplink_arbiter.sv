@@ -32,11 +32,13 @@ module uplink_arbiter (
   logic [7:0]      had_quantum;
   logic [7:0]      covers;
   logic [7:0]      can_go_now;
-  logic [7:0]      can_go;
   logic [7:0]      enough;
   logic [7:0]      min_positive;
   logic [7:0]      max_positive;
-  logic [7:0]      preferred;
+  logic [7:0]      preferred_now;
+  logic [7:0]      preferred_round;
+  logic [7:0]      pick_now;
+  logic [7:0]      pick_round;
   logic [7:0]      after_last;
   logic [7:0]      pick;
   logic            grant;
@@ -100,15 +102,19 @@ module uplink_arbiter (
   // which every slice is busy would give the quanta again before the visits have used them.
   assign can_go_now = ready & (covers | ~had_quantum);
   assign new_round = grant & (ready != 8'd0) & (can_go_now == 8'd0);
-  assign can_go = new_round ? ready : can_go_now;
 
   // Pick after the slice chosen last, min profile first
+  // Both picks are made in parallel and the new round selects one at the end, so the deficit
+  // compares reach the take through the shorter of the two.
   assign after_last = above(last_q);
 
-  assign preferred = can_go & min_positive;
-  assign pick = preferred != 8'd0 ? first_from(preferred, after_last) : first_from(can_go, after_last);
+  assign preferred_now = can_go_now & min_positive;
+  assign preferred_round = ready & min_positive;
+  assign pick_now = preferred_now != 8'd0 ? first_from(preferred_now, after_last) : first_from(can_go_now, after_last);
+  assign pick_round = preferred_round != 8'd0 ? first_from(preferred_round, after_last) : first_from(ready, after_last);
+  assign pick = new_round ? pick_round : pick_now;
   assign grant = (uplink_free != 2'b00) & !release_any;
-  assign give = grant & (can_go != 8'd0);
+  assign give = grant & (ready != 8'd0);
 
   // Take at once with enough credits, else hold the uplink
   assign take_next = (pick & enough & {8{grant}}) | release_take;
