@@ -540,6 +540,44 @@ backlogged slice that the arbiter never leaves waiting at a full bucket takes at
 ``rate * W / 1024`` bytes less its burst and one packet. After a core reset, each bucket
 holds its burst.
 
+Offer and take timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The offer and the take form a loop of two cycles across the spine: the slice's offer
+register, the wire to the arbiter and the decision into the take register in one cycle,
+and the take register, the wire back and the slice's next decision into its offer
+register in the other. A register added anywhere in the loop would let a slice be taken
+only once in three cycles (design review, R19). The loop must therefore fit two periods
+less two uncertainties, 2,156 ps at the slow corner. The figures below are from the
+placement estimate after the tree of run top-route-4, for the path from slice 0, the
+farthest from the arbiter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - ps
+   * - Offer register to the slice's pin, after the slice's mean clock
+     - 215
+   * - Wire from slice 0 to the arbiter, with repeaters
+     - 340
+   * - Decision, from the offer length to the take register, and its setup
+     - 678
+   * - Take register to its output
+     - 50
+   * - Wire back to slice 0
+     - 340
+   * - Take to the slice's next decision register, and its setup
+     - 608
+   * - Total
+     - 2,231, against 2,156
+
+Run top-route-4 shows that no split of the loop between its two cycles closes it, so the
+loop itself must shrink by at least 75 ps, and by more to leave margin for routing. The
+parallel picks of the arbiter shorten the decision. The slice's offer output path and its
+take path are the other terms that the slice's own constraints set.
+
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
