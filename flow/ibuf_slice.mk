@@ -11,6 +11,11 @@ export VERILOG_FILES = $(filter-out %/ibuf_clock_gate.sv,$(wildcard $(IBUF_ROOT)
                        $(SLICE_RTL)
 export SDC_FILE = $(IBUF_ROOT)/constraints/ibuf_slice.sdc
 
+# Keep registers out of the memories' read ports
+# A read address register merged into a port comes back from memory_map as a copy with a
+# generated name, which the rtl check of sign-off cannot pair with the RTL register.
+export SYNTH_ARGS += -nordff
+
 # Buffer SRAMs and register files
 SLICE_MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(KIT_LEF)/$(macro).lef)
