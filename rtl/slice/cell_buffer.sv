@@ -20,6 +20,18 @@ module cell_buffer (
   logic [127:0] high_data [4];
   logic [1:0]   data_bank;
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         reader_on;
     logic         slot_load;
@@ -76,7 +88,7 @@ module cell_buffer (
 
     // Check the write buffer bound and the read-after-write order
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && reset_cycles == 4'd8) begin
         assert (!(slot_load && slot_valid && reader_on))
           else $error("write buffer overflow on bank %0d", b);
         assert (!(reader_on && slot_valid && slot_row == read_row))

@@ -155,9 +155,21 @@ module free_list #(
       available <= available - (reserve ? reserve_cells : 8'd0) + 8'(free_valid);
   end
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   // Check the cache and the spill queue
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && reset_cycles == 4'd8) begin
       assert (!(pop && cache_count == 3'd0))
         else $error("list %0d: allocation from an empty cache", LIST);
       assert (!(free_to_spill && spill_count == 3'(SPILL)))

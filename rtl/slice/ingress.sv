@@ -252,6 +252,18 @@ module ingress #(
     end
   end
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   // Describe each finished cell: its successor, or the end flag with the error
   assign link_previous = writing & cell_start & ~start;
   assign close_cell = writing & final_word;
@@ -278,7 +290,7 @@ module ingress #(
     end
 
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && reset_cycles == 4'd8) begin
         assert (!(previous_here && close_here))
           else $error("two descriptor writes to table %0d", i);
       end
@@ -347,7 +359,7 @@ module ingress #(
 
   // Check the writer's assumptions
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && reset_cycles == 4'd8) begin
       assert (!(start && recent_left[recent_next] != 4'd0))
         else $error("recent packet entry reused while its first words are buffered");
       assert (!(r1_valid && active && padding && !r1_sop))

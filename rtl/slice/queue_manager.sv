@@ -149,6 +149,18 @@ module queue_manager #(
     end
   end
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   // Descriptor tables, one per free list
   for (genvar i = 0; i < 4; i++) begin : g_list
     logic reader_wants;
@@ -234,7 +246,7 @@ module queue_manager #(
 
     // Check that no read meets a write of the fields it needs, the link bypass aside
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && reset_cycles == 4'd8) begin
         assert (!(read_enable[i] && !fetch_grant[i] && write_enable[i] && read_address[i] == write_address[i]
                   && (write_mask[i] & CELL_MASK) != 64'd0))
           else $error("descriptor table %0d row %0d read while written", i, read_address[i]);
@@ -413,7 +425,7 @@ module queue_manager #(
 
   // Check the request queues
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && reset_cycles == 4'd8) begin
       assert (!(link_new && link_valid && !(|link_grant)))
         else $error("packet link write overrun");
       assert (3'(fetch_count) + 3'(first_push) + 3'(second_push) <= 3'd4 + 3'(fetch_issue))

@@ -148,9 +148,21 @@ module queue_state (
       occupancy <= occupancy_value;
   end
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   // Check the scheduler and fetch order
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && reset_cycles == 4'd8) begin
       assert (!(dequeue && !head_valid))
         else $error("dequeue of a queue without a valid head");
       assert (!(dequeue && !dequeue_possible))

@@ -480,9 +480,21 @@ module scheduler #(
     if (send)
       first_data <= decision_data;
 
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
+
   // Check that a decision never meets a full decision register
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && reset_cycles == 4'd8) begin
       assert (!(send && offer_valid))
         else $error("decision made while the decision register is full");
       assert (!(compute && !head_present))
