@@ -921,16 +921,24 @@ module ibuf_top_tb;
         idle_cycles[u]++;
   endfunction
 
+  // Watch the uplinks once the first core reset has reached the top's logic, at edge low+2
+  // Registers start at random in gate-level simulation, so the uplink outputs are not judged before.
+  bit uplinks_known = 1'b0;
+
   always @(posedge core_clk) begin
     longint cycle;
     cycle = edge_count - 1;
     track_resets();
     check_reset_rules();
+    if (core_low_edge > 0 && edge_count >= core_low_edge + 3)
+      uplinks_known = 1'b1;
     count_idle_cycles();
     record_credits(cycle);
-    for (int u = 0; u < uplink_count; u++)
-      watch_uplink(u, cycle);
-    check_one_stream();
+    if (uplinks_known) begin
+      for (int u = 0; u < uplink_count; u++)
+        watch_uplink(u, cycle);
+      check_one_stream();
+    end
     follow_core_reset();
   end
 
