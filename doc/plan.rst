@@ -190,6 +190,13 @@ slice's ``rst_n`` from its synchronized core reset through one register, and eac
 registers it once more for its own fan-out. A slice's ``in_ready`` is gated by both the
 pin and the internal reset.
 
+Registers start at random in gate-level simulation, and until the core reset has passed the
+synchronizer and the reset registers, a slice can see a low pulse of up to three cycles
+while the top's logic is still unknown. The slice's assertions therefore judge nothing until
+its reset has been low in eight cycles, the shortest reset that :doc:`interface` allows,
+and has risen again. The testbenches judge the outputs only from the first cycle after the
+reset has reached the logic behind them.
+
 The effects of each reset are listed in :doc:`interface`. In short, a core reset empties
 the slices and returns all configuration to defaults, and an AXI reset touches only the
 AXI channel logic. The egress pass-through registers have no reset, because the bus
