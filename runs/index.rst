@@ -212,6 +212,16 @@ the detailed router's own count of violations at its last pass.
      - 14,000 after two passes
      - 2,261 + 194 hold buffers
      - :doc:`top_route`
+   * - top-route-4
+     - top, slice's tree-stage views
+     - global routing, stopped in hold repair
+     - -287.9
+     - -67,196
+     - -54.4
+     - 6,173 after layer assignment, 9 edges in 2D
+     - not routed
+     - 41,456 cells placed
+     - :doc:`top_route_4`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
