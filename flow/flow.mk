@@ -71,6 +71,18 @@ $(SLICE_FINAL_VIEWS) &: $(SLICE_RESULTS)/6_final.odb flow/slice/final_views.tcl 
 flow-picture-routed-slice: $(SLICE_RESULTS)/6_final.gds flow/slice/picture_routed.py
 	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(SLICE_RESULTS)/6_final.gds --out runs/slice_routed.png
 
+# Congestion picture of the slice's first global routing pass, with the stage's M4 and M6 adjustment taken off
+SLICE_CONGESTION_FOLDER = build/congestion/slice
+.PHONY: flow-congestion-slice
+flow-congestion-slice: $(SLICE_RESULTS)/10_tree.odb flow/scripts/congestion_guides.tcl flow/scripts/congestion_picture.py $(SLICE_SETTINGS)
+	rm -f $(SLICE_CONGESTION_FOLDER)/guides.txt $(SLICE_CONGESTION_FOLDER)/resources.txt
+	$(call slice_stage,scripts/congestion_guides) CONGESTION_INPUT=10_tree.odb \
+	    CONGESTION_FOLDER=$(IBUF_ROOT)/$(SLICE_CONGESTION_FOLDER) CONGESTION_FREE_LAYERS="M4 M6" \
+	    CONGESTION_ITERATIONS=$(shell sed -n 's/^export SLICE_CONGESTION_ITERATIONS = //p' flow/ibuf_slice.mk)
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py --guides $(SLICE_CONGESTION_FOLDER)/guides.txt \
+	    --resources $(SLICE_CONGESTION_FOLDER)/resources.txt --log $(FLOW_BUILD)/logs/asap7/ibuf_slice/$(FLOW_VARIANT)/$@.log \
+	    --markers $(SLICE_CONGESTION_FOLDER)/congestion.rpt --title "ibuf_slice after global routing, worst use over layers" --out build/congestion/slice_congestion.png
+
 .PHONY: flow-route-slice flow-final-slice flow-final-views-slice
 flow-route-slice: $(SLICE_RESULTS)/12_route.odb
 flow-final-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)

@@ -96,3 +96,14 @@ flow-scan-shift-top-fails: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.t
 	    echo "scan_shift_top passed a netlist with swapped scan outputs"; exit 1; fi
 	grep -E "^FAIL: 2 chains shift wrongly" $(TOP_SCAN_SHIFT_FOLDER)/swapped/simulation.log
 	@echo "scan_shift_top failed on the swapped pair, as it should"
+
+# Congestion picture of the top's first global routing pass, from its guides and the layers' tracks
+TOP_CONGESTION_FOLDER = build/congestion/top
+.PHONY: flow-congestion-top
+flow-congestion-top: $(TOP_RESULTS)/10_tree.odb flow/scripts/congestion_guides.tcl flow/scripts/congestion_picture.py $(TOP_BACKEND_SETTINGS)
+	rm -f $(TOP_CONGESTION_FOLDER)/guides.txt $(TOP_CONGESTION_FOLDER)/resources.txt
+	$(call top_backend_stage,scripts/congestion_guides) CONGESTION_INPUT=10_tree.odb \
+	    CONGESTION_FOLDER=$(IBUF_ROOT)/$(TOP_CONGESTION_FOLDER) CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS)
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py --guides $(TOP_CONGESTION_FOLDER)/guides.txt \
+	    --resources $(TOP_CONGESTION_FOLDER)/resources.txt --log $(FLOW_BUILD)/logs/asap7/ibuf_top/$(FLOW_VARIANT)/$@.log \
+	    --markers $(TOP_CONGESTION_FOLDER)/congestion.rpt --title "ibuf_top after global routing, worst use over layers" --out build/congestion/top_congestion.png
