@@ -53,7 +53,15 @@ gave:
 
 The router's congestion report lists only the nine 2D overflows, so the spine has the
 tracks and the rest comes from layer assignment, which put the long east-west nets on M6
-(11.6% of M6 used over the die). Where on M6 it lies is not yet mapped.
+(11.6% of M6 used over the die). ``make flow-congestion-top`` maps the guides of a global
+route of this run's tree database against each layer's free tracks. Its worst use over
+the layers shows two hot spots, a streak at x = 250 to 400 um with the router's seven
+overflowing edges, and a dense block at x = 580 to 650 um that reaches 80 to 100%. Only
+three bins, all on M2, pass 100% of the free tracks, and 768 pass the router's derated
+capacity.
+
+.. image:: top_route_4_congestion.png
+   :width: 720
 
 Timing
 ------
