@@ -615,7 +615,9 @@ AXI slave and configuration bus
 
 The AXI slave accepts a write after both its address and data handshakes, and a read
 after its address handshake. It then raises a request level to the core domain, holding
-the address and data, and waits for the core's acknowledge level. The core serves the
+the address and data, and waits for the core's acknowledge level. The core registers the
+level, address and data before it decodes them, so the decode and the registers' write
+enables start beside the configuration bus and not at the AXI slave. The core serves the
 request once (top register, or a slice over its configuration bus), raises the
 acknowledge with the response, and lowers it after the request falls. Both levels last
 at least one AXI cycle, so each side sees the other's edge exactly once.

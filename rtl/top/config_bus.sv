@@ -36,6 +36,10 @@ module config_bus (
   localparam logic [15:0] QUANTUM_MIN = 16'd9216;
   localparam logic [15:0] QUANTUM_MAX = 16'd56320;
 
+  logic        request_q;
+  logic        write_q;
+  logic [15:0] address_q;
+  logic [31:0] data_q;
   logic [7:0]  init_count;
   logic        ready_q;
   logic        start;
@@ -65,6 +69,22 @@ module config_bus (
   logic        waiting_q;
   logic [7:0]  target_q;
 
+  // Register the AXI side's request in the core domain
+  // The request, address and data hold until the acknowledge, so the decode starts from these
+  // registers and not from the AXI slave's, across the die.
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      request_q <= 1'b0;
+    else
+      request_q <= request;
+  end
+
+  always_ff @(posedge clock) begin
+    write_q <= request_write;
+    address_q <= request_address;
+    data_q <= request_data;
+  end
+
   // Count the initialization after reset
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -83,28 +103,28 @@ module config_bus (
 
   // Accept a request once the last one is finished
   assign core_busy = waiting_q | acknowledge;
-  assign start = request & core_ready & !core_busy;
-  assign slice_access = request_address[15];
+  assign start = request_q & core_ready & !core_busy;
+  assign slice_access = address_q[15];
   assign top_access = !slice_access;
 
   // Decode the top registers
-  assign register_index = request_address[4:2];
-  assign register_group = request_address[15:5];
+  assign register_index = address_q[4:2];
+  assign register_group = address_q[15:5];
   assign hit_quantum = register_group == 11'd0;
   assign hit_min_rate = register_group == 11'd2;
   assign hit_min_burst = register_group == 11'd3;
   assign hit_max_rate = register_group == 11'd4;
   assign hit_max_burst = register_group == 11'd5;
-  assign hit_credits = request_address[15:3] == 13'h0020;
-  assign mapped = request_address[1:0] == 2'b00
+  assign hit_credits = address_q[15:3] == 13'h0020;
+  assign mapped = address_q[1:0] == 2'b00
                 & (hit_quantum | hit_min_rate | hit_min_burst | hit_max_rate | hit_max_burst | hit_credits);
 
   // Check the written value against its range
-  assign quantum_in_range = request_data >= {16'd0, QUANTUM_MIN} & request_data <= {16'd0, QUANTUM_MAX};
-  assign field_in_range = request_data[31:16] == 16'd0;
+  assign quantum_in_range = data_q >= {16'd0, QUANTUM_MIN} & data_q <= {16'd0, QUANTUM_MAX};
+  assign field_in_range = data_q[31:16] == 16'd0;
   assign in_range = hit_quantum ? quantum_in_range : field_in_range & !hit_credits;
-  assign refused = !mapped | (request_write & !in_range);
-  assign register_write = start & top_access & request_write & !refused;
+  assign refused = !mapped | (write_q & !in_range);
+  assign register_write = start & top_access & write_q & !refused;
 
   // Hold the top registers
   for (genvar s = 0; s < 8; s++) begin : gen_slice
@@ -117,7 +137,7 @@ module config_bus (
       .reset_n     (reset_n),
       .scan_enable (scan_enable),
       .write       (selected & hit_quantum),
-      .data        (request_data[15:0]),
+      .data        (data_q[15:0]),
       .value       (slice_quantum[s])
     );
 
@@ -126,7 +146,7 @@ module config_bus (
       .reset_n     (reset_n),
       .scan_enable (scan_enable),
       .write       (selected & hit_min_rate),
-      .data        (request_data[15:0]),
+      .data        (data_q[15:0]),
       .value       (min_rate[s])
     );
 
@@ -135,7 +155,7 @@ module config_bus (
       .reset_n     (reset_n),
       .scan_enable (scan_enable),
       .write       (selected & hit_min_burst),
-      .data        (request_data[15:0]),
+      .data        (data_q[15:0]),
       .value       (min_burst[s])
     );
 
@@ -144,7 +164,7 @@ module config_bus (
       .reset_n     (reset_n),
       .scan_enable (scan_enable),
       .write       (selected & hit_max_rate),
-      .data        (request_data[15:0]),
+      .data        (data_q[15:0]),
       .value       (max_rate[s])
     );
 
@@ -153,7 +173,7 @@ module config_bus (
       .reset_n     (reset_n),
       .scan_enable (scan_enable),
       .write       (selected & hit_max_burst),
-      .data        (request_data[15:0]),
+      .data        (data_q[15:0]),
       .value       (max_burst[s])
     );
   end
@@ -184,16 +204,16 @@ module config_bus (
   );
 
   always_ff @(posedge request_clock) begin
-    cfg_write <= request_write;
-    cfg_addr <= request_address[11:0];
-    cfg_wdata <= request_data;
+    cfg_write <= write_q;
+    cfg_addr <= address_q[11:0];
+    cfg_wdata <= data_q;
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n)
       cfg_request <= 8'd0;
     else if (start & slice_access)
-      cfg_request <= 8'd1 << request_address[14:12];
+      cfg_request <= 8'd1 << address_q[14:12];
     else
       cfg_request <= 8'd0;
   end
@@ -203,7 +223,7 @@ module config_bus (
     if (!reset_n)
       target_q <= 8'd0;
     else if (start & slice_access)
-      target_q <= 8'd1 << request_address[14:12];
+      target_q <= 8'd1 << address_q[14:12];
     else if (slice_done)
       target_q <= 8'd0;
   end
@@ -246,7 +266,7 @@ module config_bus (
       response_data <= slice_data;
     end else begin
       response_error <= refused;
-      response_data <= (refused | request_write) ? 32'd0 : {16'd0, register_value};
+      response_data <= (refused | write_q) ? 32'd0 : {16'd0, register_value};
     end
   end
 
@@ -255,7 +275,7 @@ module config_bus (
       acknowledge <= 1'b0;
     else if ((start & top_access) | slice_done)
       acknowledge <= 1'b1;
-    else if (!request)
+    else if (!request_q)
       acknowledge <= 1'b0;
   end
 
