@@ -41,6 +41,19 @@ export SLICE_NORTH_GAP = 4
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Power grid: M5 straps for the rows, M6 straps (the pins) every 2.7 um, and wide M5 straps over the macros
+# A register file draws about 10 mA on 8.4 um of width, which sets the M6 pitch and the macros' straps.
+# M6 is 0.16 um wide, since at 0.288 um the straps took the tracks at the pass-through strips.
+export SLICE_GRID_M5_WIDTH = 0.12
+export SLICE_GRID_M5_SPACING = 0.072
+export SLICE_GRID_M5_PITCH = 5.4
+export SLICE_GRID_M6_WIDTH = 0.16
+export SLICE_GRID_M6_SPACING = 0.096
+export SLICE_GRID_M6_PITCH = 2.7
+export SLICE_GRID_MACRO_M5_WIDTH = 0.312
+export SLICE_GRID_MACRO_M5_SPACING = 0.072
+export SLICE_GRID_MACRO_M5_PITCH = 2.7
+
 # Placement
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $::env(SLICE_GRID_M5_WIDTH) -spacing $::env(SLICE_GRID_M5_SPACING) \
+    -pitch $::env(SLICE_GRID_M5_PITCH) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $::env(SLICE_GRID_M6_WIDTH) -spacing $::env(SLICE_GRID_M6_SPACING) \
+    -pitch $::env(SLICE_GRID_M6_PITCH) -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,7 +31,8 @@ foreach inst [$block getInsts] {
 }
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width $::env(SLICE_GRID_MACRO_M5_WIDTH) -spacing $::env(SLICE_GRID_MACRO_M5_SPACING) \
+    -pitch $::env(SLICE_GRID_MACRO_M5_PITCH) -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
