@@ -35,9 +35,13 @@ export TOP_CORE_MARGIN = 1.08
 export TOP_BUMP_PITCH = 50
 export TOP_BUMP_SIZE = 20
 
-# Power grid: an M8 and M9 mesh with a strap of each net every 10 um, so each bump covers two of its own
-export TOP_MESH_WIDTH = 1.6
-export TOP_MESH_PITCH = 10
+# Power grid: M7 straps of each net every 1.8 um, and an M8 and M9 mesh of 2 um straps (the widest
+# that the deck allows) with one of each net every 6.25 um, so that each 20 um pad covers three of
+# its own. The top's signals leave M7 nearly empty, and the mesh carries most of the drop.
+export TOP_M7_WIDTH = 0.544
+export TOP_M7_PITCH = 1.8
+export TOP_MESH_WIDTH = 2.0
+export TOP_MESH_PITCH = 6.25
 
 # The core grid's M5 and M6 straps and its rails stop this far (um) from the slices
 export TOP_SLICE_GRID_HALO = 1
