@@ -140,6 +140,235 @@ registers in 10 um strips at the west and east ends, beside their pins in the so
 The top's die is 956.9 by 421.2 um. The slices stand 11.0 um apart in each row, and the
 spine between the rows is 71.3 um high.
 
+Power grid
+~~~~~~~~~~
+
+The supply enters only at the bumps. The top carries it down through an M9 and M8 mesh to
+M7 straps that run over the whole die, and from M7 into the slices' M6 straps, which are
+the slice's supply pins. Inside a slice, M6 feeds M5 straps, which reach the macros' M4
+pins and, through via stacks, the M1 and M2 rails of the rows. M8 and M9 carry nothing
+but the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Vias to the layer below
+   * - Slice
+     - M1, M2 rails
+     - horizontal
+     - 0.018
+     - 0.54
+     - M1 to M2 along the rail
+   * - Slice
+     - M5 over the rows
+     - vertical
+     - 0.12
+     - 5.4
+     - a V2, V3 and V4 stack at each rail
+   * - Slice
+     - M5 over the macros
+     - vertical
+     - 0.312
+     - 2.7
+     - V4 of 5 cuts at each M4 pin of the macro
+   * - Slice
+     - M6, the pins
+     - horizontal
+     - 0.16
+     - 2.7
+     - V5 of 10 cuts (4 over the rows) at each M5 strap
+   * - Top
+     - M1, M2, M5 and M6 in the spine
+     - as in the slice
+     - 0.018, 0.12, 0.288
+     - 0.54, 5.4, 5.4
+     - as in the slice, stopped 1 um from the slices
+   * - Top
+     - M7
+     - vertical
+     - 0.544
+     - 1.8
+     - V6 of 2 x 7 cuts at each M6 strap of a slice, 4 x 7 in the spine
+   * - Top
+     - M8
+     - horizontal
+     - 2.0
+     - 6.25
+     - V7 of 26 x 7 cuts at each M7 strap
+   * - Top
+     - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - V8 of 17 x 18 cuts at each M8 strap
+
+The V6 cuts stand 0.078 um apart and the V8 cuts 0.114 um apart, because pdngen's default
+arrays break the deck's cut spacing there. 2 um is the widest strap that M8 and M9 allow,
+and 1.125 um between straps is above the 1 um that the deck asks between long wide wires.
+The grid stages take these sizes from the settings of each level (``SLICE_GRID_*``,
+``TOP_M7_*`` and ``TOP_MESH_*``).
+
+The slice's abstract keeps its M6 straps as pins, and the top's M7 straps pass over every
+slice. A macro grid of the top on ``ibuf_slice`` puts a V6 array at every crossing of an
+M7 strap with a slice's M6 strap of the same net, about 7,700 crossings for each slice
+and net. The spine's rails and its M5 and M6 straps stop 1 um from the slices, so no top
+metal below M7 enters a slice.
+
+Bump map
+^^^^^^^^
+
+The bumps form one array at a 50 um pitch, centred on the die, with as many rows and
+columns as the die holds (8 by 19 on a die of 956.9 by 421.2 um, 76 bumps of each net).
+VDD and VSS alternate in a checkerboard, VDD where the row and column numbers add up to
+an even number. Each pad is 20 um wide. The floorplan stage writes the map, and the grid
+stage reads it.
+
+The grid stage sets the offsets of the M8 and M9 straps from the first bump row and
+column, so that every bump centre lies midway between a VDD and a VSS strap. The 50 um
+pitch is a whole number of half mesh pitches, so every pad of either net then covers
+exactly three straps of its own net across its whole width, and the stage stops if any
+pad covers a different number. Each covered strap gets a supply pin as high as the pad.
+The feed points for sign-off (``signoff/ibuf_top.bumps.toml``, written by the grid stage
+and compared with ``make flow-bumps-check``) stand on each covered strap at the pad's
+centre and 1 um inside its two edges, since the pad holds the strap at its voltage along
+its whole height: 9 points a bump, 684 for each net.
+
+Derivation
+^^^^^^^^^^
+
+The limit is 3% at 1.25 times the workload's power, so 2.4% at the workload's own power,
+at which sign-off analyses each level. Sign-off draws power at the typical corner, where
+the supply is 0.70 V. The drops of the two levels add at every slice placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Drop at the workload's power
+     - 3% / 1.25 x 0.70 V
+     - 16.8 mV
+   * - Slice share, top share
+     - 0.4% and 2.0% of 0.70 V
+     - 2.8 mV, 14.0 mV
+   * - Slice current
+     - 111.5 mW / 0.70 V
+     - 159 mA
+   * - 256x128 SRAM
+     - 5 mW + 2.4 mW clock (1.345 pJ an edge at 900 MHz), over 16.7 x 84 um
+     - about 8 mW, 11 mA
+   * - Register file
+     - 2 mW + 2 x 2.4 mW for its read and write clocks, over 8.4 x 28 to 33.6 um
+     - about 7 mW, 10 mA
+   * - Current per rail of the chip
+     - (8 x 111.5 mW + an assumed 60 mW in the spine) / 0.70 V, over 76 bumps
+     - 1.36 A, 18 mA a bump
+   * - Current per bump over a slice
+     - 159 mA / 38,400 um2 x 5,000 um2 of one net's bump
+     - 21 mA
+
+Resistances are the platform's, which the flow writes into the database: M5 0.463, M6
+0.380 and M7 0.401 ohm a square, 11.8 ohm a V4 or V5 cut, 8.2 ohm a V6 or V7 cut and
+6.3 ohm a V8 cut. The platform gives M8 and M9 none, and 0.4 ohm a square is used for
+both, as in sign-off.
+
+A register file sets the slice's grid. It has a quarter of an SRAM's area for nearly the
+same current, under three M5 straps of the macro grid. The current leaves a strap through
+V4 into the macro's pins and enters it through V5 from every M6 pin that crosses it, so
+the worst point lies midway between two M6 straps. For the 64x64 register file (28 um
+high, 54 V4 arrays of each net):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Part of the path
+     - 0.12 um straps, M6 every 5.4 um
+     - 0.312 um straps, M6 every 2.7 um
+   * - Current along a strap
+     - 10 mA / (3 x 28 um) = 119 uA/um
+     - 119 uA/um
+   * - M5 strap, i r L\ :sup:`2` / 8
+     - 119 uA x 3.86 ohm/um x 5.4\ :sup:`2` / 8 = 1.7 mV
+     - 119 uA x 1.48 ohm/um x 2.7\ :sup:`2` / 8 = 0.16 mV
+   * - V5 at each crossing
+     - 0.64 mA x 11.8 / 2 ohm = 3.8 mV
+     - 0.32 mA x 11.8 / 10 ohm = 0.38 mV
+   * - V4 into the macro
+     - 10 mA / 54 x 11.8 / 2 ohm = 1.1 mV
+     - 10 mA / 54 x 11.8 / 5 ohm = 0.44 mV
+   * - Worst drop
+     - 6.6 mV
+     - 1.0 mV
+
+Sign-off measured 4.5 mV (VDD) and 5.0 mV (VSS) on the first grid. Scaled by the ratio of
+the two sums, the new grid gives about 0.7 to 0.8 mV (0.1%). The rows need little. With the
+M1 and M2 rails in parallel (28 ohm/um) fed every 5.4 um, five times the mean density
+of the logic (2.6 uA per um of rail) drops 0.26 mV, so the M5 straps over the rows keep
+their pitch and leave M5 to the signals.
+
+At the top the drop is set by the spread from the bumps through the mesh. Each net's
+mesh acts as a sheet of 0.4 ohm x pitch / width in each direction: 2.5 ohm a square with
+the first mesh (1.6 um straps every 10 um) and 1.25 with 2 um straps every 6.25 um, the
+least that the width and spacing rules allow. M7 every 1.8 um adds 1.33 ohm a square in
+parallel along y, and gives 444 V7 arrays for each bump's 5,000 um2, against 93 with M7
+every 5.4 um. The first mesh also put a VDD pad over three VDD straps and a VSS pad over
+two that lay within 10 um of its centre, so VSS had fewer feed points in a narrower patch.
+The mirrored mesh gives both nets the same three straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Worst top drop over a slice, at the workload's power
+     - VDD
+     - VSS
+   * - First grid, sign-off's ir check on the routed top
+     - 28.0 mV
+     - 44.0 mV
+   * - First grid, estimate
+     - 20.8 mV
+     - 24.7 mV
+   * - M7 every 2.7 um, slice pins 0.288 um wide, estimate
+     - 12.9 mV
+     - 12.7 mV
+   * - This grid, estimate
+     - 10.8 mV (1.54%)
+     - 12.2 mV (1.74%)
+   * - This grid, sign-off
+     - not run
+     - not run
+
+The estimates come from OpenROAD's ``analyze_power_grid`` on the top's grid stage, with
+111.5 mW in each slice, no power in the spine, and the supply pins under the pads as
+sources. In that estimate, halving the M8 and M9 resistance took the worst VDD drop of the
+2.7 um M7 grid from 12.9 to 9.1 mV, and halving M7 and the V6 to V8 cuts took it to
+11.6 mV, so the mesh carries most of the drop. The estimate leaves out the spine's power,
+and sees each strap under a pad fed along its whole height where sign-off sees three
+points. On the first grid, sign-off read 1.35 (VDD) and 1.8 (VSS) times the estimate,
+the second with two single points under each VSS pad. With a factor of 1.1 to 1.35 on
+this grid, the top's share comes to 13 to 16.5 mV, so its 2.0% (14.0 mV) may still be
+missed on VSS, and top and slice together come to 2.5% to 3.1% at 1.25 times the power.
+Every drop figure rests on the SRAMs' typical-only views and is an estimate until
+sign-off has run on the routed levels.
+
+Global routing checks that the supply leaves the signals their tracks. On the placed
+slice, with the slice stage's settings and 20 extra iterations, the first grid left 141
+overflowing edges and this grid 165, all at the pass-through strips' south corners, with
+0.3% more wire. 0.288 um M6 pins at the same pitch left 1,307 there, so the pins are
+0.16 um wide. On the placed top, the first pass of the top stage's routing left 7,982
+overflowing edges with M7 straps every 5.4 um as in the first grid, 7,700 with M7 every
+2.7 um on the same placement, and 7,516 with this grid on its own placement, all of them
+on M2, M4 and M6. M7 keeps 0.62 million of its 1.37 million units of resource, of which the
+router used none.
+
 RTL freeze
 ----------
 
