@@ -342,22 +342,25 @@ The mirrored mesh gives both nets the same three straps.
    * - This grid, estimate
      - 10.8 mV (1.54%)
      - 12.2 mV (1.74%)
+   * - This grid, placed top with an assumed 60 mW over the spine's cells, estimate
+     - 10.9 mV (1.56%)
+     - 12.3 mV (1.76%), slice 1
    * - This grid, sign-off
      - not run
      - not run
 
 The estimates come from OpenROAD's ``analyze_power_grid`` on the top's grid stage, with
-111.5 mW in each slice, no power in the spine, and the supply pins under the pads as
-sources. In that estimate, halving the M8 and M9 resistance took the worst VDD drop of the
-2.7 um M7 grid from 12.9 to 9.1 mV, and halving M7 and the V6 to V8 cuts took it to
-11.6 mV, so the mesh carries most of the drop. The estimate leaves out the spine's power,
-and sees each strap under a pad fed along its whole height where sign-off sees three
-points. On the first grid, sign-off read 1.35 (VDD) and 1.8 (VSS) times the estimate,
-the second with two single points under each VSS pad. With a factor of 1.1 to 1.35 on
-this grid, the top's share comes to 13 to 16.5 mV, so its 2.0% (14.0 mV) may still be
-missed on VSS, and top and slice together come to 2.5% to 3.1% at 1.25 times the power.
-Every drop figure rests on the SRAMs' typical-only views and is an estimate until
-sign-off has run on the routed levels.
+111.5 mW in each slice and the supply pins under the pads as sources. In that estimate,
+halving the M8 and M9 resistance took the worst VDD drop of the 2.7 um M7 grid from 12.9
+to 9.1 mV, and halving M7 and the V6 to V8 cuts took it to 11.6 mV, so the mesh carries
+most of the drop. The spine's own power adds only 0.1 mV. On the first grid, sign-off
+read 1.35 (VDD) and 1.8 (VSS) times the estimate, with one feed point on each strap
+under a pad where the estimate feeds the strap along the pad's whole height, and two
+straps under each VSS pad. With three points on each strap the gap should shrink, but
+it has not been measured. At 1.1 to 1.35 times the estimate, the top's share comes to
+13.5 to 16.6 mV on VSS, so its 2.0% (14.0 mV) may still be missed, and top and slice
+together come to 2.5% to 3.1% at 1.25 times the power. Every drop figure rests on the
+SRAMs' typical-only views and is an estimate until sign-off has run on the routed levels.
 
 Global routing checks that the supply leaves the signals their tracks. On the placed
 slice, with the slice stage's settings and 20 extra iterations, the first grid left 141
