@@ -47,7 +47,16 @@ $(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/gl
 	$(call slice_stage,slice/global_route)
 $(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/route)
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/12_route.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
+
+# Slice ECO on the routed database: extraction in a session of its own, then repair and an
+# incremental route. Hold misses that repair leaves get a delay cell where setup has room for it.
+SLICE_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS="M4 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+$(SLICE_RESULTS)/12_route.spef: $(SLICE_RESULTS)/12_route.odb flow/scripts/eco.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
+$(SLICE_RESULTS)/13_eco.odb: $(SLICE_RESULTS)/12_route.spef flow/scripts/eco.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/eco) $(SLICE_ECO_SETTINGS)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/13_eco.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/final)
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
 
@@ -71,8 +80,9 @@ $(SLICE_FINAL_VIEWS) &: $(SLICE_RESULTS)/6_final.odb flow/slice/final_views.tcl 
 flow-picture-routed-slice: $(SLICE_RESULTS)/6_final.gds flow/slice/picture_routed.py
 	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(SLICE_RESULTS)/6_final.gds --out runs/slice_routed.png
 
-.PHONY: flow-route-slice flow-final-slice flow-final-views-slice
+.PHONY: flow-route-slice flow-eco-slice flow-final-slice flow-final-views-slice
 flow-route-slice: $(SLICE_RESULTS)/12_route.odb
+flow-eco-slice: $(SLICE_RESULTS)/13_eco.odb
 flow-final-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
 flow-final-views-slice: $(SLICE_FINAL_VIEWS)
 

@@ -46,7 +46,15 @@ $(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_r
 	$(call top_backend_stage,top/global_route)
 $(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/route)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/12_route.odb flow/top/final.tcl $(TOP_BACKEND_SETTINGS)
+
+# ECO on the routed top, as on the slice, with the platform's global routing adjustments
+TOP_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS= ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+$(TOP_RESULTS)/12_route.spef: $(TOP_RESULTS)/12_route.odb flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
+$(TOP_RESULTS)/13_eco.odb: $(TOP_RESULTS)/12_route.spef flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)
+	$(call top_backend_stage,scripts/eco) $(TOP_ECO_SETTINGS)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/13_eco.odb flow/top/final.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/final)
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.odb
 
@@ -55,8 +63,9 @@ $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-gds SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER) ADDITIONAL_GDS=$(IBUF_ROOT)/$(SLICE_RESULTS)/6_final.gds
 
-.PHONY: flow-route-top flow-final-top
+.PHONY: flow-route-top flow-eco-top flow-final-top
 flow-route-top: $(TOP_RESULTS)/12_route.odb
+flow-eco-top: $(TOP_RESULTS)/13_eco.odb
 flow-final-top: $(TOP_RESULTS)/6_final.gds
 
 # Shorts that the detailed router left in the top, standing in for sign-off's LVS, which cannot

@@ -1,7 +1,7 @@
 # Top final database, netlist and parasitics
 
 set ::clock_tree_built 1
-set stage_input 12_route.odb
+set stage_input 13_eco.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 # Write the layout before extraction, which drops the router's patches
