@@ -111,7 +111,10 @@ est::set_parasitics_src detailed_routing
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup, then hold with the delay cells freed
-repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(${level}_SETUP_ITERATIONS) -verbose
+# Pin swaps and gate clones are left out: on a test block they were judged on the stale parasitics
+# of the nets that they change, and cost 25 ps of setup once the routes were extracted again.
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(${level}_SETUP_ITERATIONS) \
+    -skip_pin_swap -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 # Hold repair stops at its buffer limit (RSZ-0060) on a few scan inputs that cannot reach the
 # margin. Keep going past that error, and mend what is still negative below.
@@ -214,7 +217,8 @@ proc destroy_wires {names} {
     }
     return $count
 }
-puts "Destroyed the wires of [destroy_wires [dict keys $touched]] nets"
+# Repair has already taken the wires off the nets that it rebuilt
+puts "Destroyed the wires of [destroy_wires [dict keys $touched]] of those nets, the others had none left"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/13_eco_congestion.rpt
 
 # Route the changed nets
