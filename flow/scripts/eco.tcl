@@ -127,9 +127,11 @@ if {[catch {repair_timing -hold -hold_margin $::env(${level}_HOLD_MARGIN) -setup
 # repair_timing can leave a few endpoints negative in every round (RSZ-0064). Only endpoints with
 # room for the cell's delay at the slow corner are mended.
 set mended 0
+set mended_pins [dict create]
 set unmended {}
 foreach corner {fast slow} {
     foreach name [failing_endpoints $corner min] {
+        if {[dict exists $mended_pins $name]} continue
         set pin [get_pins $name]
         set setup [get_property $pin slack_max]
         if {$mended >= $::env(ECO_MEND_LIMIT) || $setup < $::env(ECO_MEND_SETUP_ROOM)} {
@@ -138,6 +140,7 @@ foreach corner {fast slow} {
         }
         insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold_net
+        dict set mended_pins $name 1
         incr mended
     }
 }
@@ -219,7 +222,8 @@ proc destroy_wires {names} {
 }
 # Repair has already taken the wires off the nets that it rebuilt
 puts "Destroyed the wires of [destroy_wires [dict keys $touched]] of those nets, the others had none left"
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/13_eco_congestion.rpt
+global_route -end_incremental -congestion_iterations $::env(${level}_CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/13_eco_congestion.rpt
 
 # Route the changed nets
 # An ECO's detailed_route can stop with DRT-1231 on a pin that has no access point, on a net that
@@ -262,7 +266,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "DRT-1231: destroying the wires of [destroy_wires [lsort -unique $nets]] more nets"
 }
 
-# Count the router's violations from its report
+# Count the router's violations from its report, and check the count against its last pass
 if {![file readable $::env(REPORTS_DIR)/13_eco_drc.rpt]} {
     error "the router wrote no violation report"
 }
@@ -275,6 +279,15 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set violation_count [tcl::mathop::+ 0 {*}[dict values $violations]]
+set file [open $route_log]
+set passes [regexp -all -inline {Number of violations = (\d+)} [read $file]]
+close $file
+if {[llength $passes] == 0} {
+    error "the router's log $route_log gives no count of violations"
+}
+if {[lindex $passes end] != $violation_count} {
+    error "the router's last pass counted [lindex $passes end] violations, its report lists $violation_count"
+}
 puts "Detailed routing left $violation_count violations"
 dict for {type count} $violations {
     puts [format "  %-24s %d" $type $count]
