@@ -40,6 +40,14 @@ proc failing_endpoints {corner delay} {
     return [lsort -unique $pins]
 }
 
+# Check that extraction wrote a SPEF, since write_spef only warns when it has nothing (RCX-0134)
+proc check_spef {spef} {
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extraction wrote no parasitics to $spef"
+    }
+    puts "Wrote [file tail $spef], [file size $spef] bytes"
+}
+
 # Extract the routed wires in a session of their own
 # Extraction rewrites the database's wires and drops the router's patches, so the ECO reads the
 # SPEF into a fresh session. The kit has one set of extraction rules for both corners.
@@ -47,7 +55,7 @@ define_process_corner -ext_model_index 0 X
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/12_route.spef
-    puts "Wrote 12_route.spef"
+    check_spef $::env(RESULTS_DIR)/12_route.spef
     exit
 }
 
@@ -307,6 +315,7 @@ write_db $::env(RESULTS_DIR)/13_eco.scratch.odb
 # Time the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/13_eco.spef
+check_spef $::env(RESULTS_DIR)/13_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/13_eco.spef
 }

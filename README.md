@@ -133,9 +133,10 @@ once on a bad input and must fail there. CI runs the same command.
 | `make flow-views-slice` | the slice's abstract LEF and Liberty, one corner per session |
 | `make flow-place-top` | the top with the slices as abstracts, to detailed placement |
 | `make flow-timing-slice`, `make flow-timing-top` | placed timing at both corners |
-| `make flow-final-slice` | the slice through scan, clock tree and routing to its GDS and final views |
+| `make flow-final-slice` | the slice through scan, clock tree, routing and the ECO to its GDS and final views |
+| `make flow-eco-slice`, `make flow-eco-top` | the ECO on a level's routed database (`13_eco.odb`), which the final stage reads, with `flow-eco-slice-fails` |
 | `make flow-tree-views-slice` | slice views from its clock tree, for the top's tree before the slice is routed |
-| `make flow-final-top` | the top through scan, clock tree and routing to its GDS |
+| `make flow-final-top` | the top through scan, clock tree, routing and the ECO to its GDS |
 | `make flow-scan-shift`, `make flow-scan-shift-top` | a shift through every chain of the final netlists, each with a `-fails` run on swapped outputs |
 | `make flow-targets` | utilization, channel widths, SLVT share and the drop at each slice placement, with `flow-targets-fails` |
 | `make flow-flat-timing` | flat timing of both levels from sign-off's netlists and parasitics, in both modes and at both corners |
