@@ -146,7 +146,7 @@ foreach corner {fast slow} {
             lappend unmended $name
             continue
         }
-        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
             -buffer_name eco_hold -net_name eco_hold_net
         dict set mended_pins $name 1
         incr mended
