@@ -58,15 +58,16 @@ $(SLICE_RESULTS)/13_eco.odb: $(SLICE_RESULTS)/12_route.spef flow/scripts/eco.tcl
 
 # Run the ECO stage on an empty and on a cut-off copy of the routed database, each of which must stop it
 SLICE_ECO_FAULT_RESULTS = $(FLOW_BUILD)/results/asap7/ibuf_slice/eco_fault
+SLICE_ECO_FAULT_INPUT ?= $(SLICE_RESULTS)/12_route.odb
 slice_eco_fault = $(call slice_stage,scripts/eco) FLOW_VARIANT=eco_fault ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_$(1) \
                   > $(SLICE_ECO_FAULT_RESULTS)/$(1).log 2>&1
 .PHONY: flow-eco-slice-fails
-flow-eco-slice-fails: $(SLICE_RESULTS)/12_route.odb flow/scripts/eco.tcl
+flow-eco-slice-fails: $(SLICE_ECO_FAULT_INPUT) flow/scripts/eco.tcl
 	rm -rf $(SLICE_ECO_FAULT_RESULTS) && mkdir -p $(SLICE_ECO_FAULT_RESULTS)
 	: > $(SLICE_ECO_FAULT_RESULTS)/12_route.odb
 	if $(call slice_eco_fault,empty); then echo "the ECO stage passed an empty database"; exit 1; fi
 	grep -E "ORD-0054.*is invalid" $(SLICE_ECO_FAULT_RESULTS)/empty.log
-	head -c 1000000 $(SLICE_RESULTS)/12_route.odb > $(SLICE_ECO_FAULT_RESULTS)/12_route.odb
+	head -c 1000000 $(SLICE_ECO_FAULT_INPUT) > $(SLICE_ECO_FAULT_RESULTS)/12_route.odb
 	if $(call slice_eco_fault,cut); then echo "the ECO stage passed a cut-off database"; exit 1; fi
 	test ! -e $(SLICE_ECO_FAULT_RESULTS)/12_route.spef
 	@echo "The ECO stage stopped on both bad databases, as it should"
