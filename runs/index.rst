@@ -212,6 +212,16 @@ the detailed router's own count of violations at its last pass.
      - 14,000 after two passes
      - 2,261 + 194 hold buffers
      - :doc:`top_route`
+   * - slice-eco-1
+     - slice ECO stage, on the globally routed slice (no routed database)
+     - ECO up to detailed routing
+     - no wire parasitics
+     -
+     -
+     -
+     - not routed
+     - 1,034 hold cells, 37 of them mends
+     - :doc:`slice_eco`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
