@@ -18,6 +18,7 @@ if {![design_is_routed]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Report setup and hold at both corners, and the slew and capacitance misses
 proc report_figures {title} {
     puts $title
     foreach corner {slow fast} {
@@ -30,7 +31,7 @@ proc report_figures {title} {
         [sta::max_slew_violation_count] [sta::max_slew_check_slack] [sta::max_capacitance_violation_count]]
 }
 
-# Endpoints with negative slack at one corner, each once
+# List the endpoints with negative slack at one corner
 proc failing_endpoints {corner delay} {
     set pins {}
     foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max -1e-3 \
