@@ -47,7 +47,32 @@ $(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/gl
 	$(call slice_stage,slice/global_route)
 $(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/route)
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/12_route.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
+
+# Slice ECO on the routed database: extraction in a session of its own, then repair and an
+# incremental route. Hold misses that repair leaves get a delay cell where setup has room for it.
+SLICE_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS="M4 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+$(SLICE_RESULTS)/12_route.spef: $(SLICE_RESULTS)/12_route.odb flow/scripts/eco.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
+$(SLICE_RESULTS)/13_eco.odb: $(SLICE_RESULTS)/12_route.spef flow/scripts/eco.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/eco) $(SLICE_ECO_SETTINGS)
+
+# Run the ECO stage on an empty and on a cut-off copy of the routed database, each of which must stop it
+SLICE_ECO_FAULT_RESULTS = $(FLOW_BUILD)/results/asap7/ibuf_slice/eco_fault
+SLICE_ECO_FAULT_INPUT ?= $(SLICE_RESULTS)/12_route.odb
+slice_eco_fault = $(call slice_stage,scripts/eco) FLOW_VARIANT=eco_fault ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_$(1) \
+                  > $(SLICE_ECO_FAULT_RESULTS)/$(1).log 2>&1
+.PHONY: flow-eco-slice-fails
+flow-eco-slice-fails: $(SLICE_ECO_FAULT_INPUT) flow/scripts/eco.tcl
+	rm -rf $(SLICE_ECO_FAULT_RESULTS) && mkdir -p $(SLICE_ECO_FAULT_RESULTS)
+	: > $(SLICE_ECO_FAULT_RESULTS)/12_route.odb
+	if $(call slice_eco_fault,empty); then echo "the ECO stage passed an empty database"; exit 1; fi
+	grep -E "ORD-0054.*is invalid" $(SLICE_ECO_FAULT_RESULTS)/empty.log
+	head -c 1000000 $(SLICE_ECO_FAULT_INPUT) > $(SLICE_ECO_FAULT_RESULTS)/12_route.odb
+	if $(call slice_eco_fault,cut); then echo "the ECO stage passed a cut-off database"; exit 1; fi
+	test ! -e $(SLICE_ECO_FAULT_RESULTS)/12_route.spef
+	@echo "The ECO stage stopped on both bad databases, as it should"
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/13_eco.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/final)
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
 
@@ -83,8 +108,9 @@ flow-congestion-slice: $(SLICE_RESULTS)/10_tree.odb flow/scripts/congestion_guid
 	    --resources $(SLICE_CONGESTION_FOLDER)/resources.txt --log $(FLOW_BUILD)/logs/asap7/ibuf_slice/$(FLOW_VARIANT)/$@.log \
 	    --markers $(SLICE_CONGESTION_FOLDER)/congestion.rpt --title "ibuf_slice after global routing, worst use over layers" --out build/congestion/slice_congestion.png
 
-.PHONY: flow-route-slice flow-final-slice flow-final-views-slice
+.PHONY: flow-route-slice flow-eco-slice flow-final-slice flow-final-views-slice
 flow-route-slice: $(SLICE_RESULTS)/12_route.odb
+flow-eco-slice: $(SLICE_RESULTS)/13_eco.odb
 flow-final-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
 flow-final-views-slice: $(SLICE_FINAL_VIEWS)
 
