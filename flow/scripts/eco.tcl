@@ -120,8 +120,8 @@ est::set_parasitics_src detailed_routing
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup, then hold with the delay cells freed
-# Pin swaps and gate clones are left out: on a test block they were judged on the stale parasitics
-# of the nets that they change, and cost 21 ps of setup once the routes were extracted again.
+# Pin swaps and gate clones are left out, because they are judged on the stale parasitics of the
+# nets that they change.
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(${level}_SETUP_ITERATIONS) \
     -skip_pin_swap -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
