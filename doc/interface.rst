@@ -394,9 +394,10 @@ Resets
 Each domain has its own reset input, asynchronous at the pin. It must be held low for
 at least eight cycles of its clock, with the clock running. Both of its edges pass
 through a two-register synchronizer, whose output is the domain's reset. ``core_rst_n``
-reaches the slices through one more register stage. The logic of a domain is in reset
-from the second edge after the pin is sampled low, to the second edge after it is
-sampled high, plus the register stage for the slices.
+reaches the slices and the uplink multiplexers through one more register stage. The logic
+of a domain is in reset from the second edge after the pin is sampled low, to the second
+edge after it is sampled high, plus the register stage for the slices and the uplink
+multiplexers.
 
 A core reset alone:
 

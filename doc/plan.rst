@@ -182,13 +182,15 @@ one clock. Clock gates (the wrapper ``ibuf_clock_gate``) are open while ``scan_e
 
 Each reset pin is asynchronous. Both of its edges pass through a two-register
 synchronizer (the wrapper ``ibuf_synchronizer``) without asynchronous clear, and only its
-output is used, also to gate the ready outputs. The core synchronizer's second register
-is duplicated, and the copy serves only the uplink multiplexers, whose selects it gates. A reset that reached the flops directly
-could release some of them in one cycle and some in the next, and ASAP7 scan flops have
-no asynchronous reset, so every register is reset synchronously. The top drives each
-slice's ``rst_n`` from its synchronized core reset through one register, and each slice
-registers it once more for its own fan-out. A slice's ``in_ready`` is gated by both the
-pin and the internal reset.
+output is used, also to gate the ready outputs. Each first register feeds its second
+register and nothing else. A reset that reached the flops directly could release some of
+them in one cycle and some in the next, and ASAP7 scan flops have no asynchronous reset,
+so every register is reset synchronously. The top drives each slice's ``rst_n`` from its
+synchronized core reset through one register, and each slice registers it once more for
+its own fan-out. A slice's ``in_ready`` is gated by both the pin and the internal reset.
+The uplink multiplexers, whose selects the core reset gates, also take it through a
+register of their own fed by the second register. They enter and leave reset on the same
+edge as the slices' ``rst_n``, one cycle after the rest of the spine.
 
 The effects of each reset are listed in :doc:`interface`. In short, a core reset empties
 the slices and returns all configuration to defaults, and an AXI reset touches only the

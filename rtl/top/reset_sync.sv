@@ -11,14 +11,10 @@ module reset_sync (
 );
 
   // Synchronize both edges of each reset
-  // The uplink multiplexers get a copy of their own, because the reset gates their 256-bit selects
-  // and the shared copy fans out across the whole spine.
-  ibuf_synchronizer #(
-    .COPIES (2)
-  ) core_synchronizer (
+  ibuf_synchronizer core_synchronizer (
     .clock    (core_clock),
     .data_in  (core_reset_pin_n),
-    .data_out ({mux_reset_n, core_reset_n})
+    .data_out (core_reset_n)
   );
 
   ibuf_synchronizer axi_synchronizer (
@@ -26,6 +22,14 @@ module reset_sync (
     .data_in  (axi_reset_pin_n),
     .data_out (axi_reset_n)
   );
+
+  // Register the core reset for the uplink multiplexers
+  // The reset gates their 256-bit selects, so it gets a register of its own beside them. It is fed
+  // from the second stage, because a synchronizer's first stage must feed exactly one register.
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    mux_reset_n <= core_reset_n;
+  end
 
   // Register the core reset once for each slice
   // Keep stops synthesis from merging the eight registers, which are placed beside their slices.
