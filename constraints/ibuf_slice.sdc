@@ -92,8 +92,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # Scan enable in the flow
 # scan_en is 0 in func mode and changes only on the 10 ns shift clock, so nine functional
 # cycles (9 x 1.111 ns = 10 ns) give its tree exactly the shift budget. Sign-off holds it
-# constant in both modes by case analysis.
-if {[info exists ::env(IBUF_FLOW)]} {
+# constant in both modes by case analysis. In shift the clock already has the shift period.
+if {[info exists ::env(IBUF_FLOW)] && $mode eq "func"} {
     set_multicycle_path 9 -setup -from [get_ports scan_en]
     set_multicycle_path 8 -hold -from [get_ports scan_en]
 }

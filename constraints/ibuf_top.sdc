@@ -96,14 +96,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # scan_en is 0 in func mode and changes only on the 10 ns shift clock, so nine core cycles
 # (9 x 1.111 ns = 10 ns) or five AXI cycles give its tree the shift budget. Sign-off holds it
-# constant in both modes by case analysis.
-if {[info exists ::env(IBUF_FLOW)]} {
+# constant in both modes by case analysis. In shift the clock already has the shift period, and
+# a register shifts at every edge, so no multicycle is set there.
+if {[info exists ::env(IBUF_FLOW)] && $mode eq "func"} {
     set_multicycle_path 9 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
     set_multicycle_path 8 -hold -end -from [get_ports scan_en] -to [get_clocks core_clk]
-    if {$mode eq "func"} {
-        set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks axi_clk]
-        set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks axi_clk]
-    }
+    set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks axi_clk]
 
     # Scan inputs are timed only while scan_en is 1, so their setup gets the shift period too.
     # The links between slices run up to 700 um and need it. Their hold stays at the functional edge.

@@ -197,6 +197,54 @@ the slices and returns all configuration to defaults, and an AXI reset touches o
 AXI channel logic. The egress pass-through registers have no reset, because the bus
 belongs to the egress block, which expects it to keep running.
 
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both modes. The flow leaves
+``scan_en`` free, so that shift paths get hold repair, and then sets multicycles on it and
+on the scan inputs in ``func`` mode only. In ``shift`` the clock already has the 10 ns shift
+period and every chain register shifts at each edge, so no multicycle applies there. Each
+multicycle below holds only if ``scan_en`` and the scan data change at the pace of the shift
+clock. The scan shift testbenches of both levels assert this at every rising edge of
+``core_clk``, with the functional period, the test ports' input delay and the cycle counts
+read from the constraints. A failed assertion prints a line that starts with ``ASSERTION``
+and its name, and fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - Exception
+     - Level
+     - Assertion
+     - What the assertion requires
+   * - ``scan_en`` to ``core_clk``, setup 9, hold 8
+     - slice and top
+     - ``scan_en_held``
+     - Every change of ``scan_en`` comes within the input delay after a rising edge, and
+       the next rising edge follows at least nine functional cycles after that edge.
+   * - ``scan_en`` to ``axi_clk``, setup 5, hold 4
+     - top
+     - ``scan_en_test_mode``
+     - ``scan_en`` changes only while ``test_mode`` is 1. The AXI registers then run on
+       ``core_clk``, so the paths to ``axi_clk`` never carry a transition.
+   * - Scan inputs (every ``SI`` pin and the slices' ``scan_in``), setup 9, hold 8
+     - top
+     - ``scan_in_held``, ``shift_period``
+     - While ``scan_en`` is 1, every change of ``scan_in`` comes within the input delay
+       after a rising edge, and rising edges lie at least nine functional cycles apart, so
+       each chain register is captured nine cycles after it launches.
+
+The hold multicycles only return the hold check to the launching edge, as for a
+single-cycle path, and assume nothing more. The reset pins are bounded by
+``set_max_delay`` to the synchronizers' first stages, with hold left out. They cross into a
+clock domain, and sign-off's crossings check judges the synchronizers that they feed.
+
+Each assertion is shown to fail on a bench that breaks its assumption. A shift clock at
+the functional period fails ``scan_en_held``, ``scan_in_held`` and ``shift_period``, and
+``scan_en`` raised one cycle ahead of ``test_mode`` fails ``scan_en_test_mode``.
+
 Slice
 -----
 

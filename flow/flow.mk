@@ -76,7 +76,8 @@ flow-route-slice: $(SLICE_RESULTS)/12_route.odb
 flow-final-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
 flow-final-views-slice: $(SLICE_FINAL_VIEWS)
 
-# Shift a pattern through every chain of the final netlist, and show that a swapped pair of scan outputs fails
+# Shift a pattern through every chain of the final netlist, and show that a swapped pair of scan outputs
+# and a shift clock at the functional period, which breaks the scan multicycles, both fail
 SCAN_SHIFT_FOLDER = build/scan_shift
 .PHONY: flow-scan-shift flow-scan-shift-fails
 flow-scan-shift: $(SLICE_RESULTS)/6_final.v
@@ -89,6 +90,11 @@ flow-scan-shift-fails: $(SLICE_RESULTS)/6_final.v
 	    echo "scan_shift passed a netlist with swapped scan outputs"; exit 1; fi
 	grep -E "^FAIL: 2 chains shift wrongly" $(SCAN_SHIFT_FOLDER)/swapped/simulation.log
 	@echo "scan_shift failed on the swapped pair, as it should"
+	if SCAN_SHIFT_ARGS=+half_period_ps=556 scripts/scan_shift.sh $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/scan_chains.txt $(SCAN_SHIFT_FOLDER)/fast; then \
+	    echo "scan_shift passed a shift clock at the functional period"; exit 1; fi
+	grep -E "^ASSERTION scan_en_held" $(SCAN_SHIFT_FOLDER)/fast/simulation.log
+	grep -E "^FAIL: [0-9]+ multicycle assertions failed" $(SCAN_SHIFT_FOLDER)/fast/simulation.log
+	@echo "scan_shift failed on a shift clock at the functional period, as it should"
 
 # Slice views for the top, one corner a session
 SLICE_VIEW_FOLDER = $(FLOW_BUILD)/ibuf_slice/views

@@ -79,7 +79,8 @@ flow-picture-routed-top: $(TOP_RESULTS)/6_final.gds flow/slice/picture_routed.py
 	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(TOP_RESULTS)/6_final.gds --out runs/top_routed.png \
 	    --width 1400 --layers M4,M6,M7 --no-outlines
 
-# Shift a pattern through every top chain and its slices, and show that a swapped pair of scan outputs fails
+# Shift a pattern through every top chain and its slices, and show that a swapped pair of scan outputs
+# and two benches that break the scan multicycles' assumptions all fail
 TOP_SCAN_SHIFT_FOLDER = build/scan_shift_top
 top_scan_shift = scripts/scan_shift_top.sh $(1) $(TOP_RESULTS)/scan_chains.txt \
                  $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/scan_chains.txt $(TOP_SCAN_SHIFT_FOLDER)/$(2)
@@ -96,3 +97,13 @@ flow-scan-shift-top-fails: $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.t
 	    echo "scan_shift_top passed a netlist with swapped scan outputs"; exit 1; fi
 	grep -E "^FAIL: 2 chains shift wrongly" $(TOP_SCAN_SHIFT_FOLDER)/swapped/simulation.log
 	@echo "scan_shift_top failed on the swapped pair, as it should"
+	if SCAN_SHIFT_ARGS=+half_period_ps=556 $(call top_scan_shift,$(TOP_RESULTS)/6_final.v,fast); then \
+	    echo "scan_shift_top passed a shift clock at the functional period"; exit 1; fi
+	grep -E "^ASSERTION scan_en_held" $(TOP_SCAN_SHIFT_FOLDER)/fast/simulation.log
+	grep -E "^ASSERTION (scan_in_held|shift_period)" $(TOP_SCAN_SHIFT_FOLDER)/fast/simulation.log
+	grep -E "^FAIL: [0-9]+ multicycle assertions failed" $(TOP_SCAN_SHIFT_FOLDER)/fast/simulation.log
+	@echo "scan_shift_top failed on a shift clock at the functional period, as it should"
+	if SCAN_SHIFT_ARGS=+late_test_mode $(call top_scan_shift,$(TOP_RESULTS)/6_final.v,late_test_mode); then \
+	    echo "scan_shift_top passed scan_en raised ahead of test_mode"; exit 1; fi
+	grep -E "^ASSERTION scan_en_test_mode" $(TOP_SCAN_SHIFT_FOLDER)/late_test_mode/simulation.log
+	@echo "scan_shift_top failed on scan_en raised ahead of test_mode, as it should"

@@ -51,11 +51,29 @@ for chain in 0 1 2 3 4 5 6 7; do
 done
 echo "scan_shift: chain lengths$lengths"
 
+# Read the functional period and the scan multicycles from the constraints
+sdc=$here/../constraints/ibuf_slice.sdc
+sdc_number() {
+    local found
+    found=$(sed -n "$1" "$sdc")
+    if [ "$(printf '%s\n' "$found" | grep -c '^[0-9][0-9.]*$')" -ne 1 ]; then
+        echo "scan_shift: cannot read $2 from $sdc" >&2
+        exit 1
+    fi
+    echo "$found"
+}
+period=$(sdc_number 's/^set period \[expr {\$mode eq "func" ? \([0-9]*\) : [0-9]*}\]$/\1/p' "the functional period")
+test_share=$(sdc_number 's/^set test_budget \[expr {\([0-9.]*\) \* \$period}\]$/\1/p' "the test ports' input delay")
+input_delay=$(awk -v share="$test_share" -v period="$period" 'BEGIN { printf "%d", share * period }')
+scan_en_cycles=$(sdc_number 's/^ *set_multicycle_path \([0-9]*\) -setup -from \[get_ports scan_en\]$/\1/p' "the multicycle on scan_en")
+multicycles="+period_ps=$period +input_delay_ps=$input_delay +scan_en_cycles=$scan_en_cycles"
+echo "scan_shift: multicycles from the constraints $multicycles"
+
 # Build and run in Verilator, which starts every flop at a random value
 echo "scan_shift: compiling"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${NUM_CORES:-4}" \
     --x-assign unique --x-initial unique --top-module scan_shift_tb \
-    "$here/scan_shift_tb.v" flat.v macros.v -o scan_shift > verilator.log 2>&1 || { tail -20 verilator.log; exit 1; }
+    "$here/scan_shift_tb.v" "$here/scan_multicycle_check.v" flat.v macros.v -o scan_shift > verilator.log 2>&1 || { tail -20 verilator.log; exit 1; }
 echo "scan_shift: simulating"
-./obj_dir/scan_shift $lengths +verilator+seed+7 +verilator+rand+reset+2 | tee simulation.log
+./obj_dir/scan_shift $lengths $multicycles ${SCAN_SHIFT_ARGS:-} +verilator+seed+7 +verilator+rand+reset+2 | tee simulation.log
 grep -q "^PASS" simulation.log

@@ -3,10 +3,12 @@
 module scan_shift_top_tb;
   localparam CHAINS = 8;
   localparam EXTRA = 256;
+  // Drive the pins 100 ps after the clock edge, within the constraints' input delay
+  localparam real DRIVE_DELAY = 0.1;
 
   reg core_clk = 0;
   reg axi_clk = 0;
-  reg scan_en = 1;
+  reg scan_en = 0;
   reg test_mode = 1;
   reg core_rst_n = 1;
   reg axi_rst_n = 1;
@@ -32,7 +34,17 @@ module scan_shift_top_tb;
   reg sent [0:CHAINS-1][0:16383];
   reg expected;
 
-  always #5 core_clk = ~core_clk;
+  // Run the shift clock at 10 ns unless +half_period_ps says otherwise
+  realtime half_period = 5.0;
+  integer half_period_ps;
+  initial
+    if ($value$plusargs("half_period_ps=%d", half_period_ps))
+      half_period = half_period_ps / 1000.0;
+  always #(half_period) core_clk = ~core_clk;
+
+  scan_multicycle_check #(.CHAINS(CHAINS)) multicycles (
+    .clock(core_clk), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in)
+  );
 
   initial begin
     // Read each chain's length from the stitch record
@@ -60,9 +72,27 @@ module scan_shift_top_tb;
     end
     $display("Shifting %0d cycles through %0d chains, the longest %0d flops", cycles, CHAINS, longest);
 
-    // Drive a different random stream into each chain and compare the output, delayed by the
-    // chain's length and inverted when the length is odd
+    // Raise scan_en just after a clock edge, as a tester does from its shift clock
+    // +late_test_mode raises test_mode only after scan_en, which breaks the AXI multicycle's assumption.
+    if ($test$plusargs("late_test_mode"))
+      test_mode = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(DRIVE_DELAY) scan_en = 1'b1;
+    if (!test_mode) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY) test_mode = 1'b1;
+    end
+
+    // Drive a different random stream into each chain just after each rising edge, and compare the
+    // output at the falling edge, delayed by the chain's length and inverted when the length is odd
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
+        sent[chain][cycle] = lfsr[chain][0];
+        scan_in[chain] = sent[chain][cycle];
+      end
       @(negedge core_clk);
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         if (cycle >= length[chain]) begin
@@ -73,13 +103,15 @@ module scan_shift_top_tb;
             errors[chain] = errors[chain] + 1;
           end
         end
-        lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
-        sent[chain][cycle] = lfsr[chain][0];
-        scan_in[chain] = sent[chain][cycle];
       end
       if (cycle % 1000 == 0)
         $display("  cycle %0d", cycle);
     end
+
+    // Lower scan_en just after a clock edge and capture twice
+    @(posedge core_clk);
+    #(DRIVE_DELAY) scan_en = 1'b0;
+    repeat (2) @(posedge core_clk);
 
     // Report each chain
     failed = 0;
@@ -88,10 +120,16 @@ module scan_shift_top_tb;
       if (errors[chain] != 0)
         failed = failed + 1;
     end
+    $display("multicycles: %0d changes of scan_en, %0d shift edges, %0d assertions failed",
+             multicycles.scan_en_changes, multicycles.shift_edges, multicycles.failures);
     if (failed)
       $display("FAIL: %0d chains shift wrongly", failed);
+    else if (multicycles.failures != 0)
+      $display("FAIL: %0d multicycle assertions failed", multicycles.failures);
+    else if (multicycles.scan_en_changes < 2)
+      $display("FAIL: scan_en changed %0d times, so its multicycle was not exercised", multicycles.scan_en_changes);
     else
-      $display("PASS: every chain shifts its pattern through");
+      $display("PASS: every chain shifts its pattern through, within the multicycles");
     $finish;
   end
 endmodule
