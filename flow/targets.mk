@@ -56,18 +56,25 @@ flow-flat-timing: $(FLAT_INPUTS) constraints/ibuf_top.sdc scripts/flat_timing.tc
 	    --macro-liberty "$(foreach macro,$(TARGET_MACROS),$(ASAP7_LIB)/$(macro).lib)" --report $(FLAT_TOP)/report.json \
 	    --out $(FLAT_FOLDER) --corners $(FLAT_CORNERS) --jobs 1 --threads 4 $(FLAT_OPTIONS)
 
-# Show that a flat run fails on a missing parasitics file and on an output left without a delay
+# Show that a flat run fails on a missing parasitics file, on an output left without a delay in
+# either mode, and in shift on axi_clk once test_mode no longer blocks it
 FLAT_FAULT_FOLDER = $(FLOW_BUILD)/targets/flat_fails
 flat_failure = if FLAT_LIBERTY_SS="$(call flat_liberty,SS)" $(PYTHON_EXE) scripts/flat_timing.py --top $(FLAT_TOP) --slice $(1) --sdc $(2) \
                    --macro-liberty "$(foreach macro,$(TARGET_MACROS),$(ASAP7_LIB)/$(macro).lib)" --report $(FLAT_TOP)/report.json \
-                   --out $(FLAT_FAULT_FOLDER)/$(3) --modes func --corners SS --jobs 1 --threads 4 > $(FLAT_FAULT_FOLDER)/$(3).log 2>&1; then \
+                   --out $(FLAT_FAULT_FOLDER)/$(3) --modes $(5) --corners SS --jobs 1 --threads 4 > $(FLAT_FAULT_FOLDER)/$(3).log 2>&1; then \
                    echo "$(3): flat timing passed a bad input"; exit 1; fi; \
                grep -E "$(4)" $(FLAT_FAULT_FOLDER)/$(3).log && echo "$(3): failed as it should"
 .PHONY: flow-flat-timing-fails
 flow-flat-timing-fails: $(FLAT_INPUTS) constraints/ibuf_top.sdc scripts/flat_timing.tcl scripts/flat_timing.py
 	mkdir -p $(FLAT_FAULT_FOLDER)/no_spef/layout
 	cp $(FLAT_SLICE)/layout/final.v $(FLAT_FAULT_FOLDER)/no_spef/layout/final.v
-	$(call flat_failure,$(FLAT_FAULT_FOLDER)/no_spef,constraints/ibuf_top.sdc,missing_spef,check flat_inputs_func_SS FAIL +cannot read .*SS.spef)
+	$(call flat_failure,$(FLAT_FAULT_FOLDER)/no_spef,constraints/ibuf_top.sdc,missing_spef,check flat_inputs_func_SS FAIL +cannot read .*SS.spef,func)
 	grep -v "set_output_delay.*outputs up_" constraints/ibuf_top.sdc > $(FLAT_FAULT_FOLDER)/unconstrained.sdc
-	$(call flat_failure,$(FLAT_SLICE),$(FLAT_FAULT_FOLDER)/unconstrained.sdc,unconstrained,check flat_constrained_func_SS FAIL)
-	@echo "Flat timing failed on both bad inputs, as it should"
+	$(call flat_failure,$(FLAT_SLICE),$(FLAT_FAULT_FOLDER)/unconstrained.sdc,unconstrained,check flat_constrained_func_SS FAIL,func)
+	$(call flat_failure,$(FLAT_SLICE),$(FLAT_FAULT_FOLDER)/unconstrained.sdc,unconstrained_shift,check flat_constrained_shift_SS FAIL,shift)
+	grep -m1 -E "up_" $(FLAT_FAULT_FOLDER)/unconstrained_shift/check_setup_shift_SS.rpt
+	sed 's/get_ports {test_mode scan_en}\]$$/get_ports scan_en]/' constraints/ibuf_top.sdc > $(FLAT_FAULT_FOLDER)/unblocked.sdc
+	if cmp -s constraints/ibuf_top.sdc $(FLAT_FAULT_FOLDER)/unblocked.sdc; then echo "test_mode was not freed"; exit 1; fi
+	$(call flat_failure,$(FLAT_SLICE),$(FLAT_FAULT_FOLDER)/unblocked.sdc,unblocked_shift,check flat_constrained_shift_SS FAIL,shift)
+	grep -E "Clock port axi_clk is not declared in shift, yet [0-9]+ arcs that it reaches are open" $(FLAT_FAULT_FOLDER)/unblocked_shift/shift_SS.log
+	@echo "Flat timing failed on every bad input, as it should"

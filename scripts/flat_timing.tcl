@@ -136,6 +136,80 @@ if {[info exists ::env(FLAT_ASYNC_ENDPOINTS)]} {
 with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops
 }
+
+# Find the clock ports that the SDC declares in some mode but leaves out of this one
+# Such a port (axi_clk in shift, behind the test clock mux) is left out of the check only if the
+# mode's case analysis blocks it: past any buffers and inverters, every arc that it reaches must be
+# disabled by a constant.
+set file [open $::env(FLAT_SDC)]
+set sdc_lines [split [read $file] \n]
+close $file
+set clock_ports {}
+foreach line $sdc_lines {
+    if {![regexp {^\s*create_(generated_)?clock\s} $line]} continue
+    set targets [regexp -all -inline {\[get_ports\s+([^]\s]+)\]} $line]
+    if {[llength $targets] == 0} {
+        fail constrained "cannot find the clock's port in the SDC line: [string trim $line]"
+    }
+    lappend clock_ports [lindex $targets end]
+}
+if {[llength $clock_ports] == 0} {
+    fail constrained "no create_clock or create_generated_clock line in $::env(FLAT_SDC)"
+}
+set declared {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend declared [get_full_name $source]
+    }
+}
+with_output_to_variable disabled_report {
+    report_disabled_edges
+}
+set disabled {}
+foreach line [split $disabled_report \n] {
+    if {[regexp {^(\S+) (\S+) (\S+) constant } $line -> instance from to]} {
+        lappend disabled "$instance $from $to"
+    }
+}
+set blocked_ports {}
+foreach port [lsort -unique $clock_ports] {
+    if {$port in $declared} continue
+    if {[get_ports -quiet $port] eq "" || [get_nets -quiet $port] eq ""} {
+        fail constrained "the SDC declares a clock on $port, which the netlist lacks"
+    }
+
+    # Follow the port through buffers and inverters to the arcs that a constant disables
+    set nets [list [get_nets $port]]
+    set open_arcs {}
+    for {set k 0} {$k < [llength $nets] && $k < 1000} {incr k} {
+        foreach pin [get_pins -quiet -of_objects [lindex $nets $k] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {[llength $outputs] == 0} {
+                lappend open_arcs [get_full_name $pin]
+            }
+            foreach output $outputs {
+                set arc "[get_full_name $cell] [get_property $pin lib_pin_name] [get_property $output lib_pin_name]"
+                if {$arc in $disabled} continue
+                set library_cell [get_lib_cells -quiet -of_objects $cell]
+                if {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+                    lappend nets [get_nets -of_objects $output]
+                } else {
+                    lappend open_arcs $arc
+                }
+            }
+        }
+    }
+    if {[llength $nets] >= 1000} {
+        lappend open_arcs "more than 1000 buffered nets"
+    }
+    if {[llength $open_arcs] == 0} {
+        puts "Clock port $port is not declared in $mode, and the case analysis disables every arc that it reaches"
+        lappend blocked_ports $port
+    } else {
+        puts "Clock port $port is not declared in $mode, yet [llength $open_arcs] arcs that it reaches are open, such as [lindex $open_arcs 0]"
+    }
+}
 set kept {}
 set excused {}
 foreach line [split $setup_report \n] {
@@ -144,7 +218,7 @@ foreach line [split $setup_report \n] {
         lappend kept $line
         continue
     }
-    if {[lsearch -exact $async_ports $item] >= 0} {
+    if {[lsearch -exact $async_ports $item] >= 0 || [lsearch -exact $blocked_ports $item] >= 0} {
         lappend excused $item
         continue
     }
@@ -163,7 +237,7 @@ foreach line [split $setup_report \n] {
 set problems [lsearch -all -inline -not -glob [lmap line $kept {string trim $line}] "Warning*"]
 set problems [lsearch -all -inline -not -exact $problems ""]
 if {[llength $excused]} {
-    puts "Left out, as asynchronous reset pins and their synchronizers' first stages: [join $excused {, }]"
+    puts "Left out, as asynchronous reset pins, their synchronizers' first stages and blocked clock ports: [join $excused {, }]"
 }
 set constrained_failed 0
 if {[llength $problems]} {
