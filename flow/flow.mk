@@ -193,6 +193,25 @@ flow-check-top-fails: $(TOP_RESULTS)/8_detail.odb
 	grep -E "check bumps +FAIL.*B0_1 is VDD" $(TOP_CHECK_FOLDER)/check.log
 	@echo "check_top_floorplan failed on both faults, as it should"
 
+# test_mode tree on its own, on a placed top from before the tree, and the same with a repeater
+# only every 1,000 um, whose slew must fail the tree's check
+TREE_FOLDER = $(FLOW_BUILD)/ibuf_top/test_mode_tree
+TREE_INPUT ?= $(IBUF_ROOT)/$(TREE_FOLDER)/untreed.odb
+test_mode_tree = $(TOP_ORFS) run RUN_SCRIPT=$(IBUF_ROOT)/flow/top/test_mode_tree.tcl RUN_LOG_NAME_STEM=test_mode_tree_$(1) \
+                 TREE_INPUT=$(TREE_INPUT) TREE_OUTPUT=$(IBUF_ROOT)/$(TREE_FOLDER)/$(1).odb
+.PHONY: flow-test-mode-tree-top flow-test-mode-tree-top-fails
+flow-test-mode-tree-top: $(TREE_INPUT) flow/top/test_mode_tree.tcl
+	mkdir -p $(TREE_FOLDER)
+	$(call test_mode_tree,treed) > $(TREE_FOLDER)/treed.log 2>&1 || { tail -20 $(TREE_FOLDER)/treed.log; exit 1; }
+	grep -E "^test_mode tree:|^check test_mode_tree" $(TREE_FOLDER)/treed.log
+flow-test-mode-tree-top-fails: $(TREE_INPUT) flow/top/test_mode_tree.tcl
+	mkdir -p $(TREE_FOLDER)
+	if $(call test_mode_tree,sparse) TOP_TEST_MODE_STEP=1000 > $(TREE_FOLDER)/sparse.log 2>&1; then \
+	    echo "the test_mode tree passed with a repeater every 1,000 um"; exit 1; fi
+	grep -E "^check test_mode_tree FAIL" $(TREE_FOLDER)/sparse.log
+	grep -E "^test_mode tree: .* violates its slew" $(TREE_FOLDER)/sparse.log
+	@echo "the test_mode tree failed with repeaters too far apart, as it should"
+
 .PHONY: flow-synth-slice flow-place-slice flow-timing-slice flow-views-slice flow-picture-slice flow-cells-slice
 flow-synth-slice: $(SLICE_RESULTS)/1_synth.odb
 flow-place-slice: $(SLICE_RESULTS)/8_detail.odb

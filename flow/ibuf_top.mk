@@ -50,6 +50,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 
+# test_mode tree: loads clustered within 40 um, and a repeater every 120 um, since an unbuffered
+# wire of the estimate's resistance and capacitance passes the 320 ps slew limit at about 200 um
+export TOP_TEST_MODE_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_TEST_MODE_RADIUS = 40
+export TOP_TEST_MODE_STEP = 120
+
 # Routing: M1 to M7 for signals, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -219,4 +219,6 @@ only as an estimate, gave -120 ps and -105 ps of setup slack.
 
 The own target checks, flat timing and the scan shift through both levels are recorded in
 :doc:`targets`, the mutant survivors of the frozen RTL in :doc:`mutants`, and sign-off's
-figures of each recorded run in ``signoff.csv``.
+figures of each recorded run in ``signoff.csv``. The core reset synchronizer's fix, the
+scan multicycles' assertions, flat timing's constraint check in ``shift`` and the
+``test_mode`` tree were tried on unrouted data, as recorded in :doc:`test_controls`.

@@ -12,7 +12,7 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 
 # Read the previous stage
-read_db $::env(RESULTS_DIR)/$stage_input
+read_db [file join $::env(RESULTS_DIR) $stage_input]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

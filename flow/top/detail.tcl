@@ -9,6 +9,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
 
+# Build test_mode's tree, which both leave alone
+source $::env(IBUF_ROOT)/flow/top/test_mode_tree.tcl
+
 # Legalize, then repair setup on the legal placement
 # Repair aims 30 ps past zero, because routed wires on M2 to M4 are slower than the placement estimate.
 detailed_placement
