@@ -132,5 +132,6 @@ placement parasitics:
      - 424.7
      - FAIL, two nets over the 320 ps limit
 
-The detailed placement stage with the tree in it was not run, and the tree's slew after
-routing is not known.
+The detailed placement stage, run on the same ``7_global.odb`` with the tree in it, built
+the same 14 buffers and passed the check at 155.6 ps. The tree's slew after routing is not
+known, since the top was not routed.

@@ -128,7 +128,7 @@ foreach node $order {
         error "test_mode tree: cannot find the load pins of node $node in the timing network"
     }
     set buffer [insert_buffer -buffer_cell $tree_buffer -net [lindex $parent_net $node] -load_pins $pins \
-                    -location [list $x $y] -buffer_name test_mode_tree_$node -net_name test_mode_tree_$node]
+                    -location [list $x $y] -buffer_name test_mode_tree_$node -net_name test_mode_tree_net_$node]
     set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     foreach child [lindex $tree $node 3] {
         lset parent_net $child $output
