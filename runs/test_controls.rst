@@ -92,9 +92,31 @@ shifted correctly in the zero-delay simulation, and the run failed on the assert
    ASSERTION scan_en_held: launched at 3.892 ns, changed 0.100 ns later, captured 1.112 ns later; the constraints allow 0.333 and need 9.999 ns
    FAIL: 2 multicycle assertions failed
 
-The top's bench, with ``scan_in_held``, ``shift_period`` and ``scan_en_test_mode``, was run
-only on stand-in chains, where it passed at 10 ns, failed all three timing assertions at
-1.112 ns, and failed ``scan_en_test_mode`` with ``+late_test_mode``. It needs a routed top.
+The top's bench ran on the top built for the ``test_mode`` tree below, through detailed
+placement and scan stitching, with the stitched slice. Each chain runs through the same chain
+of all eight slices and 267 or 268 top registers::
+
+   scan_shift_top: multicycles from the constraints +period_ps=1111 +input_delay_ps=333 +scan_en_cycles=9 +scan_in_cycles=9
+   chain 7: 7171 flops, 313 bits compared, 0 wrong
+   multicycles: 2 changes of scan_en, 7485 shift edges, 0 assertions failed
+   PASS: every chain shifts its pattern through, within the multicycles
+
+With the shift clock at the functional period the chains again shifted correctly, and the
+run failed on its assertions, 14,938 of them across ``scan_en_held``, ``scan_in_held`` and
+``shift_period``::
+
+   ASSERTION scan_in_held: launched at 5.004 ns, changed 0.100 ns later, captured 1.112 ns later; the constraints allow 0.333 and need 9.999 ns
+   FAIL: 14938 multicycle assertions failed
+
+With ``scan_en`` raised one cycle ahead of ``test_mode`` (``+late_test_mode``) every chain
+shifted correctly, and the run failed on ``scan_en_test_mode`` alone::
+
+   ASSERTION scan_en_test_mode: scan_en changed at 35.100 ns with test_mode 0
+   FAIL: 1 multicycle assertions failed
+
+These runs were made by hand with the scripts' own commands. The make targets
+``flow-scan-shift-fails`` and ``flow-scan-shift-top-fails`` need the final netlists and were
+not run.
 
 test_mode tree
 --------------
