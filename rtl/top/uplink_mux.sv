@@ -56,7 +56,7 @@ module uplink_mux (
     logic         error_q;
 
     // Select the slices streaming to this uplink
-    // Reset blocks the selection, so a packet is cut in the first cycle of a core reset.
+    // Reset blocks the selection, so a packet is cut in the multiplexers' first cycle of reset.
     assign select = ro_valid & (u == 1 ? ro_uplink : ~ro_uplink) & {8{reset_n}};
 
     // OR the selected read-out words

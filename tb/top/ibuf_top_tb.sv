@@ -825,9 +825,10 @@ module ibuf_top_tb;
 
   // Edges count core cycles, and a check at edge e judges cycle e-1. A pin sampled low at edge low gives a
   // synchronized reset that is low in cycles low+1 to high, where high is the edge that samples the pin high.
-  // The core logic is reset at edges low+2 to high+1, the slices one edge later, and the slices then
-  // initialize for 128 cycles. The AXI slave sees the core reset through a register of its own, so its
-  // readies are low in every AXI cycle that begins at edge low+2 or later, until initialization ends.
+  // The core logic is reset at edges low+2 to high+1, the slices and the uplink multiplexers one edge later,
+  // and the slices then initialize for 128 cycles. The AXI slave sees the core reset through a register of
+  // its own, so its readies are low in every AXI cycle that begins at edge low+2 or later, until
+  // initialization ends.
   function automatic void check_reset_rules();
     bit slices_closed;
     bit axi_closed;
@@ -845,7 +846,7 @@ module ibuf_top_tb;
       fail("up_link_ready fell other than with the synchronized core reset");
     if (core_low_edge > 0 && edge_count == core_high_edge + 3 && !up_link_ready)
       fail("up_link_ready not high two cycles after the core reset pin was sampled high");
-    if (between(edge_count, core_low_edge + 3, 2, core_high_edge) && up_valid != 2'b00)
+    if (between(edge_count, core_low_edge + 4, 3, core_high_edge) && up_valid != 2'b00)
       fail("up_valid high in core reset");
     link_was_ready = up_link_ready;
 
