@@ -16,19 +16,37 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The slice's `signoff run`
-has run whole, in both modes, and ends `SIGNOFF OPEN`: 20 checks passed and every miss
-stands in [signoff/pending](signoff/pending). The top (run top-route-3) is routed with
-14,000 detailed-routing violations left. Its whole `signoff run` was killed by the machine's
-out-of-memory handler after 20 minutes, so it has no report and no record; its finished
-checks and the rest, run alone, are in [runs/top_route.rst](runs/top_route.rst), and every
-miss is in [signoff/pending](signoff/pending). Sign-off's LVS of the top does not fit in the
-machine's 47 GB: that row starts with `tool:`, and `make flow-route-shorts-top` stands in.
-The RTL is frozen at commit ab3ebd5. The slice figures below come from that RTL and run
-slice-route-3, whose final stage ran again with the rails cut back from the macros; the
-top's from the same RTL and run top-route-3, both with the flow of the commit that adds
-this text. Every run is listed in [runs/index.rst](runs/index.rst). Figures that involve
-the SRAMs or register files rest on their typical-only views, so they are estimates.
+The design is **not signed off**. The last runs that reached GDS and sign-off are still
+those of the first full pass: slice-route-3, whose `signoff run` ends `SIGNOFF OPEN` with
+20 checks passed, and top-route-3, whose whole `signoff run` did not fit in the machine's
+memory and whose checks were run one group at a time. Their figures are in the table below
+and in [runs/top_route.rst](runs/top_route.rst), with every miss in
+[signoff/pending](signoff/pending). Sign-off's LVS of the top does not fit in the machine's
+47 GB: that row starts with `tool:`, and `make flow-route-shorts-top` stands in.
+
+Since then the RTL, the top's floorplan, both power grids and the flow have changed, each
+with its reason from those reports, and the top has been rebuilt to global routing only
+(runs top-route-4 to top-route-6, [runs/top_route_4.rst](runs/top_route_4.rst)). The
+top's configuration bus passes a register stage beside each slice, the arbiter updates its
+deficits a cycle after the choice and makes its two picks side by side, the credit counters
+and buckets take the taken length from a register, each uplink's clock gate opens on the
+words that its takes announce, and the core registers the AXI request before decoding it.
+The ports behave as before, cycle for cycle, except that a configuration access takes one
+core cycle more (three for a slice's registers) and the uplink multiplexers leave reset with
+the slices. The plan's
+revision was reviewed (findings R19 to R23 in [doc/design_review.rst](doc/design_review.rst)).
+The spine is now 75.6 um high (die 956.88 x 425.52 um), sized from the signals across its
+worst cut, and the top's global routing fell from 10,155 overflowing edges to 9 in two
+dimensions. Setup at the top still misses: the loop from a slice's offer to the arbiter and
+back through the take needs about 2,231 ps against the 2,156 of two periods (the plan's
+section on offer and take timing). A rebuild from a clean checkout reached the slice's
+detailed routing before the memory watchdog stopped it ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)),
+so `make signoff` has not run end to end.
+
+Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
+commit 90e15d2) unless the run column names a later run. Every run is listed in
+[runs/index.rst](runs/index.rst). Figures that involve the SRAMs or register files rest on
+their typical-only views, so they are estimates.
 
 <img src="runs/slice_routed.png" width="360" alt="Routed slice">
 
@@ -53,51 +71,40 @@ the SRAMs or register files rest on their typical-only views, so they are estima
 
 Open items:
 
-- The slice's detailed routing was stopped after three passes with 4,200 violations left,
-  which sign-off's LVS sees as 317 shorts. Global routing left 218 overflowing edges at
-  the pass-through strips' corners and in the middle bank channel, and each routing pass
-  took 20 to 30 minutes.
-- Slice setup misses by 85 ps at `in_ready`, from the ingress occupancy registers behind a
-  late leaf clock buffer (216 ps), and by up to 46 ps on 146 internal endpoints (the
-  descriptor fetch registers and the new registered head). Hold misses by up to 11 ps on
-  the same ingress registers, and 22 pins exceed the 320 ps slew limit by up to 29 ps.
-- The grid stages laid the M1 and M2 rails across every macro. They are now cut back
-  from the macros (`flow/scripts/trim_rails.tcl`, checked in every stage that runs it);
-  the slice's routed database was trimmed at its final stage, and the top's at global
-  routing, since neither was rebuilt from its grid stage.
-- The slice's static drop is 0.65% (VDD) and 0.71% (VSS) at the workload's 111.5 mW,
-  against its 0.4% share. Its M5 and M6 straps need to be denser over the SRAMs.
-- Sign-off's RTL check could not pair 6 RTL registers (`class_next`, `admit_queue`) with
-  16 registers that synthesis left with generic names, so 2,663 register next states and
-  66 macro inputs are not proved. The synthesized netlist passes the equivalence check.
-- The top's global routing overflows by about 10,000 edges on M2, M4 and M6, half of the
-  listed ones in the 50 um of the spine's middle where the configuration registers are held,
-  and its detailed routing was stopped after two passes with 14,000 violations. The next top
-  placement needs a wider region for those registers or a taller spine.
-- Top setup misses by up to 279 ps at the uplink arbiter's deficit clock gates, whose
-  enables start at the slices' offers (about 620 ps after the slice's clock pin) and pass
-  the whole uplink decision. Hold misses by up to 59 ps at the MAC inputs of slices 2 and
-  6, whose H-tree columns came out 40 ps later than the others after routing. No ECO stage
-  has run at either level.
-- The top's static drop is 4.0% (VDD) and 6.3% (VSS) in sign-off's ir check, against the
-  top's 2%, and 5.0 to 8.7% with the slice's own drop at each slice placement, against 3%.
-  The path from the bumps through M9 to M7 and the slices' M6 has not been analysed.
-- Top sign-off also fails on crossings (the core reset synchronizer's first stage feeds two
-  second stages, an RTL change), on every gate-level run (the slices' RTL assertions act
-  before the reset has reached the slices from a random start, and need to wait for a
-  reset), on `test_mode`'s 3.2 ns slew (unbuffered across the die) and on 130 ps of clock
-  skew at the slices' reset registers.
-- Flat timing across the hierarchy fails in every session: in `func`, setup -384 ps at SS
-  at the slices' configuration registers, fed from the top's configuration bus, and hold
-  -86 ps at SS and -83 ps at FF at the ingress registers of slices 6 and 2; in `shift`,
-  hold -46 ps ([runs/targets.rst](runs/targets.rst)).
-- `make signoff` has not run from a clean checkout to the end. Both levels were built stage
-  by stage in this checkout, and the top's routing stages ran on the placement of
-  top-route-2, which was made with slice views from the slice's clock tree.
+- Top setup: the loop from a slice's offer register through the arbiter to the take and
+  back to the slice's next decision does not fit two periods for the far slices (2,231 ps
+  against 2,156 in top-route-4's tree stage). The arbiter's parallel picks brought its
+  decision registers from -293 ps to -140 ps (top-route-5's tree stage, placement
+  estimate); the rest needs the slice's offer output and take paths shortened through the
+  slice's own budgets. The token buckets miss by up to 91 ps in the same estimate.
+- Top hold: up to -89 ps (fast) at the MAC inputs of the slices after the tree of
+  top-route-6, where hold repair stopped; the port's hold budget against the slices'
+  insertion delay has not been revisited.
+- Top routing: global routing of the new spine leaves 9 overflowing edges in two
+  dimensions, but 6,173 to 6,862 after layer assignment, nearly all on M6
+  ([runs/top_route_4_congestion.png](runs/top_route_4_congestion.png)). No top run has
+  reached detailed routing since top-route-3.
+- The slice has not been routed to a clean database; see
+  [runs/slice_close.rst](runs/slice_close.rst) for the latest attempt.
+- Power grids: both grids are now derived from the drop budget (the plan's power grid
+  section), with the bump mesh centred so that each bump feeds the same number of straps
+  of its net. The grid stage's own estimate of the top's drop fell from 20.8 (VDD) and
+  24.7 mV (VSS) to 10.8 and 12.2 mV, but sign-off's ir check has not run on either new grid,
+  and the top's VSS share may still miss its 2%.
+- The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) has run on the slice only up
+  to detailed routing, on its globally routed database ([runs/slice_eco.rst](runs/slice_eco.rst)).
+- Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
+  findings, and for flat timing's shift check, are in, but no routed top has been signed
+  off since, so their rows stay in [signoff/pending](signoff/pending)
+  ([runs/test_controls.rst](runs/test_controls.rst)).
+- `make signoff` has not run end to end. The slice's detailed routing needs about 21 GB at
+  eight threads, and the top's LVS more than the machine's 47 GB, so the whole run needs
+  the machine to itself.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
 - The slice's cell count is 1.9 times the plan's estimate and the top's 1.3 times, so
-  the block has 8 x 44,434 + 24,103 = 379,575 cells against about 202,000.
+  the block has 8 x 43,837 + 24,103 = 374,799 cells against about 202,000 (slice from the
+  synthesis with `-nordff`, top from the first full pass).
 - Mutant survivors: slice 15, 102 and 109 and top 12, 91, 104 and 107 are equivalent,
   and top 11 changes only an AXI response latency that the interface leaves free. Their
   reasons are in [runs/mutants.rst](runs/mutants.rst).
