@@ -222,6 +222,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 41,456 cells placed
      - :doc:`top_route_4`
+   * - top-route-6
+     - top, slice's tree-stage views
+     - global routing, stopped before hold repair
+     - -304.5
+     - -79,254
+     - -71.9 (before repair)
+     - 6,862 after layer assignment, 444 edges in 2D
+     - not routed
+     -
+     - :doc:`top_route_4`
    * - slice-eco-1
      - slice ECO stage, on the globally routed slice (no routed database)
      - ECO up to detailed routing

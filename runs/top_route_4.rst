@@ -1,5 +1,5 @@
-Top run top-route-4
-===================
+Top runs top-route-4 to top-route-6
+===================================
 
 This run took the top from synthesis to global routing on the revised floorplan and RTL:
 a configuration stage beside each slice, no region for the configuration registers, the
@@ -113,3 +113,67 @@ Before and after
 Not run: detailed routing, the final stage and sign-off. The flow's 8_detail to
 11_global_route stages ran from make on the worktree of this run, with the slice's views
 from its tree stage.
+
+Runs top-route-5 and top-route-6
+--------------------------------
+
+Both ran from synthesis on the same floorplan and flow, with the same slice views.
+top-route-5 added the arbiter's parallel picks, and top-route-6 the core's register of the
+AXI request. Both stopped at global routing, for the reason above.
+
+A probe of top-route-5's tree database, as for top-route-4, found the arbiter's decision
+registers at -140 ps (had_quantum, from -293), the take's path to slice 4 at -27 ps (from
+-155), the credit counters at -10 ps (from -238), the uplink gates' enables met by 132 ps
+(from -238), and the min buckets at -91 ps. The tree stage's own worst was then -235 ps at
+the clock gates of the top registers' write enables, whose path began at the AXI slave's
+request registers at the east end; top-route-6 registers the request in the core first.
+
+In top-route-6 the tree stage ended with setup -249.8 ps at slice 4's decision registers
+(free, take, held_q) and hold -88.3 ps at the slices' MAC inputs, where hold repair stopped
+after two buffers. After its repairs the top's registers were clocked 69.7 ps ahead of the
+slices' registers at the slow corner, against 3.3 ps behind before them, which costs the
+offer's path as much. Global routing's first pass left 444 overflowing edges in two
+dimensions and 6,862 after layer assignment (M6 6,174, M4 644). The map shows the edges
+along the spine's south side above slices 4 and 5 and in the dense block at x = 600 to
+700 um, with 13 bins over 100% of the free tracks (worst 120%, on M2). After setup repair
+at global routing the slow corner missed by 304.5 ps at slice 4's decision registers. The
+stage was stopped before its hold repair.
+
+.. image:: top_route_6_congestion.png
+   :width: 720
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4
+     - top-route-5
+     - top-route-6
+   * - Setup after the tree (slow, stage's report)
+     - -293.6 ps
+     - -235.5 ps
+     - -249.8 ps
+   * - Worst group after the tree
+     - arbiter decision
+     - write enables of the top registers
+     - arbiter decision, slice 4
+   * - Hold after the tree (fast)
+     - -91.6 ps
+     - -127.3 ps
+     - -88.3 ps
+   * - Global routing, 2D overflowing edges
+     - 9
+     - not run
+     - 444
+   * - Global routing, after layer assignment
+     - 6,173
+     - not run
+     - 6,862
+   * - Setup after repair at global routing (slow)
+     - -287.9 ps
+     - not run
+     - -304.5 ps
+
+The arbiter's decision moves by 100 ps or more from run to run with the placement of its
+cells against slice 4, the farthest slice, so its figures are not yet stable enough to
+judge a fix by one run.
