@@ -131,8 +131,8 @@ request registers at the east end; top-route-6 registers the request in the core
 In top-route-6 the tree stage ended with setup -249.8 ps at slice 4's decision registers
 (free, take, held_q) and hold -88.3 ps at the slices' MAC inputs, where hold repair stopped
 after two buffers. After its repairs the top's registers were clocked 69.7 ps ahead of the
-slices' registers at the slow corner, against 3.3 ps behind before them, which costs the
-offer's path as much. Global routing's first pass left 444 overflowing edges in two
+slices' registers at the slow corner, against 5.9 ps behind before them, which costs the
+offer's path as much. top-route-4 ended its tree stage the same way (68.2 ps). Global routing's first pass left 444 overflowing edges in two
 dimensions and 6,862 after layer assignment (M6 6,174, M4 644). The map shows the edges
 along the spine's south side above slices 4 and 5 and in the dense block at x = 600 to
 700 um, with 13 bins over 100% of the free tracks (worst 120%, on M2). After setup repair
@@ -150,7 +150,7 @@ stage was stopped before its hold repair.
      - top-route-5
      - top-route-6
    * - Setup after the tree (slow, stage's report)
-     - -293.6 ps
+     - -293.4 ps
      - -235.5 ps
      - -249.8 ps
    * - Worst group after the tree
@@ -158,7 +158,7 @@ stage was stopped before its hold repair.
      - write enables of the top registers
      - arbiter decision, slice 4
    * - Hold after the tree (fast)
-     - -91.6 ps
+     - -89.0 ps
      - -127.3 ps
      - -88.3 ps
    * - Global routing, 2D overflowing edges
