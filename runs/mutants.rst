@@ -68,3 +68,26 @@ The kill depends on the read-out's timing. A load of 130% instead of 140% caught
 only 28 of the 32 lists, so an RTL change that moves the read-out could make the run miss it
 without failing. The run was not simulated on the gate-level netlists, and no equivalent
 mutant was proved formally.
+
+Draw on the revised RTL
+-----------------------
+
+The revision of the top (configuration stages, the arbiter's split deficit update and
+parallel picks, registered lengths, the uplink gates' announced word counts, the core's
+register of the AXI request and the multiplexers' reset from the synchronizer's second
+stage) and the slices' assertion guard move the draw. The draw of ``make test-mutants`` on
+the revised RTL left these survivors:
+
+::
+
+   slice: 15, 102, 109 (the same mutations as above)
+   top all:     10, 14 (axi.cut, was 11), 15 (a bucket's positive reset, was 12)
+   top control: 91, 105, 108 (ingress start and enqueue && single, were 91, 104, 107)
+
+Survivor top 10 is new. It inverts bit 8 of the first register of uplink 1's announced word
+count. It is equivalent at the ports. The gate's enable also holds while the last cycle had
+a word, so from a packet's second word on the count does not decide the load, and for the
+first word any count of one or more opens the gate. A count made larger only loads zeros in
+more idle cycles. The multiplexer's RTL assertion would see the count of a packet over 255
+words cut short, but the mutant draw runs the testbench without assertions. This was worked
+out by hand and not simulated.

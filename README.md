@@ -105,9 +105,9 @@ Open items:
 - The slice's cell count is 1.9 times the plan's estimate and the top's 1.3 times, so
   the block has 8 x 43,837 + 24,103 = 374,799 cells against about 202,000 (slice from the
   synthesis with `-nordff`, top from the first full pass).
-- Mutant survivors: slice 15, 102 and 109 and top 12, 91, 104 and 107 are equivalent,
-  and top 11 changes only an AXI response latency that the interface leaves free. Their
-  reasons are in [runs/mutants.rst](runs/mutants.rst).
+- Mutant survivors on the revised RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
+  108 are equivalent, and top 14 changes only an AXI response latency that the interface
+  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Tools
 
