@@ -61,8 +61,8 @@ their typical-only views, so they are estimates.
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 44,434 synthesized, 53,673 routed with fill left out | slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 24,103 synthesized, 42,226 routed with fill left out | top-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 43,837 synthesized (revised RTL, `-nordff`); 53,673 routed with fill left out in the first pass | slice synthesis of this commit's RTL, slice-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 26,720 synthesized (revised RTL); 42,226 routed with fill left out in the first pass | top-route-6, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
@@ -102,9 +102,8 @@ Open items:
   the machine to itself.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
-- The slice's cell count is 1.9 times the plan's estimate and the top's 1.3 times, so
-  the block has 8 x 43,837 + 24,103 = 374,799 cells against about 202,000 (slice from the
-  synthesis with `-nordff`, top from the first full pass).
+- The slice's cell count is 1.9 times the plan's estimate and the top's 1.5 times, so
+  the block has 8 x 43,837 + 26,720 = 377,416 synthesized cells against about 202,000.
 - Mutant survivors on the revised RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
   108 are equivalent, and top 14 changes only an AXI response latency that the interface
   leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
