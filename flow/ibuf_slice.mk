@@ -56,6 +56,8 @@ export SLICE_SCAN_BAND = 5.4
 # Clock tree: BUFx12 only, macro clock pins 50 ps ahead of their registers at the slow corner,
 # gated branches within 15 ps of the free registers' mean, 10 ps of hold margin
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Clock sinks beyond 50 um of their fan-out buffer get a buffer of their own
+export SLICE_CLOCK_FAR_SINK = 50
 export SLICE_MACRO_CLOCK_LEAD = 50
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_GATE_BALANCE_TOLERANCE = 15

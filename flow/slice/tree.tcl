@@ -24,6 +24,68 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give the far sinks of each fan-out net a buffer of their own, at their centre
+# The tree builder legalizes some fan-out buffers into the bank channels, and one of them drove ten
+# leaves in the south band 120 um away (the ingress registers' clock came 216 ps late, at 419 ps of
+# slew). A buffer near the far sinks leaves the long wire with one load.
+set clock_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
+set far_limit [expr {$::env(SLICE_CLOCK_FAR_SINK) * $dbu}]
+set far_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 3 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            lappend far $sink
+        }
+    }
+    if {[llength $far]} {
+        lappend far_nets [list $net $far]
+    }
+}
+set index 0
+foreach entry $far_nets {
+    lassign $entry net far
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign [$sink getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    set buffer [odb::dbInst_create $block $clock_master "clock_far_buffer_$index"]
+    set far_net [odb::dbNet_create $block "clock_far_$index"]
+    $far_net setSigType CLOCK
+    foreach sink $far {
+        $sink disconnect
+        $sink connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "  %-50s %d of its sinks beyond %s um, buffer at %.1f %.1f" [$net getName] [llength $far] \
+        $::env(SLICE_CLOCK_FAR_SINK) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+}
+puts "Added $index buffers for far clock sinks"
+global_connect
+estimate_parasitics -placement
+
 # Use the slow corner's late clock arrivals, where the leads and skew cost setup
 proc late_arrival {pin} {
     get_property $pin arrival_max_rise
@@ -157,7 +219,6 @@ proc nearest_net {target x y} {
 }
 
 # Give each macro clock pin a buffer of its own at the pin, fed from the tree
-set clock_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
 set macro_buffers {}
 set index 0
 foreach iterm $macro_pins {
