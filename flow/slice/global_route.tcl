@@ -7,14 +7,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Route on M2 to M6, clocks from M4
 source $::env(FASTROUTE_TCL)
-# Take the platform's adjustment off M4 and M6, which carry the channels' and the band's horizontal routes
+# Take the platform's adjustment off M4 to M6, the layers that cross the macros
+# Over the SRAMs and register files M5 is the only vertical layer and M6 the only horizontal one,
+# and M4 carries the channels' and the south band's horizontal routes. M5 is 14% used.
 set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M6 0
-# Leave the last overflow to the detailed router
-# About 800 edges stay over capacity at the pass-through strips' south corners and in the middle
-# bank channel after 50 extra iterations, against 28% usage over the whole slice.
+
+# Route, and stop on any overflow, so that detailed routing starts from a clean global route
 pin_access
-global_route -congestion_iterations $::env(SLICE_CONGESTION_ITERATIONS) -allow_congestion \
+global_route -congestion_iterations $::env(SLICE_CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(REPORTS_DIR)/11_congestion.rpt -verbose
 
 # Time on the routes, with budgets from the routed tree
@@ -35,7 +37,7 @@ report_corners "At global routing"
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_design.rpt
 
 # Repair setup if asked, then hold, then reroute what moved
 estimate_parasitics -global_routing
@@ -54,7 +56,7 @@ puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
 
 # Check antennas on the guides
 # The kit has no antenna rules and no diode cell, and repair_antennas drops the routes when it finds none.

@@ -53,18 +53,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Give each pass-through bit one height on both edges, on every M4 track of the south band
+# Give each pass-through bit one height on both edges, spread over the whole south band on M4
 # The SRAMs block M1 to M4, so a bus at the band's height can cross them on M6 alone, and that
-# overflowed global routing over the inner macro pairs.
+# overflowed global routing over the inner macro pairs. Pins on every track of a 24.6 um span then
+# put five or six registers in each strip row, and their port and hold buffers were pushed to the
+# strips' corners, where global routing overflowed. About two pins in three tracks leave room beside them.
 set pass_in [concat pt_in_valid [bus pt_in_data 512]]
-set pitch $track_pitch
-set span [expr {([llength $pass_in] - 1) * $pitch}]
-set south_top [expr {$band_bottom - $::env(MACRO_ROWS_HALO_Y)}]
-set first [on_track [expr {([$core yMin] / double($dbu) + $south_top - $span) / 2}]]
-puts [format "Pass-through pins from %.3f to %.3f um" $first [expr {$first + $span}]]
+set south_bottom [expr {[$core yMin] / double($dbu) + 0.25}]
+set south_top [expr {$band_bottom - $::env(MACRO_ROWS_HALO_Y) - 0.25}]
+set step [expr {($south_top - $south_bottom) / ([llength $pass_in] - 1)}]
+if {$step <= $track_pitch} {
+    error [format "the pass-through pins would stand %.3f um apart and share M4 tracks" $step]
+}
+puts [format "Pass-through pins from %.3f to %.3f um, %.3f um apart" $south_bottom $south_top $step]
 set index 0
 foreach name $pass_in {
-    set y [expr {$first + $index * $pitch}]
+    set y [on_track [expr {$south_bottom + $index * $step}]]
     set partner [string map {pt_in pt_out} $name]
     place_pin -pin_name $name -layer M4 -location [list [expr {$pin_depth / 2}] $y] \
         -pin_size [list $pin_depth 0.024] -force_to_die_boundary
@@ -75,19 +79,33 @@ foreach name $pass_in {
 
 # Put the ingress on the south edge, controls between the data halves
 # The reset pin gates in_ready directly, so in_ready takes the middle of the south edge and
-# rst_n the middle of the north edge, next to the clock, to keep that feed-through short.
+# rst_n sits next to the clock near the middle of the north edge, to keep that feed-through short.
 set ingress_control [concat in_valid in_sop in_eop [bus in_length 14] [bus in_port 3] [bus in_class 3]]
 set south [concat [bus in_data 128] $ingress_control [lrange [bus in_data 256] 128 end]]
 spread [linsert $south [expr {[llength $south] / 2}] in_ready] south
 
 # Put the spine side on the north edge, read-out first from the west
-# The clock pin goes to the middle of the edge too, so the tree starts from the centre of the slice.
 set readout [concat [bus ro_data 256] ro_valid ro_sop ro_eop [bus ro_bytes 5] [bus ro_port 3] [bus ro_class 3] ro_error ro_uplink]
 set offer [concat offer_valid [bus offer_length 14] [bus offer_port 3] [bus offer_class 3] take take_uplink]
 set control [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
 set config [concat cfg_valid cfg_write [bus cfg_addr 12] [bus cfg_wdata 32] cfg_ack cfg_error [bus cfg_rdata 32]]
 set north [concat $readout $offer $control $config]
-spread [linsert $north [expr {[llength $north] / 2}] core_clk rst_n] north
+
+# Put the clock and reset pins just east of the class table, near the middle of the edge
+# The class table sits below the middle of the edge and blocks M1 to M4. Global routing found no
+# vertical room over it below a clock pin in the middle, and overflowed on core_clk there.
+set table_right 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set table_right [expr {double([[$inst getBBox] xMax]) / $dbu}]
+    }
+}
+set clock_x [expr {$table_right + $::env(MACRO_ROWS_HALO_X) + 2.0}]
+set north_step [expr {($core_right - $core_left) / ([llength $north] + 2)}]
+set clock_index [expr {int(ceil(($clock_x - $core_left) / $north_step - 0.5))}]
+spread [linsert $north $clock_index core_clk rst_n] north
+puts [format "Clock pin at %.3f um, %.3f um east of the class table" \
+    [on_track [expr {$core_left + ($clock_index + 0.5) * $north_step}]] [expr {$core_left + ($clock_index + 0.5) * $north_step - $table_right}]]
 
 # Confirm that every signal port has a pin
 set missing {}

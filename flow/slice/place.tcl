@@ -17,7 +17,7 @@ proc row_at {y} {
 }
 
 # Place one register of a strip beside its pin, side by side in its row
-# Pins stand 0.048 um apart and rows 0.27 um, so five or six bits share a row.
+# Pins stand about 0.072 um apart and rows 0.27 um, so three or four bits share a row.
 proc place_beside {register pin side} {
     global block core site_width used
     set inst [sta::sta_to_db_inst $register]
