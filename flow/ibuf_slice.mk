@@ -73,9 +73,11 @@ export SLICE_ROUTE_HOLD_BUFFER_PERCENT = 1
 # Each pass takes about 12 s on the whole slice.
 export SLICE_SETUP_ITERATIONS = 20
 
-# Global routing gives up on the last overflow after 20 extra iterations
+# Global routing fails on any overflow left after 20 extra iterations
 export SLICE_CONGESTION_ITERATIONS = 20
 
-# Detailed routing stops after two passes, and what is left shows in the sign-off's routing check
-# The first pass took 20 minutes and left 20,222 violations, and the second ran at 30 minutes a pass.
-export SLICE_ROUTE_ITERATIONS = 2
+# Detailed routing runs until no violation is left, within the router's default of 64 passes
+# On a clean global route the first three passes took 28, 35 and 19 minutes on six threads and left
+# 18,085, 3,969 and 2,850 violations. The router held 20 to 23 GB from its first pass on, with four
+# threads as with six.
+export SLICE_ROUTE_ITERATIONS = 64
