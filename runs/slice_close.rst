@@ -1,7 +1,7 @@
 Slice routing and timing closure
 ================================
 
-This run (slice-close-1) built ``ibuf_slice`` again from its pins through detailed routing.
+This run (slice-close-1) built ``ibuf_slice`` again from its pins to its final database and GDS.
 Before it, the causes of the misses in the first full pass (slice-route-3) were traced on the
 databases of a build from a clean checkout. Synthesis, the floorplan, scan and macro
 placement come from that build and were not changed. Up to global routing, timing comes from
@@ -108,10 +108,23 @@ repeats slice-route-3 up to global routing.
      - 313
    * - detailed routing, violations after each pass
      - 25,344 after the first (clean checkout); 20,222, 5,101 and 4,200 in slice-route-3
-     - 18,085, 3,969, 2,850, 558, 419, 322, 246, 226, 211 and 156 after ten passes, still running
+     - 18,085, 3,969, 2,850, 558, 419, 322, 246, 226, 211, 156, 89, 16, 12, 12 and none after
+       the fifteenth pass
    * - detailed routing, peak memory
      - 21.4 GB (clean checkout, first pass)
      - 23.2 GB (second pass)
+   * - final stage, routed and extracted, slow setup (WNS, TNS)
+     - -84.4 ps, -2,661 ps (slice-route-3)
+     - -71.7 ps, -205.5 ps
+   * - final stage, hold (slow, fast)
+     - -9.6 ps, -11.1 ps (slice-route-3)
+     - 9.9 ps, -12.5 ps
+   * - cells without fill and taps, SLVT share
+     - 53,673, 12.6% (slice-route-3)
+     - 54,271, 11.7%
+   * - utilization of the core
+     - 53.2%
+     - 53%
 
 The single global-route pass, before and after the changes (``global_route
 -congestion_iterations 0 -allow_congestion``, no pin access, one thread)::
@@ -170,8 +183,10 @@ Stage run times, with four threads up to global routing and six for detailed rou
    * - global routing with repair
      - 17.5 min (42 min on the clean checkout)
    * - detailed routing
-     - pin access 4 min, then 28, 35 and 19 min for the first three passes, 9 min for the
-       fourth and 1.5 to 2.7 min for each later one
+     - 118 min: pin access 4 min, then 28, 35 and 19 min for the first three passes, 9 min
+       for the fourth and 1.5 to 2.7 min for each later one
+   * - final stage and GDS
+     - 2.2 min
 
 What failed or was not checked
 ------------------------------
@@ -182,17 +197,16 @@ What failed or was not checked
   with the pass's progress and hardly with the thread count (7.5 and 7.9 GB at 10%). The
   third attempt ran with a watchdog that would stop it if the machine's free memory fell
   below 3 GB.
-- Detailed routing had not finished when this record was written: it was in its eleventh
-  pass with 156 violations left, falling by 7 to 26% a pass. So there is no routed database
-  of this run yet, and the final stage, the GDS and sign-off have not run on it. Every
-  sign-off figure in ``signoff/pending`` is still slice-route-3's. A script in the build
-  folder runs the final stage, the GDS and ``signoff run --only
-  slack,electrical,clocks,routing`` once routing ends.
-- If the corners do not clear, the lowest pass-through pins need to start a few microns
-  higher, clear of the south edge's first ingress pins. That was not tried.
-- ``in_ready`` still misses setup by about 40 ps at global routing, from the depth of the
-  admit logic. It needs the room check registered a cycle earlier in the RTL, or a shorter
-  path to the pin.
+- The flow's extracted timing at the final stage still misses setup by 71.7 ps at
+  ``u_scheduler.selected_single`` and by up to 24 ps at six ``selected_length`` bits of the
+  registered head, and by 10 ps at two ``ro_data`` outputs. Hold misses by 12.5 ps at one
+  scan input (``u_ingress.enqueue_cell[3]``, fast corner, with ``scan_en`` free as the flow
+  leaves it). No repair ran on the routed database.
+- The strips' south corners took the router's last passes. Starting the lowest pass-through
+  pins a few microns higher, clear of the south edge's first ingress pins, was not tried.
+- ``in_ready`` missed setup by about 40 ps at global routing, from the depth of the admit
+  logic. After routing and extraction it is not among the ten worst endpoints of the final
+  stage's report, the last of which misses by 4.8 ps, so its slack there was not read.
 - The pass-through pins and the clock pin moved, so the top's floorplan, pins and clock tree
   must be built again from new slice views.
 - Global routing was judged on the present grid. The denser M5 and M6 straps over the SRAMs
