@@ -74,6 +74,8 @@ export SLICE_SCAN_BAND = 5.4
 # Clock tree: BUFx12 only, macro clock pins 50 ps ahead of their registers at the slow corner,
 # gated branches within 15 ps of the free registers' mean, 10 ps of hold margin
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Clock sinks beyond 50 um of their fan-out buffer get a buffer of their own
+export SLICE_CLOCK_FAR_SINK = 50
 export SLICE_MACRO_CLOCK_LEAD = 50
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_GATE_BALANCE_TOLERANCE = 15
@@ -89,9 +91,11 @@ export SLICE_ROUTE_HOLD_BUFFER_PERCENT = 1
 # Each pass takes about 12 s on the whole slice.
 export SLICE_SETUP_ITERATIONS = 20
 
-# Global routing gives up on the last overflow after 20 extra iterations
+# Global routing fails on any overflow left after 20 extra iterations
 export SLICE_CONGESTION_ITERATIONS = 20
 
-# Detailed routing stops after two passes, and what is left shows in the sign-off's routing check
-# The first pass took 20 minutes and left 20,222 violations, and the second ran at 30 minutes a pass.
-export SLICE_ROUTE_ITERATIONS = 2
+# Detailed routing runs until no violation is left, within the router's default of 64 passes
+# On a clean global route the first three passes took 28, 35 and 19 minutes on six threads and left
+# 18,085, 3,969 and 2,850 violations. The router held 20 to 23 GB from its first pass on, with four
+# threads as with six.
+export SLICE_ROUTE_ITERATIONS = 64
