@@ -232,6 +232,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      -
      - :doc:`top_route_4`
+   * - slice-close-1
+     - slice
+     - GDS, sign-off's slack, electrical and routing checks
+     - -71.7 (routed)
+     - -205.5 (routed)
+     - -12.5 (sign-off, FF)
+     - 0 after 5 extra iterations
+     - 0 after 15 passes
+     -
+     - :doc:`slice_close`
    * - slice-eco-1
      - slice ECO stage, on the globally routed slice (no routed database)
      - ECO up to detailed routing

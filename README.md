@@ -39,8 +39,11 @@ The spine is now 75.6 um high (die 956.88 x 425.52 um), sized from the signals a
 worst cut, and the top's global routing fell from 10,155 overflowing edges to 9 in two
 dimensions. Setup at the top still misses: the loop from a slice's offer to the arbiter and
 back through the take needs about 2,231 ps against the 2,156 of two periods (the plan's
-section on offer and take timing). A rebuild from a clean checkout reached the slice's
-detailed routing before the memory watchdog stopped it ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)),
+section on offer and take timing). The slice was rebuilt from its pins
+(slice-close-1, [runs/slice_close.rst](runs/slice_close.rst)): its global routing has no
+overflow and its detailed routing ended with no violation after 15 passes, on the power grid
+that preceded this revision's grid change. A rebuild from a clean checkout reached the
+slice's detailed routing before the memory watchdog stopped it ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)),
 so `make signoff` has not run end to end.
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -54,8 +57,8 @@ their typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -85 ps at `in_ready` and -46 ps inside (146 endpoints), after routing and extraction | slice sign-off |
-| Hold, slice | 8 ps uncertainty | -11 ps (FF) and -9 ps (SS), 5 to 11 endpoints, in both modes | slice sign-off |
+| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -72 ps on 13 endpoints (the scheduler's registered head) and -8 ps at 3 `ro_data` outputs; `in_ready` met | slice-close-1, sign-off's slack check |
+| Hold, slice | 8 ps uncertainty | -12.5 ps (FF) on 2 endpoints, a scan input of the ingress | slice-close-1, sign-off's slack check |
 | Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 | top-route-3 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
@@ -67,7 +70,7 @@ their typical-only views, so they are estimates.
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
 | Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.65% (VDD) and 0.71% (VSS) against its 0.4% share; top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
-| DRC and LVS | no class of error beyond a stock block's | slice: 599 deck markers in rules that stock blocks pass, 317 shorts, after routing stopped with 4,200 violations; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
+| DRC and LVS | no class of error beyond a stock block's | slice: no router violation and sign-off's routing check passes (slice-close-1), DRC and LVS not run on it; in slice-route-3, 599 deck markers in rules that stock blocks pass and 317 shorts; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
 
 Open items:
 
@@ -84,8 +87,11 @@ Open items:
   dimensions, but 6,173 to 6,862 after layer assignment, nearly all on M6
   ([runs/top_route_4_congestion.png](runs/top_route_4_congestion.png)). No top run has
   reached detailed routing since top-route-3.
-- The slice has not been routed to a clean database; see
-  [runs/slice_close.rst](runs/slice_close.rst) for the latest attempt.
+- The slice (slice-close-1) misses setup by 72 ps at the scheduler's registered head and
+  hold by 12.5 ps at one scan input, with no repair on the routed database yet; its clocks,
+  DRC, LVS and ir checks have not run on it. Its detailed routing needs 20 to 23 GB. It used
+  the slice grid that preceded this revision's grid change, and its pass-through and clock
+  pins moved, so the top needs new slice views.
 - Power grids: both grids are now derived from the drop budget (the plan's power grid
   section), with the bump mesh centred so that each bump feeds the same number of straps
   of its net. The grid stage's own estimate of the top's drop fell from 20.8 (VDD) and
