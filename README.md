@@ -51,9 +51,9 @@ commit 90e15d2) unless the run column names a later run. Every run is listed in
 [runs/index.rst](runs/index.rst). Figures that involve the SRAMs or register files rest on
 their typical-only views, so they are estimates.
 
-<img src="runs/slice_routed.png" width="360" alt="Routed slice">
+<img src="runs/slice_routed.png" width="360" alt="Routed slice, run slice-close-1">
 
-<img src="runs/top_routed.png" width="720" alt="Routed top, M4, M6 and M7">
+<img src="runs/top_routed.png" width="720" alt="Routed top of the first full pass (top-route-3), M4, M6 and M7">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
