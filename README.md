@@ -8,7 +8,7 @@ ports each and schedule them by two-level deficit round-robin. The top (`ibuf_to
 the spine between the two rows of slices chooses among the slices with min and max token
 buckets. It is built in ASAP7.
 
-<img src="runs/top_floorplan.png" width="480" alt="Top floorplan with the eight slices and the bump array">
+<img src="runs/top_floorplan.png" width="480" alt="Top floorplan of run top-route-6, with the eight slices and the bump array">
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
