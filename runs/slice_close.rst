@@ -200,15 +200,20 @@ slack,electrical,clocks,routing``) then ran on the final database::
    FAIL  routing      6 of 7 items passed, 336 s
            fail pending/rules/*: nothing fails under the pending row ibuf_slice:routing:rules/*: remove the row
 
-The slew and routing rule rows were removed from ``signoff/pending``, and the slack rows
-now carry these figures. ``in_ready`` meets its budget.
+The clocks check passed every item (port skew and clock slew included) after 804 s::
+
+   FAIL  clocks       10 of 12 items passed, 804 s
+           fail pending/port_skew/*: nothing fails under the pending row ibuf_slice:clocks:port_skew/*: remove the row
+           fail pending/slew/*: nothing fails under the pending row ibuf_slice:clocks:slew/*: remove the row
+
+The slew, routing rule, port skew and clock slew rows were removed from ``signoff/pending``,
+and the slack rows now carry these figures. ``in_ready`` meets its budget.
 
 What failed or was not checked
 ------------------------------
 
-- The clocks check had not ended when this record was written, so the port skew and clock
-  slew rows in ``signoff/pending`` still carry slice-route-3's figures. DRC, LVS and the
-  whole sign-off run were not run on this database.
+- DRC, LVS and the whole sign-off run were not run on this database, so the LVS shorts and
+  DRC rows in ``signoff/pending`` still carry slice-route-3's figures.
 
 - Detailed routing needs 20 to 23 GB, over the 14 GB that a run should keep to. Two
   attempts under the limit, with six and with four threads and with glibc's arena count
