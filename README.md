@@ -88,8 +88,9 @@ Open items:
   ([runs/top_route_4_congestion.png](runs/top_route_4_congestion.png)). No top run has
   reached detailed routing since top-route-3.
 - The slice (slice-close-1) misses setup by 72 ps at the scheduler's registered head and
-  hold by 12.5 ps at one scan input, with no repair on the routed database yet; its clocks,
-  DRC, LVS and ir checks have not run on it. Its detailed routing needs 20 to 23 GB. It used
+  hold by 12.5 ps at one scan input, with no repair on the routed database yet; its
+  clocks, electrical and routing checks pass, and its DRC, LVS and ir checks have not run
+  on it. Its detailed routing needs 20 to 23 GB. It used
   the slice grid that preceded this revision's grid change, and its pass-through and clock
   pins moved, so the top needs new slice views.
 - Power grids: both grids are now derived from the drop budget (the plan's power grid
