@@ -234,3 +234,17 @@ What failed or was not checked
   must be built again from new slice views.
 - Global routing was judged on the present grid. The denser M5 and M6 straps over the SRAMs
   that the drop calls for take vertical room on the only layer that crosses them.
+
+Later checks
+------------
+
+Sign-off's LVS and ir checks then ran on the same final database (``signoff run --only
+clocks,lvs,ir``). LVS passed every item but the stale pending row of slice-route-3's shorts,
+which was removed. The ir check read 0.80% (VDD) and 0.78% (VSS) against 0.4%, worst at the
+macros' clock buffers beside the register files at the top of the north band::
+
+   fail drop/VSS: 0.77786 % (at most 0.4), 5.45 mV at macro_clock_buffer_3 (195.318, 161.19)
+   fail drop/VDD: 0.79557 % (at most 0.4), 5.57 mV at macro_clock_buffer_9 (30.402, 161.46)
+
+This database has the slice grid that preceded the grid derived from the drop budget, so
+the figure is that grid's. DRC was not run.

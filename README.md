@@ -69,8 +69,8 @@ their typical-only views, so they are estimates.
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
-| Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.65% (VDD) and 0.71% (VSS) against its 0.4% share; top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
-| DRC and LVS | no class of error beyond a stock block's | slice: no router violation and sign-off's routing check passes (slice-close-1), DRC and LVS not run on it; in slice-route-3, 599 deck markers in rules that stock blocks pass and 317 shorts; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
+| Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.80% (VDD) and 0.78% (VSS) against its 0.4% share in slice-close-1 (0.65% and 0.71% in slice-route-3); top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
+| DRC and LVS | no class of error beyond a stock block's | slice: no router violation, sign-off's routing and LVS checks pass (slice-close-1), DRC not run on it; in slice-route-3, 599 deck markers in rules that stock blocks pass and 317 shorts; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
 
 Open items:
 
@@ -88,9 +88,9 @@ Open items:
   ([runs/top_route_4_congestion.png](runs/top_route_4_congestion.png)). No top run has
   reached detailed routing since top-route-3.
 - The slice (slice-close-1) misses setup by 72 ps at the scheduler's registered head and
-  hold by 12.5 ps at one scan input, with no repair on the routed database yet; its
-  clocks, electrical and routing checks pass, and its DRC, LVS and ir checks have not run
-  on it. Its detailed routing needs 20 to 23 GB. It used
+  hold by 12.5 ps at one scan input, with no repair on the routed database yet. Its clocks,
+  electrical, routing and LVS checks pass; its ir check reads 0.80% (VDD) and 0.78% (VSS)
+  against 0.4% on the grid that preceded this revision's grid; DRC has not run on it. Its detailed routing needs 20 to 23 GB. It used
   the slice grid that preceded this revision's grid change, and its pass-through and clock
   pins moved, so the top needs new slice views.
 - Power grids: both grids are now derived from the drop budget (the plan's power grid
