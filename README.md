@@ -129,7 +129,8 @@ make test
 
 runs the lock comparison, the design rules and testbenches of both levels under
 `signoff`, the same testbenches with the RTL's assertions on (and once on a scheduler with
-a wrong registered head, which must fail), the mutant draws and line and branch coverage of
+a wrong registered head and once on an uplink multiplexer that announces too few words,
+each of which must fail), the mutant draws and line and branch coverage of
 both levels (the slice at 100% and 99.0%, the top at 100% and 98.7%, against 90%), the model
 comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
@@ -152,6 +153,9 @@ once on a bad input and must fail there. CI runs the same command.
 | `make flow-final-top` | the top through scan, clock tree, routing and the ECO to its GDS |
 | `make flow-scan-shift`, `make flow-scan-shift-top` | a shift through every chain of the final netlists, each with a `-fails` run on swapped outputs |
 | `make flow-targets` | utilization, channel widths, SLVT share and the drop at each slice placement, with `flow-targets-fails` |
+| `make flow-spine-cuts-top` | the nets across each cut of the placed top's spine against 60% of its tracks, with `flow-spine-cuts-top-fails` |
+| `make flow-congestion-top`, `make flow-congestion-slice` | a map of global routing's use of each layer's free tracks, as a PNG |
+| `make flow-test-mode-tree-top` | `test_mode`'s buffer tree on a placed top, with `flow-test-mode-tree-top-fails` |
 | `make flow-flat-timing` | flat timing of both levels from sign-off's netlists and parasitics, in both modes and at both corners |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the own scripts |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels in `build/views` |
