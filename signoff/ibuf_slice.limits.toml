@@ -47,3 +47,9 @@ min = 0.99
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: 54% utilization of the cell, tap and macro area (19,877 um2),
+# within one point, with the die's ring
+[[goal]]
+figure = "die_area_um2"
+max = 38600
