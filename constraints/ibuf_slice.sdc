@@ -61,9 +61,12 @@ set_output_delay {*}$outside -max 500 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # Offer and take, to and from the uplink arbiter
-set_output_delay {*}$outside -max 830 [outputs offer_*]
+# They close a loop of two cycles through the arbiter (plan, "Offer and take timing"), so the
+# slice's two shares are kept short: the offer within 198 ps of the clock and the take's own
+# path within 395 ps with its setup.
+set_output_delay {*}$outside -max 880 [outputs offer_*]
 set_output_delay {*}$outside -min 0 [outputs offer_*]
-set_input_delay {*}$outside -max 400 [get_ports {take take_uplink}]
+set_input_delay {*}$outside -max 650 [get_ports {take take_uplink}]
 set_input_delay {*}$outside -min 0 [get_ports {take take_uplink}]
 
 # Read-out, into the uplink multiplexer ahead of its output register

@@ -103,8 +103,9 @@ module scheduler #(
   logic        idle;
   logic        normal_read;
   logic        fast_read;
-  logic        search;
   logic        pipeline_read;
+  logic        normal_read_if_room;
+  logic        fast_read_if_room;
   logic [QBITS-1:0] read_queue;
   logic [QBITS-1:0] decision_queue;
   logic [QUEUES-1:0] select;
@@ -160,6 +161,9 @@ module scheduler #(
   logic        class_advance;
   logic        port_move;
   logic        go_idle;
+  logic        active_next [2];
+  logic [2:0]  port_pointer_next [2];
+  logic [2:0]  class_pointer_next [2][8];
   logic        send_if_cover;
   logic        send_if_short;
   logic [15:0] deficit_if_cover;
@@ -210,11 +214,14 @@ module scheduler #(
 
   // Choose what reads the class table
   // The decision register must be free by the compute cycle: empty now, or moving to the offer now.
+  // Room follows the arbiter's take, which arrives late in the cycle, so the reads are prepared without
+  // it and room gates them last.
   assign room = !offer_valid | offer_taken;
   assign idle = ready & !active & !compute;
-  assign normal_read = active & !compute & room & queue_head_valid[current_queue];
-  assign fast_read = idle & room & arrival_valid;
-  assign search = idle & !fast_read & (|port_backlog);
+  assign normal_read_if_room = active & !compute & queue_head_valid[current_queue];
+  assign fast_read_if_room = idle & arrival_valid;
+  assign normal_read = room & normal_read_if_room;
+  assign fast_read = room & fast_read_if_room;
   assign pipeline_read = normal_read | fast_read;
   assign read_queue = active ? current_queue : arrival_queue;
 
@@ -370,6 +377,46 @@ module scheduler #(
   assign dequeue_possible = compute;
   assign dequeue_queue = decision_queue;
 
+  // Prepare the pointers' next values for both outcomes of the room check, which selects last
+  // Room follows the arbiter's take, the latest input of the cycle (plan, "Offer and take timing").
+  // A fast read needs room; a search starts only when no fast read does.
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic fast;
+      logic find;
+      fast = outcome == 1 && fast_read_if_room;
+      find = idle && !fast && (|port_backlog);
+
+      if (find)
+        active_next[outcome] = 1'b1;
+      else if (compute)
+        active_next[outcome] = !go_idle;
+      else
+        active_next[outcome] = active;
+
+      if (fast)
+        port_pointer_next[outcome] = arrival_port;
+      else if (find)
+        port_pointer_next[outcome] = search_port;
+      else if (port_move)
+        port_pointer_next[outcome] = port_next_pick;
+      else
+        port_pointer_next[outcome] = port_pointer;
+
+      for (int port = 0; port < 8; port++) begin
+        class_pointer_next[outcome][port] = class_pointer[port];
+        if (fast && arrival_port == 3'(port))
+          class_pointer_next[outcome][port] = arrival_class;
+        if (find && search_port == 3'(port))
+          class_pointer_next[outcome][port] = entry_class[port];
+        if (class_advance && port_pointer == 3'(port))
+          class_pointer_next[outcome][port] = class_next;
+        if (port_move && port_next_pick == 3'(port))
+          class_pointer_next[outcome][port] = port_next_class;
+      end
+    end
+  end
+
   // Move the pointers
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -381,17 +428,8 @@ module scheduler #(
         class_pointer[port] <= 3'd0;
     end
     else begin
-      if (search)
-        active <= 1'b1;
-      else if (compute)
-        active <= !go_idle;
-
-      if (fast_read)
-        port_pointer <= arrival_port;
-      else if (search)
-        port_pointer <= search_port;
-      else if (port_move)
-        port_pointer <= port_next_pick;
+      active <= active_next[room];
+      port_pointer <= port_pointer_next[room];
 
       if (decided && !class_end)
         port_visit <= send & !last_class;
@@ -399,14 +437,8 @@ module scheduler #(
       if (decided)
         class_visit[port_pointer] <= (send & !selected_single) | port_end;
 
-      if (fast_read)
-        class_pointer[arrival_port] <= arrival_class;
-      if (search)
-        class_pointer[search_port] <= entry_class[search_port];
-      if (class_advance)
-        class_pointer[port_pointer] <= class_next;
-      if (port_move)
-        class_pointer[port_next_pick] <= port_next_class;
+      for (int port = 0; port < 8; port++)
+        class_pointer[port] <= class_pointer_next[room][port];
     end
   end
 
