@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 all: test
 
 -include flow/flow.mk
+-include flow/reports.mk
 include tests/assertions.mk
 
 # Compare the sign-off limits with the locked ones
