@@ -323,7 +323,7 @@ def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
     return lines + [""]
 
 
