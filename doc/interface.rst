@@ -136,7 +136,7 @@ of the egress bus crosses slices 0 to 3 and row 1 crosses slices 4 to 7, each in
      - in, out
      - Egress buses, west edge in and east edge out.
    * - ``s_axi_*``
-     - 
+     - in, out
      - AXI4-Lite slave on ``axi_clk``, 16-bit addresses and 32-bit data.
 
 The AXI4-Lite port has the usual signals: ``awvalid``, ``awready``, ``awaddr[15:0]``,
@@ -232,7 +232,10 @@ and is not given another packet meanwhile.
 
 The fabric must have at least 288 words of buffer on each uplink plus its credit round
 trip, and return all of it as credits after each core reset. It must send no credit
-before it has sampled ``up_link_ready`` high. ``up_link_ready`` is low from the cycle
+before it has sampled ``up_link_ready`` high: a pulse counts only in a cycle in which
+``up_link_ready`` is high. Each counter is 12 bits wide and does not saturate, so the
+credit that the fabric returns and has not yet seen used must never exceed 4,095 words
+on an uplink. ``up_link_ready`` is low from the cycle
 after ``core_rst_n`` is sampled low, and rises two cycles after it is sampled high, in
 the first cycle in which the credit counters count.
 
@@ -265,7 +268,9 @@ to a read-only register or a value outside a register's range. A request with
 
 The AXI4-Lite slave serves one access at a time. It accepts a write when both ``AW`` and
 ``W`` have been transferred, in either order, and answers on ``B``; a read is answered on
-``R``. A refused access answers ``SLVERR`` (``2'b10``), a good one ``OKAY``. A write with
+``R``. Each of ``awready``, ``wready`` and ``arready`` stays low from its handshake until
+the response of that access has been taken, so at most one write and one read wait at a
+time. When the slave becomes free with both waiting, the write goes first. A refused access answers ``SLVERR`` (``2'b10``), a good one ``OKAY``. A write with
 ``wstrb`` other than ``4'b1111`` is refused. ``awprot`` and ``arprot`` are ignored. A
 register write is applied in the core domain in one cycle, after both handshakes, so it
 takes effect entirely or not at all.
@@ -432,30 +437,65 @@ accepts nothing until no access is outstanding in the core domain.
 Requests that meet
 ------------------
 
+Where two requests can meet on one register, table or port, the outcome is as below. A
+row that says the order is free leaves it to the implementation, and a testbench must
+accept either outcome.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Requests in one cycle
+   * - Requests
      - Outcome
-   * - A quantum write and a deficit update on one entry of the class table
-     - Both take effect. The entry holds them in separate fields, each written with its
-       own mask. A visit whose compute cycle follows the write's acknowledgement uses
-       the new quantum, even when the entry was read before it.
-   * - A read and a write on one bank of the cell buffer
-     - The read goes first; the write waits in the write buffer. Neither is seen at
-       the ports: ``in_ready`` stays high and the read-out has no gap.
-   * - Several clients of one descriptor table port
-     - Arbitrated per cycle. Allocation never waits, and the read-out has no gap.
+   * - An AXI write and an AXI read waiting together, to one register or two
+     - The write goes first, and the read starts once the core has lowered the write's
+       acknowledge. A read of the register just written returns the new value, or the
+       old one if the write was refused. A write counts as waiting only once both ``AW``
+       and ``W`` have been transferred, so a read that waits while the write still lacks
+       one of them goes first.
+   * - A ``SLICE_QUANTUM`` write and the deficit update of that slice in one cycle
+     - The update uses the old quantum, and every later update the new one. The write
+       leaves the deficit as it is.
+   * - A rate or burst write and its token bucket's update
+     - The bucket uses the new value from the cycle after the write. A bucket that holds
+       more than a new, smaller burst is cut to that burst in that cycle. The write adds
+       no tokens.
+   * - An ``UPLINK_CREDITS`` read and a credit return or packet start
+     - The read returns the counter as it stood at the start of the cycle in which the
+       core decodes the request. A return or start in that cycle is not included.
    * - A credit return and a packet start on one uplink
      - Both count. The start is judged against the credits before the return.
-   * - Two or more slices offering
-     - The uplink arbiter takes at most one packet per cycle, by the rules of the plan.
+   * - Two or more slices offering, for one uplink or for both
+     - The arbiter raises ``take`` for at most one slice in a cycle, over both uplinks, by
+       the rules of the plan. The release of a packet held for its credits goes before any
+       new choice in its cycle. When both uplinks release in one cycle, uplink 0 goes
+       first and uplink 1 in the next cycle.
+   * - A ``CLASS_QUANTUM`` write and the scheduler's use of the class table
+     - The table's write port belongs to the deficit update in the second cycle of each
+       decision, so the configuration write waits for another cycle, at most one. If the
+       scheduler reads the same entry in the cycle of the write, the decision takes the
+       new quantum from the write. Both the quantum and the deficit of the entry take
+       effect, since each is written with its own mask, and every decision after the
+       write's acknowledgement uses the new quantum.
+   * - A ``CLASS_QUANTUM`` read and the scheduler's read of the class table
+     - The scheduler reads first. The configuration read takes the next cycle without a
+       decision read, at most one cycle later, since decisions read at most every other
+       cycle.
+   * - A ``PORT_QUANTUM`` write and a decision of that port in one cycle
+     - The decision uses the old quantum, and every later decision the new one.
+   * - A read of a counter, ``QUEUE_CELLS`` or ``FREE_CELLS`` while it changes
+     - The read returns the value that the register holds in the cycle before
+       ``cfg_ack``. A change in that cycle or later is not included.
+   * - A threshold write and an SOP word for that queue
+     - Admission may use either threshold. The order is free.
    * - An arrival and a departure on one queue
      - Both take effect. If the departure empties the queue, whether the queue keeps
        its deficit is free.
-   * - A threshold write and an SOP word for that queue
-     - Admission may use either threshold.
+   * - A read and a write on one bank of the cell buffer
+     - The read goes first, and the write waits in the write buffer. Neither is seen at
+       the ports: ``in_ready`` stays high and the read-out has no gap.
+   * - Several clients of one descriptor table port
+     - Arbitrated per cycle. Allocation never waits, and the read-out has no gap.
    * - A configuration request and initialization after a reset
      - The request waits until initialization ends.
    * - An access in the first cycle after a reset
