@@ -36,11 +36,11 @@ read-out, offer and configuration pins.
    * - Slice positions
      - *release run*
    * - Channel between slices in a row
-     - 10.8 um (``TOP_CHANNEL``), with the slice pitch rounded up to 0.432 um. The
-       specification allows 12 um at most.
+     - 10.8 um (``TOP_CHANNEL``), widened by the slice pitch's rounding up to 0.432 um
+       (11.0 um in top-route-3). The specification allows 12 um at most.
    * - Spine
-     - at least 76 um high (``TOP_SPINE_MIN``). Runs top-route-4 to top-route-6 gave 75.6 um
-       between the slice outlines.
+     - 76 um at least in the floorplan (``TOP_SPINE_MIN``). The slices' steps onto the track
+       grid left 75.6 um between their outlines in runs top-route-4 to top-route-6.
 
 The floorplan stage sizes the die from the slice's abstract. The core is three slice pitches
 plus one slice wide, with 8.64 um at each end (``TOP_END_BAND``), and two slices plus the
