@@ -64,3 +64,8 @@ reason = "The slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of eac
 what = "unread_input"
 names = ["s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]"]
 reason = "The slave ignores the AXI protection attributes, as the interface specification states."
+
+# Bump feed points, written by the grid stage
+[[rebuilt]]
+committed = "signoff/ibuf_top.bumps.toml"
+built = "build/flow/results/asap7/ibuf_top/base/bump_sources.toml"
