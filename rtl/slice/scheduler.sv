@@ -143,6 +143,9 @@ module scheduler #(
   logic [15:0] class_sum;
   logic [15:0] class_sum_left;
   logic        class_cover;
+  logic [2:0]  read_port;
+  logic [15:0] held_port_deficit;
+  logic [15:0] held_port_quantum;
   logic [15:0] port_deficit_current;
   logic [15:0] port_quantum_current;
   logic [16:0] port_shortfall;
@@ -296,6 +299,19 @@ module scheduler #(
     head_present <= upcoming_nonempty[read_queue] & upcoming_head_valid[read_queue];
   end
 
+  // Register the read port's deficit and quantum for the compute cycle
+  // Neither changes between the read and the compute, except a quantum written in the read
+  // cycle, which is taken from the write. This keeps the eight-way select off the compute path.
+  assign read_port = active ? port_pointer : arrival_port;
+
+  always_ff @(posedge clock) begin
+    held_port_deficit <= port_deficit[read_port];
+    if (port_access && quantum_write && quantum_index[2:0] == read_port)
+      held_port_quantum <= quantum_wdata;
+    else
+      held_port_quantum <= port_quantum[read_port];
+  end
+
   // Select the head of the decided queue from the queue state, for the check below
   always_comb begin
     for (int bit_index = 0; bit_index < 14; bit_index++) begin
@@ -325,8 +341,8 @@ module scheduler #(
   assign class_sum_left = class_deficit + class_quantum - length;
 
   // Compare the port deficit
-  assign port_deficit_current = port_deficit[port_pointer];
-  assign port_quantum_current = port_quantum[port_pointer];
+  assign port_deficit_current = held_port_deficit;
+  assign port_quantum_current = held_port_quantum;
   assign port_shortfall = {1'b0, port_deficit_current} - {1'b0, length};
   assign port_cover = !port_shortfall[16];
   assign port_sum_left = port_deficit_current + port_quantum_current - length;
@@ -534,6 +550,8 @@ module scheduler #(
       assert (!(compute && (head_present != live_present || (live_present
                 && (selected_length != live_length || selected_cell != live_cell || selected_single != live_single)))))
         else $error("registered head differs from the queue state in a compute cycle");
+      assert (!(compute && (held_port_deficit != port_deficit[port_pointer] || held_port_quantum != port_quantum[port_pointer])))
+        else $error("registered port deficit or quantum differs from the port's registers in a compute cycle");
     end
   end
 
