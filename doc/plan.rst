@@ -716,8 +716,9 @@ the traffic, its visits follow one another without a lost decision, so the slice
 packet every two cycles.
 
 Pipeline. A decision takes exactly two cycles. In the first, the regfile entry of the
-current queue is read, and the head length, the round-robin picks and the backlog flags
-are registered. The head is taken as the queue will hold it after that edge, so a packet
+current queue is read, and the head length, the port's deficit and quantum, the
+round-robin picks and the backlog flags are registered. A port quantum written in that
+cycle is registered from the write. The head is taken as the queue will hold it after that edge, so a packet
 enqueued or a link that lands in the same cycle is seen, and no dequeue can fall in a read
 cycle. In the second, the regfile output is compared and updated against *L*,
 the next class and port are chosen, and the deficit is written back with ``wmask_in``
@@ -866,6 +867,15 @@ Run top-route-4 shows that no split of the loop between its two cycles closes it
 loop itself must shrink by at least 75 ps, and by more to leave margin for routing. The
 parallel picks of the arbiter shorten the decision. The slice's offer output path and its
 take path are the other terms that the slice's own constraints set.
+
+In the slice the take decides whether the decision register has room, and so whether the
+class table is read and where the pointers go. The scheduler prepares the pointers' next
+values for both outcomes and lets the room check select at the registers, so the take no
+longer passes through the pointer logic. The slice's constraints then hold the offer to
+198 ps after the clock and the take's own path to 395 ps with its setup. On the placed
+slice of run slice-close-2 the take path met that budget with 2.8 ps to spare at the class
+table's read address (608 ps in slice-close-1 against 395 now), and the offer output took
+185 ps.
 
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
