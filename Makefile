@@ -4,11 +4,12 @@ SHELL := /bin/bash
 LEVELS := ibuf_slice ibuf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help signoff views
+.PHONY: all test test-function test-mutants test-coverage test-model test-fourstate test-early lock help signoff
 
 all: test
 
 -include flow/flow.mk
+include flow/views.mk
 include tests/assertions.mk
 
 # Compare the sign-off limits with the locked ones
@@ -74,18 +75,3 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-scripts
-
-# Collect the hand-off views of both levels
-HANDOFF = build/views
-views: $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)/ibuf_slice $(HANDOFF)/ibuf_top
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/ibuf_slice/ibuf_slice.gds
-	cp $(SLICE_FINAL_VIEWS) $(HANDOFF)/ibuf_slice/
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/ibuf_slice/ibuf_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/ibuf_slice/ibuf_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/ibuf_slice/ibuf_slice.sdc
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/ibuf_top/ibuf_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ibuf_top/ibuf_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ibuf_top/ibuf_top.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/ibuf_top/ibuf_top.sdc
-	@ls -l $(HANDOFF)/*

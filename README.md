@@ -158,4 +158,4 @@ once on a bad input and must fail there. CI runs the same command.
 | `make flow-test-mode-tree-top` | `test_mode`'s buffer tree on a placed top, with `flow-test-mode-tree-top-fails` |
 | `make flow-flat-timing` | flat timing of both levels from sign-off's netlists and parasitics, in both modes and at both corners |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the own scripts |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels in `build/views` |
+| `make views` | the hand-off views of both levels in `build/views`: GDS (the top's with its slices), abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, and SDC for the func and shift modes, each read back by the tool that uses it, with `views-fails`; `views-top-tree` writes the top's from its clock tree database, before the top is routed |
