@@ -122,7 +122,7 @@ views-fails: $(SLICE_HANDOFF_FILES) $(VIEWS_SCRIPTS) flow/views/stand_in_top.py
 	cp $(SLICE_HANDOFF)/ibuf_slice.v $(VIEWS_FAULTS)/sdc/
 	$(call views_expect_failure,$(call views_check_netlist,$(SLICE_ORFS),$(VIEWS_FAULTS)/sdc,slow,func,core_clk,0),sdc,check sdc_clocks +FAIL.*1 missing: core_clk)
 	head -c $$(($$(stat -c %s $(SLICE_HANDOFF)/ibuf_slice.gds) / 2)) $(SLICE_HANDOFF)/ibuf_slice.gds > $(VIEWS_FAULTS)/ibuf_slice.gds
-	$(call views_expect_failure,$(PYTHON_EXE) flow/views/check_gds.py --gds $(VIEWS_FAULTS)/ibuf_slice.gds --top ibuf_slice,gds,RuntimeError)
+	$(call views_expect_failure,$(PYTHON_EXE) flow/views/check_gds.py --gds $(VIEWS_FAULTS)/ibuf_slice.gds --top ibuf_slice,gds,check read +FAIL.*end-of-file)
 	$(views_stand_in) --out $(VIEWS_FAULTS)/stand_in.gds
 	$(views_check_stand_in) --gds $(VIEWS_FAULTS)/stand_in.gds
 	$(views_stand_in) --empty-block --out $(VIEWS_FAULTS)/stand_in_empty.gds

@@ -31,7 +31,11 @@ def main():
 
     print(f"Reading back {args.gds} in KLayout {kdb.__version__}")
     layout = kdb.Layout()
-    layout.read(args.gds)
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        verdict("read", False, str(error))
+        return 1
     failures = 0
 
     # Find the top cell
@@ -39,7 +43,7 @@ def main():
     failures += verdict("top_cell", tops == [args.top], f"top cells {', '.join(tops) or 'none'}, expected {args.top}")
     top = layout.cell(args.top)
     if top is None:
-        print("1 or more read-back checks failed")
+        print("The top cell is missing, so nothing more is read back")
         return 1
 
     # Count each block's placements in the top
@@ -63,7 +67,7 @@ def main():
     excused = [name for name in empty if allowed is not None and allowed.fullmatch(name)]
     faults = [name for name in empty if name not in excused]
     failures += verdict("empty_cells", not faults,
-                        f"{len(cells)} cells, {len(faults)} empty{first(faults)}; "
+                        f"{len(cells)} cells, {len(faults)} empty{first(faults)}, and "
                         f"{len(excused)} without layout in the platform{first(excused)}")
 
     box = top.dbbox()
