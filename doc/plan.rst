@@ -704,9 +704,10 @@ A pointer moves when its visit ends, by the backlog at that decision. The class 
 moves to the next backlogged class of the port after it, or with none to the class after
 it. The port pointer moves to the next backlogged port after it, whose visit starts at
 its first backlogged class at or after its class pointer. Packets that arrive later do
-not change these choices. With no port backlogged the scheduler is idle, and the first
-packet to arrive makes its queue the current one at its enqueue, whether or not the
-decision queue has room.
+not change these choices. A reset clears every deficit, puts the port pointer at port 0
+and each class pointer at class 0, and leaves no visit in progress. With no port
+backlogged the scheduler is idle, and the first packet to arrive makes its queue the
+current one at its enqueue, whether or not the decision queue has room.
 
 Because every quantum covers the largest packet, a new visit always sends at least one
 packet, a packet at an empty queue goes on its first visit, and a deficit never exceeds
