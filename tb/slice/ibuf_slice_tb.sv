@@ -1255,6 +1255,7 @@ module ibuf_slice_tb;
   int generator_length_min = 64;
   int generator_length_max = 64;
   int generator_skip_queue = -1;
+  int generator_class = -1;
   int refill_targets[$];
   int refill_depth = 16;
   int refill_length = 64;
@@ -1265,7 +1266,7 @@ module ibuf_slice_tb;
     while (epoch == generator_epoch) begin
       if (!generator_pause && mac_beats.size() < 4) begin
         int port = count % 8;
-        int traffic_class = random_class();
+        int traffic_class = generator_class >= 0 ? generator_class : random_class();
         int length = $urandom_range(generator_length_min, generator_length_max);
         if (queue_of(port, traffic_class) != generator_skip_queue)
           void'(send_packet(port, traffic_class, length));
@@ -1395,8 +1396,8 @@ module ibuf_slice_tb;
   endfunction
 
   // Drain the preloaded queues and compare every offer with the reference
-  task automatic drain_exact(input string label);
-    exact_skip = 2;
+  task automatic drain_exact(input string label, input int skip = 2);
+    exact_skip = skip;
     exact_checked = 0;
     exact_active = 1;
     drain(label);
@@ -1884,6 +1885,16 @@ module ibuf_slice_tb;
     config_responses.delete(ticket);
   endtask
 
+  // Wait for a cycle in mid-packet while another packet streams out
+  task automatic wait_mid_traffic();
+    int start = cycle;
+    while (!(presenting && mac_current.valid && !mac_current.sop && !mac_current.eop && ro_valid)
+           && cycle < start + 1000)
+      @(posedge core_clk);
+    if (cycle >= start + 1000)
+      $display("reset: no cycle with both a packet arriving and one leaving, reset anyway");
+  endtask
+
   // Assert rst_n in mid-packet while a packet streams out
   task automatic reset_mid_traffic(input int hold, input bit write, input logic [11:0] address,
                                    input logic [31:0] wdata, input int port, input int length,
@@ -1892,13 +1903,8 @@ module ibuf_slice_tb;
     int ack_cycle;
     int id;
     bit error;
-    int start = cycle;
 
-    while (!(presenting && mac_current.valid && !mac_current.sop && !mac_current.eop && ro_valid)
-           && cycle < start + 1000)
-      @(posedge core_clk);
-    if (cycle >= start + 1000)
-      $display("reset: no cycle with both a packet arriving and one leaving, reset anyway");
+    wait_mid_traffic();
     generator_pause = 1;
     id = send_packet(port, 0, length, ADMIT, -1, 1, -1, 1);
     stage_after_reset_config(write, address, wdata, ticket);
@@ -1916,6 +1922,51 @@ module ibuf_slice_tb;
     $display("reset: packet %0d offered in cycle %0d accepted in cycle %0d", id, reset_rise,
              last_sop_cycle);
     generator_pause = 0;
+  endtask
+
+  // Reach every port but one by a port move after a reset
+  // An arrival at an idle scheduler sets its port's class pointer, so the held port's four
+  // packets keep the decision queue full while the other ports fill. Each of those then
+  // starts its visit from the class pointer that the reset left.
+  task automatic reset_pointers(input int held);
+    int resets = reset_count;
+    string label = $sformatf("reset pointers, port %0d held", held);
+
+    // Leave every class pointer at class 2 or 3
+    $display("reset: class 2 traffic on every port, then rst_n for 8 cycles in mid-packet");
+    take_mode = TAKE_ASAP;
+    generator_class = 2;
+    generator_skip_queue = -1;
+    fork
+      back_to_back_generator();
+    join_none
+    wait_cycles(300);
+    wait_mid_traffic();
+    reset_cycles_left = 8;
+    stop_generators();
+    take_mode = TAKE_OFF;
+    while (reset_count == resets || reset_rise < reset_fall)
+      @(posedge core_clk);
+    wait_initialised();
+
+    // Hold one port, then load classes 3 and 1 of the others
+    $display("reset: port %0d holds the decisions while classes 3 and 1 of the other ports arrive",
+             held);
+    start_models();
+    for (int i = 0; i < 4; i++)
+      model_packet(held, 0, 64);
+    for (int step = 1; step < 8; step++) begin
+      model_packet((held + step) % 8, 3, 64);
+      model_packet((held + step) % 8, 1, 64);
+    end
+
+    // Start the reference at the held port, whose first packet reaches an idle scheduler
+    for (int m = 0; m < 2; m++)
+      models[m].next_port = held;
+    wait_ingress_idle();
+    wait_cycles(16);
+    drain_exact(label, 0);
+    generator_class = -1;
   endtask
 
   task automatic run_reset();
@@ -1954,8 +2005,13 @@ module ibuf_slice_tb;
     drain("reset");
     check_counters("reset");
     check_queues_empty("reset");
-    if (reset_count != 2)
-      fail($sformatf("bench: %0d resets seen, expected 2", reset_count));
+
+    // Check the class pointers after a reset in mid-traffic
+    reset_pointers(0);
+    reset_pointers(7);
+    check_counters("reset pointers");
+    if (reset_count != 4)
+      fail($sformatf("bench: %0d resets seen, expected 4", reset_count));
     $display("reset: %0d pass-through words crossed in two cycles during the resets and initialization",
              pt_reset_words);
     if (pt_reset_words < 100)
