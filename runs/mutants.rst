@@ -44,6 +44,9 @@ mismatching output cycles, so it does see a difference.
    * - top 101
      - one write enable of a free list's cache inverted
      - Killed by the new run ``top:refill``.
+   * - slice 17 (draw below)
+     - ``reset_n`` inverted in the reset of port 4's class pointer
+     - Killed by the new pointer check in ``slice:reset``.
 
 Survivor 101 is a real fault that the bench missed. When a cell is freed into the cache in the
 same cycle as another is allocated from it, the mutant also copies cache entry 3 into entry 2.
@@ -91,3 +94,46 @@ first word any count of one or more opens the gate. A count made larger only loa
 more idle cycles. The multiplexer's RTL assertion would see the count of a packet over 255
 words cut short, but the mutant draw runs the testbench without assertions. This was worked
 out by hand and not simulated.
+
+Class pointers through a reset
+------------------------------
+
+The draw moved with the change that lets the take select the scheduler's pointers last, and
+it left a fourth slice survivor on that RTL. Survivor 17 inverts ``reset_n`` in the reset of
+port 4's class pointer, so the pointer keeps its value through a reset. An arrival at an
+idle scheduler sets the pointer of its port, so a stale pointer shows only when a port's
+visit starts from it at a port move or a search. No run started such a visit after a reset
+with a backlog that tells a stale pointer apart from class 0.
+
+The plan's section on the scheduler now gives the state after a reset (pointers at 0, no
+visit in progress), and ``slice:reset`` checks it twice. Class 2 traffic on every port
+leaves each class pointer at class 2 or 3, and ``rst_n`` is held low for 8 cycles in
+mid-packet. After initialization, four packets of one port (port 0, then port 7) hold the
+decision queue while classes 3 and 1 of the other seven ports arrive. The reference model
+checks every offer, so each of those ports must start at class 1. The result was the same
+from power-up values of all zeros, all ones and two random seeds. The run takes 2,973 cycles
+instead of 1,805. A copy of the RTL without the class pointer reset fails it, and so does
+the mutant:
+
+::
+
+   no class pointer reset: FAIL cycle 2306: offer 5 of queue 11 (64 bytes) breaks the round-robin order, expected queue 9 (64 bytes)
+   mutant 17:              FAIL cycle 2318: offer 11 of queue 35 (64 bytes) breaks the round-robin order, expected queue 33 (64 bytes)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice draw
+     - Before
+     - After
+   * - all
+     - 28 of 30, survivors 4 and 17
+     - 29 of 30, survivor 4
+   * - control
+     - 18 of 20, survivors 102 and 109
+     - 18 of 20, survivors 102 and 109
+
+Survivors 4, 102 and 109 are the mutations listed above as 15, 102 and 109. A deeper decision
+queue would let the held port's decisions all go before the other ports fill, and the check
+would then fail on a correct design rather than pass without judging. The check was not run
+on the gate-level netlists.
