@@ -133,7 +133,11 @@ the mutant:
      - 18 of 20, survivors 102 and 109
      - 18 of 20, survivors 102 and 109
 
-Survivors 4, 102 and 109 are the mutations listed above as 15, 102 and 109. A deeper decision
+Survivors 4, 102 and 109 are the mutations listed above as 15, 102 and 109. The draw moved
+again with the registered port deficit of commit 7ac87ce, which numbers the class pointer's
+reset 18. On the RTL of commit c427aac, with the new check, the slice draw leaves survivors 15,
+102 and 109 (all 29 of 30, control 18 of 20), and the top draw on commit 3683a75 left the
+survivors listed above (top 10, 14, 15, 91, 105 and 108). A deeper decision
 queue would let the held port's decisions all go before the other ports fill, and the check
 would then fail on a correct design rather than pass without judging. The check was not run
 on the gate-level netlists.
