@@ -13,6 +13,9 @@ buckets. It is built in ASAP7.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the run records in [runs/](runs/).
+Chip integration is described in [doc/integration.rst](doc/integration.rst) and the power
+grids and bump map in [doc/power_grid.rst](doc/power_grid.rst). The release notes of
+version 1.0 ([doc/release_1.0.rst](doc/release_1.0.rst)) are a frame until the release run.
 
 ## Status
 
@@ -157,5 +160,6 @@ once on a bad input and must fail there. CI runs the same command.
 | `make flow-congestion-top`, `make flow-congestion-slice` | a map of global routing's use of each layer's free tracks, as a PNG |
 | `make flow-test-mode-tree-top` | `test_mode`'s buffer tree on a placed top, with `flow-test-mode-tree-top-fails` |
 | `make flow-flat-timing` | flat timing of both levels from sign-off's netlists and parasitics, in both modes and at both corners |
+| `make flow-report-ir`, `make flow-report-timing` | the IR and timing reports from sign-off's results of both levels, each with a `-fails` run on bad inputs |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the own scripts |
 | `make views` | the hand-off views of both levels in `build/views`: GDS (the top's with its slices), abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, and SDC for the func and shift modes, each read back by the tool that uses it, with `views-fails`; `views-top-tree` writes the top's from its clock tree database, before the top is routed |
