@@ -134,7 +134,7 @@ runs the lock comparison, the design rules and testbenches of both levels under
 `signoff`, the same testbenches with the RTL's assertions on (and once on a scheduler with
 a wrong registered head and once on an uplink multiplexer that announces too few words,
 each of which must fail), the mutant draws and line and branch coverage of
-both levels (the slice at 100% and 99.0%, the top at 100% and 98.7%, against 90%), the model
+both levels (the slice at 100% and 99.1%, the top at 100% and 99.0%, against 90%), the model
 comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
 the floorplan check and `signoff run --early` at both levels. CI places no slice, so the
