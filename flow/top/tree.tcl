@@ -408,6 +408,68 @@ proc report_corners {title} {
 }
 report_corners "After the tree"
 
+# Report the worst slack at each interface that crosses the slice edge
+# Setup is taken at the slow corner and hold at the fast one. The slices' inputs are endpoints, and
+# paths are traced through their outputs.
+set interfaces {
+    offer               through {offer_*}
+    take                to      {take}
+    read-out            through {ro_*}
+    "configuration in"  to      {cfg_addr* cfg_wdata* cfg_valid cfg_write}
+    "configuration out" through {cfg_ack cfg_rdata* cfg_error}
+    "MAC in"            to      {in_class* in_data* in_eop in_length* in_port* in_sop in_valid}
+    "MAC ready"         through {in_ready}
+    reset               to      {rst_n}
+    "pass-through in"   to      {pt_in_*}
+    "pass-through out"  through {pt_out_*}
+}
+proc worst_path {side pins delay corner} {
+    set ends [find_timing_paths -$side $pins -path_delay $delay -corner $corner]
+    if {[llength $ends] == 0} {
+        return "no path"
+    }
+    set end [lindex $ends 0]
+    format "%.1f ps at %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]
+}
+proc report_interfaces {title} {
+    global interfaces
+    puts $title
+    foreach {name side patterns} $interfaces {
+        set pins [get_pins [lmap pattern $patterns {string cat "gen_slice*.slice/" $pattern}]]
+        puts "  $name: setup [worst_path $side $pins max slow], hold [worst_path $side $pins min fast]"
+    }
+}
+report_interfaces "Interfaces after the tree"
+
+# Keep repair off the clock trees
+# Setup repair swapped the register side's delay chain to SLVT and resized tree buffers, which
+# brought the top's registers 70 ps ahead of the slices. Every cell from the clock ports to the
+# registers and slice pins is therefore fixed, clock gates and the test clock muxes included.
+proc fix_clock_cells {nets} {
+    set count 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$iterm isOutputSignal] || [$master isBlock] || [$inst isDoNotTouch]} continue
+                if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+                $inst setDoNotTouch 1
+                incr count
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $count
+}
+puts "Fixed [fix_clock_cells [list $root [[$block findBTerm axi_clk] getNet]]] clock cells against repair"
+
 # Repair setup if asked, then hold with the kit's hold buffers freed
 detailed_placement
 estimate_parasitics -placement
@@ -430,6 +492,7 @@ global_connect
 # Report timing on the legal placement
 estimate_parasitics -placement
 report_corners "After repair"
+report_interfaces "Interfaces after repair"
 report_balance "Balance after repair"
 foreach iterm $slice_pins {
     set pin [get_pins [[$iterm getInst] getName]/core_clk]
