@@ -13,9 +13,15 @@ export TOP_SLICE_TRUNK_STEP = 120
 export TOP_SLICE_INSERTION_SLOW = 442
 export TOP_SLICE_INSERTION_FAST = 258
 
+# Lead of the slices' registers over the top's, in ps, as the mean of both corners
+export TOP_SLICE_LEAD = 0
+
 # Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_GUESS = 25
+
+# Delay of the arbiter's decision registers behind their leaves, in ps at the slow corner
+export TOP_DECISION_DELAY = 75
 
 # Setup repair, then hold repair, after the tree and after global routing
 export TOP_HOLD_MARGIN = 10

@@ -180,6 +180,47 @@ foreach side {0 1} {
         }
     }
 }
+
+# Hang the register trees on the trunk's end
+# The tree builder ran a wire of its own from the port to its root buffers, which stand beside the
+# trunk's end. Its repeaters are removed and the root buffers are fed from the trunk, so the top's
+# registers and the slices share it, and the timer's reconvergence credit takes the 5% derates off
+# the trunk on every path across the slice edge.
+set repeaters {}
+set register_roots {}
+foreach iterm [$root getITerms] {
+    if {$iterm eq $trunk_first || [$iterm isOutputSignal]} continue
+    set load $iterm
+    while {1} {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set output [[$inst findITerm Y] getNet]
+        set next [lmap candidate [$output getITerms] {
+            if {[$candidate isOutputSignal]} continue
+            set candidate
+        }]
+        if {[llength $next] != 1} break
+        lappend repeaters $inst
+        set load [lindex $next 0]
+    }
+    lappend register_roots $load
+}
+if {[llength $register_roots] == 0} {
+    error "found no register tree on core_clk beside the slice trunk"
+}
+foreach iterm $register_roots {
+    $iterm disconnect
+    $iterm connect $centre_net
+}
+set repeater_nets [lmap inst $repeaters {[$inst findITerm Y] getNet}]
+foreach inst $repeaters {
+    odb::dbInst_destroy $inst
+}
+foreach net $repeater_nets {
+    odb::dbNet_destroy $net
+}
+puts "Hung [llength $register_roots] register tree roots on the trunk's end, [llength $repeaters] repeaters removed"
+set pair_inputs [lmap side {0 1} {[$block findInst slice_clock_pair_$side] findITerm A}]
 global_connect
 estimate_parasitics -placement
 
@@ -196,35 +237,37 @@ proc report_balance {title} {
 }
 report_balance "Before balancing"
 
-# Delay whichever side is early, on the register side at the root, past the slice trunk
+# Delay whichever side is early, at the trunk's end
 # The chain scales with the corner unlike the long trunk wires, so the error is taken as the mean of
 # both corners, which leaves the skew equal and opposite at the two. Each stage's delay is measured
 # on a first chain that falls short, and the rest is added once.
+# The slices may be set to lead the top's registers (TOP_SLICE_LEAD), and the error counts from there.
+set lead $::env(TOP_SLICE_LEAD)
 proc balance_error {} {
-    global insertion
+    global insertion lead
     set total 0.0
     foreach corner {slow fast} {
         set total [expr {$total + [slice_latency $corner] + $insertion($corner) - [register_latency core_clk $corner]}]
     }
-    expr {$total / 2}
+    expr {$total / 2 + $lead}
 }
 set error [balance_error]
 set guess $::env(TOP_CLOCK_DELAY_GUESS)
 if {$error > 0} {
     set chain_name core_clock_delay
-    set keep [list $trunk_first]
+    set keep $pair_inputs
 } else {
     set chain_name slice_clock_delay
     set keep {}
-    foreach iterm [$root getITerms] {
-        if {$iterm ne $trunk_first && ![$iterm isOutputSignal]} {
+    foreach iterm [$centre_net getITerms] {
+        if {$iterm ni $pair_inputs && ![$iterm isOutputSignal]} {
             lappend keep $iterm
         }
     }
 }
 set first_count [expr {int(floor(abs($error) / $guess))}]
 if {$first_count > 0} {
-    set chain_end [add_delay $root $first_count ${chain_name}_a $port_x $port_y $keep]
+    set chain_end [add_delay $centre_net $first_count ${chain_name}_a $centre_x $middle_y $keep]
     estimate_parasitics -placement
     set remaining [balance_error]
     set stage_delay [expr {(abs($error) - abs($remaining)) / $first_count}]
@@ -232,7 +275,7 @@ if {$first_count > 0} {
     puts [format "Delay chain %s: %d stages of %.1f ps, %d more for the %.1f ps left" \
         $chain_name $first_count $stage_delay $second_count $remaining]
     if {$second_count > 0 && $remaining * $error > 0} {
-        add_delay $chain_end $second_count ${chain_name}_b $port_x $port_y
+        add_delay $chain_end $second_count ${chain_name}_b $centre_x $middle_y
         estimate_parasitics -placement
     }
 }
@@ -440,6 +483,51 @@ proc report_interfaces {title} {
     }
 }
 report_interfaces "Interfaces after the tree"
+
+# Clock the arbiter's decision registers late
+# An offer crosses the spine and the arbiter decides on it in the same cycle, while the take that
+# the decision launches back to the slice has room to spare. Every register that an offer reaches
+# with negative slack is taken off its leaf, with the others of its leaf, behind a chain of buffers
+# of about TOP_DECISION_DELAY ps at the slow corner. The registers are found by slack, because
+# synthesis names them after their RTL signals.
+set decision_delay $::env(TOP_DECISION_DELAY)
+if {$decision_delay > 0} {
+    set decision_master [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
+    set leaves {}
+    foreach end [find_timing_paths -through [get_pins gen_slice*.slice/offer_*] -path_delay max -corner slow \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set register [get_cells -of_objects [get_property $end endpoint]]
+        set clock_pin [get_pins [get_full_name $register]/CLK]
+        dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set stages [expr {max(1, int(round($decision_delay / double($guess))))}]
+    set before {}
+    dict for {leaf pins} $leaves {
+        dict set before $leaf [latency [lindex $pins 0] slow]
+    }
+    set leaf_index 0
+    dict for {leaf pins} $leaves {
+        set pins [lsort -unique $pins]
+        set net [get_nets $leaf]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name decision_clock_${leaf_index}_$stage
+            set buffer [insert_buffer -buffer_cell $decision_master -net $net -load_pins $pins \
+                            -buffer_name $name -net_name ${name}_net]
+            set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            [sta::sta_to_db_net $net] setSigType CLOCK
+            set pins [get_pins -of_objects $net -filter "direction == input"]
+        }
+        incr leaf_index
+    }
+    estimate_parasitics -placement
+    dict for {leaf pins} $leaves {
+        puts [format "Decision leaf %s: %d registers behind %d buffers, %.1f ps later at the slow corner" \
+            $leaf [llength [lsort -unique $pins]] $stages [expr {[latency [lindex $pins 0] slow] - [dict get $before $leaf]}]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_interfaces "Interfaces with the decision registers delayed"
+}
 
 # Keep repair off the clock trees
 # Setup repair swapped the register side's delay chain to SLVT and resized tree buffers, which
