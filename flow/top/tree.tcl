@@ -435,6 +435,88 @@ puts [format "Shift mode: AXI registers %.1f ps from the core registers" [expr {
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 
+# Feed late leaves from an earlier net nearby
+# The tree builder reached the few registers at the spine's west end through a branch that turned
+# back from 670 um and four repeaters, 300 ps after the other leaves, and those registers hold the
+# synchronized core reset. A leaf buffer whose input comes more than 100 ps after the median leaf's
+# is fed from the core tree net within 250 um whose arrival, with 0.5 ps for each micron, comes
+# nearest the median, and repeaters left without loads are removed.
+proc leaf_buffers {} {
+    set leaves {}
+    foreach candidate [core_tree_nets] {
+        set net [lindex $candidate 0]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]
+                    && ![string match ICG* [$master getName]]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lappend leaves [$driver getInst]
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_buffers]
+set leaf_arrivals [lsort -real [lmap leaf $leaves {latency [get_pins [$leaf getName]/A] slow}]]
+set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+set candidates [core_tree_nets]
+set tree_buffers {}
+foreach candidate $candidates {
+    foreach iterm [[lindex $candidate 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_buffers [$iterm getInst]
+        }
+    }
+}
+set moved 0
+foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set arrival [latency [get_pins [$leaf getName]/A] slow]
+    if {$arrival - $median < 100} continue
+    lassign [$input getAvgXY] ok leaf_x leaf_y
+    set best ""
+    set best_score [expr {$arrival - $median}]
+    foreach candidate $candidates {
+        lassign $candidate net net_arrival x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$distance > 250 || $net eq [$input getNet] || $net eq [[$leaf findITerm Y] getNet]} continue
+        set score [expr {abs($net_arrival + 0.5 * $distance - $median)}]
+        if {$score < $best_score - 50} {
+            set best_score $score
+            set best $net
+        }
+    }
+    if {$best eq ""} continue
+    puts [format "Late leaf %s at %.1f ps, median %.1f ps: now fed from %s" [$leaf getName] $arrival $median [$best getName]]
+    $input disconnect
+    $input connect $best
+    incr moved
+}
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    set kept {}
+    foreach inst $tree_buffers {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        } else {
+            lappend kept $inst
+        }
+    }
+    set tree_buffers $kept
+}
+puts "Fed $moved late leaves from earlier nets, $removed repeaters removed"
+estimate_parasitics -placement
+
 # Read the constraints again with budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -531,20 +613,25 @@ if {$decision_delay > 0} {
 
 # Keep repair off the clock trees
 # Setup repair swapped the register side's delay chain to SLVT and resized tree buffers, which
-# brought the top's registers 70 ps ahead of the slices. Every cell from the clock ports to the
-# registers and slice pins is therefore fixed, clock gates and the test clock muxes included.
+# brought the top's registers 70 ps ahead of the slices. Every buffer and inverter from the clock
+# ports to the registers and slice pins is therefore fixed. Clock gates and the test clock muxes
+# stay free, because a fixed cell's data pins stop repair_design from buffering their nets.
 proc fix_clock_cells {nets} {
     set count 0
+    set seen {}
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
-                if {[$iterm isOutputSignal] || [$master isBlock] || [$inst isDoNotTouch]} continue
+                if {[$iterm isOutputSignal] || [$master isBlock] || [dict exists $seen [$inst getName]]} continue
                 if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
-                $inst setDoNotTouch 1
-                incr count
+                dict set seen [$inst getName] 1
+                if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                    $inst setDoNotTouch 1
+                    incr count
+                }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend next [$output getNet]
@@ -556,7 +643,7 @@ proc fix_clock_cells {nets} {
     }
     return $count
 }
-puts "Fixed [fix_clock_cells [list $root [[$block findBTerm axi_clk] getNet]]] clock cells against repair"
+puts "Fixed [fix_clock_cells [list $root [[$block findBTerm axi_clk] getNet]]] clock buffers and inverters against repair"
 
 # Repair setup if asked, then hold with the kit's hold buffers freed
 detailed_placement
