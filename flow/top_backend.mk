@@ -29,11 +29,11 @@ export TOP_HOLD_BUFFER_PERCENT = 10
 export TOP_ROUTE_HOLD_BUFFER_PERCENT = 1
 export TOP_SETUP_ITERATIONS = 20
 
-# Global routing: no extra iterations against overflow, which goes to the detailed router as it is.
-# Its first pass leaves about 10,000 overflowing edges, nearly all on the horizontal layers (M2, M4
-# and M6), and half of those that its congestion report lists lie in the 50 um of the spine's
-# middle where the configuration registers are held. Extra iterations took up to 20 minutes each, and 30 of them had not cleared it.
-export TOP_CONGESTION_ITERATIONS = 0
+# Global routing: rip up and reroute until no edge overflows, which takes under a minute
+# Without these iterations the router assigns layers to its first pattern routes, and those left
+# 1,453 overflowing M6 edges in the rows that the core grid's M6 strap pairs fill (one row in ten)
+# and in the rows cut by the slices' edges, while the spine's M6 was 10% used.
+export TOP_CONGESTION_ITERATIONS = 20
 
 # Detailed routing: two passes (0 and 1), so that the stage ends in bounded time and the violations
 # left are listed. The slice's third pass took its violations only from 5,101 to 4,200.
