@@ -138,12 +138,14 @@ flow-spine-cuts-top-fails: $(TOP_RESULTS)/8_detail.odb scripts/spine_cuts.tcl
 	@echo "spine_cuts failed on a spine of 20 um, as it should"
 
 # Congestion picture of the top's first global routing pass, from its guides and the layers' tracks
+# The router writes its congestion report only when some edge overflows, so an old one is removed first.
 TOP_CONGESTION_FOLDER = build/congestion/top
 .PHONY: flow-congestion-top
 flow-congestion-top: $(TOP_RESULTS)/10_tree.odb flow/scripts/congestion_guides.tcl flow/scripts/congestion_picture.py $(TOP_BACKEND_SETTINGS)
-	rm -f $(TOP_CONGESTION_FOLDER)/guides.txt $(TOP_CONGESTION_FOLDER)/resources.txt
+	rm -f $(TOP_CONGESTION_FOLDER)/guides.txt $(TOP_CONGESTION_FOLDER)/resources.txt $(TOP_CONGESTION_FOLDER)/congestion.rpt
 	$(call top_backend_stage,scripts/congestion_guides) CONGESTION_INPUT=10_tree.odb \
 	    CONGESTION_FOLDER=$(IBUF_ROOT)/$(TOP_CONGESTION_FOLDER) CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS)
 	$(PYTHON_EXE) flow/scripts/congestion_picture.py --guides $(TOP_CONGESTION_FOLDER)/guides.txt \
 	    --resources $(TOP_CONGESTION_FOLDER)/resources.txt --log $(FLOW_BUILD)/logs/asap7/ibuf_top/$(FLOW_VARIANT)/$@.log \
-	    --markers $(TOP_CONGESTION_FOLDER)/congestion.rpt --title "ibuf_top after global routing, worst use over layers" --out build/congestion/top_congestion.png
+	    $$(test -f $(TOP_CONGESTION_FOLDER)/congestion.rpt && echo --markers $(TOP_CONGESTION_FOLDER)/congestion.rpt) \
+	    --title "ibuf_top after global routing, worst use over layers" --out build/congestion/top_congestion.png
