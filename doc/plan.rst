@@ -838,8 +838,8 @@ and the take register, the wire back and the slice's next decision into its offe
 register in the other. A register added anywhere in the loop would let a slice be taken
 only once in three cycles (design review, R19). The loop must therefore fit two periods
 less two uncertainties, 2,156 ps at the slow corner. The figures below are from the
-placement estimate after the tree of run top-route-4, for the path from slice 0, the
-farthest from the arbiter.
+placement estimate after the tree's repair of run top-route-7, for the path from slice 4,
+the worst there, with the slow corner's derates.
 
 .. list-table::
    :header-rows: 1
@@ -848,24 +848,30 @@ farthest from the arbiter.
    * - Step
      - ps
    * - Offer register to the slice's pin, after the slice's mean clock
-     - 215
-   * - Wire from slice 0 to the arbiter, with repeaters
-     - 340
-   * - Decision, from the offer length to the take register, and its setup
-     - 678
+     - 243
+   * - Wire from slice 4 to the arbiter, with repeaters
+     - 319
+   * - Decision, from the offer length to the decision register, and its setup
+     - 557
    * - Take register to its output
-     - 50
-   * - Wire back to slice 0
-     - 340
+     - 90
+   * - Wire back to slice 4
+     - 430
    * - Take to the slice's next decision register, and its setup
-     - 608
+     - 438
    * - Total
-     - 2,231, against 2,156
+     - 2,078, against 2,156
 
-Run top-route-4 shows that no split of the loop between its two cycles closes it, so the
-loop itself must shrink by at least 75 ps, and by more to leave margin for routing. The
-parallel picks of the arbiter shorten the decision. The slice's offer output path and its
-take path are the other terms that the slice's own constraints set.
+The derates on the clock paths of the two cycles cost another 121 ps, after the timer's
+credit for the trunk that the slices and the top's registers share, so slice 4 is 43 ps
+short over both cycles after the tree and 62 ps short at global routing (top-route-7). The
+registers that the offers reach are clocked about 80 ps after the top's other registers,
+which splits the shortfall between the cycles (-22.4 and -20.4 ps after the tree). A lead
+of the slices over all the top's registers would split it as well, but the MAC inputs,
+which the top cannot repair, would lose as much setup. Run top-route-4 showed that the
+loop itself had to shrink. The parallel picks of the arbiter and the slice's shorter take
+path did that. The slice's offer output path and its take path are the terms that the
+slice's own constraints set.
 
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
