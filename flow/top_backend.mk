@@ -16,7 +16,8 @@ export TOP_SLICE_INSERTION_FAST = 258
 # Lead of the slices' registers over the top's, in ps, as the mean of both corners
 export TOP_SLICE_LEAD = 0
 
-# Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
+# Delay chains at the trunk's end and the AXI clock's root, with a first guess of the stage delay
+# that falls short of the real one
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_GUESS = 25
 
