@@ -13,9 +13,16 @@ export TOP_SLICE_TRUNK_STEP = 120
 export TOP_SLICE_INSERTION_SLOW = 442
 export TOP_SLICE_INSERTION_FAST = 258
 
-# Delay chains at the roots, with a first guess of the stage delay that falls short of the real one
+# Lead of the slices' registers over the top's, in ps, as the mean of both corners
+export TOP_SLICE_LEAD = 0
+
+# Delay chains at the trunk's end and the AXI clock's root, with a first guess of the stage delay
+# that falls short of the real one
 export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_GUESS = 25
+
+# Delay of the arbiter's decision registers behind their leaves, in ps at the slow corner
+export TOP_DECISION_DELAY = 75
 
 # Setup repair, then hold repair, after the tree and after global routing
 export TOP_HOLD_MARGIN = 10
@@ -23,11 +30,11 @@ export TOP_HOLD_BUFFER_PERCENT = 10
 export TOP_ROUTE_HOLD_BUFFER_PERCENT = 1
 export TOP_SETUP_ITERATIONS = 20
 
-# Global routing: no extra iterations against overflow, which goes to the detailed router as it is.
-# Its first pass leaves about 10,000 overflowing edges, nearly all on the horizontal layers (M2, M4
-# and M6), and half of those that its congestion report lists lie in the 50 um of the spine's
-# middle where the configuration registers are held. Extra iterations took up to 20 minutes each, and 30 of them had not cleared it.
-export TOP_CONGESTION_ITERATIONS = 0
+# Global routing: rip up and reroute until no edge overflows, which takes under a minute
+# Without these iterations the router assigns layers to its first pattern routes, and those left
+# 1,453 overflowing M6 edges in the rows that the core grid's M6 strap pairs fill (one row in ten)
+# and in the rows cut by the slices' edges, while the spine's M6 was 10% used.
+export TOP_CONGESTION_ITERATIONS = 20
 
 # Detailed routing: two passes (0 and 1), so that the stage ends in bounded time and the violations
 # left are listed. The slice's third pass took its violations only from 5,101 to 4,200.
@@ -132,12 +139,14 @@ flow-spine-cuts-top-fails: $(TOP_RESULTS)/8_detail.odb scripts/spine_cuts.tcl
 	@echo "spine_cuts failed on a spine of 20 um, as it should"
 
 # Congestion picture of the top's first global routing pass, from its guides and the layers' tracks
+# The router writes its congestion report only when some edge overflows, so an old one is removed first.
 TOP_CONGESTION_FOLDER = build/congestion/top
 .PHONY: flow-congestion-top
 flow-congestion-top: $(TOP_RESULTS)/10_tree.odb flow/scripts/congestion_guides.tcl flow/scripts/congestion_picture.py $(TOP_BACKEND_SETTINGS)
-	rm -f $(TOP_CONGESTION_FOLDER)/guides.txt $(TOP_CONGESTION_FOLDER)/resources.txt
+	rm -f $(TOP_CONGESTION_FOLDER)/guides.txt $(TOP_CONGESTION_FOLDER)/resources.txt $(TOP_CONGESTION_FOLDER)/congestion.rpt
 	$(call top_backend_stage,scripts/congestion_guides) CONGESTION_INPUT=10_tree.odb \
 	    CONGESTION_FOLDER=$(IBUF_ROOT)/$(TOP_CONGESTION_FOLDER) CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS)
 	$(PYTHON_EXE) flow/scripts/congestion_picture.py --guides $(TOP_CONGESTION_FOLDER)/guides.txt \
 	    --resources $(TOP_CONGESTION_FOLDER)/resources.txt --log $(FLOW_BUILD)/logs/asap7/ibuf_top/$(FLOW_VARIANT)/$@.log \
-	    --markers $(TOP_CONGESTION_FOLDER)/congestion.rpt --title "ibuf_top after global routing, worst use over layers" --out build/congestion/top_congestion.png
+	    $$(test -f $(TOP_CONGESTION_FOLDER)/congestion.rpt && echo --markers $(TOP_CONGESTION_FOLDER)/congestion.rpt) \
+	    --title "ibuf_top after global routing, worst use over layers" --out build/congestion/top_congestion.png

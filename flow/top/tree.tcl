@@ -180,6 +180,47 @@ foreach side {0 1} {
         }
     }
 }
+
+# Hang the register trees on the trunk's end
+# The tree builder ran a wire of its own from the port to its root buffers, which stand beside the
+# trunk's end. Its repeaters are removed and the root buffers are fed from the trunk, so the top's
+# registers and the slices share it, and the timer's reconvergence credit takes the 5% derates off
+# the trunk on every path across the slice edge.
+set repeaters {}
+set register_roots {}
+foreach iterm [$root getITerms] {
+    if {$iterm eq $trunk_first || [$iterm isOutputSignal]} continue
+    set load $iterm
+    while {1} {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set output [[$inst findITerm Y] getNet]
+        set next [lmap candidate [$output getITerms] {
+            if {[$candidate isOutputSignal]} continue
+            set candidate
+        }]
+        if {[llength $next] != 1} break
+        lappend repeaters $inst
+        set load [lindex $next 0]
+    }
+    lappend register_roots $load
+}
+if {[llength $register_roots] == 0} {
+    error "found no register tree on core_clk beside the slice trunk"
+}
+foreach iterm $register_roots {
+    $iterm disconnect
+    $iterm connect $centre_net
+}
+set repeater_nets [lmap inst $repeaters {[$inst findITerm Y] getNet}]
+foreach inst $repeaters {
+    odb::dbInst_destroy $inst
+}
+foreach net $repeater_nets {
+    odb::dbNet_destroy $net
+}
+puts "Hung [llength $register_roots] register tree roots on the trunk's end, [llength $repeaters] repeaters removed"
+set pair_inputs [lmap side {0 1} {[$block findInst slice_clock_pair_$side] findITerm A}]
 global_connect
 estimate_parasitics -placement
 
@@ -196,35 +237,37 @@ proc report_balance {title} {
 }
 report_balance "Before balancing"
 
-# Delay whichever side is early, on the register side at the root, past the slice trunk
+# Delay whichever side is early, at the trunk's end
 # The chain scales with the corner unlike the long trunk wires, so the error is taken as the mean of
 # both corners, which leaves the skew equal and opposite at the two. Each stage's delay is measured
 # on a first chain that falls short, and the rest is added once.
+# The slices may be set to lead the top's registers (TOP_SLICE_LEAD), and the error counts from there.
+set lead $::env(TOP_SLICE_LEAD)
 proc balance_error {} {
-    global insertion
+    global insertion lead
     set total 0.0
     foreach corner {slow fast} {
         set total [expr {$total + [slice_latency $corner] + $insertion($corner) - [register_latency core_clk $corner]}]
     }
-    expr {$total / 2}
+    expr {$total / 2 + $lead}
 }
 set error [balance_error]
 set guess $::env(TOP_CLOCK_DELAY_GUESS)
 if {$error > 0} {
     set chain_name core_clock_delay
-    set keep [list $trunk_first]
+    set keep $pair_inputs
 } else {
     set chain_name slice_clock_delay
     set keep {}
-    foreach iterm [$root getITerms] {
-        if {$iterm ne $trunk_first && ![$iterm isOutputSignal]} {
+    foreach iterm [$centre_net getITerms] {
+        if {$iterm ni $pair_inputs && ![$iterm isOutputSignal]} {
             lappend keep $iterm
         }
     }
 }
 set first_count [expr {int(floor(abs($error) / $guess))}]
 if {$first_count > 0} {
-    set chain_end [add_delay $root $first_count ${chain_name}_a $port_x $port_y $keep]
+    set chain_end [add_delay $centre_net $first_count ${chain_name}_a $centre_x $middle_y $keep]
     estimate_parasitics -placement
     set remaining [balance_error]
     set stage_delay [expr {(abs($error) - abs($remaining)) / $first_count}]
@@ -232,7 +275,7 @@ if {$first_count > 0} {
     puts [format "Delay chain %s: %d stages of %.1f ps, %d more for the %.1f ps left" \
         $chain_name $first_count $stage_delay $second_count $remaining]
     if {$second_count > 0 && $remaining * $error > 0} {
-        add_delay $chain_end $second_count ${chain_name}_b $port_x $port_y
+        add_delay $chain_end $second_count ${chain_name}_b $centre_x $middle_y
         estimate_parasitics -placement
     }
 }
@@ -392,6 +435,88 @@ puts [format "Shift mode: AXI registers %.1f ps from the core registers" [expr {
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 
+# Feed late leaves from an earlier net nearby
+# The tree builder reached the few registers at the spine's west end through a branch that turned
+# back from 670 um and four repeaters, 300 ps after the other leaves, and those registers hold the
+# synchronized core reset. A leaf buffer whose input comes more than 100 ps after the median leaf's
+# is fed from the core tree net within 250 um whose arrival, with 0.5 ps for each micron, comes
+# nearest the median, and repeaters left without loads are removed.
+proc leaf_buffers {} {
+    set leaves {}
+    foreach candidate [core_tree_nets] {
+        set net [lindex $candidate 0]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]
+                    && ![string match ICG* [$master getName]]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        lappend leaves [$driver getInst]
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_buffers]
+set leaf_arrivals [lsort -real [lmap leaf $leaves {latency [get_pins [$leaf getName]/A] slow}]]
+set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+set candidates [core_tree_nets]
+set tree_buffers {}
+foreach candidate $candidates {
+    foreach iterm [[lindex $candidate 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_buffers [$iterm getInst]
+        }
+    }
+}
+set moved 0
+foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set arrival [latency [get_pins [$leaf getName]/A] slow]
+    if {$arrival - $median < 100} continue
+    lassign [$input getAvgXY] ok leaf_x leaf_y
+    set best ""
+    set best_score [expr {$arrival - $median}]
+    foreach candidate $candidates {
+        lassign $candidate net net_arrival x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$distance > 250 || $net eq [$input getNet] || $net eq [[$leaf findITerm Y] getNet]} continue
+        set score [expr {abs($net_arrival + 0.5 * $distance - $median)}]
+        if {$score < $best_score - 50} {
+            set best_score $score
+            set best $net
+        }
+    }
+    if {$best eq ""} continue
+    puts [format "Late leaf %s at %.1f ps, median %.1f ps: now fed from %s" [$leaf getName] $arrival $median [$best getName]]
+    $input disconnect
+    $input connect $best
+    incr moved
+}
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    set kept {}
+    foreach inst $tree_buffers {
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        } else {
+            lappend kept $inst
+        }
+    }
+    set tree_buffers $kept
+}
+puts "Fed $moved late leaves from earlier nets, $removed repeaters removed"
+estimate_parasitics -placement
+
 # Read the constraints again with budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -407,6 +532,118 @@ proc report_corners {title} {
     }
 }
 report_corners "After the tree"
+
+# Report the worst slack at each interface that crosses the slice edge
+# Setup is taken at the slow corner and hold at the fast one. The slices' inputs are endpoints, and
+# paths are traced through their outputs.
+set interfaces {
+    offer               through {offer_*}
+    take                to      {take}
+    read-out            through {ro_*}
+    "configuration in"  to      {cfg_addr* cfg_wdata* cfg_valid cfg_write}
+    "configuration out" through {cfg_ack cfg_rdata* cfg_error}
+    "MAC in"            to      {in_class* in_data* in_eop in_length* in_port* in_sop in_valid}
+    "MAC ready"         through {in_ready}
+    reset               to      {rst_n}
+    "pass-through in"   to      {pt_in_*}
+    "pass-through out"  through {pt_out_*}
+}
+proc worst_path {side pins delay corner} {
+    set ends [find_timing_paths -$side $pins -path_delay $delay -corner $corner]
+    if {[llength $ends] == 0} {
+        return "no path"
+    }
+    set end [lindex $ends 0]
+    format "%.1f ps at %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]
+}
+proc report_interfaces {title} {
+    global interfaces
+    puts $title
+    foreach {name side patterns} $interfaces {
+        set pins [get_pins [lmap pattern $patterns {string cat "gen_slice*.slice/" $pattern}]]
+        puts "  $name: setup [worst_path $side $pins max slow], hold [worst_path $side $pins min fast]"
+    }
+}
+report_interfaces "Interfaces after the tree"
+
+# Clock the arbiter's decision registers late
+# An offer crosses the spine and the arbiter decides on it in the same cycle, which takes longer
+# than the take's way back to the slice in the next. Every register that an offer reaches
+# with negative slack is taken off its leaf, with the others of its leaf, behind a chain of buffers
+# of about TOP_DECISION_DELAY ps at the slow corner. The registers are found by slack, because
+# synthesis names them after their RTL signals.
+set decision_delay $::env(TOP_DECISION_DELAY)
+if {$decision_delay > 0} {
+    set decision_master [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
+    set leaves {}
+    foreach end [find_timing_paths -through [get_pins gen_slice*.slice/offer_*] -path_delay max -corner slow \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set register [get_cells -of_objects [get_property $end endpoint]]
+        set clock_pin [get_pins [get_full_name $register]/CLK]
+        dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set stages [expr {max(1, int(round($decision_delay / double($guess))))}]
+    set before {}
+    dict for {leaf pins} $leaves {
+        dict set before $leaf [latency [lindex $pins 0] slow]
+    }
+    set leaf_index 0
+    dict for {leaf pins} $leaves {
+        set pins [lsort -unique $pins]
+        set net [get_nets $leaf]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name decision_clock_${leaf_index}_$stage
+            set buffer [insert_buffer -buffer_cell $decision_master -net $net -load_pins $pins \
+                            -buffer_name $name -net_name ${name}_net]
+            set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            [sta::sta_to_db_net $net] setSigType CLOCK
+            set pins [get_pins -of_objects $net -filter "direction == input"]
+        }
+        incr leaf_index
+    }
+    estimate_parasitics -placement
+    dict for {leaf pins} $leaves {
+        puts [format "Decision leaf %s: %d registers behind %d buffers, %.1f ps later at the slow corner" \
+            $leaf [llength [lsort -unique $pins]] $stages [expr {[latency [lindex $pins 0] slow] - [dict get $before $leaf]}]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    report_interfaces "Interfaces with the decision registers delayed"
+}
+
+# Keep repair off the clock trees
+# Setup repair swapped the register side's delay chain to SLVT and resized tree buffers, which
+# brought the top's registers 70 ps ahead of the slices. Every buffer and inverter from the clock
+# ports to the registers and slice pins is therefore fixed. Clock gates and the test clock muxes
+# stay free, because a fixed cell's data pins stop repair_design from buffering their nets.
+proc fix_clock_cells {nets} {
+    set count 0
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$iterm isOutputSignal] || [$master isBlock] || [dict exists $seen [$inst getName]]} continue
+                if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+                dict set seen [$inst getName] 1
+                if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                    $inst setDoNotTouch 1
+                    incr count
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $count
+}
+puts "Fixed [fix_clock_cells [list $root [[$block findBTerm axi_clk] getNet]]] clock buffers and inverters against repair"
 
 # Repair setup if asked, then hold with the kit's hold buffers freed
 detailed_placement
@@ -430,6 +667,7 @@ global_connect
 # Report timing on the legal placement
 estimate_parasitics -placement
 report_corners "After repair"
+report_interfaces "Interfaces after repair"
 report_balance "Balance after repair"
 foreach iterm $slice_pins {
     set pin [get_pins [[$iterm getInst] getName]/core_clk]
