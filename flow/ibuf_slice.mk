@@ -76,6 +76,8 @@ export SLICE_SCAN_BAND = 5.4
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Clock sinks beyond 50 um of their fan-out buffer get a buffer of their own
 export SLICE_CLOCK_FAR_SINK = 50
+export SLICE_CLOCK_LATE_LEAF = 60
+export SLICE_CLOCK_LATE_REACH = 80
 export SLICE_MACRO_CLOCK_LEAD = 50
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_GATE_BALANCE_TOLERANCE = 15

@@ -86,6 +86,73 @@ puts "Added $index buffers for far clock sinks"
 global_connect
 estimate_parasitics -placement
 
+# Feed late leaves from an earlier net nearby
+# The tree builder reached the west pass-through registers through a branch from the north band
+# that legalizing had pushed into a bank channel, 110 ps after the other leaves, and their hold
+# repair then took over a thousand buffers in the south-west corner. A leaf buffer whose input comes
+# more than SLICE_CLOCK_LATE_LEAF ps after the median leaf's is fed from the ungated tree net within
+# SLICE_CLOCK_LATE_REACH um whose arrival, with 0.5 ps for each micron, comes nearest the median.
+set tree_nets {}
+set frontier [list $root]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} continue
+            lassign [$output getAvgXY] found x y
+            lappend tree_nets [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
+            lappend next [$output getNet]
+        }
+    }
+    set frontier $next
+}
+set leaves {}
+foreach entry $tree_nets {
+    set net [lindex $entry 0]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend leaves [$driver getInst]
+                }
+            }
+            break
+        }
+    }
+}
+set leaf_arrivals [lsort -real [lmap leaf $leaves {get_property [get_pins [$leaf getName]/A] arrival_max_rise}]]
+set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+set moved 0
+foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    set arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+    if {$arrival - $median < $::env(SLICE_CLOCK_LATE_LEAF)} continue
+    lassign [$input getAvgXY] found leaf_x leaf_y
+    set best ""
+    set best_score [expr {$arrival - $median}]
+    foreach entry $tree_nets {
+        lassign $entry net net_arrival x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$distance > $::env(SLICE_CLOCK_LATE_REACH) || $net eq [$input getNet] || $net eq [[$leaf findITerm Y] getNet]} continue
+        set score [expr {abs($net_arrival + 0.5 * $distance - $median)}]
+        if {$score < $best_score - 30} {
+            set best_score $score
+            set best $net
+        }
+    }
+    if {$best eq ""} continue
+    puts [format "Late leaf %s at %.1f ps, median %.1f ps: now fed from %s" [$leaf getName] $arrival $median [$best getName]]
+    $input disconnect
+    $input connect $best
+    incr moved
+}
+puts "Fed $moved late leaves from earlier nets"
+estimate_parasitics -placement
+
 # Use the slow corner's late clock arrivals, where the leads and skew cost setup
 proc late_arrival {pin} {
     get_property $pin arrival_max_rise
