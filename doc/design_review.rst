@@ -252,3 +252,21 @@ testbench run.
        weights but lose throughput, so the rule is kept for now and the limitation is
        stated here.
      - ``model`` share tests of the uplink arbiter
+   * - R24
+     - high
+     - The MAC inputs cannot meet both setup and hold at the top. Their budget of 450 ps
+       at the die edge, the wire to the slice and the slice's own path from ``in_class``
+       and ``in_port`` through the queue lookup to the ingress register exceed the period
+       after the tree of top-route-7 (``in_class`` -79 ps of setup), while ``in_port`` needs
+       52 ps more hold than the setup room allows a delay cell. The slice's own input
+       budget of 500 ps hides this, since it leaves the top no wire.
+     - Open. The slice's ingress must register the MAC word before the queue lookup, or
+       the slice's input budget must give the top its wire. Both change the slice.
+     - top sign-off's slack check on ``mac_*`` (top-route-7 estimates only)
+   * - R25
+     - medium
+     - The egress bus inputs (``pt_in_*``) miss hold by 66 ps at the top after the tree of
+       top-route-7. Their nets are left unbuffered at the top so that the west edge does
+       not overflow, so no hold repair reaches them.
+     - Open. The hold belongs in the slice, where the pass-through registers sit.
+     - top sign-off's slack check on ``pt_in_*``
