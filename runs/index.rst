@@ -252,6 +252,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 1,034 hold cells, 37 of them mends
      - :doc:`slice_eco`
+   * - top-route-7
+     - top, the tree-stage views of slice-close-2
+     - global routing with repair
+     - -128.0
+     - -23,125
+     - -68.6
+     - 0 in the first pass, 2D and after layer assignment
+     - not routed
+     -
+     - :doc:`top_route_7`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used
