@@ -33,6 +33,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Cells grew by 1.30 from the scan netlist to the clock tree with hold buffers (5,417 to 7,046 um2),
 # and routing repair adds more, so the core is sized for 1.35 times the scan netlist's cell area.
 export SLICE_UTILIZATION = 0.54
+# Fixed core of the slice, from the sizing at 54% of the revised RTL (die 225.72 x 170.1 um)
+export SLICE_CORE_WIDTH = 223.020
+export SLICE_CORE_HEIGHT = 167.400
 export SLICE_CELL_GROWTH = 1.35
 export SLICE_CORE_MARGIN = 1.35
 

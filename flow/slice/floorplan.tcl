@@ -59,6 +59,19 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Hold the outline that the top is built around
+# The sized core moved by up to 0.4 um with each synthesis, and the top's die and bump feed points
+# with it. The fixed outline must still give the planned utilization within one point.
+set planned [expr {($routed_cell_area + $macro_area) / ($::env(SLICE_CORE_WIDTH) * $::env(SLICE_CORE_HEIGHT))}]
+puts [format "Sized core %.3f x %.3f um, fixed core %.3f x %.3f um at %.1f%% planned" \
+    $core_width $core_height $::env(SLICE_CORE_WIDTH) $::env(SLICE_CORE_HEIGHT) [expr {100.0 * $planned}]]
+if {$planned > $utilization + 0.01} {
+    error [format "the fixed core gives %.1f%% planned utilization, over %.0f%% by more than one point" \
+        [expr {100.0 * $planned}] [expr {100.0 * $utilization}]]
+}
+set core_width $::env(SLICE_CORE_WIDTH)
+set core_height $::env(SLICE_CORE_HEIGHT)
 set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
