@@ -180,11 +180,10 @@ it, half a strap width inside the pad's edges. That makes 9 points a bump and 68
 net on the array above.
 
 ``signoff/ibuf_top.bumps.toml`` is the committed copy, which ``signoff/ibuf_top.toml``
-includes, and ``make flow-bumps-check`` compares it with the file that the grid stage wrote.
-The committed copy was written on a die 421.2 um high, with the bump rows at 35.6 um plus
-multiples of 50 um. The floorplan of top-route-4 to top-route-6 is 425.52 um high and puts
-the rows at 37.76 um, so the copy must be written again from the release run's grid stage,
-and ``make flow-bumps-check`` fails until then.
+includes. Sign-off's ``rebuilt`` check and ``make flow-bumps-check`` compare it with the file
+that the grid stage wrote. The copy was written by the grid stage of the present flow, on the
+die of 956.88 x 425.52 um with the slices' fixed outline of 225.72 x 170.1 um. A change of
+either outline moves the feed points, and the copy must then be written again.
 
 Power for the drop analysis
 ---------------------------
