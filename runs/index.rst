@@ -252,6 +252,36 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 1,034 hold cells, 37 of them mends
      - :doc:`slice_eco`
+   * - slice-close-2
+     - slice, take selected last
+     - clock tree, stopped in global routing
+     - -94.3 (tree)
+     - -69,487 (tree)
+     - 6.9 (tree)
+     - not finished
+     - not routed
+     - die 225.396 x 169.83 um
+     - :doc:`slice_close_2`
+   * - slice-close-3
+     - slice, registered port deficit
+     - detailed routing, stopped
+     - -150.4 (global route)
+     - -623.6 (global route)
+     - -1.7 (global route)
+     - 0
+     - 1,117 after 14 passes
+     - 44,363 cells synthesized, die 225.72 x 170.1 um
+     - :doc:`slice_close_2`
+   * - slice-close-4
+     - slice, late leaves fed early
+     - clock tree
+     - -114.2 (tree)
+     - -614.9 (tree)
+     - -20.1 (tree)
+     - not finished
+     - not routed
+     -
+     - :doc:`slice_close_2`
    * - top-route-7
      - top, the tree-stage views of slice-close-2
      - global routing with repair
