@@ -19,35 +19,34 @@ version 1.0 ([doc/release_1.0.rst](doc/release_1.0.rst)) are a frame until the r
 
 ## Status
 
-The design is **not signed off**. The last runs that reached GDS and sign-off are still
-those of the first full pass: slice-route-3, whose `signoff run` ends `SIGNOFF OPEN` with
-20 checks passed, and top-route-3, whose whole `signoff run` did not fit in the machine's
-memory and whose checks were run one group at a time. Their figures are in the table below
-and in [runs/top_route.rst](runs/top_route.rst), with every miss in
-[signoff/pending](signoff/pending). Sign-off's LVS of the top does not fit in the machine's
-47 GB: that row starts with `tool:`, and `make flow-route-shorts-top` stands in.
+The design is **not signed off**. The last runs that reached GDS and sign-off are
+slice-close-1 ([runs/slice_close.rst](runs/slice_close.rst)), whose slack, electrical,
+clocks, routing, LVS and ir checks were run, and the first full pass of the top,
+top-route-3 ([runs/top_route.rst](runs/top_route.rst)), whose whole `signoff run` did not
+fit in the machine's memory. Every miss stands in [signoff/pending](signoff/pending).
+Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts with `tool:`,
+and `make flow-route-shorts-top` stands in.
 
-Since then the RTL, the top's floorplan, both power grids and the flow have changed, each
-with its reason from those reports, and the top has been rebuilt to global routing only
-(runs top-route-4 to top-route-6, [runs/top_route_4.rst](runs/top_route_4.rst)). The
-top's configuration bus passes a register stage beside each slice, the arbiter updates its
-deficits a cycle after the choice and makes its two picks side by side, the credit counters
-and buckets take the taken length from a register, each uplink's clock gate opens on the
-words that its takes announce, and the core registers the AXI request before decoding it.
-The ports behave as before, cycle for cycle, except that a configuration access takes one
-core cycle more (three for a slice's registers) and the uplink multiplexers leave reset with
-the slices. The plan's
-revision was reviewed (findings R19 to R23 in [doc/design_review.rst](doc/design_review.rst)).
-The spine is now 75.6 um high (die 956.88 x 425.52 um), sized from the signals across its
-worst cut, and the top's global routing fell from 10,155 overflowing edges to 9 in two
-dimensions. Setup at the top still misses: the loop from a slice's offer to the arbiter and
-back through the take needs about 2,231 ps against the 2,156 of two periods (the plan's
-section on offer and take timing). The slice was rebuilt from its pins
-(slice-close-1, [runs/slice_close.rst](runs/slice_close.rst)): its global routing has no
-overflow and its detailed routing ended with no violation after 15 passes, on the power grid
-that preceded this revision's grid change. A rebuild from a clean checkout reached the
-slice's detailed routing before the memory watchdog stopped it ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)),
-so `make signoff` has not run end to end.
+Since then the offer and take loop across the spine was shortened from both ends. In the
+slice the take now selects the scheduler's prepared pointer values at the registers, the
+read port's deficit and quantum are registered in the read cycle, and the slice's budgets
+hold the offer to 198 ps and the take's own path to 395 ps. The placed take path went from
+611 to 378 ps (slice-close-2). At the top, repair is kept off the clock trees, the slices and
+the top's registers share one clock trunk, and the registers that the offers reach are
+clocked 80 ps late. The top reached global routing with no overflow in its first pass
+(6,862 in top-route-6) and -128 ps of setup after repair; the loop is still 43 to 62 ps
+short ([runs/top_route_7.rst](runs/top_route_7.rst)). The MAC inputs cannot meet setup and
+hold together at the top (review finding R24), and the egress bus inputs miss hold there
+(R25); both need a change in the slice.
+
+The slice rebuilt with the new RTL, power grid and budgets (slice-close-3,
+[runs/slice_close_2.rst](runs/slice_close_2.rst)) reached global routing with no overflow,
+but its detailed routing did not converge: the global placer packed queue logic beside the
+west egress strip, where 85% of the violations lie. It has not reached the final stage, so
+the new grid's drop has not been read by sign-off. The slice's core is now fixed at
+223.02 x 167.4 um (die 38,395 um2 against the specification's 38,600), and the top's bump
+feed points were written again for it. `make signoff` has not run end to end
+([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
 commit 90e15d2) unless the run column names a later run. Every run is listed in
@@ -62,14 +61,15 @@ their typical-only views, so they are estimates.
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -72 ps on 13 endpoints (the scheduler's registered head) and -8 ps at 3 `ro_data` outputs; `in_ready` met | slice-close-1, sign-off's slack check |
 | Hold, slice | 8 ps uncertainty | -12.5 ps (FF) on 2 endpoints, a scan input of the ingress | slice-close-1, sign-off's slack check |
-| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 | top-route-3 |
+| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair: setup -128 ps, hold -68.6 ps (FF) | top-route-3, top-route-7 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 43,837 synthesized (revised RTL, `-nordff`); 53,673 routed with fill left out in the first pass | slice synthesis of this commit's RTL, slice-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 44,363 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-3, slice-route-3 |
 | Top size | about 18,000 cells, 36,000 at most | 26,720 synthesized (revised RTL); 42,226 routed with fill left out in the first pass | top-route-6, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
+| Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
 | Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.80% (VDD) and 0.78% (VSS) against its 0.4% share in slice-close-1 (0.65% and 0.71% in slice-route-3); top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
@@ -77,46 +77,43 @@ their typical-only views, so they are estimates.
 
 Open items:
 
-- Top setup: the loop from a slice's offer register through the arbiter to the take and
-  back to the slice's next decision does not fit two periods for the far slices (2,231 ps
-  against 2,156 in top-route-4's tree stage). The arbiter's parallel picks brought its
-  decision registers from -293 ps to -140 ps (top-route-5's tree stage, placement
-  estimate); the rest needs the slice's offer output and take paths shortened through the
-  slice's own budgets. The token buckets miss by up to 91 ps in the same estimate.
-- Top hold: up to -89 ps (fast) at the MAC inputs of the slices after the tree of
-  top-route-6, where hold repair stopped; the port's hold budget against the slices'
-  insertion delay has not been revisited.
-- Top routing: global routing of the new spine leaves 9 overflowing edges in two
-  dimensions, but 6,173 to 6,862 after layer assignment, nearly all on M6
-  ([runs/top_route_4_congestion.png](runs/top_route_4_congestion.png)). No top run has
-  reached detailed routing since top-route-3.
-- The slice (slice-close-1) misses setup by 72 ps at the scheduler's registered head and
-  hold by 12.5 ps at one scan input, with no repair on the routed database yet. Its clocks,
-  electrical, routing and LVS checks pass; its ir check reads 0.80% (VDD) and 0.78% (VSS)
-  against 0.4% on the grid that preceded this revision's grid; DRC has not run on it. Its detailed routing needs 20 to 23 GB. It used
-  the slice grid that preceded this revision's grid change, and its pass-through and clock
-  pins moved, so the top needs new slice views.
-- Power grids: both grids are now derived from the drop budget (the plan's power grid
-  section), with the bump mesh centred so that each bump feeds the same number of straps
-  of its net. The grid stage's own estimate of the top's drop fell from 20.8 (VDD) and
-  24.7 mV (VSS) to 10.8 and 12.2 mV, but sign-off's ir check has not run on either new grid,
-  and the top's VSS share may still miss its 2%.
+- Top setup: the offer and take loop across the spine is 43 ps short after the tree and
+  62 ps at global routing (top-route-7), after the slice's shorter take path and the 80 ps
+  late clock of the arbiter's decision registers. The next worst paths are the offer from
+  slice 0 (-81.9 ps) and the AXI read gate's enable (-38 ps).
+- MAC inputs: the 450 ps budget at the die edge, the wire and the slice's path from
+  `in_class` and `in_port` through the queue lookup exceed the period (-79 ps), while
+  `in_port` needs more hold than a delay cell can give there (R24). The slice must register
+  the MAC word before the lookup, or its input budget must leave the top its wire.
+- Egress bus inputs miss hold by 66 ps at the top, where their nets are unbuffered (R25).
+- Slice: detailed routing of slice-close-3 did not converge (1,117 violations after 14
+  passes, in the south-west corner), so the new RTL, grid and budgets have not been routed
+  or signed off. The late-leaf step of the clock tree (slice-close-4) has not been routed.
+  The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and 0.78% against 0.4%
+  on the old grid, DRC not run) stand until then.
+- Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
+  (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
+  may still miss its 2%.
 - The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) has run on the slice only up
   to detailed routing, on its globally routed database ([runs/slice_eco.rst](runs/slice_eco.rst)).
 - Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
-- `make signoff` has not run end to end. The slice's detailed routing needs about 21 GB at
+- `make signoff` has not run end to end. The slice's detailed routing needs about 24 GB at
   eight threads, and the top's LVS more than the machine's 47 GB, so the whole run needs
   the machine to itself.
+- `make views` and the IR and timing reports have run on the slice of slice-close-1 only;
+  the top's hand-off views from a routed top, and the reports' top parts, have never run.
+  The release notes of version 1.0 are a frame.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
 - The slice's cell count is 1.9 times the plan's estimate and the top's 1.5 times, so
-  the block has 8 x 43,837 + 26,720 = 377,416 synthesized cells against about 202,000.
-- Mutant survivors on the revised RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
+  the block has 8 x 44,363 + 26,720 = 381,624 synthesized cells against about 202,000.
+- Mutant survivors on the present RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
   108 are equivalent, and top 14 changes only an AXI response latency that the interface
-  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
+  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The slice's
+  survivor of the class pointers' reset is killed by the reset run's new check.
 
 ## Tools
 
