@@ -61,7 +61,9 @@ away. Global routing had no overflow, and its repair ended at -150.4 ps of setup
 Detailed routing did not converge. Its violations after each pass were 23,429, 6,639, 5,031,
 2,876, 2,213, 2,072, 1,884, 1,785, 1,676, 1,472, 1,333, 1,260, 1,202 and 1,117, against
 18,085, 3,969, 2,850, 558 and 419 for the first five passes of slice-close-1. The first pass
-took 22 min at eight threads and the run peaked at 23.9 GB. After the fifth pass 1,752 of the
+took 22 min at eight threads and the run peaked at 23.9 GB. The later passes took 5 to 10 min
+each, and the run was stopped in the fifteenth pass, 2 h 34 min after detailed routing
+began, with 1,108 violations left. After the fifth pass 1,752 of the
 2,072 markers lay within 40 um of the die's south-west corner, most of them end-of-line
 keep-outs and shorts on M2 and M4 between the egress pins' nets and their neighbours. The
 global placer had put 2,764 cells there, against 1,957 in slice-close-1, among them 100 of
