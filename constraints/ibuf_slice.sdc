@@ -55,7 +55,10 @@ set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Ingress, at the die edge beside the slice's south edge
-set_input_delay {*}$outside -max 500 [inputs in_*]
+# The top's MAC budget is 450 ps at the die edge. The port buffer, the wire to the slice and the
+# clock derates that the top's port paths do not share with the slice's tree took another
+# 130 ps in top-route-7, so the slice keeps its share to what 580 ps leaves.
+set_input_delay {*}$outside -max 580 [inputs in_*]
 set_input_delay {*}$outside -min 0 [inputs in_*]
 set_output_delay {*}$outside -max 500 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]

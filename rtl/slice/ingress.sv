@@ -2,7 +2,8 @@
 module ingress #(
   parameter  int CLASSES = 8,
   localparam int QUEUES = 8 * CLASSES,
-  localparam int QBITS = $clog2(QUEUES)
+  localparam int QBITS = $clog2(QUEUES),
+  localparam int CBITS = $clog2(CLASSES)
 ) (
   input  logic                 clock,
   input  logic                 reset_n,
@@ -75,6 +76,7 @@ module ingress #(
   logic [2:0]       select_port;
   logic [2:0]       select_class;
   logic             select_class_ok;
+  logic [QBITS-1:0] select_index;
   logic [QBITS-1:0] select_queue;
   logic [QBITS-1:0] input_queue;
   logic [9:0]       cells_by_queue [QUEUES];
@@ -128,10 +130,16 @@ module ingress #(
   assign held = r1_valid & active & (padding | r1_sop);
 
   // Look up the queue's cells and threshold from the pins, or from the held word
+  // The queue index is the port and class bits side by side, with no adder between the pins and the
+  // lookup, which needs CLASSES to be a power of two. A class out of range reads queue 0.
+  if (CLASSES != 1 << CBITS) begin : g_classes
+    $error("CLASSES must be a power of two");
+  end
   assign select_port = held ? r1_port : in_port;
   assign select_class = held ? r1_class : in_class;
   assign select_class_ok = 32'(select_class) < CLASSES;
-  assign select_queue = select_class_ok ? QBITS'(32'(select_port) * CLASSES + 32'(select_class)) : '0;
+  assign select_index = QBITS'({select_port, select_class[CBITS-1:0]});
+  assign select_queue = select_class_ok ? select_index : '0;
   assign input_queue = QBITS'(32'(in_port) * CLASSES + 32'(in_class));
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_lookup
@@ -170,8 +178,8 @@ module ingress #(
   // Refresh the queue figures while the word waits
   always_ff @(posedge clock) begin
     if (accept || held) begin
-      r1_occupancy <= cells_by_queue[select_queue];
-      r1_threshold <= threshold_by_queue[select_queue];
+      r1_occupancy <= select_class_ok ? cells_by_queue[select_index] : cells_by_queue[0];
+      r1_threshold <= select_class_ok ? threshold_by_queue[select_index] : threshold_by_queue[0];
       r1_dequeue_hit <= dequeue_pending && dequeue_pending_queue == select_queue;
       r1_dequeue_cells <= dequeue_pending_cells;
     end
