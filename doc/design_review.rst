@@ -260,8 +260,11 @@ testbench run.
        after the tree of top-route-7 (``in_class`` -79 ps of setup), while ``in_port`` needs
        52 ps more hold than the setup room allows a delay cell. The slice's own input
        budget of 500 ps hides this, since it leaves the top no wire.
-     - Open. The slice's ingress must register the MAC word before the queue lookup, or
-       the slice's input budget must give the top its wire. Both change the slice.
+     - Open. The slice's input budget is now 580 ps, which leaves the top its port buffer,
+       wire and unshared clock derates, and the queue index no longer passes an adder. The
+       slice still misses that budget by 84 ps after the tree of slice-close-6, so its
+       ingress must register the MAC word before the queue lookup, or the lookup must get
+       faster.
      - top sign-off's slack check on ``mac_*`` (top-route-7 estimates only)
    * - R25
      - medium

@@ -282,6 +282,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      -
      - :doc:`slice_close_2`
+   * - slice-close-6
+     - slice, MAC inputs at 580 ps
+     - clock tree
+     - -75.6 (tree)
+     - -2,482 (tree)
+     - -3.1 (tree)
+     - not run
+     - not routed
+     - 44,911 cells synthesized
+     - :doc:`slice_close_2`
    * - top-route-7
      - top, the tree-stage views of slice-close-2
      - global routing with repair

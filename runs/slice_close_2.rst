@@ -90,6 +90,28 @@ it ended at -10.0 ps (slow) and -20.1 ps (fast) instead of -50.1 and -67.3, and 
 -614.9 ps instead of -1,308.5. The run was stopped in global routing to free the cores, so
 this change has not been routed.
 
+slice-close-6: the MAC inputs' budget
+-------------------------------------
+
+The top cannot meet the MAC inputs' setup and hold together (review finding R24), because
+the slice's input budget of 500 ps left the top no room for its port buffer, its wire and the
+clock derates that its port paths do not share with the slice's tree. Commit 1253e8a gives
+the slice's ``in_*`` inputs 580 ps, and looks up the ingress queue from the port and class
+bits side by side instead of through an adder. Built from synthesis to the clock tree at four
+threads (12 min), with 44,911 cells synthesized, the tree stage fed no late leaf and its hold
+repair added 3,785 cells without reaching its limit. After its repair, setup was -75.6 ps
+(TNS -2,482 ps) and hold -3.4 ps (slow) and -3.1 ps (fast). A probe of the tree's database
+(placement parasitics) put the misses at the ports::
+
+   -83.7 in_class -> u_ingress.r1_threshold           (8 endpoints)
+   -74.5 take -> u_scheduler.class_pointer            (23 endpoints)
+   -58.3 take -> u_scheduler.class_table.macro/raddr_in
+   -19.7 u_scheduler.class_table.macro/rdata_out -> u_queue_manager.g_queue[].u_queue.next_length
+
+So the slice does not yet meet the MAC inputs' new budget, and the take's paths, which met
+their budget at placement in slice-close-2 and missed by 35 ps after the tree of
+slice-close-3, moved by 40 ps more with this tree. The run was not routed.
+
 A density cap that was tried and dropped
 ----------------------------------------
 
