@@ -82,13 +82,15 @@ Open items:
   late clock of the arbiter's decision registers. The next worst paths are the offer from
   slice 0 (-81.9 ps) and the AXI read gate's enable (-38 ps).
 - MAC inputs: the 450 ps budget at the die edge, the wire and the slice's path from
-  `in_class` and `in_port` through the queue lookup exceed the period (-79 ps), while
-  `in_port` needs more hold than a delay cell can give there (R24). The slice must register
-  the MAC word before the lookup, or its input budget must leave the top its wire.
+  `in_class` and `in_port` through the queue lookup exceeded the period at the top (-79 ps in
+  top-route-7), while `in_port` needed more hold than a delay cell can give there (R24). The
+  slice's input budget is now 580 ps, which leaves the top its share, and the queue index
+  has no adder, but the slice misses that budget by 84 ps after the tree (slice-close-6).
 - Egress bus inputs miss hold by 66 ps at the top, where their nets are unbuffered (R25).
-- Slice: detailed routing of slice-close-3 did not converge (1,117 violations after 14
-  passes, in the south-west corner), so the new RTL, grid and budgets have not been routed
-  or signed off. The late-leaf step of the clock tree (slice-close-4) has not been routed.
+- Slice: detailed routing of slice-close-3 did not converge (1,108 violations in its
+  fifteenth pass, in the south-west corner), so the new RTL, grid and budgets have not been
+  routed or signed off. After the tree of slice-close-6 the take's paths miss their 650 ps
+  budget by up to 75 ps. The late-leaf step of the clock tree (slice-close-4) has not been routed.
   The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and 0.78% against 0.4%
   on the old grid, DRC not run) stand until then.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
