@@ -611,6 +611,11 @@ if {$decision_delay > 0} {
     report_interfaces "Interfaces with the decision registers delayed"
 }
 
+# Connect the supplies before the clock cells are fixed
+# global_connect skips a cell marked do-not-touch, so the decision delay buffers would keep
+# floating supply pins.
+global_connect
+
 # Keep repair off the clock trees
 # Setup repair swapped the register side's delay chain to SLVT and resized tree buffers, which
 # brought the top's registers 70 ps ahead of the slices. Every buffer and inverter from the clock
@@ -663,6 +668,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+source $::env(IBUF_ROOT)/flow/scripts/supply_check.tcl
+check_supply_pins $block
 
 # Report timing on the legal placement
 estimate_parasitics -placement
