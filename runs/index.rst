@@ -299,7 +299,7 @@ the detailed router's own count of violations at its last pass.
      - -23,125
      - -68.6
      - 0 in the first pass, 2D and after layer assignment
-     - not routed
+     - 2,073 after the stage's two passes (trial)
      -
      - :doc:`top_route_7`
 

@@ -254,11 +254,36 @@ After global routing's repair the worst setup paths are the MAC inputs (-128.0 p
 slices 2, 3, 6 and 7), then the offer of slice 0 (-81.9 ps) and the AXI read gate's enable (-38.0
 ps). The TNS is -23,125 ps at the slow corner.
 
+Detailed routing trial
+----------------------
+
+To learn the spine's routability, the memory and the run time, detailed routing then ran on
+this global route at eight threads, with the stage's setting of two passes
+(``TOP_ROUTE_ITERATIONS`` 1). It took 52 min, 22.5 min for the first pass and 27.6 for the
+second, and peaked at 17.6 GB. The violations fell from 13,357 to 2,073, against about 14,000
+after two passes in top-route-3. Of the 2,073, 1,938 lie in the spine (y 175 to 250 um), most
+between x = 200 and 700 um, and most are end-of-line keep-outs, spacing and shorts on M2 and M3::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0     96      0     65      0      1
+   EOL                  0    189      0     14      0     16      0      1      0
+   Metal Spacing       19     54      0    218      0     24      0      4      0
+   Short                0    144      5     45      0     16      0      0      0
+   eolKeepOut           0    786      0     67      0     68      0      3      0
+
+The routed database showed a flow fault: the 48 decision delay buffers had been inserted after
+the tree stage's last supply connection and were then fixed against repair, and
+``global_connect`` skips fixed cells, so 96 of their supply pins were never connected. The tree
+stage now connects the supplies before it fixes the clock cells, and stops on any floating
+supply pin (``flow/scripts/supply_check.tcl``), a check that reads 96 on this routed database
+and passes on its scan database. The trial was not rerun with the fix, and nothing after
+detailed routing ran on it.
+
 Not run and open
 ----------------
 
-Detailed routing, the final stage and sign-off were not run, because setup at global routing is
-128 ps from met, although global routing has no overflow. The MAC inputs' window and the egress
+The final stage and sign-off were not run, because setup at global routing is 128 ps from
+met, although global routing has no overflow. The MAC inputs' window and the egress
 bus inputs' hold are left to the slice or the budgets, as above. The slice's insertion delays were
 not measured again on the new slice. A run with the decision registers 150 ps late (offer -54.9
 ps, take -197.0 ps before repair) stopped with a Tcl error, because its script was edited while it
