@@ -87,6 +87,10 @@ Open items:
   slice's input budget is now 580 ps, which leaves the top its share, and the queue index
   has no adder, but the slice misses that budget by 84 ps after the tree (slice-close-6).
 - Egress bus inputs miss hold by 66 ps at the top, where their nets are unbuffered (R25).
+- Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
+  after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. It also showed 96
+  floating supply pins on the decision delay buffers; the tree stage now connects them and
+  stops on any floating supply pin, but the top has not been routed again.
 - Slice: detailed routing of slice-close-3 did not converge (1,108 violations in its
   fifteenth pass, in the south-west corner), so the new RTL, grid and budgets have not been
   routed or signed off. After the tree of slice-close-6 the take's paths miss their 650 ps
