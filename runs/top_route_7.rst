@@ -276,8 +276,10 @@ the tree stage's last supply connection and were then fixed against repair, and
 ``global_connect`` skips fixed cells, so 96 of their supply pins were never connected. The tree
 stage now connects the supplies before it fixes the clock cells, and stops on any floating
 supply pin (``flow/scripts/supply_check.tcl``), a check that reads 96 on this routed database
-and passes on its scan database. The trial was not rerun with the fix, and nothing after
-detailed routing ran on it.
+and passes on its scan database. Run again from the same scan database with the fix, the
+tree stage passed the check and ended with the same setup after repair (-79.2 ps, TNS
+-3,412.6 ps at the slow corner). Global and detailed routing were not run again, and nothing
+after detailed routing ran on the trial.
 
 Not run and open
 ----------------
