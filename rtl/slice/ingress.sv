@@ -73,11 +73,18 @@ module ingress #(
   logic [7:0]       r1_dequeue_cells;
 
   // Queue lookup
-  logic [2:0]       select_port;
-  logic [2:0]       select_class;
-  logic             select_class_ok;
-  logic [QBITS-1:0] select_index;
-  logic [QBITS-1:0] select_queue;
+  logic             pin_class_ok;
+  logic [QBITS-1:0] pin_index;
+  logic [QBITS-1:0] pin_queue;
+  logic             held_class_ok;
+  logic [QBITS-1:0] held_index;
+  logic [QBITS-1:0] held_queue;
+  logic [9:0]       pin_occupancy;
+  logic [9:0]       held_occupancy;
+  logic [9:0]       pin_threshold;
+  logic [9:0]       held_threshold;
+  logic             pin_dequeue_hit;
+  logic             held_dequeue_hit;
   logic [QBITS-1:0] input_queue;
   logic [9:0]       cells_by_queue [QUEUES];
   logic [9:0]       threshold_by_queue [QUEUES];
@@ -132,20 +139,30 @@ module ingress #(
   // Look up the queue's cells and threshold from the pins, or from the held word
   // The queue index is the port and class bits side by side, with no adder between the pins and the
   // lookup, which needs CLASSES to be a power of two. A class out of range reads queue 0.
+  // The pins and the held word are looked up side by side and the hold selects last, since the
+  // pins arrive late in the cycle (plan, "Offer and take timing", the MAC inputs' budget).
   if (CLASSES != 1 << CBITS) begin : g_classes
     $error("CLASSES must be a power of two");
   end
-  assign select_port = held ? r1_port : in_port;
-  assign select_class = held ? r1_class : in_class;
-  assign select_class_ok = 32'(select_class) < CLASSES;
-  assign select_index = QBITS'({select_port, select_class[CBITS-1:0]});
-  assign select_queue = select_class_ok ? select_index : '0;
+  assign pin_class_ok = 32'(in_class) < CLASSES;
+  assign pin_index = QBITS'({in_port, in_class[CBITS-1:0]});
+  assign pin_queue = pin_class_ok ? pin_index : '0;
+  assign held_class_ok = 32'(r1_class) < CLASSES;
+  assign held_index = QBITS'({r1_port, r1_class[CBITS-1:0]});
+  assign held_queue = held_class_ok ? held_index : '0;
   assign input_queue = QBITS'(32'(in_port) * CLASSES + 32'(in_class));
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_lookup
     assign cells_by_queue[q] = queue_cells[10*q +: 10];
     assign threshold_by_queue[q] = queue_threshold[10*q +: 10];
   end
+
+  assign pin_occupancy = cells_by_queue[pin_queue];
+  assign held_occupancy = cells_by_queue[held_queue];
+  assign pin_threshold = threshold_by_queue[pin_queue];
+  assign held_threshold = threshold_by_queue[held_queue];
+  assign pin_dequeue_hit = dequeue_pending && dequeue_pending_queue == pin_queue;
+  assign held_dequeue_hit = dequeue_pending && dequeue_pending_queue == held_queue;
 
   always_ff @(posedge clock) begin
     if (!reset_n)
@@ -178,9 +195,9 @@ module ingress #(
   // Refresh the queue figures while the word waits
   always_ff @(posedge clock) begin
     if (accept || held) begin
-      r1_occupancy <= select_class_ok ? cells_by_queue[select_index] : cells_by_queue[0];
-      r1_threshold <= select_class_ok ? threshold_by_queue[select_index] : threshold_by_queue[0];
-      r1_dequeue_hit <= dequeue_pending && dequeue_pending_queue == select_queue;
+      r1_occupancy <= held ? held_occupancy : pin_occupancy;
+      r1_threshold <= held ? held_threshold : pin_threshold;
+      r1_dequeue_hit <= held ? held_dequeue_hit : pin_dequeue_hit;
       r1_dequeue_cells <= dequeue_pending_cells;
     end
   end
