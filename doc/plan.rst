@@ -483,6 +483,38 @@ AXI channel logic. The egress pass-through registers have no reset, because the 
 belongs to the egress block, which expects it to keep running.
 
 
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The slice's tree is built from ``BUFx12`` buffers on the M5 wire estimate, with the
+macros' clock pins taken off before the build and hung back 50 ps ahead of the registers'
+mean, so that the read data of the SRAMs and register files has the time that their
+clock-to-output takes. Gated branches are delayed to within 15 ps of the free registers,
+and a leaf that comes more than 30 ps after the median is fed from an earlier net nearby.
+The port budgets count from the registers' mean arrival, so a register that captures a
+late input or launches an early output is given its own offset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Registers
+     - Offset
+     - Reason
+   * - West pass-through stage (its clock gate's branch)
+     - 60 ps early at the fast corner
+     - The egress bus's inputs may change at the mean arrival, so their hold is bought
+       with the clock in place of about 500 hold buffers in the strip's south end
+   * - The scheduler's class pointers, and the read-out registers that the take reaches
+     - about 55 ps late
+     - The take arrives 650 ps after the mean, and these registers launch nothing urgent
+   * - The offer registers and ``in_ready``'s first registers
+     - about 20 ps early
+     - Their outputs must leave within 198 ps (offer) and 578 ps (``in_ready``) of the mean
+
+The slow corner's lead of the west stage comes out near 100 ps, which the egress inputs'
+setup budget of 666 ps easily leaves.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 

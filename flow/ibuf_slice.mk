@@ -79,9 +79,22 @@ export SLICE_SCAN_BAND = 5.4
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Clock sinks beyond 50 um of their fan-out buffer get a buffer of their own
 export SLICE_CLOCK_FAR_SINK = 50
-export SLICE_CLOCK_LATE_LEAF = 60
+export SLICE_CLOCK_LATE_LEAF = 30
 export SLICE_CLOCK_LATE_REACH = 80
 export SLICE_MACRO_CLOCK_LEAD = 50
+# The west pass-through registers' branch leads the registers' mean at the fast corner, in place of hold buffers
+export SLICE_EARLY_GATES = u_passthrough.west_gate.latch
+export SLICE_EARLY_GATE_LEAD = 60
+# The class pointers, which the take selects last, and the read-out's registers that the take
+# reaches are clocked later
+export SLICE_LATE_REGISTERS = u_scheduler.class_pointer* u_readout.descriptor_wait* u_readout.packet_uplink* \
+                              u_readout.descriptor_next* u_readout.prefetch_have* u_readout.prefetch_granted*
+export SLICE_LATE_REGISTER_DELAY = 50
+# The offer registers and in_ready's first registers, which feed outputs with short budgets, are clocked
+# earlier; only registers on the free tree may be named (the read-out data's are gated)
+export SLICE_EARLY_REGISTERS = u_readout.offer_valid* u_readout.offer_length* u_readout.offer_port* \
+                               u_readout.offer_class* u_readout.ro_valid* u_ingress.next_list*
+export SLICE_EARLY_REGISTER_LEAD = 50
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_GATE_BALANCE_TOLERANCE = 15
 export SLICE_GATE_DELAY_ROUNDS = 4

@@ -126,7 +126,9 @@ foreach entry $tree_nets {
 }
 set leaf_arrivals [lsort -real [lmap leaf $leaves {get_property [get_pins [$leaf getName]/A] arrival_max_rise}]]
 set median [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+# Each earlier net takes at most two moved leaves, so that its own sinks keep their arrival
 set moved 0
+set taken [dict create]
 foreach leaf $leaves {
     set input [$leaf findITerm A]
     set arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
@@ -138,6 +140,7 @@ foreach leaf $leaves {
         lassign $entry net net_arrival x y
         set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
         if {$distance > $::env(SLICE_CLOCK_LATE_REACH) || $net eq [$input getNet] || $net eq [[$leaf findITerm Y] getNet]} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} continue
         set score [expr {abs($net_arrival + 0.5 * $distance - $median)}]
         if {$score < $best_score - 30} {
             set best_score $score
@@ -148,6 +151,7 @@ foreach leaf $leaves {
     puts [format "Late leaf %s at %.1f ps, median %.1f ps: now fed from %s" [$leaf getName] $arrival $median [$best getName]]
     $input disconnect
     $input connect $best
+    dict incr taken [$best getName]
     incr moved
 }
 puts "Fed $moved late leaves from earlier nets"
@@ -180,15 +184,20 @@ proc feeding_gate {iterm} {
     return root
 }
 
-# Group the registers' late clock arrivals by the gate that feeds them
-proc register_groups {} {
+# Use the fast corner's early clock arrivals, where a lead buys hold
+proc early_arrival {pin} {
+    get_property $pin arrival_min_rise
+}
+
+# Group the registers' late (or early) clock arrivals by the gate that feeds them
+proc register_groups {{arrival late_arrival}} {
     set groups [dict create]
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
         if {[string match ICG* $master] || [string match fake* $master]} continue
         set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
-        dict lappend groups [feeding_gate $iterm] [late_arrival $pin]
+        dict lappend groups [feeding_gate $iterm] [$arrival $pin]
     }
     return $groups
 }
@@ -207,7 +216,8 @@ for {set round 1} {$round <= $::env(SLICE_GATE_DELAY_ROUNDS)} {incr round} {
     set free_arrival [mean [dict get $groups root]]
     set early 0
     dict for {gate arrivals} $groups {
-        if {$gate eq "root" || $free_arrival - [mean $arrivals] < $::env(SLICE_GATE_BALANCE_TOLERANCE)} continue
+        if {$gate eq "root" || $gate in $::env(SLICE_EARLY_GATES) ||
+                $free_arrival - [mean $arrivals] < $::env(SLICE_GATE_BALANCE_TOLERANCE)} continue
         set output [[$block findInst $gate] findITerm GCLK]
         set branch [$output getNet]
         set buffer [odb::dbInst_create $block $delay_master "gate_delay_$added"]
@@ -236,36 +246,28 @@ dict for {gate arrivals} $groups {
 puts [format "Added %d gate delay buffers, branch means from %.1f to %.1f ps" $added \
     [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
-# Find the mean clock arrival of the registers, beside the macros and clock gates
-set all_arrivals {}
-dict for {gate arrivals} $groups {
-    lappend all_arrivals {*}$arrivals
-}
-set register_arrival [mean $all_arrivals]
-set target [expr {$register_arrival - $::env(SLICE_MACRO_CLOCK_LEAD)}]
-puts [format "Registers' mean late clock arrival %.1f ps over %d pins, macro target %.1f ps" $register_arrival \
-    [llength $all_arrivals] $target]
-
-# List the nets of the ungated tree with the late arrival at their drivers
-# Only buffers are followed from the root, so no macro ends up behind a clock gate.
-set tree_nets {}
-set frontier [list $root]
-while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm Y]
-            if {[$output getNet] eq "NULL"} continue
-            lassign [$output getAvgXY] found x y
-            lappend tree_nets [list [$output getNet] [late_arrival [get_pins [$inst getName]/Y]] $x $y]
-            lappend next [$output getNet]
+# List the nets of the ungated tree, with the late (or early) arrival at each driver and its place
+proc ungated_tree_nets {{arrival late_arrival}} {
+    global root
+    set nets {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm Y]
+                if {[$output getNet] eq "NULL"} continue
+                lassign [$output getAvgXY] found x y
+                lappend nets [list [$output getNet] [$arrival [get_pins [$inst getName]/Y]] $x $y]
+                lappend next [$output getNet]
+            }
         }
+        set frontier $next
     }
-    set frontier $next
+    return $nets
 }
-puts "[llength $tree_nets] nets in the ungated tree"
 
 # Pick the tree net whose arrival, plus a buffer, comes nearest a target at a point
 # Each micron from the driver counts as 0.5 ps, so a far net of the right arrival loses to a near one.
@@ -284,6 +286,204 @@ proc nearest_net {target x y} {
     }
     return $best
 }
+
+# Clock the branches of SLICE_EARLY_GATES early
+# The egress bus's inputs may change at the mean clock arrival (their hold budget is 0 ps), and the
+# west pass-through registers sit at the die's edge, where the tree reached them at about the mean.
+# Their hold repair then took about 750 buffers in the south-west corner, where detailed routing of
+# slice-close-3 did not converge. Clocking that branch SLICE_EARLY_GATE_LEAD ps before the registers'
+# mean at the fast corner, where hold binds, gives the hold instead; the inputs' setup budget leaves
+# over 400 ps for a port buffer and a few microns of wire. Chosen at the slow corner, a lead of 88 ps
+# there was 10 ps at the fast corner, since the long wire to the gate scales less than the cells.
+# Each named gate's clock input moves to the ungated tree net whose fast arrival, with 0.25 ps for
+# each micron to the gate, comes nearest the arrival that gives the lead.
+set early_groups [register_groups early_arrival]
+set all_early {}
+dict for {gate arrivals} $early_groups {
+    lappend all_early {*}$arrivals
+}
+set early_mean [mean $all_early]
+set early_nets [ungated_tree_nets early_arrival]
+foreach gate $::env(SLICE_EARLY_GATES) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" || ![dict exists $early_groups $gate]} {
+        error "early clock gate $gate not found, or it clocks no register"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set gate_arrival [early_arrival [get_pins $gate/CLK]]
+    set branch [expr {[mean [dict get $early_groups $gate]] - $gate_arrival}]
+    set wanted [expr {$early_mean - $::env(SLICE_EARLY_GATE_LEAD) - $branch}]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set best ""
+    set best_score 1e9
+    foreach entry $early_nets {
+        lassign $entry net net_arrival x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set score [expr {abs($net_arrival + 0.25 * $distance - $wanted)}]
+        if {$score < $best_score} {
+            set best_score $score
+            set best $net
+        }
+    }
+    set before [expr {$early_mean - [mean [dict get $early_groups $gate]]}]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    set early_groups [register_groups early_arrival]
+    set late_groups_now [register_groups]
+    set after [expr {$early_mean - [mean [dict get $early_groups $gate]]}]
+    set late_all {}
+    dict for {g a} $late_groups_now {
+        lappend late_all {*}$a
+    }
+    set slow_after [expr {[mean $late_all] - [mean [dict get $late_groups_now $gate]]}]
+    puts [format "Early gate %s: clock input now from %s, its registers lead the mean by %.1f ps at the fast corner (were %.1f ps, goal %s ps) and %.1f ps at the slow corner" \
+        $gate [$best getName] $after $before $::env(SLICE_EARLY_GATE_LEAD) $slow_after]
+    if {$after < $::env(SLICE_EARLY_GATE_LEAD) / 2.0} {
+        error "early clock gate $gate leads by only [format %.1f $after] ps at the fast corner"
+    }
+}
+
+# Clock SLICE_LATE_REGISTERS later by about SLICE_LATE_REGISTER_DELAY ps
+# The arbiter's take arrives 650 ps after the mean clock arrival and selects the scheduler's class
+# pointers last, while their next state leaves over 90 ps after the edge (slice-close-6). A chain of
+# delay buffers after each leaf net gives those registers the time from the next cycle.
+set late_master [[ord::get_db] findMaster $::env(SLICE_GATE_DELAY_BUFFER)]
+set late_index 0
+set late_groups [dict create]
+foreach pattern $::env(SLICE_LATE_REGISTERS) {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+        error "no register matches SLICE_LATE_REGISTERS pattern $pattern"
+    }
+    foreach cell $cells {
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {![[$db_inst getMaster] isSequential]} continue
+        set clock_pin [$db_inst findITerm CLK]
+        # A register behind a clock gate would lose its gate if fed from the free tree
+        if {[feeding_gate $clock_pin] ne "root"} {
+            error "late register [$db_inst getName] is behind a clock gate"
+        }
+        dict lappend late_groups [[$clock_pin getNet] getName] $clock_pin
+    }
+}
+dict for {net_name pins} $late_groups {
+    set source [$block findNet $net_name]
+    set start [mean [lmap pin $pins {late_arrival [get_pins [[$pin getInst] getName]/CLK]}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set stages 0
+    set now $start
+    while {$now - $start < $::env(SLICE_LATE_REGISTER_DELAY) - 10 && $stages < 4} {
+        set buffer [odb::dbInst_create $block $late_master "late_register_buffer_$late_index"]
+        set net [odb::dbNet_create $block "late_register_net_$late_index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        global_connect
+        estimate_parasitics -placement
+        set source $net
+        incr late_index
+        incr stages
+        set now [mean [lmap pin $pins {late_arrival [get_pins [[$pin getInst] getName]/CLK]}]]
+    }
+    puts [format "Late registers on %s: %d registers, %d delay buffers, %.1f ps later" $net_name [llength $pins] $stages [expr {$now - $start}]]
+}
+puts "Added $late_index delay buffers for late registers"
+if {$late_index} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Clock SLICE_EARLY_REGISTERS earlier by about SLICE_EARLY_REGISTER_LEAD ps
+# The offer leaves within 198 ps of the mean clock arrival (its budget is 880 ps), and a leaf that
+# the tree fed through a far-sink buffer clocked the offer registers 120 ps after the reference in
+# the first tree of slice-close-7. Each group of these registers on one leaf net gets a leaf buffer
+# of its own, fed from the ungated tree net whose arrival, with 15 ps for the buffer and 0.5 ps for
+# each micron, comes nearest the group's mean less the lead.
+set early_tree_nets [ungated_tree_nets]
+set early_groups_by_net [dict create]
+foreach pattern $::env(SLICE_EARLY_REGISTERS) {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+        error "no register matches SLICE_EARLY_REGISTERS pattern $pattern"
+    }
+    foreach cell $cells {
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {![[$db_inst getMaster] isSequential]} continue
+        set clock_pin [$db_inst findITerm CLK]
+        # A register behind a clock gate would lose its gate if fed from the free tree
+        if {[feeding_gate $clock_pin] ne "root"} {
+            error "early register [$db_inst getName] is behind a clock gate"
+        }
+        dict lappend early_groups_by_net [[$clock_pin getNet] getName] $clock_pin
+    }
+}
+set early_index 0
+dict for {net_name pins} $early_groups_by_net {
+    set start [mean [lmap pin $pins {late_arrival [get_pins [[$pin getInst] getName]/CLK]}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set tree_nets $early_tree_nets
+    set source [nearest_net [expr {$start - $::env(SLICE_EARLY_REGISTER_LEAD)}] $x $y]
+    set buffer [odb::dbInst_create $block $clock_master "early_register_buffer_$early_index"]
+    set net [odb::dbNet_create $block "early_register_net_$early_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    set now [mean [lmap pin $pins {late_arrival [get_pins [[$pin getInst] getName]/CLK]}]]
+    puts [format "Early registers on %s: %d registers, fed from %s, %.1f ps earlier" $net_name [llength $pins] [$source getName] [expr {$start - $now}]]
+    incr early_index
+}
+puts "Added $early_index leaf buffers for early registers"
+if {$early_index} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+set groups [register_groups]
+
+# Find the mean clock arrival of the registers, beside the macros and clock gates
+set all_arrivals {}
+dict for {gate arrivals} $groups {
+    lappend all_arrivals {*}$arrivals
+}
+set register_arrival [mean $all_arrivals]
+set target [expr {$register_arrival - $::env(SLICE_MACRO_CLOCK_LEAD)}]
+puts [format "Registers' mean late clock arrival %.1f ps over %d pins, macro target %.1f ps" $register_arrival \
+    [llength $all_arrivals] $target]
+
+# List the nets of the ungated tree with the late arrival at their drivers
+# Only buffers are followed from the root, so no macro ends up behind a clock gate.
+set tree_nets [ungated_tree_nets]
+puts "[llength $tree_nets] nets in the ungated tree"
 
 # Give each macro clock pin a buffer of its own at the pin, fed from the tree
 set macro_buffers {}
