@@ -84,7 +84,7 @@ export SLICE_CLOCK_LATE_REACH = 80
 export SLICE_MACRO_CLOCK_LEAD = 50
 # The west pass-through registers' branch leads the registers' mean at the fast corner, in place of hold buffers
 export SLICE_EARLY_GATES = u_passthrough.west_gate.latch
-export SLICE_EARLY_GATE_LEAD = 60
+export SLICE_EARLY_GATE_LEAD = 80
 # The class pointers, which the take selects last, and the read-out's registers that the take
 # reaches are clocked later
 export SLICE_LATE_REGISTERS = u_scheduler.class_pointer* u_readout.descriptor_wait* u_readout.packet_uplink* \
@@ -94,7 +94,7 @@ export SLICE_LATE_REGISTER_DELAY = 50
 # earlier; only registers on the free tree may be named (the read-out data's are gated)
 export SLICE_EARLY_REGISTERS = u_readout.offer_valid* u_readout.offer_length* u_readout.offer_port* \
                                u_readout.offer_class* u_readout.ro_valid* u_ingress.next_list*
-export SLICE_EARLY_REGISTER_LEAD = 50
+export SLICE_EARLY_REGISTER_LEAD = 80
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export SLICE_GATE_BALANCE_TOLERANCE = 15
 export SLICE_GATE_DELAY_ROUNDS = 4
