@@ -502,18 +502,22 @@ late input or launches an early output is given its own offset:
      - Offset
      - Reason
    * - West pass-through stage (its clock gate's branch)
-     - 60 ps early at the fast corner
+     - about 55 ps early at the fast corner (goal 80 ps)
      - The egress bus's inputs may change at the mean arrival, so their hold is bought
        with the clock in place of about 500 hold buffers in the strip's south end
    * - The scheduler's class pointers, and the read-out registers that the take reaches
      - about 55 ps late
      - The take arrives 650 ps after the mean, and these registers launch nothing urgent
    * - The offer registers and ``in_ready``'s first registers
-     - about 20 ps early
+     - about 55 ps early (goal 80 ps)
      - Their outputs must leave within 198 ps (offer) and 578 ps (``in_ready``) of the mean
 
-The slow corner's lead of the west stage comes out near 100 ps, which the egress inputs'
-setup budget of 666 ps easily leaves.
+The figures are from the tree of run slice-close-7e. The slow corner's lead of the west
+stage comes out near 140 ps, which the egress inputs' setup budget of 666 ps easily
+leaves. A lead is reached by feeding the clock gate or a new leaf buffer from an earlier
+tree net, so the wire to it is long, and global routing's parasitics take part of it
+(in run slice-close-7d a lead of 44 ps after the tree left 422 egress inputs short of
+hold again). The goal is set above the lead that hold needs for that reason.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
