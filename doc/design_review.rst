@@ -261,15 +261,43 @@ testbench run.
        52 ps more hold than the setup room allows a delay cell. The slice's own input
        budget of 500 ps hides this, since it leaves the top no wire.
      - Open. The slice's input budget is now 580 ps, which leaves the top its port buffer,
-       wire and unshared clock derates, and the queue index no longer passes an adder. The
-       slice still misses that budget by 84 ps after the tree of slice-close-6, so its
-       ingress must register the MAC word before the queue lookup, or the lookup must get
-       faster.
-     - top sign-off's slack check on ``mac_*`` (top-route-7 estimates only)
+       wire and unshared clock derates. The queue index no longer passes an adder, and the
+       lookups from the pins and from the held word run side by side with the hold
+       selecting last, so the slice meets 580 ps after global routing of slice-close-7e
+       (about 3 ps left at the first registers). The top has not been timed with the views
+       of a routed slice since, and the hold side at the top is still open.
+     - slice sign-off's slack check on ``in_*``; top sign-off's slack check on ``mac_*``
+       (estimates of slice-close-7e and top-route-7 only)
    * - R25
      - medium
      - The egress bus inputs (``pt_in_*``) miss hold by 66 ps at the top after the tree of
        top-route-7. Their nets are left unbuffered at the top so that the west edge does
        not overflow, so no hold repair reaches them.
-     - Open. The hold belongs in the slice, where the pass-through registers sit.
+     - Open. The slice now clocks its west pass-through stage ahead of its registers'
+       mean (56 ps at the fast corner in slice-close-7e), which took the slice's own hold
+       buffers off these inputs (749 in slice-close-3, none in slice-close-7e). At the top, with the tree-stage views of
+       slice-close-7d (44 ps of lead), slice 0's ``pt_in`` still missed hold by 67 ps
+       after global routing of top-route-8, because of R27.
      - top sign-off's slack check on ``pt_in_*``
+   * - R26
+     - medium
+     - ``in_ready`` misses its 500 ps output budget by 95 ps after global routing of
+       slice-close-7e. It depends in the same cycle on the admission of a SOP word that
+       carries EOP, which starts padding, so its path runs through the threshold and
+       free-list compares from registers that capture the MAC inputs with about 3 ps to
+       spare.
+     - Open. It needs a change of the ingress pipeline, since the interface fixes the
+       cycles in which ``in_ready`` is low.
+     - slice sign-off's slack check on ``in_ready``
+   * - R27
+     - high
+     - The top's registers are clocked about 1,050 ps after the clock pin at the slow
+       corner (top-route-8: the slices' clock pins at 599 ps and their registers' mean
+       407 ps later), so a path between a die port or the spine and a slice register
+       loses 5% of the insertion that the two ends do not share on each side. That cost
+       121 ps on the offer and take loop in top-route-7 and is most of the 67 ps hold miss
+       of R25.
+     - Open. The top's trunk and the slice's tree (about 165 ps of the slice's insertion
+       is delay that the tree builder added to balance its gated branches) must get
+       shorter.
+     - top sign-off's slack checks, flat timing

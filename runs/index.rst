@@ -302,6 +302,56 @@ the detailed router's own count of violations at its last pass.
      - 2,073 after the stage's two passes (trial)
      -
      - :doc:`top_route_7`
+   * - slice-close-7a
+     - slice, lookups side by side, west stage early (slow corner)
+     - global routing with repair
+     - -141.6
+     - -1,194
+     - 8.6
+     - 0
+     - not routed
+     - 45,600 cells synthesized
+     - :doc:`slice_close_7`
+   * - slice-close-7c
+     - slice, port offsets, west lead 40 ps (fast)
+     - detailed routing, stopped after its first pass
+     - -116.8 (global route)
+     - -1,297 (global route)
+     - -1.8 (global route)
+     - 0
+     - 21,850 after the first pass
+     -
+     - :doc:`slice_close_7`
+   * - slice-close-7d
+     - slice, west lead 60 ps, read-out take registers late
+     - global routing with repair
+     - -102.7
+     - -1,234
+     - 9.4
+     - 0
+     - not routed
+     -
+     - :doc:`slice_close_7`
+   * - slice-close-7e
+     - slice, leads of 80 ps asked
+     - DETAIL_STAGE
+     - -115.6 (global route)
+     - -398 (global route)
+     - 10.0 (global route)
+     - 0
+     - DETAIL_DRC
+     -
+     - :doc:`slice_close_7`
+   * - top-route-8
+     - top, the tree-stage views of slice-close-7d
+     - global routing with repair
+     - -667.7
+     - -26,428
+     - -78.7
+     - 0 in the first pass, 94,578 after hold repair
+     - not routed
+     - 27,131 cells synthesized
+     - :doc:`top_route_8`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used

@@ -141,3 +141,12 @@ survivors listed above (top 10, 14, 15, 91, 105 and 108). A deeper decision
 queue would let the held port's decisions all go before the other ports fill, and the check
 would then fail on a correct design rather than pass without judging. The check was not run
 on the gate-level netlists.
+
+Ingress lookups side by side
+----------------------------
+
+The draw of ``make test-mutants`` on commit d3bf1c6, whose ingress looks up the queue from
+the pins and from the held word side by side, left the same mutations as survivors: slice
+15, 102 and 109, and top 10, 14, 15, 91, 105 and 108 (top 91 is the ingress's ``start``
+stuck at 1, now on line 331). Line and branch coverage came to 100% and 98.8% in the slice
+and 100% and 98.8% in the top.

@@ -1,0 +1,135 @@
+Slice clock offsets for the ports
+=================================
+
+The runs of this record built ``ibuf_slice`` from synthesis on commit d3bf1c6, whose ingress
+looks up the queue's cells and threshold from the pins and from the held word side by side
+and lets the hold select last. They went on from the same scan database (``9_stitch.odb``)
+with five versions of the tree stage, at eight threads for the base variant and four or six
+for the others. Timing up to global routing comes from the flow's own estimates with
+propagated clocks, and every figure that involves the SRAMs or register files rests on their
+typical-only views.
+
+Synthesis gave 45,600 cells against the ceiling of 46,000, 689 more than slice-close-6,
+nearly all of them the second lookup. The margin to the ceiling is now 0.9%.
+
+The egress inputs' hold
+-----------------------
+
+The detailed routing of slice-close-3 did not converge in the south-west corner, where its
+global route had 4,251 cells within 40 um of the corner. A probe of that database traced
+749 of the hold buffers there to the D pins of the west pass-through registers, the first
+stage of the egress bus. The bus's inputs may change at the registers' mean clock arrival
+(their hold budget is 0 ps), and those registers sat at about the mean, so every bit needed
+a hold buffer or two at the fast corner, where the derates, the uncertainty and the margin
+come to about 40 ps.
+
+The tree stage now feeds the west stage's clock gate from an earlier tree net, so that its
+registers lead the mean (``SLICE_EARLY_GATES``, ``SLICE_EARLY_GATE_LEAD``). Chosen on the
+slow corner's arrivals (slice-close-7a), a lead of 88 ps there was about 10 ps at the fast
+corner, because the long wire to the gate scales less than the cells, and hold repair put
+494 buffers on those inputs again. A dump of the timing just before hold repair showed the
+cause::
+
+   Corner: fast
+   255.6   reference register's clock (input external delay 0)
+   268.0   data at u_passthrough.west_data[100]/D, through the port buffer
+   246.0   the register's clock
+      8.7  slack (MET), under the repair's 10 ps margin
+
+The lead is now chosen on the fast corner's early arrivals. With a goal of 40 ps
+(slice-close-7c) it reached 31 ps after the tree, and 494 buffers were still added. A goal of
+60 ps (slice-close-7d) reached 44 ps and left none after the tree, but global routing's
+parasitics took enough of it that the global-route stage's hold repair added 422. A goal of
+80 ps (slice-close-7e) reached 56 ps at the fast corner (137 ps at the slow corner)::
+
+   Early gate u_passthrough.west_gate.latch: clock input now from delaynet_41_core_clk, its
+   registers lead the mean by 56.2 ps at the fast corner (were 8.8 ps, goal 80 ps) and 137.3 ps
+   at the slow corner
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Within 40 um of the south-west corner, after global routing
+     - slice-close-1
+     - slice-close-3
+     - slice-close-7c
+     - slice-close-7e
+   * - cells
+     - 3,614
+     - 4,251
+     - 2,950
+     - 2,471
+   * - hold buffers on the egress inputs
+     - not counted
+     - 749
+     - 494
+     - 0 (87 hold buffers in all)
+
+The port offsets
+----------------
+
+The first tree (slice-close-7a) met the MAC inputs' budget, which the new lookup had moved
+by about 80 ps, but the offer and ``in_ready`` outputs missed by 103 and 136 ps: their
+registers were clocked through a far-sink buffer, 121 ps after the reference. The tree
+stage now also moves late leaves from 30 ps after the median (was 60 ps), at most two onto
+one net, and gives named registers an offset of their own: the class pointers and the
+read-out registers that the take reaches get two delay buffers after their leaf (about
+55 ps later), and the offer registers and ``in_ready``'s first registers a leaf buffer from
+an earlier net (about 55 ps earlier in slice-close-7e). A named register behind a clock gate
+stops the stage, since the free tree would bypass its gate. The second tree (slice-close-7b)
+had named the read-out data, which is gated, and was stopped when that was seen; with the
+check in place, the same setting stops the stage as it should::
+
+   Error: tree.tcl, 369 late register u_readout.ro_data\[0\]$_SDFF_PP0_ is behind a clock gate
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - slice-close-7a
+     - slice-close-7c
+     - slice-close-7d
+     - slice-close-7e
+   * - setup after the tree's repair (WNS, TNS)
+     - -106.9, -2,068 ps
+     - -89.6, -550 ps
+     - -78.5, -1,123 ps
+     - -92.6, -515 ps
+   * - hold after the tree's repair (slow, fast)
+     - 13.0, 2.5 ps
+     - -71.4, -58.4 ps (buffer limit)
+     - 13.2, -2.5 ps
+     - 12.1, 3.1 ps
+   * - global routing overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup after global-route repair (WNS, TNS)
+     - -141.6, -1,194 ps
+     - -116.8, -1,297 ps
+     - -102.7, -1,234 ps
+     - -115.6, -398 ps
+   * - hold after global-route repair (slow, fast)
+     - 17.3, 8.6 ps
+     - 13.7, -1.8 ps
+     - 10.8, 9.4 ps
+     - 13.3, 10.0 ps
+
+After global routing of slice-close-7e, a probe with placement parasitics put the misses at
+the ports::
+
+    -95.1 u_ingress.r1_dequeue_cells -> in_ready
+    -68.9 take -> u_readout.words_left
+    -22.1 take -> u_scheduler.class_table.macro/raddr_in
+     -5.4 u_readout.ro_data -> ro_data
+
+``in_ready`` depends in the same cycle on the admission decision (an admitted SOP word
+that carries EOP starts padding), and both ends of that path are short: the registers that
+start it capture the MAC inputs with about 3 ps to spare. It needs a change of the ingress
+pipeline, or of the MAC budgets, and stays open.
+
+Detailed routing of slice-close-7c was started and stopped after its first pass (21,850
+violations), when slice-close-7e was ready.
