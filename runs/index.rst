@@ -334,12 +334,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_7`
    * - slice-close-7e
      - slice, leads of 80 ps asked
-     - DETAIL_STAGE
+     - detailed routing
      - -115.6 (global route)
      - -398 (global route)
      - 10.0 (global route)
      - 0
-     - DETAIL_DRC
+     - 965 after six passes
      -
      - :doc:`slice_close_7`
    * - top-route-8

@@ -131,5 +131,54 @@ that carries EOP starts padding), and both ends of that path are short: the regi
 start it capture the MAC inputs with about 3 ps to spare. It needs a change of the ingress
 pipeline, or of the MAC budgets, and stays open.
 
+Detailed routing
+----------------
+
 Detailed routing of slice-close-7c was started and stopped after its first pass (21,850
-violations), when slice-close-7e was ready.
+violations), when slice-close-7e was ready. That of slice-close-7e ran at eight threads and
+held 24.6 GB. Its violations after each pass, against the two earlier builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - Run
+     - pass 0
+     - pass 1
+     - pass 2
+     - pass 3
+     - pass 4
+     - pass 5
+   * - slice-close-1
+     - 18,085
+     - 3,969
+     - 2,850
+     - 558
+     - 419
+     -
+   * - slice-close-3
+     - 23,429
+     - 6,639
+     - 5,031
+     - 2,876
+     - 2,213
+     - 2,072
+   * - slice-close-7e
+     - 22,045
+     - 5,411
+     - 4,401
+     - 1,853
+     - 1,290
+     - 965
+
+The run was still routing when this record was written, after its sixth pass.
+
+The south-west corner is no longer where most markers lie. Of the 965 after pass 5, 320 lie
+within 30 um of the die's south-west corner and about 600 in the south band's east end
+(x from 160 um to the edge, y below 40 um), and 320 of the markers there involve the
+``pt_out_data`` nets, which run from the east pass-through registers to their pins on M4.
+That region, 65 by 40 um, held at global routing the 513 east pass-through registers, 502
+output buffers, 330 threshold registers of the slice configuration, 267 queue registers,
+419 hold buffers (139 of them on the MAC data inputs and about 200 on scan inputs) and
+about 5,000 gates. The east stage spreads well beyond its 10 um strip there, among logic
+that the placer packed against the south edge.

@@ -33,19 +33,26 @@ read port's deficit and quantum are registered in the read cycle, and the slice'
 hold the offer to 198 ps and the take's own path to 395 ps. The placed take path went from
 611 to 378 ps (slice-close-2). At the top, repair is kept off the clock trees, the slices and
 the top's registers share one clock trunk, and the registers that the offers reach are
-clocked 80 ps late. The top reached global routing with no overflow in its first pass
-(6,862 in top-route-6) and -128 ps of setup after repair; the loop is still 43 to 62 ps
-short ([runs/top_route_7.rst](runs/top_route_7.rst)). The MAC inputs cannot meet setup and
-hold together at the top (review finding R24), and the egress bus inputs miss hold there
-(R25); both need a change in the slice.
+clocked 80 ps late. The top reached global routing with no overflow in its first pass and
+-128 ps of setup after repair, with the loop 43 to 62 ps short
+([runs/top_route_7.rst](runs/top_route_7.rst)).
 
-The slice rebuilt with the new RTL, power grid and budgets (slice-close-3,
-[runs/slice_close_2.rst](runs/slice_close_2.rst)) reached global routing with no overflow,
-but its detailed routing did not converge: the global placer packed queue logic beside the
-west egress strip, where 85% of the violations lie. It has not reached the final stage, so
-the new grid's drop has not been read by sign-off. The slice's core is now fixed at
-223.02 x 167.4 um (die 38,395 um2 against the specification's 38,600), and the top's bump
-feed points were written again for it. `make signoff` has not run end to end
+The slice was rebuilt with its ingress lookups side by side and with clock offsets for its
+ports (slice-close-7, [runs/slice_close_7.rst](runs/slice_close_7.rst)): the west egress
+stage leads the registers' mean, which took the hold buffers off the egress inputs in the
+south-west corner where slice-close-3's detailed routing did not converge, the take's
+registers are clocked later and the offer's earlier. Its global route has no overflow and
+misses only port budgets (`in_ready` by 95 ps, review finding R26, and the take into the
+read-out by 69 ps). Its detailed routing left 965 violations after six passes (22,045 after the first), against 2,072 for slice-close-3, and no final stage or sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die
+38,395 um2 against the specification's 38,600).
+
+The top was taken to global routing again with that slice's tree views (top-route-8,
+[runs/top_route_8.rst](runs/top_route_8.rst)). About 1 ns of clock insertion lies behind
+every path between the spine or a die port and a slice register, and the derates on the
+part that the two ends do not share cost tens of picoseconds on each (R27): the loop was
+124 ps short after the tree, and the egress inputs missed hold by 100 ps, whose hold repair
+then overflowed the channels. The MAC inputs' hold at the top (R24) and the egress inputs'
+hold (R25) are open. `make signoff` has not run end to end
 ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -61,13 +68,13 @@ their typical-only views, so they are estimates.
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -72 ps on 13 endpoints (the scheduler's registered head) and -8 ps at 3 `ro_data` outputs; `in_ready` met | slice-close-1, sign-off's slack check |
 | Hold, slice | 8 ps uncertainty | -12.5 ps (FF) on 2 endpoints, a scan input of the ingress | slice-close-1, sign-off's slack check |
-| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair: setup -128 ps, hold -68.6 ps (FF) | top-route-3, top-route-7 |
+| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair: setup -128 ps, hold -68.6 ps (FF) in top-route-7; top-route-8's hold repair overflowed the channels (-667.7 ps, 94,578 edges) | top-route-3, top-route-7, top-route-8 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 44,363 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-3, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 26,720 synthesized (revised RTL); 42,226 routed with fill left out in the first pass | top-route-6, top-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 45,600 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-7, slice-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 27,131 synthesized (present RTL); 42,226 routed with fill left out in the first pass | top-route-8, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
@@ -77,26 +84,29 @@ their typical-only views, so they are estimates.
 
 Open items:
 
-- Top setup: the offer and take loop across the spine is 43 ps short after the tree and
-  62 ps at global routing (top-route-7), after the slice's shorter take path and the 80 ps
-  late clock of the arbiter's decision registers. The next worst paths are the offer from
-  slice 0 (-81.9 ps) and the AXI read gate's enable (-38 ps).
-- MAC inputs: the 450 ps budget at the die edge, the wire and the slice's path from
-  `in_class` and `in_port` through the queue lookup exceeded the period at the top (-79 ps in
-  top-route-7), while `in_port` needed more hold than a delay cell can give there (R24). The
-  slice's input budget is now 580 ps, which leaves the top its share, and the queue index
-  has no adder, but the slice misses that budget by 84 ps after the tree (slice-close-6).
-- Egress bus inputs miss hold by 66 ps at the top, where their nets are unbuffered (R25).
+- Clock insertion (R27): the top's registers are clocked about 1,050 ps after the clock pin
+  at the slow corner, the slices' clock pins at 600 ps and their registers 407 ps later, so
+  every boundary path loses the derates on the insertion that its ends do not share. In
+  top-route-8 the offer and take loop was 124 ps short after the tree and the read-out
+  160 ps. The top's trunk and the slice's tree (about 165 ps of balancing delay) must get
+  shorter.
+- MAC inputs: the slice now meets its 580 ps input budget after global routing
+  (slice-close-7e), but the top's hold at the MAC inputs is still short (-57.8 ps after the
+  tree of top-route-8, R24).
+- Egress bus inputs miss hold by about 100 ps at the first slice of each row (R25), although
+  the slice's west stage now leads its mean; hold repair of those nets at the top overflows
+  the channels (top-route-8).
+- `in_ready` misses its 500 ps budget by 95 ps in the slice, because it depends in the same
+  cycle on the admission of a SOP word that carries EOP (R26). It needs a change of the
+  ingress pipeline.
 - Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
-  after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. It also showed 96
-  floating supply pins on the decision delay buffers; the tree stage now connects them and
-  stops on any floating supply pin, but the top has not been routed again.
-- Slice: detailed routing of slice-close-3 did not converge (1,108 violations in its
-  fifteenth pass, in the south-west corner), so the new RTL, grid and budgets have not been
-  routed or signed off. After the tree of slice-close-6 the take's paths miss their 650 ps
-  budget by up to 75 ps. The late-leaf step of the clock tree (slice-close-4) has not been routed.
-  The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and 0.78% against 0.4%
-  on the old grid, DRC not run) stand until then.
+  after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
+  been routed since.
+- Slice: detailed routing of slice-close-7e was at 965 violations after six passes, now
+  mostly at the ends of the south band, where the pass-through registers and pins meet packed
+  logic; it has not reached the final stage, the ECO or sign-off, so the new grid's drop is
+  unread. The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and
+  0.78% against 0.4% on the old grid, DRC not run) stand until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
   (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
   may still miss its 2%.
@@ -114,8 +124,9 @@ Open items:
   The release notes of version 1.0 are a frame.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
-- The slice's cell count is 1.9 times the plan's estimate and the top's 1.5 times, so
-  the block has 8 x 44,363 + 26,720 = 381,624 synthesized cells against about 202,000.
+- The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
+  the block has 8 x 45,600 + 27,131 = 391,931 synthesized cells against about 202,000. The
+  slice is 400 cells (0.9%) under its ceiling of 46,000.
 - Mutant survivors on the present RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
   108 are equivalent, and top 14 changes only an AXI response latency that the interface
   leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The slice's
@@ -137,7 +148,7 @@ runs the lock comparison, the design rules and testbenches of both levels under
 `signoff`, the same testbenches with the RTL's assertions on (and once on a scheduler with
 a wrong registered head and once on an uplink multiplexer that announces too few words,
 each of which must fail), the mutant draws and line and branch coverage of
-both levels (the slice at 100% and 99.1%, the top at 100% and 99.0%, against 90%), the model
+both levels (the slice at 100% and 98.8%, the top at 100% and 98.8%, against 90%), the model
 comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
 the floorplan check and `signoff run --early` at both levels. CI places no slice, so the
