@@ -182,3 +182,14 @@ output buffers, 330 threshold registers of the slice configuration, 267 queue re
 419 hold buffers (139 of them on the MAC data inputs and about 200 on scan inputs) and
 about 5,000 gates. The east stage spreads well beyond its 10 um strip there, among logic
 that the placer packed against the south edge.
+
+The placement at global routing shows why (grey: buffers and gates of no unit, green: queue
+manager, olive: slice configuration, blue: ingress, red: pass-through, orange: cell buffer).
+The south band under the SRAMs is nearly empty west of x = 100 um, with 1 to 10% of each
+10 um square in cells, while its east half holds 40 to 62%, above the placement density of
+55%. In slice-close-1 the same band held about 40% from x = 30 to 130 um. The queue
+registers and the slice configuration's thresholds have no reason to sit in the south-east
+corner other than their nets, and the empty half of the band is where they can go.
+
+.. image:: slice_close_7e_placed.png
+   :width: 560
