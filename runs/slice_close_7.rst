@@ -187,7 +187,10 @@ The placement at global routing shows why (grey: buffers and gates of no unit, g
 manager, olive: slice configuration, blue: ingress, red: pass-through, orange: cell buffer).
 The south band under the SRAMs is nearly empty west of x = 100 um, with 1 to 10% of each
 10 um square in cells, while its east half holds 40 to 62%, above the placement density of
-55%. In slice-close-1 the same band held about 40% from x = 30 to 130 um. The queue
+55%. The global placer itself left the band's west half empty (0 to 3% from x = 20 to
+100 um in ``7_global.odb``), and the tree stage added about 15 points in the south-east,
+where x = 190 to 210 um went from 45 to 61%. In slice-close-1 the same band held about 40%
+from x = 30 to 130 um. The queue
 registers and the slice configuration's thresholds have no reason to sit in the south-east
 corner other than their nets, and the empty half of the band is where they can go.
 
