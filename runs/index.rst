@@ -339,7 +339,7 @@ the detailed router's own count of violations at its last pass.
      - -398 (global route)
      - 10.0 (global route)
      - 0
-     - 965 after six passes
+     - 43 after 21 passes
      -
      - :doc:`slice_close_7`
    * - top-route-8

@@ -171,7 +171,12 @@ held 24.6 GB. Its violations after each pass, against the two earlier builds:
      - 1,290
      - 965
 
-The run was still routing when this record was written, after its sixth pass.
+Later passes of slice-close-7e: 845, 802, 687, 552, 294, 206, 134, 120, 89, 85, 84, 81, 62, 43, 43 after passes 6 to 20. The run was still routing in its twenty-second pass when this record was written, 3 h 34 min after the stage started, so no final stage, ECO or sign-off has run on it.
+
+After pass 10 (294 violations) the south band's east end had cleared, and what was left lay
+in the two pass-through strips, 162 markers within 10 um of the west edge and about 125
+within 15 um of the east edge, mostly end-of-line keep-outs (127) and shorts (82) on M2 and
+M4 beside the egress pins.
 
 The south-west corner is no longer where most markers lie. Of the 965 after pass 5, 320 lie
 within 30 um of the die's south-west corner and about 600 in the south band's east end
