@@ -43,10 +43,12 @@ stage leads the registers' mean, which took the hold buffers off the egress inpu
 south-west corner where slice-close-3's detailed routing did not converge, the take's
 registers are clocked later and the offer's earlier. Its global route has no overflow and
 misses only port budgets (`in_ready` by 95 ps, review finding R26, and the take into the
-read-out by 69 ps). Its detailed routing came down to 43 violations after 21 passes (22,045 after the first; slice-close-3 stood at 1,108 after fifteen), and no final stage or sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die
-38,395 um2 against the specification's 38,600).
+read-out by 69 ps). Its detailed routing came down to 43 violations after 21 passes
+(22,045 after the first; slice-close-3 stood at 1,108 after fifteen), and no final stage or
+sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die 38,395 um2
+against the specification's 38,600).
 
-The top was taken to global routing again with that slice's tree views (top-route-8,
+The top was taken to global routing again with the tree views of slice-close-7d (top-route-8,
 [runs/top_route_8.rst](runs/top_route_8.rst)). About 1 ns of clock insertion lies behind
 every path between the spine or a die port and a slice register, and the derates on the
 part that the two ends do not share cost tens of picoseconds on each (R27): the loop was
