@@ -339,7 +339,7 @@ the detailed router's own count of violations at its last pass.
      - -398 (global route)
      - 10.0 (global route)
      - 0
-     - 43 after 21 passes
+     - 11 after 28 passes
      -
      - :doc:`slice_close_7`
    * - top-route-8

@@ -171,7 +171,7 @@ held 24.6 GB. Its violations after each pass, against the two earlier builds:
      - 1,290
      - 965
 
-Later passes of slice-close-7e: 845, 802, 687, 552, 294, 206, 134, 120, 89, 85, 84, 81, 62, 43, 43 after passes 6 to 20. The run was still routing in its twenty-second pass when this record was written, 3 h 34 min after the stage started, so no final stage, ECO or sign-off has run on it.
+Later passes of slice-close-7e: 845, 802, 687, 552, 294, 206, 134, 120, 89, 85, 84, 81, 62, 43, 43, 12, 12, 12, 12, 12, 11 and 11 after passes 6 to 27. The run was still routing in its twenty-ninth pass when this record was written, 3 h 53 min after the stage started, with the last markers stuck in the pass-through strips, so no final stage, ECO or sign-off has run on it.
 
 After pass 10 (294 violations) the south band's east end had cleared, and what was left lay
 in the two pass-through strips, 162 markers within 10 um of the west edge and about 125

@@ -43,7 +43,7 @@ stage leads the registers' mean, which took the hold buffers off the egress inpu
 south-west corner where slice-close-3's detailed routing did not converge, the take's
 registers are clocked later and the offer's earlier. Its global route has no overflow and
 misses only port budgets (`in_ready` by 95 ps, review finding R26, and the take into the
-read-out by 69 ps). Its detailed routing came down to 43 violations after 21 passes
+read-out by 69 ps). Its detailed routing came down to 11 violations after 28 passes
 (22,045 after the first; slice-close-3 stood at 1,108 after fifteen), and no final stage or
 sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die 38,395 um2
 against the specification's 38,600).
@@ -104,7 +104,7 @@ Open items:
 - Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
   after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
   been routed since.
-- Slice: detailed routing of slice-close-7e was at 43 violations after 21 passes, in
+- Slice: detailed routing of slice-close-7e was at 11 violations after 28 passes, in
   the two pass-through strips beside the egress pins; it has not reached the final stage, the ECO or sign-off, so the new grid's drop is
   unread. The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and
   0.78% against 0.4% on the old grid, DRC not run) stand until a rebuilt slice is signed off.
