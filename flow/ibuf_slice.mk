@@ -112,8 +112,11 @@ export SLICE_SETUP_ITERATIONS = 20
 # Global routing fails on any overflow left after 20 extra iterations
 export SLICE_CONGESTION_ITERATIONS = 20
 
-# Detailed routing runs until no violation is left, within the router's default of 64 passes
+# Detailed routing stops after 30 passes, and the ECO stage's routing takes what is left
 # On a clean global route the first three passes took 28, 35 and 19 minutes on six threads and left
 # 18,085, 3,969 and 2,850 violations. The router held 20 to 23 GB from its first pass on, with four
-# threads as with six.
-export SLICE_ROUTE_ITERATIONS = 64
+# threads as with six. In slice-close-7e (eight threads) passes 25 to 33 each took 5 to 20 minutes
+# on the last 12 to 6 violations in the pass-through strips, and 30 passes took 3 h 55 min.
+export SLICE_ROUTE_ITERATIONS = 30
+# Routing again after antenna repair starts from the routed wires and needs few passes
+export SLICE_ANTENNA_ROUTE_ITERATIONS = 10

@@ -10,9 +10,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/12_route_drc.rpt \
 detailed_route {*}$route_args
 
 # Repair antennas and route again where diodes went in
+set antenna_args [lreplace $route_args 5 5 $::env(SLICE_ANTENNA_ROUTE_ITERATIONS)]
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$antenna_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/12_antennas.rpt
 
