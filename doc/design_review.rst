@@ -277,7 +277,11 @@ testbench run.
        mean (56 ps at the fast corner in slice-close-7e), which took the slice's own hold
        buffers off these inputs (749 in slice-close-3, none in slice-close-7e). At the top, with the tree-stage views of
        slice-close-7d (44 ps of lead), slice 0's ``pt_in`` still missed hold by 67 ps
-       after global routing of top-route-8, because of R27.
+       after global routing of top-route-8, because of R27. The slice's tree cannot give
+       the west stage much more lead: fed from its first net, the earliest that the tree
+       offers, the lead was 68 ps at the fast corner against a goal of 140 ps (tree trial
+       on slice-close-7e's scan database), so a larger lead needs a clock path of its own
+       to the south-west corner.
      - top sign-off's slack check on ``pt_in_*``
    * - R26
      - medium
@@ -299,5 +303,9 @@ testbench run.
        of R25.
      - Open. The top's trunk and the slice's tree (about 165 ps of the slice's insertion
        is delay that the tree builder added to balance its gated branches) must get
-       shorter.
+       shorter. Without that balancing delay the slice's free registers came 170 ps
+       earlier but its gated branches did not, so the mean fell by only 34 ps and setup
+       lost 12 ps (tree trial on slice-close-7e's scan database); each clock gate must be
+       fed from an earlier net first. Bounding the top's repair wires to 150 um did not
+       shorten the loop (top-route-9b).
      - top sign-off's slack checks, flat timing

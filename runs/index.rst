@@ -352,6 +352,26 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 27,131 cells synthesized
      - :doc:`top_route_8`
+   * - top-route-9a
+     - top, arbiter held in a band at the loop's middle
+     - repair after placement (stopped)
+     - -830.3
+     - -635,598
+     -
+     -
+     - not routed
+     -
+     - :doc:`top_route_9`
+   * - top-route-9b
+     - top, repair wires bound to 150 um
+     - clock tree with repair
+     - -63.0
+     - -9,406
+     - -99.4
+     -
+     - not routed
+     - 5,720 buffers from repair after placement
+     - :doc:`top_route_9`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used

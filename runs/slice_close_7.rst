@@ -201,3 +201,26 @@ corner other than their nets, and the empty half of the band is where they can g
 
 .. image:: slice_close_7e_placed.png
    :width: 560
+Tree trials on the stitched database
+------------------------------------
+
+Two more versions of the tree stage ran on slice-close-7e's scan database, at four and two
+threads, to see how much of the slice's insertion and of the west stage's lead the stage can
+change. Neither is in the flow.
+
+Without the tree builder's balancing delay (``-no_insertion_delay``), the free registers came
+at 276.7 ps instead of 447.2 ps at the slow corner, but the gated branches stayed at up to
+516.5 ps, and the registers' mean fell only from 443.7 to 409.8 ps. After the tree's repair,
+setup was -104.5 ps (TNS -14,873 ps) against -92.6 ps (TNS -515 ps), and hold at the fast
+corner -3.2 ps. The balancing delay thus buys the skew between the free and the gated
+registers. The insertion shrinks only if the gated branches do, with each clock gate fed from
+an earlier net so that its registers land at the free registers' arrival.
+
+With a lead of 140 ps asked for the west stage, the stage fed the gate from the tree's first
+net (``clknet_0_core_clk``), the earliest that it offers, and reached 68.0 ps at the fast
+corner (164.4 ps at the slow corner), against 56.2 ps in slice-close-7e. It stopped, as it
+must below half the goal::
+
+   Error: tree.tcl, 345 early clock gate u_passthrough.west_gate.latch leads by only 68.0 ps at the fast corner
+
+A larger lead needs a path of its own from the clock pin to the south-west corner.
