@@ -306,6 +306,8 @@ testbench run.
        shorter. Without that balancing delay the slice's free registers came 170 ps
        earlier but its gated branches did not, so the mean fell by only 34 ps and setup
        lost 12 ps (tree trial on slice-close-7e's scan database); each clock gate must be
-       fed from an earlier net first. Bounding the top's repair wires to 150 um did not
+       fed from an earlier net first. Feeding the 125 late gates through buffers of
+       their own from earlier nets held the free registers at 316 ps but left gated
+       branches up to 555 ps, so that alone does not do it. Bounding the top's repair wires to 150 um did not
        shorten the loop (top-route-9b).
      - top sign-off's slack checks, flat timing

@@ -224,3 +224,13 @@ must below half the goal::
    Error: tree.tcl, 345 early clock gate u_passthrough.west_gate.latch leads by only 68.0 ps at the fast corner
 
 A larger lead needs a path of its own from the clock pin to the south-west corner.
+
+A third trial built the tree without the balancing delay and then fed each late clock gate
+from an earlier net of the free tree, at most three gates a net. Connected directly, the 125
+gates' wires loaded the early nets so much that the free registers moved from 276.7 to
+454.1 ps in three rounds. With a buffer of its own beside the early net's driver for each
+moved gate, the free registers stayed at 315.8 ps, but the gated branches still spread from
+300.9 to 554.6 ps after three rounds and 44 delay buffers, and the west stage's lead fell to
+6.8 ps at the fast corner, since the tree's first net is then no earlier than the mean. The
+stage stopped on that lead. The largest gated branches need a deeper rework of the gates'
+placement in the tree than this stage's moves, and the trial was not carried further.
