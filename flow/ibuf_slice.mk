@@ -88,7 +88,8 @@ export SLICE_EARLY_GATE_LEAD = 80
 # The class pointers, which the take selects last, and the read-out's registers that the take
 # reaches are clocked later
 export SLICE_LATE_REGISTERS = u_scheduler.class_pointer* u_readout.descriptor_wait* u_readout.packet_uplink* \
-                              u_readout.descriptor_next* u_readout.prefetch_have* u_readout.prefetch_granted*
+                              u_readout.descriptor_next* u_readout.prefetch_have* u_readout.prefetch_granted* \
+                              u_readout.words_left*
 export SLICE_LATE_REGISTER_DELAY = 50
 # The offer registers and in_ready's first registers, which feed outputs with short budgets, are clocked
 # earlier; only registers on the free tree may be named (the read-out data's are gated)
