@@ -154,7 +154,9 @@ one word per cycle. ``in_ready`` is low only in these cases:
 
 - while the slice is in reset, and until its free lists are rebuilt after the reset
   (see `Resets`_),
-- in the cycles in which the slice pads a short packet (see below).
+- in the cycles in which the slice pads a short packet (see below),
+- in the cycle after the slice accepts a SOP word that carries EOP, whether it admits
+  the packet or not. For an admitted packet this is the first padding cycle.
 
 The slice decides at the SOP word whether to admit the packet. It admits it when all of
 the following hold, and otherwise drops the whole packet. A dropped packet is still

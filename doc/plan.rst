@@ -696,6 +696,18 @@ A short packet is padded with zero words at one per cycle with ``in_ready`` low,
 long one is cut at its stated length, so the writer produces exactly one word per cycle
 from SOP to the stated end. The error flag is written with the last cell's descriptor.
 
+``in_ready`` is formed from the resets, the initialization, the SOP and EOP flags of the
+input register and the writer's state. It does not wait for the admission decision, because the threshold and
+free-list compares start from registers that capture the MAC inputs late in the cycle and
+would leave too little of it for the output budget. A SOP word that carries EOP belongs to
+a short packet or an invalid one, since the shortest packet has two words. ``in_ready`` is
+therefore low in the cycle in which such a word is judged. An admitted packet is padded
+from that cycle on, and a dropped one costs the MAC one cycle. The writer's padding flag
+loads the same term. A SOP word that arrives before the packet in front of it has reached
+its stated end cuts that packet short. It waits in the input register with ``in_ready``
+low while the cut packet is padded to its stated end, and is judged in the cycle after, so
+for a SOP word with EOP the low cycle follows the padding.
+
 Scheduler
 ~~~~~~~~~
 
