@@ -109,7 +109,9 @@ module ingress #(
   logic             start;
   logic             writing;
   logic [8:0]       index;
+  logic             word_last;
   logic             final_word;
+  logic             active_word;
   logic             real_word;
   logic             gap;
   logic             early_eop;
@@ -227,15 +229,23 @@ module ingress #(
   assign start = admit;
   assign writing = active | start;
   assign index = start ? 9'd0 : word_index;
-  assign final_word = ~start & (word_index == word_final);
-  assign real_word = start | (active & ~padding & r1_valid & ~r1_sop);
-  assign gap = active & ~padding & ~real_word;
+  assign word_last = word_index == word_final;
+  assign final_word = ~start & word_last;
+  assign active_word = active & ~padding & r1_valid & ~r1_sop;
+  assign real_word = start | active_word;
+  assign gap = active & ~padding & ~active_word;
   assign early_eop = real_word & r1_eop & ~final_word;
   assign missing_eop = real_word & final_word & ~r1_eop;
   assign error_now = gap | early_eop | missing_eop;
   assign error_before = ~start & packet_error;
   assign error_total = error_before | error_now;
-  assign pad_next = writing & ~final_word & ((active & padding) | gap | early_eop);
+
+  // Pad from a SOP word with EOP, an early EOP or a gap
+  // Built from registers only, without the admission decision, because the admission compares
+  // start from registers that capture the MAC inputs late in the cycle. A dropped SOP word with
+  // EOP therefore also lowers in_ready for one cycle.
+  assign pad_next = (sop_idle & r1_eop)
+                  | (active & ~word_last & (padding | gap | (active_word & r1_eop)));
 
   assign in_ready = ready & port_reset_n & reset_n & ~pad_next & ~held;
 
