@@ -152,6 +152,7 @@ class Replay:
             self.take_limit = self.takes
             self.control_lines.append(f"QUIET takes={self.takes}")
         elif opcode == END:
+            self.control_lines.append(f"INGRESS ready_low={self.model.ready_low_cycles}")
             self.finished = True
         else:
             raise ValueError(f"unknown opcode {opcode}")

@@ -209,7 +209,8 @@ class Scheduler:
 
 
 class SliceModel:
-    """Packet-level slice: ingress checks, admission, queues, scheduler and read-out."""
+    """Packet-level slice: ingress checks, admission, queues, scheduler and read-out, with a
+    count of the cycles in which in_ready is low after initialization."""
 
     def __init__(self, classes=8):
         self.classes = classes
@@ -228,6 +229,7 @@ class SliceModel:
         self.state = "between"
         self.current = None
         self.arrival_decisions = []
+        self.ready_low_cycles = 0
 
     # Admission
 
@@ -270,7 +272,7 @@ class SliceModel:
                 self.finish(error=not eop)
                 self.state = "between" if eop else "discard"
             elif eop:
-                self.finish(error=True)
+                self.ready_low_cycles += self.finish(error=True)
                 self.state = "between"
             return
         if self.state == "dropped":
@@ -289,30 +291,37 @@ class SliceModel:
         # Start a packet
         packet = self.admit(length, port, traffic_class)
         if packet is None:
+            # A refused SOP word with EOP still lowers in_ready for one cycle
+            if eop:
+                self.ready_low_cycles += 1
             self.state = "between" if eop else "dropped"
             return
         self.current = packet
         packet.words.append(data)
         self.state = "packet"
         if eop:
-            self.finish(error=words_of(length) != 1)
+            self.ready_low_cycles += self.finish(error=words_of(length) != 1)
             self.state = "between"
 
     def idle(self):
         if self.state == "packet":
-            self.finish(error=True)
+            # The cycle without a word is the first padding cycle
+            self.ready_low_cycles += self.finish(error=True) - 1
             self.state = "discard"
         elif self.state == "dropped":
             raise UnspecifiedInput("idle cycle inside a dropped packet")
 
     def finish(self, error):
+        """Close the current packet and return the number of words padded."""
         packet = self.current
-        packet.words.extend([0] * (words_of(packet.length) - len(packet.words)))
+        missing = words_of(packet.length) - len(packet.words)
+        packet.words.extend([0] * missing)
         packet.error = error
         packet.complete = True
         if error:
             self.error_packets += 1
         self.current = None
+        return missing
 
     # Scheduling and read-out
 

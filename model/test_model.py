@@ -202,6 +202,21 @@ class SliceChecks(unittest.TestCase):
         self.assertEqual(model.dropped_packets, 0)
         self.assertEqual(model.received_packets, 3)
 
+    def test_ready_low_cycles(self):
+        model = SliceModel()
+        model.config(True, 0x200 + 4 * 9, 0)
+        send(model, 64)
+        self.assertEqual(model.ready_low_cycles, 0)
+        send(model, 300, words=1)
+        self.assertEqual(model.ready_low_cycles, 9)
+        send(model, 300, port=1, traffic_class=1, words=1)
+        send(model, 32)
+        self.assertEqual((model.dropped_packets, model.error_packets), (1, 2))
+        self.assertEqual(model.ready_low_cycles, 11)
+        send(model, 640, words=6, eop=False)
+        model.idle()
+        self.assertEqual(model.ready_low_cycles, 24)
+
     def test_config_ranges(self):
         model = SliceModel()
         self.assertEqual(model.config(True, 0x014, 9215), (True, 0))

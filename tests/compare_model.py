@@ -84,7 +84,7 @@ def run_bench(binary, case_path):
 
 def split(lines):
     packets = [line for line in lines if line.startswith("PACKET")]
-    controls = [line for line in lines if line.startswith(("READ", "WRITE", "QUIET"))]
+    controls = [line for line in lines if line.startswith(("READ", "WRITE", "QUIET", "INGRESS"))]
     return packets, controls
 
 

@@ -278,6 +278,10 @@ def queue_threshold():
         case.counters()
         case.packet(0, 0, 64)
         case.packet(0, 0, 64)
+
+    # Refuse SOP words with EOP at the threshold
+    case.packet(5, 0, 64, sent=1)
+    case.packet(4, 4, 1500, sent=1)
     case.drain()
     return case.finish()
 
@@ -399,6 +403,7 @@ def uneven_lists():
     case.queue_cells(port_b, 0)
     for length in (9216, 64, 64, 64, 64, 9216, 128):
         case.packet(port_b, 0, length)
+    case.packet(port_b, 0, 9216, sent=1)
     case.counters()
 
     # With the even cells free again, jumbo packets fit

@@ -126,6 +126,17 @@ module compare_slice_tb #(
     end
   end
 
+  // Count the cycles with in_ready low after initialization
+  logic        ready_seen = 1'b0;
+  int unsigned ready_low = 0;
+
+  always @(posedge core_clk) begin : ready_counter
+    if (in_ready)
+      ready_seen <= 1'b1;
+    else if (ready_seen)
+      ready_low <= ready_low + 1;
+  end
+
   // Replay the case entries
   int unsigned waited = 0;
   int unsigned take_limit = 0;
@@ -178,6 +189,7 @@ module compare_slice_tb #(
         END: begin
           if (active || taken.size() != 0)
             $display("UNFINISHED %0d packets taken and not read out", taken.size() + active);
+          $display("INGRESS ready_low=%0d", ready_low);
           $display("DONE cycles=%0d packets=%0d", cycle, packets);
           $finish;
         end
