@@ -202,6 +202,7 @@ module ibuf_slice_tb;
   packet_record packets[int];
   int pad_owed = 0;
   int pad_deadline = 0;
+  int bubble_cycle = -1;
 
   // Scoreboard
   int pending[64][$];
@@ -398,8 +399,22 @@ module ibuf_slice_tb;
     int missing = current_packet.words - current_packet.received;
     for (int k = 0; k < missing; k++)
       current_packet.data.push_back('0);
+
+    // A dropped packet is not written, so it is not padded
+    if (current_packet.admission == DROP)
+      return;
     pad_owed += missing;
     pad_deadline = last_cycle + missing + 2;
+  endfunction
+
+  // Expect in_ready low in the cycle after a SOP word with EOP, admitted or not
+  // An admitted packet pads from that cycle on, so only a dropped one owes the cycle apart.
+  function automatic void expect_bubble(int t, bit dropped);
+    bubble_cycle = t + 1;
+    if (dropped) begin
+      pad_owed++;
+      pad_deadline = t + 3;
+    end
   endfunction
 
   function automatic void close_packet();
@@ -456,6 +471,8 @@ module ibuf_slice_tb;
       expect_error++;
       record.admission = DROP;
       ingress_state = in_eop ? IDLE : DISCARD;
+      if (in_eop)
+        expect_bubble(t, 1);
       return;
     end
 
@@ -484,6 +501,8 @@ module ibuf_slice_tb;
 
     current_packet = record;
     ingress_state = PACKET;
+    if (in_eop)
+      expect_bubble(t, record.admission == DROP);
     continue_packet(t);
   endfunction
 
@@ -491,6 +510,8 @@ module ibuf_slice_tb;
     bit accepted = in_valid && in_ready;
 
     // Check in_ready against reset, initialization and padding
+    if (t == bubble_cycle && in_ready)
+      fail("in_ready high in the cycle after a SOP word with EOP");
     if (!in_ready && !init_busy) begin
       if (ingress_state == PACKET)
         fail("in_ready low inside a packet");
@@ -913,6 +934,7 @@ module ibuf_slice_tb;
       current_packet = null;
       ingress_state = IDLE;
       pad_owed = 0;
+      bubble_cycle = -1;
       used_upper = 0;
       admission_log.delete();
       admission_next_list = 0;
@@ -2078,6 +2100,21 @@ module ibuf_slice_tb;
     drain("limits bad packets");
     check_counters("limits bad packets");
 
+    // Bad SOP words with EOP, each followed at once by a good packet
+    $display("limits: SOP words with EOP and lengths 32, 0 and 9,217 cost one cycle each");
+    void'(send_packet(1, 0, 32));
+    void'(send_packet(1, 1 % classes, 64));
+    void'(send_packet(2, 1, 0, DROP, 1));
+    void'(send_packet(2, 0, 128));
+    void'(send_packet(2, 1, 9217, DROP, 1));
+    void'(send_packet(0, 0, 64, ADMIT, 1));
+    void'(send_packet(0, 0, 64));
+    if (classes < 8)
+      void'(send_packet(3, classes, 64, DROP, 1));
+    void'(send_packet(3, 0, 65));
+    drain("limits bad SOP words with EOP");
+    check_counters("limits bad SOP words with EOP");
+
     // EOP and length disagreements
     $display("limits: early EOP, late EOP, in_valid low inside a packet and stray words");
     void'(send_packet(0, 0, 200, ADMIT, 4));
@@ -2111,6 +2148,11 @@ module ibuf_slice_tb;
     void'(send_packet(5, 2 % classes, 100, DROP));
     void'(send_packet(5, 2 % classes, 64, DROP));
     void'(send_packet(5, 3 % classes, 64, DROP));
+    $display("limits: SOP words with EOP refused by the threshold cost one cycle each");
+    void'(send_packet(5, 2 % classes, 64, DROP, 1));
+    void'(send_packet(5, 3 % classes, 300, DROP, 1));
+    void'(send_packet(5, 2 % classes, 640, DROP, 1));
+    void'(send_packet(5, 2 % classes, 64, DROP));
     wait_ingress_idle();
     wait_cycles(8);
     expect_read(QUEUE_CELLS + 4 * q_threshold, 10, "queue at its threshold");
@@ -2143,6 +2185,10 @@ module ibuf_slice_tb;
     $display("limits: %0d cells left", cells);
     void'(send_packet(4, 1 % classes, 64 * (cells + 1), DROP));
     void'(send_packet(4, 1 % classes, 64 * cells, ADMIT));
+    void'(send_packet(4, 2 % classes, 64, DROP));
+    $display("limits: SOP words with EOP refused for the free lists cost one cycle each");
+    void'(send_packet(4, 2 % classes, 64, DROP, 1));
+    void'(send_packet(4, 3 % classes, 640, DROP, 1));
     void'(send_packet(4, 2 % classes, 64, DROP));
     wait_ingress_idle();
     wait_cycles(8);
