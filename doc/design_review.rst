@@ -286,9 +286,13 @@ testbench run.
        carries EOP, which starts padding, so its path runs through the threshold and
        free-list compares from registers that capture the MAC inputs with about 3 ps to
        spare.
-     - Open. It needs a change of the ingress pipeline, since the interface fixes the
-       cycles in which ``in_ready`` is low.
-     - slice sign-off's slack check on ``in_ready``
+     - Fixed. ``in_ready`` is now low in the cycle after every SOP word that carries EOP,
+       admitted or not, so it is formed from the input register and the writer's state
+       without the admission compares. A dropped or invalid SOP word with EOP costs the
+       MAC one cycle, and admitted packets are padded as before. No slice has been placed
+       with this change yet.
+     - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
+       and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27
      - high
      - The top's registers are clocked about 1,050 ps after the clock pin at the slow

@@ -98,9 +98,10 @@ Open items:
 - Egress bus inputs miss hold by about 100 ps at the first slice of each row (R25), although
   the slice's west stage now leads its mean; hold repair of those nets at the top overflows
   the channels (top-route-8).
-- `in_ready` misses its 500 ps budget by 95 ps in the slice, because it depends in the same
-  cycle on the admission of a SOP word that carries EOP (R26). It needs a change of the
-  ingress pipeline.
+- `in_ready` missed its 500 ps budget by 95 ps in slice-close-7e, because it depended in the
+  same cycle on the admission of a SOP word that carries EOP (R26). The ingress now lowers
+  `in_ready` after every SOP word with EOP, admitted or not, which takes the admission
+  compares off its path. No slice has been placed with this change yet.
 - Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
   after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
   been routed since.
