@@ -290,11 +290,12 @@ testbench run.
        carries EOP, which starts padding, so its path runs through the threshold and
        free-list compares from registers that capture the MAC inputs with about 3 ps to
        spare.
-     - Fixed. ``in_ready`` is now low in the cycle after every SOP word that carries EOP,
+     - Open, in part. ``in_ready`` is now low in the cycle after every SOP word that carries EOP,
        admitted or not, so it is formed from the input register and the writer's state
        without the admission compares. A dropped or invalid SOP word with EOP costs the
-       MAC one cycle, and admitted packets are padded as before. No slice has been placed
-       with this change yet.
+       MAC one cycle, and admitted packets are padded as before. After global routing of
+       slice-close-8, ``in_ready`` misses by 22.3 ps (was 95 ps), from the writer's word
+       count, whose register the tree clocks 75 ps after the mean.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27

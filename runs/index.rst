@@ -342,6 +342,16 @@ the detailed router's own count of violations at its last pass.
      - 11 after 28 passes
      -
      - :doc:`slice_close_7`
+   * - slice-close-8
+     - slice, in_ready off the admission compares (R26)
+     - detailed routing (stopped with the session)
+     - -58.8 (global route)
+     - -14,233 (global route)
+     - 1.1 (global route)
+     - 0
+     - 92 after 20 passes
+     - 45,519 cells synthesized
+     - :doc:`slice_close_8`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

@@ -173,6 +173,13 @@ held 24.6 GB. Its violations after each pass, against the two earlier builds:
 
 Later passes of slice-close-7e: 845, 802, 687, 552, 294, 206, 134, 120, 89, 85, 84, 81, 62, 43, 43, 12, 12, 12, 12, 12, 11 and 11 after passes 6 to 27. The run was still routing in its twenty-ninth pass when this record was written, 3 h 53 min after the stage started, with the last markers stuck in the pass-through strips, so no final stage, ECO or sign-off has run on it.
 
+A second routing of slice-close-7e's global route, with the stage bounded to 30 passes and
+routed again in 10 after antenna repair, was followed by the ECO, the final stage and
+sign-off in one chain at eight threads. That chain ran on a machine that was replaced before
+it ended; its databases and logs went with it, and none of its figures is recorded here. The
+slice was next built from synthesis with the ingress change of review finding R26
+(slice-close-8).
+
 After pass 10 (294 violations) the south band's east end had cleared, and what was left lay
 in the two pass-through strips, 162 markers within 10 um of the west edge and about 125
 within 15 um of the east edge, mostly end-of-line keep-outs (127) and shorts (82) on M2 and

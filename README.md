@@ -75,7 +75,7 @@ their typical-only views, so they are estimates.
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 45,600 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-7, slice-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 45,519 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-8, slice-route-3 |
 | Top size | about 18,000 cells, 36,000 at most | 27,131 synthesized (present RTL); 42,226 routed with fill left out in the first pass | top-route-8, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
@@ -101,13 +101,18 @@ Open items:
 - `in_ready` missed its 500 ps budget by 95 ps in slice-close-7e, because it depended in the
   same cycle on the admission of a SOP word that carries EOP (R26). The ingress now lowers
   `in_ready` after every SOP word with EOP, admitted or not, which takes the admission
-  compares off its path. No slice has been placed with this change yet.
+  compares off its path. After global routing of slice-close-8 (commit 3a353c9) it misses
+  by 22.3 ps, from the writer's word count, whose register is clocked 75 ps after the
+  registers' mean and is not yet among those that the tree clocks early; the offer outputs
+  miss by 16.7 ps and the queue state by 58.8 ps ([runs/slice_close_8.rst](runs/slice_close_8.rst)).
 - Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
   after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
   been routed since.
 - Slice: detailed routing of slice-close-7e was at 11 violations after 28 passes, in
-  the two pass-through strips beside the egress pins; it has not reached the final stage, the ECO or sign-off, so the new grid's drop is
-  unread. The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and
+  the two pass-through strips beside the egress pins, and the chain that was to finish it
+  was lost with its machine. Slice-close-8 (R26) reached no overflow at global routing and
+  92 violations after 20 passes of detailed routing (1,069 after pass 17), and was ended
+  with its session before the ECO and sign-off, so the new grid's drop is still unread. The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and
   0.78% against 0.4% on the old grid, DRC not run) stand until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
   (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
@@ -127,8 +132,8 @@ Open items:
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
 - The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
-  the block has 8 x 45,600 + 27,131 = 391,931 synthesized cells against about 202,000. The
-  slice is 400 cells (0.9%) under its ceiling of 46,000.
+  the block has 8 x 45,519 + 27,131 = 391,283 synthesized cells against about 202,000. The
+  slice is 481 cells (1.0%) under its ceiling of 46,000.
 - Mutant survivors on the present RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
   108 are equivalent, and top 14 changes only an AXI response latency that the interface
   leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The slice's
