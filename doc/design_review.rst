@@ -316,3 +316,29 @@ testbench run.
        branches up to 555 ps, so that alone does not do it. Bounding the top's repair wires to 150 um did not
        shorten the loop (top-route-9b).
      - top sign-off's slack checks, flat timing
+   * - R28
+     - high
+     - The offer and take loop across the spine does not close at 1.111 ns. In the placement
+       of top-route-8, slice 0's ``offer_length`` left its pin 258 ps after the top's
+       registers' clock, the spine took 416 ps to the arbiter, and the decision from the
+       length through ``covers``, ``enough``, ``can_go_now``, ``new_round`` and ``pick``
+       into the take register took 456 ps, 1,130 ps in one cycle against 1,078. After the
+       tree the loop was 124 ps short over its two cycles. Registering the offers brings
+       back R19, and neither a band for the arbiter (top-route-9a) nor a bound on repair
+       wires (top-route-9b, 3 ps) shortened it.
+     - Open until the RTL lands. The slice shows the packet behind its offer
+       (``offer_next_valid``, ``offer_next_length``) and keeps a third decision behind both,
+       so the scheduler's room check is a register and the take only selects at the offer
+       registers and the reader. The arbiter loads view registers a cycle ahead with the
+       valid, length, deficit compare and credit compares of the offer that it will see,
+       from the deficit's and the credit counters' next values, and decides from registers.
+       Its outputs are unchanged for the same offers. Each cycle now stands alone, with
+       about 120 ps left in the offer cycle (estimate). A packet whose first words are
+       written after its decision reaches the uplink a cycle later, 13 cycles planned.
+     - ``slice:next_offer`` (new: the offer rule, a take with the next offer empty, a next
+       offer held for its first words), ``slice:saturation`` (its bound on packets decided
+       and not taken raised to three), ``top:workload`` (a new phase of two slices with
+       64-byte packets for R20), ``top:latency`` (at most 14, 12 expected), ``top:credits``
+       (a new phase with the last credit returned in the cycle before the decision),
+       ``model:decision_depth`` (new), the model's share tests, and top sign-off's slack
+       checks on ``offer_*`` and ``take``

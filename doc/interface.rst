@@ -61,6 +61,12 @@ Slice ports
    * - ``offer_length[13:0]``, ``offer_port[2:0]``, ``offer_class[2:0]``
      - out
      - The offered packet.
+   * - ``offer_next_valid``
+     - out
+     - The slice has a packet to offer after the current one.
+   * - ``offer_next_length[13:0]``
+     - out
+     - Length of that packet.
    * - ``take``, ``take_uplink``
      - in
      - The top takes the offered packet for the named uplink.
@@ -192,11 +198,32 @@ Offer and take
 --------------
 
 The slice's scheduler decides, by deficit round-robin (see the plan), which packet goes
-next, and presents it as the offer. ``offer_valid`` and the offer fields are register
-outputs and stay unchanged until the packet is taken. The offer fields have no reset and
-are unknown until the first offer, so they must be used only while ``offer_valid`` is
-high. An offered packet is committed:
+next, and presents it as the offer. The packet after it is presented as the next offer
+(``offer_next_valid``, ``offer_next_length``), so that the top can judge it a cycle before
+it becomes the offer. All of these are register outputs. The offer and next-offer fields
+have no reset and are unknown until the first offer, so each must be used only while its
+valid is high. An offered packet, and the packet shown as the next offer, is committed:
 its deficits are already charged and it has left its queue.
+
+The offer changes only at an edge after a cycle in which ``take`` is high or
+``offer_valid`` is low, and it then becomes the next offer of that cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In cycle *t*
+     - Offer in cycle *t+1*
+   * - ``take`` high, or ``offer_valid`` low
+     - ``offer_valid`` and ``offer_length`` are ``offer_next_valid`` and
+       ``offer_next_length`` of cycle *t*
+   * - Otherwise
+     - Unchanged
+
+The next offer does not change while ``offer_next_valid`` is high, except at an edge at
+which it becomes the offer. ``offer_next_valid`` can be low while a packet waits behind
+the offer for its first words (see below), and then rise without a take. The next offer's
+port and class are not output, because the top needs only the length before the take.
 
 The top takes the offer by raising ``take`` for one cycle, in a cycle in which
 ``offer_valid`` is high, with the uplink number on ``take_uplink``. The offer then changes
@@ -214,9 +241,9 @@ it gives the packet length modulo 32 (0 for a full word). ``ro_data`` carries th
 as received, with padded words as zeros. When ``ro_valid`` is low, the other ``ro_``
 outputs are 0.
 
-A packet is offered only when its first four words (all of them, for a shorter packet)
-are in the cell buffer, so a packet that is still arriving is read out cut-through
-without gaps.
+A packet is offered, or shown as the next offer with ``offer_next_valid`` high, only when
+its first four words (all of them, for a shorter packet) are in the cell buffer, so a
+packet that is still arriving is read out cut-through without gaps.
 
 Uplinks and credits
 -------------------
@@ -384,8 +411,8 @@ Slice registers, at offsets from the slice's base:
      - Cells in the free lists, reserved cells excluded
 
 The counters wrap at 2^32. ``QUEUE_CELLS`` counts the cells of packets admitted to the
-queue and not yet chosen by the scheduler. A chosen packet waits in the offer register
-or in the one decision behind it.
+queue and not yet chosen by the scheduler. A chosen packet waits as the offer, as the next
+offer or in the one decision behind them.
 
 Scheduling
 ----------

@@ -158,8 +158,8 @@ west of the multiplexer, and rounds each group up where the pins' positions deci
    * - Uplink output buses (data 256, valid, SOP, EOP, bytes 5, slice 3, port 3,
        class 3, error), both uplinks, westward
      - 548
-   * - Offers of four slices (valid and a 14-bit length)
-     - 60
+   * - Offers and next offers of four slices (valid and a 14-bit length each)
+     - 120
    * - Takes of four slices and the take's uplink
      - 5
    * - Configuration: the shared request (write, address 12, data 32), and four stages'
@@ -168,23 +168,23 @@ west of the multiplexer, and rounds each group up where the pins' positions deci
    * - Four scan chain hops of 8 bits, four slice resets, ``test_mode`` and ``scan_en``
      - 38
    * - Total
-     - 1,924
+     - 1,984
 
 The horizontal tracks per micron of spine are counted from the technology LEF and the
 core grid. M2 has seven tracks in each 270 nm row, one of them under the supply rail, and
 counts at half, since the spine's cells reach their pins on it: 11.1 per um. M4 gives
 20.8 (pitch 48 nm). M6 gives 15.6 (pitch 64 nm), less 2.2 under the core grid's straps:
-13.4. That is 45.3 tracks per micron, and at a use of 60% the worst cut needs 1,924 /
-(0.6 x 45.3) = 71 um of spine. The floorplan stage takes 76 um at least, for a use of
-56%, or more where the spine's cells at 45% density need it. The configuration registers
+13.4. That is 45.3 tracks per micron, and at a use of 60% the worst cut needs 1,984 /
+(0.6 x 45.3) = 73 um of spine. The floorplan stage takes 76 um at least, for a use of
+58%, or more where the spine's cells at 45% density need it. The configuration registers
 are not held to one region: in the first full pass, a region of 50 um in the middle of
 the spine held the configuration bus and the AXI slave and gave half of global routing's
 overflow.
 
 A read-out merged beside each column, with each uplink's data carried west as a chain of
 registers, would cut the read-out's share of the worst cut from 1,636 to 548 signals.
-It costs a cycle, which would bring the planned empty-queue latency to 13 and the
-measured one to 12, and it is not built while the spine above routes.
+It costs a cycle, which would bring the planned empty-queue latency to 14, the bound
+itself, and it is not built while the spine above routes.
 
 Power grid
 ~~~~~~~~~~
@@ -778,13 +778,56 @@ the entry being read at that edge, the second cycle takes the new quantum from t
 (the bypass of the write in flight). A configuration read uses the read port while the
 pipeline does not.
 
-Each decision goes into a two-entry queue: the offer register and one decision behind
-it. While both are full, the scheduler waits. When the scheduler is idle and a packet
-arrives at an empty queue, the queue is chosen at its enqueue and read at once, so the
-offer follows the enqueue by two cycles.
+Each decision goes into a queue of three entries: the offer, the next offer and the
+decision register behind them (see `Read-out`_). The scheduler reads the class table only
+while the decision register is empty. No decision is computed in a read cycle, so the
+register is still empty when the read's own decision arrives, and the room check needs
+nothing but that register. The take therefore does not reach the scheduler. Up to three
+packets can be chosen and not yet taken, one more than the top can see. When the
+scheduler is idle and a packet arrives at an empty queue, the queue is chosen at its
+enqueue and read at once, so the next offer follows the enqueue by two cycles.
 
 Read-out
 ~~~~~~~~
+
+The read-out holds the two packets that the top can see, the offer and the next offer.
+With the scheduler's decision register behind them they form one queue in decision
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Register
+     - Holds
+     - Loads
+   * - Offer
+     - ``offer_valid``, length, port, class, first cell and word count
+     - From the next offer, at an edge after a cycle in which ``offer_next_valid`` is high
+       and either ``take`` is high or ``offer_valid`` is low
+   * - Next offer
+     - ``offer_next_valid``, length, port, class and first cell, with a full flag and a
+       written flag
+     - From the decision register when the next offer moves on, or from the scheduler's new
+       decision when the next offer is empty or moves on and the decision register is empty
+   * - Decision register, in the scheduler
+     - Length, port, class and first cell
+     - From every new decision. It counts as full only when the next offer could not take
+       the decision at that edge.
+
+The written flag is high once the packet's first four words (all of them, for a shorter
+packet) are in the cell buffer. ``offer_next_valid`` is a register of its own, loaded with
+the full and written flags as they will stand after the edge, because the arbiter judges
+the next offer a cycle before it becomes the offer. The written flag is therefore computed
+from the write buffer's pending flags after this cycle's bank writes, once for each packet
+that the next offer can hold after the edge (its own, the decision register's and the new
+decision's), and the take selects one of the three results. A next offer whose first words
+are still pending holds every entry behind it.
+
+The decision register's full flag is kept in the read-out with the other two entries'
+flags. The take reaches only the inputs of these registers and flags and the reader's start
+registers. It passes no compare and never reaches the scheduler, whose room check reads
+that full flag.
 
 A take loads the offer into the reader. The reader reads one word per cycle, first from
 the offer's first cell, then from each next cell in its descriptor, and drives the
@@ -830,7 +873,7 @@ Uplink arbiter
 ~~~~~~~~~~~~~~
 
 The arbiter takes at most one packet per cycle, and raises ``take`` from a register.
-A slice is *ready* in a cycle when its offer is valid, it was not taken in the cycle
+A slice is *ready* in a cycle when its offer is valid (``view_valid``), it was not taken in the cycle
 before, its read-out will be free when the packet's first word comes, and its max
 bucket holds a positive number of tokens. An uplink is *free* when its current packet
 ends before a packet taken now would start.
@@ -851,14 +894,49 @@ again, and a packet is chosen in the same cycle. A slice that is held, or was ta
 the cycle before, still shows the packet already charged, and the round leaves its
 deficit alone.
 
-The decision and the deficits' update are split over two cycles. In the cycle of the
-choice, the arbiter registers which slice it charges, whether the deficit covered the
-offer, and every slice's offered length, and the deficit is updated from these registers
-in the next cycle. The adder and the deficit's clock gate are then off the decision path,
-which starts at the slices' offers. A charged slice is busy in the next cycle and cannot
-be chosen, so the only deficit read before its update is one that a new round forfeited,
-and the arbiter treats that as zero. The arbiter's outputs are the same, cycle for cycle,
-as with the update in the cycle of the choice.
+The arbiter decides from registers only. In every cycle it loads view registers for each
+slice with the offer that the slice will show in the next cycle, and with the compares
+against it. That offer is the slice's next offer when ``take`` to the slice is high or
+``offer_valid`` is low in this cycle, and its offer otherwise, as the interface's rule for
+the offer states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Loaded with
+   * - ``view_valid``
+     - ``offer_next_valid`` or ``offer_valid``, by the choice above
+   * - ``view_length``
+     - ``offer_next_length`` or ``offer_length``, by the same choice
+   * - ``view_covers``
+     - The deficit as this cycle's update leaves it is at least the chosen length, and a
+       new round in this cycle does not forfeit the slice's deficit
+   * - ``view_enough[1:0]``
+     - For each uplink, 32 times the credit counter's next value (with this cycle's return
+       and this cycle's start) is at least the chosen length
+
+Every path from a slice's offer pins therefore ends at a view register after a select and
+one compare. The deficits' and the counters' next values and the forfeit come from the
+arbiter's own registers and settle before the offers have crossed the spine. The decision then takes its
+valid, cover and credit terms from the view registers, and ``enough`` is the view of the
+uplink that the decision chooses. The offer does not change before the edge after its take,
+so ``view_length`` in the take's cycle is the taken packet's length, and it serves the
+credit start, the read-out count, the token buckets and the credit check of a held packet.
+
+The deficit is still updated in the cycle after the choice, from the registered charge,
+``view_covers`` and ``view_length``, to keep the adder and the deficit's clock gate off the
+decision. A charged slice is busy in the next cycle, so its view in that cycle is not used,
+and the view loaded in that cycle already sees the updated deficit.
+
+The arbiter's outputs are the same, cycle for cycle, as with the compares in the
+decision's own cycle. The deficit after this cycle's update is the next cycle's deficit, a
+forfeit in this cycle is the one that the next cycle's compare would have masked, and the
+counter's next value is the next cycle's count. The counter's register would not do. It
+lacks this cycle's start, so a packet could be taken without its credits on an uplink that
+took a 64-byte packet in the cycle before. It also lacks this cycle's return, so a packet
+whose last credit came in that return would be held for a cycle instead of taken.
 
 A slice whose visit is interrupted, because its read-out is busy, its max bucket is
 empty or the other uplink was chosen, keeps its deficit and resumes its visit without a
@@ -882,55 +960,71 @@ holds its burst.
 Offer and take timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The offer and the take form a loop of two cycles across the spine: the slice's offer
-register, the wire to the arbiter and the decision into the take register in one cycle,
-and the take register, the wire back and the slice's next decision into its offer
-register in the other. A register added anywhere in the loop would let a slice be taken
-only once in three cycles (design review, R19). The loop must therefore fit two periods
-less two uncertainties, 2,156 ps at the slow corner. The figures below are from the
-placement estimate after the tree's repair of run top-route-7, for the path from slice 4,
-the worst there, with the slow corner's derates.
+An offer and its take cross the spine in three cycles, each from a register to a
+register. In the first, the slice's offer and next offer reach the arbiter's view
+registers. In the second, the arbiter decides from its own registers into the take
+register. In the third, the take crosses back and selects at the slice's offer registers
+and the reader. Each cycle must fit one period less the setup uncertainty, 1,078 ps at the
+slow corner, and no cycle lends time to another.
+
+A slice that streams 64-byte packets is still taken every two cycles. In the take's cycle
+the view registers load from the next offer, so the decision in the cycle after needs
+nothing that the take changes. Registering the offers alone, without the next offer, would
+allow one take in three cycles (design review, R19).
+
+The figures below are estimates at the slow corner for slice 0, the farthest from the
+arbiter in the placement of top-route-8. The offer's delay to the pin, the spine's wire and
+the old decision's 456 ps are from that run. The compare's share of the 456 ps is
+estimated from its logic depth, and the take's figures are from top-route-7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 18 62 20
 
-   * - Step
+   * - Cycle
+     - Step
      - ps
-   * - Offer register to the slice's pin, after the slice's mean clock
-     - 243
-   * - Wire from slice 4 to the arbiter, with repeaters
-     - 319
-   * - Decision, from the offer length to the decision register, and its setup
-     - 557
-   * - Take register to its output
+   * - Offer
+     - Offer register to the slice's pin, after the top's registers' clock
+     - 258
+   * -
+     - Wire from slice 0 to the arbiter, with repeaters
+     - 416
+   * -
+     - Choice of the offer or the next offer
+     - 30
+   * -
+     - Length compare, and the view register's setup
+     - 190
+   * -
+     - Total
+     - 894
+   * - Decision
+     - View register to its output, and the pick into the take register with its setup
+     - 370
+   * - Take
+     - Take register to its output
      - 90
-   * - Wire back to slice 4
+   * -
+     - Wire back to the slice
      - 430
-   * - Take to the slice's next decision register, and its setup
-     - 438
-   * - Total
-     - 2,078, against 2,156
+   * -
+     - Take to the offer registers and the reader, and their setup
+     - 200
+   * -
+     - Total
+     - 720
 
-The derates on the clock paths of the two cycles cost another 121 ps, after the timer's
-credit for the trunk that the slices and the top's registers share, so slice 4 is 43 ps
-short over both cycles after the tree and 62 ps short at global routing (top-route-7). The
-registers that the offers reach are clocked about 80 ps after the top's other registers,
-which splits the shortfall between the cycles (-22.4 and -20.4 ps after the tree). A lead
-of the slices over all the top's registers would split it as well, but the MAC inputs,
-which the top cannot repair, would lose as much setup. Run top-route-4 showed that the
-loop itself had to shrink. The parallel picks of the arbiter and the slice's shorter take
-path did that. The slice's offer output path and its take path are the terms that the
-slice's own constraints set.
+The clock derates of review finding R27 are not in these figures. They cost 121 ps over
+the two cycles of the old loop in top-route-7, about 60 ps a cycle, which would leave
+about 120 ps in the offer cycle and about 300 ps in the take cycle. The registers that the
+offers reach no longer need a later clock than the top's others, so the tree stage delays
+none of them.
 
-In the slice the take decides whether the decision register has room, and so whether the
-class table is read and where the pointers go. The scheduler prepares the pointers' next
-values for both outcomes and lets the room check select at the registers, so the take no
-longer passes through the pointer logic. The slice's constraints then hold the offer to
-198 ps after the clock and the take's own path to 395 ps with its setup. On the placed
-slice of run slice-close-2 the take path met that budget with 2.8 ps to spare at the class
-table's read address (608 ps in slice-close-1 against 395 now), and the offer output took
-185 ps.
+The slice's constraints keep the offer and the next offer within 198 ps of the clock and
+the take's own path within 395 ps with its setup, as before. The take's path now ends at
+the offer registers and the reader and no longer reaches the class pointers, so the slice
+should meet that budget with room to spare.
 
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -942,10 +1036,12 @@ Uplink credits and latency
      - Cycles
    * - Ingress register, admission and enqueue
      - 2
-   * - Class decision, read at the enqueue, into the offer register
+   * - Class decision, read at the enqueue, into the next offer
      - 1
    * - First four words out of the write buffer
      - 2
+   * - Next offer into the arbiter's view registers
+     - 1
    * - Arbitration into the ``take`` register
      - 1
    * - Reader start, bank read and read-out register
@@ -955,7 +1051,13 @@ Uplink credits and latency
    * - Worst alignment of the arbiter's round and the uplink
      - 2
    * - Total
-     - 12, against a bound of 14
+     - 13, against a bound of 14
+
+The view registers' cycle counts only where the write buffer, and not the decision, is the
+last step before the offer, because the written flag must be registered before the arbiter
+sees it. A packet whose first words are still being written when its decision arrives
+therefore reaches the uplink a cycle later than before. A 64-byte packet, whose two words
+are written by then, is not delayed. The latency run measured 11 cycles before this change, so 12 are expected.
 
 AXI slave and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
