@@ -342,3 +342,44 @@ testbench run.
        (a new phase with the last credit returned in the cycle before the decision),
        ``model:decision_depth`` (new), the model's share tests, and top sign-off's slack
        checks on ``offer_*`` and ``take``
+   * - R29
+     - medium
+     - The ready rule of the arbiter excluded a slice "taken in the cycle before", which,
+       with ``take`` naming the register in a cycle, reads as ``take`` high in the cycle
+       before. Slice 2 alone with 64-byte packets: decision in cycle 0, ``take`` high in
+       cycle 1, the view of cycle 2 holds the next packet and the read-out is free, but
+       under that reading slice 2 is not ready in cycle 2 and is taken again in cycle 4.
+       That is one take in three cycles, as in R19.
+     - The ready rule now excludes a slice whose ``take`` is high in this cycle, and a
+       new round leaves alone the deficit of a slice that is held or whose ``take`` is high
+       in this cycle.
+     - ``top:workload`` (its phase of two slices with 64-byte packets, and a phase of one
+       slice that measures one take every two cycles)
+   * - R30
+     - low
+     - The plan said that the slice meets its take budget with room to spare. The take now
+       also reaches the next offer's registers through a three-way select, and these drive
+       pins and need the early clock, while the slice's clock tree table still clocked the
+       take's registers late. The budget to an early register is about 340 ps, not 395 ps.
+       In slice-close-2 the take to the offer's word count met 395 ps by 32.9 ps, about
+       -22 ps with the early clock before the select is added. In slice-close-7e the take
+       to the reader's word count missed by 68.9 ps, and in slice-close-8 the offer length
+       missed its output budget by 16.7 ps with the early clock.
+     - The next state of the next-offer registers and flags is computed for ``take`` low and
+       high, and ``take`` selects last. The offer loads a stored word count. The plan states
+       the 340 ps budget, and the tree table clocks the offer and next-offer pin registers
+       early and only the reader's start registers late.
+     - slice sign-off's slack checks on ``take`` and ``offer_*`` after the next slice run,
+       not yet run
+   * - R31
+     - low
+     - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next
+       offer empty, for example a 64-byte packet at an empty queue: class table read data,
+       the 16-bit compare, ``send``, the full flag and the written flag into a register
+       clocked 55 ps early. Endpoints of the same compute cycle already missed by 58.8 ps
+       in slice-close-8. Not shown to fail.
+     - The next offer's and the decision register's data load whenever they could take a
+       decision, so ``send`` reaches only the full flags and ``offer_next_valid``. The plan
+       gives this path an estimated miss of about 60 ps.
+     - slice sign-off's slack check on ``offer_next_valid`` after the next slice run, not yet
+       run

@@ -505,12 +505,16 @@ late input or launches an early output is given its own offset:
      - about 55 ps early at the fast corner (goal 80 ps)
      - The egress bus's inputs may change at the mean arrival, so their hold is bought
        with the clock in place of about 500 hold buffers in the strip's south end
-   * - The scheduler's class pointers, and the read-out registers that the take reaches
+   * - The reader's start registers that the take reaches (word count, descriptor and
+       prefetch flags, uplink)
      - about 55 ps late
      - The take arrives 650 ps after the mean, and these registers launch nothing urgent
-   * - The offer registers and ``in_ready``'s first registers
+   * - The offer registers, the next offer's ``offer_next_valid`` and length, and
+       ``in_ready``'s first registers
      - about 55 ps early (goal 80 ps)
-     - Their outputs must leave within 198 ps (offer) and 578 ps (``in_ready``) of the mean
+     - Their outputs must leave within 198 ps (offer and next offer) and 578 ps
+       (``in_ready``) of the mean. The take reaches the offer and next-offer registers in
+       about 340 ps with setup.
 
 The figures are from the tree of run slice-close-7e. The slow corner's lead of the west
 stage comes out near 140 ps, which the egress inputs' setup budget of 666 ps easily
@@ -806,14 +810,18 @@ order.
      - From the next offer, at an edge after a cycle in which ``offer_next_valid`` is high
        and either ``take`` is high or ``offer_valid`` is low
    * - Next offer
-     - ``offer_next_valid``, length, port, class and first cell, with a full flag and a
-       written flag
-     - From the decision register when the next offer moves on, or from the scheduler's new
-       decision when the next offer is empty or moves on and the decision register is empty
+     - ``offer_next_valid``, length, port, class, first cell and word count, with a full
+       flag and a written flag
+     - Whenever it is empty or moves on: from the decision register when that is full,
+       otherwise from the decision being computed, whether or not it is sent
    * - Decision register, in the scheduler
      - Length, port, class and first cell
-     - From every new decision. It counts as full only when the next offer could not take
-       the decision at that edge.
+     - In every compute cycle. It counts as full only when a decision is sent and the next
+       offer could not take it at that edge.
+
+The data registers of the next offer and of the decision register load without waiting
+for ``send``, so that ``send`` reaches only the full flags and ``offer_next_valid``. A
+loaded entry whose full flag stays low is never used.
 
 The written flag is high once the packet's first four words (all of them, for a shorter
 packet) are in the cell buffer. ``offer_next_valid`` is a register of its own, loaded with
@@ -821,11 +829,14 @@ the full and written flags as they will stand after the edge, because the arbite
 the next offer a cycle before it becomes the offer. The written flag is therefore computed
 from the write buffer's pending flags after this cycle's bank writes, once for each packet
 that the next offer can hold after the edge (its own, the decision register's and the new
-decision's), and the take selects one of the three results. A next offer whose first words
-are still pending holds every entry behind it.
+decision's). A next offer whose first words are still pending holds every entry behind it.
 
-The decision register's full flag is kept in the read-out with the other two entries'
-flags. The take reaches only the inputs of these registers and flags and the reader's start
+The take must select last. The next state of every next-offer register, of its flags and
+of the decision register's full flag is computed twice, for ``take`` low and for ``take``
+high, and ``take`` chooses between the two results at the register's input or load
+enable. The offer registers load the next offer's stored word count, so no adder lies
+after the take either. The decision register's full flag is kept in the read-out with the
+other two entries' flags. The take reaches only these selects and the reader's start
 registers. It passes no compare and never reaches the scheduler, whose room check reads
 that full flag.
 
@@ -873,9 +884,9 @@ Uplink arbiter
 ~~~~~~~~~~~~~~
 
 The arbiter takes at most one packet per cycle, and raises ``take`` from a register.
-A slice is *ready* in a cycle when its offer is valid (``view_valid``), it was not taken in the cycle
-before, its read-out will be free when the packet's first word comes, and its max
-bucket holds a positive number of tokens. An uplink is *free* when its current packet
+A slice is *ready* in a cycle when its offer is valid (``view_valid``), its ``take`` is
+low in this cycle, its read-out will be free when the packet's first word comes, and its
+max bucket holds a positive number of tokens. An uplink is *free* when its current packet
 ends before a packet taken now would start.
 
 The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits), a
@@ -890,9 +901,11 @@ chosen. One pointer serves both uplinks.
 
 When an uplink is free and some slice is ready but none can go, a new round begins in
 that cycle: slices with no offer lose their deficit, every slice may have its quantum
-again, and a packet is chosen in the same cycle. A slice that is held, or was taken in
-the cycle before, still shows the packet already charged, and the round leaves its
-deficit alone.
+again, and a packet is chosen in the same cycle. A slice that is held, or whose ``take`` is high
+in this cycle, still shows the packet already charged, and the round leaves its deficit
+alone. A slice whose ``take`` was high in the cycle before is ready again, because its
+view registers then hold the packet behind the taken one, so a slice that streams 64-byte
+packets is taken every two cycles.
 
 The arbiter decides from registers only. In every cycle it loads view registers for each
 slice with the offer that the slice will show in the next cycle, and with the compares
@@ -1022,9 +1035,26 @@ offers reach no longer need a later clock than the top's others, so the tree sta
 none of them.
 
 The slice's constraints keep the offer and the next offer within 198 ps of the clock and
-the take's own path within 395 ps with its setup, as before. The take's path now ends at
-the offer registers and the reader and no longer reaches the class pointers, so the slice
-should meet that budget with room to spare.
+the take's own path within 395 ps with its setup, counted from the registers' mean clock.
+The take no longer reaches the class pointers, but it still ends at the offer registers
+and at the next offer's ``offer_next_valid`` and ``offer_next_length``, which drive pins and
+are clocked about 55 ps early (see `Slice clock tree`_). Their share of the take is
+therefore about 340 ps with setup, and the margin is small. In slice-close-2 the take to
+the offer's word count met 395 ps by 32.9 ps, which would be about -22 ps with the early
+clock and the select of the next offer added, and in slice-close-7e the take to the
+reader's word count missed by 68.9 ps. This is why the take only selects between two
+prepared next states, and why the offer loads a stored word count. The reader's start
+registers, which drive no pin, keep their late clock.
+
+The scheduler's ``send`` now reaches the ``offer_next_valid`` register in a compute cycle
+that finds the next offer empty, for example a 64-byte packet at an empty queue. Its path
+is the class table's read data, the 16-bit class compare, ``send``, the full flag and the
+AND with the written flag, ending at a register clocked about 55 ps early. In slice-close-8
+the queue state's registers, which ``send`` reaches through its fan-out to every queue,
+missed by 58.8 ps on the normal clock. The fan-out is estimated at about 80 ps and the two
+gates after ``send`` at about 25 ps, so this path is expected to miss by about 60 ps
+(estimate) until the compute cycle itself is shortened. The next offer's data registers
+load without ``send`` and are not on this path.
 
 Uplink credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
