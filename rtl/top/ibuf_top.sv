@@ -69,6 +69,8 @@ module ibuf_top (
 
   logic [7:0]        offer_valid;
   logic [7:0][13:0]  offer_length;
+  logic [7:0]        offer_next_valid;
+  logic [7:0][13:0]  offer_next_length;
   logic [7:0]        take;
   logic              take_uplink;
 
@@ -99,6 +101,7 @@ module ibuf_top (
   logic [7:0][31:0]  slice_cfg_rdata;
 
   logic [1:0][11:0]  credits;
+  logic [1:0][11:0]  credits_next;
   logic [1:0]        start_valid;
   logic [8:0]        start_words;
 
@@ -160,46 +163,48 @@ module ibuf_top (
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar s = 0; s < 8; s++) begin : gen_slice
     ibuf_slice slice (
-      .core_clk     (core_clk),
-      .rst_n        (slice_reset_n[s]),
-      .test_mode    (test_mode),
-      .scan_en      (scan_en),
-      .scan_in      (scan_chain[s]),
-      .scan_out     (scan_chain[s+1]),
-      .in_valid     (mac_valid[s]),
-      .in_ready     (mac_ready[s]),
-      .in_data      (mac_data[256*s +: 256]),
-      .in_sop       (mac_sop[s]),
-      .in_eop       (mac_eop[s]),
-      .in_length    (mac_length[14*s +: 14]),
-      .in_port      (mac_port[3*s +: 3]),
-      .in_class     (mac_class[3*s +: 3]),
-      .offer_valid  (offer_valid[s]),
-      .offer_length (offer_length[s]),
-      .offer_port   (),
-      .offer_class  (),
-      .take         (take[s]),
-      .take_uplink  (take_uplink),
-      .ro_valid     (ro_valid[s]),
-      .ro_data      (ro_data[s]),
-      .ro_sop       (ro_sop[s]),
-      .ro_eop       (ro_eop[s]),
-      .ro_bytes     (ro_bytes[s]),
-      .ro_port      (ro_port[s]),
-      .ro_class     (ro_class[s]),
-      .ro_error     (ro_error[s]),
-      .ro_uplink    (ro_uplink[s]),
-      .cfg_valid    (slice_cfg_valid[s]),
-      .cfg_write    (slice_cfg_write[s]),
-      .cfg_addr     (slice_cfg_addr[s]),
-      .cfg_wdata    (slice_cfg_wdata[s]),
-      .cfg_ack      (slice_cfg_ack[s]),
-      .cfg_error    (slice_cfg_error[s]),
-      .cfg_rdata    (slice_cfg_rdata[s]),
-      .pt_in_valid  (egress_valid[s/4][s%4]),
-      .pt_in_data   (egress_data[s/4][s%4]),
-      .pt_out_valid (egress_valid[s/4][s%4+1]),
-      .pt_out_data  (egress_data[s/4][s%4+1])
+      .core_clk          (core_clk),
+      .rst_n             (slice_reset_n[s]),
+      .test_mode         (test_mode),
+      .scan_en           (scan_en),
+      .scan_in           (scan_chain[s]),
+      .scan_out          (scan_chain[s+1]),
+      .in_valid          (mac_valid[s]),
+      .in_ready          (mac_ready[s]),
+      .in_data           (mac_data[256*s +: 256]),
+      .in_sop            (mac_sop[s]),
+      .in_eop            (mac_eop[s]),
+      .in_length         (mac_length[14*s +: 14]),
+      .in_port           (mac_port[3*s +: 3]),
+      .in_class          (mac_class[3*s +: 3]),
+      .offer_valid       (offer_valid[s]),
+      .offer_length      (offer_length[s]),
+      .offer_port        (),
+      .offer_class       (),
+      .offer_next_valid  (offer_next_valid[s]),
+      .offer_next_length (offer_next_length[s]),
+      .take              (take[s]),
+      .take_uplink       (take_uplink),
+      .ro_valid          (ro_valid[s]),
+      .ro_data           (ro_data[s]),
+      .ro_sop            (ro_sop[s]),
+      .ro_eop            (ro_eop[s]),
+      .ro_bytes          (ro_bytes[s]),
+      .ro_port           (ro_port[s]),
+      .ro_class          (ro_class[s]),
+      .ro_error          (ro_error[s]),
+      .ro_uplink         (ro_uplink[s]),
+      .cfg_valid         (slice_cfg_valid[s]),
+      .cfg_write         (slice_cfg_write[s]),
+      .cfg_addr          (slice_cfg_addr[s]),
+      .cfg_wdata         (slice_cfg_wdata[s]),
+      .cfg_ack           (slice_cfg_ack[s]),
+      .cfg_error         (slice_cfg_error[s]),
+      .cfg_rdata         (slice_cfg_rdata[s]),
+      .pt_in_valid       (egress_valid[s/4][s%4]),
+      .pt_in_data        (egress_data[s/4][s%4]),
+      .pt_out_valid      (egress_valid[s/4][s%4+1]),
+      .pt_out_data       (egress_data[s/4][s%4+1])
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
@@ -228,21 +233,24 @@ module ibuf_top (
   end
 
   uplink_arbiter arbiter (
-    .clock         (core_clk),
-    .reset_n       (core_reset_n),
-    .scan_enable   (scan_en),
-    .offer_valid   (offer_valid),
-    .offer_length  (offer_length),
-    .take          (take),
-    .take_uplink   (take_uplink),
-    .credits       (credits),
-    .start_valid   (start_valid),
-    .start_words   (start_words),
-    .slice_quantum (slice_quantum),
-    .min_rate      (min_rate),
-    .min_burst     (min_burst),
-    .max_rate      (max_rate),
-    .max_burst     (max_burst)
+    .clock             (core_clk),
+    .reset_n           (core_reset_n),
+    .scan_enable       (scan_en),
+    .offer_valid       (offer_valid),
+    .offer_length      (offer_length),
+    .offer_next_valid  (offer_next_valid),
+    .offer_next_length (offer_next_length),
+    .take              (take),
+    .take_uplink       (take_uplink),
+    .credits           (credits),
+    .credits_next      (credits_next),
+    .start_valid       (start_valid),
+    .start_words       (start_words),
+    .slice_quantum     (slice_quantum),
+    .min_rate          (min_rate),
+    .min_burst         (min_burst),
+    .max_rate          (max_rate),
+    .max_burst         (max_burst)
   );
 
   uplink_credit credit (
@@ -252,6 +260,7 @@ module ibuf_top (
     .start_valid   (start_valid),
     .start_words   (start_words),
     .credits       (credits),
+    .credits_next  (credits_next),
     .link_ready    (up_link_ready)
   );
 

@@ -6,10 +6,13 @@ module uplink_arbiter (
 
   input  logic [7:0]       offer_valid,
   input  logic [7:0][13:0] offer_length,
+  input  logic [7:0]       offer_next_valid,
+  input  logic [7:0][13:0] offer_next_length,
   output logic [7:0]       take,
   output logic             take_uplink,
 
   input  logic [1:0][11:0] credits,
+  input  logic [1:0][11:0] credits_next,
   output logic [1:0]       start_valid,
   output logic [8:0]       start_words,
 
@@ -27,7 +30,6 @@ module uplink_arbiter (
   logic [1:0]      hold;
   logic [1:0]      uplink_free;
   logic            chosen_uplink;
-  logic [11:0]     chosen_credits;
   logic [7:0]      ready;
   logic [7:0]      had_quantum;
   logic [7:0]      covers;
@@ -51,10 +53,26 @@ module uplink_arbiter (
   logic [7:0]      take_next;
   logic            take_uplink_next;
   logic [7:0]      settled;
+  logic [7:0]      view_valid;
+  logic [7:0]      view_covers;
+  logic [7:0][1:0] view_enough;
+  logic [7:0][13:0] view_length;
 
   logic [7:0]      last_q;
   logic [1:0]      hold_ready_q;
   logic [7:0][13:0] taken_length;
+
+  // Count reset cycles for the checks
+  // Registers start at random in simulation, so the checks judge only after reset_n has been low
+  // in eight cycles, the shortest reset that the interface allows, and is high again.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] reset_cycles = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (!reset_n && reset_cycles != 4'd8)
+      reset_cycles <= reset_cycles + 4'd1;
+  end
 
   // Positions above any that is set
   function automatic logic [7:0] above(input logic [7:0] position);
@@ -84,10 +102,9 @@ module uplink_arbiter (
   assign uplink_free[0] = !hold[0] & ((~slice_free & ~slice_uplink) == 8'd0);
   assign uplink_free[1] = !hold[1] & ((~slice_free & slice_uplink) == 8'd0);
   assign chosen_uplink = !uplink_free[0];
-  assign chosen_credits = chosen_uplink ? credits[1] : credits[0];
 
   // Find the ready slices
-  assign ready = offer_valid & slice_free & max_positive & ~held;
+  assign ready = view_valid & slice_free & max_positive & ~held;
 
   // Release a held packet once its credits are in
   assign releasing = hold & hold_ready_q;
@@ -174,42 +191,70 @@ module uplink_arbiter (
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice
     logic [15:0] deficit;
+    logic [15:0] deficit_update;
+    logic [15:0] deficit_next;
     logic        charge;
     logic        forfeit;
     logic        charge_q;
     logic        forfeit_q;
-    logic        covers_q;
-    logic [13:0] length_q;
+    logic        deficit_load;
     logic        deficit_clock;
+    logic        show_next;
+    logic        coming_valid;
+    logic [13:0] coming_length;
     logic [8:0]  busy_count;
     logic        free;
     logic        uplink;
     logic        held_q;
 
-    // Count the taken packet's words from the registered length
+    // Choose the offer that the slice shows in the next cycle
+    // The offer moves on at the edge after a take, or after a cycle without an offer.
+    assign show_next = take[s] | !offer_valid[s];
+    assign coming_valid = show_next ? offer_next_valid[s] : offer_valid[s];
+    assign coming_length = show_next ? offer_next_length[s] : offer_length[s];
+
+    // Register the view of the next cycle's offer
+    // The compares use the deficit and credits as this cycle leaves them, and the forfeit of this
+    // cycle, so the decision in the next cycle starts at registers alone.
+    always_ff @(posedge clock) begin
+      if (!reset_n)
+        view_valid[s] <= 1'b0;
+      else
+        view_valid[s] <= coming_valid;
+    end
+
+    always_ff @(posedge clock) begin
+      view_length[s] <= coming_length;
+      view_covers[s] <= !forfeit & (deficit_next >= {2'd0, coming_length});
+      view_enough[s][0] <= {credits_next[0], 5'd0} >= {3'd0, coming_length};
+      view_enough[s][1] <= {credits_next[1], 5'd0} >= {3'd0, coming_length};
+    end
+
+    // Count the taken packet's words from the view
     // The offer holds until the edge after the take, so in the take's cycle and while the slice is held
-    // the length registered a cycle earlier is the taken packet's, and these paths start at a register.
-    assign taken_length[s] = length_q;
-    assign words[s] = length_q[13:5] + {8'd0, length_q[4:0] != 5'd0};
+    // the view is the taken packet, and these paths start at a register.
+    assign taken_length[s] = view_length[s];
+    assign words[s] = view_length[s][13:5] + {8'd0, view_length[s][4:0] != 5'd0};
 
     // Add the quantum only once the deficit runs short of the offer
     // The deficit is then below the offer, so deficit plus quantum stays below 9,216 + 56,320 and fits
-    // 16 bits. A deficit forfeited in the cycle before still holds its old value, so it covers nothing.
-    assign covers[s] = !forfeit_q & (deficit >= {2'd0, offer_length[s]});
+    // 16 bits.
+    assign covers[s] = view_covers[s];
 
     // Check the credits of the chosen uplink
-    // Compare credits times 32 with the length, which gives the rounded-up word count without an adder.
-    assign enough[s] = {chosen_credits, 5'd0} >= {3'd0, offer_length[s]};
+    // The view compares credits times 32 with the length, which gives the rounded-up word count
+    // without an adder.
+    assign enough[s] = view_enough[s][chosen_uplink];
 
     // Charge the deficit, or clear it when a new round finds no offer
     // Just after a take, or while held, the offer is the packet already charged, so a new round
     // leaves the slice alone.
     assign charge = grant & pick[s];
-    assign forfeit = new_round & settled[s] & !offer_valid[s];
+    assign forfeit = new_round & settled[s] & !view_valid[s];
 
     // Register the charge, and update the deficit a cycle later
-    // This keeps the adder and the clock gate off the decision path. A charged slice is busy in the
-    // next cycle, so only a forfeited deficit is read before its update, and covers masks it.
+    // This keeps the adder and the clock gate off the decision path. A forfeited deficit keeps its old
+    // value for a cycle, and the view masks it with the forfeit.
     always_ff @(posedge clock) begin
       if (!reset_n) begin
         charge_q <= 1'b0;
@@ -220,14 +265,24 @@ module uplink_arbiter (
       end
     end
 
-    always_ff @(posedge clock) begin
-      covers_q <= covers[s];
-      length_q <= offer_length[s];
+    // Compute the update once, for the register and for the view's compare
+    // In the cycle after a charge the view still shows the charged packet, because the slice is busy
+    // and its offer has not moved on.
+    always_comb begin
+      if (!charge_q)
+        deficit_update = 16'd0;
+      else if (view_covers[s])
+        deficit_update = deficit - {2'd0, view_length[s]};
+      else
+        deficit_update = deficit + slice_quantum[s] - {2'd0, view_length[s]};
     end
+
+    assign deficit_load = charge_q | forfeit_q;
+    assign deficit_next = deficit_load ? deficit_update : deficit;
 
     ibuf_clock_gate deficit_gate (
       .clock       (clock),
-      .enable      (charge_q | forfeit_q | !reset_n),
+      .enable      (deficit_load | !reset_n),
       .test_enable (scan_enable),
       .gated_clock (deficit_clock)
     );
@@ -235,12 +290,8 @@ module uplink_arbiter (
     always_ff @(posedge deficit_clock) begin
       if (!reset_n)
         deficit <= 16'd0;
-      else if (!charge_q)
-        deficit <= 16'd0;
-      else if (covers_q)
-        deficit <= deficit - {2'd0, length_q};
       else
-        deficit <= deficit + slice_quantum[s] - {2'd0, length_q};
+        deficit <= deficit_update;
     end
 
     // Mark the quantum taken, and free it again at a new round
@@ -291,18 +342,29 @@ module uplink_arbiter (
         busy_count <= busy_count - 9'd1;
     end
 
+    // Check that the view is the slice's offer
+    always_ff @(posedge clock) begin
+      if (reset_n && reset_cycles == 4'd8) begin
+        assert (view_valid[s] == offer_valid[s])
+          else $error("slice %0d: view_valid %b differs from offer_valid", s, view_valid[s]);
+        assert (!offer_valid[s] || view_length[s] == offer_length[s])
+          else $error("slice %0d: view_length %0d differs from offer_length %0d", s, view_length[s],
+                      offer_length[s]);
+      end
+    end
+
     assign slice_free[s] = free;
     assign slice_uplink[s] = uplink;
     assign held[s] = held_q;
 
-    // Charge both buckets at the take, with the taken packet's registered length
+    // Charge both buckets at the take, with the taken packet's length from the view
     token_bucket min_bucket (
       .clock    (clock),
       .reset_n  (reset_n),
       .rate     (min_rate[s]),
       .burst    (min_burst[s]),
       .charge   (take[s]),
-      .length   (length_q),
+      .length   (view_length[s]),
       .positive (min_positive[s])
     );
 
@@ -312,7 +374,7 @@ module uplink_arbiter (
       .rate     (max_rate[s]),
       .burst    (max_burst[s]),
       .charge   (take[s]),
-      .length   (length_q),
+      .length   (view_length[s]),
       .positive (max_positive[s])
     );
   end

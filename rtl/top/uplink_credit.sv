@@ -6,6 +6,7 @@ module uplink_credit (
   input  logic [1:0]       start_valid,
   input  logic [8:0]       start_words,
   output logic [1:0][11:0] credits,
+  output logic [1:0][11:0] credits_next,
   output logic             link_ready
 );
 
@@ -31,16 +32,15 @@ module uplink_credit (
   end
 
   // Add returns and charge each packet start
+  // The arbiter compares the next value with the coming offers, so it leaves the module as well.
   for (genvar u = 0; u < 2; u++) begin : gen_uplink
     logic [11:0] charge;
 
     assign charge = start_valid[u] ? {3'd0, start_words} : 12'd0;
+    assign credits_next[u] = link_ready ? credits[u] + {11'd0, credit_return_q[u]} - charge : 12'd0;
 
     always_ff @(posedge clock) begin
-      if (!link_ready)
-        credits[u] <= 12'd0;
-      else
-        credits[u] <= credits[u] + {11'd0, credit_return_q[u]} - charge;
+      credits[u] <= credits_next[u];
     end
   end
 
