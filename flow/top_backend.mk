@@ -22,7 +22,9 @@ export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_GUESS = 25
 
 # Delay of the arbiter's decision registers behind their leaves, in ps at the slow corner
-export TOP_DECISION_DELAY = 75
+# Zero, so the tree delays no register. The offers now end at the view registers and the decision
+# starts at them, so each cycle of the offer and take path stands alone and none lends time to another.
+export TOP_DECISION_DELAY = 0
 
 # Setup repair, then hold repair, after the tree and after global routing
 export TOP_HOLD_MARGIN = 10

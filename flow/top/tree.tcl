@@ -566,12 +566,10 @@ proc report_interfaces {title} {
 }
 report_interfaces "Interfaces after the tree"
 
-# Clock the arbiter's decision registers late
-# An offer crosses the spine and the arbiter decides on it in the same cycle, which takes longer
-# than the take's way back to the slice in the next. Every register that an offer reaches
-# with negative slack is taken off its leaf, with the others of its leaf, behind a chain of buffers
-# of about TOP_DECISION_DELAY ps at the slow corner. The registers are found by slack, because
-# synthesis names them after their RTL signals.
+# Clock the registers that the offers reach late, when TOP_DECISION_DELAY is above zero
+# Every register that an offer reaches with negative slack is taken off its leaf, with the others of
+# its leaf, behind a chain of buffers of about TOP_DECISION_DELAY ps at the slow corner. The registers
+# are found by slack, because synthesis names them after their RTL signals.
 set decision_delay $::env(TOP_DECISION_DELAY)
 if {$decision_delay > 0} {
     set decision_master [lindex [get_lib_cells */$::env(TOP_CLOCK_DELAY_CELL)] 0]
