@@ -85,17 +85,17 @@ export SLICE_MACRO_CLOCK_LEAD = 50
 # The west pass-through registers' branch leads the registers' mean at the fast corner, in place of hold buffers
 export SLICE_EARLY_GATES = u_passthrough.west_gate.latch
 export SLICE_EARLY_GATE_LEAD = 80
-# The class pointers, which the take selects last, and the read-out's registers that the take
-# reaches are clocked later
-export SLICE_LATE_REGISTERS = u_scheduler.class_pointer* u_readout.descriptor_wait* u_readout.packet_uplink* \
+# The reader's start registers, which the take reaches and which drive no pin, are clocked later
+export SLICE_LATE_REGISTERS = u_readout.descriptor_wait* u_readout.packet_uplink* \
                               u_readout.descriptor_next* u_readout.prefetch_have* u_readout.prefetch_granted* \
                               u_readout.words_left*
 export SLICE_LATE_REGISTER_DELAY = 50
-# The offer registers and in_ready's first registers (the list pointer, and the word count whose compare
-# forms the padding cycle), which feed outputs with short budgets, are clocked earlier; only registers on
-# the free tree may be named (the read-out data's are gated)
+# The offer and next-offer registers and in_ready's first registers (the list pointer, and the word count
+# whose compare forms the padding cycle), which feed outputs with short budgets, are clocked earlier; only
+# registers on the free tree may be named (the read-out data's are gated)
 export SLICE_EARLY_REGISTERS = u_readout.offer_valid* u_readout.offer_length* u_readout.offer_port* \
-                               u_readout.offer_class* u_readout.ro_valid* u_ingress.next_list* \
+                               u_readout.offer_class* u_readout.offer_next_valid* u_readout.offer_next_length* \
+                               u_readout.ro_valid* u_ingress.next_list* \
                                u_ingress.word_index* u_ingress.word_final*
 export SLICE_EARLY_REGISTER_LEAD = 80
 export SLICE_GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_L

@@ -25,6 +25,8 @@ module ibuf_slice #(
   output logic [13:0]  offer_length,
   output logic [2:0]   offer_port,
   output logic [2:0]   offer_class,
+  output logic         offer_next_valid,
+  output logic [13:0]  offer_next_length,
   input  logic         take,
   input  logic         take_uplink,
   output logic         ro_valid,
@@ -118,12 +120,16 @@ module ibuf_slice #(
   logic                 dequeue;
   logic                 dequeue_possible;
   logic [QBITS-1:0]     dequeue_queue;
-  logic                 schedule_valid;
-  logic [13:0]          schedule_length;
-  logic [2:0]           schedule_port;
-  logic [2:0]           schedule_class;
-  logic [8:0]           schedule_cell;
-  logic                 schedule_taken;
+  logic                 decision_send;
+  logic [13:0]          decision_length;
+  logic [2:0]           decision_port;
+  logic [2:0]           decision_class;
+  logic [8:0]           decision_cell;
+  logic [13:0]          held_length;
+  logic [2:0]           held_port;
+  logic [2:0]           held_class;
+  logic [8:0]           held_cell;
+  logic                 decision_full;
   logic                 quantum_request;
   logic                 quantum_write;
   logic                 quantum_port_level;
@@ -285,30 +291,40 @@ module ibuf_slice #(
     .quantum_wdata      (quantum_wdata),
     .quantum_ack        (quantum_ack),
     .quantum_rdata      (quantum_rdata),
-    .offer_valid        (schedule_valid),
-    .offer_length       (schedule_length),
-    .offer_port         (schedule_port),
-    .offer_class        (schedule_class),
-    .offer_cell         (schedule_cell),
-    .offer_taken        (schedule_taken)
+    .decision_send      (decision_send),
+    .decision_length    (decision_length),
+    .decision_port      (decision_port),
+    .decision_class     (decision_class),
+    .decision_cell      (decision_cell),
+    .held_length        (held_length),
+    .held_port          (held_port),
+    .held_class         (held_class),
+    .held_cell          (held_cell),
+    .decision_full      (decision_full)
   );
 
   readout u_readout (
     .clock           (core_clk),
     .reset_n         (reset_n),
     .test_enable     (scan_en),
-    .schedule_valid  (schedule_valid),
-    .schedule_length (schedule_length),
-    .schedule_port   (schedule_port),
-    .schedule_class  (schedule_class),
-    .schedule_cell   (schedule_cell),
-    .schedule_taken  (schedule_taken),
+    .decision_send   (decision_send),
+    .decision_length (decision_length),
+    .decision_port   (decision_port),
+    .decision_class  (decision_class),
+    .decision_cell   (decision_cell),
+    .held_length     (held_length),
+    .held_port       (held_port),
+    .held_class      (held_class),
+    .held_cell       (held_cell),
+    .decision_full   (decision_full),
     .recent_cell     (recent_cell),
     .recent_pending  (recent_pending),
     .offer_valid     (offer_valid),
     .offer_length    (offer_length),
     .offer_port      (offer_port),
     .offer_class     (offer_class),
+    .offer_next_valid (offer_next_valid),
+    .offer_next_length (offer_next_length),
     .take            (take),
     .take_uplink     (take_uplink),
     .ro_valid        (ro_valid),

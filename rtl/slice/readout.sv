@@ -1,20 +1,26 @@
-// Offer register and read-out
+// Offers and read-out
 module readout (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         test_enable,
-  input  logic         schedule_valid,
-  input  logic [13:0]  schedule_length,
-  input  logic [2:0]   schedule_port,
-  input  logic [2:0]   schedule_class,
-  input  logic [8:0]   schedule_cell,
-  output logic         schedule_taken,
+  input  logic         decision_send,
+  input  logic [13:0]  decision_length,
+  input  logic [2:0]   decision_port,
+  input  logic [2:0]   decision_class,
+  input  logic [8:0]   decision_cell,
+  input  logic [13:0]  held_length,
+  input  logic [2:0]   held_port,
+  input  logic [2:0]   held_class,
+  input  logic [8:0]   held_cell,
+  output logic         decision_full,
   input  logic [35:0]  recent_cell,
   input  logic [3:0]   recent_pending,
   output logic         offer_valid,
   output logic [13:0]  offer_length,
   output logic [2:0]   offer_port,
   output logic [2:0]   offer_class,
+  output logic         offer_next_valid,
+  output logic [13:0]  offer_next_length,
   input  logic         take,
   input  logic         take_uplink,
   output logic         ro_valid,
@@ -40,12 +46,31 @@ module readout (
   output logic [8:0]   free_cell
 );
 
-  logic [3:0] recent_match;
-  logic       blocked;
   logic       take_accept;
   logic       offer_load;
   logic [8:0] offer_cell;
   logic [8:0] offer_words;
+
+  logic        next_full;
+  logic        next_written;
+  logic [2:0]  next_port;
+  logic [2:0]  next_class;
+  logic [8:0]  next_cell;
+  logic [8:0]  next_words;
+  logic        own_written;
+  logic        held_written;
+  logic        decision_written;
+  logic [13:0] source_length;
+  logic [2:0]  source_port;
+  logic [2:0]  source_class;
+  logic [8:0]  source_cell;
+  logic        move [2];
+  logic        next_free [2];
+  logic        next_full_next [2];
+  logic        next_written_next [2];
+  logic        offer_next_valid_next [2];
+  logic        decision_full_next [2];
+  logic        offer_valid_next [2];
 
   logic       busy;
   logic [8:0] word_cell;
@@ -86,33 +111,86 @@ module readout (
   logic       tail_error_late;
   logic       data_error;
 
-  // Hold back a packet whose first words are still in the write buffer
-  for (genvar h = 0; h < 4; h++) begin : g_recent
-    assign recent_match[h] = recent_cell[9*h +: 9] == schedule_cell;
-  end
+  // Check a cell against the write buffer after this cycle's bank writes
+  function automatic logic written(input logic [8:0] first_cell, input logic [35:0] cells, input logic [3:0] pending);
+    written = 1'b1;
+    for (int h = 0; h < 4; h++) begin
+      if (pending[h] && cells[9*h +: 9] == first_cell)
+        written = 1'b0;
+    end
+  endfunction
 
-  assign blocked = |(recent_match & recent_pending);
+  assign own_written = next_written | written(next_cell, recent_cell, recent_pending);
+  assign held_written = written(held_cell, recent_cell, recent_pending);
+  assign decision_written = written(decision_cell, recent_cell, recent_pending);
   assign take_accept = take & offer_valid;
 
-  // Move the scheduler's decision into the offer register when it empties
-  // The scheduler is popped at this load, not at the take, so the next offer shows in the cycle after a take.
-  assign offer_load = (~offer_valid | take_accept) & schedule_valid & ~blocked;
-  assign schedule_taken = offer_load;
+  // Prepare each register's next state for take low (0) and high (1)
+  // The take arrives late from the arbiter, so it only selects between the two at the registers.
+  // A next offer whose first words are pending is not valid and holds the decision behind it.
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      move[taken] = offer_next_valid & ((taken == 1) | ~offer_valid);
+      next_free[taken] = ~next_full | move[taken];
 
-  always_ff @(posedge clock) begin
-    if (!reset_n)
-      offer_valid <= 1'b0;
-    else
-      offer_valid <= offer_load | (offer_valid & ~take_accept);
+      if (next_free[taken]) begin
+        next_full_next[taken] = decision_full | decision_send;
+        next_written_next[taken] = decision_full ? held_written : decision_written;
+      end else begin
+        next_full_next[taken] = 1'b1;
+        next_written_next[taken] = own_written;
+      end
+
+      offer_next_valid_next[taken] = next_full_next[taken] & next_written_next[taken];
+      decision_full_next[taken] = ~next_free[taken] & (decision_full | decision_send);
+      offer_valid_next[taken] = (taken == 1) ? offer_next_valid : offer_valid | offer_next_valid;
+    end
   end
 
+  assign offer_load = move[take];
+
+  // Move the flags
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      offer_valid <= 1'b0;
+      offer_next_valid <= 1'b0;
+      next_full <= 1'b0;
+      next_written <= 1'b0;
+      decision_full <= 1'b0;
+    end else begin
+      offer_valid <= offer_valid_next[take];
+      offer_next_valid <= offer_next_valid_next[take];
+      next_full <= next_full_next[take];
+      next_written <= next_written_next[take];
+      decision_full <= decision_full_next[take];
+    end
+  end
+
+  // Fill the next offer from the decision register, else from the decision being computed
+  // The data loads whether or not the decision is sent, so the send reaches only the flags.
+  assign source_length = decision_full ? held_length : decision_length;
+  assign source_port = decision_full ? held_port : decision_port;
+  assign source_class = decision_full ? held_class : decision_class;
+  assign source_cell = decision_full ? held_cell : decision_cell;
+
+  always_ff @(posedge clock) begin
+    if (next_free[take]) begin
+      offer_next_length <= source_length;
+      next_port <= source_port;
+      next_class <= source_class;
+      next_cell <= source_cell;
+      next_words <= 9'((15'(source_length) + 15'd31) >> 5);
+    end
+  end
+
+  // Move the next offer into the offer
   always_ff @(posedge clock) begin
     if (offer_load) begin
-      offer_length <= schedule_length;
-      offer_port <= schedule_port;
-      offer_class <= schedule_class;
-      offer_cell <= schedule_cell;
-      offer_words <= 9'((15'(schedule_length) + 15'd31) >> 5);
+      offer_length <= offer_next_length;
+      offer_port <= next_port;
+      offer_class <= next_class;
+      offer_cell <= next_cell;
+      offer_words <= next_words;
     end
   end
 
@@ -303,6 +381,12 @@ module readout (
         else $error("descriptor read of the reader refused");
       assert (!(busy && second && !last_word && !descriptor_wait && !descriptor_have))
         else $error("next cell unknown at the end of a cell");
+      assert (!(decision_full && !next_full))
+        else $error("decision register full behind an empty next offer");
+      assert (!(offer_next_valid && !(next_full && next_written)))
+        else $error("next offer valid without its packet and first words");
+      assert (!(decision_full && decision_send))
+        else $error("decision sent while the decision register is full");
     end
   end
 

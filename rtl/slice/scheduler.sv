@@ -30,12 +30,16 @@ module scheduler #(
   input  logic [15:0]          quantum_wdata,
   output logic                 quantum_ack,
   output logic [15:0]          quantum_rdata,
-  output logic                 offer_valid,
-  output logic [13:0]          offer_length,
-  output logic [2:0]           offer_port,
-  output logic [2:0]           offer_class,
-  output logic [8:0]           offer_cell,
-  input  logic                 offer_taken
+  output logic                 decision_send,
+  output logic [13:0]          decision_length,
+  output logic [2:0]           decision_port,
+  output logic [2:0]           decision_class,
+  output logic [8:0]           decision_cell,
+  output logic [13:0]          held_length,
+  output logic [2:0]           held_port,
+  output logic [2:0]           held_class,
+  output logic [8:0]           held_cell,
+  input  logic                 decision_full
 );
 
   localparam logic [15:0] QUANTUM_RESET = 16'd9216;
@@ -104,8 +108,6 @@ module scheduler #(
   logic        normal_read;
   logic        fast_read;
   logic        pipeline_read;
-  logic        normal_read_if_room;
-  logic        fast_read_if_room;
   logic [QBITS-1:0] read_queue;
   logic [QBITS-1:0] decision_queue;
   logic [QUEUES-1:0] select;
@@ -164,9 +166,7 @@ module scheduler #(
   logic        class_advance;
   logic        port_move;
   logic        go_idle;
-  logic        active_next [2];
-  logic [2:0]  port_pointer_next [2];
-  logic [2:0]  class_pointer_next [2][8];
+  logic        find;
   logic        send_if_cover;
   logic        send_if_short;
   logic [15:0] deficit_if_cover;
@@ -174,7 +174,6 @@ module scheduler #(
   logic [15:0] new_class_deficit;
   logic [15:0] new_port_deficit;
 
-  logic        take;
   logic [28:0] decision_data;
   logic [28:0] first_data;
   logic        first_clock;
@@ -216,15 +215,12 @@ module scheduler #(
   end
 
   // Choose what reads the class table
-  // The decision register must be free by the compute cycle: empty now, or moving to the offer now.
-  // Room follows the arbiter's take, which arrives late in the cycle, so the reads are prepared without
-  // it and room gates them last.
-  assign room = !offer_valid | offer_taken;
+  // A read needs only an empty decision register: no decision is made in a read cycle, so the
+  // register is still empty when the read's own decision arrives.
+  assign room = !decision_full;
   assign idle = ready & !active & !compute;
-  assign normal_read_if_room = active & !compute & queue_head_valid[current_queue];
-  assign fast_read_if_room = idle & arrival_valid;
-  assign normal_read = room & normal_read_if_room;
-  assign fast_read = room & fast_read_if_room;
+  assign normal_read = room & active & !compute & queue_head_valid[current_queue];
+  assign fast_read = room & idle & arrival_valid;
   assign pipeline_read = normal_read | fast_read;
   assign read_queue = active ? current_queue : arrival_queue;
 
@@ -393,45 +389,8 @@ module scheduler #(
   assign dequeue_possible = compute;
   assign dequeue_queue = decision_queue;
 
-  // Prepare the pointers' next values for both outcomes of the room check, which selects last
-  // Room follows the arbiter's take, the latest input of the cycle (plan, "Offer and take timing").
-  // A fast read needs room; a search starts only when no fast read does.
-  always_comb begin
-    for (int outcome = 0; outcome < 2; outcome++) begin
-      logic fast;
-      logic find;
-      fast = outcome == 1 && fast_read_if_room;
-      find = idle && !fast && (|port_backlog);
-
-      if (find)
-        active_next[outcome] = 1'b1;
-      else if (compute)
-        active_next[outcome] = !go_idle;
-      else
-        active_next[outcome] = active;
-
-      if (fast)
-        port_pointer_next[outcome] = arrival_port;
-      else if (find)
-        port_pointer_next[outcome] = search_port;
-      else if (port_move)
-        port_pointer_next[outcome] = port_next_pick;
-      else
-        port_pointer_next[outcome] = port_pointer;
-
-      for (int port = 0; port < 8; port++) begin
-        class_pointer_next[outcome][port] = class_pointer[port];
-        if (fast && arrival_port == 3'(port))
-          class_pointer_next[outcome][port] = arrival_class;
-        if (find && search_port == 3'(port))
-          class_pointer_next[outcome][port] = entry_class[port];
-        if (class_advance && port_pointer == 3'(port))
-          class_pointer_next[outcome][port] = class_next;
-        if (port_move && port_next_pick == 3'(port))
-          class_pointer_next[outcome][port] = port_next_class;
-      end
-    end
-  end
+  // Start a visit when idle: at the arriving queue, else by a search
+  assign find = idle & !fast_read & (|port_backlog);
 
   // Move the pointers
   always_ff @(posedge clock) begin
@@ -444,8 +403,17 @@ module scheduler #(
         class_pointer[port] <= 3'd0;
     end
     else begin
-      active <= active_next[room];
-      port_pointer <= port_pointer_next[room];
+      if (find)
+        active <= 1'b1;
+      else if (compute)
+        active <= !go_idle;
+
+      if (fast_read)
+        port_pointer <= arrival_port;
+      else if (find)
+        port_pointer <= search_port;
+      else if (port_move)
+        port_pointer <= port_next_pick;
 
       if (decided && !class_end)
         port_visit <= send & !last_class;
@@ -453,8 +421,16 @@ module scheduler #(
       if (decided)
         class_visit[port_pointer] <= (send & !selected_single) | port_end;
 
-      for (int port = 0; port < 8; port++)
-        class_pointer[port] <= class_pointer_next[room][port];
+      for (int port = 0; port < 8; port++) begin
+        if (fast_read && arrival_port == 3'(port))
+          class_pointer[port] <= arrival_class;
+        if (find && search_port == 3'(port))
+          class_pointer[port] <= entry_class[port];
+        if (class_advance && port_pointer == 3'(port))
+          class_pointer[port] <= class_next;
+        if (port_move && port_next_pick == 3'(port))
+          class_pointer[port] <= port_next_class;
+      end
     end
   end
 
@@ -504,19 +480,16 @@ module scheduler #(
     assign port_quantum[port] = quantum;
   end
 
-  // Hold one decision behind the read-out's offer register
-  // A read starts only when this register is free by the compute cycle, so a decision always has room.
-  assign take = offer_taken & offer_valid;
+  // Hand the decision to the read-out, which keeps the decision register's full flag
   assign decision_data = {selected_length, port_pointer, current_class, selected_cell};
+  assign decision_send = send;
+  assign decision_length = decision_data[28:15];
+  assign decision_port = decision_data[14:12];
+  assign decision_class = decision_data[11:9];
+  assign decision_cell = decision_data[8:0];
 
-  always_ff @(posedge clock) begin
-    if (!reset_n)
-      offer_valid <= 1'b0;
-    else
-      offer_valid <= send | (offer_valid & !take);
-  end
-
-  // Open the gate in every compute cycle, and load only on a send, which settles too late for the latch
+  // Load the decision register in every compute cycle, sent or not
+  // The read-out counts it as full only after a send, which keeps the send off the data.
   ibuf_clock_gate first_gate (
     .clock       (clock),
     .enable      (compute),
@@ -525,8 +498,7 @@ module scheduler #(
   );
 
   always_ff @(posedge first_clock)
-    if (send)
-      first_data <= decision_data;
+    first_data <= decision_data;
 
   // Count reset cycles for the checks
   // Registers start at random in simulation, so the checks judge only after reset_n has been low
@@ -543,7 +515,7 @@ module scheduler #(
   // Check that a decision never meets a full decision register
   always_ff @(posedge clock) begin
     if (reset_n && reset_cycles == 4'd8) begin
-      assert (!(send && offer_valid))
+      assert (!(send && decision_full))
         else $error("decision made while the decision register is full");
       assert (!(compute && !head_present))
         else $error("compute cycle without a head in the queue read");
@@ -555,9 +527,9 @@ module scheduler #(
     end
   end
 
-  assign offer_length = first_data[28:15];
-  assign offer_port = first_data[14:12];
-  assign offer_class = first_data[11:9];
-  assign offer_cell = first_data[8:0];
+  assign held_length = first_data[28:15];
+  assign held_port = first_data[14:12];
+  assign held_class = first_data[11:9];
+  assign held_cell = first_data[8:0];
 
 endmodule
