@@ -366,7 +366,7 @@ testbench run.
        to the reader's word count missed by 68.9 ps, and in slice-close-8 the offer length
        missed its output budget by 16.7 ps with the early clock.
      - The next state of the next-offer registers and flags is computed for ``take`` low and
-       high, and ``take`` selects last. The offer loads a stored word count. The plan states
+       high, and ``take`` selects last. The plan states
        the 340 ps budget, and the tree table clocks the offer and next-offer pin registers
        early and only the reader's start registers late.
      - slice sign-off's slack checks on ``take`` and ``offer_*`` after the next slice run,

@@ -810,8 +810,8 @@ order.
      - From the next offer, at an edge after a cycle in which ``offer_next_valid`` is high
        and either ``take`` is high or ``offer_valid`` is low
    * - Next offer
-     - ``offer_next_valid``, length, port, class, first cell and word count, with a full
-       flag and a written flag
+     - ``offer_next_valid``, length, port, class and first cell, with a full flag and a
+       written flag
      - Whenever it is empty or moves on: from the decision register when that is full,
        otherwise from the decision being computed, whether or not it is sent
    * - Decision register, in the scheduler
@@ -827,15 +827,14 @@ The written flag is high once the packet's first four words (all of them, for a 
 packet) are in the cell buffer. ``offer_next_valid`` is a register of its own, loaded with
 the full and written flags as they will stand after the edge, because the arbiter judges
 the next offer a cycle before it becomes the offer. The written flag is therefore computed
-from the write buffer's pending flags after this cycle's bank writes, once for each packet
-that the next offer can hold after the edge (its own, the decision register's and the new
-decision's). A next offer whose first words are still pending holds every entry behind it.
+from the write buffer's pending flags after this cycle's bank writes, once for the next
+offer's own packet and once for the packet that would move into it (the decision
+register's when that is full, otherwise the new decision's). A next offer whose first words are still pending holds every entry behind it.
 
 The take must select last. The next state of every next-offer register, of its flags and
 of the decision register's full flag is computed twice, for ``take`` low and for ``take``
 high, and ``take`` chooses between the two results at the register's input or load
-enable. The offer registers load the next offer's stored word count, so no adder lies
-after the take either. The decision register's full flag is kept in the read-out with the
+enable. The decision register's full flag is kept in the read-out with the
 other two entries' flags. The take reaches only these selects and the reader's start
 registers. It passes no compare and never reaches the scheduler, whose room check reads
 that full flag.
@@ -1043,7 +1042,7 @@ therefore about 340 ps with setup, and the margin is small. In slice-close-2 the
 the offer's word count met 395 ps by 32.9 ps, which would be about -22 ps with the early
 clock and the select of the next offer added, and in slice-close-7e the take to the
 reader's word count missed by 68.9 ps. This is why the take only selects between two
-prepared next states, and why the offer loads a stored word count. The reader's start
+prepared next states. The reader's start
 registers, which drive no pin, keep their late clock.
 
 The scheduler's ``send`` now reaches the ``offer_next_valid`` register in a compute cycle

@@ -56,10 +56,8 @@ module readout (
   logic [2:0]  next_port;
   logic [2:0]  next_class;
   logic [8:0]  next_cell;
-  logic [8:0]  next_words;
   logic        own_written;
-  logic        held_written;
-  logic        decision_written;
+  logic        source_written;
   logic [13:0] source_length;
   logic [2:0]  source_port;
   logic [2:0]  source_class;
@@ -120,9 +118,15 @@ module readout (
     end
   endfunction
 
+  // Fill the next offer from the decision register, else from the decision being computed
+  // The data loads whether or not the decision is sent, so the send reaches only the flags.
+  assign source_length = decision_full ? held_length : decision_length;
+  assign source_port = decision_full ? held_port : decision_port;
+  assign source_class = decision_full ? held_class : decision_class;
+  assign source_cell = decision_full ? held_cell : decision_cell;
+
   assign own_written = next_written | written(next_cell, recent_cell, recent_pending);
-  assign held_written = written(held_cell, recent_cell, recent_pending);
-  assign decision_written = written(decision_cell, recent_cell, recent_pending);
+  assign source_written = written(source_cell, recent_cell, recent_pending);
   assign take_accept = take & offer_valid;
 
   // Prepare each register's next state for take low (0) and high (1)
@@ -135,7 +139,7 @@ module readout (
 
       if (next_free[taken]) begin
         next_full_next[taken] = decision_full | decision_send;
-        next_written_next[taken] = decision_full ? held_written : decision_written;
+        next_written_next[taken] = source_written;
       end else begin
         next_full_next[taken] = 1'b1;
         next_written_next[taken] = own_written;
@@ -166,20 +170,13 @@ module readout (
     end
   end
 
-  // Fill the next offer from the decision register, else from the decision being computed
-  // The data loads whether or not the decision is sent, so the send reaches only the flags.
-  assign source_length = decision_full ? held_length : decision_length;
-  assign source_port = decision_full ? held_port : decision_port;
-  assign source_class = decision_full ? held_class : decision_class;
-  assign source_cell = decision_full ? held_cell : decision_cell;
-
+  // Load the next offer whenever it is free
   always_ff @(posedge clock) begin
     if (next_free[take]) begin
       offer_next_length <= source_length;
       next_port <= source_port;
       next_class <= source_class;
       next_cell <= source_cell;
-      next_words <= 9'((15'(source_length) + 15'd31) >> 5);
     end
   end
 
@@ -190,7 +187,7 @@ module readout (
       offer_port <= next_port;
       offer_class <= next_class;
       offer_cell <= next_cell;
-      offer_words <= next_words;
+      offer_words <= 9'((15'(offer_next_length) + 15'd31) >> 5);
     end
   end
 
