@@ -27,6 +27,9 @@ package ibuf_tb_pkg;
   // Take to first word on the uplink: three cycles to the read-out, one to the output register
   localparam int TAKE_TO_UPLINK = 4;
 
+  // Credit pulse to the earliest take that counts it: two cycles to the counter, one to the decision
+  localparam int CREDIT_TO_TAKE = 3;
+
   // Top registers
   localparam logic [15:0] SLICE_QUANTUM = 16'h0000;
   localparam logic [15:0] MIN_RATE = 16'h0040;

@@ -325,6 +325,13 @@ module ibuf_top_tb;
   int last_started = -1;
   int rotation_breaks = 0;
 
+  // Spacing of each watched slice's packet starts
+  bit [SLICES-1:0] pace_watch = '0;
+  longint pace_last [SLICES];
+  int pace_starts [SLICES];
+  int pace_breaks [SLICES];
+  int pace_widest [SLICES];
+
   // Packets cut on an uplink by a core reset
   int cut_packets = 0;
 
@@ -657,18 +664,34 @@ module ibuf_top_tb;
   endfunction
 
   // A packet starts only when its uplink held credits for all its words at the take
+  // The take is judged a cycle before it is raised, and a pulse counts two cycles after it, so the
+  // credits of a take in cycle t are the pulses up to cycle t-3.
   function automatic void check_credits(int id, int uplink, longint cycle);
     longint take;
     longint available;
     take = cycle - TAKE_TO_UPLINK;
     packets[id].take_cycle = take;
     if (take > credit_restart) begin
-      available = pulse_history[uplink][(take - 1) % 64] - credit_used[uplink];
+      available = pulse_history[uplink][(take - CREDIT_TO_TAKE) % 64] - credit_used[uplink];
       if (available < packets[id].stated_words)
         fail($sformatf("uplink %0d: packet %0d of %0d words taken in cycle %0d with %0d credits", uplink, id,
                        packets[id].stated_words, take, available));
       credit_used[uplink] += packets[id].stated_words;
     end
+  endfunction
+
+  // Count the starts of a watched slice that do not follow the one before by exactly two cycles
+  function automatic void record_pace(int slice, longint cycle);
+    int gap;
+    if (pace_last[slice] >= 0) begin
+      gap = int'(cycle - pace_last[slice]);
+      if (gap != 2)
+        pace_breaks[slice]++;
+      if (gap > pace_widest[slice])
+        pace_widest[slice] = gap;
+    end
+    pace_last[slice] = cycle;
+    pace_starts[slice]++;
   endfunction
 
   function automatic void start_on_uplink(int id, int uplink, longint cycle);
@@ -688,6 +711,8 @@ module ibuf_top_tb;
         rotation_breaks++;
       last_started = packets[id].slice;
     end
+    if (pace_watch[packets[id].slice])
+      record_pace(packets[id].slice, cycle);
     if (packets[id].trial) begin
       latency = int'(cycle - packets[id].accept_cycle);
       trials_seen++;
@@ -903,6 +928,25 @@ module ibuf_top_tb;
     end
   endfunction
 
+  // Check that no uplink sends a word before the fabric has given its credit
+  // A pulse in cycle p can carry a word no earlier than cycle p + 7, which the round trip's six cycles in
+  // the top give. Words in the first cycles of a core reset are not counted, since the reset cuts them.
+  longint fabric_words [UPLINKS];
+
+  function automatic void check_fabric_room(longint cycle);
+    longint given;
+    for (int u = 0; u < uplink_count; u++) begin
+      if (edge_count <= credit_restart + 4)
+        fabric_words[u] = 0;
+      if (!up_valid[u] || edge_count <= credit_restart + 4)
+        continue;
+      fabric_words[u]++;
+      given = pulse_history[u][(cycle - CREDIT_TO_TAKE - TAKE_TO_UPLINK) % 64];
+      if (fabric_words[u] > given)
+        fail($sformatf("uplink %0d: word %0d since the reset sent with %0d credits given", u, fabric_words[u], given));
+    end
+  endfunction
+
   // A slice streams one packet at a time, so it never shows on both uplinks at once
   function automatic void check_one_stream();
     if (up_valid == 2'b11 && up_slice[2:0] == up_slice[5:3])
@@ -939,6 +983,7 @@ module ibuf_top_tb;
       for (int u = 0; u < uplink_count; u++)
         watch_uplink(u, cycle);
       check_one_stream();
+      check_fabric_room(cycle);
     end
     follow_core_reset();
   end
@@ -1489,6 +1534,28 @@ module ibuf_top_tb;
 
   // Runs
 
+  // Watch the starts of some slices over a window, and check that each was taken every two cycles
+  task automatic watch_pace(bit [SLICES-1:0] slices, int window);
+    for (int s = 0; s < slice_count; s++) begin
+      pace_last[s] = -1;
+      pace_starts[s] = 0;
+      pace_breaks[s] = 0;
+      pace_widest[s] = 0;
+    end
+    pace_watch = slices;
+    wait_cycles(window);
+    pace_watch = '0;
+    for (int s = 0; s < slice_count; s++) begin
+      if (!slices[s])
+        continue;
+      note($sformatf("slice %0d: %0d starts in %0d cycles, widest gap %0d cycles", s, pace_starts[s], window,
+                     pace_widest[s]));
+      if (pace_starts[s] < window / 2 - 1 || pace_breaks[s] != 0)
+        fail($sformatf("slice %0d taken %0d times in %0d cycles, %0d gaps other than two cycles", s,
+                       pace_starts[s], window, pace_breaks[s]));
+    end
+  endtask
+
   task automatic run_workload();
     longint start_edge;
     longint start_words;
@@ -1520,7 +1587,30 @@ module ibuf_top_tb;
     $display("FIGURE window_start_ns %.1f", start_edge * period_ns);
     $display("FIGURE window_end_ns %.1f", edge_count * period_ns);
     stop_all_traffic();
+
+    // Empty every queue, so the slices below meet no backlog and the counters hold the whole pool
+    drain(6000);
+
+    // One slice sending 64-byte packets back to back on one queue must be taken every two cycles
+    note("one slice, 64-byte packets back to back");
+    start_traffic(3, 200, MIX_SMALL, 17);
     wait_cycles(100);
+    watch_pace(8'b0000_1000, 400);
+
+    // Two such slices must fill both uplinks
+    note("two slices, 64-byte packets back to back");
+    start_traffic(6, 200, MIX_SMALL, 42);
+    wait_cycles(100);
+    window = 600;
+    start_words = uplink_words;
+    watch_pace(8'b0100_1000, int'(window));
+    rate = real'(uplink_words - start_words) / real'(window);
+    note($sformatf("%0d words in %0d cycles", uplink_words - start_words, window));
+    $display("FIGURE two_slice_words_per_cycle %.4f", rate);
+    if (rate < 1.99)
+      fail($sformatf("two slices with 64-byte packets gave %.4f words per cycle, not 2.0", rate));
+    stop_all_traffic();
+    drain(2000);
   endtask
 
   // Send one packet at an empty queue and wait until it has started on an uplink
@@ -1611,6 +1701,8 @@ module ibuf_top_tb;
     stop_traffic(7);
     drain(2000);
 
+    note($sformatf("worst empty-queue latency %0d cycles over %0d trials, bound %0d", worst_latency, trials_seen,
+                   LATENCY_BOUND));
     $display("FIGURE empty_queue_latency_cycles %0d", worst_latency);
     if (trials_seen != trials_sent)
       fail($sformatf("%0d of %0d latency trials measured", trials_seen, trials_sent));
@@ -1664,6 +1756,102 @@ module ibuf_top_tb;
     drain(6000);
   endtask
 
+  // Let uplink u's fabric send one held credit in the given cycle
+  task automatic release_one_credit(int u, longint cycle);
+    while (edge_count < cycle - 1)
+      @(posedge core_clk);
+    #(DRIVE_DELAY);
+    credit_hold[u] = 1'b0;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    credit_hold[u] = 1'b1;
+  endtask
+
+  // Wait for every credit of both fabrics to be back in the counters, then hold them
+  task automatic gather_credits();
+    int waited;
+    credit_hold = 2'b00;
+    waited = 0;
+    while ((fabric_idle != 2'b11 || up_valid != 2'b00) && waited < 4 * LARGE_POOL) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(4);
+    #(DRIVE_DELAY);
+    credit_hold = 2'b11;
+    for (int u = 0; u < uplink_count; u++)
+      if (credit_pulses[u] - credit_used[u] != credit_pool)
+        fail($sformatf("uplink %0d holds %0d credits at rest, not the pool of %0d", u,
+                       credit_pulses[u] - credit_used[u], credit_pool));
+  endtask
+
+  // Send one packet at an idle slice in a cycle of the same alignment as earlier trials, and wait until it
+  // has left the uplink
+  task automatic send_at_rest(int slice, int length, int queue, output int id);
+    longint due;
+    wait_slice_idle(slice);
+    due = ((edge_count + 20) / 8) * 8;
+    id = send(slice, length, queue / 8, queue % 8, due);
+    while (packets[id].state != SENT && edge_count < due + 2 * LARGEST_WORDS)
+      @(posedge core_clk);
+    if (packets[id].state != SENT)
+      fail($sformatf("packet %0d of slice %0d never left", id, slice));
+    else if (packets[id].accept_cycle != due)
+      fail($sformatf("packet %0d accepted in cycle %0d, not %0d", id, packets[id].accept_cycle, due));
+  endtask
+
+  // Uplink 0 is one credit short of a packet that waits at an empty queue, and the last credit is returned
+  // in the cycle before the arbiter decides. The packet must start as early as with all its credits. With
+  // the credit a cycle later it must wait.
+  task automatic run_last_credit();
+    int id;
+    int latency;
+    int words;
+    longint expected_start;
+    longint pulse;
+    words = LARGEST_WORDS;
+    note("last credit returned in the cycle before the decision");
+
+    // Measure the packet's latency with its credits in place
+    gather_credits();
+    send_at_rest(5, LARGEST_PACKET, 9, id);
+    latency = int'(packets[id].first_cycle - packets[id].accept_cycle);
+    note($sformatf("with all its credits the packet started %0d cycles after its SOP", latency));
+
+    for (int late = 0; late < 2; late++) begin
+
+      // Leave uplink 0 one credit short of the packet
+      gather_credits();
+      send_at_rest(2, (credit_pool - words + 1) * 32, 2, id);
+      if (packets[id].uplink != 0)
+        fail($sformatf("packet %0d that was to use uplink 0's credits went on uplink %0d", id, packets[id].uplink));
+
+      // Send the packet and return the credit that it lacks
+      wait_slice_idle(5);
+      expected_start = ((edge_count + 20) / 8) * 8 + latency;
+      pulse = expected_start - TAKE_TO_UPLINK - CREDIT_TO_TAKE + late;
+      id = send(5, LARGEST_PACKET, 1, 1, expected_start - latency);
+      release_one_credit(0, pulse);
+      while (packets[id].first_cycle < 0 && edge_count < expected_start + 4 * LARGEST_WORDS)
+        @(posedge core_clk);
+      note($sformatf("credit %0d cycles before the start, packet started %0d cycles after its SOP",
+                     expected_start - pulse, packets[id].first_cycle - packets[id].accept_cycle));
+      if (pulse_history[0][pulse % 64] == pulse_history[0][(pulse - 1) % 64])
+        fail($sformatf("no credit returned on uplink 0 in cycle %0d", pulse));
+      if (packets[id].accept_cycle != expected_start - latency)
+        fail($sformatf("packet %0d accepted in cycle %0d, not %0d", id, packets[id].accept_cycle,
+                       expected_start - latency));
+      if (late == 0 && packets[id].first_cycle != expected_start)
+        fail($sformatf("packet %0d with its last credit in time started in cycle %0d, not %0d", id,
+                       packets[id].first_cycle, expected_start));
+      if (late == 1 && packets[id].first_cycle <= expected_start)
+        fail($sformatf("packet %0d started in cycle %0d, before its last credit could count", id,
+                       packets[id].first_cycle));
+    end
+    credit_hold = 2'b00;
+    drain(2000);
+  endtask
+
   task automatic run_credits();
     int large_ids [$];
     int id;
@@ -1690,6 +1878,7 @@ module ibuf_top_tb;
     note("traffic stopped");
     drain(6000);
     run_jumbo_saturation();
+    run_last_credit();
 
     worst = 0;
     foreach (large_ids[k]) begin
@@ -2745,6 +2934,10 @@ module ibuf_top_tb;
       error_count[s] = 0;
       share_bytes[s] = 0;
       last_first_word[s] = -1;
+      pace_last[s] = -1;
+      pace_starts[s] = 0;
+      pace_breaks[s] = 0;
+      pace_widest[s] = 0;
       for (int q = 0; q < queue_count; q++)
         queue_cells[s][q] = 0;
     end
@@ -2754,6 +2947,7 @@ module ibuf_top_tb;
       credit_pulses[u] = 0;
       credit_used[u] = 0;
       words_on[u] = 0;
+      fabric_words[u] = 0;
       idle_cycles[u] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
