@@ -83,7 +83,8 @@ class UplinkArbiter:
         self.charges.append((slice_index, length))
 
     def step(self, cycle, offers, credit_returns=(False, False)):
-        """Advance one cycle. offers[s] is the offered length or None.
+        """Advance one cycle. offers[s] is the offered length or None, as the arbiter's view
+        registers hold it in this cycle, which is the slice's offer in the same cycle.
         Return (slice, uplink) of the take raised in this cycle, or None."""
         self.charges = []
         take = self.arbitrate(cycle, offers)
