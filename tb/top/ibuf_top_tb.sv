@@ -2309,8 +2309,8 @@ module ibuf_top_tb;
     wait_cycles(40);
     read_raw(slice_register(1, QUEUE_CELLS + 4 * q), data, response, done);
     held = int'(data);
-    if (held != 4)
-      fail($sformatf("QUEUE_CELLS holds %0d cells with six queued, expected 4 (the offer and one decision behind it have left)",
+    if (held != 3)
+      fail($sformatf("QUEUE_CELLS holds %0d cells with six queued, expected 3 (the offer, the next offer and the decision behind them have left)",
                      held));
     expect_register(slice_register(1, RX_PACKETS), 6);
     expect_register(slice_register(1, FREE_CELLS), SLICE_CELLS - 6);
@@ -2625,7 +2625,7 @@ module ibuf_top_tb;
     int class_b [2];
     int class_c [2];
     int first_class [PORTS];
-    int primer [SLICES][2];
+    int primer [SLICES][3];
     int port_ends;
     int class_ends;
     int id;
@@ -2635,10 +2635,10 @@ module ibuf_top_tb;
     credit_hold = 2'b11;
     start_up();
 
-    // Primer: two packets at an idle slice become the offer and the decision behind it
-    note("two packets per slice to fill the offer and the decision behind it");
+    // Primer: three packets at an idle slice become the offer, the next offer and the decision behind them
+    note("three packets per slice to fill the offer, the next offer and the decision behind them");
     for (int s = 0; s < slice_count; s++)
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 3; k++)
         primer[s][k] = send(s, 128, s, s % classes, 0);
     bulk_start = edge_count + 60;
 
@@ -2672,7 +2672,8 @@ module ibuf_top_tb;
 
     // Compare each slice's order with the reference
     for (int s = 0; s < slice_count; s++) begin
-      if (seen_order[s].size() < 2 || seen_order[s][0] != primer[s][0] || seen_order[s][1] != primer[s][1]) begin
+      if (seen_order[s].size() < 3 || seen_order[s][0] != primer[s][0] || seen_order[s][1] != primer[s][1]
+          || seen_order[s][2] != primer[s][2]) begin
         fail($sformatf("slice %0d: the primer packets did not leave first", s));
         continue;
       end
@@ -2680,7 +2681,7 @@ module ibuf_top_tb;
       // A port's class pointer at reset is free, so each port starts at the class it is first seen with
       for (int p = 0; p < PORTS; p++)
         first_class[p] = 0;
-      for (int k = seen_order[s].size() - 1; k >= 2; k--)
+      for (int k = seen_order[s].size() - 1; k >= 3; k--)
         first_class[packets[seen_order[s][k]].port] = packets[seen_order[s][k]].class_index;
       first_class[s] = s % classes;
       predict_order(s, s, first_class, port_ends, class_ends);
@@ -2690,18 +2691,18 @@ module ibuf_top_tb;
 
       mismatch = -1;
       for (int k = 0; k < model_order[s].size() && mismatch < 0; k++) begin
-        if (k + 2 >= seen_order[s].size()) begin
+        if (k + 3 >= seen_order[s].size()) begin
           mismatch = k;
         end else begin
-          id = seen_order[s][k + 2];
+          id = seen_order[s][k + 3];
           if (8 * packets[id].port + packets[id].class_index != model_order[s][k])
             mismatch = k;
         end
       end
-      if (mismatch < 0 && seen_order[s].size() != model_order[s].size() + 2)
+      if (mismatch < 0 && seen_order[s].size() != model_order[s].size() + 3)
         mismatch = model_order[s].size();
       if (mismatch >= 0) begin
-        id = mismatch + 2 < seen_order[s].size() ? seen_order[s][mismatch + 2] : -1;
+        id = mismatch + 3 < seen_order[s].size() ? seen_order[s][mismatch + 3] : -1;
         fail($sformatf("slice %0d: packet %0d after the primer came from port %0d class %0d, expected port %0d class %0d",
                        s, mismatch, id < 0 ? -1 : packets[id].port, id < 0 ? -1 : packets[id].class_index,
                        mismatch < model_order[s].size() ? model_order[s][mismatch] / 8 : -1,
@@ -2733,12 +2734,12 @@ module ibuf_top_tb;
     credit_hold = 2'b11;
     start_up();
 
-    // Primer: two packets at an idle slice become the offer and the decision behind it
+    // Primer: three packets at an idle slice become the offer, the next offer and the decision behind them
     for (int s = 0; s < slice_count; s++) begin
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 3; k++)
         run_ids.push_back(send(s, 64, 0, 0, 0));
-      held_cells[s] = 2;
-      sent[s] = 2;
+      held_cells[s] = 3;
+      sent[s] = 3;
       for (int k = 0; k < QUEUES; k++)
         cells[s][k] = 0;
     end
