@@ -34,7 +34,8 @@
       "+test=quantum",
       "+test=reset",
       "+test=limits",
-      "+test=queues"
+      "+test=queues",
+      "+test=next_offer"
     ]
   },
   "spec": "doc/plan.rst",

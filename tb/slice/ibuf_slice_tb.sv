@@ -81,6 +81,8 @@ module ibuf_slice_tb;
   logic [13:0] offer_length;
   logic [2:0] offer_port;
   logic [2:0] offer_class;
+  logic offer_next_valid;
+  logic [13:0] offer_next_length;
   logic take = 0;
   logic take_uplink = 0;
   logic ro_valid;
@@ -123,6 +125,8 @@ module ibuf_slice_tb;
     .offer_length (offer_length),
     .offer_port   (offer_port),
     .offer_class  (offer_class),
+    .offer_next_valid  (offer_next_valid),
+    .offer_next_length (offer_next_length),
     .take         (take),
     .take_uplink  (take_uplink),
     .ro_valid     (ro_valid),
@@ -230,6 +234,12 @@ module ibuf_slice_tb;
   logic [13:0] previous_offer_length = 0;
   logic [2:0] previous_offer_port = 0;
   logic [2:0] previous_offer_class = 0;
+  bit previous_next_valid = 0;
+  logic [13:0] previous_next_length = 0;
+  int take_log[$];
+  int next_shown_cycle[$];
+  int next_shown_length[$];
+  int take_next_empty = 0;
 
   // Measurement
   int write_words = 0;
@@ -689,7 +699,7 @@ module ibuf_slice_tb;
 
   // Judge every admission since the last check by the interface's rule, now that each
   // packet's fate and read-out are known. Frees are known to within FREE_WINDOW cycles and
-  // decisions to within the two-entry decision queue, so only a clear breach is reported.
+  // decisions to within the three-entry decision queue, so only a clear breach is reported.
   function automatic void check_admissions(string label);
     int free_cycle[$];
     int free_list[$];
@@ -742,7 +752,7 @@ module ibuf_slice_tb;
       int total_free = 0;
       int occupancy_max = 0;
       int occupancy_min = 0;
-      int second_take = 1 << 30;
+      int third_take = 1 << 30;
       int later = 0;
 
       while (certain_next < order.size() && free_cycle[order[certain_next]] <= s - FREE_WINDOW) begin
@@ -762,11 +772,11 @@ module ibuf_slice_tb;
           lists_maybe = 0;
       end
 
-      // At most two packets are decided and not yet taken, and decisions go in take order
+      // At most three packets are decided and not yet taken, and decisions go in take order
       foreach (take_order[j])
-        if (take_order[j] > s + FREE_WINDOW && later < 2) begin
+        if (take_order[j] > s + FREE_WINDOW && later < 3) begin
           later++;
-          second_take = take_order[j];
+          third_take = take_order[j];
         end
       for (int j = 0; j < i; j++) begin
         packet_record earlier = admission_log[j];
@@ -775,7 +785,7 @@ module ibuf_slice_tb;
           continue;
         if (taken_at >= s - FREE_WINDOW)
           occupancy_max += earlier.cells;
-        if (taken_at > second_take)
+        if (taken_at > third_take)
           occupancy_min += earlier.cells;
       end
 
@@ -837,6 +847,29 @@ module ibuf_slice_tb;
         && (!offer_valid || offer_length != previous_offer_length
             || offer_port != previous_offer_port || offer_class != previous_offer_class))
       fail("offer changed without a take");
+
+    // Judge the offer rule and the next offer
+    if (previous_offer_checked && !init_busy) begin
+      if (previous_take || !previous_offer_valid) begin
+        if (offer_valid !== previous_next_valid
+            || (offer_valid && offer_length !== previous_next_length))
+          fail("offer is not the next offer of the cycle before a take or an empty offer");
+      end else if (previous_next_valid
+                   && (offer_next_valid !== 1'b1 || offer_next_length !== previous_next_length))
+        fail("next offer changed while it waited behind the offer");
+      if (offer_next_valid && (!previous_next_valid || previous_take || !previous_offer_valid)) begin
+        next_shown_cycle.push_back(t);
+        next_shown_length.push_back(offer_next_length);
+      end
+      if (take && offer_valid && !offer_next_valid)
+        take_next_empty++;
+      if (take)
+        take_log.push_back(t);
+    end
+    if (t >= reset_fall + 3 && init_busy && offer_next_valid)
+      fail("offer_next_valid high during reset or initialization");
+    previous_next_valid = offer_next_valid;
+    previous_next_length = offer_next_length;
     previous_offer_checked = !init_busy && t >= reset_fall + 3;
     previous_offer_valid = offer_valid;
     previous_take = take;
@@ -1388,15 +1421,15 @@ module ibuf_slice_tb;
     end
   endfunction
 
-  // Fill the offer register and the decision behind it from port 7
+  // Fill the offer, the next offer and the decision behind them from port 7
   task automatic send_primers();
     take_mode = TAKE_OFF;
-    void'(send_packet(7, 0, 64));
-    void'(send_packet(7, 0, 64));
+    for (int i = 0; i < 3; i++)
+      void'(send_packet(7, 0, 64));
     wait_ingress_idle();
     wait_cycles(40);
-    if (!offer_valid)
-      fail("no offer 40 cycles after two packets");
+    if (!offer_valid || !offer_next_valid)
+      fail("no offer and next offer 40 cycles after three packets");
   endtask
 
   function automatic void start_models();
@@ -1418,7 +1451,7 @@ module ibuf_slice_tb;
   endfunction
 
   // Drain the preloaded queues and compare every offer with the reference
-  task automatic drain_exact(input string label, input int skip = 2);
+  task automatic drain_exact(input string label, input int skip = 3);
     exact_skip = skip;
     exact_checked = 0;
     exact_active = 1;
@@ -1728,9 +1761,9 @@ module ibuf_slice_tb;
       model_packet(1, 1, length);
       total += cells_of(length);
     end
-    while (total < 504) begin
+    while (total < 503) begin
       int length = $urandom_range(64, 200);
-      if (total + cells_of(length) > 504)
+      if (total + cells_of(length) > 503)
         length = 64;
       model_packet(1, 2, length);
       total += cells_of(length);
@@ -1750,7 +1783,7 @@ module ibuf_slice_tb;
       model_packet(3, 1, 64);
     for (int i = 0; i < 60; i++)
       model_packet(3, 2, 64);
-    for (int i = 0; i < 198; i++)
+    for (int i = 0; i < 197; i++)
       model_packet(4, 1, 64);
     wait_ingress_idle();
     wait_cycles(16);
@@ -1829,7 +1862,7 @@ module ibuf_slice_tb;
   // Every queue in turn, with the other class of its pair. Packets of the two alternate with
   // takes withheld, so the pair fills the lists unevenly, then the queue streams while its
   // packets keep arriving: refills then delay link fetches and links land in waiting heads.
-  // Last, with two decisions held and one or two packets waiting, each new packet arrives
+  // Last, with three decisions held and one or two packets waiting, each new packet arrives
   // while a single take, placed one to three cycles after its SOP, lets a decision go, so
   // that an arrival meets a departure on a queue of one and of two packets.
   task automatic run_queues();
@@ -1869,7 +1902,7 @@ module ibuf_slice_tb;
 
         take_mode = TAKE_OFF;
         for (int depth = 1; depth <= 2; depth++) begin
-          for (int i = 0; i < 2 + depth; i++)
+          for (int i = 0; i < 3 + depth; i++)
             void'(send_packet(p, c, 64));
           wait_ingress_idle();
           wait_cycles(6);
@@ -2038,6 +2071,99 @@ module ibuf_slice_tb;
              pt_reset_words);
     if (pt_reset_words < 100)
       fail("reset: too few pass-through words during the resets to show the bus undisturbed");
+  endtask
+
+  // Streams one backlogged queue with every offer taken at once, then takes an offer with no
+  // next offer behind it, then holds a 1,500-byte packet as the next offer until its first four
+  // words are written, with a third decision behind it.
+  task automatic run_next_offer();
+    int late_gaps = 0;
+    int takes;
+    int first_shown;
+    int long_id;
+    int sop;
+    int empty_before;
+    int first_entry;
+    int expected[$];
+
+    $display("next_offer: one backlogged queue of 64-byte packets, every offer taken at once");
+    passthrough_mode = PT_RANDOM;
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < 300; i++)
+      void'(send_packet(0, 0, 64));
+    wait_cycles(160);
+    take_mode = TAKE_ASAP;
+    wait_cycles(20);
+    take_log.delete();
+    wait_cycles(300);
+    takes = take_log.size();
+    for (int i = 1; i < take_log.size(); i++)
+      if (take_log[i] - take_log[i - 1] != 2)
+        late_gaps++;
+    $display("next_offer: %0d takes in 300 cycles, %0d gaps other than two cycles", takes, late_gaps);
+    if (takes < 150 || late_gaps > 0)
+      fail($sformatf("next_offer: %0d takes in 300 cycles with %0d longer gaps, one take every two cycles expected",
+                     takes, late_gaps));
+    $display("FIGURE next_offer_takes_per_cycle %0.4f", real'(takes) / 300.0);
+    drain("next_offer stream");
+
+    // Take the only packet, with the next offer empty
+    $display("next_offer: one packet taken with no next offer");
+    take_mode = TAKE_OFF;
+    void'(send_packet(1, 0, 64));
+    wait_ingress_idle();
+    wait_cycles(20);
+    if (!offer_valid || offer_next_valid)
+      fail("next_offer: one packet does not show as the offer alone");
+    empty_before = take_next_empty;
+    take_budget = 1;
+    take_mode = TAKE_ASAP;
+    wait_cycles(10);
+    if (take_next_empty != empty_before + 1)
+      fail("next_offer: no take seen with the next offer empty");
+    if (offer_valid)
+      fail("next_offer: offer still valid after taking the only packet");
+    take_budget = -1;
+    drain("next_offer empty");
+
+    // Hold a long packet as the next offer behind a taken-off offer, with a 64-byte packet behind it
+    $display("next_offer: a 1,500-byte packet behind the offer until its first four words are written");
+    take_mode = TAKE_OFF;
+    void'(send_packet(2, 0, 64));
+    wait_ingress_idle();
+    wait_cycles(20);
+    first_shown = next_shown_cycle.size();
+    first_entry = read_log.size();
+    long_id = send_packet(3, 0, 1500);
+    void'(send_packet(4, 0, 64));
+    wait_ingress_idle();
+    wait_cycles(20);
+    sop = packets[long_id].sop_cycle;
+    if (next_shown_cycle.size() <= first_shown)
+      fail("next_offer: the 1,500-byte packet was never shown as the next offer");
+    else begin
+      $display("next_offer: SOP in cycle %0d, next offer of %0d bytes shown in cycle %0d", sop,
+               next_shown_length[first_shown], next_shown_cycle[first_shown]);
+      // Its fourth word is accepted three cycles after the SOP and registered at the ingress,
+      // so it cannot be in the cell buffer before the fifth cycle.
+      if (next_shown_length[first_shown] != 1500)
+        fail("next_offer: the next offer is not the 1,500-byte packet");
+      if (next_shown_cycle[first_shown] < sop + 5)
+        fail("next_offer: next offer shown before its first four words can be written");
+      $display("FIGURE next_offer_sop_to_shown_cycles %0d", next_shown_cycle[first_shown] - sop);
+    end
+    if (!offer_valid || !offer_next_valid)
+      fail("next_offer: offer and next offer not both shown with three packets decided");
+    drain("next_offer held");
+    expected = '{queue_of(2, 0), queue_of(3, 0), queue_of(4, 0)};
+    if (read_log.size() != first_entry + 3)
+      fail("next_offer: three packets expected in the read-out");
+    else
+      foreach (expected[i])
+        if (read_log[first_entry + i].queue != expected[i])
+          fail($sformatf("next_offer: packet %0d read out from queue %0d, %0d expected", i,
+                         read_log[first_entry + i].queue, expected[i]));
+    check_counters("next_offer");
   endtask
 
   task automatic run_limits();
@@ -2308,6 +2434,7 @@ module ibuf_slice_tb;
       "reset": run_reset();
       "limits": run_limits();
       "queues": run_queues();
+      "next_offer": run_next_offer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (config_latency_max > 0)
