@@ -173,13 +173,27 @@ class SliceChecks(unittest.TestCase):
     def test_threshold_exact_fit(self):
         model = SliceModel()
         model.config(True, 0x200, 24)
-        send(model, 64, port=7)
-        send(model, 64, port=7)
+        for _ in range(3):
+            send(model, 64, port=7)
         send(model, 1500)
         send(model, 64)
-        self.assertEqual((model.received_packets, model.dropped_packets), (3, 1))
+        self.assertEqual((model.received_packets, model.dropped_packets), (4, 1))
         self.assertEqual(model.config(False, 0x300), (False, 24))
-        self.assertEqual(model.config(False, 0x40C), (False, 512 - 26))
+        self.assertEqual(model.config(False, 0x40C), (False, 512 - 27))
+
+    def test_decision_depth(self):
+        # Three packets are decided with takes withheld, so the fourth meets port 1's arrival
+        model = SliceModel()
+        for _ in range(3):
+            send(model, 4000)
+        self.assertEqual(len(model.decided), 3)
+        send(model, 64, port=1)
+        send(model, 4000)
+        self.assertEqual(len(model.decided), 3)
+        order = []
+        while model.decided:
+            order.append(model.take(0)["port"])
+        self.assertEqual(order, [0, 0, 0, 1, 0])
 
     def test_pad_cut_and_gap(self):
         model = SliceModel()
@@ -195,7 +209,7 @@ class SliceChecks(unittest.TestCase):
         send(model, 640, words=6, eop=False)
         model.idle()
         model.word(False, True, 0, 0, 0, 7)
-        self.assertEqual(model.queues[0][0].words[6:], [0] * 14)
+        self.assertEqual(model.decided[2].words[6:], [0] * 14)
         send(model, 63)
         send(model, 9217, words=3)
         self.assertEqual(model.error_packets, 5)

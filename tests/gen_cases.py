@@ -347,8 +347,8 @@ def jumbo_deficits():
     case.class_quantum(0, 1, 56320)
 
     # Leave 9,215 bytes of class deficit in front of a 9,216-byte packet
-    case.packet(0, 1, 64)
-    case.packet(0, 1, 64)
+    for _ in range(3):
+        case.packet(0, 1, 64)
     lengths = [2048] * 22 + [2049, 9216, 9216, 2048, 2048]
     position = 0
     while position < len(lengths) and case.free_cells() >= 160:
@@ -414,8 +414,34 @@ def uneven_lists():
     return case.finish()
 
 
+def decision_depth():
+    case = CaseBuilder("decision_depth", 10)
+
+    # Withhold takes while three packets are decided at their arrivals
+    for _ in range(3):
+        case.packet(0, 0, 4000)
+
+    # The fourth packet of port 0 comes after port 1's, and goes after it
+    case.packet(1, 0, 64)
+    case.packet(0, 0, 4000)
+    case.queue_cells(0, 0)
+    case.drain()
+
+    # Repeat with 64-byte packets, taken one at a time
+    for _ in range(3):
+        case.packet(2, 1, 64)
+    case.packet(3, 1, 64)
+    case.packet(2, 1, 64)
+    case.queue_cells(2, 1)
+    for _ in range(5):
+        case.takes(1)
+    case.drain()
+    return case.finish()
+
+
 CASES = [class_port_quanta, one_queue_1500, ports_64_65, interrupted_visits,
-         queue_threshold, buffer_full, pad_and_cut, jumbo_deficits, uneven_lists]
+         queue_threshold, buffer_full, pad_and_cut, jumbo_deficits, uneven_lists,
+         decision_depth]
 
 
 def main():
