@@ -63,10 +63,10 @@ set_input_delay {*}$outside -min 0 [inputs in_*]
 set_output_delay {*}$outside -max 500 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# Offer and take, to and from the uplink arbiter
-# They close a loop of two cycles through the arbiter (plan, "Offer and take timing"), so the
-# slice's two shares are kept short: the offer within 198 ps of the clock and the take's own
-# path within 395 ps with its setup.
+# Offer, next offer and take, to and from the uplink arbiter
+# Each crosses the spine in a cycle of its own (plan, "Offer and take timing"), so the slice's
+# shares are kept short: every offer_* output within 198 ps of the clock, and the take's own path
+# within 395 ps with its setup, which leaves about 340 ps to the early-clocked offer registers.
 set_output_delay {*}$outside -max 880 [outputs offer_*]
 set_output_delay {*}$outside -min 0 [outputs offer_*]
 set_input_delay {*}$outside -max 650 [get_ports {take take_uplink}]

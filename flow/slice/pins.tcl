@@ -86,7 +86,8 @@ spread [linsert $south [expr {[llength $south] / 2}] in_ready] south
 
 # Put the spine side on the north edge, read-out first from the west
 set readout [concat [bus ro_data 256] ro_valid ro_sop ro_eop [bus ro_bytes 5] [bus ro_port 3] [bus ro_class 3] ro_error ro_uplink]
-set offer [concat offer_valid [bus offer_length 14] [bus offer_port 3] [bus offer_class 3] take take_uplink]
+set offer [concat offer_valid [bus offer_length 14] [bus offer_port 3] [bus offer_class 3] \
+               offer_next_valid [bus offer_next_length 14] take take_uplink]
 set control [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
 set config [concat cfg_valid cfg_write [bus cfg_addr 12] [bus cfg_wdata 32] cfg_ack cfg_error [bus cfg_rdata 32]]
 set north [concat $readout $offer $control $config]

@@ -59,6 +59,8 @@ module compare_slice_tb #(
   logic [13:0]  offer_length;
   logic [2:0]   offer_port;
   logic [2:0]   offer_class;
+  logic         offer_next_valid;
+  logic [13:0]  offer_next_length;
   logic         take = 1'b0;
   logic         take_uplink = 1'b0;
   logic         ro_valid;

@@ -23,6 +23,8 @@ module ibuf_slice_fourstate;
   wire [13:0]  offer_length;
   wire [2:0]   offer_port;
   wire [2:0]   offer_class;
+  wire         offer_next_valid;
+  wire [13:0]  offer_next_length;
   wire         ro_valid;
   wire [255:0] ro_data;
   wire         ro_sop;
@@ -58,6 +60,8 @@ module ibuf_slice_fourstate;
     .offer_length (offer_length),
     .offer_port   (offer_port),
     .offer_class  (offer_class),
+    .offer_next_valid  (offer_next_valid),
+    .offer_next_length (offer_next_length),
     .take         (1'b0),
     .take_uplink  (1'b0),
     .ro_valid     (ro_valid),
@@ -89,6 +93,8 @@ module ibuf_slice_fourstate;
   `WATCH(offer_length)
   `WATCH(offer_port)
   `WATCH(offer_class)
+  `WATCH(offer_next_valid)
+  `WATCH(offer_next_length)
   `WATCH(ro_valid)
   `WATCH(ro_data)
   `WATCH(ro_sop)
