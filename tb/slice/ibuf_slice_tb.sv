@@ -1600,9 +1600,9 @@ module ibuf_slice_tb;
     wait_cycles(32);
     expect_read(FREE_CELLS, CELLS - 21 * 24, "queue1500 preloaded FREE_CELLS");
     read_register(QUEUE_CELLS + 4 * q, queue_cells);
-    $display("queue1500: QUEUE_CELLS reads %0d with the offer and one decision made", queue_cells);
-    if (queue_cells != 20 * 24 && queue_cells != 19 * 24)
-      fail($sformatf("queue1500: QUEUE_CELLS %0d, expected 456 or 480", queue_cells));
+    $display("queue1500: QUEUE_CELLS reads %0d with the offer, the next offer and one decision made", queue_cells);
+    if (queue_cells != 19 * 24 && queue_cells != 18 * 24)
+      fail($sformatf("queue1500: QUEUE_CELLS %0d, expected 432 or 456", queue_cells));
     if (!offer_valid || offer_length != 1500)
       fail("queue1500: no offer of the preloaded queue");
 
@@ -2170,7 +2170,7 @@ module ibuf_slice_tb;
     logic [11:0] unmapped[6] = '{12'h120, 12'h1FC, 12'h410, 12'h500, 12'h800, 12'hFFC};
     logic [11:0] read_only[6] = '{12'h300, 12'h3FC, 12'h400, 12'h404, 12'h408, 12'h40C};
     int edge_lengths[9] = '{64, 65, 95, 96, 97, 127, 128, 129, 9216};
-    int blockers[3];
+    int blockers[4];
     int q_threshold = queue_of(5, 2 % classes);
     int q_zero = queue_of(5, 3 % classes);
     int cells;
@@ -2259,10 +2259,10 @@ module ibuf_slice_tb;
     drain("limits disagreements");
     check_counters("limits disagreements");
 
-    // Hold the decisions with three packets of port 6
+    // Hold the decisions with four packets of port 6
     $display("limits: queue threshold of 10 cells on queue %0d", q_threshold);
     take_mode = TAKE_OFF;
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       blockers[i] = send_packet(6, 0, 64);
     wait_ingress_idle();
     wait_cycles(40);
@@ -2338,35 +2338,36 @@ module ibuf_slice_tb;
     int port_b = 2;
     int q_a = queue_of(port_a, 0);
     int q_b = queue_of(port_b, 0);
-    int odd_list;
+    int even_list;
 
-    // Start port B on an odd list, so that B takes lists 1 and 3 and A lists 0 and 2
+    // Start port A on an even list, so that A takes lists 0 and 2 and B lists 1 and 3
     take_mode = TAKE_ASAP;
-    if (admission_next_list % 2 == 0) begin
+    if (admission_next_list % 2 == 1) begin
       void'(send_packet(7, 0, 64));
       drain("limits list alignment");
     end
-    if (admission_next_list % 2 == 0)
+    if (admission_next_list % 2 == 1)
       fail("bench: the lists did not align");
-    odd_list = admission_next_list;
+    even_list = admission_next_list;
     $display("limits: ports %0d and %0d alternate 64-byte packets from list %0d with takes withheld",
-             port_b, port_a, odd_list);
+             port_a, port_b, even_list);
 
     // Port B's single visit covers its whole backlog
     expect_write(PORT_QUANTUM + 4 * port_b, QUANTUM_MAX, 0, "uneven lists");
     expect_write(CLASS_QUANTUM + 4 * q_b, QUANTUM_MAX, 0, "uneven lists");
     take_mode = TAKE_OFF;
     for (int i = 0; i < CELLS / 2; i++) begin
-      void'(send_packet(port_b, 0, 64, ADMIT));
       void'(send_packet(port_a, 0, 64, ADMIT));
+      void'(send_packet(port_b, 0, 64, ADMIT));
     end
     void'(send_packet(port_a, 0, 64, DROP));
     wait_ingress_idle();
     wait_cycles(16);
     expect_read(FREE_CELLS, 0, "uneven lists full");
 
-    // Take B's first packet, A's first (both decided at arrival) and the rest of B
-    take_budget = CELLS / 2 + 1;
+    // Take A's first two packets and B's first (decided at arrival), then the rest of B,
+    // whose visit starts at its second packet's arrival
+    take_budget = CELLS / 2 + 2;
     take_mode = TAKE_ASAP;
     while (take_budget > 0 || jobs.size() > 0)
       @(posedge core_clk);
@@ -2374,17 +2375,16 @@ module ibuf_slice_tb;
     take_budget = -1;
     wait_cycles(16);
     expect_read(QUEUE_CELLS + 4 * q_b, 0, "port B drained");
-    expect_read(QUEUE_CELLS + 4 * q_a, CELLS / 2 - 3, "port A held");
-    expect_read(FREE_CELLS, CELLS / 2 + 1, "odd lists free");
+    expect_read(QUEUE_CELLS + 4 * q_a, CELLS / 2 - 5, "port A held");
+    expect_read(FREE_CELLS, CELLS / 2 + 2, "odd lists free");
 
-    // Lists 0 and 2 hold one cell between them: a jumbo packet is refused whole, and
-    // single cells are admitted while their list has room
-    $display("limits: 257 free cells, %0d of them odd; a 9,216-byte packet from list %0d", CELLS / 2,
-             odd_list);
+    // Lists 0 and 2 hold one cell each: a jumbo packet is refused whole, and single cells
+    // are admitted while their list has room
+    $display("limits: 258 free cells, %0d of them odd; a 9,216-byte packet from list %0d", CELLS / 2,
+             even_list);
     void'(send_packet(port_b, 0, 9216, DROP));
-    void'(send_packet(port_b, 0, 64, ADMIT));
-    void'(send_packet(port_b, 0, 64, ADMIT));
-    void'(send_packet(port_b, 0, 64, ADMIT));
+    for (int i = 0; i < 4; i++)
+      void'(send_packet(port_b, 0, 64, ADMIT));
     void'(send_packet(port_b, 0, 64, DROP));
     void'(send_packet(port_b, 0, 9216, DROP));
     wait_ingress_idle();
