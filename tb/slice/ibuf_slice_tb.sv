@@ -1833,6 +1833,23 @@ module ibuf_slice_tb;
     end
     $display("quantum: %0d port visits, port 3 has %0.4f of the bytes", run_queue.size() - 1,
              total > 0 ? real'(port_bytes[3]) / real'(total) : 0.0);
+
+    // Leave a class deficit that covers the next packet exactly
+    // 9,216 less 7,714 leaves 1,502 bytes, so a compare that is off by two bytes either way
+    // ends the class visit early or sends the 64-byte packet behind it.
+    $display("quantum: class 1 of port 1 left with exactly the 1,502 bytes of its next packet");
+    expect_write(CLASS_QUANTUM + 4 * 9, 9216, 0, "scenario quantum");
+    expect_write(PORT_QUANTUM + 4 * 1, 9216, 0, "scenario quantum");
+    send_primers();
+    start_models();
+    model_packet(1, 1, 7714);
+    model_packet(1, 1, 1502);
+    model_packet(1, 1, 64);
+    model_packet(1, 2, 64);
+    model_packet(1, 2, 64);
+    wait_ingress_idle();
+    wait_cycles(16);
+    drain_exact("quantum exact cover");
     check_counters("quantum");
   endtask
 
