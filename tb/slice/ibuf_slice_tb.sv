@@ -1923,8 +1923,11 @@ module ibuf_slice_tb;
             void'(send_packet(p, c, 64));
           wait_ingress_idle();
           wait_cycles(6);
+          // A second packet right behind each keyed one, because the take now reaches the
+          // scheduler a cycle later and its decision meets the next arrival
           for (int offset = 1; offset <= 3; offset++) begin
             take_offset = offset;
+            void'(send_packet(p, c, 64));
             void'(send_packet(p, c, 64));
             wait_ingress_idle();
             wait_cycles(6);
