@@ -326,7 +326,7 @@ testbench run.
        tree the loop was 124 ps short over its two cycles. Registering the offers brings
        back R19, and neither a band for the arbiter (top-route-9a) nor a bound on repair
        wires (top-route-9b, 3 ps) shortened it.
-     - Open until the RTL lands. The slice shows the packet behind its offer
+     - Fixed in the RTL, not yet timed by a layout run. The slice shows the packet behind its offer
        (``offer_next_valid``, ``offer_next_length``) and keeps a third decision behind both,
        so the scheduler's room check is a register and the take only selects at the offer
        registers and the reader. The arbiter loads view registers a cycle ahead with the
@@ -338,7 +338,7 @@ testbench run.
      - ``slice:next_offer`` (new: the offer rule, a take with the next offer empty, a next
        offer held for its first words), ``slice:saturation`` (its bound on packets decided
        and not taken raised to three), ``top:workload`` (a new phase of two slices with
-       64-byte packets for R20), ``top:latency`` (at most 14, 12 expected), ``top:credits``
+       64-byte packets for R20), ``top:latency`` (at most 14, 12 measured), ``top:credits``
        (a new phase with the last credit returned in the cycle before the decision),
        ``model:decision_depth`` (new), the model's share tests, and top sign-off's slack
        checks on ``offer_*`` and ``take``
