@@ -258,8 +258,7 @@ core reset. Each cycle in which ``up_credit[u]`` is high adds one. The top start
 of *W* words on uplink *u* only when the counter holds at least *W*, and subtracts *W* at
 the take. Once an uplink has been given a packet, it waits for that packet's credits
 and is not given another packet meanwhile. A pulse in cycle *p* counts toward a packet
-whose first word is on ``up_`` in cycle *p+7* or later, and a packet that waits for no
-other credit starts at that earliest cycle.
+whose first word is on ``up_`` in cycle *p+7* or later.
 
 The fabric must have at least 288 words of buffer on each uplink plus its credit round
 trip, and return all of it as credits after each core reset. It must send no credit
