@@ -56,8 +56,9 @@ module readout (
   logic [2:0]  next_port;
   logic [2:0]  next_class;
   logic [8:0]  next_cell;
-  logic        own_written;
-  logic        source_written;
+  logic        waiting;
+  logic [8:0]  lookup_cell;
+  logic        lookup_written;
   logic [13:0] source_length;
   logic [2:0]  source_port;
   logic [2:0]  source_class;
@@ -109,15 +110,6 @@ module readout (
   logic       tail_error_late;
   logic       data_error;
 
-  // Check a cell against the write buffer after this cycle's bank writes
-  function automatic logic written(input logic [8:0] first_cell, input logic [35:0] cells, input logic [3:0] pending);
-    written = 1'b1;
-    for (int h = 0; h < 4; h++) begin
-      if (pending[h] && cells[9*h +: 9] == first_cell)
-        written = 1'b0;
-    end
-  endfunction
-
   // Fill the next offer from the decision register, else from the decision being computed
   // The data loads whether or not the decision is sent, so the send reaches only the flags.
   assign source_length = decision_full ? held_length : decision_length;
@@ -125,8 +117,22 @@ module readout (
   assign source_class = decision_full ? held_class : decision_class;
   assign source_cell = decision_full ? held_cell : decision_cell;
 
-  assign own_written = next_written | written(next_cell, recent_cell, recent_pending);
-  assign source_written = written(source_cell, recent_cell, recent_pending);
+  // Check one cell against the write buffer after this cycle's bank writes
+  // A next offer still waiting for its first words cannot move, so only its own cell needs the check.
+  // Otherwise the cell that would move into it is checked. The selects are all registers.
+  assign waiting = next_full & ~next_written;
+  assign lookup_cell = ({9{waiting}} & next_cell)
+                     | ({9{~waiting & decision_full}} & held_cell)
+                     | ({9{~waiting & ~decision_full}} & decision_cell);
+
+  always_comb begin
+    lookup_written = 1'b1;
+    for (int h = 0; h < 4; h++) begin
+      if (recent_pending[h] && recent_cell[9*h +: 9] == lookup_cell)
+        lookup_written = 1'b0;
+    end
+  end
+
   assign take_accept = take & offer_valid;
 
   // Prepare each register's next state for take low (0) and high (1)
@@ -139,10 +145,10 @@ module readout (
 
       if (next_free[taken]) begin
         next_full_next[taken] = decision_full | decision_send;
-        next_written_next[taken] = source_written;
+        next_written_next[taken] = lookup_written;
       end else begin
         next_full_next[taken] = 1'b1;
-        next_written_next[taken] = own_written;
+        next_written_next[taken] = next_written | lookup_written;
       end
 
       offer_next_valid_next[taken] = next_full_next[taken] & next_written_next[taken];
@@ -187,9 +193,11 @@ module readout (
       offer_port <= next_port;
       offer_class <= next_class;
       offer_cell <= next_cell;
-      offer_words <= 9'((15'(offer_next_length) + 15'd31) >> 5);
     end
   end
+
+  // Count the offer's words for the reader
+  assign offer_words = offer_length[13:5] + 9'(|offer_length[4:0]);
 
   // Walk the taken packet one word per cycle
   assign last_word = words_left == 9'd1;

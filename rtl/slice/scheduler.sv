@@ -167,6 +167,8 @@ module scheduler #(
   logic        port_move;
   logic        go_idle;
   logic        find;
+  logic        visit_start;
+  logic [2:0]  start_port;
   logic        send_if_cover;
   logic        send_if_short;
   logic [15:0] deficit_if_cover;
@@ -391,6 +393,8 @@ module scheduler #(
 
   // Start a visit when idle: at the arriving queue, else by a search
   assign find = idle & !fast_read & (|port_backlog);
+  assign visit_start = fast_read | find;
+  assign start_port = fast_read ? arrival_port : search_port;
 
   // Move the pointers
   always_ff @(posedge clock) begin
@@ -408,10 +412,8 @@ module scheduler #(
       else if (compute)
         active <= !go_idle;
 
-      if (fast_read)
-        port_pointer <= arrival_port;
-      else if (find)
-        port_pointer <= search_port;
+      if (visit_start)
+        port_pointer <= start_port;
       else if (port_move)
         port_pointer <= port_next_pick;
 
@@ -422,14 +424,12 @@ module scheduler #(
         class_visit[port_pointer] <= (send & !selected_single) | port_end;
 
       for (int port = 0; port < 8; port++) begin
-        if (fast_read && arrival_port == 3'(port))
-          class_pointer[port] <= arrival_class;
-        if (find && search_port == 3'(port))
-          class_pointer[port] <= entry_class[port];
-        if (class_advance && port_pointer == 3'(port))
-          class_pointer[port] <= class_next;
         if (port_move && port_next_pick == 3'(port))
           class_pointer[port] <= port_next_class;
+        else if (class_advance && port_pointer == 3'(port))
+          class_pointer[port] <= class_next;
+        else if (visit_start && start_port == 3'(port))
+          class_pointer[port] <= fast_read ? arrival_class : entry_class[port];
       end
     end
   end
