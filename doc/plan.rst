@@ -806,7 +806,8 @@ order.
      - Holds
      - Loads
    * - Offer
-     - ``offer_valid``, length, port, class, first cell and word count
+     - ``offer_valid``, length, port, class and first cell (the reader works out the word
+       count from the length at the take)
      - From the next offer, at an edge after a cycle in which ``offer_next_valid`` is high
        and either ``take`` is high or ``offer_valid`` is low
    * - Next offer
@@ -827,9 +828,12 @@ The written flag is high once the packet's first four words (all of them, for a 
 packet) are in the cell buffer. ``offer_next_valid`` is a register of its own, loaded with
 the full and written flags as they will stand after the edge, because the arbiter judges
 the next offer a cycle before it becomes the offer. The written flag is therefore computed
-from the write buffer's pending flags after this cycle's bank writes, once for the next
-offer's own packet and once for the packet that would move into it (the decision
-register's when that is full, otherwise the new decision's). A next offer whose first words are still pending holds every entry behind it.
+from the write buffer's pending flags after this cycle's bank writes, for one cell. A next
+offer whose first words are still pending cannot move, so the lookup checks its own first
+cell while it waits, and otherwise the first cell of the packet that would move into it
+(the decision register's when that is full, otherwise the new decision's). The cell is
+chosen by the registered full and written flags. A next offer whose first words are still
+pending holds every entry behind it.
 
 The take must select last. The next state of every next-offer register, of its flags and
 of the decision register's full flag is computed twice, for ``take`` low and for ``take``
