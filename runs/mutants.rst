@@ -150,3 +150,76 @@ the pins and from the held word side by side, left the same mutations as survivo
 15, 102 and 109, and top 10, 14, 15, 91, 105 and 108 (top 91 is the ingress's ``start``
 stuck at 1, now on line 331). Line and branch coverage came to 100% and 98.8% in the slice
 and 100% and 98.8% in the top.
+
+Next offer and arrivals at a departing queue
+--------------------------------------------
+
+The next-offer register and the arbiter's view registers moved the draws again. The slice
+draw on the RTL of commit cb17346 gave 28 of 30 (all) and 19 of 20 (control):
+
+::
+
+   survivor 17 (all): rtl/slice/queue_state.sv:100: 'enqueue && single' inverted as the condition of 'end else if (enqueue && single) begin', in the logic of u_queue_manager.g_queue[5].u_queue.head_cell
+   survivor 22 (all): rtl/slice/queue_state.sv:123: u_queue_manager.g_queue[22].u_queue.enqueue inverted in 'enqueue && count == 10'd2', in the logic of u_queue_manager.g_queue[22].u_queue.next_valid
+   survivor 105 (control): rtl/slice/scheduler.sv:252: u_scheduler.head_present stuck at 1 in 'compute & head_present', in the logic of u_scheduler.table_write_enable
+
+The top draw of the same RTL (before commit cb17346, which changed only the slice testbench)
+left 10, 14, 91, 105, 109 and the new survivor 107, ``u_readout.own_written`` stuck at 1 in
+``rtl/slice/readout.sv``. Survivors 10, 14, 91, 105 (slice and top) and 109 are the mutations
+argued above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Survivor
+     - What changes at the ports
+     - Test
+   * - slice 17
+     - When the only packet of a queue goes in the cycle in which the next one is enqueued,
+       the new head keeps the first cell of the packet that left. That packet's cells are
+       read out again under the new packet's length.
+     - ``slice:queues``
+   * - slice 22
+     - A decision that leaves one packet in the queue marks a next packet that does not
+       exist, and one that meets an arrival loses the arrival as the next packet. The first
+       corrupts the head at a later departure that meets an arrival, the second leaves a
+       packet that is never offered.
+     - ``slice:queues``
+   * - top 107
+     - A next offer whose first words are still in the write buffer becomes valid in the
+       cycle after it is loaded. When the reader holds a bank that one of those words needs,
+       the packet is offered, and at the top taken, a cycle early.
+     - ``slice:next_offer``, ``top:latency``
+
+Both queue survivors need a departure and an arrival on one queue in one cycle, with one or
+two packets in the queue. ``slice:queues`` placed its single take one to three cycles after
+the first of two packets, which reaches the queue's decision only after the first arrival,
+so a queue of one packet never met an arrival. The run now also starts with no packet
+waiting behind the three held decisions, sends three packets in a row for each take and
+places the take one to five cycles after the first SOP.
+
+For the next offer, ``slice:next_offer`` takes a lone 1,500-byte packet and starts a second
+one at twelve phases near the end of its read-out, and ``top:latency`` does the same in
+slice 2 before its other trials. The bench works out from the bank rule of the cell buffer
+when the new packet's first four words can all be written: word *i* in cycle SOP + *i* + 2 at
+the earliest, and never in a cycle in which the reader uses its bank (word *k* of a packet
+taken in cycle *t* is read in cycle *t* + 1 + *k*). Every packet of these trials has 24 cells,
+so each starts on list 0. The next offer must not show the packet before that cycle, and at
+the top its first word must not be on an uplink less than six cycles after it. Both benches
+fail when no phase delays a first word, so a change of the read-out's timing cannot make the
+trials pass without judging.
+
+Not run
+~~~~~~~
+
+The new checks were written in the last hour of the session and were not simulated, on the
+design or on any mutant. They pass Verilator's lint. The earliest write cycle follows the
+plan's latency table (two cycles from the SOP to the enqueue, the next offer a cycle later,
+and the first four words out of the write buffer two cycles after that), which sets the
+earliest next offer of a 1,500-byte packet at SOP + 6. If the design writes a word a cycle
+earlier, the new checks lose their kill but do not fail. If the bank timing of the reader
+differs from the one above, they can fail on a correct design, and the failing phase is
+printed. The draws were not repeated after the change, and neither was ``--only
+design,bench``. Commit edf489b then changed the read-out's written-flag lookup, so mutant 107
+is no longer drawn in this form.

@@ -1879,16 +1879,16 @@ module ibuf_slice_tb;
   // Every queue in turn, with the other class of its pair. Packets of the two alternate with
   // takes withheld, so the pair fills the lists unevenly, then the queue streams while its
   // packets keep arriving: refills then delay link fetches and links land in waiting heads.
-  // Last, with three decisions held and one or two packets waiting, each new packet arrives
-  // while a single take, placed one to three cycles after its SOP, lets a decision go, so
-  // that an arrival meets a departure on a queue of one and of two packets.
+  // Last, with three decisions held and none to two packets waiting, three packets arrive in a
+  // row while a single take, placed one to five cycles after the first SOP, lets a decision go,
+  // so that an arrival meets a departure on a queue of one, two and three packets.
   task automatic run_queues();
     int longest = 0;
     int waited;
     $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, then arrivals meeting single takes",
              8 * classes);
     passthrough_mode = PT_RANDOM;
-    watchdog_cycles = cycle + 2000 + 400 * 8 * classes;
+    watchdog_cycles = cycle + 2000 + 1000 * 8 * classes;
     for (int p = 0; p < 8; p++) begin
       for (int c = 0; c < classes; c++) begin
         int q = queue_of(p, c);
@@ -1918,17 +1918,17 @@ module ibuf_slice_tb;
           longest = waited;
 
         take_mode = TAKE_OFF;
-        for (int depth = 1; depth <= 2; depth++) begin
+        for (int depth = 0; depth <= 2; depth++) begin
           for (int i = 0; i < 3 + depth; i++)
             void'(send_packet(p, c, 64));
           wait_ingress_idle();
           wait_cycles(6);
-          // A second packet right behind each keyed one, because the take now reaches the
-          // scheduler a cycle later and its decision meets the next arrival
-          for (int offset = 1; offset <= 3; offset++) begin
+          // Key the take to the first of three packets in a row, so that the decision it lets
+          // go meets an arrival both before and after the keyed packet is enqueued
+          for (int offset = 1; offset <= 5; offset++) begin
             take_offset = offset;
-            void'(send_packet(p, c, 64));
-            void'(send_packet(p, c, 64));
+            for (int i = 0; i < 3; i++)
+              void'(send_packet(p, c, 64));
             wait_ingress_idle();
             wait_cycles(6);
           end
@@ -2096,6 +2096,48 @@ module ibuf_slice_tb;
   // Streams one backlogged queue with every offer taken at once, then takes an offer with no
   // next offer behind it, then holds a 1,500-byte packet as the next offer until its first four
   // words are written, with a third decision behind it.
+  // Bank of word k of a packet whose first cell came from the given list
+  function automatic int word_bank(int first_list, int k);
+    return 2 * (k % 2) + (first_list + k / 2) % 2;
+  endfunction
+
+  // Give the first cycle in which the arriving packet's first four words can all be in the cell
+  // buffer, while the reader streams another packet taken in cycle take_cycle. Word i passes the
+  // ingress register and can be written in cycle sop+i+2 at the earliest, and a bank that the
+  // reader uses in a cycle takes no write.
+  function automatic int first_words_in_buffer(packet_record arriving, packet_record streamed,
+                                               int take_cycle);
+    int arrival[$];
+    int last_write = 0;
+    int written = 0;
+    int first_words = arriving.words < 4 ? arriving.words : 4;
+    int x = arriving.sop_cycle + 2;
+    while (written < first_words) begin
+      bit bank_used[4] = '{0, 0, 0, 0};
+      int read_word = x - take_cycle - 1;
+      int keep[$];
+      if (read_word >= 0 && read_word < streamed.words)
+        bank_used[word_bank(streamed.first_list, read_word)] = 1;
+      if (x - arriving.sop_cycle - 2 < first_words)
+        arrival.push_back(x - arriving.sop_cycle - 2);
+
+      // Write the oldest waiting word of each free bank
+      foreach (arrival[j]) begin
+        int bank = word_bank(arriving.first_list, arrival[j]);
+        if (bank_used[bank])
+          keep.push_back(arrival[j]);
+        else begin
+          bank_used[bank] = 1;
+          written++;
+          last_write = x;
+        end
+      end
+      arrival = keep;
+      x++;
+    end
+    return last_write + 1;
+  endfunction
+
   task automatic run_next_offer();
     int late_gaps = 0;
     int takes;
@@ -2105,6 +2147,7 @@ module ibuf_slice_tb;
     int empty_before;
     int first_entry;
     int expected[$];
+    int delayed;
 
     $display("next_offer: one backlogged queue of 64-byte packets, every offer taken at once");
     passthrough_mode = PT_RANDOM;
@@ -2183,6 +2226,54 @@ module ibuf_slice_tb;
         if (read_log[first_entry + i].queue != expected[i])
           fail($sformatf("next_offer: packet %0d read out from queue %0d, %0d expected", i,
                          read_log[first_entry + i].queue, expected[i]));
+
+    // Sweep a 1,500-byte arrival across the end of another packet's read-out. The reader goes
+    // first on a bank, so at some phases a first word waits in the write buffer for a cycle.
+    $display("next_offer: 1,500-byte packets arriving at twelve phases of another packet's read-out");
+    delayed = 0;
+    for (int phase = 0; phase < 12; phase++) begin
+      int streamed_id;
+      int arriving_id;
+      int take_cycle;
+      int shown_index;
+      int ready;
+
+      // Take a lone packet and start the next one near its end
+      take_mode = TAKE_OFF;
+      streamed_id = send_packet(5, 0, 1500);
+      wait_ingress_idle();
+      wait_cycles(12);
+      take_log.delete();
+      take_budget = 1;
+      take_mode = TAKE_ASAP;
+      while (take_log.size() == 0)
+        @(posedge core_clk);
+      take_cycle = take_log[0];
+      wait_until(take_cycle + 38 + phase);
+      shown_index = next_shown_cycle.size();
+      arriving_id = send_packet(6, 0, 1500);
+      wait_ingress_idle();
+      wait_cycles(20);
+      take_budget = -1;
+      drain("next_offer phase");
+
+      // Judge the first cycle of the next offer against the writes
+      ready = first_words_in_buffer(packets[arriving_id], packets[streamed_id], take_cycle);
+      if (ready > packets[arriving_id].sop_cycle + 6)
+        delayed++;
+      if (next_shown_cycle.size() <= shown_index || next_shown_length[shown_index] != 1500) begin
+        fail($sformatf("next_offer: phase %0d: the arriving packet was not shown as the next offer", phase));
+      end else begin
+        $display("next_offer: phase %0d: SOP in cycle %0d, first four words written by cycle %0d, next offer in cycle %0d",
+                 phase, packets[arriving_id].sop_cycle, ready, next_shown_cycle[shown_index]);
+        if (next_shown_cycle[shown_index] < ready)
+          fail($sformatf("next_offer: phase %0d: next offer shown in cycle %0d, before its first four words are in the cell buffer (cycle %0d)",
+                         phase, next_shown_cycle[shown_index], ready));
+      end
+    end
+    if (delayed == 0)
+      fail("bench: no phase made a first word wait for the reader");
+    $display("next_offer: %0d of 12 phases delayed a first word behind the reader", delayed);
     check_counters("next_offer");
   endtask
 

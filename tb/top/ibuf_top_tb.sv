@@ -1655,13 +1655,106 @@ module ibuf_top_tb;
     wait_cycles(phase);
   endtask
 
+  // Bank of word k of a packet whose first cell came from the given free list
+  function automatic int word_bank(int first_list, int k);
+    return 2 * (k % 2) + (first_list + k / 2) % 2;
+  endfunction
+
+  // Give the first cycle in which a slice may show the arriving packet as its next offer: its
+  // first four words in the cell buffer, with the slice's reader streaming the packet before it.
+  // An accepted word leaves the ingress register and then the write buffer, so word i can be
+  // written in cycle accept+i+2 at the earliest. A word is read three cycles before it is on up_,
+  // and a bank that the reader uses takes no write in that cycle.
+  function automatic longint first_words_in_buffer(int arriving, int first_list, int streamed,
+                                                   int streamed_list);
+    int pending_words[$];
+    int written = 0;
+    int first_words = packets[arriving].stated_words < 4 ? packets[arriving].stated_words : 4;
+    longint last_write = 0;
+    longint x = packets[arriving].accept_cycle + 2;
+    while (written < first_words) begin
+      bit bank_used[4] = '{0, 0, 0, 0};
+      longint read_word = x + 3 - packets[streamed].first_cycle;
+      int waiting[$];
+      if (read_word >= 0 && read_word < packets[streamed].stated_words)
+        bank_used[word_bank(streamed_list, int'(read_word))] = 1;
+      if (x - packets[arriving].accept_cycle - 2 < first_words)
+        pending_words.push_back(int'(x - packets[arriving].accept_cycle - 2));
+
+      // Write the oldest waiting word of each free bank
+      foreach (pending_words[j]) begin
+        int bank = word_bank(first_list, pending_words[j]);
+        if (bank_used[bank]) begin
+          waiting.push_back(pending_words[j]);
+        end else begin
+          bank_used[bank] = 1;
+          written++;
+          last_write = x;
+        end
+      end
+      pending_words = waiting;
+      x++;
+    end
+    return last_write + 1;
+  endfunction
+
+  // Start a 1,500-byte packet on the slice, and send another one near the end of its read-out
+  task automatic arrival_during_readout(int slice, int phase, inout int delayed);
+    int streamed;
+    int arriving;
+    int waited;
+    longint ready;
+    streamed = send(slice, 1500, 1, 0, edge_count + 1);
+    waited = 0;
+    while (packets[streamed].first_cycle < 0 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (packets[streamed].first_cycle < 0) begin
+      fail($sformatf("packet %0d never reached an uplink", streamed));
+      return;
+    end
+    arriving = send(slice, 1500, 2, 0, packets[streamed].first_cycle + 30 + phase);
+    waited = 0;
+    while (packets[arriving].first_cycle < 0 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (packets[arriving].first_cycle < 0) begin
+      fail($sformatf("packet %0d never reached an uplink", arriving));
+      return;
+    end
+    wait_slice_idle(slice);
+
+    // Both packets start on list 0, since every packet since the reset has 24 cells
+    ready = first_words_in_buffer(arriving, 0, streamed, 0);
+    if (ready > packets[arriving].accept_cycle + 6)
+      delayed++;
+    note($sformatf("phase %0d: SOP accepted in cycle %0d, first four words written by cycle %0d, first word on uplink %0d in cycle %0d",
+                   phase, packets[arriving].accept_cycle, ready, packets[arriving].uplink,
+                   packets[arriving].first_cycle));
+    if (packets[arriving].first_cycle < ready + TAKE_TO_UPLINK + 2)
+      fail($sformatf("packet %0d started in cycle %0d, before its first four words were written (cycle %0d) and offered",
+                     arriving, packets[arriving].first_cycle, ready));
+  endtask
+
   task automatic run_latency();
     int trial;
     int slice;
+    int delayed;
     credit_pool = LARGE_POOL;
     start_up();
     for (int s = 0; s < slice_count; s++)
       last_first_word[s] = -1;
+
+    // Sweep an arrival across the end of the same slice's read-out, before any other packet
+    note("1,500-byte packets arriving at twelve phases of the same slice's read-out");
+    delayed = 0;
+    for (trial = 0; trial < 12; trial++)
+      arrival_during_readout(2, trial, delayed);
+    note($sformatf("%0d of 12 phases delayed a first word behind the reader", delayed));
+    if (delayed == 0)
+      fail("bench: no phase made a first word wait for the slice's reader");
 
     // Idle uplinks, arrival phase swept against the cycle count
     note("empty queues, both uplinks idle");
