@@ -217,9 +217,10 @@ The new checks were written in the last hour of the session and were not simulat
 design or on any mutant. They pass Verilator's lint. The earliest write cycle follows the
 plan's latency table (two cycles from the SOP to the enqueue, the next offer a cycle later,
 and the first four words out of the write buffer two cycles after that), which sets the
-earliest next offer of a 1,500-byte packet at SOP + 6. If the design writes a word a cycle
-earlier, the new checks lose their kill but do not fail. If the bank timing of the reader
-differs from the one above, they can fail on a correct design, and the failing phase is
-printed. The draws were not repeated after the change, and neither was ``--only
+earliest next offer of a 1,500-byte packet at SOP + 6. The older check in
+``slice:next_offer`` allows SOP + 5, a cycle earlier. If the design does write a word in the
+cycle after it is accepted, or the reader uses its banks at other cycles than above, the new
+checks fail on a correct design in the phases that they print, and the bound must be taken
+from the plan again rather than from the design. The draws were not repeated after the change, and neither was ``--only
 design,bench``. Commit edf489b then changed the read-out's written-flag lookup, so mutant 107
 is no longer drawn in this form.
