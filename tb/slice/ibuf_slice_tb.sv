@@ -2232,15 +2232,16 @@ module ibuf_slice_tb;
     $display("next_offer: 1,500-byte packets arriving at twelve phases of another packet's read-out");
     delayed = 0;
     for (int phase = 0; phase < 12; phase++) begin
-      int streamed_id;
-      int arriving_id;
+      packet_record streamed;
+      packet_record arriving;
       int take_cycle;
       int shown_index;
       int ready;
 
       // Take a lone packet and start the next one near its end
       take_mode = TAKE_OFF;
-      streamed_id = send_packet(5, 0, 1500);
+      // Hold the records, since a packet's entry is deleted once it is read out
+      streamed = packets[send_packet(5, 0, 1500)];
       wait_ingress_idle();
       wait_cycles(12);
       take_log.delete();
@@ -2251,21 +2252,21 @@ module ibuf_slice_tb;
       take_cycle = take_log[0];
       wait_until(take_cycle + 38 + phase);
       shown_index = next_shown_cycle.size();
-      arriving_id = send_packet(6, 0, 1500);
+      arriving = packets[send_packet(6, 0, 1500)];
       wait_ingress_idle();
       wait_cycles(20);
       take_budget = -1;
       drain("next_offer phase");
 
       // Judge the first cycle of the next offer against the writes
-      ready = first_words_in_buffer(packets[arriving_id], packets[streamed_id], take_cycle);
-      if (ready > packets[arriving_id].sop_cycle + 6)
+      ready = first_words_in_buffer(arriving, streamed, take_cycle);
+      if (ready > arriving.sop_cycle + 6)
         delayed++;
       if (next_shown_cycle.size() <= shown_index || next_shown_length[shown_index] != 1500) begin
         fail($sformatf("next_offer: phase %0d: the arriving packet was not shown as the next offer", phase));
       end else begin
         $display("next_offer: phase %0d: SOP in cycle %0d, first four words written by cycle %0d, next offer in cycle %0d",
-                 phase, packets[arriving_id].sop_cycle, ready, next_shown_cycle[shown_index]);
+                 phase, arriving.sop_cycle, ready, next_shown_cycle[shown_index]);
         if (next_shown_cycle[shown_index] < ready)
           fail($sformatf("next_offer: phase %0d: next offer shown in cycle %0d, before its first four words are in the cell buffer (cycle %0d)",
                          phase, next_shown_cycle[shown_index], ready));
