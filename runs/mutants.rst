@@ -210,17 +210,20 @@ the top its first word must not be on an uplink less than six cycles after it. B
 fail when no phase delays a first word, so a change of the read-out's timing cannot make the
 trials pass without judging.
 
-Not run
-~~~~~~~
+Results and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new checks were written in the last hour of the session and were not simulated, on the
-design or on any mutant. They pass Verilator's lint. The earliest write cycle follows the
-plan's latency table (two cycles from the SOP to the enqueue, the next offer a cycle later,
-and the first four words out of the write buffer two cycles after that), which sets the
-earliest next offer of a 1,500-byte packet at SOP + 6. The older check in
-``slice:next_offer`` allows SOP + 5, a cycle earlier. If the design does write a word in the
-cycle after it is accepted, or the reader uses its banks at other cycles than above, the new
-checks fail on a correct design in the phases that they print, and the bound must be taken
-from the plan again rather than from the design. The draws were not repeated after the change, and neither was ``--only
-design,bench``. Commit edf489b then changed the read-out's written-flag lookup, so mutant 107
-is no longer drawn in this form.
+``signoff run signoff/ibuf_slice.toml --only design,bench`` on commit d8142e2 (the RTL of
+edf489b) passed 12 of 12 runs. In every phase of ``slice:next_offer`` the next offer came
+exactly in the cycle that the bank rule gives, and one phase of twelve made a first word wait:
+
+::
+
+   next_offer: phase 0: SOP in cycle 1364, first four words written by cycle 1371, next offer in cycle 1371
+   next_offer: phase 1: SOP in cycle 1599, first four words written by cycle 1605, next offer in cycle 1605
+   next_offer: 1 of 12 phases delayed a first word behind the reader
+
+The mutants were not run against the new checks, and neither draw was repeated. The new
+``top:latency`` trials only passed Verilator's lint, and the top's ``design,bench`` was not
+run. Commit edf489b changed the read-out's written-flag lookup, so mutant 107 is no longer
+drawn in this form.
