@@ -223,7 +223,11 @@ exactly in the cycle that the bank rule gives, and one phase of twelve made a fi
    next_offer: phase 1: SOP in cycle 1599, first four words written by cycle 1605, next offer in cycle 1605
    next_offer: 1 of 12 phases delayed a first word behind the reader
 
-The mutants were not run against the new checks, and neither draw was repeated. The new
-``top:latency`` trials only passed Verilator's lint, and the top's ``design,bench`` was not
-run. Commit edf489b changed the read-out's written-flag lookup, so mutant 107 is no longer
-drawn in this form.
+A clean-clone run of ``make test`` on commit 6f7d226 then ran both draws with the new
+checks. The slice gave 28 of 30 (all) and 19 of 20 (control) with survivors 17, 22 and
+105 unchanged, so the longer ``slice:queues`` run does not reach the departure and arrival
+in one cycle that 17 and 22 need, and both stay open survivors that need a better test. The
+top gave survivors 10, 14, 91, 105 and 108, the mutations argued above, and no longer draws
+107. The top's ``design,bench`` passed 15 of 15 runs on the same RTL, with an empty-queue
+latency of 12 cycles, 2.0 words per cycle from two slices on 64-byte packets and 1.9987 in
+the credits run.
