@@ -294,8 +294,10 @@ testbench run.
        admitted or not, so it is formed from the input register and the writer's state
        without the admission compares. A dropped or invalid SOP word with EOP costs the
        MAC one cycle, and admitted packets are padded as before. After global routing of
-       slice-close-8, ``in_ready`` misses by 22.3 ps (was 95 ps), from the writer's word
-       count, whose register the tree clocks 75 ps after the mean.
+       slice-close-8, ``in_ready`` missed by 22.3 ps (was 95 ps), from the writer's word
+       count, whose register the tree clocked 75 ps after the mean. With that count and
+       the final index clocked early, it had 28.8 ps to spare after global routing of
+       slice-close-9. No routed slice has been timed on it yet.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27

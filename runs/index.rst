@@ -352,6 +352,16 @@ the detailed router's own count of violations at its last pass.
      - 92 after 20 passes
      - 45,519 cells synthesized
      - :doc:`slice_close_8`
+   * - slice-close-9
+     - slice, the writer's count clocked early
+     - detailed routing (stopped with the session)
+     - -55.9 (global route)
+     - -13,518 (global route)
+     - 9.8 (global route)
+     - 0
+     - 98 after 15 passes
+     - 45,519 cells synthesized
+     - :doc:`slice_close_9`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

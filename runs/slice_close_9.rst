@@ -1,0 +1,59 @@
+Slice with the writer's count clocked early (slice-close-9)
+==========================================================
+
+The run built ``ibuf_slice`` from synthesis on commit d348312, the RTL of slice-close-8 with
+the writer's word count and final index (``u_ingress.word_index``, ``word_final``) added to
+the registers that the tree clocks early. It ran ``make NUM_CORES=12 signoff-slice`` in an
+empty build folder from 18:14 UTC. Timing up to global routing comes from the flow's own
+estimates with propagated clocks, and every figure that involves the SRAMs or register
+files rests on their typical-only views.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 45,519 cells against the ceiling of 46,000
+   * - Synthesis to the detailed placement
+     - 12 min (18:14 to 18:26)
+   * - Clock tree, with repair
+     - 19 min; 11 leaf buffers for the early registers, which came 44 to 85 ps earlier;
+       registers' mean arrival 464.1 ps; after the tree's repair setup -88.7 ps
+       (TNS -8,434.3 ps) at the slow corner, hold 12.1 ps (slow) and -4.1 ps (fast); 53,167 cells
+   * - Global routing
+     - 15 min; no overflowing edge; at global routing setup -104.8 ps (TNS -20,987.1 ps),
+       after repair -55.9 ps (TNS -13,518.4 ps), hold 13.1 ps (slow) and 9.8 ps (fast);
+       53,415 cells
+   * - Detailed routing
+     - from 19:18 at twelve threads, peak 26.5 GB; violations after each pass: 19,858, 4,454,
+       3,648, 1,222, 823, 583, 444, 323, 258, 258, 166, 161, 123, 106 and 98 (fifteen passes
+       by 23:41)
+
+A probe of the globally routed database with the flow's parasitics and propagated clocks
+put the port budgets at::
+
+    +28.8 rst_n -> in_ready
+    -17.0 u_readout.offer_length -> offer_length
+    -10.8 u_readout.offer_valid -> offer_valid
+     -7.9 u_readout.ro_data -> ro_data
+
+``in_ready`` now meets its budget (slice-close-8: -22.3 ps from the word count), so review
+finding R26 is met at global routing. The worst internal paths start at the ingress's
+registered cell count (``u_ingress.r1_cells``) and end at the write slots and the queue
+occupancies (-52.0 ps), and at the class table's read address from ``take`` (-49.8 ps).
+
+The first seven passes of detailed routing took 20 to 54 minutes each, and the next eight
+about 6 minutes each (slice-close-8: about 9.5 minutes a pass on average). The router's log shows about two cores' worth of CPU time per
+elapsed minute (44 min 51 s of CPU in the seventh pass's 22 min 57 s), and a sample during
+the third pass found the router on one core. Simulations, mutant draws and a clean-clone
+CI run shared the machine with it. Which of the two, the router's serial steps or the
+other jobs, cost the time was not traced, so the next slice run should have the machine to
+itself.
+
+This record was written while detailed routing was still running. The run was ended with the
+session before its last passes, the antenna repair, the ECO, the final stage and
+sign-off, so none of these has figures here.
