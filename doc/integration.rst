@@ -240,10 +240,11 @@ Open items
 
 The block is not signed off. These items stay open for integration:
 
-- The top's setup at the slow corner misses in the loop from a slice's offer to the arbiter
-  and back through the take (the plan's section on offer and take timing), and its hold at
-  the fast corner misses at the MAC inputs of some slices. No routed top has been signed off
-  since the first full pass.
+- The top's setup at the slow corner missed in the loop from a slice's offer to the arbiter
+  and back through the take. The RTL now ends the offers at the arbiter's view registers
+  (the plan's section on offer and take timing), but no layout has run on it. The top's hold
+  at the fast corner misses at the MAC inputs of some slices. No routed top has been signed
+  off since the first full pass.
 - The top's static drop has not been signed off on the present grid, and the top's VSS share
   may miss its 2%.
 - Sign-off's LVS of the top does not fit in the build machine's memory, and a check of the

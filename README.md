@@ -27,15 +27,18 @@ fit in the machine's memory. Every miss stands in [signoff/pending](signoff/pend
 Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts with `tool:`,
 and `make flow-route-shorts-top` stands in.
 
-Since then the offer and take loop across the spine was shortened from both ends. In the
-slice the take now selects the scheduler's prepared pointer values at the registers, the
-read port's deficit and quantum are registered in the read cycle, and the slice's budgets
-hold the offer to 198 ps and the take's own path to 395 ps. The placed take path went from
-611 to 378 ps (slice-close-2). At the top, repair is kept off the clock trees, the slices and
-the top's registers share one clock trunk, and the registers that the offers reach are
-clocked 80 ps late. The top reached global routing with no overflow in its first pass and
--128 ps of setup after repair, with the loop 43 to 62 ps short
-([runs/top_route_7.rst](runs/top_route_7.rst)).
+The offer and take loop across the spine did not close in any top run (124 ps short over
+its two cycles after the tree of top-route-8, review finding R28), because the arbiter's
+decision started at the slices' offers. The RTL now breaks it. Each slice shows the packet
+behind its offer (`offer_next_valid`, `offer_next_length`) and keeps a third decision
+behind both, so the take only selects at the offer registers and no longer reaches the
+scheduler. The arbiter loads view registers a cycle ahead with the valid bit, the length and
+the deficit and credit compares of the offer that it will see, and decides from registers
+alone. The arbiter's outputs are unchanged for the same offers; the empty-queue latency
+went from 11 to 12 cycles (bound 14) and two slices with 64-byte packets still fill both
+uplinks (2.0 words per cycle). The plan's estimate leaves about 120 ps in the offer cycle.
+No layout has run on this RTL yet, so these timing figures are estimates from earlier runs
+(review findings R28 to R31).
 
 The slice was rebuilt with its ingress lookups side by side and with clock offsets for its
 ports (slice-close-7, [runs/slice_close_7.rst](runs/slice_close_7.rst)): the west egress
@@ -75,8 +78,8 @@ their typical-only views, so they are estimates.
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 45,519 synthesized (present RTL); 53,673 routed with fill left out in the first pass | slice-close-8, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 27,131 synthesized (present RTL); 42,226 routed with fill left out in the first pass | top-route-8, top-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 45,805 synthesized (present RTL, with the next offer); 45,519 before it; 53,673 routed with fill left out in the first pass | synthesis of the present RTL, slice-close-9, slice-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 28,015 synthesized (present RTL, with the arbiter's view registers); 42,226 routed with fill left out in the first pass | synthesis of the present RTL, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
@@ -100,20 +103,25 @@ Open items:
   the channels (top-route-8).
 - `in_ready` missed its 500 ps budget by 95 ps in slice-close-7e, because it depended in the
   same cycle on the admission of a SOP word that carries EOP (R26). The ingress now lowers
-  `in_ready` after every SOP word with EOP, admitted or not, which takes the admission
-  compares off its path. After global routing of slice-close-8 (commit 3a353c9) it misses
-  by 22.3 ps, from the writer's word count, whose register is clocked 75 ps after the
-  registers' mean and is not yet among those that the tree clocks early; the offer outputs
-  miss by 16.7 ps and the queue state by 58.8 ps ([runs/slice_close_8.rst](runs/slice_close_8.rst)).
+  `in_ready` after every SOP word with EOP, admitted or not, and the tree clocks the
+  writer's word count early. After global routing of slice-close-9 (commit d348312)
+  `in_ready` has 28.8 ps to spare; the offer outputs miss by 17.0 ps, `ro_data` by 7.9 ps and
+  the ingress's cell count into the write slots and queue occupancies by 52.0 ps
+  ([runs/slice_close_9.rst](runs/slice_close_9.rst)). No routed slice has been signed off
+  since slice-close-1.
 - Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
   after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
   been routed since.
 - Slice: detailed routing of slice-close-7e was at 11 violations after 28 passes, in
   the two pass-through strips beside the egress pins, and the chain that was to finish it
-  was lost with its machine. Slice-close-8 (R26) reached no overflow at global routing and
-  92 violations after 20 passes of detailed routing (1,069 after pass 17), and was ended
-  with its session before the ECO and sign-off, so the new grid's drop is still unread. The slice-close-1 misses (setup -72 ps, hold -12.5 ps, drop 0.80% and
-  0.78% against 0.4% on the old grid, DRC not run) stand until a rebuilt slice is signed off.
+  was lost with its machine. Slice-close-8 (R26) reached 92 violations after 20 passes and
+  slice-close-9 98 after 15 (its first seven passes took 20 to 54 minutes each, with other
+  jobs on the machine), and both were ended with their sessions
+  before the ECO and sign-off, so the new grid's drop is still unread. A full slice run
+  needs the machine to itself from the first hour of a session. Neither ran on the present
+  RTL, whose next offer no layout has timed yet. The slice-close-1 misses (setup -72 ps,
+  hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
+  until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
   (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
   may still miss its 2%.
@@ -132,12 +140,14 @@ Open items:
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
 - The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
-  the block has 8 x 45,519 + 27,131 = 391,283 synthesized cells against about 202,000. The
-  slice is 481 cells (1.0%) under its ceiling of 46,000.
-- Mutant survivors on the present RTL: slice 15, 102 and 109 and top 10, 15, 91, 105 and
-  108 are equivalent, and top 14 changes only an AXI response latency that the interface
-  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The slice's
-  survivor of the class pointers' reset is killed by the reset run's new check.
+  the block has 8 x 45,805 + 28,015 = 394,455 synthesized cells against about 202,000. The
+  slice is 195 cells (0.4%) under its ceiling of 46,000.
+- Mutant survivors on the present RTL: slice 17 and 22 (the queue state's head cell and
+  next-packet flag when a departure and an arrival meet on a queue of one or two packets)
+  are not killed by any test yet, although the longer `slice:queues` run was written for
+  them. Slice 105 and top 10, 91, 105 and 108 are the mutations argued equivalent before,
+  and top 14 changes only an AXI response latency that the interface leaves free. Their
+  reasons are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Tools
 
@@ -155,7 +165,7 @@ runs the lock comparison, the design rules and testbenches of both levels under
 `signoff`, the same testbenches with the RTL's assertions on (and once on a scheduler with
 a wrong registered head and once on an uplink multiplexer that announces too few words,
 each of which must fail), the mutant draws and line and branch coverage of
-both levels (the slice at 100% and 98.8%, the top at 100% and 98.8%, against 90%), the model
+both levels (the slice at 99.4% and 98.6%, the top at 100% and 98.8%, against 90%), the model
 comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
 the floorplan check and `signoff run --early` at both levels. CI places no slice, so the
