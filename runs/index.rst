@@ -354,12 +354,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_8`
    * - slice-close-9
      - slice, the writer's count clocked early
-     - detailed routing (stopped with the session)
-     - -55.9 (global route)
-     - -13,518 (global route)
-     - 9.8 (global route)
+     - ECO (stopped with the session)
+     - -45.9 (routed, extracted)
+     - -8,319 (routed, extracted)
+     - -19.4 (routed, extracted)
      - 0
-     - 98 after 15 passes
+     - 3 after 30 passes
      - 45,519 cells synthesized
      - :doc:`slice_close_9`
    * - top-route-8

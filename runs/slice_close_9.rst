@@ -29,9 +29,14 @@ Stages
        after repair -55.9 ps (TNS -13,518.4 ps), hold 13.1 ps (slow) and 9.8 ps (fast);
        53,415 cells
    * - Detailed routing
-     - from 19:18 at twelve threads, peak 26.5 GB; violations after each pass: 19,858, 4,454,
-       3,648, 1,222, 823, 583, 444, 323, 258, 258, 166, 161, 123, 106 and 98 (fifteen passes
-       by 23:41)
+     - 5 h 25 min (19:18 to 00:43) at twelve threads, peak 26.5 GB; violations after each
+       of the 30 passes: 19,858, 4,454, 3,648, 1,222, 823, 583, 444, 323, 258, 258, 166,
+       161, 123, 106, 98, 79, 79, 79, 46, 36, 31, 26, 13, 13, 12, 12, 12, 3, 3 and 3; no
+       antenna violation, so no repair round
+   * - Extraction of the routed slice
+     - setup -45.9 ps (TNS -8,319.3 ps, 517 endpoints) at the slow corner, hold -35.2 ps
+       (slow, 69 endpoints) and -19.4 ps (fast, 62 endpoints), 4 pins over the slew limit
+       (worst -35.1 ps)
 
 A probe of the globally routed database with the flow's parasitics and propagated clocks
 put the port budgets at::
@@ -54,6 +59,13 @@ CI run shared the machine with it. Which of the two, the router's serial steps o
 other jobs, cost the time was not traced, so the next slice run should have the machine to
 itself.
 
-This record was written while detailed routing was still running. The run was ended with the
-session before its last passes, the antenna repair, the ECO, the final stage and
-sign-off, so none of these has figures here.
+Detailed routing left three violations, all at the slice's edges beside the pass-through
+strips (the router's report)::
+
+   Metal Spacing  M4  (6.13, 21.58)   _05743_ and delaynet_46_core_clk
+   Metal Spacing  M3  (7.18, 11.32)   net18324 and VDD
+   Short          M2  (219.36, 11.21) pt_out_data[138] and clknet_0_u_passthrough.east_clock
+
+The ECO stage was still repairing when this record was written, and the final stage and
+sign-off had not run, so they have no figures here. The RTL has changed since (the next
+offer of review finding R28), so this slice is not the one to sign off.

@@ -115,8 +115,8 @@ Open items:
 - Slice: detailed routing of slice-close-7e was at 11 violations after 28 passes, in
   the two pass-through strips beside the egress pins, and the chain that was to finish it
   was lost with its machine. Slice-close-8 (R26) reached 92 violations after 20 passes and
-  slice-close-9 98 after 15 (its first seven passes took 20 to 54 minutes each, with other
-  jobs on the machine), and both were ended with their sessions
+  slice-close-9 3 after 30 (5 h 25 min; setup -45.9 ps and hold -19.4 ps at the fast
+  corner once extracted, before its ECO), and both were ended with their sessions
   before the ECO and sign-off, so the new grid's drop is still unread. A full slice run
   needs the machine to itself from the first hour of a session. Neither ran on the present
   RTL, whose next offer no layout has timed yet. The slice-close-1 misses (setup -72 ps,
