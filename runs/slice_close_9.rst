@@ -66,6 +66,14 @@ strips (the router's report)::
    Metal Spacing  M3  (7.18, 11.32)   net18324 and VDD
    Short          M2  (219.36, 11.21) pt_out_data[138] and clknet_0_u_passthrough.east_clock
 
-The ECO stage was still repairing when this record was written, and the final stage and
-sign-off had not run, so they have no figures here. The RTL has changed since (the next
+The ECO stage read the extracted parasitics and repaired from 00:47. Setup repair took the
+slow corner's TNS from -8,319.3 to -1,670.7 ps (517 to 84 endpoints) with 17 buffers and
+423 resized cells, but its worst slack read -55.3 ps against -45.9 before, because the nets
+that it changed are timed on their global routes. Hold repair ended at +5.4 ps with 7 hold
+buffers. Its detailed route stopped after 20 minutes on a pin without an access point::
+
+   [ERROR DRT-1231] Pin u_passthrough.out_data\[137\]$_DFF_P_/SI does not have access point
+
+The stage destroyed that net's wires and started the route again, which was still running
+when the session ended, so the final stage and sign-off have no figures here. The RTL has changed since (the next
 offer of review finding R28), so this slice is not the one to sign off.
