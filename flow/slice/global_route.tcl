@@ -54,9 +54,12 @@ if {[catch {repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN) -setup_ma
 }
 puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt
+
+# Route again in full, since an incremental route has no overflow iterations
+# After slice-close-10's hold repair the incremental route left four edges over by one track.
+global_route -congestion_iterations $::env(SLICE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(REPORTS_DIR)/11_congestion_timing.rpt -verbose
 
 # Check antennas on the guides
 # The kit has no antenna rules and no diode cell, and repair_antennas drops the routes when it finds none.
