@@ -231,3 +231,69 @@ top gave survivors 10, 14, 91, 105 and 108, the mutations argued above, and no l
 107. The top's ``design,bench`` passed 15 of 15 runs on the same RTL, with an empty-queue
 latency of 12 cycles, 2.0 words per cycle from two slices on 64-byte packets and 1.9987 in
 the credits run.
+
+Departures swept over arrivals
+------------------------------
+
+Survivors 17 and 22 are now killed by ``slice:queues``, which sweeps one take across two
+arrivals at each queue in place of the five keyed takes above. With takes withheld, three
+packets of the queue fill the offer, the next offer and the decision register, and none, one
+or two packets of the queue wait behind them. Two packets of the queue then arrive back to
+back, and a single take is placed in each cycle from five cycles before the first SOP to
+2\ *W* + 9 cycles after it (*W* words a packet). The queue is then drained and judged by the
+read-out checks, the drain and the admission rule. The bench fails if the takes do not reach
+from 3 cycles before the first SOP to 2\ *W* + 5 after it, so a change of the ingress latency
+cannot move the sweep off the arrivals without failing.
+
+The take empties the decision register, so the scheduler reads the queue in the next cycle
+and takes its head one cycle later. A packet is enqueued two cycles after its SOP word is
+accepted. A take in the first SOP's own cycle therefore meets the first arrival's enqueue,
+and a take *W* cycles after it meets the second's. Every queue is swept with 64-byte packets
+and none, one or two waiting. Classes ``p mod CLASSES`` and ``(p + 1) mod CLASSES`` of each
+port *p* are swept again with 65, 128 and 320-byte packets and one or two waiting. That is
+4,352 placed takes.
+
+Each mutation was applied by hand to a copy of the RTL, changed only in the named queue
+(internal queue 5 is port 1, class 1, which the bench calls queue 9, and internal queue 22
+is port 5, class 2, the bench's queue 42). The bench was built with the Verilator options of
+the bench check (Verilator 5.046) and run without the RTL's assertions, as the draw runs it.
+Both mutants fail exactly where the timing above puts the coincidence:
+
+::
+
+   mutant 17: FAIL cycle 39339: read-out of packet 4133, which is not waiting in queue 9
+              queues: queue 9 with 1 waiting failed, take 0 cycles after the first SOP of two 64-byte packets
+   mutant 22: FAIL cycle 195238: queues: queue 42 with 1 waiting, take 2 cycles after the first SOP: packet 19884 of queue 42 was never offered
+
+Mutant 17 reads out the departed packet's cells again under the new head's length, and
+failed at all four lengths, each time with one packet waiting and the take in the SOP's
+cycle. No trial with none waiting failed. Mutant 22 loses the second arrival as the next
+packet of a queue of two, which is then never offered, and the queue stays stuck until the
+watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``slice:queues``
+     - Before
+     - After
+   * - Cycles
+     - 16,708
+     - 282,070
+   * - Run time on clean RTL
+     - 3.5 s
+     - 3.9 s
+   * - Mutant 17
+     - passes
+     - BENCH FAIL, 27 errors, 3.8 s
+   * - Mutant 22
+     - passes
+     - BENCH FAIL at the watchdog, 5.4 s
+
+The queue's packets are now judged by the admission rule after every trial instead of once
+at the end of the run, which keeps the run short. On the unmutated RTL all nine slice runs
+passed with the same build, taking 9.7 s together, and ``slice:queues`` also passed from a
+start of all ones. The bench's keyed take, which no run used any more, was removed after the
+mutant runs, so the final bench was run on the unmutated RTL only. The mutant draw itself,
+``signoff run --only design,bench``, coverage and the gate-level runs were not run, so the
+draw's new survivor count and the time of the longer run on the netlists are still unknown.

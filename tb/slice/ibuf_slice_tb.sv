@@ -14,6 +14,7 @@ module ibuf_slice_tb;
   // A cell counts as free for an SOP within this many cycles of its last word's read-out
   localparam int FREE_WINDOW = 3;
   localparam int MAX_PRINTED = 40;
+  localparam int DEPARTURE_LEAD = 6;
 
   // Register map
   localparam logic [11:0] CLASS_QUANTUM = 12'h000;
@@ -166,7 +167,6 @@ module ibuf_slice_tb;
   real take_tokens = 0.0;
   int take_allowed = 0;
   int take_budget = -1;
-  int take_offset = 0;
   int take_at = -1;
   passthrough_mode_t passthrough_mode = PT_RANDOM;
   int generator_epoch = 0;
@@ -240,6 +240,9 @@ module ibuf_slice_tb;
   int next_shown_cycle[$];
   int next_shown_length[$];
   int take_next_empty = 0;
+  int departures = 0;
+  int departure_earliest = 0;
+  int departure_latest = 0;
 
   // Measurement
   int write_words = 0;
@@ -542,10 +545,6 @@ module ibuf_slice_tb;
         window_write++;
       if (in_sop)
         last_sop_cycle = t;
-      if (in_sop && take_offset > 0) begin
-        take_at = t + take_offset;
-        take_offset = 0;
-      end
       if (in_sop) begin
         if (ingress_state == PACKET)
           fail("bench: SOP inside a packet");
@@ -1036,7 +1035,7 @@ module ibuf_slice_tb;
         take_tokens -= words;
     end
 
-    // One take placed a given number of cycles after an SOP
+    // One take placed in a given cycle
     if (take_at >= 0 && cycle + 1 == take_at) begin
       if (!offer_valid || take || cycle + 1 < take_allowed)
         fail("bench: no offer to take in the placed cycle");
@@ -1876,19 +1875,98 @@ module ibuf_slice_tb;
     waited = cycle - start;
   endtask
 
+  // Place one take against two arrivals at a queue. Three decisions of the queue are held,
+  // so the take lets exactly one more go, which takes the head of the depth packets waiting.
+  task automatic departure_trial(input int p, input int c, input int depth, input int length,
+                                 input int delay, output int offset);
+    int q = queue_of(p, c);
+    int takes;
+    int take_cycle = 0;
+    int start;
+    int limit = 40 + (5 + depth) * 2 * words_of(length);
+    int errors_before = errors;
+    packet_record first;
+
+    // Hold three decisions with depth packets behind them
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < 3; i++)
+      void'(send_packet(p, c, 64));
+    for (int i = 0; i < depth; i++)
+      void'(send_packet(p, c, length));
+    wait_ingress_idle();
+    wait_cycles(8);
+    if (!offer_valid || !offer_next_valid)
+      fail($sformatf("queues: queue %0d shows no offer and next offer with three packets decided", q));
+
+    // Start two arrivals after a fixed lead, and place the take
+    for (int i = 0; i < DEPARTURE_LEAD; i++)
+      send_idle();
+    first = packets[send_packet(p, c, length)];
+    void'(send_packet(p, c, length));
+    takes = take_log.size();
+    take_cycle = cycle + delay;
+    take_at = take_cycle;
+    wait_ingress_idle();
+    wait_until(take_cycle + 1);
+    if (take_log.size() <= takes) begin
+      fail($sformatf("bench: the take placed for queue %0d did not happen", q));
+      offset = 0;
+    end else begin
+      offset = take_log[takes] - first.sop_cycle;
+    end
+
+    // Take the rest until the queue is empty
+    take_mode = TAKE_ASAP;
+    start = cycle;
+    while ((pending[q].size() > 0 || jobs.size() > 0 || offer_valid) && cycle < start + limit)
+      @(posedge core_clk);
+    take_mode = TAKE_OFF;
+    if (cycle >= start + limit)
+      drain($sformatf("queues: queue %0d with %0d waiting, take %0d cycles after the first SOP",
+                      q, depth, offset));
+    else
+      check_admissions("queues");
+    if (errors > errors_before)
+      $display("queues: queue %0d with %0d waiting failed, take %0d cycles after the first SOP of two %0d-byte packets",
+               q, depth, offset, length);
+  endtask
+
+  // Sweep the take from before the first arrival's SOP to past the second one's EOP
+  task automatic sweep_departures(input int p, input int c, input int length, input int depth);
+    int words = words_of(length);
+    int earliest = 1 << 30;
+    int latest = -(1 << 30);
+    int offset;
+    for (int delay = 2; delay <= DEPARTURE_LEAD + 2 * words + 10; delay++) begin
+      departure_trial(p, c, depth, length, delay, offset);
+      if (offset < earliest)
+        earliest = offset;
+      if (offset > latest)
+        latest = offset;
+    end
+    // The ingress latency sets where the sweep lands, so check that it spans both packets
+    if (earliest > -3 || latest < 2 * words + 5)
+      fail($sformatf("bench: the takes of queue %0d came %0d to %0d cycles after the first SOP of two %0d-byte packets",
+                     queue_of(p, c), earliest, latest, length));
+    departures += DEPARTURE_LEAD + 2 * words + 9;
+    departure_earliest = earliest < departure_earliest ? earliest : departure_earliest;
+    departure_latest = latest > departure_latest ? latest : departure_latest;
+  endtask
+
   // Every queue in turn, with the other class of its pair. Packets of the two alternate with
   // takes withheld, so the pair fills the lists unevenly, then the queue streams while its
   // packets keep arriving: refills then delay link fetches and links land in waiting heads.
-  // Last, with three decisions held and none to two packets waiting, three packets arrive in a
-  // row while a single take, placed one to five cycles after the first SOP, lets a decision go,
-  // so that an arrival meets a departure on a queue of one, two and three packets.
+  // Last, with three decisions held and none to two packets waiting, one take is swept over two
+  // arrivals, so that a departure meets an enqueue on a queue of one, two and three packets.
+  // Longer packets are swept on two classes of each port.
   task automatic run_queues();
     int longest = 0;
     int waited;
-    $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, then arrivals meeting single takes",
+    int long_lengths[3] = '{65, 128, 320};
+    $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, then departures swept over arrivals",
              8 * classes);
     passthrough_mode = PT_RANDOM;
-    watchdog_cycles = cycle + 2000 + 1000 * 8 * classes;
+    watchdog_cycles = cycle + 2000 + 12000 * 8 * classes;
     for (int p = 0; p < 8; p++) begin
       for (int c = 0; c < classes; c++) begin
         int q = queue_of(p, c);
@@ -1917,25 +1995,18 @@ module ibuf_slice_tb;
         if (waited > longest)
           longest = waited;
 
-        take_mode = TAKE_OFF;
-        for (int depth = 0; depth <= 2; depth++) begin
-          for (int i = 0; i < 3 + depth; i++)
-            void'(send_packet(p, c, 64));
-          wait_ingress_idle();
-          wait_cycles(6);
-          // Key the take to the first of three packets in a row, so that the decision it lets
-          // go meets an arrival both before and after the keyed packet is enqueued
-          for (int offset = 1; offset <= 5; offset++) begin
-            take_offset = offset;
-            for (int i = 0; i < 3; i++)
-              void'(send_packet(p, c, 64));
-            wait_ingress_idle();
-            wait_cycles(6);
-          end
-          take_mode = TAKE_ASAP;
-          wait_queues_empty(q, pair, waited);
-          take_mode = TAKE_OFF;
-        end
+        // Sweep departures over arrivals
+        departures = 0;
+        departure_earliest = 1 << 30;
+        departure_latest = -(1 << 30);
+        for (int depth = 0; depth <= 2; depth++)
+          sweep_departures(p, c, 64, depth);
+        if (c == p % classes || c == (p + 1) % classes)
+          foreach (long_lengths[i])
+            for (int depth = 1; depth <= 2; depth++)
+              sweep_departures(p, c, long_lengths[i], depth);
+        $display("queues: queue %0d: %0d takes placed %0d to %0d cycles after the first of two arrivals, up to cycle %0d",
+                 q, departures, departure_earliest, departure_latest, cycle);
       end
     end
     $display("queues: every pair emptied at most %0d cycles after its stream", longest);

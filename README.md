@@ -142,12 +142,13 @@ Open items:
 - The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
   the block has 8 x 45,805 + 28,015 = 394,455 synthesized cells against about 202,000. The
   slice is 195 cells (0.4%) under its ceiling of 46,000.
-- Mutant survivors on the present RTL: slice 17 and 22 (the queue state's head cell and
-  next-packet flag when a departure and an arrival meet on a queue of one or two packets)
-  are not killed by any test yet, although the longer `slice:queues` run was written for
-  them. Slice 105 and top 10, 91, 105 and 108 are the mutations argued equivalent before,
-  and top 14 changes only an AXI response latency that the interface leaves free. Their
-  reasons are in [runs/mutants.rst](runs/mutants.rst).
+- Mutant survivors: slice 17 and 22 (the queue state's head cell and next-packet flag
+  when a departure and an arrival meet on a queue of one or two packets) fail the new
+  sweep of `slice:queues` when applied by hand, but no mutant draw has run since, so the
+  draw's survivor count is unknown. Slice 105 and top 10, 91, 105 and 108 are the mutations
+  argued equivalent before, and top 14 changes only an AXI response latency that the
+  interface leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The
+  gate-level time of the longer `slice:queues` run (282,070 cycles) has not been measured.
 
 ## Tools
 
