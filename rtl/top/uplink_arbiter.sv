@@ -202,6 +202,10 @@ module uplink_arbiter (
     logic        show_next;
     logic        coming_valid;
     logic [13:0] coming_length;
+    logic        covers_offer;
+    logic        covers_next;
+    logic [1:0]  enough_offer;
+    logic [1:0]  enough_next;
     logic [8:0]  busy_count;
     logic        free;
     logic        uplink;
@@ -223,11 +227,20 @@ module uplink_arbiter (
         view_valid[s] <= coming_valid;
     end
 
+    // Compare against both offers and select last
+    // The take leaves its register in the arbiter, and through the length select it reached the
+    // compares by way of the slice's pins. Selecting after the compares leaves it one mux.
+    assign covers_offer = deficit_next >= {2'd0, offer_length[s]};
+    assign covers_next = deficit_next >= {2'd0, offer_next_length[s]};
+    for (genvar u = 0; u < 2; u++) begin : gen_enough
+      assign enough_offer[u] = {credits_next[u], 5'd0} >= {3'd0, offer_length[s]};
+      assign enough_next[u] = {credits_next[u], 5'd0} >= {3'd0, offer_next_length[s]};
+    end
+
     always_ff @(posedge clock) begin
       view_length[s] <= coming_length;
-      view_covers[s] <= !forfeit & (deficit_next >= {2'd0, coming_length});
-      view_enough[s][0] <= {credits_next[0], 5'd0} >= {3'd0, coming_length};
-      view_enough[s][1] <= {credits_next[1], 5'd0} >= {3'd0, coming_length};
+      view_covers[s] <= !forfeit & (show_next ? covers_next : covers_offer);
+      view_enough[s] <= show_next ? enough_next : enough_offer;
     end
 
     // Count the taken packet's words from the view
