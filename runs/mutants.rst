@@ -297,3 +297,11 @@ start of all ones. The bench's keyed take, which no run used any more, was remov
 mutant runs, so the final bench was run on the unmutated RTL only. The mutant draw itself,
 ``signoff run --only design,bench``, coverage and the gate-level runs were not run, so the
 draw's new survivor count and the time of the longer run on the netlists are still unknown.
+
+The sweep replaced the five keyed takes of the earlier ``slice:queues``, and the next draw
+(commit a9b093f, ``signoff run --only mutants``) caught 17 and 22 but let a new survivor
+through, 25 (``'land && !head_valid'`` inverted in ``rtl/slice/queue_state.sv``, line 107,
+in the logic of queue 4's ``head_valid``), which the keyed takes had caught. The keyed takes
+now run again after each queue's sweep. The draw on that bench caught 30 of 30 (all) and 19
+of 20 (control), with only the argued survivor 105 left, and the slice's ``design,bench``
+passed 12 of 12 runs.

@@ -167,6 +167,7 @@ module ibuf_slice_tb;
   real take_tokens = 0.0;
   int take_allowed = 0;
   int take_budget = -1;
+  int take_offset = 0;
   int take_at = -1;
   passthrough_mode_t passthrough_mode = PT_RANDOM;
   int generator_epoch = 0;
@@ -545,6 +546,10 @@ module ibuf_slice_tb;
         window_write++;
       if (in_sop)
         last_sop_cycle = t;
+      if (in_sop && take_offset > 0) begin
+        take_at = t + take_offset;
+        take_offset = 0;
+      end
       if (in_sop) begin
         if (ingress_state == PACKET)
           fail("bench: SOP inside a packet");
@@ -1958,12 +1963,13 @@ module ibuf_slice_tb;
   // packets keep arriving: refills then delay link fetches and links land in waiting heads.
   // Last, with three decisions held and none to two packets waiting, one take is swept over two
   // arrivals, so that a departure meets an enqueue on a queue of one, two and three packets.
-  // Longer packets are swept on two classes of each port.
+  // Longer packets are swept on two classes of each port. Single takes keyed one to five cycles
+  // after the first of three packets in a row follow.
   task automatic run_queues();
     int longest = 0;
     int waited;
     int long_lengths[3] = '{65, 128, 320};
-    $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, then departures swept over arrivals",
+    $display("queues: each of the %0d queues: its registers both ways, eight packets with its pair, 24 streamed, departures swept over arrivals, then keyed takes",
              8 * classes);
     passthrough_mode = PT_RANDOM;
     watchdog_cycles = cycle + 2000 + 12000 * 8 * classes;
@@ -2007,6 +2013,25 @@ module ibuf_slice_tb;
               sweep_departures(p, c, long_lengths[i], depth);
         $display("queues: queue %0d: %0d takes placed %0d to %0d cycles after the first of two arrivals, up to cycle %0d",
                  q, departures, departure_earliest, departure_latest, cycle);
+
+        // Key single takes to the first of three packets in a row, one to five cycles after its SOP
+        take_mode = TAKE_OFF;
+        for (int depth = 0; depth <= 2; depth++) begin
+          for (int i = 0; i < 3 + depth; i++)
+            void'(send_packet(p, c, 64));
+          wait_ingress_idle();
+          wait_cycles(6);
+          for (int offset = 1; offset <= 5; offset++) begin
+            take_offset = offset;
+            for (int i = 0; i < 3; i++)
+              void'(send_packet(p, c, 64));
+            wait_ingress_idle();
+            wait_cycles(6);
+          end
+          take_mode = TAKE_ASAP;
+          wait_queues_empty(q, pair, waited);
+          take_mode = TAKE_OFF;
+        end
       end
     end
     $display("queues: every pair emptied at most %0d cycles after its stream", longest);
