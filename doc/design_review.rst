@@ -328,7 +328,10 @@ testbench run.
        tree the loop was 124 ps short over its two cycles. Registering the offers brings
        back R19, and neither a band for the arbiter (top-route-9a) nor a bound on repair
        wires (top-route-9b, 3 ps) shortened it.
-     - Fixed in the RTL, not yet timed by a layout run. The slice shows the packet behind its offer
+     - Fixed in the RTL and met at the tree, nearly met at global routing (top-route-10b,
+       with slice-close-10's tree views: after the tree's repair the offer had 1.2 ps and
+       the take 36.4 ps of slack; at global routing after repair the worst offer path was
+       -4.9 ps and no take path missed). The slice shows the packet behind its offer
        (``offer_next_valid``, ``offer_next_length``) and keeps a third decision behind both,
        so the scheduler's room check is a register and the take only selects at the offer
        registers and the reader. The arbiter loads view registers a cycle ahead with the
@@ -371,8 +374,10 @@ testbench run.
        high, and ``take`` selects last. The plan states
        the 340 ps budget, and the tree table clocks the offer and next-offer pin registers
        early and only the reader's start registers late.
-     - slice sign-off's slack checks on ``take`` and ``offer_*`` after the next slice run,
-       not yet run
+     - slice sign-off's slack checks on ``take`` and ``offer_*``, not yet run. At
+       slice-close-10's global routing after repair the take into ``offer_next_length``
+       missed by 15.7 ps and the ``offer_length`` and ``offer_next_valid`` outputs by 13.3 and
+       13.1 ps, so the finding stands open.
    * - R31
      - low
      - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next
@@ -383,5 +388,21 @@ testbench run.
      - The next offer's and the decision register's data load whenever they could take a
        decision, so ``send`` reaches only the full flags and ``offer_next_valid``. The plan
        gives this path an estimated miss of about 60 ps.
-     - slice sign-off's slack check on ``offer_next_valid`` after the next slice run, not yet
-       run
+     - slice sign-off's slack check on ``offer_next_valid``, not yet run. At slice-close-10's
+       global routing after repair the worst path into the ``offer_next_valid`` register had
+       88.4 ps of slack, so the estimated miss did not appear there.
+   * - R32
+     - medium
+     - The arbiter's view compares took the length that the take selects, so the take left
+       its register, crossed the spine to the select beside the slice's pins and came back
+       into the 16-bit deficit compare. In top-route-10a's placement this path from
+       ``take[4]`` to slice 4's ``view_covers`` missed by 150.5 ps, the worst in the top.
+     - The deficit and credit compares run against ``offer_length`` and
+       ``offer_next_length`` side by side, and the select picks a result. A Yosys
+       equivalence run (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) proved
+       every one of 6,115 equivalence points against the previous arbiter and leaves 16
+       unproven with the select swapped. The synthesized netlist keeps the compares apart
+       (8 cell levels from ``take[4]`` to the view register). Placement repair in
+       top-route-10b ended at +2.2 ps.
+     - ``top:workload``, ``top:latency`` and ``top:credits`` (top bench 15 of 15), and top
+       sign-off's slack checks on ``offer_*``

@@ -362,6 +362,16 @@ the detailed router's own count of violations at its last pass.
      - 3 after 30 passes
      - 45,519 cells synthesized
      - :doc:`slice_close_9`
+   * - slice-close-10
+     - slice, next offer and third decision (R28)
+     - detailed routing (running when recorded)
+     - -27.0
+     - -1,313
+     - -4.6
+     - 0
+     - 5,986 after 2 passes
+     - 45,805 cells synthesized
+     - :doc:`slice_close_10`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair
@@ -392,6 +402,26 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 5,720 buffers from repair after placement
      - :doc:`top_route_9`
+   * - top-route-10a
+     - top, next offer and view registers (R28), slice-close-10's tree views
+     - global routing (stopped)
+     - -154.0 (placed)
+     -
+     -
+     -
+     - not routed
+     - the take through the length select (R32)
+     - :doc:`top_route_10`
+   * - top-route-10b
+     - top, compares before the take's select (R32)
+     - global routing with repair
+     - -106.5
+     - -5,477
+     - -47.6
+     - 0
+     - not routed
+     - 29,509 cells synthesized; offer +1.2 ps and take +36.4 ps after the tree
+     - :doc:`top_route_10`
 
 Slice utilization counts cells and macros over the core. The slice runs from
 slice-place-2 on use four classes. A global route of top-place-6 and top-place-8, used

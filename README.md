@@ -36,9 +36,12 @@ scheduler. The arbiter loads view registers a cycle ahead with the valid bit, th
 the deficit and credit compares of the offer that it will see, and decides from registers
 alone. The arbiter's outputs are unchanged for the same offers; the empty-queue latency
 went from 11 to 12 cycles (bound 14) and two slices with 64-byte packets still fill both
-uplinks (2.0 words per cycle). The plan's estimate leaves about 120 ps in the offer cycle.
-No layout has run on this RTL yet, so these timing figures are estimates from earlier runs
-(review findings R28 to R31).
+uplinks (2.0 words per cycle). The view's compares now run against both offers and the take
+selects after them (R32), since through the length select the take had crossed the spine
+twice. With that, the top's run top-route-10b (commit e30dc19, slice views from
+slice-close-10's clock tree) met the offer (1.2 ps) and the take (36.4 ps) after the tree,
+and at global routing, with no overflowing edge, the worst offer path was -4.9 ps
+([runs/top_route_10.rst](runs/top_route_10.rst)).
 
 The slice was rebuilt with its ingress lookups side by side and with clock offsets for its
 ports (slice-close-7, [runs/slice_close_7.rst](runs/slice_close_7.rst)): the west egress
@@ -51,13 +54,15 @@ read-out by 69 ps). Its detailed routing came down to 11 violations after 28 pas
 sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die 38,395 um2
 against the specification's 38,600).
 
-The top was taken to global routing again with the tree views of slice-close-7d (top-route-8,
-[runs/top_route_8.rst](runs/top_route_8.rst)). About 1 ns of clock insertion lies behind
-every path between the spine or a die port and a slice register, and the derates on the
-part that the two ends do not share cost tens of picoseconds on each (R27): the loop was
-124 ps short after the tree, and the egress inputs missed hold by 100 ps, whose hold repair
-then overflowed the channels. The MAC inputs' hold at the top (R24) and the egress inputs'
-hold (R25) are open. `make signoff` has not run end to end
+The top was last taken to global routing in top-route-10b, with no overflowing edge before
+or after repair, at -106.5 ps of setup and -47.6 ps of hold (fast). About 1 ns of clock
+insertion lies behind every path between a die port or another slice and a slice register,
+and the derates on the part that the two ends do not share cost tens of picoseconds on each
+(R27). Those paths hold most of the large misses left: the die's pass-through and MAC
+inputs (R24, R25), the egress bus between slices and the reset into `up_link_ready`. Beside
+them, the core reset into the AXI slave's read gate (-93.6 ps) and the token buckets'
+configuration (-69.2 ps) miss. The top has not been
+detailed-routed on this RTL. `make signoff` has not run end to end
 ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -73,13 +78,13 @@ their typical-only views, so they are estimates.
 |---|---|---|---|
 | Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -72 ps on 13 endpoints (the scheduler's registered head) and -8 ps at 3 `ro_data` outputs; `in_ready` met | slice-close-1, sign-off's slack check |
 | Hold, slice | 8 ps uncertainty | -12.5 ps (FF) on 2 endpoints, a scan input of the ingress | slice-close-1, sign-off's slack check |
-| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair: setup -128 ps, hold -68.6 ps (FF) in top-route-7; top-route-8's hold repair overflowed the channels (-667.7 ps, 94,578 edges) | top-route-3, top-route-7, top-route-8 |
+| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair, with no overflowing edge: setup -106.5 ps (the die's pass-through and MAC inputs, the reset into `up_link_ready`), hold -47.6 ps (FF) at the die's pass-through inputs, offer and take loop within 5 ps (top-route-10b) | top-route-3, top-route-10b |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
-| Empty-queue latency | 14 cycles at most | 11 cycles | top:latency |
+| Empty-queue latency | 14 cycles at most | 12 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
 | Slice size | about 23,000 cells, 46,000 at most | 45,805 synthesized (present RTL, with the next offer); 45,519 before it; 53,673 routed with fill left out in the first pass | synthesis of the present RTL, slice-close-9, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 28,015 synthesized (present RTL, with the arbiter's view registers); 42,226 routed with fill left out in the first pass | synthesis of the present RTL, top-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 29,509 synthesized (present RTL, with the arbiter's view registers and both compares); 42,226 routed with fill left out in the first pass | top-route-10b, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
@@ -89,18 +94,19 @@ their typical-only views, so they are estimates.
 
 Open items:
 
-- Clock insertion (R27): the top's registers are clocked about 1,050 ps after the clock pin
-  at the slow corner, the slices' clock pins at 600 ps and their registers 407 ps later, so
-  every boundary path loses the derates on the insertion that its ends do not share. In
-  top-route-8 the offer and take loop was 124 ps short after the tree and the read-out
-  160 ps. The top's trunk and the slice's tree (about 165 ps of balancing delay) must get
-  shorter.
-- MAC inputs: the slice now meets its 580 ps input budget after global routing
-  (slice-close-7e), but the top's hold at the MAC inputs is still short (-57.8 ps after the
-  tree of top-route-8, R24).
-- Egress bus inputs miss hold by about 100 ps at the first slice of each row (R25), although
-  the slice's west stage now leads its mean; hold repair of those nets at the top overflows
-  the channels (top-route-8).
+- Clock insertion (R27): the top's registers are clocked about 1,090 ps after the clock pin
+  at the slow corner, the slices' clock pins at 598 ps and their registers 447 ps later, so
+  every path between a die port and a slice register, or between two slices, loses the
+  derates on the insertion that its ends do not share. After global routing of
+  top-route-10b these are the large misses left: setup -113.6 ps at the die's pass-through
+  inputs and -82.0 ps at the MAC inputs, hold -45.9 ps at the pass-through inputs (1,026
+  endpoints) and -16.4 ps between slices on the egress bus (999 endpoints). The top's trunk
+  and the slice's tree must get shorter.
+- MAC inputs: the slice meets its 580 ps input budget, but at the top the MAC inputs miss
+  hold by 35.6 ps and setup by 82.0 ps at global routing of top-route-10b (R24).
+- Egress bus inputs miss hold at the first slice of each row (R25): -84.9 ps after the tree
+  and -45.9 ps at global routing in top-route-10b, whose hold repair (3,959 buffers at the
+  tree, 340 at global routing) no longer overflows the channels.
 - `in_ready` missed its 500 ps budget by 95 ps in slice-close-7e, because it depended in the
   same cycle on the admission of a SOP word that carries EOP (R26). The ingress now lowers
   `in_ready` after every SOP word with EOP, admitted or not, and the tree clocks the
@@ -117,9 +123,13 @@ Open items:
   was lost with its machine. Slice-close-8 (R26) reached 92 violations after 20 passes and
   slice-close-9 3 after 30 (5 h 25 min; setup -45.9 ps and hold -19.4 ps at the fast
   corner once extracted, before its ECO), and both were ended with their sessions
-  before the ECO and sign-off, so the new grid's drop is still unread. A full slice run
-  needs the machine to itself from the first hour of a session. Neither ran on the present
-  RTL, whose next offer no layout has timed yet. The slice-close-1 misses (setup -72 ps,
+  before the ECO and sign-off, so the new grid's drop is still unread. Slice-close-10, the
+  first slice on the present RTL ([runs/slice_close_10.rst](runs/slice_close_10.rst)),
+  reached global routing with no overflow at -27.0 ps (TNS -1,313 ps; the take into the
+  next offer's length -15.7 ps, R30) and -4.6 ps of hold, and was still in detailed routing
+  (5,986 violations after two passes) when this was written. Its router spends most of
+  each pass on one core in the pass-through strips, so about 5 h of detailed routing is the
+  slice's share of the run time. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
@@ -142,13 +152,13 @@ Open items:
 - The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
   the block has 8 x 45,805 + 28,015 = 394,455 synthesized cells against about 202,000. The
   slice is 195 cells (0.4%) under its ceiling of 46,000.
-- Mutant survivors: slice 17 and 22 (the queue state's head cell and next-packet flag
-  when a departure and an arrival meet on a queue of one or two packets) fail the new
-  sweep of `slice:queues` when applied by hand, but no mutant draw has run since, so the
-  draw's survivor count is unknown. Slice 105 and top 10, 91, 105 and 108 are the mutations
+- Mutant survivors: the slice draw catches 30 of 30 (all) and 19 of 20 (control), since
+  `slice:queues` sweeps one take across two arrivals at every queue, which catches the
+  former survivors 17 and 22. Slice 105 and top 10, 91, 105 and 108 are the mutations
   argued equivalent before, and top 14 changes only an AXI response latency that the
-  interface leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst). The
-  gate-level time of the longer `slice:queues` run (282,070 cycles) has not been measured.
+  interface leaves free (top 28 of 30 and 17 of 20). Their reasons are in
+  [runs/mutants.rst](runs/mutants.rst). The longer `slice:queues` run passed on the
+  synthesized netlist from all four starts, in 11 to 12 s each.
 
 ## Tools
 
@@ -166,7 +176,7 @@ runs the lock comparison, the design rules and testbenches of both levels under
 `signoff`, the same testbenches with the RTL's assertions on (and once on a scheduler with
 a wrong registered head and once on an uplink multiplexer that announces too few words,
 each of which must fail), the mutant draws and line and branch coverage of
-both levels (the slice at 99.4% and 98.6%, the top at 100% and 98.8%, against 90%), the model
+both levels (the slice at 100% and 98.8%, the top at 100% and 98.8%, against 90%), the model
 comparison, the four-state reset
 check, the slice flow through global placement with the flow's own checks in both modes,
 the floorplan check and `signoff run --early` at both levels. CI places no slice, so the
