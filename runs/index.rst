@@ -369,7 +369,7 @@ the detailed router's own count of violations at its last pass.
      - -1,313
      - -4.6
      - 0
-     - 5,986 after 2 passes
+     - 1,354 after 5 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_10`
    * - top-route-8

@@ -33,8 +33,8 @@ Stages
        at global routing setup -95.5 ps (TNS -25,853.5 ps), after repair -27.0 ps
        (TNS -1,313.2 ps) and hold 10.9 ps (slow) and -4.6 ps (fast)
    * - Detailed routing
-     - from 03:42 at twelve threads; 23,438 violations after the first pass (34 min) and
-       5,986 after the second (59 min), peak 27.6 GB by then
+     - from 03:42 at twelve threads; violations after passes 0 to 4: 23,438, 5,986, 4,603,
+       1,708 and 1,354 (34, 59, 39, 40 and 35 min); peak 27.6 GB
 
 The global routing stage of slice-close-9 (the RTL before R28) had ended at -55.9 ps
 (TNS -13,518 ps); this one ends at -27.0 ps with a tenth of the TNS.
@@ -63,8 +63,8 @@ decision length from the descriptor memory (-20.0 ps) and the queue occupancies 
 Detailed routing
 ----------------
 
-The router's first two passes took 34 and 59 minutes and left more violations than
-slice-close-9's (19,858 and 4,454). During the second pass the machine was nearly idle
+The router's first five passes took 3 h 28 min and left more violations than
+slice-close-9's (19,858, 4,454, 3,648, 1,222 and 823). During the second pass the machine was nearly idle
 (load 2 to 3, the router on one core for minutes at a time), so the router's own serial
 work on its last boxes sets the pass time, not other jobs. Those boxes are in the
 pass-through strips. The strips hold, for each of the 513 bits, the input or output port
@@ -73,6 +73,47 @@ buffer, the stage register, the inverter behind its inverted output and a repeat
 in 12 x 40 um). Taking the port buffers off the pass-through pins would remove about a
 thousand cells from the strips; its effect on the top's egress hold (R25) and on the
 router has not been tried.
+
+Trial without port buffers on the pass-through pins
+---------------------------------------------------
+
+A trial (slice-close-10s) ran the same commit from synthesis to global routing at three
+threads, with one change in the detailed placement stage: the 1,026 pass-through nets were
+marked don't-touch while ``buffer_ports`` ran, so that it buffered 670 ports in place of
+1,696. The strips below 40 um then held 30% fewer cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global routing
+     - slice-close-10
+     - slice-close-10s
+   * - West strip (x < 12 um), cells and density
+     - 1,651, 58%
+     - 1,157, 50%
+   * - East strip (x > 212 um), cells and density
+     - 1,856, 54%
+     - 1,367, 47%
+   * - Setup after repair (slow)
+     - -27.0 ps, TNS -1,313 ps
+     - -68.7 ps, TNS -4,910 ps
+   * - Hold after repair (fast)
+     - -4.6 ps
+     - -32.8 ps
+   * - ``pt_in`` setup and hold
+     - -15.3 ps, 18.6 ps
+     - 9.9 ps, 10.5 ps
+   * - ``pt_out`` setup and hold
+     - 313.0 ps, 50.7 ps
+     - 294.1 ps, 53.8 ps
+
+The trial's worst setup paths are internal (the descriptor memory's read address from the
+reader's free cell, -68.7 ps), away from the strips, so the difference in the design's
+figures comes from a different placement rather than from the change, which was not
+traced further. The change costs 8 ps of hold at the egress inputs, which the top already
+misses between slices (R25). Its effect on the router was not measured, since a detailed
+routing pass of it would have needed another 22 GB beside the running router. The flow
+is unchanged.
 
 Not done in this session
 ------------------------

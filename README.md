@@ -127,7 +127,7 @@ Open items:
   first slice on the present RTL ([runs/slice_close_10.rst](runs/slice_close_10.rst)),
   reached global routing with no overflow at -27.0 ps (TNS -1,313 ps; the take into the
   next offer's length -15.7 ps, R30) and -4.6 ps of hold, and was still in detailed routing
-  (5,986 violations after two passes) when this was written. Its router spends most of
+  (1,354 violations after five passes, 3 h 28 min) when this was written. Its router spends most of
   each pass on one core in the pass-through strips, so about 5 h of detailed routing is the
   slice's share of the run time. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
