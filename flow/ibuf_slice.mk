@@ -65,6 +65,11 @@ export SLICE_GRID_MACRO_M5_PITCH = 2.7
 # Placement
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# One free site on each side of every cell at each legalization. Without it (slice-close-10) the
+# router's last thousand violations lay where legalization had packed cells to 61 to 69% over
+# 12 x 10 um (the end strips, the queue occupancies' clock gates), while most of the south band
+# below the SRAMs held almost no cells, and each routing pass took 34 to 59 minutes there.
+export DETAIL_PAD_SITES = 1
 
 # Routing: M1 to M6 for signals and supply
 export MIN_ROUTING_LAYER = M2

@@ -17,3 +17,8 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Keep free sites beside each cell wherever this level legalizes, if its settings ask for it
+if {[info exists ::env(DETAIL_PAD_SITES)] && $::env(DETAIL_PAD_SITES) > 0} {
+    set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
+}

@@ -11,7 +11,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # Buffer ports and repair slew, capacitance and fanout
+# The pass-through registers sit beside their pins, so their nets get no port buffer. With the
+# buffers the end strips held about a thousand more cells (slice-close-10s: 30% fewer without).
+set pass_nets [get_nets {pt_in_* pt_out_*}]
+set_dont_touch $pass_nets
 buffer_ports
+unset_dont_touch $pass_nets
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize, then repair setup on the legal placement

@@ -27,8 +27,10 @@ proc place_beside {register pin side} {
     set column [expr {[dict exists $used $side,$y] ? [dict get $used $side,$y] : 0}]
     dict set used $side,$y [expr {$column + 1}]
     set width [[$inst getMaster] getWidth]
-    set x [expr {$side eq "west" ? [$core xMin] + 2 * $site_width + $column * $width \
-                                 : [$core xMax] - 2 * $site_width - ($column + 1) * $width}]
+    # Leave the sites that legalization keeps free beside each cell, from the end caps too
+    set gap [expr {2 * $::env(DETAIL_PAD_SITES) * $site_width}]
+    set x [expr {$side eq "west" ? [$core xMin] + 2 * $site_width + $gap + $column * ($width + $gap) \
+                                 : [$core xMax] - 2 * $site_width - $gap - ($column + 1) * $width - $column * $gap}]
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
