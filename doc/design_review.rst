@@ -297,7 +297,8 @@ testbench run.
        slice-close-8, ``in_ready`` missed by 22.3 ps (was 95 ps), from the writer's word
        count, whose register the tree clocked 75 ps after the mean. With that count and
        the final index clocked early, it had 28.8 ps to spare after global routing of
-       slice-close-9. No routed slice has been timed on it yet.
+       slice-close-9, and 41.4 ps after global routing of slice-close-11. No routed slice has
+       been timed on it yet.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27
@@ -317,6 +318,19 @@ testbench run.
        their own from earlier nets held the free registers at 316 ps but left gated
        branches up to 555 ps, so that alone does not do it. Bounding the top's repair wires to 150 um did not
        shorten the loop (top-route-9b).
+       A probe of top-route-10b's global route measured the balance that the port budgets
+       depend on, since they count from the mean of the top's own registers: that mean was
+       1,138.0 ps (slow) and 726.5 ps (fast), against 1,086 and 675 ps at the tree stage,
+       while the slices' clock pins stayed at 606 to 636 ps and 416 to 442 ps (598 and 411
+       at the tree). With the slice's 447 and 298 ps, the slices' registers came 55 to 85 ps
+       before the top's mean at the slow corner and within 14 ps of it at the fast one. The
+       top's tree, built on the M5 estimate, grew by 52 ps on its global routes and the
+       slices' branch by 8 ps, and the two scale differently between corners (1.57 against
+       1.48), because the branch to the slices is two long unrepeated wires (237 and 118 um,
+       133 and 81 ps at the slow corner). A delay chain at the trunk's end can only trade
+       setup at the slow corner for hold at the fast one, about 26 ps for 13.5 ps a stage.
+       The next top runs need the balance measured and corrected at global routing, and
+       the branch to the slices repeated like the trunk.
      - top sign-off's slack checks, flat timing
    * - R28
      - high
@@ -377,7 +391,10 @@ testbench run.
      - slice sign-off's slack checks on ``take`` and ``offer_*``, not yet run. At
        slice-close-10's global routing after repair the take into ``offer_next_length``
        missed by 15.7 ps and the ``offer_length`` and ``offer_next_valid`` outputs by 13.3 and
-       13.1 ps, so the finding stands open.
+       13.1 ps. At slice-close-11's global routing after repair the take met
+       ``offer_next_length`` by 39.6 ps and the ``offer_length`` and ``offer_next_valid``
+       outputs by 0.4 and 27.2 ps, while the ``offer_next_length`` output missed by 9.5 ps,
+       so the finding stands open until a routed slice is signed off.
    * - R31
      - low
      - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next

@@ -364,14 +364,24 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_9`
    * - slice-close-10
      - slice, next offer and third decision (R28)
-     - detailed routing (running when recorded)
+     - detailed routing (stopped by the session's end in its seventh pass)
      - -27.0
      - -1,313
      - -4.6
      - 0
-     - 1,354 after 5 passes
+     - 1,070 after 6 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_10`
+   * - slice-close-11
+     - slice, padded legalization, no port buffers on the pass-through pins
+     - detailed routing (running when recorded)
+     - -44.4
+     - -2,407
+     - -12.1
+     - 0
+     - 448 after 8 passes
+     - 45,805 cells synthesized
+     - :doc:`slice_close_11`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

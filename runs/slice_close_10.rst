@@ -118,6 +118,15 @@ is unchanged.
 Not done in this session
 ------------------------
 
+The router's sixth pass ended with 1,070 violations (59 min) and its seventh stood at 986
+after 90% of its boxes when the session's end stopped the run at 08:16 UTC, so no routed
+database was written. Its report after the sixth pass put 271 violations in the west strip
+(x < 12 um), 349 in the east strip (x > 216 um) and 389 between x = 168 and 192 um,
+y = 10 and 20 um, where the queue occupancies' clock gates and their leaf buffers sit:
+94% of the total in three boxes of 12 to 24 um by 10 to 40 um. By type: 377 end-of-line keep-outs,
+326 shorts, 185 metal spacings, 79 cut spacings and 73 end-of-line spacings, 396 of them
+on M4 and 326 on M2. Slice-close-11 follows from that.
+
 Detailed routing was still running when the session's records were written, so the ECO,
 the final stage and sign-off have no figures here. A run of this length (about 5 h of
 detailed routing at this rate) cannot reach sign-off in one session, which is the open

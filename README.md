@@ -127,9 +127,13 @@ Open items:
   first slice on the present RTL ([runs/slice_close_10.rst](runs/slice_close_10.rst)),
   reached global routing with no overflow at -27.0 ps (TNS -1,313 ps; the take into the
   next offer's length -15.7 ps, R30) and -4.6 ps of hold, and was still in detailed routing
-  (1,354 violations after five passes, 3 h 28 min) when this was written. Its router spends most of
-  each pass on one core in the pass-through strips, so about 5 h of detailed routing is the
-  slice's share of the run time. The slice-close-1 misses (setup -72 ps,
+  (1,070 violations after six passes) when its session ended. Slice-close-11
+  ([runs/slice_close_11.rst](runs/slice_close_11.rst), commit a148c2a) legalizes with a free
+  site beside every cell and leaves the pass-through pins without port buffers: no overflow
+  at global routing, setup -44.4 ps and hold -12.1 ps there, and 448 violations after eight
+  passes of detailed routing (4 h 28 min), still running when this was written. Detailed
+  routing alone takes more than five hours, which no session can follow with the ECO and
+  sign-off. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
@@ -149,8 +153,8 @@ Open items:
   The release notes of version 1.0 are a frame.
 - The uplink arbiter's slice weights show only when two or more slices share the larger
   quantum (finding R18 in the review table).
-- The slice's cell count is 2.0 times the plan's estimate and the top's 1.5 times, so
-  the block has 8 x 45,805 + 28,015 = 394,455 synthesized cells against about 202,000. The
+- The slice's cell count is 2.0 times the plan's estimate and the top's 1.6 times, so
+  the block has 8 x 45,805 + 29,509 = 395,949 synthesized cells against about 202,000. The
   slice is 195 cells (0.4%) under its ceiling of 46,000.
 - Mutant survivors: the slice draw catches 30 of 30 (all) and 19 of 20 (control), since
   `slice:queues` sweeps one take across two arrivals at every queue, which catches the
