@@ -41,16 +41,16 @@ $(SLICE_RESULTS)/8_detail.odb: $(SLICE_RESULTS)/7_global.odb flow/slice/detail.t
 # Slice scan chains, clock tree, routing and final database, after the placement that CI checks
 $(SLICE_RESULTS)/9_stitch.odb: $(SLICE_RESULTS)/8_detail.odb flow/slice/stitch.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/stitch)
-$(SLICE_RESULTS)/10_tree.odb: $(SLICE_RESULTS)/9_stitch.odb flow/slice/tree.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/10_tree.odb: $(SLICE_RESULTS)/9_stitch.odb flow/slice/tree.tcl flow/scripts/spread.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/tree)
-$(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/global_route.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/global_route.tcl flow/scripts/spread.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/global_route)
 $(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/route)
 
 # Slice ECO on the routed database: extraction in a session of its own, then repair and an
 # incremental route. Hold misses that repair leaves get a delay cell where setup has room for it.
-SLICE_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS="M4 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+SLICE_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS="M2 $(shell sed -n 's/^export SLICE_GRT_M2_ADJUSTMENT = //p' flow/ibuf_slice.mk) M3 $(shell sed -n 's/^export SLICE_GRT_M3_ADJUSTMENT = //p' flow/ibuf_slice.mk) M4 0 M5 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
 $(SLICE_RESULTS)/12_route.spef: $(SLICE_RESULTS)/12_route.odb flow/scripts/eco.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
 $(SLICE_RESULTS)/13_eco.odb: $(SLICE_RESULTS)/12_route.spef flow/scripts/eco.tcl $(SLICE_SETTINGS)

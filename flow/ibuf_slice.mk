@@ -71,9 +71,23 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # below the SRAMs held almost no cells, and each routing pass took 34 to 59 minutes there.
 export DETAIL_PAD_SITES = 1
 
+# Bins of 6 um above 55% cell density after the tree and after repair at global routing: their
+# logic cells with 60 ps of setup slack or more get 2 more free sites on each side each round, for up
+# to 4 rounds, while registers, clock cells and the more critical cells stay put. In slice-close-12
+# the worst bin went from 73.6% to 61.4% after the tree, with setup after repair unchanged at -63.0 ps;
+# spreading every cell (slice-close-12a) reached 59.7% but -187.3 ps.
+export SLICE_SPREAD_BIN = 6
+export SLICE_SPREAD_LIMIT = 55
+export SLICE_SPREAD_PAD = 2
+export SLICE_SPREAD_ROUNDS = 4
+export SLICE_SPREAD_KEEP_SLACK = 60
+
 # Routing: M1 to M6 for signals and supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# Global routing's share of M2 and M3 held back for pin access (the platform holds 0.25)
+export SLICE_GRT_M2_ADJUSTMENT = 0.45
+export SLICE_GRT_M3_ADJUSTMENT = 0.4
 
 # Scan chains: buffers at the ports, 5.4 um bands for the snake through each stripe
 export SLICE_SCAN_BUFFER = BUFx2_ASAP7_75t_L

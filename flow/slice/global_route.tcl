@@ -13,6 +13,13 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M6 0
+# Keep more of M2 and M3 for the cells' pins
+# slice-close-11's router spent its later passes in a few crowded bins, where most violations were
+# shorts and spacing on M2 to M4. On its tree, adjustments of 0.45 and 0.4 took the global routes'
+# M2 demand from 247,000 to 189,000 and M3 from 284,000 to 242,000, over M4 to M6, with no
+# overflow and the same wire length.
+set_global_routing_layer_adjustment M2 $::env(SLICE_GRT_M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M3 $::env(SLICE_GRT_M3_ADJUSTMENT)
 
 # Route, and stop on any overflow, so that detailed routing starts from a clean global route
 pin_access
@@ -55,6 +62,10 @@ if {[catch {repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN) -setup_ma
 puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
+# Spread the bins that repair crowded again, as after the tree
+source $::env(IBUF_ROOT)/flow/scripts/spread.tcl
+spread_crowded_bins $::env(SLICE_SPREAD_BIN) $::env(SLICE_SPREAD_LIMIT) $::env(SLICE_SPREAD_PAD) $::env(SLICE_SPREAD_ROUNDS) \
+    $::env(SLICE_SPREAD_KEEP_SLACK)
 
 # Route again in full, since an incremental route has no overflow iterations
 # After slice-close-10's hold repair the incremental route left four edges over by one track.

@@ -555,6 +555,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN) -setup_ma
 puts "Hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
+
+# Spread the bins that the tree and hold buffers crowded
+# In slice-close-11 the tree and hold repair took the queue occupancies' clock gate box from 45% to
+# 64%, and that box held about half of the router's 654 violations after its sixth pass.
+source $::env(IBUF_ROOT)/flow/scripts/spread.tcl
+spread_crowded_bins $::env(SLICE_SPREAD_BIN) $::env(SLICE_SPREAD_LIMIT) $::env(SLICE_SPREAD_PAD) $::env(SLICE_SPREAD_ROUNDS) \
+    $::env(SLICE_SPREAD_KEEP_SLACK)
 optimize_mirroring
 check_placement -verbose
 global_connect
