@@ -140,5 +140,9 @@ export SLICE_CONGESTION_ITERATIONS = 20
 # threads as with six. In slice-close-7e (eight threads) passes 25 to 33 each took 5 to 20 minutes
 # on the last 12 to 6 violations in the pass-through strips, and 30 passes took 3 h 55 min.
 export SLICE_ROUTE_ITERATIONS = 30
+# The first passes are a stage of their own, which a later session can go on from. A second
+# detailed_route on the first one's wires starts from them: on the platform's gcd, 2 passes left 9
+# violations, and the next call began at 13 and routed clean in 4 passes.
+export SLICE_ROUTE_FIRST_ITERATIONS = 3
 # Routing again after antenna repair starts from the routed wires and needs few passes
 export SLICE_ANTENNA_ROUTE_ITERATIONS = 10

@@ -1,16 +1,4 @@
-# Spread cells out of crowded bins before routing
-#
-# spread_crowded_bins BIN LIMIT PAD ROUNDS KEEP measures the standard-cell density of each square bin
-# of BIN um (against the bin's area outside macros; bins less than half free are left out), gives
-# the cells of a bin above LIMIT percent PAD free sites on each side, and legalizes. The
-# legalizer moves the cells whose new padding overlaps a neighbour to the nearest free sites, which
-# lie in the emptier bins around. It repeats for up to ROUNDS rounds while a bin is above the limit,
-# with PAD more sites each round. Bins without a movable cell (the fixed strip registers) are left out.
-# Registers, clock gates, clock buffers and cells with less than KEEP ps of setup slack at the slow
-# corner are held in place while the others move: in slice-close-12a, which spread every cell, a
-# chain of ten cells at the north edge moved by 10 to 16 um each, and setup fell from -63 to -187 ps.
-# The padding stays for later legalizations in the same session; the global padding still applies
-# to every other cell.
+# Crowded bin spreading
 
 # A dictionary's value, or a default where the key is absent
 proc dict_value {dictionary key default} {
@@ -20,6 +8,7 @@ proc dict_value {dictionary key default} {
     return $default
 }
 
+# List the bins of BIN um whose cell density, against their area outside macros, is above LIMIT percent
 proc crowded_bins {bin_um limit} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -62,8 +51,10 @@ proc crowded_bins {bin_um limit} {
     return [list $worst $crowded]
 }
 
-# Whether a cell may move: not a register, a clock gate or a clock buffer, whose moves shift the
-# clock, and with at least keep_slack ps of setup slack at each output
+# Check whether a cell may move
+# Registers, clock gates and clock buffers stay, since their moves shift the clock, and so do cells
+# with less than KEEP ps of setup slack: spreading every cell once moved a chain of ten cells by
+# 10 to 16 um each and cost 124 ps of setup.
 proc may_spread {inst keep_slack} {
     set master [$inst getMaster]
     if {[$master isSequential] || [string match ICG* [$master getName]]} {
@@ -84,6 +75,9 @@ proc may_spread {inst keep_slack} {
     return 1
 }
 
+# Pad the movable cells of crowded bins and legalize, with PAD more sites each round
+# The legalizer moves cells whose padding overlaps a neighbour to the nearest free sites, in the
+# emptier bins around. The padding stays for later legalizations in the same session.
 proc spread_crowded_bins {bin_um limit pad rounds keep_slack} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
