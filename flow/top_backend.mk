@@ -49,9 +49,9 @@ top_backend_stage = $(call top_stage,$(1)) IBUF_FLOW=1 SLICE_VIEW_DIR=$(IBUF_ROO
 $(TOP_RESULTS)/9_stitch.odb: $(TOP_RESULTS)/8_detail.odb flow/top/stitch.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/stitch)
 $(TOP_RESULTS)/scan_chains.txt: $(TOP_RESULTS)/9_stitch.odb
-$(TOP_RESULTS)/10_tree.odb: $(TOP_RESULTS)/9_stitch.odb $(SLICE_FINAL_VIEWS) flow/top/tree.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP_RESULTS)/10_tree.odb: $(TOP_RESULTS)/9_stitch.odb $(SLICE_FINAL_VIEWS) flow/top/tree.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/tree)
-$(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_route.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP_RESULTS)/11_global_route.odb: $(TOP_RESULTS)/10_tree.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/global_route)
 $(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.tcl flow/scripts/trim_rails.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,top/route)

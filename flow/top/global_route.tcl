@@ -36,6 +36,29 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_corners "At global routing"
 
+# Retune the balance of the slices against the top's registers on the routes
+# On top-route-10b's global routes the top's registers came 52 ps later than on the tree stage's
+# estimate at both corners, and the slices' clock pins 8 ps later.
+set delay_master [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_CELL)]
+set insertion(slow) $::env(TOP_SLICE_INSERTION_SLOW)
+set insertion(fast) $::env(TOP_SLICE_INSERTION_FAST)
+set lead $::env(TOP_SLICE_LEAD)
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_pins [$inst findITerm core_clk]
+    }
+}
+set axi_clock_pins {}
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend axi_clock_pins $pin
+    }
+}
+set axi_clock_names [lmap pin $axi_clock_pins {get_full_name $pin}]
+source $::env(IBUF_ROOT)/flow/top/clock_balance.tcl
+report_balance "Balance at global routing"
+
 # Route every net again after a repair
 # With overflow left, the incremental router goes on rerouting the nets near each overflowing
 # edge, and ran for over 25 minutes after the first repair here, where a whole route takes a
@@ -44,6 +67,14 @@ proc route_again {report} {
     detailed_placement
     global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/$report -verbose
+}
+
+# Retune, then route again in full
+# After an incremental route here, repair_design stopped on the parasitics' state (EST-0104).
+if {[retune_delay_chain] != 0} {
+    route_again 11_congestion_balance.rpt
+    estimate_parasitics -global_routing
+    report_balance "Balance after retuning"
 }
 
 # Repair slew and capacitance, then reroute

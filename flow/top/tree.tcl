@@ -37,95 +37,7 @@ foreach pin [all_registers -clock axi_clk -clock_pins] {
 }
 set axi_clock_names [lmap pin $axi_clock_pins {get_full_name $pin}]
 
-# Latency of a clock pin at a corner, midway between early and late
-# The SDC derates every delay by 5% either way and the slow corner is always the later one, so the
-# latest arrival over both corners is the slow corner's late arrival and the earliest the fast one's early.
-proc latency {pin corner} {
-    if {$corner eq "slow"} {
-        expr {[get_property $pin arrival_max_rise] / 1.05}
-    } else {
-        expr {[get_property $pin arrival_min_rise] / 0.95}
-    }
-}
-
-# Mean latency of a clock's registers, clock gates left out
-# all_registers gives the core clock the AXI registers too, since axi_clk is generated from it, so
-# those are listed once and kept apart. In shift mode that list still names the AXI registers.
-proc register_latency {clock corner} {
-    global axi_clock_pins axi_clock_names
-    worst_slack -max
-    set total 0.0
-    set count 0
-    if {$clock eq "axi_clk"} {
-        set pins $axi_clock_pins
-    } else {
-        set pins {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-            if {[lsearch -exact $axi_clock_names [get_full_name $pin]] < 0} {
-                lappend pins $pin
-            }
-        }
-    }
-    foreach pin $pins {
-        set total [expr {$total + [latency $pin $corner]}]
-        incr count
-    }
-    expr {$total / $count}
-}
-
-# Mean latency of the slices' clock pins
-proc slice_latency {corner} {
-    global slice_pins
-    worst_slack -max
-    set total 0.0
-    foreach iterm $slice_pins {
-        set total [expr {$total + [latency [get_pins [[$iterm getInst] getName]/core_clk] $corner]}]
-    }
-    expr {$total / [llength $slice_pins]}
-}
-
-# Make a clock buffer at a point, driving a new net
-proc add_clock_buffer {master name input x y} {
-    global block
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-
-    # Join the group of a placement region that holds the point, or legalizing pushes the buffer out of it
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                [lindex [$region getGroups] 0] addInst $buffer
-            }
-        }
-    }
-    return $net
-}
-
-# Put a chain of delay cells between a net and its loads, leaving out the loads listed in keep
-proc add_delay {net count name x y {keep {}}} {
-    global delay_master
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [lsearch -exact $keep $iterm] < 0} {
-            lappend loads $iterm
-        }
-    }
-    set output $net
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set output [add_clock_buffer $delay_master "${name}_$stage" $output $x $y]
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    return $output
-}
+source $::env(IBUF_ROOT)/flow/top/clock_balance.tcl
 
 # Find where a port's pin sits, pulled inside the core
 set core [$block getCoreArea]
@@ -225,16 +137,6 @@ global_connect
 estimate_parasitics -placement
 
 # Measure the slices' and registers' latencies
-proc report_balance {title} {
-    global insertion slice_pins
-    puts $title
-    foreach corner {slow fast} {
-        set registers [register_latency core_clk $corner]
-        set slices [slice_latency $corner]
-        puts [format "  %s: registers %.1f ps, slice pins %.1f ps, slice registers %.1f ps, skew to the top %.1f ps" \
-            $corner $registers $slices [expr {$slices + $insertion($corner)}] [expr {$slices + $insertion($corner) - $registers}]]
-    }
-}
 report_balance "Before balancing"
 
 # Delay whichever side is early, at the trunk's end
@@ -243,14 +145,6 @@ report_balance "Before balancing"
 # on a first chain that falls short, and the rest is added once.
 # The slices may be set to lead the top's registers (TOP_SLICE_LEAD), and the error counts from there.
 set lead $::env(TOP_SLICE_LEAD)
-proc balance_error {} {
-    global insertion lead
-    set total 0.0
-    foreach corner {slow fast} {
-        set total [expr {$total + [slice_latency $corner] + $insertion($corner) - [register_latency core_clk $corner]}]
-    }
-    expr {$total / 2 + $lead}
-}
 set error [balance_error]
 set guess $::env(TOP_CLOCK_DELAY_GUESS)
 if {$error > 0} {
