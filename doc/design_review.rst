@@ -297,8 +297,8 @@ testbench run.
        slice-close-8, ``in_ready`` missed by 22.3 ps (was 95 ps), from the writer's word
        count, whose register the tree clocked 75 ps after the mean. With that count and
        the final index clocked early, it had 28.8 ps to spare after global routing of
-       slice-close-9, and 41.4 ps after global routing of slice-close-11. No routed slice has
-       been timed on it yet.
+       slice-close-9, 41.4 ps after global routing of slice-close-11 and 47.5 ps after global
+       routing of slice-close-12. No routed slice has been timed on it yet.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27
@@ -329,8 +329,13 @@ testbench run.
        1.48), because the branch to the slices is two long unrepeated wires (237 and 118 um,
        133 and 81 ps at the slow corner). A delay chain at the trunk's end can only trade
        setup at the slow corner for hold at the fast one, about 26 ps for 13.5 ps a stage.
-       The next top runs need the balance measured and corrected at global routing, and
-       the branch to the slices repeated like the trunk.
+       The global route stage now measures the balance on its routes and retunes the
+       delay chain by the mean error over both corners. On top-route-10b's tree it removed
+       2 of 7 stages and took the slices' registers from 91.8 and 6.1 ps early (slow, fast)
+       to 43.1 ps early and 23.0 ps late (top-route-10c). An equal and opposite skew of
+       about 30 ps at each corner stays as long as the chain's cells and the slices'
+       branch scale differently. Repeating the branch would make it faster at both corners
+       and need fewer chain stages, which narrows that skew, and remains to be tried.
      - top sign-off's slack checks, flat timing
    * - R28
      - high
@@ -393,8 +398,11 @@ testbench run.
        missed by 15.7 ps and the ``offer_length`` and ``offer_next_valid`` outputs by 13.3 and
        13.1 ps. At slice-close-11's global routing after repair the take met
        ``offer_next_length`` by 39.6 ps and the ``offer_length`` and ``offer_next_valid``
-       outputs by 0.4 and 27.2 ps, while the ``offer_next_length`` output missed by 9.5 ps,
-       so the finding stands open until a routed slice is signed off.
+       outputs by 0.4 and 27.2 ps, while the ``offer_next_length`` output missed by 9.5 ps.
+       In slice-close-12 at the same point the take met ``offer_next_length`` by 37.1 ps,
+       and the ``offer_length``, ``offer_next_valid`` and ``offer_next_length`` outputs
+       missed by 4.9, 4.2 and 7.2 ps, so the finding stands open until a routed slice is
+       signed off.
    * - R31
      - low
      - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next

@@ -374,7 +374,7 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_10`
    * - slice-close-11
      - slice, padded legalization, no port buffers on the pass-through pins
-     - detailed routing (running when recorded)
+     - detailed routing (stopped by the session's end in its ninth pass)
      - -44.4
      - -2,407
      - -12.1
@@ -382,6 +382,16 @@ the detailed router's own count of violations at its last pass.
      - 448 after 8 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_11`
+   * - slice-close-12
+     - slice, crowded bins spread, M2 and M3 held back at global routing
+     - detailed routing, first passes as a stage of their own
+     - -40.1
+     - -1,117
+     - -6.3
+     - 0
+     - 3,104 after 3 passes (one-stage route, stopped)
+     - 45,805 cells synthesized
+     - :doc:`slice_close_12`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair
@@ -431,6 +441,16 @@ the detailed router's own count of violations at its last pass.
      - 0
      - not routed
      - 29,509 cells synthesized; offer +1.2 ps and take +36.4 ps after the tree
+     - :doc:`top_route_10`
+   * - top-route-10c
+     - top, balance retuned at global routing (R27), on top-route-10b's tree
+     - global routing, stopped during hold repair
+     - -65.5 after setup repair
+     - -1,111 over 118 endpoints
+     - -79.7 before hold repair
+     - 0 in all three routes
+     - not routed
+     - slices' registers -43.1 ps (slow) and +23.0 ps (fast) against the top's after retuning
      - :doc:`top_route_10`
 
 Slice utilization counts cells and macros over the core. The slice runs from

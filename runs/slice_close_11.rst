@@ -104,4 +104,6 @@ Detailed routing was in its ninth pass (448 violations after the eighth, 4 h 28 
 this record was written, so the ECO, the final stage and sign-off have no figures here.
 The padding took about a quarter off each of the first passes and left fewer violations
 after each pass than slice-close-10 had, but the later passes still take about 30 minutes
-each, and at this rate the router alone needs more than five hours.
+each, and at this rate the router alone needs more than five hours. The session's end
+stopped the router in that pass, so no routed database was saved (slice-close-12 routes
+its first passes as a stage of their own for that reason).

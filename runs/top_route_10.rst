@@ -143,3 +143,38 @@ middle, where the arbiter sits, and M7 carries no signal:
 Synthesis to global routing took 1 h 26 min at three threads, with a peak of 6.9 GB. The
 run was not taken to detailed routing, which would have had to share the machine's memory
 with the slice's router (26 GB), and its slice views are from an unrouted slice.
+
+top-route-10c: the balance retuned at global routing
+----------------------------------------------------
+
+A probe of top-route-10b's global route had found the top's registers about 52 ps later
+than on the tree stage's M5 estimate at both corners, and the slices' clock pins 8 ps
+later (R27). Commit 13b43e2 has the global route stage measure the balance on its routes
+and lengthen or shorten the delay chain at the trunk's end by the mean error over both
+corners, then route again in full. top-route-10c ran that stage alone on top-route-10b's
+tree database (commit 13b43e2, three threads, beside the slice's router), with the same
+slice views and insertion delays::
+
+   Balance at global routing
+     slow: registers 1121.4 ps, slice pins 582.6 ps, slice registers 1029.6 ps, skew to the top -91.8 ps
+     fast: registers 696.6 ps, slice pins 392.6 ps, slice registers 690.6 ps, skew to the top -6.1 ps
+   Delay chain of 7 stages of 23.0 ps, balance error -48.9 ps: -2 stages
+   Balance after retuning
+     slow: registers 1080.2 ps, slice pins 590.1 ps, slice registers 1037.1 ps, skew to the top -43.1 ps
+     fast: registers 673.9 ps, slice pins 398.9 ps, slice registers 696.9 ps, skew to the top 23.0 ps
+
+None of the three global routes (before retuning, after it and after repair_design) had an
+overflowing edge. The skew is now nearly equal and opposite at the two corners, as the tree stage leaves it
+(-33.3 and +37.7 ps there). Setup repair after it ended at -65.5 ps at ``up_link_ready``
+(TNS -1,111 ps over 118 endpoints; top-route-10b -106.5 ps after its whole repair), and hold
+repair began at -79.7 ps on ``pt_in_valid`` into slice 4. The run was stopped during hold
+repair to leave the machine's memory to the slice's router, so it has no figures after
+repair and saved no database.
+
+Three attempts failed on the way and are kept in the stage's comments: odb edits of the
+chain left repair_design with an inconsistent parasitics state (EST-0104), after an
+incremental and after a full route, and ``remove_buffers`` keeps a stage whose loads are
+dont_touch, so stages are removed from the chain's start with the whole chain's dont_touch
+lifted. The path that adds stages has not run. About 1,000 EST-0026 warnings (a pin without
+a route) follow ``remove_buffers`` on the global routes and stop at the message limit, so
+whether any remain after the full route was not read.

@@ -101,7 +101,11 @@ Open items:
   top-route-10b these are the large misses left: setup -113.6 ps at the die's pass-through
   inputs and -82.0 ps at the MAC inputs, hold -45.9 ps at the pass-through inputs (1,026
   endpoints) and -16.4 ps between slices on the egress bus (999 endpoints). The top's trunk
-  and the slice's tree must get shorter.
+  and the slice's tree must get shorter. The global route stage now retunes the balance on
+  its routes: on top-route-10b's tree the slices' registers went from 91.8 and 6.1 ps early
+  (slow, fast) to 43.1 ps early and 23.0 ps late, and setup after repair from -106.5 to
+  -65.5 ps (top-route-10c, commit 13b43e2, stopped during hold repair;
+  [runs/top_route_10.rst](runs/top_route_10.rst)).
 - MAC inputs: the slice meets its 580 ps input budget, but at the top the MAC inputs miss
   hold by 35.6 ps and setup by 82.0 ps at global routing of top-route-10b (R24).
 - Egress bus inputs miss hold at the first slice of each row (R25): -84.9 ps after the tree
@@ -131,9 +135,13 @@ Open items:
   ([runs/slice_close_11.rst](runs/slice_close_11.rst), commit a148c2a) legalizes with a free
   site beside every cell and leaves the pass-through pins without port buffers: no overflow
   at global routing, setup -44.4 ps and hold -12.1 ps there, and 448 violations after eight
-  passes of detailed routing (4 h 28 min), still running when this was written. Detailed
-  routing alone takes more than five hours, which no session can follow with the ECO and
-  sign-off. The slice-close-1 misses (setup -72 ps,
+  passes of detailed routing (4 h 28 min), when its session ended. Slice-close-12
+  ([runs/slice_close_12.rst](runs/slice_close_12.rst), commit 36176cc) spreads the crowded
+  bins that the tree and hold repair leave (the densest 6 um bin from 73.6% to 61.4%) and
+  holds back more of M2 and M3 at global routing: no overflow, setup -40.1 ps and hold
+  -6.3 ps there. Detailed routing alone has taken more than five hours, which no session can
+  follow with the ECO and sign-off, so its first three passes are now a stage of their own
+  (commit 8534f18) whose database a later session goes on from. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
