@@ -329,8 +329,9 @@ testbench run.
        1.48), because the branch to the slices is two long unrepeated wires (237 and 118 um,
        133 and 81 ps at the slow corner). A delay chain at the trunk's end can only trade
        setup at the slow corner for hold at the fast one, about 26 ps for 13.5 ps a stage.
-       The global route stage now measures the balance on its routes and retunes the
-       delay chain by the mean error over both corners. On top-route-10b's tree it removed
+       The global route stage now measures the balance on its routes and shortens the
+       delay chain by the mean error over both corners (adding stages there stopped in the
+       legalizer, so a chain that is too short stays as built). On top-route-10b's tree it removed
        2 of 7 stages and took the slices' registers from 91.8 and 6.1 ps early (slow, fast)
        to 43.1 ps early and 23.0 ps late (top-route-10c). An equal and opposite skew of
        about 30 ps at each corner stays as long as the chain's cells and the slices'

@@ -143,6 +143,7 @@ export SLICE_ROUTE_ITERATIONS = 30
 # The first passes are a stage of their own, which a later session can go on from. A second
 # detailed_route on the first one's wires starts from them: on the platform's gcd, 2 passes left 9
 # violations, and the next call began at 13 and routed clean in 4 passes.
+# The router's last pass is numbered -droute_end_iter, so 3 gives four passes (0 to 3).
 export SLICE_ROUTE_FIRST_ITERATIONS = 3
 # Routing again after antenna repair starts from the routed wires and needs few passes
 export SLICE_ANTENNA_ROUTE_ITERATIONS = 10

@@ -83,8 +83,9 @@ Split routing
 
 Detailed routing has never finished within a session, and no stage saved the router's
 work, so every session so far began it again from the global route. Commit 8534f18 makes
-the first three passes a stage of their own (``12_route_first.odb``), and the route stage
-goes on from their wires. A trial on the platform's gcd showed that a second
+the first passes a stage of their own (``12_route_first.odb``), and the route stage goes
+on from their wires. Its setting of 3 is the last pass's number, so the stage runs four
+passes, 0 to 3 (the commit's message says three). A trial on the platform's gcd showed that a second
 ``detailed_route`` starts from the wires it finds: after two passes and 9 violations, the
 second call began at 13 violations (63 from the guides alone) and routed clean in four
 passes.

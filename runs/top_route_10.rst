@@ -175,6 +175,9 @@ Three attempts failed on the way and are kept in the stage's comments: odb edits
 chain left repair_design with an inconsistent parasitics state (EST-0104), after an
 incremental and after a full route, and ``remove_buffers`` keeps a stage whose loads are
 dont_touch, so stages are removed from the chain's start with the whole chain's dont_touch
-lifted. The path that adds stages has not run. About 1,000 EST-0026 warnings (a pin without
+lifted. A second run of the stage with the slices set to lead by 100 ps (top-route-10d),
+which asked for two more stages, stopped with a floating-point exception in the legalizer
+inside ``insert_buffer``, before the stage had legalized anything. The stage now only
+removes stages and reports when it would add them. About 1,000 EST-0026 warnings (a pin without
 a route) follow ``remove_buffers`` on the global routes and stop at the message limit, so
 whether any remain after the full route was not read.

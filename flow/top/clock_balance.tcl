@@ -116,7 +116,7 @@ proc add_delay {net count name x y {keep {}}} {
     return $output
 }
 
-# Lengthen or shorten the delay chain at the trunk's end by the balance error
+# Shorten the delay chain at the trunk's end by the balance error
 # Used after global routing, where the top's tree grows on its routes and the slices' long branch
 # hardly does. Each stage's delay is read from the chain itself.
 proc retune_delay_chain {} {
@@ -174,7 +174,7 @@ proc retune_delay_chain {} {
     puts [format "Delay chain of %d stages of %.1f ps, balance error %.1f ps: %+d stages" \
         [llength $ordered] $stage_delay $error $change]
 
-    # Remove stages from the start, or add them before the first
+    # Remove stages from the start
     # The chain is dont_touch after the tree. The resizer's own commands keep the parasitics in step,
     # where odb edits left repair_design with an inconsistent state (EST-0104). remove_buffers keeps
     # a stage whose loads are dont_touch, as the last stage's tree roots are, so stages go from the start.
@@ -191,18 +191,8 @@ proc retune_delay_chain {} {
         set_dont_touch [get_cells [lrange $names [expr {-$change}] end]]
     }
     if {$change > 0} {
-        set first [lindex $ordered 0]
-        set name [regsub {_[a-z]+_[0-9]+$} [$first getName] {}]_retuned
-        set location [lmap value [$first getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
-        for {set index 0} {$index < $change} {incr index} {
-            unset_dont_touch [get_cells [$first getName]]
-            set input [get_pins [$first getName]/A]
-            insert_buffer -buffer_cell [lindex [get_lib_cells */[$delay_master getName]] 0] -net [get_nets -of_objects $input] \
-                -load_pins $input -location $location -buffer_name ${name}_$index -net_name ${name}_${index}_clock
-            $first setDoNotTouch 1
-            set first [$block findInst ${name}_$index]
-            $first setDoNotTouch 1
-        }
+        puts "Stages are not added here: insert_buffer stopped in the legalizer (SIGFPE), so the chain stays as built"
+        set change 0
     }
     return $change
 }
