@@ -384,12 +384,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_11`
    * - slice-close-12
      - slice, crowded bins spread, M2 and M3 held back at global routing
-     - detailed routing, first passes as a stage of their own
+     - detailed routing, first stage saved (passes 0 to 3), route stage running when recorded
      - -40.1
      - -1,117
      - -6.3
      - 0
-     - 3,104 after 3 passes (one-stage route, stopped)
+     - 1,006 after 4 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_12`
    * - top-route-8

@@ -89,3 +89,16 @@ passes, 0 to 3 (the commit's message says three). A trial on the platform's gcd 
 ``detailed_route`` starts from the wires it finds: after two passes and 9 violations, the
 second call began at 13 violations (63 from the guides alone) and routed clean in four
 passes.
+
+The split route ran from 19:20 at twelve threads (``make NUM_CORES=12 signoff-slice``, with
+the earlier stages kept by ``make -o``). Its first stage repeated the one-stage route's
+passes exactly (21,123, 4,515 and 3,104 violations) and left 1,006 after pass 3
+(slice-close-11: 1,187), in 31, 46, 30 and 31 minutes; a clean-clone CI run and two top
+trials shared the machine during passes 1 to 3. It wrote ``12_route_first.odb`` at 21:38,
+2 h 17 min in all, with a peak of 27.4 GB. The route stage then started from it and was
+still in its first pass when this was recorded, so the later passes, the ECO, the final
+stage and sign-off have no figures here.
+
+Whether the spreading shortens the later passes, where slice-close-11 spent about 30
+minutes each on a few crowded boxes, is not yet measured: the first passes are as long as
+before, and pass 3 took 31 minutes against 38.

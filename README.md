@@ -140,8 +140,9 @@ Open items:
   bins that the tree and hold repair leave (the densest 6 um bin from 73.6% to 61.4%) and
   holds back more of M2 and M3 at global routing: no overflow, setup -40.1 ps and hold
   -6.3 ps there. Detailed routing alone has taken more than five hours, which no session can
-  follow with the ECO and sign-off, so its first three passes are now a stage of their own
-  (commit 8534f18) whose database a later session goes on from. The slice-close-1 misses (setup -72 ps,
+  follow with the ECO and sign-off, so its first four passes are now a stage of their own
+  (commit 8534f18) whose database a later session goes on from. In slice-close-12 that stage
+  left 1,006 violations (slice-close-11: 1,187 after the same passes) in 2 h 17 min. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
