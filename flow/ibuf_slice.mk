@@ -43,6 +43,10 @@ export SLICE_CORE_MARGIN = 1.35
 export SLICE_BANK_CHANNEL = 15
 export SLICE_PAIR_GAP = 2
 export SLICE_STRIP_WIDTH = 10
+# The pass-through registers of a row stand 1.62 um apart (30 sites), not abutted: packed side by side they
+# filled their rows at both ends of the south band, and the last routing violations of slice-close-7e,
+# slice-close-10 and slice-close-11 lay there, while the rest of the band held almost no cells.
+export SLICE_STRIP_GAP = 1.62
 export SLICE_NORTH_BAND = 42
 export SLICE_SOUTH_BAND = 20
 export SLICE_NORTH_GAP = 4

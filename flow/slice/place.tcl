@@ -17,7 +17,7 @@ proc row_at {y} {
 }
 
 # Place one register of a strip beside its pin, side by side in its row
-# Pins stand about 0.072 um apart and rows 0.27 um, so three or four bits share a row.
+# Pins stand about 0.072 um apart and rows 0.27 um, so three or four bits share a row, SLICE_STRIP_GAP apart.
 proc place_beside {register pin side} {
     global block core site_width used
     set inst [sta::sta_to_db_inst $register]
@@ -27,8 +27,9 @@ proc place_beside {register pin side} {
     set column [expr {[dict exists $used $side,$y] ? [dict get $used $side,$y] : 0}]
     dict set used $side,$y [expr {$column + 1}]
     set width [[$inst getMaster] getWidth]
-    # Leave the sites that legalization keeps free beside each cell, from the end caps too
-    set gap [expr {2 * $::env(DETAIL_PAD_SITES) * $site_width}]
+    # Leave the sites that legalization keeps free beside each cell, and the strip's own gap
+    set gap [expr {2 * $::env(DETAIL_PAD_SITES) * $site_width + \
+                   round($::env(SLICE_STRIP_GAP) * [$block getDbUnitsPerMicron] / $site_width) * $site_width}]
     set x [expr {$side eq "west" ? [$core xMin] + 2 * $site_width + $gap + $column * ($width + $gap) \
                                  : [$core xMax] - 2 * $site_width - $gap - ($column + 1) * $width - $column * $gap}]
     $inst setOrient [$row getOrient]
