@@ -45,9 +45,7 @@ $(SLICE_RESULTS)/10_tree.odb: $(SLICE_RESULTS)/9_stitch.odb flow/slice/tree.tcl 
 	$(call slice_stage,slice/tree)
 $(SLICE_RESULTS)/11_global_route.odb: $(SLICE_RESULTS)/10_tree.odb flow/slice/global_route.tcl flow/scripts/spread.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/global_route)
-$(SLICE_RESULTS)/12_route_first.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route_first.tcl $(SLICE_SETTINGS)
-	$(call slice_stage,slice/route_first)
-$(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/12_route_first.odb flow/slice/route.tcl $(SLICE_SETTINGS)
+$(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/route.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/route)
 
 # Slice ECO on the routed database: extraction in a session of its own, then repair and an

@@ -139,15 +139,11 @@ export SLICE_SETUP_ITERATIONS = 20
 export SLICE_CONGESTION_ITERATIONS = 20
 
 # Detailed routing stops after 30 passes, and the ECO stage's routing takes what is left
-# On a clean global route the first three passes took 28, 35 and 19 minutes on six threads and left
-# 18,085, 3,969 and 2,850 violations. The router held 20 to 23 GB from its first pass on, with four
-# threads as with six. In slice-close-7e (eight threads) passes 25 to 33 each took 5 to 20 minutes
-# on the last 12 to 6 violations in the pass-through strips, and 30 passes took 3 h 55 min.
+# In slice-close-13 (pass-through registers spread, twelve threads) the first four passes took 12, 21, 15
+# and 16 minutes and left 19,852, 3,468, 2,759 and 849 violations, with a peak of 27.4 GB.
+# Routing is one stage: a second detailed_route on routed wires rips up and routes every net again in
+# its first three passes, as the first call does (slice-close-13: 11.5 min and 1,621 violations in its
+# first pass, from 849), so a stage that goes on from saved wires gains nothing.
 export SLICE_ROUTE_ITERATIONS = 30
-# The first passes are a stage of their own, which a later session can go on from. A second
-# detailed_route on the first one's wires starts from them: on the platform's gcd, 2 passes left 9
-# violations, and the next call began at 13 and routed clean in 4 passes.
-# The router's last pass is numbered -droute_end_iter, so 3 gives four passes (0 to 3).
-export SLICE_ROUTE_FIRST_ITERATIONS = 3
 # Routing again after antenna repair starts from the routed wires and needs few passes
 export SLICE_ANTENNA_ROUTE_ITERATIONS = 10

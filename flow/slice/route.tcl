@@ -1,10 +1,10 @@
 # Slice detailed routing and fill
 
 set ::clock_tree_built 1
-set stage_input 12_route_first.odb
+set stage_input 11_global_route.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
-# Go on routing from the first passes' wires
+# Route on the global guides
 set route_args [list -output_drc $::env(REPORTS_DIR)/12_route_drc.rpt \
     -drc_report_iter_step 5 -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
