@@ -298,7 +298,9 @@ testbench run.
        count, whose register the tree clocked 75 ps after the mean. With that count and
        the final index clocked early, it had 28.8 ps to spare after global routing of
        slice-close-9, 41.4 ps after global routing of slice-close-11 and 47.5 ps after global
-       routing of slice-close-12. No routed slice has been timed on it yet.
+       routing of slice-close-12. In slice-close-13 (pass-through registers spread, a new
+       placement) it had 21.4 ps to spare after global routing. No routed slice has been
+       timed on it yet.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27
@@ -402,8 +404,12 @@ testbench run.
        outputs by 0.4 and 27.2 ps, while the ``offer_next_length`` output missed by 9.5 ps.
        In slice-close-12 at the same point the take met ``offer_next_length`` by 37.1 ps,
        and the ``offer_length``, ``offer_next_valid`` and ``offer_next_length`` outputs
-       missed by 4.9, 4.2 and 7.2 ps, so the finding stands open until a routed slice is
-       signed off.
+       missed by 4.9, 4.2 and 7.2 ps. In slice-close-13 at the same point the take's worst
+       path, into the reader's late-clocked word count, missed by 2.7 ps, and the
+       ``offer_valid``, ``offer_length``, ``offer_next_valid`` and ``offer_next_length``
+       outputs missed by 26.7, 24.8, 17.1 and 13.7 ps (``ro_data`` by 17.9 ps), so the
+       output slacks moved with the new placement by up to 35 ps. The finding stands open until
+       a routed slice is signed off.
    * - R31
      - low
      - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next

@@ -230,10 +230,11 @@ registers is reset, so ``pt_out`` keeps following ``pt_in`` through either reset
 Hand-off views
 --------------
 
-``make views`` collects the GDS, netlist, SPEF and SDC of both levels, and the slice's LEF
-and Liberty (slow, fast and typical), into ``build/views``. The slice's Liberty views are
-written one corner per session from constraints without a driving cell. The top's own LEF
-and Liberty are not among them yet.
+``make views`` collects, for each level, the GDS (the top's with the slices merged), the
+abstract LEF, Liberty for the slow and the fast corner, the netlist, SPEF for each corner and
+the SDC for each mode into ``build/views``, and reads each back once in the tool that will
+use it. Each Liberty view is written in a session with its one corner loaded, from
+constraints without a driving cell.
 
 Open items
 ----------
@@ -242,9 +243,10 @@ The block is not signed off. These items stay open for integration:
 
 - The top's setup at the slow corner missed in the loop from a slice's offer to the arbiter
   and back through the take. The RTL now ends the offers at the arbiter's view registers
-  (the plan's section on offer and take timing), but no layout has run on it. The top's hold
-  at the fast corner misses at the MAC inputs of some slices. No routed top has been signed
-  off since the first full pass.
+  (the plan's section on offer and take timing); the top has reached global routing on it
+  (top-route-10b), not detailed routing. The top's hold at the fast corner misses at the
+  MAC inputs and the pass-through inputs of some slices. No routed top has been signed off
+  since the first full pass.
 - The top's static drop has not been signed off on the present grid, and the top's VSS share
   may miss its 2%.
 - Sign-off's LVS of the top does not fit in the build machine's memory, and a check of the
@@ -253,5 +255,4 @@ The block is not signed off. These items stay open for integration:
   again from the release run (:doc:`power_grid`).
 - The slice insertion delays in ``flow/top_backend.mk`` must be measured again on the release
   slice.
-- ``make views`` does not yet give the top's LEF and Liberty.
 - Every figure marked *release run* above.

@@ -51,3 +51,15 @@ router makes three passes, and its detailed routing needs a machine with 22 GB f
 slice's global routing, whose extra iterations do not clear its overflow, is the other
 long stage. A whole ``make signoff`` therefore must run with nothing else on the machine,
 and has not yet been timed end to end.
+
+Second rebuild (slice-close-13)
+-------------------------------
+
+``make NUM_CORES=12 signoff-slice`` ran on an empty build folder from 22:42 UTC, with the
+machine otherwise idle apart from small probes, on commit 07db178 with the pass-through
+spacing of commit 89699fc. :doc:`slice_close_13` gives each stage's time and peak memory:
+synthesis to the globally routed database took 22 min with no process above 2.6 GB, and the
+router's first four passes 1 h 4 min at 27.4 to 27.8 GB. The later passes took about
+11 min each, and the router had not finished when the session's records were written, so
+the ECO, final, view and sign-off stages were again not timed, and the whole of
+``make signoff`` has still not run.

@@ -392,6 +392,26 @@ the detailed router's own count of violations at its last pass.
      - 1,006 after 4 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_12`
+   * - slice-close-13
+     - slice, clean rebuild, pass-through registers spread in their rows
+     - detailed routing in one stage, running when recorded
+     - -30.9
+     - -1,276
+     - -4.2
+     - 0
+     - 489 after 8 passes
+     - 45,805 cells synthesized
+     - :doc:`slice_close_13`
+   * - slice-close-13 trials
+     - slice, part of M6 held back over the register files at global routing (0.3, 0.15)
+     - global routing, stopped with overflow after 20 extra iterations
+     -
+     -
+     -
+     - not cleared
+     - not routed
+     -
+     - :doc:`slice_close_13`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

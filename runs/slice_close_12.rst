@@ -102,3 +102,7 @@ stage and sign-off have no figures here.
 Whether the spreading shortens the later passes, where slice-close-11 spent about 30
 minutes each on a few crowded boxes, is not yet measured: the first passes are as long as
 before, and pass 3 took 31 minutes against 38.
+
+slice-close-13 later showed that the route stage does not go on from the first stage's
+wires: a second ``detailed_route`` routes every net again in its first passes (11.5 min
+and 1,621 violations in its first pass from 849), so the split was taken out again.

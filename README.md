@@ -139,10 +139,17 @@ Open items:
   ([runs/slice_close_12.rst](runs/slice_close_12.rst), commit 36176cc) spreads the crowded
   bins that the tree and hold repair leave (the densest 6 um bin from 73.6% to 61.4%) and
   holds back more of M2 and M3 at global routing: no overflow, setup -40.1 ps and hold
-  -6.3 ps there. Detailed routing alone has taken more than five hours, which no session can
-  follow with the ECO and sign-off, so its first four passes are now a stage of their own
-  (commit 8534f18) whose database a later session goes on from. In slice-close-12 that stage
-  left 1,006 violations (slice-close-11: 1,187 after the same passes) in 2 h 17 min. The slice-close-1 misses (setup -72 ps,
+  -6.3 ps there; its first four routing passes left 1,006 violations in 2 h 17 min.
+  Slice-close-13 ([runs/slice_close_13.rst](runs/slice_close_13.rst), commits 89699fc and
+  34ce757) rebuilt the slice from a clean checkout, with the pass-through registers of each
+  row 1.62 um apart instead of abutted: synthesis to global routing in 22 min with a peak of
+  2.6 GB, no overflow, setup -30.9 ps and hold -4.2 ps there; the first four routing passes
+  took 1 h 4 min (12 to 22 min each, 27.8 GB) and left 849 violations, none of them in the
+  strips. Later passes take about 11 min each and converge slowly (489 after eight passes):
+  two thirds of the rest lie on M6 over the class table and the third descriptor table,
+  whose M6 tracks the global route fills to about 80%, and a third in the queue
+  occupancies' clock gates. A route stage that goes on from saved wires routes every net
+  again in its first passes, so routing is one stage again. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
@@ -154,9 +161,10 @@ Open items:
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
-- `make signoff` has not run end to end. The slice's detailed routing needs about 24 GB at
-  eight threads, and the top's LVS more than the machine's 47 GB, so the whole run needs
-  the machine to itself.
+- `make signoff` has not run end to end. From a clean checkout the slice reaches detailed
+  routing in 22 min (slice-close-13), but its router has not yet finished within a session;
+  it needs about 28 GB at twelve threads, and the top's LVS more than the machine's 47 GB,
+  so the whole run needs the machine to itself.
 - `make views` and the IR and timing reports have run on the slice of slice-close-1 only;
   the top's hand-off views from a routed top, and the reports' top parts, have never run.
   The release notes of version 1.0 are a frame.
