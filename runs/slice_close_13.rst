@@ -132,6 +132,16 @@ file gives 363 over the third descriptor table and 283 over the class table, aga
 three register files have 30 to 60%. Global routing reports no overflow, but the router
 cannot place so many wires and their vias on M6 beside the straps.
 
+``make flow-congestion-slice`` draws the use of the free tracks from the guides of the first
+global routing pass on this run's tree database, before repair and with the platform's
+adjustment taken off M4 and M6 as in the stage (run at 02:30, three threads). The class table
+in the middle of the north band and the third descriptor table east of it stand out at 80
+to 105% on M6, beside the south-east corner of the ingress and the clock gates' box on M2;
+the router reports no overflowing edge:
+
+.. image:: slice_close_13_congestion.png
+   :width: 720
+
 Two global routing trials on this run's tree database (three threads, beside the router)
 held back part of M6 over the register files (``set_global_routing_region_adjustment``).
 With 0.3 and with 0.15 held back, the first global route still had overflowing edges after

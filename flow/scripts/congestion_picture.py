@@ -26,7 +26,8 @@ def fail(message):
     sys.exit(1)
 
 
-for path in (args.guides, args.resources, args.log) + ((args.markers,) if args.markers else ()):
+# The router writes no congestion report when nothing overflows, which the log's total shows below
+for path in (args.guides, args.resources, args.log):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 
@@ -287,7 +288,7 @@ found = log.rfind("Routing resources analysis", 0, found)
 if found < 0:
     fail(f"{args.log} has no 'Routing resources analysis'")
 for line in log[found:].splitlines()[4:]:
-    match = re.match(r"^(\S+)\s+(Horizontal|Vertical)\s+(\d+)\s+(\d+)\s+([\d.]+)%", line)
+    match = re.match(r"^(\S+)\s+(Horizontal|Vertical)\s+(\d+)\s+(\d+)\s+(-?[\d.]+)%", line)
     if not match:
         break
     original[match.group(1)] = int(match.group(3))
@@ -340,7 +341,11 @@ print(f"Layer with most overflow of the derated tracks: {derated_most}, {derated
 
 # Place the router's overflowing edges on the map
 markers = []
-if args.markers:
+if args.markers and not os.path.isfile(args.markers):
+    if router["Total"][-1] > 0:
+        fail(f"{args.markers} is missing, and the router reports {router['Total'][-1]:.0f} overflowing edges")
+    print(f"{args.markers} was not written, and the router reports no overflowing edge")
+elif args.markers:
     with open(args.markers) as file:
         for number, line in enumerate(file, 1):
             if "bbox" not in line:
