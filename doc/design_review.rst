@@ -338,7 +338,12 @@ testbench run.
        to 43.1 ps early and 23.0 ps late (top-route-10c). An equal and opposite skew of
        about 30 ps at each corner stays as long as the chain's cells and the slices'
        branch scale differently. Repeating the branch would make it faster at both corners
-       and need fewer chain stages, which narrows that skew, and remains to be tried.
+       and need fewer chain stages, which narrows that skew, and remains to be tried. The
+       chain's cell cannot be chosen to cancel it: timed alone with the platform's Liberty
+       (a chain of five, 20 ps input slew), a ``BUFx4`` stage takes 28.7 and 14.6 ps (LVT,
+       slow and fast), 23.8 and 13.3 ps (SLVT) and 38.5 and 17.4 ps (RVT), ratios of 1.97,
+       1.78 and 2.22 against about 1.5 for the slices' path, so every chain cell trades the
+       two corners in the same direction.
      - top sign-off's slack checks, flat timing
    * - R28
      - high

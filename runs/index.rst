@@ -394,12 +394,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_12`
    * - slice-close-13
      - slice, clean rebuild, pass-through registers spread in their rows
-     - detailed routing in one stage, running when recorded
+     - detailed routing in one stage, in pass 15 when recorded
      - -30.9
      - -1,276
      - -4.2
      - 0
-     - 489 after 8 passes
+     - 127 after 15 passes
      - 45,805 cells synthesized
      - :doc:`slice_close_13`
    * - slice-close-13 trials

@@ -76,10 +76,12 @@ largest process's resident size, sampled every 10 s, or the router's own report.
        (``u_ingress.current_cell[7]/SI`` has no access point), a net that no repair had
        touched
    * - Detailed routing, one stage (commit 34ce757), from 00:39
-     - still running at this record's writing
+     - 3 h 34 min to pass 15, not finished
      - 27.8 GB (router's report)
      - passes 0 to 7: 19,852, 3,468, 2,759, 849, 672, 569, 547 and 489 violations in 13.4,
-       22.6, 16.6, 16.7, 10.3, 11.4, 11.5 and 11.0 min
+       22.6, 16.6, 16.7, 10.3, 11.4, 11.5 and 11.0 min; passes 8 to 14: 440, 391, 255,
+       223, 153, 140 and 127 in 10.7, 11.0, 8.8, 9.7, 12.7, 11.9 and 16.4 min; in pass 15
+       at 04:13, 3 h 34 min after the stage began, when the session's records were written
 
 Detailed routing
 ----------------
@@ -124,6 +126,10 @@ router's report after pass 5 (569 violations) places them:
    * - Pass-through strips
      - 0
      -
+
+After pass 10 (255 violations) the router's report put 238 in the north band (M6 157, M5
+31, V5 31, M4 19) and 17 in the clock gates' box, so the clock gates' box had largely
+cleared and the register files are what is left.
 
 Most in the north band are shorts and spacing on M6, the only horizontal layer over a
 register file. Counting the global route's M6 guides that cross the middle of each register
@@ -179,7 +185,8 @@ cell count (-29.7 ps). Hold at the fast corner was -4.2 ps, at a scan input.
 Not done in this run
 --------------------
 
-The route stage had not finished when this record was written, so the ECO, the final
+The route stage was in its sixteenth pass (127 violations after the fifteenth) when this
+record was written, and ends with the session, so the ECO, the final
 stage, the slice's views and sign-off have no figures here, and no routed slice database
-exists. At 10 to 12 min a pass and the present rate, the router needs more passes than
-the session has left.
+exists. At 9 to 16 min a pass and about 10% fewer violations a pass near the end, the router
+needs more passes than the session had left.

@@ -145,10 +145,9 @@ Open items:
   row 1.62 um apart instead of abutted: synthesis to global routing in 22 min with a peak of
   2.6 GB, no overflow, setup -30.9 ps and hold -4.2 ps there; the first four routing passes
   took 1 h 4 min (12 to 22 min each, 27.8 GB) and left 849 violations, none of them in the
-  strips. Later passes take about 11 min each and converge slowly (489 after eight passes):
-  two thirds of the rest lie on M6 over the class table and the third descriptor table,
-  whose M6 tracks the global route fills to about 80%, and a third in the queue
-  occupancies' clock gates. A route stage that goes on from saved wires routes every net
+  strips. Later passes take 9 to 16 min each and converge slowly (127 violations after fifteen
+  passes, 3 h 34 min): after the tenth, 238 of 255 lay on M6 over the class table and the
+  third descriptor table, whose M6 tracks the global route fills to about 80%. A route stage that goes on from saved wires routes every net
   again in its first passes, so routing is one stage again. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
