@@ -91,6 +91,10 @@ foreach bank $banks {
 }
 
 # Place the register files along the north edge, deficits in the middle
+# Each faces its pins toward its own logic: the west tables and the class table east, the east tables
+# west. The class table's logic (the scheduler) lies east of it. With its pins west (slice-close-13),
+# 65 of its nets crossed it on M6, the only free horizontal layer over a register file, and global
+# routing put 11.5 nets per um of its height on M6, of about 12.7 free tracks; facing east, 9.3.
 set descriptors [instances_of fakeregfile_128x64]
 set deficits [instances_of fakeregfile_64x64]
 if {[llength $descriptors] != 4 || [llength $deficits] != 1} {
@@ -106,7 +110,7 @@ foreach regfile $regfiles {
     set height [expr {double([$master getHeight]) / $dbu}]
     set x [expr {$core_left + ($slot + 0.5) * $slot_width - $width / 2}]
     set y [expr {$core_top - $::env(SLICE_NORTH_GAP) - $height}]
-    place_on_grid $regfile $x $y [expr {$slot < 2 ? "MY" : "R0"}]
+    place_on_grid $regfile $x $y [expr {$slot <= 2 ? "MY" : "R0"}]
     incr slot
 }
 
