@@ -299,8 +299,8 @@ testbench run.
        the final index clocked early, it had 28.8 ps to spare after global routing of
        slice-close-9, 41.4 ps after global routing of slice-close-11 and 47.5 ps after global
        routing of slice-close-12. In slice-close-13 (pass-through registers spread, a new
-       placement) it had 21.4 ps to spare after global routing. No routed slice has been
-       timed on it yet.
+       placement) it had 21.4 ps to spare after global routing, and in slice-close-14 (the
+       class table turned) 24.0 ps. No routed slice has been timed on it yet.
      - ``slice:limits`` (dropped and invalid SOP words with EOP), ``model:queue_threshold``
        and ``model:uneven_lists``, and slice sign-off's slack check on ``in_ready``
    * - R27
@@ -413,8 +413,12 @@ testbench run.
        path, into the reader's late-clocked word count, missed by 2.7 ps, and the
        ``offer_valid``, ``offer_length``, ``offer_next_valid`` and ``offer_next_length``
        outputs missed by 26.7, 24.8, 17.1 and 13.7 ps (``ro_data`` by 17.9 ps), so the
-       output slacks moved with the new placement by up to 35 ps. The finding stands open until
-       a routed slice is signed off.
+       output slacks moved with the new placement by up to 35 ps. In slice-close-14 (the class
+       table turned) a probe at the same point read -31.2, -47.3, -24.4 and -30.3 ps on the
+       same four outputs and +19.6 ps on the take; in slice-close-14b (the SRAM band 6 um
+       lower) every output met (``offer_length`` +39.4 ps) while the take missed by 74.5 ps,
+       so these budgets follow the clock tree's arrivals more than the logic. The finding
+       stands open until a routed slice is signed off.
    * - R31
      - low
      - ``send`` now reaches the ``offer_next_valid`` register when a decision finds the next

@@ -116,6 +116,32 @@ global_route -start_incremental
 # routes. Without this the resizer falls back to wire load models (EST-0027).
 est::set_parasitics_src detailed_routing
 
+# Swap threshold voltages first
+# The kit's SL, L and R flavors of a cell differ only in their threshold layer, so a swap moves no pin
+# and needs no routing. Setup takes faster flavors on the failing paths. A trial that took slower
+# flavors for hold on slice-close-14's global route, keeping a swap only where the fast corner's hold
+# TNS read better, left the worst miss unchanged and the TNS worse, so hold is not repaired by swaps.
+repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 \
+    -max_iterations $::env(${level}_SETUP_ITERATIONS) -verbose
+report_figures "After the threshold swaps"
+set cells_before [cell_state]
+
+# Stop here unless the level routes again
+# The router rips up and routes every net again in a new session, so an ECO that inserts cells costs
+# as long as the route stage. The database goes on with its wires, and the fillers go back in place.
+if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+    if {![design_is_routed]} {
+        error "the threshold swaps left unrouted nets"
+    }
+    write_db $::env(RESULTS_DIR)/13_eco.scratch.odb
+    file rename -force $::env(RESULTS_DIR)/13_eco.scratch.odb $::env(RESULTS_DIR)/13_eco.odb
+    puts "Wrote 13_eco.odb with threshold swaps only, not routed again"
+    exit
+}
+
 # Repair slew and capacitance
 repair_design -slew_margin 20 -cap_margin 20
 
