@@ -412,6 +412,36 @@ the detailed router's own count of violations at its last pass.
      - not routed
      -
      - :doc:`slice_close_13`
+   * - slice-close-14
+     - slice, class table turned to face its logic
+     - detailed routing (30 passes); the ECO stage stopped on its check for unrouted nets
+     - -35.8
+     - -937
+     - -16.1
+     - 0
+     - 11 after 30 passes
+     - 45,805 cells synthesized; wire length 830,828 um at global routing
+     - :doc:`slice_close_14`
+   * - slice-close-14b
+     - slice, class table turned and the SRAM band 6 um lower
+     - global routing with repair
+     - -75.4
+     - -29,434
+     - +2.0
+     - 0
+     - not routed
+     - wire length 785,916 um at global routing; input budgets miss (take -74.5 ps)
+     - :doc:`slice_close_14`
+   * - slice-close-14 trial
+     - slice-close-14's tree, 0.15 of M6 held back over the third descriptor table
+     - global routing, stopped on overflow (GRT-0116)
+     -
+     -
+     -
+     - 10 edges
+     - not routed
+     -
+     - :doc:`slice_close_14`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

@@ -67,6 +67,34 @@ foreach corner {slow fast} {
 read_sdc $::env(SDC_FILE)
 report_figures "Before the ECO, extracted"
 
+# Swap threshold voltages first
+# The kit's SL, L and R flavors of a cell differ only in their threshold layer, so a swap moves no pin
+# and needs no routing. Setup takes faster flavors on the failing paths. A trial that took slower
+# flavors for hold on slice-close-14's global route, keeping a swap only where the fast corner's hold
+# TNS read better, left the worst miss unchanged and the TNS worse, so hold is not repaired by swaps.
+# Unless the level routes again, the swaps run without the global router: with its incremental routes
+# loaded, the resizer took the wires off the swapped cells' nets (slice-close-14's first ECO run). The
+# resizer estimates the nets at a swapped cell from placement, and the extracted parasitics, which no
+# swap changes, are read back after it.
+# The router rips up and routes every net again in a new session, so an ECO that inserts cells costs
+# as long as the route stage.
+set reroute [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE)}]
+if {!$reroute} {
+    repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 \
+        -max_iterations $::env(${level}_SETUP_ITERATIONS) -verbose
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/12_route.spef
+    }
+    report_figures "After the threshold swaps, extracted"
+    if {![$block designIsRouted 1]} {
+        error "the threshold swaps left unrouted nets"
+    }
+    write_db $::env(RESULTS_DIR)/13_eco.scratch.odb
+    file rename -force $::env(RESULTS_DIR)/13_eco.scratch.odb $::env(RESULTS_DIR)/13_eco.odb
+    puts "Wrote 13_eco.odb with threshold swaps only, not routed again"
+    exit
+}
+
 # Take out the fillers
 set fillers 0
 foreach inst [$block getInsts] {
@@ -116,31 +144,12 @@ global_route -start_incremental
 # routes. Without this the resizer falls back to wire load models (EST-0027).
 est::set_parasitics_src detailed_routing
 
-# Swap threshold voltages first
-# The kit's SL, L and R flavors of a cell differ only in their threshold layer, so a swap moves no pin
-# and needs no routing. Setup takes faster flavors on the failing paths. A trial that took slower
-# flavors for hold on slice-close-14's global route, keeping a swap only where the fast corner's hold
-# TNS read better, left the worst miss unchanged and the TNS worse, so hold is not repaired by swaps.
+# Swap threshold voltages for setup, as above, ahead of the repairs that insert cells
 repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 \
     -max_iterations $::env(${level}_SETUP_ITERATIONS) -verbose
 report_figures "After the threshold swaps"
 set cells_before [cell_state]
 
-# Stop here unless the level routes again
-# The router rips up and routes every net again in a new session, so an ECO that inserts cells costs
-# as long as the route stage. The database goes on with its wires, and the fillers go back in place.
-if {[info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE)} {
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    global_connect
-    if {![design_is_routed]} {
-        error "the threshold swaps left unrouted nets"
-    }
-    write_db $::env(RESULTS_DIR)/13_eco.scratch.odb
-    file rename -force $::env(RESULTS_DIR)/13_eco.scratch.odb $::env(RESULTS_DIR)/13_eco.odb
-    puts "Wrote 13_eco.odb with threshold swaps only, not routed again"
-    exit
-}
 
 # Repair slew and capacitance
 repair_design -slew_margin 20 -cap_margin 20

@@ -148,14 +148,25 @@ Open items:
   strips. Later passes take 9 to 16 min each and converge slowly (127 violations after fifteen
   passes, 3 h 34 min): after the tenth, 238 of 255 lay on M6 over the class table and the
   third descriptor table, whose M6 tracks the global route fills to about 80%. A route stage that goes on from saved wires routes every net
-  again in its first passes, so routing is one stage again. The slice-close-1 misses (setup -72 ps,
+  again in its first passes, so routing is one stage again. Slice-close-14
+  ([runs/slice_close_14.rst](runs/slice_close_14.rst), commit afd3553) turns the class table so
+  that its pins face the scheduler east of it: M6 over it went from 11.5 to 9.3 routed nets per
+  um of its height (of about 12.7 free tracks), and over the third descriptor table from 12.4
+  to 11.2; no overflow, setup -35.8 ps and hold -16.1 ps (fast) at global routing. Its
+  detailed routing left 236 violations after four passes (slice-close-13: 849) after its thirtieth pass still 11, all on M6, M4 and V5 beside the third
+  descriptor table (3 h 27 min for the stage, 28.7 GB at fourteen threads). The first ECO run on
+  it took extracted setup from -63.1 to -20.3 ps by threshold swaps (hold -42.6 ps slow and
+  -24.3 ps fast, unrepaired) and then stopped on its own check for unrouted nets; the stage was
+  changed and run again as the session ended, so no final database, views or sign-off exist for it. The slice-close-1 misses (setup -72 ps,
   hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
   until a rebuilt slice is signed off.
 - Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
   (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
   may still miss its 2%.
-- The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) has run on the slice only up
-  to detailed routing, on its globally routed database ([runs/slice_eco.rst](runs/slice_eco.rst)).
+- The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) first swaps threshold flavors
+  for setup, which needs no routing (commit 7a69c8c). On the slice it stops there
+  (`ECO_REROUTE=0`), because a new detailed routing rips up every net and takes about as long
+  as the route stage, so the slice's ECO repairs neither hold nor slew.
 - Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
