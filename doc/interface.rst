@@ -169,7 +169,8 @@ the following hold, and otherwise drops the whole packet. A dropped packet is st
 accepted word by word up to its EOP, and nothing of it is read out.
 
 - The length is 64 to 9,216 and the class is below ``CLASSES``.
-- The queue's occupancy plus the packet's cells does not exceed the queue's threshold.
+- The queue's occupancy (the cells of its packets admitted and not yet chosen by the
+  scheduler) plus the packet's cells does not exceed the queue's threshold.
 - Each of the four free lists holds the packet's share of cells. The packet's cells
   come from the lists in turn, starting at the list after the one that gave the last
   cell of the previous admitted packet, so a packet of *n* cells takes ``n/4`` or
@@ -191,6 +192,9 @@ its last word.
   cycle, so ``in_ready`` is low for one cycle fewer than the missing words, and the next
   word is accepted in the same cycle as after an EOP on the last accepted word.
 - A word without SOP between packets is discarded.
+- A SOP word arrives before the packet in front of it has reached its stated end. A packet
+  cut short by a SOP word is padded to its stated end and marked like one whose EOP came
+  early (``ro_error``, ``ERROR_PACKETS``).
 
 Each rejected or marked packet is counted in the slice's counters (see `Registers`_).
 
@@ -258,16 +262,17 @@ core reset. Each cycle in which ``up_credit[u]`` is high adds one. The top start
 of *W* words on uplink *u* only when the counter holds at least *W*, and subtracts *W* at
 the take. Once an uplink has been given a packet, it waits for that packet's credits
 and is not given another packet meanwhile. A pulse in cycle *p* counts toward a packet
-whose first word is on ``up_`` in cycle *p+7* or later.
+whose first word is on ``up_`` in cycle *p+7* or later. A packet held for its credits
+starts on ``up_`` in cycle *p+8* after the pulse *p* that completes them.
 
 The fabric must have at least 288 words of buffer on each uplink plus its credit round
 trip, and return all of it as credits after each core reset. It must send no credit
 before it has sampled ``up_link_ready`` high: a pulse counts only in a cycle in which
 ``up_link_ready`` is high. Each counter is 12 bits wide and does not saturate, so the
 credit that the fabric returns and has not yet seen used must never exceed 4,095 words
-on an uplink. ``up_link_ready`` is low from the cycle
-after ``core_rst_n`` is sampled low, and rises two cycles after it is sampled high, in
-the first cycle in which the credit counters count.
+on an uplink. With ``core_rst_n`` low from cycle *a* and
+high again from cycle *b*, ``up_link_ready`` is low from cycle *a+2* and rises in cycle
+*b+3*, the first cycle in which the credit counters count.
 
 The credit round trip *R* is the number of cycles from a cycle in which a word is on
 ``up_`` to the cycle in which the fabric raises ``up_credit`` for it, plus 6 cycles in
@@ -288,8 +293,9 @@ The configuration bus of a slice carries one request at a time. The requester ra
 ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds them until
 ``cfg_ack``. ``cfg_ack`` is high for one cycle, and ``cfg_error`` and ``cfg_rdata`` are
 valid in that cycle. The request ends at that edge, and the requester may present the
-next request in the following cycle. The slice acknowledges within 16 cycles, except
-during reset and initialization, when it does not acknowledge.
+next request in the following cycle. ``cfg_ack`` is high by cycle *t+15* for a request
+first presented in cycle *t*, except during reset and initialization, when the slice does
+not acknowledge.
 
 ``cfg_addr`` is a byte address. An address that is not a multiple of 4, not in the map,
 or in the map of a class at or above ``CLASSES`` gives ``cfg_error``, and so does a write
@@ -299,7 +305,8 @@ to a read-only register or a value outside a register's range. A request with
 The AXI4-Lite slave serves one access at a time. It accepts a write when both ``AW`` and
 ``W`` have been transferred, in either order, and answers on ``B``; a read is answered on
 ``R``. Each of ``awready``, ``wready`` and ``arready`` stays low from its handshake until
-the response of that access has been taken, so at most one write and one read wait at a
+the response of that access has been taken, and rises no earlier than the cycle after the
+response handshake, so at most one write and one read wait at a
 time. When the slave becomes free with both waiting, the write goes first. A refused access answers ``SLVERR`` (``2'b10``), a good one ``OKAY``. A write with
 ``wstrb`` other than ``4'b1111`` is refused. ``awprot`` and ``arprot`` are ignored. A
 register write is applied in the core domain in one cycle, after both handshakes, so it
@@ -413,7 +420,9 @@ Slice registers, at offsets from the slice's base:
 
 The counters wrap at 2^32. ``QUEUE_CELLS`` counts the cells of packets admitted to the
 queue and not yet chosen by the scheduler. A chosen packet waits as the offer, as the next
-offer or in the one decision behind them.
+offer or in the one decision behind them. A chosen packet's cells leave ``QUEUE_CELLS`` one
+cycle after the packet leaves its queue, so a read can still count it in the first cycle in
+which it shows as the next offer.
 
 Scheduling
 ----------
@@ -443,7 +452,7 @@ A core reset alone:
 - sets the credit counters to 0 and lowers ``up_link_ready``,
 - rebuilds the free lists, which takes 128 cycles after the slice's reset ends, during
   which ``in_ready`` stays low and configuration requests are not acknowledged
-  (``in_ready`` rises no earlier than 129 cycles after ``rst_n`` is sampled high),
+  (with ``rst_n`` high from cycle *b*, ``in_ready`` rises no earlier than cycle *b+129*),
 - does not touch the egress buses: ``pt_out`` keeps following ``pt_in`` two cycles per
   slice through the reset, so ``pt_in_valid`` must be known from power-up, and the core
   reset must be held at least eight cycles at power-up,
@@ -452,7 +461,9 @@ A core reset alone:
   ``awready``, ``wready`` and ``arready`` are low in every AXI cycle that begins at or
   after the second core edge after ``core_rst_n`` is sampled low, until the core domain
   has finished initializing. An access accepted in the AXI cycle under way at that edge
-  is answered with ``SLVERR``.
+  is answered with ``SLVERR``. A response that the slave registers at or before the
+  second core edge after ``core_rst_n`` is sampled low keeps its outcome, and every later
+  response to an access accepted before the reset is ``SLVERR``.
 
 No ready output is high in a cycle in which the logic behind it is in reset: each is
 gated by the reset itself. An access in the first cycle after a reset ends waits until

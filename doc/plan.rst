@@ -745,7 +745,7 @@ Then exactly one of these happens:
   If the queue is now empty, ``Dc = 0`` and the class visit ends. If the port has no
   backlogged class left, ``Dp = 0`` and the port visit ends.
 - ``Ec < L``: the class visit ends with ``Dc = Ec``, and the port moves to its next
-  backlogged class in round-robin order.
+  backlogged class in round-robin order. ``Dp`` and the port visit are left as they are.
 - ``Ep < L``: the port visit ends with ``Dp = Ep``, and the scheduler moves to the next
   backlogged port. The class visit of port *p* stays in progress with ``Dc = Ec``, and
   resumes without a new quantum when the port is visited again.
@@ -966,7 +966,8 @@ uplink is given no other packet meanwhile.
 
 Each token bucket holds a signed count in 1/1,024 byte. In every cycle it gains its
 rate but never holds more than its burst. A packet subtracts its length from each of its
-slice's buckets that holds a positive count in the cycle of the take. A bucket at zero or
+slice's buckets that holds a positive count in the cycle of the take. In a cycle with
+both, the gain is capped at the burst before the length is subtracted. A bucket at zero or
 below is not charged, so it never falls below minus one packet. Over *W* cycles a slice
 therefore takes at most ``rate * W / 1024`` bytes plus its burst and one packet, and a
 backlogged slice that the arbiter never leaves waiting at a full bucket takes at least
