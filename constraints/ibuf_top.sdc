@@ -19,6 +19,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # In shift the test clock mux gives the AXI registers the core clock, so axi_clk is not declared.
 if {$mode eq "func"} {
     create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
+
+    # Allow the divider outside the block 25 ps of skew either way between the two pins
+    set_clock_latency -source -early -25 [get_clocks axi_clk]
+    set_clock_latency -source -late 25 [get_clocks axi_clk]
     set_clock_uncertainty -setup 33 [get_clocks axi_clk]
     set_clock_uncertainty -hold 8 [get_clocks axi_clk]
     set axi_clock axi_clk

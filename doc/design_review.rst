@@ -261,7 +261,7 @@ testbench run.
        52 ps more hold than the setup room allows a delay cell. The slice's own input
        budget of 500 ps hides this, since it leaves the top no wire.
      - Open. The slice's input budget is now 580 ps, which leaves the top its port buffer,
-       wire and unshared clock derates. The queue index no longer passes an adder, and the
+       wire and unshared clock derates, and sign-off's bar on ``in_*`` is the same 580 ps. The queue index no longer passes an adder, and the
        lookups from the pins and from the held word run side by side with the hold
        selecting last, so the slice meets 580 ps after global routing of slice-close-7e
        (about 3 ps left at the first registers). The top has not been timed with the views

@@ -33,13 +33,14 @@ vars = { IBUF_MODE = "shift" }
 
 # Port budgets, derived from the top's budgets and its floorplan
 
-# Ingress pins face the die edge, so the top's 450 ps budget gains only the short wire to the pad side
+# Ingress: the top's 450 ps at the die edge, plus about 130 ps for the port buffer, the wire and
+# the clock derates that the top's port paths do not share with the slice's tree (top-route-7)
 [[timing.port]]
 name = "in_*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.58]
 output_ns = [0.0, 0.5]
 
 # Slice reset comes from a register of its own in the spine, beside the slice
@@ -50,21 +51,20 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 input_ns = [0.0, 0.25]
 
-# The uplink arbiter needs most of the cycle after the offer
+# Offer and take cross the spine in a cycle of their own, as in the slice's constraints
 [[timing.port]]
 name = "offer_*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-output_ns = [0.0, 0.83]
+output_ns = [0.0, 0.88]
 
-# Take comes from an arbiter register across the spine
 [[timing.port]]
 name = "take*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.65]
 
 # The top's 8-to-1 uplink multiplexer sits before its output register
 [[timing.port]]
