@@ -50,6 +50,7 @@ export SLICE_STRIP_GAP = 1.62
 export SLICE_NORTH_BAND = 42
 export SLICE_SOUTH_BAND = 20
 export SLICE_NORTH_GAP = 4
+export SLICE_CLASS_SLOT = 3
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

@@ -252,7 +252,8 @@ foreach {west east} $srams {
 verdict sram_pairs [expr {[llength $faults] == 0}] "[expr {[llength $srams] / 2}] pairs around $bank_channel um channels[first $faults]"
 
 # Check that the register files sit in the north band with their pins towards the middle
-# Every macro has its pins on its west edge when unmirrored.
+# Every macro has its pins on its west edge when unmirrored. The class table faces east, toward the
+# scheduler's logic, wherever it stands.
 set faults {}
 set count 0
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -266,7 +267,11 @@ foreach macro $macros {
     set pin_edge [expr {[$macro getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
     set back_edge [expr {[$macro getOrient] eq "MY" ? [$box xMin] : [$box xMax]}]
     set straddles [expr {[$box xMin] <= $middle && $middle <= [$box xMax]}]
-    if {[$macro getOrient] ni {R0 MY} || (!$straddles && abs($pin_edge - $middle) > abs($back_edge - $middle))} {
+    if {[[$macro getMaster] getName] eq "fakeregfile_64x64"} {
+        if {[$macro getOrient] ne "MY"} {
+            lappend faults "[$macro getName] [$macro getOrient] does not face east"
+        }
+    } elseif {[$macro getOrient] ni {R0 MY} || (!$straddles && abs($pin_edge - $middle) > abs($back_edge - $middle))} {
         lappend faults "[$macro getName] [$macro getOrient] faces away from the middle"
     }
 }

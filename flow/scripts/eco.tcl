@@ -76,8 +76,8 @@ report_figures "Before the ECO, extracted"
 # loaded, the resizer took the wires off the swapped cells' nets (slice-close-14's first ECO run). The
 # resizer estimates the nets at a swapped cell from placement, and the extracted parasitics, which no
 # swap changes, are read back after it.
-# The router rips up and routes every net again in a new session, so an ECO that inserts cells costs
-# as long as the route stage.
+# The router keeps every wire that the database holds and routes only the nets without wires, so an
+# ECO that inserts cells routes just the nets that it changed.
 set reroute [expr {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE)}]
 if {!$reroute} {
     repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 \

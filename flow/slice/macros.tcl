@@ -90,17 +90,19 @@ foreach bank $banks {
     set x [expr {$x + $pair_width + $gap}]
 }
 
-# Place the register files along the north edge, deficits in the middle
-# Each faces its pins toward its own logic: the west tables and the class table east, the east tables
-# west. The class table's logic (the scheduler) lies east of it. With its pins west (slice-close-13),
-# 65 of its nets crossed it on M6, the only free horizontal layer over a register file, and global
-# routing put 11.5 nets per um of its height on M6, of about 12.7 free tracks; facing east, 9.3.
+# Place the register files along the north edge, the class table fourth from the west
+# Each faces its pins toward its own logic: the class table and the tables west of it east, the
+# east table west. M6 is the only free horizontal layer over a register file. With the class table
+# in the middle (slice-close-14), its nets to the scheduler's logic in the east crossed the third
+# descriptor table, whose M6 tracks the global route filled to 11.2 nets per um of about 12.7, and
+# the last routing violations lay there. Fourth from the west, the busiest table took 10.8 (slice-close-15b).
 set descriptors [instances_of fakeregfile_128x64]
 set deficits [instances_of fakeregfile_64x64]
 if {[llength $descriptors] != 4 || [llength $deficits] != 1} {
     error "expected 4 fakeregfile_128x64 and 1 fakeregfile_64x64"
 }
-set regfiles [concat [lrange $descriptors 0 1] $deficits [lrange $descriptors 2 3]]
+set class_slot $::env(SLICE_CLASS_SLOT)
+set regfiles [linsert $descriptors $class_slot $deficits]
 puts "Register files"
 set slot_width [expr {($core_right - $core_left) / 5.0}]
 set slot 0
@@ -110,7 +112,7 @@ foreach regfile $regfiles {
     set height [expr {double([$master getHeight]) / $dbu}]
     set x [expr {$core_left + ($slot + 0.5) * $slot_width - $width / 2}]
     set y [expr {$core_top - $::env(SLICE_NORTH_GAP) - $height}]
-    place_on_grid $regfile $x $y [expr {$slot <= 2 ? "MY" : "R0"}]
+    place_on_grid $regfile $x $y [expr {$slot <= $class_slot ? "MY" : "R0"}]
     incr slot
 }
 
