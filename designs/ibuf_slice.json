@@ -35,7 +35,8 @@
       "+test=reset",
       "+test=limits",
       "+test=queues",
-      "+test=next_offer"
+      "+test=next_offer",
+      "+test=port_visits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -755,11 +755,13 @@ When both ``Ec < L`` and ``Ep < L``, the class visit ends (the second outcome).
 A pointer moves when its visit ends, by the backlog at that decision. The class pointer
 moves to the next backlogged class of the port after it, or with none to the class after
 it. The port pointer moves to the next backlogged port after it, whose visit starts at
-its first backlogged class at or after its class pointer. Packets that arrive later do
-not change these choices. A reset clears every deficit, puts the port pointer at port 0
+its first backlogged class at or after its class pointer. The backlog at a decision holds
+every packet enqueued up to its read cycle (see the pipeline below), and packets that
+arrive later do not change these choices. A reset clears every deficit, puts the port pointer at port 0
 and each class pointer at class 0, and leaves no visit in progress. With no port
 backlogged the scheduler is idle, and the first packet to arrive makes its queue the
-current one at its enqueue, whether or not the decision queue has room.
+current one, whether or not the decision queue has room. An arriving packet never takes
+the place of a packet that is already waiting.
 
 Because every quantum covers the largest packet, a new visit always sends at least one
 packet, a packet at an empty queue goes on its first visit, and a deficit never exceeds
@@ -771,9 +773,10 @@ packet every two cycles.
 Pipeline. A decision takes exactly two cycles. In the first, the regfile entry of the
 current queue is read, and the head length, the port's deficit and quantum, the
 round-robin picks and the backlog flags are registered. A port quantum written in that
-cycle is registered from the write. The head is taken as the queue will hold it after that edge, so a packet
-enqueued or a link that lands in the same cycle is seen, and no dequeue can fall in a read
-cycle. In the second, the regfile output is compared and updated against *L*,
+cycle is registered from the write. The head, the picks and the backlog flags are taken
+as the queues will hold them after that edge, so a packet enqueued or a link that lands
+in the same cycle is seen, and no dequeue can fall in a read cycle. A packet enqueued in
+the second cycle counts as arriving after the decision. In the second, the regfile output is compared and updated against *L*,
 the next class and port are chosen, and the deficit is written back with ``wmask_in``
 on bits 31:16 only. The next decision reads in the following cycle, so it sees the
 write. A configuration write of a class quantum uses the write port in the first cycle
@@ -788,8 +791,11 @@ while the decision register is empty. No decision is computed in a read cycle, s
 register is still empty when the read's own decision arrives, and the room check needs
 nothing but that register. The take therefore does not reach the scheduler. Up to three
 packets can be chosen and not yet taken, one more than the top can see. When the
-scheduler is idle and a packet arrives at an empty queue, the queue is chosen at its
-enqueue and read at once, so the next offer follows the enqueue by two cycles.
+scheduler is idle with no port backlogged and a packet arrives, its queue is chosen at its
+enqueue and read at once, so the next offer follows the enqueue by two cycles. Otherwise
+the packet is found by a search of the backlog from the pointers in the cycle after its
+enqueue, ahead of any later arrival. This happens to a packet enqueued while the decision
+register is full, or in the second cycle of a decision that leaves no port backlogged.
 
 Read-out
 ~~~~~~~~

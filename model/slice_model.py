@@ -70,8 +70,10 @@ class Scheduler:
 
     The pointers name what is served next. When a visit ends, its pointer moves at once to
     the next backlogged class or port after it in round-robin order, by the backlog of that
-    moment; with nothing backlogged the scheduler idles, and the first packet to arrive then
-    chooses its queue at its enqueue."""
+    moment, which holds every packet enqueued before the decision. With nothing backlogged
+    the scheduler idles, and the first packet to arrive then chooses its queue at its
+    enqueue. An idle scheduler that already holds a backlog searches from its pointers
+    instead, so a later arrival never goes ahead of a waiting packet."""
 
     def __init__(self, classes):
         self.classes = classes
@@ -97,8 +99,9 @@ class Scheduler:
         return any(self.port_backlogged(queues, p) for p in range(PORTS))
 
     def arrive(self, queues, port, traffic_class):
-        """A packet arrives. An idle scheduler takes its queue as the current one."""
-        if self.idle:
+        """A packet arrives. An idle scheduler with nothing backlogged takes its queue as the
+        current one."""
+        if self.idle and not self.backlogged(queues):
             self.idle = False
             self.port_pointer = port
             self.class_pointer[port] = traffic_class

@@ -131,10 +131,20 @@ class SchedulerChecks(unittest.TestCase):
         self.assertEqual([(p.port, p.traffic_class) for p in drain_packets(scheduler, queues)],
                          [(5, 1), (2, 0)])
 
+    def test_idle_backlog_goes_before_arrival(self):
+        scheduler = Scheduler(8)
+        queues = queues_with({(1, 7): [64]})
+        scheduler.arrive(queues, 5, 2)
+        queues[8 * 5 + 2].append(Packet(1, 5, 2, 64))
+        self.assertEqual([(p.port, p.traffic_class) for p in drain_packets(scheduler, queues)],
+                         [(1, 7), (5, 2)])
+
     def test_port_chosen_when_visit_ends(self):
         scheduler = Scheduler(8)
-        queues = queues_with({(5, 0): [64], (0, 0): [64]})
+        queues = queues_with({})
         scheduler.arrive(queues, 5, 0)
+        queues[8 * 5].append(Packet(0, 5, 0, 64))
+        queues[0].append(Packet(1, 0, 0, 64))
         self.assertEqual(scheduler.decide(queues).port, 5)
         queues[8 * 7].append(Packet(9, 7, 0, 64))
         self.assertEqual(scheduler.decide(queues).port, 0)

@@ -88,6 +88,9 @@ module scheduler #(
   logic [7:0]  class_backlog [8];
   logic [7:0]  port_backlog;
   logic [2:0]  entry_class [8];
+  logic [7:0]  upcoming_class_backlog [8];
+  logic [7:0]  upcoming_port_backlog;
+  logic [2:0]  upcoming_entry_class [8];
   logic [2:0]  current_class;
   logic [QBITS-1:0] current_queue;
   logic [7:0]  class_others;
@@ -189,11 +192,22 @@ module scheduler #(
     end
   end
 
+  // Split the backlog after this edge by port
+  // The picks are registered in the read cycle and used in the compute cycle, so they take the
+  // queues' next state, which counts an enqueue in the read cycle. No dequeue falls in a read cycle.
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      upcoming_class_backlog[port] = 8'(upcoming_nonempty[port*CLASSES +: CLASSES]);
+      upcoming_port_backlog[port] = |upcoming_nonempty[port*CLASSES +: CLASSES];
+      upcoming_entry_class[port] = first_from(upcoming_class_backlog[port], class_pointer[port]);
+    end
+  end
+
   // Find the current queue and the candidates after it
   assign current_class = class_pointer[port_pointer];
   assign current_queue = queue_of(port_pointer, current_class);
-  assign class_others = class_backlog[port_pointer] & ~(8'd1 << current_class);
-  assign port_others = port_backlog & ~(8'd1 << port_pointer);
+  assign class_others = upcoming_class_backlog[port_pointer] & ~(8'd1 << current_class);
+  assign port_others = upcoming_port_backlog & ~(8'd1 << port_pointer);
   assign port_next = first_from(port_others, port_pointer);
   assign search_port = first_from(port_backlog, port_pointer);
   assign arrival_port = 3'(int'(arrival_queue) / CLASSES);
@@ -213,12 +227,14 @@ module scheduler #(
       class_next <= class_after(current_class);
     other_port <= (|port_others) & !fast_read;
     port_next_pick <= port_next;
-    port_next_class <= entry_class[port_next];
+    port_next_class <= upcoming_entry_class[port_next];
   end
 
   // Choose what reads the class table
   // A read needs only an empty decision register: no decision is made in a read cycle, so the
   // register is still empty when the read's own decision arrives.
+  // An idle scheduler holds a backlog only in the cycle after an enqueue that was not read at
+  // once, and enqueues are at least two cycles apart, so a fast read never passes over a backlog.
   assign room = !decision_full;
   assign idle = ready & !active & !compute;
   assign normal_read = room & active & !compute & queue_head_valid[current_queue];
@@ -524,6 +540,8 @@ module scheduler #(
         else $error("registered head differs from the queue state in a compute cycle");
       assert (!(compute && (held_port_deficit != port_deficit[port_pointer] || held_port_quantum != port_quantum[port_pointer])))
         else $error("registered port deficit or quantum differs from the port's registers in a compute cycle");
+      assert (!(fast_read && (|port_backlog)))
+        else $error("enqueue read at once while a port is backlogged");
     end
   end
 

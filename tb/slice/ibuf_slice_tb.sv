@@ -15,6 +15,11 @@ module ibuf_slice_tb;
   localparam int FREE_WINDOW = 3;
   localparam int MAX_PRINTED = 40;
   localparam int DEPARTURE_LEAD = 6;
+  // Decided packets not yet taken: the offer, the next offer and the decision register
+  localparam int DECIDED_AHEAD = 3;
+  localparam int VISIT_BACKLOG = 6;
+  localparam int VISIT_GAP = 19;
+  localparam int VISIT_STREAM = 300;
 
   // Register map
   localparam logic [11:0] CLASS_QUANTUM = 12'h000;
@@ -61,6 +66,12 @@ module ibuf_slice_tb;
     int length;
     int words;
   } read_entry_t;
+
+  typedef struct {
+    int cycle;
+    int port;
+    int length;
+  } take_entry_t;
 
   // Pins
   real period_ns = 1.111;
@@ -260,6 +271,16 @@ module ibuf_slice_tb;
   int pt_transfers = 0;
   int pt_reset_words = 0;
 
+  // Port visits
+  take_entry_t visit_takes[$];
+  int takes_by_port[8] = '{default: 0};
+  int visit_last_take[8];
+  int port_quantum_peak[8];
+  int port_length_peak[8];
+  int visit_waits = 0;
+  int visit_worst_bytes = 0;
+  int visit_worst_bound = 1;
+
   // Scheduler reference
   drr_reference models[2];
   bit model_ok[2];
@@ -280,6 +301,12 @@ module ibuf_slice_tb;
     if (admission_checked > 0)
       $display("%s: %0d admissions judged by the list and threshold rule, %0d drops, %0d of them for a short list while the lists together held the packet",
                test_name, admission_checked, admission_dropped, admission_short_list);
+    if (visit_waits > 0 && visit_worst_bytes > 0)
+      $display("%s: %0d port waits judged, the most another port sent in one is %0d bytes against its bound of %0d",
+               test_name, visit_waits, visit_worst_bytes, visit_worst_bound);
+    else if (visit_waits > 0)
+      $display("%s: %0d port waits judged, none with a take of another port beyond the %0d decided ahead",
+               test_name, visit_waits, DECIDED_AHEAD);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -323,8 +350,13 @@ module ibuf_slice_tb;
       class_quantum_shadow[q] = QUANTUM_DEFAULT;
       threshold_shadow[q] = CELLS;
     end
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 8; p++) begin
       port_quantum_shadow[p] = QUANTUM_DEFAULT;
+      port_quantum_peak[p] = QUANTUM_DEFAULT;
+      port_length_peak[p] = 0;
+      visit_last_take[p] = -1;
+    end
+    visit_takes.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -492,6 +524,8 @@ module ibuf_slice_tb;
 
     // Record the expected admission
     q = queue_of(in_port, in_class);
+    if (in_length > port_length_peak[in_port])
+      port_length_peak[in_port] = in_length;
     record.threshold = threshold_shadow[q];
     admission_log.push_back(record);
     case (record.admission)
@@ -736,6 +770,7 @@ module ibuf_slice_tb;
       end
     end
     take_order.sort();
+    check_port_visits(label);
     foreach (free_cycle[i])
       order.push_back(i);
     order.sort() with (free_cycle[item]);
@@ -814,6 +849,100 @@ module ibuf_slice_tb;
     end
     admission_next_list = next_list;
     admission_log.delete();
+  endfunction
+
+  // Judge the takes of other ports while one port waits with a packet. From the SOP of its
+  // packet, or from its own last take if it already had one waiting, a port is backlogged
+  // for every decision that reads after that cycle. At most DECIDED_AHEAD earlier decisions
+  // are still to be taken, and after them every other port has at most what is left of one
+  // visit: its port quantum plus a deficit carried from a visit that ended on a longer head.
+  // Those visits also follow the port order from the current port round to the waiting one.
+  function automatic void judge_wait(string label, int port, int start, int finish);
+    int bytes[8] = '{default: 0};
+    int low = 0;
+    int high = visit_takes.size();
+    int skipped = 0;
+    int last_port = -1;
+    int last_distance = 0;
+    bit reported = 0;
+
+    // Find the first take after the start
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (visit_takes[middle].cycle <= start)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+
+    for (int i = low; i < visit_takes.size() && visit_takes[i].cycle < finish; i++) begin
+      take_entry_t entry = visit_takes[i];
+      int distance = (entry.port - port + 8) % 8;
+      int bound = port_quantum_peak[entry.port] + port_length_peak[entry.port] - 1;
+      if (skipped < DECIDED_AHEAD) begin
+        skipped++;
+        continue;
+      end
+      if (distance == 0) begin
+        fail($sformatf("bench: take of port %0d in cycle %0d inside its own wait", port, entry.cycle));
+        return;
+      end
+      if (entry.port != last_port && last_port >= 0 && distance <= last_distance && !reported) begin
+        string takes = "";
+        for (int j = low; j <= i; j++)
+          takes = {takes, $sformatf(" %0d:%0d", visit_takes[j].cycle, visit_takes[j].port)};
+        fail($sformatf("%s: port %0d waits from cycle %0d to its take in cycle %0d, and port %0d is visited after port %0d against the port order (takes, cycle:port,%s)",
+                       label, port, start, finish, entry.port, last_port, takes));
+        reported = 1;
+      end
+      if (entry.port != last_port) begin
+        last_port = entry.port;
+        last_distance = distance;
+      end
+      bytes[entry.port] += entry.length;
+      if (bytes[entry.port] > bound && !reported) begin
+        fail($sformatf("%s: port %0d waits from cycle %0d to its take in cycle %0d, while port %0d sends %0d bytes by cycle %0d, more than one visit of %0d bytes",
+                       label, port, start, finish, entry.port, bytes[entry.port], entry.cycle, bound));
+        reported = 1;
+      end
+      if (bytes[entry.port] * visit_worst_bound > visit_worst_bytes * bound) begin
+        visit_worst_bytes = bytes[entry.port];
+        visit_worst_bound = bound;
+      end
+    end
+    visit_waits++;
+  endfunction
+
+  function automatic void check_port_visits(string label);
+    packet_record by_port[8][$];
+    int last_take = -1;
+
+    // Sort the admitted packets of each port by take
+    foreach (admission_log[i])
+      if (admission_log[i].fate == FATE_ADMITTED)
+        by_port[admission_log[i].port].push_back(admission_log[i]);
+
+    for (int p = 0; p < 8; p++) begin
+      by_port[p].sort() with (item.ro_start);
+      foreach (by_port[p][k]) begin
+        packet_record record = by_port[p][k];
+        int taken = record.ro_start - 3;
+        int start = record.sop_cycle > visit_last_take[p] ? record.sop_cycle : visit_last_take[p];
+        judge_wait(label, p, start, taken);
+        visit_last_take[p] = taken;
+        if (taken > last_take)
+          last_take = taken;
+      end
+    end
+
+    // Keep later takes, and start the peaks afresh once every port is empty
+    while (visit_takes.size() > 0 && visit_takes[0].cycle <= last_take)
+      void'(visit_takes.pop_front());
+    if (pending_total() == 0 && jobs.size() == 0)
+      for (int p = 0; p < 8; p++) begin
+        port_quantum_peak[p] = port_quantum_shadow[p];
+        port_length_peak[p] = 0;
+      end
   endfunction
 
   function automatic void check_exact(int q, int length);
@@ -896,6 +1025,8 @@ module ibuf_slice_tb;
         job.uplink = take_uplink;
         jobs.push_back(job);
         outstanding[q]--;
+        visit_takes.push_back('{t, offer_port, offer_length});
+        takes_by_port[offer_port]++;
         if (offer_class >= classes)
           fail($sformatf("offer of class %0d, at or above CLASSES", offer_class));
         if (exact_active)
@@ -1174,8 +1305,11 @@ module ibuf_slice_tb;
   function automatic void update_shadow(logic [11:0] address, int value);
     if (address < 12'h100)
       class_quantum_shadow[address / 4] = value;
-    else if (address < 12'h120)
+    else if (address < 12'h120) begin
       port_quantum_shadow[(address - 12'h100) / 4] = value;
+      if (value > port_quantum_peak[(address - 12'h100) / 4])
+        port_quantum_peak[(address - 12'h100) / 4] = value;
+    end
     else if (address >= 12'h200 && address < 12'h300)
       threshold_shadow[(address - 12'h200) / 4] = value;
   endfunction
@@ -2374,6 +2508,124 @@ module ibuf_slice_tb;
     check_counters("next_offer");
   endtask
 
+  // One 64-byte packet of port 1 arrives just behind the last packets of port 2, followed
+  // by a stream of port 0 that alternates two classes. Port 0 may go first, but for one
+  // visit only, so it sends at most its quantum plus the 63 bytes that a 64-byte head can
+  // leave in its deficit. The stream stops once port 1 has been taken.
+  task automatic visit_trial(input int backlog, input int gap, input int limit,
+                             output int overtaken);
+    int first_other = takes_by_port[0];
+    int first_own = takes_by_port[1];
+    int sent = 0;
+    int start;
+    packet_record arrival;
+
+    // Hold three decisions of port 2 with the rest of its backlog behind them
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < backlog; i++)
+      void'(send_packet(2, 0, 64));
+    wait_ingress_idle();
+    wait_cycles(16);
+
+    // Resume the takes as the idle gap starts
+    take_mode = TAKE_ASAP;
+    for (int i = 0; i < gap; i++)
+      send_idle();
+    arrival = packets[send_packet(1, 0, 64)];
+    while (sent < VISIT_STREAM && takes_by_port[1] == first_own) begin
+      if (mac_beats.size() < 4) begin
+        void'(send_packet(0, sent % 2, 64));
+        sent++;
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    start = cycle;
+    while (takes_by_port[1] == first_own && cycle < start + 4 * VISIT_STREAM)
+      @(posedge core_clk);
+    overtaken = takes_by_port[0] - first_other;
+    drain($sformatf("port_visits backlog %0d gap %0d", backlog, gap));
+
+    if (arrival.fate != FATE_ADMITTED) begin
+      fail($sformatf("port_visits: backlog %0d, gap %0d: the packet of port 1 was not read out", backlog, gap));
+    end else if (overtaken > limit) begin
+      fail($sformatf("port_visits: backlog %0d, gap %0d: port 1's packet, SOP in cycle %0d, first word in cycle %0d behind %0d later packets of port 0, one visit allows %0d",
+                     backlog, gap, arrival.sop_cycle, arrival.ro_start, overtaken, limit));
+    end
+  endtask
+
+  // A packet of port 1 enqueued as port 0 sends its last packet, and one of port 5 two cycles
+  // later. Port 1 must go first whether port 0 is still visited, goes idle or ends its visit
+  // at that decision, since port 1 comes before port 5 after port 0.
+  task automatic overtake_trial(input int backlog, input int gap, output bit overtaken);
+    packet_record early;
+    packet_record late;
+
+    take_mode = TAKE_OFF;
+    for (int i = 0; i < backlog; i++)
+      void'(send_packet(0, (i + backlog) % 2, 64));
+    wait_ingress_idle();
+    wait_cycles(16);
+
+    take_mode = TAKE_ASAP;
+    for (int i = 0; i < gap; i++)
+      send_idle();
+    early = packets[send_packet(1, classes - 1, 64)];
+    late = packets[send_packet(5, 2, $urandom_range(64, 200))];
+    drain($sformatf("port_visits overtake backlog %0d gap %0d", backlog, gap));
+
+    overtaken = 0;
+    if (early.fate != FATE_ADMITTED || late.fate != FATE_ADMITTED) begin
+      fail($sformatf("port_visits: backlog %0d, gap %0d: a packet of port 1 or 5 was not read out", backlog, gap));
+    end else if (late.ro_start < early.ro_start) begin
+      overtaken = 1;
+      fail($sformatf("port_visits: backlog %0d, gap %0d: queue %0d (SOP in cycle %0d) read out in cycle %0d, ahead of queue %0d (SOP in cycle %0d, read out in cycle %0d)",
+                     backlog, gap, queue_of(5, 2), late.sop_cycle, late.ro_start,
+                     queue_of(1, classes - 1), early.sop_cycle, early.ro_start));
+    end
+  endtask
+
+  task automatic run_port_visits();
+    int limit = (port_quantum_shadow[0] + 63) / 64;
+    int most = 0;
+    int failed = 0;
+    int overtaken;
+    bit passed_by;
+
+    $display("port_visits: port 1 arriving behind 1 to %0d packets of port 2 after 0 to %0d idle cycles, then %0d packets of port 0",
+             VISIT_BACKLOG, VISIT_GAP, VISIT_STREAM);
+    passthrough_mode = PT_RANDOM;
+    for (int backlog = 1; backlog <= VISIT_BACKLOG; backlog++) begin
+      for (int gap = 0; gap <= VISIT_GAP; gap++) begin
+        visit_trial(backlog, gap, limit, overtaken);
+        if (overtaken > most)
+          most = overtaken;
+        if (overtaken > limit)
+          failed++;
+      end
+      $display("port_visits: backlog %0d swept, at most %0d packets of port 0 ahead of port 1 so far, up to cycle %0d",
+               backlog, most, cycle);
+    end
+    $display("port_visits: %0d of %0d alignments put more than one visit of port 0 ahead of port 1",
+             failed, VISIT_BACKLOG * (VISIT_GAP + 1));
+    $display("FIGURE port_visits_most_ahead %0d", most);
+
+    $display("port_visits: queue %0d arriving as port 0 sends its last packet, queue %0d two cycles later",
+             queue_of(1, classes - 1), queue_of(5, 2));
+    failed = 0;
+    for (int backlog = 1; backlog <= VISIT_BACKLOG; backlog++) begin
+      for (int gap = 0; gap <= VISIT_GAP; gap++) begin
+        overtake_trial(backlog, gap, passed_by);
+        failed += passed_by;
+      end
+      $display("port_visits: backlog %0d of queues 0 and 1 swept, up to cycle %0d", backlog, cycle);
+    end
+    $display("port_visits: %0d of %0d alignments let the later arrival go first", failed,
+             VISIT_BACKLOG * (VISIT_GAP + 1));
+    check_counters("port_visits");
+    check_queues_empty("port_visits");
+  endtask
+
   task automatic run_limits();
     logic [11:0] unmapped[6] = '{12'h120, 12'h1FC, 12'h410, 12'h500, 12'h800, 12'hFFC};
     logic [11:0] read_only[6] = '{12'h300, 12'h3FC, 12'h400, 12'h404, 12'h408, 12'h40C};
@@ -2627,6 +2879,7 @@ module ibuf_slice_tb;
       "workload": watchdog_cycles = 12000;
       "quantum": watchdog_cycles = 24000;
       "limits": watchdog_cycles = 14000;
+      "port_visits": watchdog_cycles = 40000;
       default: watchdog_cycles = 10000;
     endcase
     $display("%s: start, clock period %0.3f ns", test_name, period_ns);
@@ -2643,6 +2896,7 @@ module ibuf_slice_tb;
       "limits": run_limits();
       "queues": run_queues();
       "next_offer": run_next_offer();
+      "port_visits": run_port_visits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (config_latency_max > 0)
