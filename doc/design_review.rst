@@ -248,10 +248,17 @@ testbench run.
        one uplink, so when the light slices have spent their quanta the free uplink
        starts a new round at once, and the heavy quantum never shows. Weights hold only
        when two or more slices share the larger quantum.
-     - Open. Holding the second uplink idle until the heavy visit ends would keep the
-       weights but lose throughput, so the rule is kept for now and the limitation is
-       stated here.
-     - ``model`` share tests of the uplink arbiter
+     - Fixed without holding an uplink idle. A visit carried over from an earlier round,
+       whose deficit covers its offer without the new round's quantum, now goes ahead of
+       the other slices that can go. The heavy slice then spends its deficit before the
+       light slices' new visits and takes one quantum in every round, as long as its
+       share fits its one uplink. The group is formed from the deficit compare and the
+       quantum flag, which are already registers, so no register and no logic level is
+       added before ``take``. With quanta of 24,014 and three of 12,007 and packets of 64
+       to 3,000 bytes, the heavy slice took 1.98 times the light mean in ``top:arbiter``,
+       against 1.25 with the old rule, and both uplinks stayed full.
+     - ``model`` share tests of the uplink arbiter, ``top:arbiter`` (its quantum ratio
+       phase)
    * - R24
      - high
      - The MAC inputs cannot meet both setup and hold at the top. Their budget of 450 ps
@@ -447,3 +454,95 @@ testbench run.
        top-route-10b ended at +2.2 ps.
      - ``top:workload``, ``top:latency`` and ``top:credits`` (top bench 15 of 15), and top
        sign-off's slack checks on ``offer_*``
+   * - R33
+     - high
+     - With ``take`` held low, five 64-byte packets to port 2 leave two waiting. When the
+       take resumes, one packet to port 1 and then 300 back-to-back packets to port 0
+       arrive. At some alignments the port 1 packet left after all 300 port 0 packets. The
+       decision's backlog flags were registered from the queues' present state, without
+       an enqueue in the read cycle, so a decision went idle with port 1 backlogged and
+       every later arrival was read at once ahead of it.
+     - The round-robin picks and backlog flags are taken from the queues' next state, as
+       the head already was. An RTL assertion checks that a read at enqueue never passes
+       over a backlogged port.
+     - ``slice:port_visits`` and the port-visit monitor in every slice test
+   * - R34
+     - high
+     - One slice with ``MIN_RATE`` 20,480 (20 bytes a cycle) and ``MIN_BURST`` 2,000 among
+       eight backlogged slices took 7.4 bytes a cycle, the plain round-robin share. The min
+       group was preferred only among slices that could go by deficit, so a slice that had
+       spent its quantum waited at a full min bucket until every other slice had spent its
+       own.
+     - Slices with min tokens form a first group, chosen ahead of the round-robin whatever
+       their deficit and round, and their packets are not charged to the deficit. A new
+       round waits while that group holds a ready slice.
+     - ``top:shaping`` (its min phase), the model's arbiter checks
+
+Findings of the review of the arbiter's min rule
+------------------------------------------------
+
+The Uplink arbiter section was reviewed again after the min group and the carried visits
+(R18, R34) went in, by working cases through the plan alone with a cycle model of its
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R35
+     - high
+     - Three min slices at 20 bytes a cycle and 2,000 bytes of burst, S with 64-byte packets
+       and two with 1,500-byte packets. Chosen round-robin by packet within the min group,
+       S sent one packet each time an uplink freed while the others sent 1,500 bytes, and
+       took 12.4 bytes a cycle against 20.
+     - Within the min group the slice nearest its burst goes first, by an order of the
+       buckets' headroom registered a cycle ahead. The plan's bound now states its
+       conditions on the rates, the bursts and the packet lengths; the margins in those
+       conditions (a share sum of 1.6, 0.95 for one slice, 1.5 times the wait's gain) come
+       from runs of the reference model, not from a proof. S then took 20.2 bytes a cycle.
+     - The model's arbiter checks (nearest-burst order, three min slices, a randomized
+       bound check); no top testbench run yet
+   * - R36
+     - high
+     - With both uplinks idle, uplink 0 holding 10 credits and uplink 1 holding 300, a
+       1,500-byte packet at an empty queue is given to uplink 0 and held there, so the
+       interface's latency bound, which asked only for an idle uplink holding its credits,
+       is missed.
+     - Open in the RTL. The interface's latency bound now names the uplink that the packet
+       is given (uplink 0 when both are idle). Giving a packet to an idle uplink that holds
+       its credits would mend it, and is left for a later change.
+     - none
+   * - R37
+     - medium
+     - A min slice chosen by deficit whose min bucket turned positive by the take cycle was
+       charged on its min bucket as well, so it took 26.9 bytes a cycle against the plan's
+       32 (its min rate plus its share).
+     - A packet records which group chose it, and only a packet chosen for the min group
+       is charged to the min bucket.
+     - The model's arbiter checks
+   * - R38
+     - medium
+     - The plan's condition that the min rates fit the two uplinks ignored padding: three
+       min slices at 20 bytes a cycle with 65-byte packets fit 64 bytes a cycle but not the
+       43.3 that the uplinks carry of such packets.
+     - The condition counts each slice's rate against what an uplink carries of its
+       packets.
+     - Plan text
+   * - R39
+     - medium
+     - The latency bound ignored the slice's max bucket and other ready slices: a slice
+       whose max bucket is 9,216 bytes short waits about 9,200 cycles, and a slice that
+       loses the pick to another waits for that packet.
+     - The interface's latency bound now names both conditions.
+     - Interface text, ``top:latency``
+   * - R40
+     - low
+     - The plan's *ready* and *free* did not exclude a held slice or an uplink holding a
+       packet, against the rule that a held uplink is given no other packet.
+     - Both definitions now exclude them, as the RTL does.
+     - Plan text

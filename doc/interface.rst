@@ -281,10 +281,12 @@ the top. With 288 + *R* words of credit, an uplink never waits for credits.
 Latency
 -------
 
-A packet that arrives at an empty queue, with its slice and an uplink idle and that
-uplink holding its credits, shows its first word on ``up_`` at most 14 cycles after its
-SOP word was accepted: if the SOP word is accepted in cycle *t*, ``up_sop`` is high by
-cycle *t+14*. This holds for every length, at the smallest quanta.
+A packet that arrives at an empty queue shows its first word on ``up_`` at most 14 cycles
+after its SOP word was accepted: if the SOP word is accepted in cycle *t*, ``up_sop`` is
+high by cycle *t+14*. This holds for every length, at the smallest quanta, when its slice
+is idle with a positive max bucket, no other slice is ready to send, and the uplink that
+the packet is given holds its credits. That uplink is the idle one, or uplink 0 when both
+are idle, whatever their credits.
 
 Configuration
 -------------

@@ -894,27 +894,50 @@ Uplink arbiter
 
 The arbiter takes at most one packet per cycle, and raises ``take`` from a register.
 A slice is *ready* in a cycle when its offer is valid (``view_valid``), its ``take`` is
-low in this cycle, its read-out will be free when the packet's first word comes, and its
-max bucket holds a positive number of tokens. An uplink is *free* when its current packet
-ends before a packet taken now would start.
+low in this cycle, its read-out will be free when the packet's first word comes, its
+max bucket holds a positive number of tokens, and it is not held. An uplink is *free*
+when it is not holding a packet and its current packet ends before a packet taken now
+would start.
 
-The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits), a
-flag saying that its visit is in progress and a flag saying that it has had its quantum
-in this round. A ready slice *can go* if ``Ds`` covers its offered length (its visit
-goes on), or if it has not had its quantum in this round (a new visit, which adds ``Qs``
-to ``Ds``). A visit carried over from an earlier round therefore still gets this round's
-quantum once ``Ds`` no longer covers the offer, and ``Ds + Qs`` fits 16 bits. Among the
-slices that can go, those whose min bucket holds a positive number of tokens come first,
-and within each group the first in round-robin order after the slice chosen last is
-chosen. One pointer serves both uplinks.
+The deficit round-robin runs in rounds. Each slice has a deficit ``Ds`` (16 bits) and a
+flag saying that it has had its quantum in this round. A ready slice *can go* if ``Ds``
+covers its offered length (its visit goes on), or if it has not had its quantum in this
+round (a new visit, which adds ``Qs`` to ``Ds``). A visit carried over from an earlier
+round therefore still gets this round's quantum once ``Ds`` no longer covers the offer,
+and ``Ds + Qs`` fits 16 bits.
 
-When an uplink is free and some slice is ready but none can go, a new round begins in
-that cycle: slices with no offer lose their deficit, every slice may have its quantum
-again, and a packet is chosen in the same cycle. A slice that is held, or whose ``take`` is high
-in this cycle, still shows the packet already charged, and the round leaves its deficit
-alone. A slice whose ``take`` was high in the cycle before is ready again, because its
-view registers then hold the packet behind the taken one, so a slice that streams 64-byte
-packets is taken every two cycles.
+The arbiter chooses among the ready slices in three groups, in this order:
+
+#. Slices whose min bucket holds a positive number of tokens, whatever their deficit
+   and round. Their packets are not charged to ``Ds`` and leave the quantum flag alone.
+#. Slices with a visit carried over from an earlier round, whose ``Ds`` covers the
+   offer while they have not had this round's quantum.
+#. The other slices that can go.
+
+In the first group the slice nearest its burst goes first, that is the one with the
+least *headroom*, the burst less the bucket's count in whole bytes. A tie goes to the
+lower slice number. The order is registered, from the counts as they stand in the cycle
+before the decision, so a take reaches it three cycles after its decision. In the other
+two groups the first in round-robin order after the slice chosen last is chosen. One
+pointer serves both uplinks and all three groups.
+
+When an uplink is free and some slice is ready but none is in the first group and none
+can go, a new round begins in that cycle: slices with no offer lose their deficit, every
+slice may have its quantum again, and a packet is chosen in the same cycle. A slice that
+is held, or whose ``take`` is high in this cycle, still shows the packet already charged,
+and the round leaves its deficit alone. A slice whose ``take`` was high in the cycle
+before is ready again, because its view registers then hold the packet behind the taken
+one, so a slice that streams 64-byte packets is taken every two cycles.
+
+Backlogged slices without min tokens share the uplinks in proportion to their quanta,
+because each of them takes one quantum in every round. One slice can fill only one
+uplink (32 bytes a cycle, less the padding of its packets), so a slice with a large
+quantum can still be sending when the others have spent theirs and a new round begins.
+Its carried visit then goes ahead of the new visits, and it misses no round as long as
+its share fits its uplink. A slice whose share would not fit fills its uplink, and the
+others share the rest in proportion to their quanta. For example, one slice with twice
+the quantum of three others takes 2/5 of the bytes, 25.6 bytes a cycle with both
+uplinks full.
 
 The arbiter decides from registers only. In every cycle it loads view registers for each
 slice with the offer that the slice will show in the next cycle, and with the compares
@@ -938,6 +961,9 @@ the offer states.
    * - ``view_enough[1:0]``
      - For each uplink, 32 times the credit counter's next value (with this cycle's return
        and this cycle's start) is at least the chosen length
+   * - ``nearer``
+     - For each pair of slices, whether the first one's min bucket has no more headroom
+       than the second's, from this cycle's counts (one register for all slices)
 
 Every path from a slice's offer pins therefore ends at a view register after a select and
 one compare. The deficits' and the counters' next values and the forfeit come from the
@@ -971,14 +997,58 @@ uplink keeps the packet and waits for its credits, the slice is held for it, and
 uplink is given no other packet meanwhile.
 
 Each token bucket holds a signed count in 1/1,024 byte. In every cycle it gains its
-rate but never holds more than its burst. A packet subtracts its length from each of its
-slice's buckets that holds a positive count in the cycle of the take. In a cycle with
-both, the gain is capped at the burst before the length is subtracted. A bucket at zero or
+rate but never holds more than its burst. A packet subtracts its length from its slice's
+max bucket, and from the min bucket if the first group chose it, when that bucket holds
+a positive count in the cycle of the take. In a cycle with both, the gain is capped at
+the burst before the length is subtracted. A bucket at zero or
 below is not charged, so it never falls below minus one packet. Over *W* cycles a slice
-therefore takes at most ``rate * W / 1024`` bytes plus its burst and one packet, and a
-backlogged slice that the arbiter never leaves waiting at a full bucket takes at least
-``rate * W / 1024`` bytes less its burst and one packet. After a core reset, each bucket
-holds its burst.
+therefore takes at most ``rate * W / 1024`` bytes of its max bucket plus its burst and
+one packet. After a core reset, each bucket holds its burst.
+
+A slice that stays backlogged for *W* cycles takes at least ``rate * W / 1024`` bytes
+less its burst and one packet of the longest length that any slice sends, when the
+conditions below hold. Its min bucket loses tokens only when it is full and the slice is
+not taken, and the conditions keep a slice with tokens from waiting that long.
+
+An uplink carries at most ``L / ceil(L / 32)`` bytes a cycle of a packet of *L* bytes
+(32 for 64-byte packets, 21.7 for 65-byte packets, 31.9 for 1,500-byte packets). For
+each slice with a min rate, take the least of this over the lengths that it sends, and
+divide its min rate in bytes a cycle by it, which gives the share of one uplink that the
+rate needs. Let *Wmax* be the word count of the longest packet of any slice (47 for
+1,500 bytes).
+
+A slice with min tokens waits only behind slices nearer their burst. While it waits its
+headroom falls by its rate, and a slice that is taken moves back by its packet's length,
+so the waiting slice becomes the nearest. It then goes when an uplink ends its packet,
+unless a slice that the lagging order still shows nearer goes first, and that slice can
+hold the uplink for one more packet. The wait is therefore at most ``Wmax + 4`` cycles
+when no other slice has a min rate, and ``2 * Wmax + 4`` cycles otherwise. After the
+wait the slice catches up only at the part of its uplink that its rate leaves free, and
+it can be passed over again before it has, so the burst must hold more than the rate
+gains in one wait. One and a half times that gain is enough in the reference model.
+
+The bound holds when:
+
+- its burst is at least ``1.5 * rate * wait / 1024`` bytes (1,530 bytes at 20 bytes a
+  cycle as the only slice with a min rate, with *Wmax* 47, and 2,940 bytes with other
+  slices that have min rates),
+- the shares of one uplink that the min rates need add up to at most 1.6, and none
+  exceeds 0.95,
+- its max bucket allows the rate, and the fabric returns credits as fast as the uplink
+  sends.
+
+The margins in the shares are needed because packets are not split and the order is by
+bytes, so the slices that lag take turns on the uplinks a packet at a time. They were
+found with the reference model over random configurations with every slice backlogged.
+With the shares adding up to 1.7 the model already finds configurations that miss the
+bound by several packets.
+
+The slice takes its deficit round-robin share on top of its min rate, because it is
+chosen by the deficit only when its min bucket is at zero or below, and the min bucket
+pays only for packets that the first group chose. Its total is still capped by its one
+uplink. For example, a slice with a min rate of 16 bytes a cycle among three slices of
+equal quantum, all sending 64-byte packets, takes its 16 and up to a third of the
+other 48, at most the 32 bytes a cycle that its uplink carries.
 
 Offer and take timing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,6 @@
 # Reference model checks
 
+import random
 import unittest
 from collections import deque
 
@@ -321,21 +322,112 @@ class TopChecks(unittest.TestCase):
         arbiter.credits = [10 ** 6, 10 ** 6]
         for index, quantum in enumerate([24000, 24000, 12000, 12000]):
             arbiter.set_quantum(index, quantum)
-        offers = {s: [] for s in range(8)} | {s: [1500] * 400 for s in range(4)}
-        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 6000)]
-        self.assertGreater(len(taken), 200)
+        offers = {s: [] for s in range(8)} | {s: [1500] * 2000 for s in range(4)}
+        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 30000)]
+        self.assertGreater(len(taken), 1000)
         self.assertAlmostEqual(taken.count(0) / taken.count(2), 2.0, delta=0.15)
 
     def test_lone_heavy_slice_share(self):
-        # A busy slice is not ready, so the light slices start a new round while the heavy one
-        # streams. Its share then falls to theirs, which is the outcome of the round rule.
+        # The heavy visit keeps its uplink while the light slices take turns on the other
         arbiter = UplinkArbiter()
         arbiter.credits = [10 ** 6, 10 ** 6]
         for index, quantum in enumerate([24000, 12000, 12000, 12000]):
             arbiter.set_quantum(index, quantum)
-        offers = {s: [] for s in range(8)} | {s: [1500] * 400 for s in range(4)}
-        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 6000)]
-        self.assertAlmostEqual(taken.count(0) / taken.count(1), 1.0, delta=0.05)
+        offers = {s: [] for s in range(8)} | {s: [1500] * 2000 for s in range(4)}
+        taken = [entry[1] for entry in self.run_arbiter(arbiter, offers, 30000)]
+        light = (taken.count(1) + taken.count(2) + taken.count(3)) / 3
+        self.assertAlmostEqual(taken.count(0) / light, 2.0, delta=0.1)
+
+    def test_min_rate_across_rounds(self):
+        # A slice that has spent its quantum still goes first while its min bucket holds tokens
+        arbiter = UplinkArbiter()
+        arbiter.credits = [10 ** 6, 10 ** 6]
+        arbiter.set_bucket(3, min_rate=20480, min_burst=2000)
+        arbiter.min_tokens[3] = 2000 * 1024
+        offers = {s: [1000] * 400 for s in range(8)}
+        taken = self.run_arbiter(arbiter, offers, 6000)
+        sent = sum(length for cycle, index, uplink, length in taken if index == 3)
+        self.assertGreaterEqual(sent, 20 * 6000 - 2000 - 1000)
+
+    def test_min_nearest_burst_first(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [600, 600]
+        for index, tokens in ((2, 1500), (5, 1900), (6, 1900)):
+            arbiter.set_bucket(index, min_rate=100, min_burst=2000)
+            arbiter.min_tokens[index] = tokens * 1024
+        offers = {s: [] for s in range(8)} | {2: [64], 5: [64], 6: [64]}
+        taken = self.run_arbiter(arbiter, offers, 1)
+        self.assertEqual(taken[0][1], 5)
+
+    def test_min_bound_with_short_and_long_packets(self):
+        # Two slices of long packets must not shut out a slice of short ones between them
+        arbiter = UplinkArbiter()
+        arbiter.credits = [10 ** 6, 10 ** 6]
+        for index in range(3):
+            arbiter.set_bucket(index, min_rate=20480, min_burst=2000)
+            arbiter.min_tokens[index] = 2000 * 1024
+        offers = {s: [] for s in range(8)} | {0: [64] * 20000, 1: [1500] * 1000, 2: [1500] * 1000}
+        cycles = 40000
+        taken = self.run_arbiter(arbiter, offers, cycles)
+        for index, longest in ((0, 64), (1, 1500), (2, 1500)):
+            sent = sum(length for cycle, chosen, uplink, length in taken if chosen == index)
+            print(f"  slice {index}: {sent / cycles:.2f} bytes a cycle", flush=True)
+            self.assertGreaterEqual(sent, 20 * cycles - 2000 - longest)
+
+    def test_deficit_choice_leaves_min_bucket(self):
+        arbiter = UplinkArbiter()
+        arbiter.credits = [10 ** 6, 10 ** 6]
+        arbiter.set_bucket(0, min_rate=16384, min_burst=4000)
+        arbiter.min_tokens[0] = 4000 * 1024
+        offers = {s: [] for s in range(8)} | {s: [64] * 20000 for s in range(3)}
+        cycles = 30000
+        taken = self.run_arbiter(arbiter, offers, cycles)
+        shares = [sum(length for cycle, chosen, uplink, length in taken if chosen == index) / cycles
+                  for index in range(3)]
+        print(f"  shares {[round(share, 2) for share in shares]} bytes a cycle", flush=True)
+        self.assertAlmostEqual(shares[0], 32.0, delta=0.5)
+        self.assertAlmostEqual(shares[1], 16.0, delta=0.5)
+
+    def test_min_bound_random_configurations(self):
+        # Draw min rates and bursts within the conditions of the bound, with every slice backlogged
+        lengths = {"short": [64], "padded": [65], "long": [1500], "mixed": [64, 1500],
+                   "spread": list(range(64, 1501))}
+        cycles = 30000
+        for seed in range(4):
+            draw = random.Random(seed)
+            count = draw.randint(2, 5)
+            kinds = [draw.choice(list(lengths)) for _ in range(8)]
+            carried = [min(length / words_of(length) for length in lengths[kind]) for kind in kinds]
+            weights = [draw.random() + 0.1 for _ in range(count)]
+            shares = [min(1.6 * weight / sum(weights), 0.95) for weight in weights]
+            rates = [int(share * carried[index] * 1024) for index, share in enumerate(shares)]
+            wait = 2 * words_of(1500) + 4
+            arbiter = UplinkArbiter()
+            arbiter.credits = [10 ** 6, 10 ** 6]
+            bursts = []
+            for index, rate in enumerate(rates):
+                burst = -(-3 * rate * wait // 2048)
+                bursts.append(burst)
+                arbiter.set_bucket(index, min_rate=rate, min_burst=burst)
+                arbiter.min_tokens[index] = burst * 1024
+            offers = [draw.choice(lengths[kinds[index]]) for index in range(8)]
+            lead = [0.0] * count
+            peak = [0.0] * count
+            fall = [0.0] * count
+            for cycle in range(cycles):
+                take = arbiter.step(cycle, offers, (True, True))
+                if take is not None:
+                    if take[0] < count:
+                        lead[take[0]] += offers[take[0]]
+                    offers[take[0]] = draw.choice(lengths[kinds[take[0]]])
+                for index in range(count):
+                    lead[index] -= rates[index] / 1024
+                    peak[index] = max(peak[index], lead[index])
+                    fall[index] = min(fall[index], lead[index] - peak[index])
+            print(f"  seed {seed}: rates {[round(rate / 1024, 1) for rate in rates]}, bursts {bursts}, "
+                  f"deepest falls {[round(value) for value in fall]}", flush=True)
+            for index in range(count):
+                self.assertGreaterEqual(fall[index], -(bursts[index] + 1500))
 
     def test_latency_bound(self):
         self.assertEqual(latency_violations([100, 200], [114, 215]), [(200, 215)])

@@ -9,6 +9,9 @@ UPLINKS = 2
 TOKEN_SCALE = 1024
 LATENCY_BOUND = 14
 
+# The first group's order is registered from bucket counts that lag the take by a cycle.
+ORDER_LAG = 3
+
 # A take in cycle t puts the first word on an uplink in t + 4 (slice read-out at t + 3).
 UPLINK_DELAY = 4
 
@@ -32,6 +35,8 @@ class UplinkArbiter:
         self.max_tokens = [burst * TOKEN_SCALE for burst in self.max_burst]
         self.deficit = [0] * SLICES
         self.had_quantum = [False] * SLICES
+        self.for_min = [False] * SLICES
+        self.count_history = []
         self.last_chosen = SLICES - 1
         self.readout_free = [0] * SLICES
         self.taken_cycle = [None] * SLICES
@@ -74,6 +79,15 @@ class UplinkArbiter:
     def order(self):
         return [(self.last_chosen + step) % SLICES for step in range(1, SLICES + 1)]
 
+    def headroom(self):
+        """Bytes left below each min burst, as the order register sees them: the counts left by the
+        decision three cycles back."""
+        if len(self.count_history) < ORDER_LAG:
+            tokens = self.min_tokens
+        else:
+            tokens = self.count_history[-ORDER_LAG]
+        return [self.min_burst[index] - (tokens[index] >> 10) for index in range(SLICES)]
+
     def commit(self, cycle, slice_index, length, uplink):
         words = words_of(length)
         self.credits[uplink] -= words
@@ -90,16 +104,18 @@ class UplinkArbiter:
         take = self.arbitrate(cycle, offers)
 
         # Gain the rate up to the burst, and charge a taken packet to each bucket that holds tokens
+        # The min bucket pays only for packets that the first group chose.
         costs = [0] * SLICES
         for index, length in self.charges:
             costs[index] = length * TOKEN_SCALE
         for index in range(SLICES):
-            min_cost = costs[index] if self.min_tokens[index] > 0 else 0
+            min_cost = costs[index] if self.min_tokens[index] > 0 and self.for_min[index] else 0
             max_cost = costs[index] if self.max_tokens[index] > 0 else 0
             self.min_tokens[index] = min(self.min_tokens[index] + self.min_rate[index],
                                          self.min_burst[index] * TOKEN_SCALE) - min_cost
             self.max_tokens[index] = min(self.max_tokens[index] + self.max_rate[index],
                                          self.max_burst[index] * TOKEN_SCALE) - max_cost
+        self.count_history = (self.count_history + [list(self.min_tokens)])[-ORDER_LAG:]
 
         # Count returned credits after the start was judged
         for uplink in range(UPLINKS):
@@ -126,28 +142,40 @@ class UplinkArbiter:
         if not ready:
             return None
 
-        # Begin a new round when no ready slice can go, and choose in the same cycle. A slice taken in
-        # the cycle before, or held, still shows the packet already charged, so the round leaves it alone.
-        going = [s for s in ready if self.can_go(offers, s)]
-        if not going:
-            self.rounds += 1
-            for index in range(SLICES):
-                settled = self.taken_cycle[index] != cycle - 1 and not self.held(index)
-                if settled and offers[index] is None:
-                    self.deficit[index] = 0
-                self.had_quantum[index] = False
-            going = ready
-
-        # Choose after the slice chosen last, min profile first
         order = self.order()
-        preferred = [s for s in order if s in going and self.min_tokens[s] > 0]
-        others = [s for s in order if s in going and self.min_tokens[s] <= 0]
-        chosen = (preferred + others)[0]
-        length = offers[chosen]
-        if self.deficit[chosen] < length:
-            self.deficit[chosen] += self.slice_quantum[chosen]
-            self.had_quantum[chosen] = True
-        self.deficit[chosen] -= length
+
+        # Take a slice whose min bucket holds tokens first, nearest its burst, and leave its deficit
+        # and round alone
+        guaranteed = [s for s in ready if self.min_tokens[s] > 0]
+        if guaranteed:
+            headroom = self.headroom()
+            chosen = min(guaranteed, key=lambda s: (headroom[s], s))
+            length = offers[chosen]
+            self.for_min[chosen] = True
+        else:
+
+            # Begin a new round when no ready slice can go, and choose in the same cycle. A slice taken in
+            # the cycle before, or held, still shows the packet already charged, so the round leaves it alone.
+            going = [s for s in ready if self.can_go(offers, s)]
+            if not going:
+                self.rounds += 1
+                for index in range(SLICES):
+                    settled = self.taken_cycle[index] != cycle - 1 and not self.held(index)
+                    if settled and offers[index] is None:
+                        self.deficit[index] = 0
+                    self.had_quantum[index] = False
+                going = ready
+
+            # Take a visit carried over from an earlier round before the others
+            carried = [s for s in order if s in going and self.deficit[s] >= offers[s]
+                       and not self.had_quantum[s]]
+            chosen = (carried + [s for s in order if s in going])[0]
+            length = offers[chosen]
+            self.for_min[chosen] = False
+            if self.deficit[chosen] < length:
+                self.deficit[chosen] += self.slice_quantum[chosen]
+                self.had_quantum[chosen] = True
+            self.deficit[chosen] -= length
         self.last_chosen = chosen
 
         # Give it an uplink, or hold it there until the credits come

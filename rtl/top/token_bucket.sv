@@ -6,7 +6,8 @@ module token_bucket (
   input  logic [15:0] burst,
   input  logic        charge,
   input  logic [13:0] length,
-  output logic        positive
+  output logic        positive,
+  output logic [17:0] headroom
 );
 
   logic signed [27:0] level;
@@ -43,6 +44,9 @@ module token_bucket (
 
   assign next_level = full ? filled : grown;
   assign next_positive = full ? !filled_less_one[27] : !grown_less_one[27];
+
+  // Report the bytes left below the burst
+  assign headroom = {2'b00, burst} - level[27:10];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -37,8 +37,14 @@ module uplink_arbiter (
   logic [7:0]      enough;
   logic [7:0]      min_positive;
   logic [7:0]      max_positive;
-  logic [7:0]      preferred_now;
-  logic [7:0]      preferred_round;
+  logic [7:0]      guaranteed;
+  logic [7:0]      carried;
+  logic            guaranteed_go;
+  logic            deficit_grant;
+  logic [7:0][17:0] headroom;
+  logic [7:0][7:0] nearer;
+  logic [7:0]      pick_guaranteed;
+  logic [7:0]      pick_carried;
   logic [7:0]      pick_now;
   logic [7:0]      pick_round;
   logic [7:0]      after_last;
@@ -118,20 +124,51 @@ module uplink_arbiter (
   // costs no cycle. Rounds begin only when there is a choice to make, because a round in a cycle in
   // which every slice is busy would give the quanta again before the visits have used them.
   assign can_go_now = ready & (covers | ~had_quantum);
-  assign new_round = grant & (ready != 8'd0) & (can_go_now == 8'd0);
+  assign new_round = grant & (ready != 8'd0) & ((can_go_now | guaranteed) == 8'd0);
 
-  // Pick after the slice chosen last, min profile first
-  // Both picks are made in parallel and the new round selects one at the end, so the deficit
-  // compares reach the take through the shorter of the two.
+  // Find the slices that go ahead of the rest
+  // A positive min bucket goes first, whatever the deficit and round. A visit carried over from an
+  // earlier round, whose deficit covers the offer without this round's quantum, goes next, so a
+  // slice that fills its one uplink for longer than a round still spends its deficit.
+  assign guaranteed = ready & min_positive;
+  assign carried = ready & covers & ~had_quantum;
+  assign guaranteed_go = guaranteed != 8'd0;
+
+  // Order the min buckets by their headroom a cycle ahead
+  // The slice nearest its burst goes first, and a tie goes to the lower slice. The order is registered
+  // so that no magnitude compare sits in the decision. It lags the bucket counts by a cycle, and the
+  // counts lag the take by a cycle.
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < 8; i++) begin
+      nearer[i][i] <= 1'b0;
+      for (int j = i + 1; j < 8; j++) begin
+        nearer[i][j] <= headroom[i] <= headroom[j];
+        nearer[j][i] <= headroom[i] > headroom[j];
+      end
+    end
+  end
+
+  // Pick in each group
+  // The four picks are made in parallel and two levels of selects follow, so the deficit compares
+  // still reach the take through two selects.
   assign after_last = above(last_q);
 
-  assign preferred_now = can_go_now & min_positive;
-  assign preferred_round = ready & min_positive;
-  assign pick_now = preferred_now != 8'd0 ? first_from(preferred_now, after_last) : first_from(can_go_now, after_last);
-  assign pick_round = preferred_round != 8'd0 ? first_from(preferred_round, after_last) : first_from(ready, after_last);
-  assign pick = new_round ? pick_round : pick_now;
+  for (genvar s = 0; s < 8; s++) begin : gen_nearest
+    logic [7:0] ahead;
+    for (genvar j = 0; j < 8; j++) begin : gen_ahead
+      assign ahead[j] = nearer[j][s];
+    end
+    assign pick_guaranteed[s] = guaranteed[s] & ((guaranteed & ahead) == 8'd0);
+  end
+
+  assign pick_carried = first_from(carried, after_last);
+  assign pick_now = first_from(can_go_now, after_last);
+  assign pick_round = first_from(ready, after_last);
+  assign pick = (guaranteed | carried) != 8'd0 ? (guaranteed_go ? pick_guaranteed : pick_carried)
+                                               : (can_go_now != 8'd0 ? pick_now : pick_round);
   assign grant = (uplink_free != 2'b00) & !release_any;
   assign give = grant & (ready != 8'd0);
+  assign deficit_grant = grant & !guaranteed_go;
 
   // Take at once with enough credits, else hold the uplink
   assign take_next = (pick & enough & {8{grant}}) | release_take;
@@ -193,6 +230,7 @@ module uplink_arbiter (
     logic [15:0] deficit;
     logic [15:0] deficit_update;
     logic [15:0] deficit_next;
+    logic        picked;
     logic        charge;
     logic        forfeit;
     logic        charge_q;
@@ -210,6 +248,7 @@ module uplink_arbiter (
     logic        free;
     logic        uplink;
     logic        held_q;
+    logic        for_min;
 
     // Choose the offer that the slice shows in the next cycle
     // The offer moves on at the edge after a take, or after a cycle without an offer.
@@ -260,9 +299,11 @@ module uplink_arbiter (
     assign enough[s] = view_enough[s][chosen_uplink];
 
     // Charge the deficit, or clear it when a new round finds no offer
-    // Just after a take, or while held, the offer is the packet already charged, so a new round
-    // leaves the slice alone.
-    assign charge = grant & pick[s];
+    // A packet taken for the min bucket leaves the deficit and the quantum flag alone. Just after a
+    // take, or while held, the offer is the packet already charged, so a new round leaves the slice
+    // alone.
+    assign picked = grant & pick[s];
+    assign charge = deficit_grant & pick[s];
     assign forfeit = new_round & settled[s] & !view_valid[s];
 
     // Register the charge, and update the deficit a cycle later
@@ -322,14 +363,22 @@ module uplink_arbiter (
       if (!reset_n)
         held_q <= 1'b0;
       else
-        held_q <= (charge & !enough[s]) | (held_q & !release_take[s]);
+        held_q <= (picked & !enough[s]) | (held_q & !release_take[s]);
     end
 
     always_ff @(posedge clock) begin
       if (!reset_n)
         uplink <= 1'b0;
-      else if (charge)
+      else if (picked)
         uplink <= chosen_uplink;
+    end
+
+    // Remember which group chose the packet, for the min bucket's charge at the take
+    always_ff @(posedge clock) begin
+      if (!reset_n)
+        for_min <= 1'b0;
+      else if (picked)
+        for_min <= guaranteed_go;
     end
 
     // Track the read-out of the taken packet
@@ -370,15 +419,18 @@ module uplink_arbiter (
     assign slice_uplink[s] = uplink;
     assign held[s] = held_q;
 
-    // Charge both buckets at the take, with the taken packet's length from the view
+    // Charge the buckets at the take, with the taken packet's length from the view
+    // The min bucket pays only for packets that the first group chose. A packet chosen by the deficit
+    // leaves it alone, even when the bucket has turned positive by the take.
     token_bucket min_bucket (
       .clock    (clock),
       .reset_n  (reset_n),
       .rate     (min_rate[s]),
       .burst    (min_burst[s]),
-      .charge   (take[s]),
+      .charge   (take[s] & for_min),
       .length   (view_length[s]),
-      .positive (min_positive[s])
+      .positive (min_positive[s]),
+      .headroom (headroom[s])
     );
 
     token_bucket max_bucket (
@@ -388,7 +440,8 @@ module uplink_arbiter (
       .burst    (max_burst[s]),
       .charge   (take[s]),
       .length   (view_length[s]),
-      .positive (max_positive[s])
+      .positive (max_positive[s]),
+      .headroom ()
     );
   end
 
