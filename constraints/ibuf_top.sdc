@@ -19,12 +19,16 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # In shift the test clock mux gives the AXI registers the core clock, so axi_clk is not declared.
 if {$mode eq "func"} {
     create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
-
-    # Allow the divider outside the block 25 ps of skew either way between the two pins
-    set_clock_latency -source -early -25 [get_clocks axi_clk]
-    set_clock_latency -source -late 25 [get_clocks axi_clk]
     set_clock_uncertainty -setup 33 [get_clocks axi_clk]
     set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+    # Allow the divider outside the block 25 ps of skew either way between the two pins
+    # Sign-off takes a generated clock's source latency from its master, so the skew is added to the
+    # uncertainty of the paths between the two clocks instead.
+    foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+        set_clock_uncertainty -setup [expr {33 + 25}] -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold [expr {8 + 25}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
     set axi_clock axi_clk
 } else {
     set axi_clock core_clk

@@ -124,8 +124,8 @@ Clocks
        the paths between the two domains as synchronous paths, so a free-running or
        phase-shifted AXI clock is not supported. Each rising edge at the ``axi_clk`` pin
        must come within 25 ps of the matching edge at the ``core_clk`` pin, early or late.
-       The constraints apply that skew as source latency of ``axi_clk`` (-25 ps early,
-       +25 ps late). It is not used in scan shift.
+       The constraints add that skew to the uncertainty of every path between the two
+       clocks (58 ps for setup, 33 ps for hold). It is not used in scan shift.
 
 Each slice carries its own clock tree. The top clocks the slices' ``core_clk`` pins ahead of
 its own registers by the slice's insertion delay, so that slice and spine registers see the
