@@ -19,10 +19,14 @@ module ibuf_top_tb;
   localparam int MIX_SMALL = 0;
   localparam int MIX_MIXED = 1;
   localparam int MIX_JUMBO = 2;
+  localparam int MIX_UNIFORM = 3;
 
   string test_name;
   real period_ns;
   int errors = 0;
+
+  // Watchdog limit, moved by a long share window
+  longint watchdog_cycles = 20000;
 
   // Loop bounds kept in variables, so the compiler does not unroll the bench's loops
   int slice_count = SLICES;
@@ -301,6 +305,7 @@ module ibuf_top_tb;
   bit generator_on [SLICES];
   int generator_load [SLICES];
   int generator_mix [SLICES];
+  int generator_largest [SLICES];
   int generator_queue [SLICES];
   longint generator_next [SLICES];
 
@@ -404,11 +409,12 @@ module ibuf_top_tb;
     return id;
   endfunction
 
-  function automatic int random_length(int mix);
+  function automatic int random_length(int mix, int largest);
     int pick;
     case (mix)
       MIX_SMALL: return 64;
       MIX_JUMBO: return LARGEST_PACKET;
+      MIX_UNIFORM: return SMALLEST_PACKET + $urandom_range(largest - SMALLEST_PACKET);
       default: begin
         pick = $urandom_range(9);
         if (pick < 4)
@@ -424,9 +430,10 @@ module ibuf_top_tb;
 
   // Start a paced source, in percent of the slice's eight 25GbE ports. Above 100 the MAC sends back to back.
   // A queue of -1 spreads the packets over random ports and classes.
-  task automatic start_traffic(int slice, int load, int mix, int queue = -1);
+  task automatic start_traffic(int slice, int load, int mix, int queue = -1, int largest = LARGEST_PACKET);
     generator_load[slice] = load;
     generator_mix[slice] = mix;
+    generator_largest[slice] = largest;
     generator_queue[slice] = queue;
     generator_next[slice] = (edge_count + 1) * 1000;
     generator_on[slice] = 1'b1;
@@ -448,7 +455,7 @@ module ibuf_top_tb;
     longint wire_milli;
     if (!generator_on[slice] || mac_queue[slice].size() != 0)
       return;
-    length = random_length(generator_mix[slice]);
+    length = random_length(generator_mix[slice], generator_largest[slice]);
     if (generator_queue[slice] >= 0)
       id = send(slice, length, generator_queue[slice] / 8, generator_queue[slice] % 8, generator_next[slice] / 1000);
     else
@@ -2469,6 +2476,46 @@ module ibuf_top_tb;
     note($sformatf("%0d accesses, %0d responses", access_count, axi_responses));
   endtask
 
+  // Reset the core alone and wait for the slices and the credit counters
+  task automatic restart_core();
+    int waited;
+    stop_all_traffic();
+    pulse_core_reset(RESET_CYCLES);
+    waited = 0;
+    while (mac_ready != 8'hFF || !up_link_ready) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4 * INIT_CYCLES) begin
+        fail("slices not ready after the core reset");
+        break;
+      end
+    end
+    note($sformatf("ready %0d cycles after the core reset", waited));
+  endtask
+
+  // Keep share windows short for the bench's time budget, unless +share_window=N asks for another length
+  function automatic longint share_window(longint standard);
+    int window;
+    if ($value$plusargs("share_window=%d", window))
+      return window;
+    note($sformatf("share window cut to %0d cycles for the time budget, bounds scaled to it (+share_window=N for more)",
+                   standard));
+    return standard;
+  endfunction
+
+  // Count the bytes of each slice's packets taken in a window that opens after a lead
+  task automatic count_shares(int lead, longint window);
+    if (edge_count + lead + window + 2000 > watchdog_cycles)
+      watchdog_cycles = edge_count + lead + window + 2000;
+    wait_cycles(lead);
+    for (int s = 0; s < slice_count; s++)
+      share_bytes[s] = 0;
+    share_start = edge_count;
+    share_end = edge_count + window;
+    note($sformatf("share window of %0d cycles opens", window));
+    wait_cycles(int'(window) + TAKE_TO_UPLINK + 2);
+  endtask
+
   task automatic run_shaping();
     longint window;
     longint low;
@@ -2480,6 +2527,10 @@ module ibuf_top_tb;
     // Slice 0 capped at 4 bytes per cycle, slice 5 promised 12 with a larger quantum
     write_register(MAX_RATE + 4 * 0, 4 * 1024);
     write_register(MAX_BURST + 4 * 0, 512);
+
+    // Give slice 0 the largest quantum as well. At 9,216 bytes its deficit runs out before slice 5 ends the
+    // first round, and it then waits at a full bucket, which the max-rate bound below excludes.
+    write_register(SLICE_QUANTUM + 4 * 0, QUANTUM_MAX);
     write_register(SLICE_QUANTUM + 4 * 5, QUANTUM_MAX);
     write_register(MIN_RATE + 4 * 5, 12 * 1024);
     write_register(MIN_BURST + 4 * 5, 2048);
@@ -2515,6 +2566,41 @@ module ibuf_top_tb;
           fail($sformatf("slice %0d sent %0d bytes more than slice %0d", a, share_bytes[a] - share_bytes[b], b));
     stop_all_traffic();
     wait_cycles(50);
+
+    check_min_rate();
+  endtask
+
+  // Slice 3 is promised 20 bytes a cycle among eight backlogged slices with equal quanta, well above the 8 bytes
+  // a cycle of its round-robin share, so only its min bucket's priority can give it that rate
+  task automatic check_min_rate();
+    int slice = 3;
+    int rate = 20 * 1024;
+    int burst = 2000;
+    int largest = 1500;
+    longint window;
+    longint low;
+    note("core reset, then slice 3 promised 20 bytes a cycle at equal quanta");
+    credit_pool = 1500;
+    restart_core();
+    write_register(MIN_RATE + 4 * slice, rate);
+    write_register(MIN_BURST + 4 * slice, burst);
+
+    note("every slice backlogged with packets of 64 to 1,500 bytes");
+    for (int s = 0; s < slice_count; s++)
+      start_traffic(s, 200, MIX_UNIFORM, -1, largest);
+    window = share_window(6000);
+    low = longint'(rate) * window / 1024 - burst - largest;
+    note($sformatf("slice %0d must send at least rate * window / 1024 - burst - packet = %0d * %0d / 1024 - %0d - %0d = %0d bytes",
+                   slice, rate, window, burst, largest, low));
+    count_shares(3000, window);
+
+    for (int s = 0; s < slice_count; s++)
+      note($sformatf("slice %0d: %0d bytes in %0d cycles, %.2f a cycle", s, share_bytes[s], window,
+                     real'(share_bytes[s]) / real'(window)));
+    if (share_bytes[slice] < low)
+      fail($sformatf("slice %0d sent %0d bytes (%.2f a cycle) in %0d cycles under a min rate of %0d, expected at least %0d",
+                     slice, share_bytes[slice], real'(share_bytes[slice]) / real'(window), window, rate, low));
+    stop_all_traffic();
   endtask
 
   // Slice scheduler reference
@@ -2937,6 +3023,75 @@ module ibuf_top_tb;
     if (high - low > bound)
       fail($sformatf("shares of %.2f to %.2f quanta differ by more than %.2f", low, high, bound));
     stop_all_traffic();
+
+    check_quantum_ratio();
+  endtask
+
+  // Four backlogged slices with quanta of 2q, q, q and q must share the uplinks 2:1:1:1. The heavy slice then
+  // needs 2/5 of 64 bytes a cycle, within the 32 bytes a cycle of the one uplink that it can fill.
+  // In round r a backlogged slice has had r - 1 or r quanta, since a carried visit misses no round, and its
+  // deficit stays below one quantum and one packet. It has therefore sent more than r - 2 of its quanta less one
+  // packet and at most r quanta. Over a window, two slices' shares, each in its own quanta, differ by less than
+  // 4 + L/Qa + L/Qb for packets of up to L bytes. That is 4q + 1.5L bytes between half the heavy share and a
+  // light share, and 4q + 2L between two light shares.
+  task automatic check_quantum_ratio();
+    int heavy = 2;
+    int light [3] = '{0, 5, 7};
+    int quantum = 12007;
+    int largest = 3000;
+    longint window;
+    longint heavy_margin;
+    longint light_margin;
+    longint total;
+    real light_mean;
+    real ratio;
+    real spread;
+    note("core reset, then slice 2 at a quantum of 24,014 and slices 0, 5 and 7 at 12,007");
+    credit_pool = 1000;
+    restart_core();
+    write_register(SLICE_QUANTUM + 4 * heavy, 2 * quantum);
+    foreach (light[k])
+      write_register(SLICE_QUANTUM + 4 * light[k], quantum);
+
+    note("four slices backlogged with packets of 64 to 3,000 bytes");
+    start_traffic(heavy, 200, MIX_UNIFORM, -1, largest);
+    foreach (light[k])
+      start_traffic(light[k], 200, MIX_UNIFORM, -1, largest);
+    window = share_window(20000);
+    count_shares(1000, window);
+
+    total = share_bytes[heavy];
+    light_mean = 0.0;
+    foreach (light[k]) begin
+      total += share_bytes[light[k]];
+      light_mean += real'(share_bytes[light[k]]) / 3.0;
+    end
+    for (int s = 0; s < slice_count; s++)
+      note($sformatf("slice %0d: %0d bytes in %0d cycles, %.2f a cycle", s, share_bytes[s], window,
+                     real'(share_bytes[s]) / real'(window)));
+    note($sformatf("all four: %0d bytes, %.2f a cycle; slice %0d sent %.3f of them, expected 0.4 (%.2f bytes a cycle)",
+                   total, real'(total) / real'(window), heavy, real'(share_bytes[heavy]) / real'(total),
+                   0.4 * real'(total) / real'(window)));
+
+    // Judge every pair against the bound, and give the ratio that the bound allows
+    heavy_margin = 4 * quantum + 3 * largest / 2;
+    light_margin = 4 * quantum + 2 * largest;
+    ratio = real'(share_bytes[heavy]) / light_mean;
+    spread = 2.0 * real'(heavy_margin) / light_mean;
+    note($sformatf("slice %0d sent %.3f times the light mean, expected 2 within %.3f", heavy, ratio, spread));
+    foreach (light[k]) begin
+      if (share_bytes[heavy] / 2 - share_bytes[light[k]] >= heavy_margin
+          || share_bytes[light[k]] - share_bytes[heavy] / 2 >= heavy_margin)
+        fail($sformatf("slice %0d at quantum %0d sent %0d bytes, slice %0d at quantum %0d sent %0d (ratio %.3f); half the first must lie within %0d bytes of the second",
+                       heavy, 2 * quantum, share_bytes[heavy], light[k], quantum, share_bytes[light[k]],
+                       real'(share_bytes[heavy]) / real'(share_bytes[light[k]]), heavy_margin));
+      for (int j = k + 1; j < 3; j++)
+        if (share_bytes[light[k]] - share_bytes[light[j]] >= light_margin
+            || share_bytes[light[j]] - share_bytes[light[k]] >= light_margin)
+          fail($sformatf("slices %0d and %0d at equal quanta sent %0d and %0d bytes, more than %0d apart", light[k],
+                         light[j], share_bytes[light[k]], share_bytes[light[j]], light_margin));
+    end
+    stop_all_traffic();
   endtask
 
   // Each slice sends all its packets to one queue, which frees cells in the order they were taken and keeps the
@@ -3008,11 +3163,9 @@ module ibuf_top_tb;
   endtask
 
   // Stop a run that hangs
-  localparam int WATCHDOG_CYCLES = 20000;
-
   initial begin
-    wait_cycles(WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    wait (edge_count >= watchdog_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
     finish_run();
   end
 
