@@ -132,6 +132,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - die 911.5 x 401.8 um
      - :doc:`top_place`
+   * - top-place-16
+     - top, arbiter's min group and carried visits, slice views from slice-close-15's tree
+     - detailed placement
+     - +3.2
+     - 0
+     - +0.3
+     -
+     - not routed
+     - 29,496 cells synthesized
+     - :doc:`top_place`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped
@@ -442,6 +452,36 @@ the detailed router's own count of violations at its last pass.
      - not routed
      -
      - :doc:`slice_close_14`
+   * - slice-close-15a
+     - slice, previous RTL, pass-through port buffers, class table in the middle
+     - global routing with repair
+     - -71.5
+     - -2,737
+     - -4.9
+     - 0
+     - not routed
+     - wire length 850,868 um at global routing
+     - :doc:`slice_close_15`
+   * - slice-close-15b
+     - slice, previous RTL, pass-through port buffers, class table fourth from the west
+     - global routing with repair
+     - -32.7
+     - -638
+     - -4.4
+     - 0
+     - not routed
+     - wire length 810,548 um at global routing
+     - :doc:`slice_close_15`
+   * - slice-close-15
+     - slice, mended scheduler, as slice-close-15b
+     - detailed routing, ended with the session in its eighth pass
+     - -66.7
+     - -636
+     - -2.4
+     - 0
+     - 77 after seven passes
+     - 46,662 cells synthesized; wire length 833,765 um at global routing
+     - :doc:`slice_close_15`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

@@ -262,3 +262,25 @@ What was not checked
   the router reaches the pins at the slice edges has not been tried.
 - The routed estimate puts 41% of M2 and 26% of M4 in use but less than 12% of M6 and
   almost nothing on M7, so the long buses run on the slower lower layers.
+
+Present RTL (top-place-16)
+--------------------------
+
+Top-place-16 placed the top of commit 32f63e1, with the uplink arbiter's min group, its
+nearest-burst order and the carried visits, on slice views written from slice-close-15's
+clock tree database (``flow/slice/views.tcl`` with ``VIEW_TREE=1``, one corner a session),
+at two threads beside slice-close-15's detailed routing. The flow's own timing of the
+placed database (``flow/scripts/timing.tcl``, func mode, placement parasitics, ideal
+clocks at the top) read::
+
+    Corner slow
+      setup WNS      3.2 ps  TNS        0.0 ps
+      hold  WNS     11.9 ps  TNS        0.0 ps
+    Corner fast
+      setup WNS    153.4 ps  TNS        0.0 ps
+      hold  WNS      0.3 ps  TNS        0.0 ps
+
+The worst core paths are ``up_link_ready`` (+3.2 ps) and the arbiter's ``view_enough``
+registers (+18.8 ps); the AXI slave's paths, now with 58 ps of inter-clock uncertainty,
+keep 38.9 ps. The ``shift`` mode, the clock tree, routing and sign-off were not run, and
+the slice views are the tree's, not a routed slice's.

@@ -20,50 +20,52 @@ version 1.0 ([doc/release_1.0.rst](doc/release_1.0.rst)) are a frame until the r
 ## Status
 
 The design is **not signed off**. The last runs that reached GDS and sign-off are
-slice-close-1 ([runs/slice_close.rst](runs/slice_close.rst)), whose slack, electrical,
-clocks, routing, LVS and ir checks were run, and the first full pass of the top,
-top-route-3 ([runs/top_route.rst](runs/top_route.rst)), whose whole `signoff run` did not
-fit in the machine's memory. Every miss stands in [signoff/pending](signoff/pending).
+slice-close-1 ([runs/slice_close.rst](runs/slice_close.rst)) and the first full pass of the
+top, top-route-3 ([runs/top_route.rst](runs/top_route.rst)), whose whole `signoff run` did
+not fit in the machine's memory. Every miss stands in [signoff/pending](signoff/pending).
 Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts with `tool:`,
-and `make flow-route-shorts-top` stands in.
+and `make flow-route-shorts-top` stands in. It has not been tried again, because no top
+has been routed since.
 
-The offer and take loop across the spine did not close in any top run (124 ps short over
-its two cycles after the tree of top-route-8, review finding R28), because the arbiter's
-decision started at the slices' offers. The RTL now breaks it. Each slice shows the packet
-behind its offer (`offer_next_valid`, `offer_next_length`) and keeps a third decision
-behind both, so the take only selects at the offer registers and no longer reaches the
-scheduler. The arbiter loads view registers a cycle ahead with the valid bit, the length and
-the deficit and credit compares of the offer that it will see, and decides from registers
-alone. The arbiter's outputs are unchanged for the same offers; the empty-queue latency
-went from 11 to 12 cycles (bound 14) and two slices with 64-byte packets still fill both
-uplinks (2.0 words per cycle). The view's compares now run against both offers and the take
-selects after them (R32), since through the length select the take had crossed the spine
-twice. With that, the top's run top-route-10b (commit e30dc19, slice views from
-slice-close-10's clock tree) met the offer (1.2 ps) and the take (36.4 ps) after the tree,
-and at global routing, with no overflowing edge, the worst offer path was -4.9 ps
-([runs/top_route_10.rst](runs/top_route_10.rst)).
+The present RTL mends three rule faults, each with a testbench run that fails on the
+previous RTL and passes now (review table rows R33, R34 and R18):
 
-The slice was rebuilt with its ingress lookups side by side and with clock offsets for its
-ports (slice-close-7, [runs/slice_close_7.rst](runs/slice_close_7.rst)): the west egress
-stage leads the registers' mean, which took the hold buffers off the egress inputs in the
-south-west corner where slice-close-3's detailed routing did not converge, the take's
-registers are clocked later and the offer's earlier. Its global route has no overflow and
-misses only port budgets (`in_ready` by 95 ps, review finding R26, and the take into the
-read-out by 69 ps). Its detailed routing came down to 11 violations after 28 passes
-(22,045 after the first; slice-close-3 stood at 1,108 after fifteen), and no final stage or
-sign-off has run on it. The slice's core is fixed at 223.02 x 167.4 um (die 38,395 um2
-against the specification's 38,600).
+- The slice scheduler takes its round-robin picks and backlog flags from the queues' next
+  state, so a packet enqueued in a decision's read cycle is never passed over by a later
+  arrival (`slice:port_visits`, and a port-visit monitor in every slice test).
+- The uplink arbiter serves slices with min tokens first, whatever their deficit and round,
+  nearest their burst first, and charges those packets to the min bucket alone
+  (`top:shaping`: 25.6 bytes a cycle against a bound of 19.4).
+- A visit carried over from an earlier round goes ahead of new visits, so one slice with
+  twice the quantum of three others takes twice their bytes (`top:arbiter`: 1.98 to 2.01).
 
-The top was last taken to global routing in top-route-10b, with no overflowing edge before
-or after repair, at -106.5 ps of setup and -47.6 ps of hold (fast). About 1 ns of clock
-insertion lies behind every path between a die port or another slice and a slice register,
-and the derates on the part that the two ends do not share cost tens of picoseconds on each
-(R27). Those paths hold most of the large misses left: the die's pass-through and MAC
-inputs (R24, R25), the egress bus between slices and the reset into `up_link_ready`. Beside
-them, the core reset into the AXI slave's read gate (-93.6 ps) and the token buckets'
-configuration (-69.2 ps) miss. The top has not been
-detailed-routed on this RTL. `make signoff` has not run end to end
-([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
+A review of the arbiter's new rule by cases (R35 to R40) led to the nearest-burst order and
+to plan and interface corrections. R36 is open: a packet is given to uplink 0 when both
+are idle, whatever their credits.
+
+The slice was rebuilt on the present RTL in slice-close-15
+([runs/slice_close_15.rst](runs/slice_close_15.rst), RTL of commit 511cdc3, flow of commit
+8a03ab3): the class table now stands fourth from the west, beside the scheduler's logic,
+and every pass-through port has its port buffer beside its register. At global routing it
+had no overflowing edge, setup -66.7 ps (TNS -636 ps, the scheduler's compute cycle) and
+hold -2.4 ps (fast) after repair, and the busiest register file took 10.7 nets per um of
+M6 against 11.2 in slice-close-14. Its detailed routing had 77 violations after seven passes (2 h 27 min) and was still in its eighth when the session ended, so the run is incomplete. Its last
+violations lie at x 180 to 200 um, y 20 to 40 um, among the configuration's threshold bank
+and about 70 of its clock buffers, where one router worker takes most of each pass. No
+final database, views or sign-off exist for it, so sign-off's electrical check has not yet
+judged the new port buffers, and the slice-close-1 misses stand. The slice's core is
+fixed at 223.02 x 167.4 um (die 38,395 um2 against the specification's 38,600).
+
+The top of the present RTL has been placed (top-place-16, commit 32f63e1, slice views from
+slice-close-15's clock tree, [runs/top_place.rst](runs/top_place.rst)): the flow's timing
+at placement reads +3.2 ps of setup (slow) and +0.3 ps of hold (fast). It has had no clock
+tree, routing or sign-off. The top was last taken to global routing in
+top-route-10b (commit e30dc19, slice views from slice-close-10's clock tree), with no
+overflowing edge, at -106.5 ps of setup and -47.6 ps of hold (fast); the offer and take
+loop across the spine (R28, R32) met after the tree and came within 4.9 ps at global
+routing ([runs/top_route_10.rst](runs/top_route_10.rst)). The arbiter's changes add no
+logic before `take` or between the offer pins and the view registers. The constraints now allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
+`make signoff` has not run end to end ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
 commit 90e15d2) unless the run column names a later run. Every run is listed in
@@ -83,8 +85,8 @@ their typical-only views, so they are estimates.
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 12 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
-| Slice size | about 23,000 cells, 46,000 at most | 45,805 synthesized (present RTL, with the next offer); 45,519 before it; 53,673 routed with fill left out in the first pass | synthesis of the present RTL, slice-close-9, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 29,509 synthesized (present RTL, with the arbiter's view registers and both compares); 42,226 routed with fill left out in the first pass | top-route-10b, top-route-3 |
+| Slice size | about 23,000 cells, 46,000 at most | 46,662 synthesized (present RTL), 662 over the ceiling; 45,805 before the scheduler's mended backlog flags; 53,673 routed with fill left out in the first pass | slice-close-15, slice-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 29,496 synthesized (present RTL); 42,226 routed with fill left out in the first pass | synthesis of commit 32f63e1, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
@@ -99,97 +101,49 @@ Open items:
   every path between a die port and a slice register, or between two slices, loses the
   derates on the insertion that its ends do not share. After global routing of
   top-route-10b these are the large misses left: setup -113.6 ps at the die's pass-through
-  inputs and -82.0 ps at the MAC inputs, hold -45.9 ps at the pass-through inputs (1,026
-  endpoints) and -16.4 ps between slices on the egress bus (999 endpoints). The top's trunk
-  and the slice's tree must get shorter. The global route stage now retunes the balance on
-  its routes: on top-route-10b's tree the slices' registers went from 91.8 and 6.1 ps early
-  (slow, fast) to 43.1 ps early and 23.0 ps late, and setup after repair from -106.5 to
-  -65.5 ps (top-route-10c, commit 13b43e2, stopped during hold repair;
-  [runs/top_route_10.rst](runs/top_route_10.rst)).
-- MAC inputs: the slice meets its 580 ps input budget, but at the top the MAC inputs miss
-  hold by 35.6 ps and setup by 82.0 ps at global routing of top-route-10b (R24).
-- Egress bus inputs miss hold at the first slice of each row (R25): -84.9 ps after the tree
-  and -45.9 ps at global routing in top-route-10b, whose hold repair (3,959 buffers at the
-  tree, 340 at global routing) no longer overflows the channels.
-- `in_ready` missed its 500 ps budget by 95 ps in slice-close-7e, because it depended in the
-  same cycle on the admission of a SOP word that carries EOP (R26). The ingress now lowers
-  `in_ready` after every SOP word with EOP, admitted or not, and the tree clocks the
-  writer's word count early. After global routing of slice-close-9 (commit d348312)
-  `in_ready` has 28.8 ps to spare; the offer outputs miss by 17.0 ps, `ro_data` by 7.9 ps and
-  the ingress's cell count into the write slots and queue occupancies by 52.0 ps
-  ([runs/slice_close_9.rst](runs/slice_close_9.rst)). No routed slice has been signed off
-  since slice-close-1.
-- Top routing: a detailed routing trial on top-route-7's global route left 2,073 violations
-  after the stage's two passes (52 min, 17.6 GB), nearly all in the spine. The top has not
-  been routed since.
-- Slice: detailed routing of slice-close-7e was at 11 violations after 28 passes, in
-  the two pass-through strips beside the egress pins, and the chain that was to finish it
-  was lost with its machine. Slice-close-8 (R26) reached 92 violations after 20 passes and
-  slice-close-9 3 after 30 (5 h 25 min; setup -45.9 ps and hold -19.4 ps at the fast
-  corner once extracted, before its ECO), and both were ended with their sessions
-  before the ECO and sign-off, so the new grid's drop is still unread. Slice-close-10, the
-  first slice on the present RTL ([runs/slice_close_10.rst](runs/slice_close_10.rst)),
-  reached global routing with no overflow at -27.0 ps (TNS -1,313 ps; the take into the
-  next offer's length -15.7 ps, R30) and -4.6 ps of hold, and was still in detailed routing
-  (1,070 violations after six passes) when its session ended. Slice-close-11
-  ([runs/slice_close_11.rst](runs/slice_close_11.rst), commit a148c2a) legalizes with a free
-  site beside every cell and leaves the pass-through pins without port buffers: no overflow
-  at global routing, setup -44.4 ps and hold -12.1 ps there, and 448 violations after eight
-  passes of detailed routing (4 h 28 min), when its session ended. Slice-close-12
-  ([runs/slice_close_12.rst](runs/slice_close_12.rst), commit 36176cc) spreads the crowded
-  bins that the tree and hold repair leave (the densest 6 um bin from 73.6% to 61.4%) and
-  holds back more of M2 and M3 at global routing: no overflow, setup -40.1 ps and hold
-  -6.3 ps there; its first four routing passes left 1,006 violations in 2 h 17 min.
-  Slice-close-13 ([runs/slice_close_13.rst](runs/slice_close_13.rst), commits 89699fc and
-  34ce757) rebuilt the slice from a clean checkout, with the pass-through registers of each
-  row 1.62 um apart instead of abutted: synthesis to global routing in 22 min with a peak of
-  2.6 GB, no overflow, setup -30.9 ps and hold -4.2 ps there; the first four routing passes
-  took 1 h 4 min (12 to 22 min each, 27.8 GB) and left 849 violations, none of them in the
-  strips. Later passes take 9 to 16 min each and converge slowly (127 violations after fifteen
-  passes, 3 h 34 min): after the tenth, 238 of 255 lay on M6 over the class table and the
-  third descriptor table, whose M6 tracks the global route fills to about 80%. A route stage that goes on from saved wires routes every net
-  again in its first passes, so routing is one stage again. Slice-close-14
-  ([runs/slice_close_14.rst](runs/slice_close_14.rst), commit afd3553) turns the class table so
-  that its pins face the scheduler east of it: M6 over it went from 11.5 to 9.3 routed nets per
-  um of its height (of about 12.7 free tracks), and over the third descriptor table from 12.4
-  to 11.2; no overflow, setup -35.8 ps and hold -16.1 ps (fast) at global routing. Its
-  detailed routing left 236 violations after four passes (slice-close-13: 849) after its thirtieth pass still 11, all on M6, M4 and V5 beside the third
-  descriptor table (3 h 27 min for the stage, 28.7 GB at fourteen threads). The first ECO run on
-  it took extracted setup from -63.1 to -20.3 ps by threshold swaps (hold -42.6 ps slow and
-  -24.3 ps fast, unrepaired) and then stopped on its own check for unrouted nets; the stage was
-  changed and run again as the session ended, so no final database, views or sign-off exist for it. The slice-close-1 misses (setup -72 ps,
-  hold -12.5 ps, drop 0.80% and 0.78% against 0.4% on the old grid, DRC not run) stand
-  until a rebuilt slice is signed off.
-- Power grids: the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
-  (VSS), but sign-off's ir check has not run on either new grid, and the top's VSS share
-  may still miss its 2%.
-- The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) first swaps threshold flavors
-  for setup, which needs no routing (commit 7a69c8c). On the slice it stops there
-  (`ECO_REROUTE=0`), because a new detailed routing rips up every net and takes about as long
-  as the route stage, so the slice's ECO repairs neither hold nor slew.
+  inputs and -82.0 ps at the MAC inputs, hold -45.9 ps at the pass-through inputs and
+  -16.4 ps between slices on the egress bus. Retuning the balance at global routing took
+  setup to -65.5 ps (top-route-10c, stopped during hold repair).
+- MAC inputs (R24) and egress bus inputs (R25) miss at the top: at global routing of
+  top-route-10b the MAC inputs by 35.6 ps of hold and 82.0 ps of setup, the egress bus
+  inputs by 45.9 ps of hold.
+- Slice port budgets (R26, R30): at global routing of slice-close-14 the offer outputs
+  missed by up to 47.3 ps and `ro_data` by 16.4 ps, while `in_ready` had 24.0 ps and the
+  take 19.6 ps to spare. Sign-off's bars on `in_*`, `offer_*` and `take` are now the
+  constraints' 580, 880 and 650 ps.
+- Top routing: the top has not been detailed-routed since top-route-3; a trial on
+  top-route-7's global route left 2,073 violations after two passes, nearly all in the
+  spine.
+- Power grids: sign-off's ir check has not run on either level's present grid. The grid
+  stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV (VSS), and the top's
+  VSS share may still miss its 2%.
+- The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) swaps threshold flavors for
+  setup first, then repairs slew, setup and hold and routes only the nets that it changed,
+  since the router keeps the wires that a database holds (seen on a small routed test
+  block). It has not yet run on a routed slice, so the slice's hold repair after routing
+  is unproven.
 - Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
-- `make signoff` has not run end to end. From a clean checkout the slice reaches detailed
-  routing in 22 min (slice-close-13), but its router has not yet finished within a session;
-  it needs about 28 GB at twelve threads, and the top's LVS more than the machine's 47 GB,
-  so the whole run needs the machine to itself.
+- `make signoff` has not run end to end. The slice alone takes about 4 h to route, and
+  the top's LVS needs more than the machine's 47 GB.
 - `make views` and the IR and timing reports have run on the slice of slice-close-1 only;
   the top's hand-off views from a routed top, and the reports' top parts, have never run.
   The release notes of version 1.0 are a frame.
-- The uplink arbiter's slice weights show only when two or more slices share the larger
-  quantum (finding R18 in the review table).
-- The slice's cell count is 2.0 times the plan's estimate and the top's 1.6 times, so
-  the block has 8 x 45,805 + 29,509 = 395,949 synthesized cells against about 202,000. The
-  slice is 195 cells (0.4%) under its ceiling of 46,000.
-- Mutant survivors: the slice draw catches 30 of 30 (all) and 19 of 20 (control), since
-  `slice:queues` sweeps one take across two arrivals at every queue, which catches the
-  former survivors 17 and 22. Slice 105 and top 10, 91, 105 and 108 are the mutations
-  argued equivalent before, and top 14 changes only an AXI response latency that the
-  interface leaves free (top 28 of 30 and 17 of 20). Their reasons are in
-  [runs/mutants.rst](runs/mutants.rst). The longer `slice:queues` run passed on the
-  synthesized netlist from all four starts, in 11 to 12 s each.
+- The arbiter's min bound (R35) holds under conditions whose margins (a sum of shares of
+  1.6, 0.95 for one slice, a burst of 1.5 times the gain in the longest wait) come from
+  runs of the reference model, not from a proof. The top bench checks one min slice among
+  eight; the case of three min slices with mixed lengths is checked only by the model.
+- The plan states no lower bound for a slice held back by its max bucket, while
+  `top:shaping` checks one on slice 0.
+- The slice's synthesized cell count (46,662) is 662 over the plan's ceiling of 46,000, and
+  2.0 times the estimate; the top's (29,496) is 1.6 times its estimate. The block has
+  8 x 46,662 + 29,496 = 402,792 synthesized cells against about 202,000.
+- Mutant survivors: the slice draw catches 30 of 30 and 19 of 20 (control), the top draw
+  28 of 30 and 17 of 20. Slice 105 and top 10, 91, 105 and 108 are the mutations argued
+  equivalent before, and top 14 changes only an AXI response latency that the interface
+  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
 
 ## Tools
 
