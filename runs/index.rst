@@ -474,12 +474,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_15`
    * - slice-close-15
      - slice, mended scheduler, as slice-close-15b
-     - detailed routing, ended with the session in its eighth pass
+     - detailed routing, ended with the session in its tenth pass
      - -66.7
      - -636
      - -2.4
      - 0
-     - 77 after seven passes
+     - 43 after nine passes
      - 46,662 cells synthesized; wire length 833,765 um at global routing
      - :doc:`slice_close_15`
    * - top-route-8

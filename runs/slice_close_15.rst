@@ -135,9 +135,9 @@ lower priority for its first two hours. Violations after each pass, and the pass
 minutes (the router's report)::
 
     pass  0- 5: 19,038 (22.0)  3,048 (22.9)  2,228 (18.2)  336 (17.9)  120 (14.0)  97 (11.5)
-    pass  6- 6: 77 (40.0)
+    pass  6- 8: 77 (40.0)  47 (42.9)  43 (31.4)
 
-Slice-close-14 had 17,832, 2,715, 1,917, 236, 125, 83 and 82 after its first seven passes.
+Slice-close-14 had 17,832, 2,715, 1,917, 236, 125, 83, 82, 82 and 63 after its first nine passes.
 The router's report after pass 5 places 89 of its 97 violations at x 180 to 200 um, y 20
 to 40 um, on M2 to M5. That 20 um square holds 52% cell area: 169 registers of the
 configuration's threshold bank, 70 clock buffers of its gated clock, 86 hold buffers and

@@ -49,7 +49,7 @@ The slice was rebuilt on the present RTL in slice-close-15
 and every pass-through port has its port buffer beside its register. At global routing it
 had no overflowing edge, setup -66.7 ps (TNS -636 ps, the scheduler's compute cycle) and
 hold -2.4 ps (fast) after repair, and the busiest register file took 10.7 nets per um of
-M6 against 11.2 in slice-close-14. Its detailed routing had 77 violations after seven passes (2 h 27 min) and was still in its eighth when the session ended, so the run is incomplete. Its last
+M6 against 11.2 in slice-close-14. Its detailed routing had 43 violations after nine passes (3 h 41 min) and was still in its tenth when the session ended, so the run is incomplete. Its last
 violations lie at x 180 to 200 um, y 20 to 40 um, among the configuration's threshold bank
 and about 70 of its clock buffers, where one router worker takes most of each pass. No
 final database, views or sign-off exist for it, so sign-off's electrical check has not yet
