@@ -103,6 +103,8 @@ export SLICE_SCAN_BAND = 5.4
 export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Clock sinks beyond 50 um of their fan-out buffer get a buffer of their own
 export SLICE_CLOCK_FAR_SINK = 50
+# A clock gate with this many registers or fewer gets one tree buffer
+export SLICE_CLOCK_SMALL_GATE = 16
 export SLICE_CLOCK_LATE_LEAF = 30
 export SLICE_CLOCK_LATE_REACH = 80
 export SLICE_MACRO_CLOCK_LEAD = 50

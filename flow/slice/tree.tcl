@@ -22,6 +22,84 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(SLICE_CLOCK_BUFFER) -root_buf $::env(SLICE_CLOCK_BUFFER)
 set_propagated_clock [all_clocks]
+
+# Give a clock gate with few registers a single tree buffer
+# The tree builder gave each of the threshold bank's 32 gates (ten registers each) a root and two
+# leaf buffers, and slice-close-15's last routing violations lay in the 20 um square that held them.
+# The gate's own drive is too weak for its registers (232 ps of clock slew at the slow corner with
+# ICGx1 alone), so the root buffer stays and moves to the registers' centre; the gate balancing below
+# delays the branch if it comes early.
+set small_gates 0
+set small_removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set buffers {}
+    set registers {}
+    set plain 1
+    set frontier [list $gated]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set load_name [$load getName]
+                if {[string match clkbuf_* $load_name] || [string match clkload* $load_name]} {
+                    lappend buffers $load
+                    set output [$load findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } elseif {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+                    lappend registers $iterm
+                } else {
+                    set plain 0
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {!$plain || [llength $registers] > $::env(SLICE_CLOCK_SMALL_GATE)} continue
+    set kept NULL
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set kept [$iterm getInst]
+            break
+        }
+    }
+    if {$kept eq "NULL" || [llength $buffers] < 2} continue
+    set leaf [[$kept findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    set nets {}
+    foreach buffer $buffers {
+        if {$buffer eq $kept} continue
+        set output [$buffer findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+        }
+        odb::dbInst_destroy $buffer
+        incr small_removed
+    }
+    foreach net $nets {
+        if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+            error "tree net [$net getName] under [$inst getName] still has pins"
+        }
+        odb::dbNet_destroy $net
+    }
+    $kept setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    incr small_gates
+}
+puts "$small_gates clock gates with $::env(SLICE_CLOCK_SMALL_GATE) registers or fewer keep one tree buffer, $small_removed tree cells removed"
 estimate_parasitics -placement
 
 # Give the far sinks of each fan-out net a buffer of their own, at their centre
