@@ -105,6 +105,8 @@ export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SLICE_CLOCK_FAR_SINK = 50
 # A clock gate with this many registers or fewer gets one tree buffer
 export SLICE_CLOCK_SMALL_GATE = 16
+# Free sites on each side of such a gate and its buffer
+export SLICE_CLOCK_GATE_PAD = 6
 export SLICE_CLOCK_LATE_LEAF = 30
 export SLICE_CLOCK_LATE_REACH = 80
 export SLICE_MACRO_CLOCK_LEAD = 50

@@ -23,14 +23,17 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(SLICE_CLOCK_BUFFER) -root_buf $::env(SLICE_CLOCK_BUFFER)
 set_propagated_clock [all_clocks]
 
-# Give a clock gate with few registers a single tree buffer
+# Give a clock gate with few registers a single tree buffer, beside one of its registers
 # The tree builder gave each of the threshold bank's 32 gates (ten registers each) a root and two
-# leaf buffers, and slice-close-15's last routing violations lay in the 20 um square that held them.
-# The gate's own drive is too weak for its registers (232 ps of clock slew at the slow corner with
-# ICGx1 alone), so the root buffer stays and moves to the registers' centre; the gate balancing below
-# delays the branch if it comes early.
+# leaf buffers. The gate's own drive is too weak for its registers (232 ps of clock slew at the slow
+# corner with ICGx1 alone), so the root buffer stays. The bank's registers lie in bit columns, and
+# placement had put 11 of its gates in one 4 um square with 67 clock pins, where the last routing
+# violations of slice-close-15 and slice-close-17a lay. Each gate now goes beside the register that
+# its count picks along its registers sorted by x, with SLICE_CLOCK_GATE_PAD free sites on each side
+# of it and its buffer. The gate balancing below delays a branch that comes early.
 set small_gates 0
 set small_removed 0
+set small_cells {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -71,12 +74,7 @@ foreach inst [$block getInsts] {
     }
     if {$kept eq "NULL" || [llength $buffers] < 2} continue
     set leaf [[$kept findITerm Y] getNet]
-    set sum_x 0
-    set sum_y 0
     foreach iterm $registers {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
         $iterm disconnect
         $iterm connect $leaf
     }
@@ -96,10 +94,24 @@ foreach inst [$block getInsts] {
         }
         odb::dbNet_destroy $net
     }
-    $kept setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    set columns [lsort -integer -index 0 [lmap iterm $registers {lrange [$iterm getAvgXY] 1 2}]]
+    set spot [lindex $columns [expr {$small_gates % [llength $columns]}]]
+    $inst setLocation {*}$spot
+    $kept setLocation {*}$spot
+    lappend small_cells [$inst getName] [$kept getName]
     incr small_gates
 }
 puts "$small_gates clock gates with $::env(SLICE_CLOCK_SMALL_GATE) registers or fewer keep one tree buffer, $small_removed tree cells removed"
+# One name at a time: get_cells takes a list of names with escaped brackets as one pattern
+set small_objects [lmap name $small_cells {get_cells -quiet $name}]
+if {[llength [concat {*}$small_objects]] != [llength $small_cells]} {
+    error "only [llength [concat {*}$small_objects]] of [llength $small_cells] small gates and buffers found for padding"
+}
+if {[llength $small_cells]} {
+    set_placement_padding -instances $small_objects \
+        -left $::env(SLICE_CLOCK_GATE_PAD) -right $::env(SLICE_CLOCK_GATE_PAD)
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Give the far sinks of each fan-out net a buffer of their own, at their centre
