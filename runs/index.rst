@@ -142,6 +142,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 29,496 cells synthesized
      - :doc:`top_place`
+   * - top-route-17
+     - top of top-place-16, slice views from slice-close-17a's tree
+     - global routing with repair
+     - -97.5
+     - -14,102
+     - -85.4
+     - 0
+     - not routed
+     - hold repair stopped at a MAC input (R24); 1,417,590 um of wire
+     - :doc:`top_route_17`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped
@@ -482,6 +492,66 @@ the detailed router's own count of violations at its last pass.
      - 43 after nine passes
      - 46,662 cells synthesized; wire length 833,765 um at global routing
      - :doc:`slice_close_15`
+   * - slice-close-17a
+     - slice, one tree buffer under each small clock gate, at its registers' centre
+     - detailed routing, stopped in its tenth pass
+     - -19.4
+     - -347
+     - -6.7
+     - 0
+     - 72 after nine passes
+     - wire length 820,194 um at global routing
+     - :doc:`slice_close_17`
+   * - slice-close-17c
+     - slice, as 17a with a density cap over the south band's east end
+     - global routing with repair
+     - -64.3
+     - -9,912
+     - -6.4
+     - 0
+     - not routed
+     - wire length 851,549 um at global routing
+     - :doc:`slice_close_17`
+   * - slice-close-17e
+     - slice, one tree buffer beside each small gate, 12 free sites
+     - global routing with repair
+     - -20.4
+     - -493
+     - -3.9
+     - 0
+     - not routed
+     -
+     - :doc:`slice_close_17`
+   * - slice-close-17g
+     - slice, as slice-close-17 with a 60% density cap over the threshold bank
+     - global routing with repair
+     - -23.6
+     - -183
+     - -8.6
+     - 0
+     - not routed
+     - wire length 841,586 um at global routing
+     - :doc:`slice_close_17`
+   * - slice-close-17h
+     - slice, as slice-close-17 with a 75% density cap over the threshold bank
+     - global routing with repair
+     - -21.1
+     - -482
+     - -22.3
+     - 0
+     - not routed
+     - wire length 847,034 um at global routing
+     - :doc:`slice_close_17`
+   * - slice-close-17
+     - slice, small gates and their buffers beside one of their registers
+     - detailed routing, in its fourteenth pass at this record
+     - -33.0
+     - -643
+     - -9.6
+     - 0
+     - 13 after thirteen passes
+     - wire length 826,062 um at global routing
+     - :doc:`slice_close_17`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d
      - global routing with repair

@@ -1,0 +1,181 @@
+Slice with the small clock gates spread (slice-close-17)
+=======================================================
+
+These runs took slice-close-15's placed and stitched database (commit 511cdc3's RTL, commit
+8a03ab3's placement) through new clock trees, global routing and, for two of them, detailed
+routing. Slice-close-17a used the tree of commit 43c2641, slice-close-17 that of commit
+adcdf12; trials 17c, 17d and 17e ran at three threads beside them. Timing up to global
+routing comes from the flow's own estimates with propagated clocks, and every figure that
+involves the SRAMs or register files rests on their typical-only views.
+
+Why
+---
+
+Slice-close-15's detailed routing spent passes 6 to 8 (30 to 43 minutes each) on one router
+worker in the 20 um square at x 180 to 200 um, y 20 to 40 um, which held 52% cell area: 169
+of the threshold bank's registers, its 32 clock gates, and under each gate a tree of three
+BUFx12 (a root and two leaves) for ten registers. Over the whole slice, the 80 gates with 16
+registers or fewer carried 247 tree buffers.
+
+Slice-close-17a (commit 43c2641) kept only the root buffer under such a gate, moved to its
+registers' centre (214 tree cells removed). A first form that let the ICGx1 drive its ten
+registers alone gave 232 ps of clock slew at the slow corner, against 83 ps at worst
+elsewhere, so the buffer stays. Its detailed routing still left 146 of 166 violations after
+pass 5 in the same square, nearly all between clock nets of the bank (its gates' outputs,
+root buffers, delay buffers and the leaf that feeds the gates), in one 4 um window at x 188
+to 192 um, y 28 to 32 um with 67 clock pins. The bank's registers lie in bit columns, so every
+gate's registers span the same 45 um and have about the same centre; 11 of the 32 gates
+stood one a row in that window, and all 32 buffers had been moved to the same centre.
+
+Slice-close-17 (commit adcdf12) puts each small gate and its buffer beside one of its own
+registers, the one that the gate's count picks along its registers sorted by x, with six
+free sites on each side.
+
+Results at the clock tree and global routing
+--------------------------------------------
+
+The densest 4 um window of clock pins and the square's cell area were counted on each
+database by scripts of the session (not in the tree); the clock slew by a probe with
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-close-15
+     - 17a
+     - 17e
+     - 17
+   * - Small gates
+     - three BUFx12 each
+     - one buffer at the registers' centre
+     - one buffer beside the gate, 12 free sites
+     - gate and buffer beside one register, 6 free sites
+   * - Densest 4 um window after the tree (clock pins)
+     - 67
+     - 68
+     - 55
+     - 43 (middle of the die)
+   * - Worst register clock slew, slow corner, after the tree (ps)
+     - 83.0
+     - 83.0
+     - not measured
+     - 83.0
+   * - Setup after the tree's repair (ps, slow)
+     - -56.9 (TNS -10,131)
+     - -51.9 (TNS -5,356)
+     - -42.7 (TNS -565)
+     - -45.6 (TNS -610)
+   * - Cell area in the square at global routing
+     - 52%
+     - 50%
+     - not measured
+     - 48%
+   * - Wire length at global routing (um)
+     - 833,765
+     - 820,194
+     - not measured
+     - 826,062
+   * - Setup after repair at global routing (ps, slow)
+     - -66.7 (TNS -636)
+     - -19.4 (TNS -347)
+     - -20.4 (TNS -493)
+     - -33.0 (TNS -643)
+   * - Hold after repair at global routing (ps, slow and fast)
+     - +2.9 and -2.4
+     - -2.8 and -6.7
+     - +2.8 and -3.9
+     - +1.4 and -9.6
+   * - Overflowing edges
+     - 0
+     - 0
+     - 0
+     - 0
+
+Nets with M6 guides over each register file, per um of its height, on slice-close-17's
+globally routed database (``scripts/regfile_m6_load.tcl``): 3.2, 10.6, 10.4 and 4.6 over the
+descriptor tables from west to east and 9.1 over the class table, as in slice-close-15.
+
+The congestion picture of slice-close-17's tree (``make flow-congestion-slice``, one
+thread) has 9 bins over 100% of their free tracks, the worst 108% on M4 along the east
+pass-through strip, and M6 just below the middle register file; the south band's east end,
+where the bank stands, reads 80 to 95%.
+
+.. image:: slice_close_17_congestion.png
+   :width: 720
+
+Trial 17d (six free sites, buffer beside its gate, no move) left 65 pins in the window and
+was stopped after its tree. Padding alone does not part gates that stand one a row in a
+column.
+
+Trial 17c capped the cell density at 70% of the area over x 140 to 222 um, y 0 to 40 um
+during global placement (a partial placement blockage, removed after it), with 17a's tree.
+The square fell from 43% to 31% at placement and to 38% at global routing, but the cells
+went into the neighbouring bins rather than to the empty west end of the band, the wire
+length grew to 851,549 um and setup after repair at global routing read -64.3 ps (TNS
+-9,912). The cap was not adopted, and its hook is not in the flow.
+
+Trials 17g and 17h placed the netlist again with a cap over the threshold bank's own box
+(x 158 to 212 um, y 24 to 40 um), at 60% and 75% of the area, and took it through commit
+adcdf12's tree to global routing, at four threads each beside slice-close-17's detailed
+routing. The cap is a partial placement blockage that only global placement reads (the
+hook was removed from the flow after the trials, so it is not in the tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-close-17
+     - 17g (60%)
+     - 17h (75%)
+   * - Cell area in the bank's box at global routing
+     - 46%
+     - 17%
+     - 35%
+   * - Setup after the tree's repair (ps, slow)
+     - -45.6 (TNS -610)
+     - -78.2 (TNS -1,016)
+     - -65.7 (TNS -2,080)
+   * - Setup after repair at global routing (ps, slow)
+     - -33.0 (TNS -643)
+     - -23.6 (TNS -183)
+     - -21.1 (TNS -482)
+   * - Hold after repair at global routing (ps, slow and fast)
+     - +1.4 and -9.6
+     - -0.7 and -8.6
+     - -4.2 and -22.3
+   * - Wire length at global routing (um)
+     - 826,062
+     - 841,586
+     - 847,034
+
+Trial 17g empties the bank's box at no cost in setup at global routing; it has not been
+routed.
+
+Detailed routing of slice-close-17a
+-----------------------------------
+
+At twelve threads, from 04:10 UTC; violations after each pass and the pass's time in
+minutes::
+
+    pass  0- 5: 20,476 (16.1)  3,707 (21.4)  2,789 (19.8)  631 (18.3)  282 (12.0)  166 (11.7)
+    pass  6- 8: 142 (8.0)  102 (9.4)  72 (8.2)
+
+Pass 9 had not reached 10% after 21 minutes, with one worker running, when the run was
+stopped to route slice-close-17.
+
+Detailed routing of slice-close-17
+----------------------------------
+
+At fourteen threads, from 06:37 UTC; violations after each pass and the pass's time in
+minutes::
+
+    pass  0- 5: 21,045 (9.9)  3,379 (15.9)  2,455 (10.7)  332 (8.9)  153 (5.9)  72 (5.1)
+    pass  6-12: 56 (25.2)  34 (9.5)  19 (8.8)  19 (9.5)  15 (6.7)  13 (6.3)  13 (6.0)
+
+The router's report after pass 10 lists 15 violations: 14 on M2 (spacing and shorts)
+between the threshold bank's clock nets (the root nets of its gates' single buffers) and
+logic nets, at x 163 to 207 um, y 24 to 36 um, and one cut spacing on V4. The bank's
+registers stand in bit columns, so each of its 32 gated clocks crosses all ten columns.
+The run was still routing when this record was written; its ECO, final stage, views and
+sign-off follow in the same chain, and are not part of this record.

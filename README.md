@@ -43,28 +43,31 @@ A review of the arbiter's new rule by cases (R35 to R40) led to the nearest-burs
 to plan and interface corrections. R36 is open: a packet is given to uplink 0 when both
 are idle, whatever their credits.
 
-The slice was rebuilt on the present RTL in slice-close-15
-([runs/slice_close_15.rst](runs/slice_close_15.rst), RTL of commit 511cdc3, flow of commit
-8a03ab3): the class table now stands fourth from the west, beside the scheduler's logic,
-and every pass-through port has its port buffer beside its register. At global routing it
-had no overflowing edge, setup -66.7 ps (TNS -636 ps, the scheduler's compute cycle) and
-hold -2.4 ps (fast) after repair, and the busiest register file took 10.7 nets per um of
-M6 against 11.2 in slice-close-14. Its detailed routing had 43 violations after nine passes (3 h 41 min) and was still in its tenth when the session ended, so the run is incomplete. Its last
-violations lie at x 180 to 200 um, y 20 to 40 um, among the configuration's threshold bank
-and about 70 of its clock buffers, where one router worker takes most of each pass. No
-final database, views or sign-off exist for it, so sign-off's electrical check has not yet
-judged the new port buffers, and the slice-close-1 misses stand. The slice's core is
-fixed at 223.02 x 167.4 um (die 38,395 um2 against the specification's 38,600).
+The slice of the present RTL (commit 511cdc3's, synthesized to 46,662 cells) was placed in
+slice-close-15 ([runs/slice_close_15.rst](runs/slice_close_15.rst), flow of commit 8a03ab3):
+the class table stands fourth from the west, beside the scheduler's logic, and every
+pass-through port has its port buffer beside its register. Its detailed routing stalled on
+one router worker among the threshold bank's clock gates and their tree buffers. The clock
+tree of slice-close-17 ([runs/slice_close_17.rst](runs/slice_close_17.rst), commit adcdf12)
+gives each clock gate of 16 registers or fewer one tree buffer in place of three, beside one
+of its own registers: the densest 4 um window of clock pins fell from 67 (at the bank) to 43 (elsewhere), the worst
+register clock slew stayed at 83 ps (slow), and at global routing after repair it had no
+overflowing edge, setup -33.0 ps (TNS -643 ps) and hold -9.6 ps (fast).
+Its detailed routing had 13 violations after 13 passes (2 h 15 min at fourteen threads),
+all but one on M2 between the threshold bank's gated clocks and logic nets, and was still
+routing when this was written; its ECO, final stage and sign-off had not run. Trial
+slice-close-17g, with a 60% density cap over the bank in global placement, emptied the
+bank's box (17% cell area) and read setup -23.6 ps (TNS -183 ps) at global routing; it has
+not been routed, and its cap is not in the flow.
 
-The top of the present RTL has been placed (top-place-16, commit 32f63e1, slice views from
-slice-close-15's clock tree, [runs/top_place.rst](runs/top_place.rst)): the flow's timing
-at placement reads +3.2 ps of setup (slow) and +0.3 ps of hold (fast). It has had no clock
-tree, routing or sign-off. The top was last taken to global routing in
-top-route-10b (commit e30dc19, slice views from slice-close-10's clock tree), with no
-overflowing edge, at -106.5 ps of setup and -47.6 ps of hold (fast); the offer and take
-loop across the spine (R28, R32) met after the tree and came within 4.9 ps at global
-routing ([runs/top_route_10.rst](runs/top_route_10.rst)). The arbiter's changes add no
-logic before `take` or between the offer pins and the view registers. The constraints now allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
+The top of the present RTL (commit 32f63e1) was placed in top-place-16
+([runs/top_place.rst](runs/top_place.rst)) and taken through its clock tree and global
+routing in top-route-17 ([runs/top_route_17.rst](runs/top_route_17.rst)), on slice views from
+slice-close-17a's clock tree: no overflowing edge, setup -97.5 ps (TNS -14,102 ps) and hold
+-85.4 ps (fast, TNS -41,758 ps) after repair. Hold repair stopped at a MAC input of slice 6
+where a delay breaks setup (R24), and the largest groups of hold misses are the die's
+pass-through and MAC inputs into the slices (R24, R25, R27). It has not been routed in
+detail. The constraints allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
 `make signoff` has not run end to end ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -113,7 +116,8 @@ Open items:
   constraints' 580, 880 and 650 ps.
 - Top routing: the top has not been detailed-routed since top-route-3; a trial on
   top-route-7's global route left 2,073 violations after two passes, nearly all in the
-  spine.
+  spine. Top-route-17 (present RTL) reached global routing with no overflow, but its hold
+  repair stopped at a MAC input (R24) with -85.4 ps (fast) left.
 - Power grids: sign-off's ir check has not run on either level's present grid. The grid
   stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV (VSS), and the top's
   VSS share may still miss its 2%.
@@ -126,8 +130,13 @@ Open items:
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
-- `make signoff` has not run end to end. The slice alone takes about 4 h to route, and
-  the top's LVS needs more than the machine's 47 GB.
+- `make signoff` has not run end to end. No slice on the present RTL has finished detailed
+  routing within a session (slice-close-15 and slice-close-17a were stopped in their tenth
+  pass, slice-close-17 had 13 violations after 2 h 15 min), and the top's LVS needs more
+  than the machine's 47 GB.
+- The threshold bank's 320 registers stand in bit columns, so each of its 32 gated clocks
+  crosses all ten columns; the last routing violations of slice-close-15, 17a and 17 lay
+  there. Trial slice-close-17g's density cap over the bank is the next placement to route.
 - `make views` and the IR and timing reports have run on the slice of slice-close-1 only;
   the top's hand-off views from a routed top, and the reports' top parts, have never run.
   The release notes of version 1.0 are a frame.
