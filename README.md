@@ -137,6 +137,10 @@ Open items:
 - The threshold bank's 320 registers stand in bit columns, so each of its 32 gated clocks
   crosses all ten columns; the last routing violations of slice-close-15, 17a and 17 lay
   there. Trial slice-close-17g's density cap over the bank is the next placement to route.
+- `flow/scripts/spread.tcl` hands `get_cells` a list of names; a name with escaped brackets
+  would turn the whole list into one pattern and leave those cells unpadded. The logs of
+  slice-close-15's and slice-close-17's tree and global routing stages show no such miss (no
+  STA-0349), since the cells that it pads are logic cells with plain names.
 - `make views` and the IR and timing reports have run on the slice of slice-close-1 only;
   the top's hand-off views from a routed top, and the reports' top parts, have never run.
   The release notes of version 1.0 are a frame.
