@@ -544,12 +544,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_17`
    * - slice-close-17
      - slice, small gates and their buffers beside one of their registers
-     - detailed routing, in its fourteenth pass at this record
-     - -33.0
-     - -643
-     - -9.6
+     - detailed routing; the ECO stopped (RSZ-0074)
+     - -51.7 (extracted)
+     - -1,888 (extracted)
+     - -16.8 (extracted)
      - 0
-     - 13 after thirteen passes
+     - 2 after 28 passes
      - wire length 826,062 um at global routing
      - :doc:`slice_close_17`
    * - top-route-8

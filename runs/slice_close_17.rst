@@ -167,15 +167,38 @@ stopped to route slice-close-17.
 Detailed routing of slice-close-17
 ----------------------------------
 
-At fourteen threads, from 06:37 UTC; violations after each pass and the pass's time in
-minutes::
+At fourteen threads, from 06:37 UTC, 3 h 31 min in all; violations after each pass and the
+pass's time in minutes::
 
     pass  0- 5: 21,045 (9.9)  3,379 (15.9)  2,455 (10.7)  332 (8.9)  153 (5.9)  72 (5.1)
-    pass  6-12: 56 (25.2)  34 (9.5)  19 (8.8)  19 (9.5)  15 (6.7)  13 (6.3)  13 (6.0)
+    pass  6-11: 56 (25.2)  34 (9.5)  19 (8.8)  19 (9.5)  15 (6.7)  13 (6.3)
+    pass 12-17: 13 (6.0)  4 (21.0)  4 (2.3)  4 (2.3)  2 (13.0)  2 (2.9)
+    pass 18-27: 2 (1.7)  2 (5.5)  2 (1.8)  2 (5.3)  2 (3.7)  2 (1.7)  2 (9.2)  2 (2.0)  2 (5.6)  2 (4.2)
 
-The router's report after pass 10 lists 15 violations: 14 on M2 (spacing and shorts)
+The router's report after pass 10 listed 15 violations: 14 on M2 (spacing and shorts)
 between the threshold bank's clock nets (the root nets of its gates' single buffers) and
 logic nets, at x 163 to 207 um, y 24 to 36 um, and one cut spacing on V4. The bank's
 registers stand in bit columns, so each of its 32 gated clocks crosses all ten columns.
-The run was still routing when this record was written; its ECO, final stage, views and
-sign-off follow in the same chain, and are not part of this record.
+Routing ended with 2 violations, both on M2 at x 180.4 to 180.8 um, y 32.5 to 33.4 um: a
+spacing between ``clknet_0_u_slice_config.threshold_bank[13].threshold_clock`` and a logic
+net, and a short between two logic nets. The antenna check found no violation, and the
+stage wrote ``12_route.odb``.
+
+The ECO on the routed slice
+---------------------------
+
+The ECO stage (``make flow-eco-slice``, fourteen threads) extracted the routed slice and
+read, in ``func`` mode::
+
+    Before the ECO, extracted
+      slow: setup WNS -51.7 ps TNS -1888.3 ps, hold WNS -14.3 ps TNS -64.5 ps, 117 setup and 10 hold endpoints failing
+      fast: setup WNS 106.2 ps TNS 0.0 ps, hold WNS -16.8 ps TNS -155.0 ps, 0 setup and 32 hold endpoints failing
+      slew: 15 pins over their limit, worst slack -53.6 ps; capacitance: 0 pins over
+    After the threshold swaps
+      slow: setup WNS -21.1 ps TNS -269.8 ps, hold WNS -14.3 ps TNS -64.5 ps, 20 setup and 10 hold endpoints failing
+
+The worst setup endpoint after the swaps is ``u_readout.offer_next_length[9]``. The stage
+then stopped in ``repair_design`` with RSZ-0074: the global routes loaded from the
+database's guides reach 32 of the 33 sinks of net ``net13360`` (driven by ``place13361``).
+So the ECO has still not completed on a routed slice, and no final database, GDS, views or
+sign-off exist for slice-close-17. The cause of the missing guide is not yet known.

@@ -53,9 +53,11 @@ gives each clock gate of 16 registers or fewer one tree buffer in place of three
 of its own registers: the densest 4 um window of clock pins fell from 67 (at the bank) to 43 (elsewhere), the worst
 register clock slew stayed at 83 ps (slow), and at global routing after repair it had no
 overflowing edge, setup -33.0 ps (TNS -643 ps) and hold -9.6 ps (fast).
-Its detailed routing had 13 violations after 13 passes (2 h 15 min at fourteen threads),
-all but one on M2 between the threshold bank's gated clocks and logic nets, and was still
-routing when this was written; its ECO, final stage and sign-off had not run. Trial
+Its detailed routing ended with 2 violations (both on M2 at the threshold bank) after
+28 passes, 3 h 31 min at fourteen threads. Extracted, it read setup -51.7 ps (TNS
+-1,888 ps) and hold -14.3 ps (slow) and -16.8 ps (fast), and -21.1 ps of setup after the ECO's
+threshold swaps; the ECO then stopped in `repair_design` (RSZ-0074, a net whose saved
+global route misses one of its 33 sinks), so no final database or sign-off exists for it. Trial
 slice-close-17g, with a 60% density cap over the bank in global placement, emptied the
 bank's box (17% cell area) and read setup -23.6 ps (TNS -183 ps) at global routing; it has
 not been routed, and its cap is not in the flow.
@@ -124,15 +126,16 @@ Open items:
 - The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) swaps threshold flavors for
   setup first, then repairs slew, setup and hold and routes only the nets that it changed,
   since the router keeps the wires that a database holds (seen on a small routed test
-  block). It has not yet run on a routed slice, so the slice's hold repair after routing
-  is unproven.
+  block). On slice-close-17 it extracted and swapped thresholds, then stopped in
+  `repair_design` with RSZ-0074 (the saved global route of one net misses a sink), so the
+  slice's hold repair after routing is still unproven.
 - Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
 - `make signoff` has not run end to end. No slice on the present RTL has finished detailed
-  routing within a session (slice-close-15 and slice-close-17a were stopped in their tenth
-  pass, slice-close-17 had 13 violations after 2 h 15 min), and the top's LVS needs more
+  routing clean (slice-close-15 and slice-close-17a were stopped in their tenth pass,
+  slice-close-17 ended with 2 violations after 3 h 31 min), and the top's LVS needs more
   than the machine's 47 GB.
 - The threshold bank's 320 registers stand in bit columns, so each of its 32 gated clocks
   crosses all ten columns; the last routing violations of slice-close-15, 17a and 17 lay
