@@ -201,4 +201,6 @@ The worst setup endpoint after the swaps is ``u_readout.offer_next_length[9]``. 
 then stopped in ``repair_design`` with RSZ-0074: the global routes loaded from the
 database's guides reach 32 of the 33 sinks of net ``net13360`` (driven by ``place13361``).
 So the ECO has still not completed on a routed slice, and no final database, GDS, views or
-sign-off exist for slice-close-17. The cause of the missing guide is not yet known.
+sign-off exist for slice-close-17. A check of the saved guides found 96 guide boxes on
+``net13360`` and at least one over each of its 34 pins, so the tree breaks between guides,
+not at a pin without one; where, and why, is not yet known.
