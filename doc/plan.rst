@@ -934,10 +934,12 @@ because each of them takes one quantum in every round. One slice can fill only o
 uplink (32 bytes a cycle, less the padding of its packets), so a slice with a large
 quantum can still be sending when the others have spent theirs and a new round begins.
 Its carried visit then goes ahead of the new visits, and it misses no round as long as
-its share fits its uplink. A slice whose share would not fit fills its uplink, and the
-others share the rest in proportion to their quanta. For example, one slice with twice
-the quantum of three others takes 2/5 of the bytes, 25.6 bytes a cycle with both
-uplinks full.
+its share fits its uplink. A slice whose share would not fit takes most of its uplink,
+about nine tenths of its words with four times the quantum of three others, because after
+its carried visit it goes on in the third group, in turn with the other slices, which can
+take the uplink when it frees. The others share the rest in proportion to their quanta.
+For example, one slice with twice the quantum of three others takes 2/5 of the bytes,
+25.6 bytes a cycle with both uplinks full.
 
 The arbiter decides from registers only. In every cycle it loads view registers for each
 slice with the offer that the slice will show in the next cycle, and with the compares
