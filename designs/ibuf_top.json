@@ -53,7 +53,8 @@
       "+test=scheduler",
       "+test=occupancy",
       "+test=arbiter",
-      "+test=refill"
+      "+test=refill",
+      "+test=uplink_choice"
     ]
   },
   "spec": "doc/plan.rst",

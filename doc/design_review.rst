@@ -510,13 +510,13 @@ rules.
    * - R36
      - high
      - With both uplinks idle, uplink 0 holding 10 credits and uplink 1 holding 300, a
-       1,500-byte packet at an empty queue is given to uplink 0 and held there, so the
-       interface's latency bound, which asked only for an idle uplink holding its credits,
-       is missed.
-     - Open in the RTL. The interface's latency bound now names the uplink that the packet
-       is given (uplink 0 when both are idle). Giving a packet to an idle uplink that holds
-       its credits would mend it, and is left for a later change.
-     - none
+       1,500-byte packet at an empty queue is given to uplink 0 and held there, and misses
+       the latency bound for an idle uplink that holds its credits.
+     - Mended in the RTL. With both uplinks free, a packet is given to the one that holds
+       credits for all its words, and to uplink 0 when both or neither do. Each slice's
+       choice is formed from its credit views before the pick.
+     - ``top:uplink_choice`` (40 and 89 credits for a packet of 47 words, the mirror case,
+       both, neither, and one uplink busy with and without the credits), ``top:credits``
    * - R37
      - medium
      - A min slice chosen by deficit whose min bucket turned positive by the take cycle was

@@ -284,9 +284,9 @@ Latency
 A packet that arrives at an empty queue shows its first word on ``up_`` at most 14 cycles
 after its SOP word was accepted: if the SOP word is accepted in cycle *t*, ``up_sop`` is
 high by cycle *t+14*. This holds for every length, at the smallest quanta, when its slice
-is idle with a positive max bucket, no other slice is ready to send, and the uplink that
-the packet is given holds its credits. That uplink is the idle one, or uplink 0 when both
-are idle, whatever their credits.
+is idle with a positive max bucket, no other slice is ready to send, and an uplink that
+is idle in cycle *t* holds credits for all the packet's words. The packet is then given
+to such an uplink.
 
 Configuration
 -------------

@@ -993,10 +993,14 @@ empty or the other uplink was chosen, keeps its deficit and resumes its visit wi
 new quantum. One slice can fill only one uplink, so two visits can be in progress at
 once.
 
-A chosen packet is given to a free uplink, uplink 0 when both are free. If the uplink
-holds credits for all the packet's words, the take is raised at once. Otherwise the
-uplink keeps the packet and waits for its credits, the slice is held for it, and the
-uplink is given no other packet meanwhile.
+When both uplinks are free, a chosen packet is given to the one that holds credits for
+all its words, and to uplink 0 when both or neither do. When one uplink is free, the
+packet is given to it. If that uplink holds the credits, the take is raised at once.
+Otherwise the uplink keeps the packet and waits for its credits, the slice is held for
+it, and the uplink is given no other packet meanwhile. Each slice's choice is formed
+ahead of the pick from its ``view_enough`` registers and the uplinks' free flags, all of
+which come from registers, so only an AND-OR over the slices follows the pick to select
+the uplink of the take.
 
 Each token bucket holds a signed count in 1/1,024 byte. In every cycle it gains its
 rate but never holds more than its burst. A packet subtracts its length from its slice's

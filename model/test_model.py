@@ -317,6 +317,39 @@ class TopChecks(unittest.TestCase):
         self.assertGreaterEqual(taken[0][0], 288)
         self.assertEqual(len(taken), 1)
 
+    @staticmethod
+    def first_take(credits, length, busy=None, returns=(False, False), cycles=400):
+        arbiter = UplinkArbiter()
+        arbiter.credits = list(credits)
+        if busy is not None:
+            arbiter.uplink_free[busy] = 300
+        offers = {s: [] for s in range(8)} | {0: [length]}
+        for cycle in range(cycles):
+            current = [offers[s][0] if offers[s] else None for s in range(8)]
+            take = arbiter.step(cycle, current, returns)
+            if take is not None:
+                return cycle, take[1]
+        return None, [u for u in range(2) if arbiter.waiting[u] is not None]
+
+    def test_uplink_choice_by_credits(self):
+        # Both free: the one holding the packet's credits, uplink 0 when both or neither do
+        self.assertEqual(self.first_take([40, 89], 1500), (0, 1))
+        self.assertEqual(self.first_take([89, 40], 1500), (0, 0))
+        self.assertEqual(self.first_take([47, 47], 1500), (0, 0))
+        self.assertEqual(self.first_take([46, 47], 1520), (None, [0]))
+
+        # One free: that one, with or without the credits
+        self.assertEqual(self.first_take([300, 47], 1500, busy=0), (0, 1))
+        self.assertEqual(self.first_take([47, 300], 1500, busy=1), (0, 0))
+        self.assertEqual(self.first_take([300, 10], 1500, busy=0), (None, [1]))
+
+    def test_held_packet_keeps_its_uplink(self):
+        # Uplink 1 gains the credits first, and the packet still waits for uplink 0's
+        cycle, uplink = self.first_take([46, 47], 1520, returns=(False, True))
+        self.assertEqual((cycle, uplink), (None, [0]))
+        cycle, uplink = self.first_take([46, 47], 1520, returns=(True, True))
+        self.assertEqual((cycle, uplink), (2, 0))
+
     def test_quantum_shares(self):
         arbiter = UplinkArbiter()
         arbiter.credits = [10 ** 6, 10 ** 6]

@@ -178,8 +178,10 @@ class UplinkArbiter:
             self.deficit[chosen] -= length
         self.last_chosen = chosen
 
-        # Give it an uplink, or hold it there until the credits come
-        uplink = free[0]
+        # Give it a free uplink that holds its credits, uplink 0 when both or neither do, and hold it
+        # there until the credits come
+        holding = [u for u in free if self.credits[u] >= words_of(length)]
+        uplink = (holding or free)[0]
         if self.credits[uplink] >= words_of(length):
             self.commit(cycle, chosen, length, uplink)
             return chosen, uplink

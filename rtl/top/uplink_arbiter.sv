@@ -29,7 +29,7 @@ module uplink_arbiter (
   logic [7:0]      held;
   logic [1:0]      hold;
   logic [1:0]      uplink_free;
-  logic            chosen_uplink;
+  logic [7:0]      slice_choice;
   logic [7:0]      ready;
   logic [7:0]      had_quantum;
   logic [7:0]      covers;
@@ -107,7 +107,6 @@ module uplink_arbiter (
   assign hold[1] = (held & slice_uplink) != 8'd0;
   assign uplink_free[0] = !hold[0] & ((~slice_free & ~slice_uplink) == 8'd0);
   assign uplink_free[1] = !hold[1] & ((~slice_free & slice_uplink) == 8'd0);
-  assign chosen_uplink = !uplink_free[0];
 
   // Find the ready slices
   assign ready = view_valid & slice_free & max_positive & ~held;
@@ -172,7 +171,7 @@ module uplink_arbiter (
 
   // Take at once with enough credits, else hold the uplink
   assign take_next = (pick & enough & {8{grant}}) | release_take;
-  assign take_uplink_next = release_any ? release_uplink : chosen_uplink;
+  assign take_uplink_next = release_any ? release_uplink : (pick & slice_choice) != 8'd0;
 
   // Find the slices whose offer is their next packet
   assign settled = ~take & ~held;
@@ -293,10 +292,14 @@ module uplink_arbiter (
     // 16 bits.
     assign covers[s] = view_covers[s];
 
-    // Check the credits of the chosen uplink
-    // The view compares credits times 32 with the length, which gives the rounded-up word count
-    // without an adder.
-    assign enough[s] = view_enough[s][chosen_uplink];
+    // Choose an uplink for the offer, and check its credits
+    // Uplink 1 gets the packet when uplink 0 is busy, or when both are free and only uplink 1 holds
+    // credits for all its words. The choice comes from registers alone, so only an AND-OR over the
+    // slices follows the pick. The view compares credits times 32 with the length, which gives the
+    // rounded-up word count without an adder.
+    assign slice_choice[s] = uplink_free[0] ? uplink_free[1] & !view_enough[s][0] & view_enough[s][1]
+                                            : 1'b1;
+    assign enough[s] = view_enough[s][slice_choice[s]];
 
     // Charge the deficit, or clear it when a new round finds no offer
     // A packet taken for the min bucket leaves the deficit and the quantum flag alone. Just after a
@@ -370,7 +373,7 @@ module uplink_arbiter (
       if (!reset_n)
         uplink <= 1'b0;
       else if (picked)
-        uplink <= chosen_uplink;
+        uplink <= slice_choice[s];
     end
 
     // Remember which group chose the packet, for the min bucket's charge at the take

@@ -1900,13 +1900,15 @@ module ibuf_top_tb;
       fail($sformatf("packet %0d accepted in cycle %0d, not %0d", id, packets[id].accept_cycle, due));
   endtask
 
-  // Uplink 0 is one credit short of a packet that waits at an empty queue, and the last credit is returned
-  // in the cycle before the arbiter decides. The packet must start as early as with all its credits. With
-  // the credit a cycle later it must wait.
+  // Both uplinks are one credit short of a packet that waits at an empty queue, and uplink 0's last credit is
+  // returned in the cycle before the arbiter decides. The packet must start on uplink 0 as early as with all
+  // its credits. With the credit a cycle later it must wait there.
   task automatic run_last_credit();
     int id;
+    int other;
     int latency;
     int words;
+    longint due;
     longint expected_start;
     longint pulse;
     words = LARGEST_WORDS;
@@ -1920,11 +1922,19 @@ module ibuf_top_tb;
 
     for (int late = 0; late < 2; late++) begin
 
-      // Leave uplink 0 one credit short of the packet
+      // Leave both uplinks one credit short of the packet, with two packets taken a cycle apart
       gather_credits();
-      send_at_rest(2, (credit_pool - words + 1) * 32, 2, id);
-      if (packets[id].uplink != 0)
-        fail($sformatf("packet %0d that was to use uplink 0's credits went on uplink %0d", id, packets[id].uplink));
+      wait_slice_idle(2);
+      wait_slice_idle(3);
+      due = ((edge_count + 20) / 8) * 8;
+      id = send(2, (credit_pool - words + 1) * 32, 0, 2, due);
+      other = send(3, (credit_pool - words + 1) * 32, 0, 3, due);
+      while ((packets[id].state != SENT || packets[other].state != SENT) && edge_count < due + 2 * LARGEST_WORDS)
+        @(posedge core_clk);
+      for (int u = 0; u < uplink_count; u++)
+        if (credit_pulses[u] - credit_used[u] != words - 1)
+          fail($sformatf("uplink %0d holds %0d credits, not one short of the packet's %0d words", u,
+                         credit_pulses[u] - credit_used[u], words));
 
       // Send the packet and return the credit that it lacks
       wait_slice_idle(5);
@@ -1941,6 +1951,9 @@ module ibuf_top_tb;
       if (packets[id].accept_cycle != expected_start - latency)
         fail($sformatf("packet %0d accepted in cycle %0d, not %0d", id, packets[id].accept_cycle,
                        expected_start - latency));
+      if (packets[id].uplink != 0)
+        fail($sformatf("packet %0d went on uplink %0d, not on uplink 0 where its last credit came", id,
+                       packets[id].uplink));
       if (late == 0 && packets[id].first_cycle != expected_start)
         fail($sformatf("packet %0d with its last credit in time started in cycle %0d, not %0d", id,
                        packets[id].first_cycle, expected_start));
@@ -1995,6 +2008,232 @@ module ibuf_top_tb;
     note($sformatf("longest wait of a large packet %0d cycles, bound %0d", worst, LARGE_WAIT_BOUND));
     for (int s = 0; s < slice_count; s++)
       check_counters(s, 1'b0);
+    check_credit_counters();
+  endtask
+
+  // Uplink choice
+
+  // Let each fabric return the given number of its held credits, one a cycle from the next cycle on
+  task automatic return_credits(int first, int second);
+    int left [UPLINKS];
+    left[0] = first;
+    left[1] = second;
+    #(DRIVE_DELAY);
+    while (left[0] > 0 || left[1] > 0) begin
+      for (int u = 0; u < uplink_count; u++) begin
+        credit_hold[u] = left[u] <= 0;
+        if (left[u] > 0)
+          left[u]--;
+      end
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    credit_hold = 2'b11;
+  endtask
+
+  function automatic int credits_held(int u);
+    return int'(credit_pulses[u] - credit_used[u]);
+  endfunction
+
+  // Return credits until the uplinks hold the given numbers, and let the last ones count
+  task automatic hold_credits(int first, int second);
+    if (credits_held(0) > first || credits_held(1) > second)
+      fail($sformatf("uplinks hold %0d and %0d credits, more than %0d and %0d", credits_held(0), credits_held(1),
+                     first, second));
+    return_credits(first - credits_held(0), second - credits_held(1));
+    wait_cycles(CREDIT_TO_TAKE + 1);
+    note($sformatf("uplinks hold %0d and %0d credits", credits_held(0), credits_held(1)));
+  endtask
+
+  // Give the uplink that the plan gives a packet of the given length while the uplinks in busy stream or hold
+  // other packets: the free one, or with both free the one that holds credits for all its words, uplink 0
+  // when both or neither do. The latency bound applies when a free uplink holds its credits.
+  function automatic int planned_uplink(int length, bit [1:0] busy, output bit prompt, output bit [1:0] holds);
+    for (int u = 0; u < uplink_count; u++)
+      holds[u] = credits_held(u) >= words_of(length);
+    prompt = (holds & ~busy) != 2'b00;
+    if (busy == 2'b00)
+      return holds == 2'b10 ? 1 : 0;
+    return busy[0] ? 1 : 0;
+  endfunction
+
+  // Send a packet at an idle slice's empty queue, and give its planned uplink. at_once tells whether the case
+  // is meant to have a free uplink that holds its credits.
+  task automatic offer_packet(int slice, int length, bit [1:0] busy, bit at_once, output int id, output int uplink);
+    bit [1:0] holds;
+    bit prompt;
+    wait_slice_idle(slice);
+    uplink = planned_uplink(length, busy, prompt, holds);
+    if (prompt != at_once)
+      fail($sformatf("bench: with credits %0d and %0d and busy uplinks %b, a free uplink %s the packet's credits",
+                     credits_held(0), credits_held(1), busy, prompt ? "holds" : "lacks"));
+    id = send(slice, length, slice, slice % classes, edge_count + 1);
+    while (packets[id].accept_cycle < 0 && edge_count < packets[id].not_before + 20)
+      @(posedge core_clk);
+    note($sformatf("slice %0d: %0d-byte packet %0d accepted in cycle %0d, uplinks busy %b, holding its %0d words %b",
+                   slice, length, id, packets[id].accept_cycle, busy, words_of(length), holds));
+  endtask
+
+  // Check that the packet showed up_sop on the planned uplink by t+14, waiting at most until the given cycle
+  task automatic expect_prompt(int id, int uplink, longint last = -1);
+    longint bound;
+    bound = packets[id].accept_cycle + LATENCY_BOUND;
+    if (last < bound)
+      last = bound;
+    while (packets[id].first_cycle < 0 && edge_count <= last + 1)
+      @(posedge core_clk);
+    if (packets[id].accept_cycle < 0)
+      fail($sformatf("packet %0d was never accepted", id));
+    else if (packets[id].first_cycle < 0)
+      fail($sformatf("packet %0d, SOP accepted in cycle %0d, has no up_sop by cycle %0d; expected on uplink %0d by cycle %0d",
+                     id, packets[id].accept_cycle, edge_count - 1, uplink, bound));
+    else if (packets[id].uplink != uplink || packets[id].first_cycle > bound)
+      fail($sformatf("packet %0d, SOP accepted in cycle %0d, has up_sop on uplink %0d in cycle %0d (%0d cycles); expected on uplink %0d by cycle %0d",
+                     id, packets[id].accept_cycle, packets[id].uplink, packets[id].first_cycle,
+                     packets[id].first_cycle - packets[id].accept_cycle, uplink, bound));
+    else
+      note($sformatf("packet %0d on uplink %0d in cycle %0d, %0d cycles after its SOP", id, packets[id].uplink,
+                     packets[id].first_cycle, packets[id].first_cycle - packets[id].accept_cycle));
+  endtask
+
+  // Check that a packet held for its credits has not started anywhere
+  function automatic void expect_waiting(int id, string moment);
+    if (packets[id].first_cycle >= 0)
+      fail($sformatf("packet %0d held for its credits started on uplink %0d in cycle %0d, %s", id, packets[id].uplink,
+                     packets[id].first_cycle, moment));
+  endfunction
+
+  // Return the held packet's missing credits on its uplink, and check that it starts there in cycle p+8
+  // after the pulse p that completes them
+  task automatic release_held(int id, int uplink, int missing);
+    longint pulse;
+    expect_waiting(id, "before its credits came");
+    pulse = edge_count + missing;
+    if (uplink == 0)
+      return_credits(missing, 0);
+    else
+      return_credits(0, missing);
+    while (packets[id].first_cycle < 0 && edge_count <= pulse + 8 + LATENCY_BOUND)
+      @(posedge core_clk);
+    if (packets[id].uplink != uplink || packets[id].first_cycle != pulse + 8)
+      fail($sformatf("packet %0d held on uplink %0d has up_sop on uplink %0d in cycle %0d; expected in cycle %0d after its last credit in %0d",
+                     id, uplink, packets[id].uplink, packets[id].first_cycle, pulse + 8, pulse));
+    else
+      note($sformatf("held packet %0d on uplink %0d in cycle %0d, its last credit in cycle %0d", id, uplink,
+                     packets[id].first_cycle, pulse));
+  endtask
+
+  // Start a 9,216-byte packet from slice 2 on the planned uplink, to keep it busy
+  task automatic occupy_uplink(int uplink, output int id);
+    int planned;
+    offer_packet(2, LARGEST_PACKET, 2'b00, 1'b1, id, planned);
+    if (planned != uplink)
+      fail($sformatf("bench: the credits send the long packet to uplink %0d, not %0d", planned, uplink));
+    expect_prompt(id, planned);
+  endtask
+
+  // Send packets at an empty queue with each pattern of credits and busy uplinks, and check the uplink that each
+  // is given and its start. In the first case uplink 0 holds 40 credits and uplink 1 holds 89 for a 1,500-byte
+  // packet accepted in cycle 246, and uplink 0 gets 7 more 200 cycles later.
+  task automatic run_uplink_choice();
+    int id;
+    int other;
+    int long_id;
+    int uplink;
+    int held_on;
+    bit prompt;
+    bit [1:0] holds;
+    longint arrival;
+    credit_pool = LARGE_POOL;
+    credit_hold = 2'b11;
+
+    note("uplink 0 holds 40 credits and uplink 1 holds 89, 1,500-byte packet at slice 0 in cycle 246");
+    arrival = 246;
+    id = send(0, 1500, 0, 0, arrival);
+    fork
+      start_up();
+      begin
+        wait (core_high_edge != NEVER && up_link_ready);
+        @(posedge core_clk);
+        return_credits(40, 89);
+      end
+    join
+    if (packets[id].accept_cycle != arrival)
+      fail($sformatf("packet %0d accepted in cycle %0d, not %0d", id, packets[id].accept_cycle, arrival));
+    if (credit_pulses[0] != 40 || credit_pulses[1] != 89)
+      fail($sformatf("the fabric returned %0d and %0d credits, not 40 and 89", credit_pulses[0], credit_pulses[1]));
+    uplink = planned_uplink(1500, 2'b00, prompt, holds);
+    if (uplink != 1 || !prompt)
+      fail("bench: the plan's rule does not send the packet to uplink 1 at once");
+    while (edge_count < arrival + 199)
+      @(posedge core_clk);
+    return_credits(7, 0);
+    expect_prompt(id, uplink, arrival + 400);
+
+    note("only uplink 0 holds the packet's credits");
+    restart_core();
+    hold_credits(89, 40);
+    offer_packet(0, 1500, 2'b00, 1'b1, id, uplink);
+    expect_prompt(id, uplink);
+
+    note("both uplinks hold exactly the packet's credits");
+    restart_core();
+    hold_credits(47, 47);
+    offer_packet(0, 1500, 2'b00, 1'b1, id, uplink);
+    expect_prompt(id, uplink);
+
+    note("neither uplink holds the packet's credits, then uplink 1 gets them first");
+    restart_core();
+    hold_credits(46, 47);
+    offer_packet(0, 1520, 2'b00, 1'b0, id, held_on);
+    wait_cycles(30);
+    expect_waiting(id, "with neither uplink holding its credits");
+    return_credits(0, 2);
+    wait_cycles(30);
+    expect_waiting(id, "on uplink 1, which it was not given");
+    offer_packet(1, 64, 2'b01, 1'b1, other, uplink);
+    expect_prompt(other, uplink);
+    release_held(id, held_on, 2);
+
+    // Give these packets exactly 256 words, the one length whose word count has bit 8 alone set
+    note("uplink 0 busy, uplink 1 holds the packet's credits");
+    restart_core();
+    hold_credits(288, 256);
+    occupy_uplink(0, long_id);
+    offer_packet(0, 8192, 2'b01, 1'b1, id, uplink);
+    expect_prompt(id, uplink);
+
+    note("uplink 1 busy, uplink 0 holds the packet's credits");
+    restart_core();
+    hold_credits(256, 288);
+    occupy_uplink(1, long_id);
+    offer_packet(0, 8192, 2'b10, 1'b1, id, uplink);
+    expect_prompt(id, uplink);
+
+    note("uplink 0 busy with the packet's credits, uplink 1 free without them");
+    restart_core();
+    hold_credits(335, 10);
+    occupy_uplink(0, long_id);
+    offer_packet(0, 1500, 2'b01, 1'b0, id, uplink);
+    while (packets[long_id].state != SENT && edge_count < packets[long_id].first_cycle + LARGEST_WORDS + 4)
+      @(posedge core_clk);
+    wait_cycles(30);
+    expect_waiting(id, "after uplink 0 was free again");
+    release_held(id, uplink, 37);
+
+    note("uplink 1 busy with the packet's credits, uplink 0 free without them");
+    restart_core();
+    hold_credits(47, 336);
+    occupy_uplink(1, long_id);
+    offer_packet(0, 1520, 2'b10, 1'b0, id, uplink);
+    while (packets[long_id].state != SENT && edge_count < packets[long_id].first_cycle + LARGEST_WORDS + 4)
+      @(posedge core_clk);
+    wait_cycles(30);
+    expect_waiting(id, "after uplink 1 was free again");
+    release_held(id, uplink, 1);
+
+    credit_hold = 2'b00;
+    drain(2000);
     check_credit_counters();
   endtask
 
@@ -3213,6 +3452,7 @@ module ibuf_top_tb;
       "occupancy": run_occupancy();
       "arbiter": run_arbiter();
       "refill": run_refill();
+      "uplink_choice": run_uplink_choice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");

@@ -27,8 +27,8 @@ Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts w
 and `make flow-route-shorts-top` stands in. It has not been tried again, because no top
 has been routed since.
 
-The present RTL mends three rule faults, each with a testbench run that fails on the
-previous RTL and passes now (review table rows R33, R34 and R18):
+The present RTL mends four rule faults, each with a testbench run that fails on the
+previous RTL and passes now (review table rows R33, R34, R18 and R36):
 
 - The slice scheduler takes its round-robin picks and backlog flags from the queues' next
   state, so a packet enqueued in a decision's read cycle is never passed over by a later
@@ -38,10 +38,12 @@ previous RTL and passes now (review table rows R33, R34 and R18):
   (`top:shaping`: 25.6 bytes a cycle against a bound of 19.4).
 - A visit carried over from an earlier round goes ahead of new visits, so one slice with
   twice the quantum of three others takes twice their bytes (`top:arbiter`: 1.98 to 2.01).
+- With both uplinks free, a packet goes to the one that holds credits for all its words,
+  uplink 0 when both or neither do (`top:uplink_choice`: a 1,500-byte packet with 40 and 89
+  credits on the uplinks starts on uplink 1 after 12 cycles, against a bound of 14).
 
-A review of the arbiter's new rule by cases (R35 to R40) led to the nearest-burst order and
-to plan and interface corrections. R36 is open: a packet is given to uplink 0 when both
-are idle, whatever their credits.
+A review of the arbiter's new rule by cases (R35 to R40) led to the nearest-burst order, the
+uplink choice by credits, and plan and interface corrections.
 
 The slice of the present RTL (commit 511cdc3's, synthesized to 46,662 cells) was placed in
 slice-close-15 ([runs/slice_close_15.rst](runs/slice_close_15.rst), flow of commit 8a03ab3):
@@ -62,14 +64,16 @@ slice-close-17g, with a 60% density cap over the bank in global placement, empti
 bank's box (17% cell area) and read setup -23.6 ps (TNS -183 ps) at global routing; it has
 not been routed, and its cap is not in the flow.
 
-The top of the present RTL (commit 32f63e1) was placed in top-place-16
+The top of commit 32f63e1's RTL was placed in top-place-16
 ([runs/top_place.rst](runs/top_place.rst)) and taken through its clock tree and global
 routing in top-route-17 ([runs/top_route_17.rst](runs/top_route_17.rst)), on slice views from
 slice-close-17a's clock tree: no overflowing edge, setup -97.5 ps (TNS -14,102 ps) and hold
 -85.4 ps (fast, TNS -41,758 ps) after repair. Hold repair stopped at a MAC input of slice 6
 where a delay breaks setup (R24), and the largest groups of hold misses are the die's
 pass-through and MAC inputs into the slices (R24, R25, R27). It has not been routed in
-detail. The constraints allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
+detail. The present RTL differs from it only in the arbiter's uplink choice (R36), which
+has not been synthesized or laid out. The constraints allow 25 ps of skew between the
+`core_clk` and `axi_clk` pins.
 `make signoff` has not run end to end ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -91,7 +95,7 @@ their typical-only views, so they are estimates.
 | Empty-queue latency | 14 cycles at most | 12 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
 | Slice size | about 23,000 cells, 46,000 at most | 46,662 synthesized (present RTL), 662 over the ceiling; 45,805 before the scheduler's mended backlog flags; 53,673 routed with fill left out in the first pass | slice-close-15, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 29,496 synthesized (present RTL); 42,226 routed with fill left out in the first pass | synthesis of commit 32f63e1, top-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 29,496 synthesized (commit 32f63e1); 42,226 routed with fill left out in the first pass | synthesis of commit 32f63e1, top-route-3 |
 | Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
@@ -118,7 +122,7 @@ Open items:
   constraints' 580, 880 and 650 ps.
 - Top routing: the top has not been detailed-routed since top-route-3; a trial on
   top-route-7's global route left 2,073 violations after two passes, nearly all in the
-  spine. Top-route-17 (present RTL) reached global routing with no overflow, but its hold
+  spine. Top-route-17 (RTL of commit 32f63e1) reached global routing with no overflow, but its hold
   repair stopped at a MAC input (R24) with -85.4 ps (fast) left.
 - Power grids: sign-off's ir check has not run on either level's present grid. The grid
   stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV (VSS), and the top's
