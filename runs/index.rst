@@ -152,6 +152,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - hold repair stopped at a MAC input (R24); 1,417,590 um of wire
      - :doc:`top_route_17`
+   * - top-place-18
+     - top of commit cee64f9 (uplink choice by credits), slice views from slice-close-17a's tree
+     - detailed placement
+     - +26.8
+     - 0
+     - -1.1
+     -
+     - not routed
+     - 30,046 cells synthesized
+     - :doc:`top_place`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped

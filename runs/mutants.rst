@@ -305,3 +305,118 @@ in the logic of queue 4's ``head_valid``), which the keyed takes had caught. The
 now run again after each queue's sweep. The draw on that bench caught 30 of 30 (all) and 19
 of 20 (control), with only the argued survivor 105 left, and the slice's ``design,bench``
 passed 12 of 12 runs.
+
+Uplink choice by credits
+------------------------
+
+The top draw on the RTL of commit cee64f9, which gives a packet to the free uplink that
+holds its credits (R36), left survivors with the same numbers as the draw on the RTL before
+it (commit ea34785), 10, 14, 91, 105 and 108. Survivor 10 is a different mutation in the two
+draws:
+
+::
+
+   ea34785, survivor 10 (all): rtl/top/uplink_mux.sv:102: mux.gen_uplink[1].words_q[8] inverted (Yosys's $dff, pin Q, bit 8 of 9)
+   cee64f9, survivor 10 (all): rtl/top/uplink_arbiter.sv:169: 'ready != 8'd0' stuck at 1, in the logic of arbiter.give
+
+The other four are the same in both draws:
+
+::
+
+   survivor 14 (all): rtl/top/axi_lite_slave.sv:192: axi.cut stuck at 0 in 'answer | cut', in the logic of axi.waiting_q
+   survivor 91 (control): rtl/slice/ingress.sv:341: gen_slice[6].slice.u_ingress.start stuck at 1 as the condition of 'if (start) begin', in the logic of gen_slice[6].slice.u_ingress.enqueue_cell
+   survivor 105 (control): rtl/slice/queue_state.sv:130: gen_slice[6].slice.u_queue_manager.g_queue[1].u_queue.enqueue stuck at 1 in 'enqueue && single', in the logic of gen_slice[6].slice.u_queue_manager.g_queue[1].u_queue.next_cell
+   survivor 108 (control): rtl/slice/queue_state.sv:100: 'enqueue && single' stuck at 1 as the condition of 'end else if (enqueue && single) begin', in the logic of gen_slice[6].slice.u_queue_manager.g_queue[10].u_queue.head_length
+
+Bit 8 of the announced word count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument under "Draw on the revised RTL" that inverting bit 8 of uplink 1's announced
+word count changes nothing at the ports is wrong, and so is every later statement above
+that counts top survivor 10 among the argued mutations. A packet of exactly 256 words
+(8,161 to 8,192 bytes) announces a count whose only set bit is bit 8, so the mutant announces
+0 words. When the uplink carried no word in the cycle before, no word is then expected in
+the cycle of the packet's first word, so the gate stays shut and the first word is never
+loaded. Every other count keeps a set bit after the inversion. ``top:uplink_choice`` sends 8,192-byte packets on
+both uplinks, and the draw of cee64f9 numbers this mutation 9 and catches it in that run.
+
+Round-robin order after idle cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 10 of cee64f9 loads the arbiter's register of the slice chosen last in every cycle
+in which an uplink is free, not only when a slice is ready. In a cycle with an uplink free
+and no slice ready the pick is empty, so the register is cleared and the next choice starts
+its round-robin at slice 0 instead of after the slice chosen last. The plan's section on the
+uplink arbiter gives the first ready slice after the slice chosen last, so the mutant
+changes which packet goes first whenever slices on both sides of the last one become ready
+together after such a cycle. It is not equivalent. The deficits keep the byte shares
+whatever the order, and ``top:workload`` checks the order only while every slice is
+backlogged, when no uplink stands free with nothing ready, so no run saw it.
+
+``top:arbiter`` now starts with three trials of the order after idle cycles. Each trial sends
+a 64-byte packet alone from every contender and then from the slice to be chosen last, each
+at an idle slice in a cycle that is a multiple of 8. After the last packet has left, one
+packet from each contender is sent in the same such cycle, and their first words must reach
+the uplinks in round-robin order after the slice chosen last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice chosen last
+     - Contenders
+     - Order of the rule
+     - Order from slice 0
+   * - 5
+     - 2, 6
+     - 6, 2
+     - 2, 6
+   * - 6
+     - 1, 4, 7
+     - 7, 1, 4
+     - 1, 4, 7
+   * - 3
+     - 0, 3, 5
+     - 5, 0, 3
+     - 0, 3, 5
+
+The order is judged only when the contenders reach the arbiter in the same cycle. The run
+therefore fails unless every lone packet of a trial takes the same number of cycles from its
+SOP to ``up_sop``, every contender's SOP is accepted in the planned cycle, and the first
+contender taken starts as early as a lone packet. Every lone packet took 10 cycles. The trials
+add 446 cycles to the run (26,276 in place of 25,830).
+
+The mutation was applied by hand to a copy of the RTL, and the bench was built with the
+Verilator options of the bench check and run without the RTL's assertions, as the draw runs
+it. The mutant fails all three trials, and the present RTL passes them:
+
+::
+
+   mutant:  ERROR [cycle 373] after a lone packet of slice 5 and idle cycles, slices 01000100 were taken in order 2 6, not 6 2
+   mutant:  ERROR [cycle 534] after a lone packet of slice 6 and idle cycles, slices 10010010 were taken in order 1 4 7, not 7 1 4
+   mutant:  ERROR [cycle 694] after a lone packet of slice 3 and idle cycles, slices 00101001 were taken in order 0 3 5, not 5 0 3
+   mutant:  BENCH FAIL (3 errors)
+   present: [cycle 373] arbiter: lone packets took 10 cycles; taken in order 6 2, round-robin order after slice 5 is 6 2
+   present: BENCH PASS
+
+With the new trials, ``signoff run signoff/ibuf_top.toml --only lock,design,bench`` passed
+(bench 16 of 16 items, all twelve runs), and the draw of ``--only mutants`` caught mutant 10
+in ``top:arbiter``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top draw of cee64f9
+     - Before
+     - After
+   * - all
+     - 28 of 30, survivors 10 and 14
+     - 29 of 30, survivor 14
+   * - control
+     - 17 of 20, survivors 91, 105 and 108
+     - 17 of 20, survivors 91, 105 and 108
+
+Survivor 14 gives an access held behind a cut its ``SLVERR`` one AXI cycle earlier, a
+latency that the interface leaves free. Survivors 91, 105 and 108 are the ingress ``start``
+and ``enqueue && single`` mutations of the first section, whose equivalence rests on
+reasoning by hand and side-by-side simulation, not on a proof. The new trials were not run on
+the gate-level netlists, and coverage was not measured again.

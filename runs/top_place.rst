@@ -284,3 +284,23 @@ The worst core paths are ``up_link_ready`` (+3.2 ps) and the arbiter's ``view_en
 registers (+18.8 ps); the AXI slave's paths, now with 58 ps of inter-clock uncertainty,
 keep 38.9 ps. The ``shift`` mode, the clock tree, routing and sign-off were not run, and
 the slice views are the tree's, not a routed slice's.
+
+Uplink choice by credits (top-place-18)
+---------------------------------------
+
+Top-place-18 placed the top of commit cee64f9, whose arbiter gives a packet to the free
+uplink that holds its credits (R36), on the slice views of slice-close-17a's clock tree, at
+three threads beside slice-close-17's ECO. Synthesis gave 30,046 cells (29,496 for commit
+32f63e1). The flow's own timing of the placed database, func mode, read::
+
+    Corner slow
+      setup WNS     26.8 ps  TNS        0.0 ps
+      hold  WNS     11.3 ps  TNS        0.0 ps
+    Corner fast
+      setup WNS    191.2 ps  TNS        0.0 ps
+      hold  WNS     -1.1 ps  TNS       -6.1 ps
+
+The worst core paths end at the arbiter's ``view_enough`` and ``covers`` registers
+(+26.8 ps) and at ``up_data`` (+33.2 ps); no path through the new uplink choice is among
+the ten worst. Shift mode read +1,053.1 ps of setup and +15.3 ps of hold. Hold at the fast
+corner is repaired after the clock tree, which was not built in this run.

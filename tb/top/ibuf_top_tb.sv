@@ -3212,6 +3212,101 @@ module ibuf_top_tb;
       check_counters(s, 1'b1);
   endtask
 
+  // Send a packet alone from an idle slice, and check that it takes as many cycles to the uplink as the others
+  task automatic time_lone_packet(int slice, inout int lone);
+    int id;
+    int latency;
+    send_at_rest(slice, 64, 8 * slice, id);
+    latency = int'(packets[id].first_cycle - packets[id].accept_cycle);
+    if (lone >= 0 && latency != lone)
+      fail($sformatf("bench: a lone packet of slice %0d took %0d cycles, not %0d like the others", slice, latency, lone));
+    lone = latency;
+  endtask
+
+  // Idle slices whose packets reach the arbiter in one cycle are taken in round-robin order after the slice chosen
+  // last, however long the uplinks stood free with no slice ready before. The order is judged only when every
+  // contender's lone packet took as long as the others, because only then do the contenders become ready together.
+  task automatic check_order_after_idle();
+    int chosen_last [3] = '{5, 6, 3};
+    bit [SLICES-1:0] contenders [3] = '{8'b0100_0100, 8'b1001_0010, 8'b0010_1001};
+    int lone;
+    int from;
+    int first_slice;
+    longint due;
+    bit [SLICES-1:0] left;
+    int ids[$];
+    string seen;
+    string planned;
+
+    foreach (chosen_last[t]) begin
+      note($sformatf("idle slices %b reach the arbiter together after a lone packet of slice %0d", contenders[t],
+                     chosen_last[t]));
+
+      // Time a lone packet of each contender, then of the slice to be chosen last
+      lone = -1;
+      for (int s = 0; s < slice_count; s++)
+        if (contenders[t][s])
+          time_lone_packet(s, lone);
+      time_lone_packet(chosen_last[t], lone);
+
+      // Send one packet from each contender in the same cycle
+      for (int s = 0; s < slice_count; s++)
+        wait_slice_idle(s);
+      due = ((edge_count + 20) / 8) * 8;
+      ids.delete();
+      for (int s = 0; s < slice_count; s++)
+        if (contenders[t][s])
+          ids.push_back(send(s, 64, s, 0, due));
+      foreach (ids[k])
+        while (packets[ids[k]].first_cycle < 0 && edge_count < due + 200)
+          @(posedge core_clk);
+
+      // List the slices by the cycles of their first words
+      seen = "";
+      first_slice = -1;
+      for (longint cycle = due; cycle < due + 200; cycle++)
+        foreach (ids[k])
+          if (packets[ids[k]].first_cycle == cycle) begin
+            if (first_slice < 0)
+              first_slice = packets[ids[k]].slice;
+            seen = {seen, $sformatf(" %0d", packets[ids[k]].slice)};
+          end
+
+      // Check the premises of the trial
+      foreach (ids[k]) begin
+        if (packets[ids[k]].accept_cycle != due)
+          fail($sformatf("bench: packet %0d of slice %0d accepted in cycle %0d, not %0d", ids[k], packets[ids[k]].slice,
+                         packets[ids[k]].accept_cycle, due));
+        if (packets[ids[k]].first_cycle < 0)
+          fail($sformatf("packet %0d of slice %0d, accepted in cycle %0d, never reached an uplink", ids[k],
+                         packets[ids[k]].slice, packets[ids[k]].accept_cycle));
+        else if (packets[ids[k]].slice == first_slice && packets[ids[k]].first_cycle != due + lone)
+          fail($sformatf("bench: the first contender taken, slice %0d, took %0d cycles, not the %0d of a lone packet",
+                         first_slice, packets[ids[k]].first_cycle - due, lone));
+      end
+
+      // Work out the round-robin order from the slice chosen last
+      planned = "";
+      from = chosen_last[t];
+      left = contenders[t];
+      while (left != '0) begin
+        for (int step = 1; step <= slice_count; step++)
+          if (left[(from + step) % SLICES]) begin
+            from = (from + step) % SLICES;
+            break;
+          end
+        planned = {planned, $sformatf(" %0d", from)};
+        left[from] = 1'b0;
+      end
+
+      note($sformatf("lone packets took %0d cycles; taken in order%s, round-robin order after slice %0d is%s", lone,
+                     seen, chosen_last[t], planned));
+      if (seen != planned)
+        fail($sformatf("after a lone packet of slice %0d and idle cycles, slices %b were taken in order%s, not%s",
+                       chosen_last[t], contenders[t], seen, planned));
+    end
+  endtask
+
   // Every slice stays backlogged with packets of just over half a quantum, so most visits leave a deficit that
   // the next one uses. Counted from an idle start, a slice that is ready in every round has sent between
   // (r - 1) quanta less one packet and r quanta during round r, so the shares of any two slices, in quanta,
@@ -3225,6 +3320,8 @@ module ibuf_top_tb;
     longint window;
     credit_pool = LARGE_POOL;
     start_up();
+
+    check_order_after_idle();
 
     // Fill the slices while their max buckets are empty, then keep them backlogged
     note("every slice filling with an empty max bucket");

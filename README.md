@@ -161,9 +161,15 @@ Open items:
   2.0 times the estimate; the top's (29,496) is 1.6 times its estimate. The block has
   8 x 46,662 + 29,496 = 402,792 synthesized cells against about 202,000.
 - Mutant survivors: the slice draw catches 30 of 30 and 19 of 20 (control), the top draw
-  28 of 30 and 17 of 20. Slice 105 and top 10, 91, 105 and 108 are the mutations argued
-  equivalent before, and top 14 changes only an AXI response latency that the interface
-  leaves free. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
+  29 of 30 and 17 of 20. Slice 105 and top 91, 105 and 108 are mutations argued equivalent
+  by hand and by side-by-side simulation, not proved, and top 14 changes only an AXI
+  response latency that the interface leaves free. Top 10, a mutation that restarts the arbiter's
+  round-robin at slice 0 after a cycle with an uplink free and no slice ready, is caught by
+  the order trials of `top:arbiter`. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
+- With Verilator's random register start (`+verilator+rand+reset+2`), `top:arbiter` stops
+  at cycle 4 on an unknown packet at uplink 0: the testbench's uplink monitor judges `up_sop`
+  before the reset has acted. The sign-off bench runs and `make test-fourstate` pass; this
+  start has not been looked into further.
 
 ## Tools
 
