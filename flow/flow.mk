@@ -50,7 +50,7 @@ $(SLICE_RESULTS)/12_route.odb: $(SLICE_RESULTS)/11_global_route.odb flow/slice/r
 
 # Slice ECO on the routed database: extraction in a session of its own, then threshold swaps for
 # setup, repair of slew, setup and hold, and routing of the nets that repair changed
-SLICE_ECO_SETTINGS = ECO_REROUTE=1 ECO_LAYER_ADJUSTMENTS="M2 $(shell sed -n 's/^export SLICE_GRT_M2_ADJUSTMENT = //p' flow/ibuf_slice.mk) M3 $(shell sed -n 's/^export SLICE_GRT_M3_ADJUSTMENT = //p' flow/ibuf_slice.mk) M4 0 M5 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+SLICE_ECO_SETTINGS = ECO_REROUTE=1 ECO_LAYER_ADJUSTMENTS="M2 $(shell sed -n 's/^export SLICE_GRT_M2_ADJUSTMENT = //p' flow/ibuf_slice.mk) M3 $(shell sed -n 's/^export SLICE_GRT_M3_ADJUSTMENT = //p' flow/ibuf_slice.mk) M4 0 M5 0 M6 0" ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100 ECO_REROUTE_LIMIT=50
 $(SLICE_RESULTS)/12_route.spef: $(SLICE_RESULTS)/12_route.odb flow/scripts/eco.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
 $(SLICE_RESULTS)/13_eco.odb: $(SLICE_RESULTS)/12_route.spef flow/scripts/eco.tcl $(SLICE_SETTINGS)

@@ -57,7 +57,7 @@ $(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.t
 	$(call top_backend_stage,top/route)
 
 # ECO on the routed top, as on the slice, with the platform's global routing adjustments
-TOP_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS= ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100
+TOP_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS= ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100 ECO_REROUTE_LIMIT=50
 $(TOP_RESULTS)/12_route.spef: $(TOP_RESULTS)/12_route.odb flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
 $(TOP_RESULTS)/13_eco.odb: $(TOP_RESULTS)/12_route.spef flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)

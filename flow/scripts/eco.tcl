@@ -152,7 +152,31 @@ set cells_before [cell_state]
 
 
 # Repair slew and capacitance
-repair_design -slew_margin 20 -cap_margin 20
+# repair_design stops (RSZ-0074) on a net whose routes, rebuilt from the saved guides, miss one of its
+# pins, although every pin lies under a guide. Guides written from a fresh global route and read
+# back broke more nets, and a reconnected sink routed again globally broke the same way. Such a net
+# is marked dont_touch, so that the ECO's repairs leave it as routed, and repair starts again. The
+# error names the net only in the log, so each attempt's messages go to a file that is read back.
+set untouchable {}
+set repair_log $::env(LOG_DIR)/13_eco_repair_design.log
+while {1} {
+    sta::redirect_file_begin $repair_log
+    set failed [catch {repair_design -slew_margin 20 -cap_margin 20} message]
+    sta::redirect_file_end
+    set file [open $repair_log]
+    set text [read $file]
+    close $file
+    puts -nonewline $text
+    if {!$failed} break
+    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074[^\n]* and net '([^']+)'} $text -> name]
+            || [lsearch -exact $untouchable $name] >= 0 || [llength $untouchable] >= $::env(ECO_REROUTE_LIMIT)} {
+        error "repair_design stopped: $message"
+    }
+    set_dont_touch [get_nets $name]
+    lappend untouchable $name
+    puts "RSZ-0074 on $name: left as routed"
+}
+puts "Left [llength $untouchable] nets as routed whose saved routes do not reach every pin: $untouchable"
 
 # Repair setup, then hold with the delay cells freed
 # Pin swaps and gate clones are left out, because they are judged on the stale parasitics of the
