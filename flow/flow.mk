@@ -72,12 +72,16 @@ flow-eco-slice-fails: $(SLICE_ECO_FAULT_INPUT) flow/scripts/eco.tcl
 	test ! -e $(SLICE_ECO_FAULT_RESULTS)/12_route.spef
 	@echo "The ECO stage stopped on both bad databases, as it should"
 
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/13_eco.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
+# Slice patch on the ECO's database: the nets that the settings list, joined to the macro pins that they miss
+$(SLICE_RESULTS)/13_patch.odb: $(SLICE_RESULTS)/13_eco.odb flow/scripts/patch.tcl $(SLICE_SETTINGS)
+	$(call slice_stage,scripts/patch)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/13_patch.odb flow/slice/final.tcl flow/scripts/trim_rails.tcl $(SLICE_SETTINGS)
 	$(call slice_stage,slice/final)
 $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb
 
 # Stream out with the platform's KLayout step, which reads 6_final.def
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.odb
 	$(SLICE_ORFS) do-gds
 
 # Final slice views for the top, one corner a session

@@ -152,3 +152,6 @@ export SLICE_CONGESTION_ITERATIONS = 20
 export SLICE_ROUTE_ITERATIONS = 30
 # Routing again after antenna repair starts from the routed wires and needs few passes
 export SLICE_ANTENNA_ROUTE_ITERATIONS = 10
+# Nets that sign-off's LVS of slice-close-17 found open at an SRAM macro's pin, where the
+# router had reported no violation; the patch stage joins them to the pin
+export SLICE_PATCH_JOIN_NETS = net14791 net16095

@@ -69,7 +69,7 @@ $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef 
 
 # Stream out with the platform's KLayout step, which reads 6_final.def and merges the slice's GDS
 # The fakerams have no layout in the platform, so they stay empty cells (GDS_ALLOW_EMPTY).
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-gds SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER) ADDITIONAL_GDS=$(IBUF_ROOT)/$(SLICE_RESULTS)/6_final.gds
 
 .PHONY: flow-route-top flow-eco-top flow-final-top

@@ -162,6 +162,26 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - 30,046 cells synthesized
      - :doc:`top_place`
+   * - top-route-18a
+     - top of top-place-18, slice views from slice-close-17a's tree
+     - global routing with repair
+     - -65.2
+     - -3,405
+     - -97.8
+     - 0
+     - not routed
+     - hold repair stopped at its buffer limit
+     - :doc:`top_route_18`
+   * - top-route-18
+     - top of top-place-18, final views of slice-close-17
+     - global routing with repair
+     - -105.4
+     - -6,086
+     - -8.3
+     - 0
+     - not routed
+     - worst setup at slice 0's pt_in_valid (R27)
+     - :doc:`top_route_18`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped

@@ -1,7 +1,7 @@
 # Slice final database, netlist and parasitics
 
 set ::clock_tree_built 1
-set stage_input 13_eco.odb
+set stage_input 13_patch.odb
 source $::env(IBUF_ROOT)/flow/scripts/open.tcl
 
 # Take the rails off the macros, for a database whose grid was built before the grid stage trimmed
