@@ -574,13 +574,13 @@ the detailed router's own count of violations at its last pass.
      - :doc:`slice_close_17`
    * - slice-close-17
      - slice, small gates and their buffers beside one of their registers
-     - detailed routing; the ECO stopped (RSZ-0074)
-     - -51.7 (extracted)
-     - -1,888 (extracted)
-     - -16.8 (extracted)
+     - GDS and sign-off (SIGNOFF OPEN: ir, slack, clocks)
+     - -21.3 (sign-off)
+     - -316 (sign-off)
+     - +3.6 (ECO, extracted; sign-off's hold passes)
      - 0
-     - 2 after 28 passes
-     - wire length 826,062 um at global routing
+     - 2 after 28 passes; 0 after the ECO
+     - wire length 723,951 um routed (sign-off)
      - :doc:`slice_close_17`
    * - top-route-8
      - top, the tree-stage views of slice-close-7d

@@ -1,28 +1,31 @@
 name,figure,value
 ibuf_slice,bench_class_share_two_to_one,0.6667
-ibuf_slice,bench_cycles,7022
+ibuf_slice,bench_cycles,6936
 ibuf_slice,bench_drain65_read_words_per_cycle,0.9804
 ibuf_slice,bench_drain65_write_words_per_cycle,0.9804
+ibuf_slice,bench_next_offer_sop_to_shown_cycles,6
+ibuf_slice,bench_next_offer_takes_per_cycle,0.5
 ibuf_slice,bench_passthrough_cycles,2
+ibuf_slice,bench_port_visits_most_ahead,144
 ibuf_slice,bench_queue1500_read_words_per_cycle,1
 ibuf_slice,bench_read_words_per_cycle,1
 ibuf_slice,bench_single_queue_read_words_per_cycle,1
 ibuf_slice,bench_steady_end_ns,6732.7
 ibuf_slice,bench_steady_start_ns,4510.7
-ibuf_slice,bench_workload_drop_fraction,0.6369
+ibuf_slice,bench_workload_drop_fraction,0.6823
 ibuf_slice,bench_workload_packets_per_cycle,0.3305
 ibuf_slice,bench_workload_read_words_per_cycle,0.25
 ibuf_slice,bench_workload_write_words_per_cycle,0.6615
 ibuf_slice,bench_write_words_per_cycle,1
-ibuf_slice,cell_area_um2,7084.54
-ibuf_slice,core_area_um2,37342.6
-ibuf_slice,die_area_um2,38404.2
+ibuf_slice,cell_area_um2,7264.57
+ibuf_slice,core_area_um2,37333.5
+ibuf_slice,die_area_um2,38395
 ibuf_slice,excepted_endpoints,0
 ibuf_slice,exceptions,1
-ibuf_slice,hold_slack_ns,-0.011099
+ibuf_slice,hold_slack_ns,0.00364
 ibuf_slice,period_ns,1.111
-ibuf_slice,power_mw,111.45
-ibuf_slice,setup_slack_ns,-0.085224
-ibuf_slice,synth_cells,44421
-ibuf_slice,timed_endpoints,32796
-ibuf_slice,wire_length_um,682583
+ibuf_slice,power_mw,111.752
+ibuf_slice,setup_slack_ns,-0.021341
+ibuf_slice,synth_cells,46649
+ibuf_slice,timed_endpoints,32994
+ibuf_slice,wire_length_um,723951

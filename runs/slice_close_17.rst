@@ -197,10 +197,101 @@ read, in ``func`` mode::
     After the threshold swaps
       slow: setup WNS -21.1 ps TNS -269.8 ps, hold WNS -14.3 ps TNS -64.5 ps, 20 setup and 10 hold endpoints failing
 
-The worst setup endpoint after the swaps is ``u_readout.offer_next_length[9]``. The stage
-then stopped in ``repair_design`` with RSZ-0074: the global routes loaded from the
-database's guides reach 32 of the 33 sinks of net ``net13360`` (driven by ``place13361``).
-So the ECO has still not completed on a routed slice, and no final database, GDS, views or
-sign-off exist for slice-close-17. A check of the saved guides found 96 guide boxes on
-``net13360`` and at least one over each of its 34 pins, so the tree breaks between guides,
-not at a pin without one; where, and why, is not yet known.
+The worst setup endpoint after the swaps is ``u_readout.offer_next_length[9]``. That run
+then stopped in ``repair_design`` with RSZ-0074: the global routes rebuilt from the
+database's guides reach 32 of the 33 sinks of net ``net13360`` (driven by ``place13361``),
+although each of its 34 pins lies under one of its 96 guide boxes.
+
+Probes on the routed database, each a repair_design after loading routes (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routes loaded from
+     - Nets that stopped repair_design
+   * - the database's guides
+     - 14, then repair_design completed with no slew miss left (128 s)
+   * - the detailed wires (``global_route`` on the routed database)
+     - stopped at the first, ``net12700`` (1 of 4 pins reached)
+   * - guides from a fresh global route of ``11_global_route.odb`` after ``pin_access``,
+       written and read back
+     - 165 and rising when stopped
+   * - the database's guides, after reconnecting a sink of ``net13360`` and closing the
+       incremental route
+     - the same error on ``net13360``
+
+The two sinks of ``net13360`` whose centres lie in gcell (144, 193) have no guide in that
+gcell. Their pins straddle the gcell's edges and touch guides in the gcells beside it, so
+the saved guides cover them, but the route that the router rebuilds from the guides does
+not reach the gcell that it assigns to them. The ECO of commit fccb90e therefore marks
+each net that stops repair_design ``dont_touch``, so that the repairs leave it as routed,
+and repairs again.
+
+The ECO of commit fccb90e (ten threads, 12:03 to 14:01 UTC) left 14 nets as routed, and
+then read::
+
+    Repair inserted 318 cells, resized 40 and removed 0
+    Detailed routing left 0 violations
+    After the ECO, extracted
+      slow: setup WNS -20.1 ps TNS -280.6 ps, hold WNS 10.1 ps TNS 0.0 ps, 29 setup and 0 hold endpoints failing
+      fast: setup WNS 106.3 ps TNS 0.0 ps, hold WNS 3.6 ps TNS 0.0 ps, 0 setup and 0 hold endpoints failing
+      slew: 0 pins over their limit, worst slack 0.0 ps; capacitance: 0 pins over
+
+Setup repair stopped at -13.0 ps on the estimate, worst at the pass-through west clock
+gate's enable (``u_passthrough.west_gate.latch/ENA``), and hold repair inserted 196
+buffers to a margin of 10 ps. Detailed routing of the 678 touched nets went 5,702, 2,939,
+2,869, 76, 31, 30, 23, 23, 1, 1 and 1 violations in passes 0 to 10, and none after pass 11
+(1 h 50 min).
+
+Sign-off
+--------
+
+A whole ``signoff run`` on the ECO's final database (commit fccb90e) ended SIGNOFF FAIL. Its
+rtl, drc and slack checks named pending rows under which nothing failed any more (the
+register and macro matches, the DRC rules, hold and the output budgets), the record check
+found the recorded figures out of date, and its LVS, routing and parasitics checks found
+two nets open::
+
+    fail opens: 2 of 57352 signal nets open: net16095 (u_cell_buffer.g_bank[1].u_high.macro/we_in on M4 at 79.564 124.044 um does not reach _47888_/A2), net14791 (u_cell_buffer.g_bank[1].u_high.macro/ce_in on M4 at 79.564 124.332 um does not reach u_cell_buffer.g_bank[1].u_low.macro/ce_in)
+
+Both wires already ended short of the pin in ``12_route.odb``: the router ran the nets'
+M4 wires to x 79.713 and 79.857 um on the pins' tracks and stopped there, 0.14 and 0.29 um
+from the 24 nm pins of the mirrored SRAM, and reported no violation. The patch stage of
+commit c762df9 (``flow/scripts/patch.tcl``) adds the missing M4 segments from each pin's
+centre along its track. Routing the two nets again by detailed routing was tried first;
+the router began a full pass over the slice (1,800 violations at 60% of its first pass,
+against 5,702 after the ECO's first pass) and was stopped.
+
+The run on the patched final database (commit c762df9, 22 minutes at eight cores,
+``--record``) ended::
+
+    SIGNOFF OPEN ibuf_slice (not signed off): 25 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lvs, routing, parasitics
+     - pass, no open or short left
+   * - drc
+     - pass on the 83 of 414 windows that the deck drew
+   * - electrical
+     - pass, every port with its buffer
+   * - slack
+     - open: setup -21.3 ps (func, SS) on 33 of 15,633 endpoints, TNS -316 ps, worst from
+       ``take`` to ``u_readout.offer_next_length[9]``; hold and every other mode and corner
+       pass
+   * - clocks
+     - open: port skew of ``core_clk`` 164 ps (SS), 116 ps (TT) and 89 ps (FF) against
+       55.6 ps, at 541, 521 and 512 of 1,865 port registers, earliest the west pass-through
+       registers (``u_passthrough.west_data[149]`` at 286 ps against a mean of 450 ps at SS);
+       one clock pin's slew 64.1 ps against 60 ps (``u_scheduler.first_data[7]``, TT)
+   * - ir
+     - open: 0.94% (VSS) and 0.47% (VDD) against 0.4%, worst at the SRAMs' clock buffers
+       along the north edge
+   * - rtl, equiv, bench, coverage, mutants, gatesim
+     - pass
+
+The cause of the port skew in the clock tree has not been traced, and no run has tried to
+mend the setup miss, the skew, the clock slew or the drop.

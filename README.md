@@ -19,10 +19,13 @@ version 1.0 ([doc/release_1.0.rst](doc/release_1.0.rst)) are a frame until the r
 
 ## Status
 
-The design is **not signed off**. The last runs that reached GDS and sign-off are
-slice-close-1 ([runs/slice_close.rst](runs/slice_close.rst)) and the first full pass of the
-top, top-route-3 ([runs/top_route.rst](runs/top_route.rst)), whose whole `signoff run` did
-not fit in the machine's memory. Every miss stands in [signoff/pending](signoff/pending).
+The design is **not signed off**. The slice of the present RTL reached GDS and a whole
+`signoff run` in slice-close-17 ([runs/slice_close_17.rst](runs/slice_close_17.rst)), which
+ended SIGNOFF OPEN: 25 checks pass, among them LVS, routing, DRC, parasitics, electrical,
+hold, equivalence and the testbenches, and setup, two clock checks and the IR drop are
+open. The last top that reached GDS and sign-off is the first full pass, top-route-3
+([runs/top_route.rst](runs/top_route.rst)), whose whole `signoff run` did not fit in the
+machine's memory. Every miss stands in [signoff/pending](signoff/pending).
 Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts with `tool:`,
 and `make flow-route-shorts-top` stands in. It has not been tried again, because no top
 has been routed since.
@@ -45,35 +48,28 @@ previous RTL and passes now (review table rows R33, R34, R18 and R36):
 A review of the arbiter's new rule by cases (R35 to R40) led to the nearest-burst order, the
 uplink choice by credits, and plan and interface corrections.
 
-The slice of the present RTL (commit 511cdc3's, synthesized to 46,662 cells) was placed in
-slice-close-15 ([runs/slice_close_15.rst](runs/slice_close_15.rst), flow of commit 8a03ab3):
-the class table stands fourth from the west, beside the scheduler's logic, and every
-pass-through port has its port buffer beside its register. Its detailed routing stalled on
-one router worker among the threshold bank's clock gates and their tree buffers. The clock
-tree of slice-close-17 ([runs/slice_close_17.rst](runs/slice_close_17.rst), commit adcdf12)
-gives each clock gate of 16 registers or fewer one tree buffer in place of three, beside one
-of its own registers: the densest 4 um window of clock pins fell from 67 (at the bank) to 43 (elsewhere), the worst
-register clock slew stayed at 83 ps (slow), and at global routing after repair it had no
-overflowing edge, setup -33.0 ps (TNS -643 ps) and hold -9.6 ps (fast).
-Its detailed routing ended with 2 violations (both on M2 at the threshold bank) after
-28 passes, 3 h 31 min at fourteen threads. Extracted, it read setup -51.7 ps (TNS
--1,888 ps) and hold -14.3 ps (slow) and -16.8 ps (fast), and -21.1 ps of setup after the ECO's
-threshold swaps; the ECO then stopped in `repair_design` (RSZ-0074, a net whose saved
-global route misses one of its 33 sinks), so no final database or sign-off exists for it. Trial
-slice-close-17g, with a 60% density cap over the bank in global placement, emptied the
-bank's box (17% cell area) and read setup -23.6 ps (TNS -183 ps) at global routing; it has
-not been routed, and its cap is not in the flow.
+The slice of the present RTL (commit 511cdc3's, synthesized to 46,662 cells) was laid out in
+slice-close-17 ([runs/slice_close_17.rst](runs/slice_close_17.rst)): the placement of
+slice-close-15 ([runs/slice_close_15.rst](runs/slice_close_15.rst), flow of commit 8a03ab3),
+with every pass-through port buffered beside its register; the clock tree of commit
+adcdf12, which gives each clock gate of 16 registers or fewer one tree buffer beside one of
+its own registers; detailed routing, which ended with 2 violations after 28 passes; the ECO
+of commit fccb90e, which repaired setup and hold (318 cells) and routed clean; and the
+patch stage of commit c762df9, which joins two nets to SRAM pins that the router had left
+0.14 and 0.29 um short. Sign-off read setup -21.3 ps on 33 endpoints (from `take` to
+`u_readout.offer_next_length[9]`), hold met at every corner, a port skew of `core_clk` of
+164 ps against 55.6 ps (the west pass-through registers clocked early), one clock pin at
+64.1 ps of slew against 60, and a static drop of 0.94% (VSS) and 0.47% (VDD) against the
+slice's 0.4% share.
 
-The top of commit 32f63e1's RTL was placed in top-place-16
-([runs/top_place.rst](runs/top_place.rst)) and taken through its clock tree and global
-routing in top-route-17 ([runs/top_route_17.rst](runs/top_route_17.rst)), on slice views from
-slice-close-17a's clock tree: no overflowing edge, setup -97.5 ps (TNS -14,102 ps) and hold
--85.4 ps (fast, TNS -41,758 ps) after repair. Hold repair stopped at a MAC input of slice 6
-where a delay breaks setup (R24), and the largest groups of hold misses are the die's
-pass-through and MAC inputs into the slices (R24, R25, R27). It has not been routed in
-detail. The present RTL differs from it only in the arbiter's uplink choice (R36), which
-has not been synthesized or laid out. The constraints allow 25 ps of skew between the
-`core_clk` and `axi_clk` pins.
+The top of commit cee64f9's RTL, with the uplink choice by credits, was placed in
+top-place-18 ([runs/top_place.rst](runs/top_place.rst)) and taken through its clock tree and
+global routing in top-route-18 ([runs/top_route_18.rst](runs/top_route_18.rst)) on
+slice-close-17's final views: no overflowing edge, setup -105.4 ps (TNS -6,086 ps), worst at
+the die's pass-through input of slice 0 (R27), and hold -8.3 ps (fast) after repair. On the
+slice views of a clock tree (top-route-18a, as in top-route-17) hold had been -97.8 ps,
+worst at a die pass-through input of slice 4. The top has not been routed in detail. The constraints
+allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
 `make signoff` has not run end to end ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -81,27 +77,27 @@ commit 90e15d2) unless the run column names a later run. Every run is listed in
 [runs/index.rst](runs/index.rst). Figures that involve the SRAMs or register files rest on
 their typical-only views, so they are estimates.
 
-<img src="runs/slice_routed.png" width="360" alt="Routed slice, run slice-close-1">
+<img src="runs/slice_routed.png" width="360" alt="Routed slice, run slice-close-17 (commit c762df9)">
 
 <img src="runs/top_routed.png" width="720" alt="Routed top of the first full pass (top-route-3), M4, M6 and M7">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -72 ps on 13 endpoints (the scheduler's registered head) and -8 ps at 3 `ro_data` outputs; `in_ready` met | slice-close-1, sign-off's slack check |
-| Hold, slice | 8 ps uncertainty | -12.5 ps (FF) on 2 endpoints, a scan input of the ingress | slice-close-1, sign-off's slack check |
-| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair, with no overflowing edge: setup -106.5 ps (the die's pass-through and MAC inputs, the reset into `up_link_ready`), hold -47.6 ps (FF) at the die's pass-through inputs, offer and take loop within 5 ps (top-route-10b) | top-route-3, top-route-10b |
+| Clock, slice | 900 MHz (1.111 ns), SS 0.63 V 100 C | func setup -21.3 ps on 33 of 15,633 endpoints (TNS -316 ps), from `take` to `u_readout.offer_next_length[9]`; every output met | slice-close-17, sign-off's slack check |
+| Hold, slice | 8 ps uncertainty | met in both modes at every corner; +3.6 ps (FF) in the ECO's own extracted timing | slice-close-17, sign-off's slack check |
+| Clock and hold, top | as above | flow's figures routed and extracted: setup -279 ps at the deficit clock gates, hold -59 ps (FF) at the MAC inputs of slices 2 and 6 (top-route-3); at global routing after repair, with no overflowing edge: setup -106.5 ps (the die's pass-through and MAC inputs, the reset into `up_link_ready`), hold -47.6 ps (FF) at the die's pass-through inputs, offer and take loop within 5 ps (top-route-10b); at global routing after repair on the routed slice's views, setup -105.4 ps at slice 0's pass-through input, hold -8.3 ps (FF) (top-route-18) | top-route-3, top-route-10b, top-route-18 |
 | Slice throughput | 1 word written and read per cycle | 1.0 and 1.0 | slice:saturation |
 | Uplink throughput | 2 words per cycle | 2.0 | top:workload |
 | Empty-queue latency | 14 cycles at most | 12 cycles | top:latency |
 | Pass-through | exactly 2 cycles per slice | 2 | slice:saturation |
 | Slice size | about 23,000 cells, 46,000 at most | 46,662 synthesized (present RTL), 662 over the ceiling; 45,805 before the scheduler's mended backlog flags; 53,673 routed with fill left out in the first pass | slice-close-15, slice-route-3 |
-| Top size | about 18,000 cells, 36,000 at most | 29,496 synthesized (commit 32f63e1); 42,226 routed with fill left out in the first pass | synthesis of commit 32f63e1, top-route-3 |
-| Slice utilization | 54% | 53.2% routed (core 223.1 x 167.4 um) | slice-route-3 |
+| Top size | about 18,000 cells, 36,000 at most | 30,046 synthesized (present RTL); 42,226 routed with fill left out in the first pass | top-place-18, top-route-3 |
+| Slice utilization | 54% | 54% routed (20,056 um2 of cells, fill left out) | slice-close-17, final stage |
 | Slice outline | 38,600 um2 at most | 225.72 x 170.1 um, 38,395 um2 (fixed core 223.02 x 167.4 um, 53.9% planned) | slice-close-3 floorplan |
 | Channels between slices | 12 um at most | 11.0 um | top-route-3 |
 | SLVT share | 25% of cells at most | 12.6% in the routed slice, 15.3% in the routed top | slice-route-3, top-route-3 |
-| Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.80% (VDD) and 0.78% (VSS) against its 0.4% share in slice-close-1 (0.65% and 0.71% in slice-route-3); top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice sign-off, top sign-off's ir check, `make flow-targets` |
-| DRC and LVS | no class of error beyond a stock block's | slice: no router violation, sign-off's routing and LVS checks pass (slice-close-1), DRC not run on it; in slice-route-3, 599 deck markers in rules that stock blocks pass and 317 shorts; top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice sign-off, top sign-off's drc and routing checks |
+| Static IR drop | 3% per rail at 1.25 times peak power | at the workload's power: slice 0.47% (VDD) and 0.94% (VSS) against its 0.4% share in slice-close-17, worst at the SRAMs' clock buffers along its north edge; top 4.0% (VDD) and 6.3% (VSS) against 2%; top plus slice at each slice placement 5.0 to 5.8% (VDD) and 7.7 to 8.7% (VSS) | slice-close-17 sign-off, top sign-off's ir check, `make flow-targets` |
+| DRC and LVS | no class of error beyond a stock block's | slice: sign-off's LVS, routing and parasitics checks pass, and its DRC passes on the 83 of 414 windows that the deck drew (slice-close-17); top: 3,150 deck markers in rules that stock blocks pass (826 of 4,128 windows), 3,940 shorts in sign-off's routing check, no open net; LVS cannot run (memory) | slice-close-17 sign-off, top sign-off's drc and routing checks |
 
 Open items:
 
@@ -112,38 +108,57 @@ Open items:
   top-route-10b these are the large misses left: setup -113.6 ps at the die's pass-through
   inputs and -82.0 ps at the MAC inputs, hold -45.9 ps at the pass-through inputs and
   -16.4 ps between slices on the egress bus. Retuning the balance at global routing took
-  setup to -65.5 ps (top-route-10c, stopped during hold repair).
+  setup to -65.5 ps (top-route-10c, stopped during hold repair). In top-route-18, on the
+  routed slice's views, the worst setup endpoint after repair at global routing is still
+  slice 0's pass-through input (-105.4 ps).
 - MAC inputs (R24) and egress bus inputs (R25) miss at the top: at global routing of
   top-route-10b the MAC inputs by 35.6 ps of hold and 82.0 ps of setup, the egress bus
-  inputs by 45.9 ps of hold.
+  inputs by 45.9 ps of hold. Those figures rest on slice views from a clock tree; on the
+  routed slice's views (top-route-18) the tree's repair met hold, and global routing left
+  -8.3 ps (fast) over the whole top.
 - Slice port budgets (R26, R30): at global routing of slice-close-14 the offer outputs
   missed by up to 47.3 ps and `ro_data` by 16.4 ps, while `in_ready` had 24.0 ps and the
   take 19.6 ps to spare. Sign-off's bars on `in_*`, `offer_*` and `take` are now the
-  constraints' 580, 880 and 650 ps.
+  constraints' 580, 880 and 650 ps. In slice-close-17's sign-off every output met its bar,
+  and the paths from `take` miss by up to 21.3 ps.
 - Top routing: the top has not been detailed-routed since top-route-3; a trial on
   top-route-7's global route left 2,073 violations after two passes, nearly all in the
-  spine. Top-route-17 (RTL of commit 32f63e1) reached global routing with no overflow, but its hold
-  repair stopped at a MAC input (R24) with -85.4 ps (fast) left.
-- Power grids: sign-off's ir check has not run on either level's present grid. The grid
-  stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV (VSS), and the top's
-  VSS share may still miss its 2%.
+  spine. Top-route-18 (present RTL, routed slice's views) reached global routing with no
+  overflow, setup -105.4 ps and hold -8.3 ps (fast) after repair.
+- Slice setup: -21.3 ps on 33 endpoints after the ECO, from the `take` input to the
+  read-out's next offer length. The ECO had spent its threshold swaps, and its repair
+  stopped at -13.0 ps on its own estimate.
+- Slice clocks: the port registers of `core_clk` spread by up to 164 ps against 55.6 ps
+  (541 of 1,865 over at the slow corner), the west pass-through registers being clocked
+  earliest, and one register's clock pin has 64.1 ps of slew against 60 ps. The cause in
+  the clock tree has not been traced.
+- Power grids: the slice's static drop on the present grid is 0.94% (VSS) and 0.47% (VDD)
+  against its 0.4% share (slice-close-17). Sign-off's ir check has not run on the top's
+  present grid; the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
+  (VSS), and the top's VSS share may still miss its 2%.
 - The ECO stage (`make flow-eco-slice`, `make flow-eco-top`) swaps threshold flavors for
-  setup first, then repairs slew, setup and hold and routes only the nets that it changed,
-  since the router keeps the wires that a database holds (seen on a small routed test
-  block). On slice-close-17 it extracted and swapped thresholds, then stopped in
-  `repair_design` with RSZ-0074 (the saved global route of one net misses a sink), so the
-  slice's hold repair after routing is still unproven.
+  setup first, then repairs slew, setup and hold and routes only the nets that it changed.
+  The global routes that it rebuilds from the saved guides miss a pin on a few nets
+  (RSZ-0074), whose cause was not found; the stage leaves each such net as routed
+  (`dont_touch`), 14 nets on slice-close-17, so those nets get no repair after routing.
+- The patch stage after the slice's ECO (`flow/scripts/patch.tcl`, commit c762df9) joins the
+  nets that `SLICE_PATCH_JOIN_NETS` lists to the SRAM pins that their wires miss. The list
+  names two nets of slice-close-17, found open by sign-off's LVS; in another layout those
+  names mean other nets, so the list must be emptied or redone from that layout's sign-off.
+  The router reported no violation at either open, and no own check finds such opens
+  before sign-off.
 - Fixes made in the RTL and flow for sign-off's crossings, gatesim and `test_mode` slew
   findings, and for flat timing's shift check, are in, but no routed top has been signed
   off since, so their rows stay in [signoff/pending](signoff/pending)
   ([runs/test_controls.rst](runs/test_controls.rst)).
-- `make signoff` has not run end to end. No slice on the present RTL has finished detailed
-  routing clean (slice-close-15 and slice-close-17a were stopped in their tenth pass,
-  slice-close-17 ended with 2 violations after 3 h 31 min), and the top's LVS needs more
-  than the machine's 47 GB.
+- `make signoff` has not run end to end: the slice's stages were run one at a time in
+  slice-close-15 and 17, each from the database of the stage before, and the top's LVS
+  needs more than the machine's 47 GB.
 - The threshold bank's 320 registers stand in bit columns, so each of its 32 gated clocks
   crosses all ten columns; the last routing violations of slice-close-15, 17a and 17 lay
-  there. Trial slice-close-17g's density cap over the bank is the next placement to route.
+  there, and slice-close-17's detailed routing took 3 h 31 min at fourteen threads. Trial
+  slice-close-17g's density cap over the bank emptied its box at global routing, and has
+  not been routed.
 - `flow/scripts/spread.tcl` hands `get_cells` a list of names; a name with escaped brackets
   would turn the whole list into one pattern and leave those cells unpadded. The logs of
   slice-close-15's and slice-close-17's tree and global routing stages show no such miss (no
