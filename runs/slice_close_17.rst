@@ -293,5 +293,11 @@ The run on the patched final database (commit c762df9, 22 minutes at eight cores
    * - rtl, equiv, bench, coverage, mutants, gatesim
      - pass
 
-The cause of the port skew in the clock tree has not been traced, and no run has tried to
-mend the setup miss, the skew, the clock slew or the drop.
+A probe of the final database traced both clock misses. The west pass-through clock gate
+(``u_passthrough.west_gate``) is one of ``SLICE_EARLY_GATES``, whose branches the tree stage
+leaves early in place of hold buffers on the pass-through inputs: it is fed from
+``delaybuf_36_core_clk`` beside the root across 133 um, with two buffers before the gate and
+three under it, against ten buffers on the path to ``u_readout.offer_next_length[9]``. The slew miss is at a register
+(36.0, 114.5 um) that ``clock_far_buffer_20`` drives from the mean of its far sinks
+(120.0, 128.2 um), 84 um away. No run has tried to mend the setup miss, the skew, the
+clock slew or the drop.

@@ -58,7 +58,8 @@ of commit fccb90e, which repaired setup and hold (318 cells) and routed clean; a
 patch stage of commit c762df9, which joins two nets to SRAM pins that the router had left
 0.14 and 0.29 um short. Sign-off read setup -21.3 ps on 33 endpoints (from `take` to
 `u_readout.offer_next_length[9]`), hold met at every corner, a port skew of `core_clk` of
-164 ps against 55.6 ps (the west pass-through registers clocked early), one clock pin at
+164 ps against 55.6 ps (the west pass-through registers, whose branch the flow leaves early),
+one clock pin at
 64.1 ps of slew against 60, and a static drop of 0.94% (VSS) and 0.47% (VDD) against the
 slice's 0.4% share.
 
@@ -129,9 +130,12 @@ Open items:
   read-out's next offer length. The ECO had spent its threshold swaps, and its repair
   stopped at -13.0 ps on its own estimate.
 - Slice clocks: the port registers of `core_clk` spread by up to 164 ps against 55.6 ps
-  (541 of 1,865 over at the slow corner), the west pass-through registers being clocked
-  earliest, and one register's clock pin has 64.1 ps of slew against 60 ps. The cause in
-  the clock tree has not been traced.
+  (541 of 1,865 over at the slow corner). The flow leaves the west pass-through clock
+  gate's branch early on purpose (`SLICE_EARLY_GATES`, in place of hold buffers on the
+  pass-through inputs), so those registers are clocked at 286 ps against a mean of 450 ps,
+  which sign-off's port skew check does not allow. One register's clock pin has 64.1 ps of
+  slew against 60 ps: its leaf buffer for far sinks stands at their mean position, 84 um
+  from it.
 - Power grids: the slice's static drop on the present grid is 0.94% (VSS) and 0.47% (VDD)
   against its 0.4% share (slice-close-17). Sign-off's ir check has not run on the top's
   present grid; the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
