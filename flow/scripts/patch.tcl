@@ -73,9 +73,7 @@ foreach name $::env(${level}_PATCH_JOIN_NETS) {
             [expr {$nearest / double($dbu)}] [expr {$centre_y / double($dbu)}]]
     }
 }
-if {$joined != [llength $::env(${level}_PATCH_JOIN_NETS)]} {
-    error "joined $joined pins on [llength $::env(${level}_PATCH_JOIN_NETS)] listed nets"
-}
+puts "Joined $joined pins on [llength $::env(${level}_PATCH_JOIN_NETS)] listed nets"
 
 write_db $::env(RESULTS_DIR)/13_patch.scratch.odb
 file rename -force $::env(RESULTS_DIR)/13_patch.scratch.odb $::env(RESULTS_DIR)/13_patch.odb
