@@ -223,7 +223,7 @@ once on a bad input and must fail there. CI runs the same command.
 | `make flow-place-top` | the top with the slices as abstracts, to detailed placement |
 | `make flow-timing-slice`, `make flow-timing-top` | placed timing at both corners |
 | `make flow-final-slice` | the slice through scan, clock tree, routing and the ECO to its GDS and final views |
-| `make flow-eco-slice`, `make flow-eco-top` | the ECO on a level's routed database (`13_eco.odb`), which the final stage reads, with `flow-eco-slice-fails` |
+| `make flow-eco-slice`, `make flow-eco-top` | the ECO on a level's routed database (`13_eco.odb`), with `flow-eco-slice-fails`; the slice's final stage reads it through the patch stage (`13_patch.odb`), the top's directly |
 | `make flow-tree-views-slice` | slice views from its clock tree, for the top's tree before the slice is routed |
 | `make flow-final-top` | the top through scan, clock tree, routing and the ECO to its GDS |
 | `make flow-scan-shift`, `make flow-scan-shift-top` | a shift through every chain of the final netlists, each with a `-fails` run on swapped outputs |
