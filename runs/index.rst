@@ -572,6 +572,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - wire length 847,034 um at global routing
      - :doc:`slice_close_17`
+   * - slice-close-17i
+     - slice, as slice-close-17 with the west pass-through branch balanced
+     - global routing with repair
+     - -49.6
+     - -1,539
+     - -29.9
+     - 0
+     - not routed
+     - wire length 850,779 um
+     - :doc:`slice_close_17`
    * - slice-close-17
      - slice, small gates and their buffers beside one of their registers
      - GDS and sign-off (SIGNOFF OPEN: ir, slack, clocks)

@@ -301,3 +301,31 @@ three under it, against ten buffers on the path to ``u_readout.offer_next_length
 (36.0, 114.5 um) that ``clock_far_buffer_20`` drives from the mean of its far sinks
 (120.0, 128.2 um), 84 um away. No run has tried to mend the setup miss, the skew, the
 clock slew or the drop.
+
+Trial 17i: the west pass-through branch balanced
+------------------------------------------------
+
+Trial 17i ran the tree and global routing stages again from slice-close-17's scan database
+with ``SLICE_EARLY_GATES`` empty (make's command line, flow of commit 29fecf8, six threads),
+so that the tree stage balances the west pass-through gate's branch like any other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair at global routing
+     - slice-close-17
+     - 17i
+   * - Setup WNS / TNS, slow (ps)
+     - -33.0 / -643
+     - -49.6 / -1,539
+   * - Hold WNS, slow / fast (ps)
+     - +1.4 / -9.6
+     - -23.0 / -29.9
+   * - Wire length (um)
+     - 826,062
+     - 850,779
+
+The tree stage delayed 69 gated branches in its first round, against 68. Balancing the
+branch cost 20 ps of hold at the fast corner and 17 ps of setup at global routing, so the
+early branch is worth its place for timing, and the port skew check is what it costs.
+Where 17i's hold misses lie was not probed, and the trial was not routed.

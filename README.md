@@ -133,7 +133,9 @@ Open items:
   (541 of 1,865 over at the slow corner). The flow leaves the west pass-through clock
   gate's branch early on purpose (`SLICE_EARLY_GATES`, in place of hold buffers on the
   pass-through inputs), so those registers are clocked at 286 ps against a mean of 450 ps,
-  which sign-off's port skew check does not allow. One register's clock pin has 64.1 ps of
+  which sign-off's port skew check does not allow. With that branch balanced (trial
+  slice-close-17i), global routing read hold -29.9 ps (fast) and setup -49.6 ps after
+  repair, against -9.6 and -33.0 ps. One register's clock pin has 64.1 ps of
   slew against 60 ps: its leaf buffer for far sinks stands at their mean position, 84 um
   from it.
 - Power grids: the slice's static drop on the present grid is 0.94% (VSS) and 0.47% (VDD)
