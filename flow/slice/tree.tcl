@@ -145,32 +145,59 @@ foreach net [$block getNets] {
         lappend far_nets [list $net $far]
     }
 }
+
+# Split the far sinks of a net into groups that lie within half the far distance of a group's
+# first sink, so that no buffer stands far from the sinks that it drives
+proc far_groups {sinks limit} {
+    set groups {}
+    set left [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $sinks]
+    while {[llength $left]} {
+        lassign [[lindex $left 0] getAvgXY] found first_x first_y
+        set group {}
+        set rest {}
+        foreach sink $left {
+            lassign [$sink getAvgXY] found x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $limit / 2} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set left $rest
+    }
+    return $groups
+}
+
 set index 0
 foreach entry $far_nets {
-    lassign $entry net far
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-        lassign [$sink getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+    lassign $entry net far_sinks
+    foreach far [far_groups $far_sinks $far_limit] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            lassign [$sink getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $far]}]
+        set y [expr {$sum_y / [llength $far]}]
+        set buffer [odb::dbInst_create $block $clock_master "clock_far_buffer_$index"]
+        set far_net [odb::dbNet_create $block "clock_far_$index"]
+        $far_net setSigType CLOCK
+        foreach sink $far {
+            $sink disconnect
+            $sink connect $far_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "  %-50s %d of its sinks beyond %s um, buffer at %.1f %.1f" [$net getName] [llength $far] \
+            $::env(SLICE_CLOCK_FAR_SINK) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr index
     }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
-    set buffer [odb::dbInst_create $block $clock_master "clock_far_buffer_$index"]
-    set far_net [odb::dbNet_create $block "clock_far_$index"]
-    $far_net setSigType CLOCK
-    foreach sink $far {
-        $sink disconnect
-        $sink connect $far_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $far_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "  %-50s %d of its sinks beyond %s um, buffer at %.1f %.1f" [$net getName] [llength $far] \
-        $::env(SLICE_CLOCK_FAR_SINK) [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr index
 }
 puts "Added $index buffers for far clock sinks"
 global_connect
