@@ -582,6 +582,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - wire length 850,779 um
      - :doc:`slice_close_17`
+   * - slice-close-17j
+     - slice, as slice-close-17 with far clock sinks split into groups
+     - global routing with repair
+     - -47.2
+     - -1,060
+     - -1.6
+     - 0
+     - not routed
+     - wire length 824,572 um
+     - :doc:`slice_close_17`
    * - slice-close-17
      - slice, small gates and their buffers beside one of their registers
      - GDS and sign-off (SIGNOFF OPEN: ir, slack, clocks)

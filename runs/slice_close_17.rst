@@ -329,3 +329,45 @@ The tree stage delayed 69 gated branches in its first round, against 68. Balanci
 branch cost 20 ps of hold at the fast corner and 17 ps of setup at global routing, so the
 early branch is worth its place for timing, and the port skew check is what it costs.
 Where 17i's hold misses lie was not probed, and the trial was not routed.
+
+Trial 17j: far clock sinks split into groups
+--------------------------------------------
+
+The clock slew miss of the sign-off run lies at a register that a far-sink buffer drives
+from 84 um away: the tree stage gave all the far sinks of a net one buffer at their mean
+position, and the four far sinks of ``clknet_2_1__leaf_u_scheduler.first_clock`` lie at
+both ends of the slice. From commit 65a6410 the tree stage splits a net's far sinks into
+groups within half the far distance (25 um) of each group's first sink, with a buffer for
+each group. Trial 17j ran the tree and global routing stages with it from slice-close-17's
+scan database (six threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-close-17
+     - 17j
+   * - Buffers for far clock sinks
+     - 62
+     - 80
+   * - Worst register clock slew after the tree, slow, placement parasitics (ps)
+     - 83.0 (``packet_counter[2].count[8]``)
+     - 52.3 (``g_queue[3].count[8]``)
+   * - Clock slew at ``u_scheduler.first_data[7]``, same conditions (ps)
+     - 76.7
+     - 13.7
+   * - Setup WNS / TNS after the tree's repair, slow (ps)
+     - -45.6 / -610
+     - -48.2 / -1,302
+   * - Setup WNS / TNS after repair at global routing, slow (ps)
+     - -33.0 / -643
+     - -47.2 / -1,060
+   * - Hold WNS after repair at global routing, slow / fast (ps)
+     - +1.4 / -9.6
+     - -2.8 / -1.6
+
+Global routing had no overflowing edge. The clock slew misses are gone at the tree stage,
+while setup at global routing reads 14 ps worse; the worst setup endpoint of the repair
+there moved from ``u_passthrough.west_gate.latch/ENA`` to ``u_readout.offer_next_length[12]``,
+and whether the difference comes from the new buffers or from the spreading and the second
+global route after repair was not probed. Trial 17j was not routed.

@@ -137,7 +137,10 @@ Open items:
   slice-close-17i), global routing read hold -29.9 ps (fast) and setup -49.6 ps after
   repair, against -9.6 and -33.0 ps. One register's clock pin has 64.1 ps of
   slew against 60 ps: its leaf buffer for far sinks stands at their mean position, 84 um
-  from it.
+  from it. The tree stage now splits far sinks into groups (commit 65a6410, after
+  slice-close-17's tree): in trial slice-close-17j the worst register clock slew after the
+  tree fell from 83.0 to 52.3 ps, and setup after repair at global routing read -47.2 ps
+  against -33.0.
 - Power grids: the slice's static drop on the present grid is 0.94% (VSS) and 0.47% (VDD)
   against its 0.4% share (slice-close-17). Sign-off's ir check has not run on the top's
   present grid; the grid stage's own estimate of the top's drop is 10.8 (VDD) and 12.2 mV
