@@ -182,8 +182,8 @@ Open items:
 - The plan states no lower bound for a slice held back by its max bucket, while
   `top:shaping` checks one on slice 0.
 - The slice's synthesized cell count (46,662) is 662 over the plan's ceiling of 46,000, and
-  2.0 times the estimate; the top's (29,496) is 1.6 times its estimate. The block has
-  8 x 46,662 + 29,496 = 402,792 synthesized cells against about 202,000.
+  2.0 times the estimate; the top's (30,046) is 1.7 times its estimate. The block has
+  8 x 46,662 + 30,046 = 403,342 synthesized cells against about 202,000.
 - Mutant survivors: the slice draw catches 30 of 30 and 19 of 20 (control), the top draw
   29 of 30 and 17 of 20. Slice 105 and top 91, 105 and 108 are mutations argued equivalent
   by hand and by side-by-side simulation, not proved, and top 14 changes only an AXI
