@@ -174,12 +174,12 @@ the detailed router's own count of violations at its last pass.
      - :doc:`top_route_18`
    * - top-route-18
      - top of top-place-18, final views of slice-close-17
-     - global routing with repair
-     - -105.4
-     - -6,086
-     - -8.3
+     - detailed routing, two passes
+     - -105.4 (global routing)
+     - -6,086 (global routing)
+     - -8.3 (global routing)
      - 0
-     - not routed
+     - 2,283 after 2 passes
      - worst setup at slice 0's pt_in_valid (R27)
      - :doc:`top_route_18`
    * - slice-route-1

@@ -28,7 +28,7 @@ open. The last top that reached GDS and sign-off is the first full pass, top-rou
 machine's memory. Every miss stands in [signoff/pending](signoff/pending).
 Sign-off's LVS of the top does not fit in the machine's 47 GB: that row starts with `tool:`,
 and `make flow-route-shorts-top` stands in. It has not been tried again, because no top
-has been routed since.
+has reached a final database since top-route-3.
 
 The present RTL mends four rule faults, each with a testbench run that fails on the
 previous RTL and passes now (review table rows R33, R34, R18 and R36):
@@ -69,8 +69,9 @@ global routing in top-route-18 ([runs/top_route_18.rst](runs/top_route_18.rst)) 
 slice-close-17's final views: no overflowing edge, setup -105.4 ps (TNS -6,086 ps), worst at
 the die's pass-through input of slice 0 (R27), and hold -8.3 ps (fast) after repair. On the
 slice views of a clock tree (top-route-18a, as in top-route-17) hold had been -97.8 ps,
-worst at a die pass-through input of slice 4. The top has not been routed in detail. The constraints
-allow 25 ps of skew between the `core_clk` and `axi_clk` pins.
+worst at a die pass-through input of slice 4. Its route stage's two passes of detailed routing
+left 2,283 violations, mostly in the spine's centre. The constraints allow 25 ps of skew
+between the `core_clk` and `axi_clk` pins.
 `make signoff` has not run end to end ([runs/clean_rebuild.rst](runs/clean_rebuild.rst)).
 
 Figures in the table come from the first full pass (RTL of commit ab3ebd5, flow as of
@@ -122,10 +123,11 @@ Open items:
   take 19.6 ps to spare. Sign-off's bars on `in_*`, `offer_*` and `take` are now the
   constraints' 580, 880 and 650 ps. In slice-close-17's sign-off every output met its bar,
   and the paths from `take` miss by up to 21.3 ps.
-- Top routing: the top has not been detailed-routed since top-route-3; a trial on
-  top-route-7's global route left 2,073 violations after two passes, nearly all in the
-  spine. Top-route-18 (present RTL, routed slice's views) reached global routing with no
-  overflow, setup -105.4 ps and hold -8.3 ps (fast) after repair.
+- Top routing: top-route-18 (present RTL, routed slice's views) reached global routing with
+  no overflow, setup -105.4 ps and hold -8.3 ps (fast) after repair, and its route stage's
+  two passes left 2,283 violations, most of them end-of-line and spacing rules in the
+  spine's centre (x 500 to 700 um), as in top-route-3 and the trial on top-route-7 (2,073).
+  No ECO, final stage or sign-off has run on it, so the top's LVS has not been tried again.
 - Slice setup: -21.3 ps on 33 endpoints after the ECO, from the `take` input to the
   read-out's next offer length. The ECO had spent its threshold swaps, and its repair
   stopped at -13.0 ps on its own estimate.
