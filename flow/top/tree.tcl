@@ -79,14 +79,37 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
 set trunk_first [[$block findInst slice_clock_trunk_0] findITerm A]
 set centre_net [add_clock_buffer $clock_master slice_clock_centre $net $centre_x $middle_y]
 
+# Place repeaters along a branch of the H-tree at most one trunk step apart
+# Unbuffered, the 237 um branches to the column pairs reached 421 ps of slew at the fast corner, and
+# the routed wires came out about 90 ps slower than global routing's estimate.
+proc add_clock_run {master name input from_x to_x y step} {
+    set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / double($step))))}]
+    set net $input
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set x [expr {$from_x + double($stage) / $stages * ($to_x - $from_x)}]
+        set net [add_clock_buffer $master ${name}_$stage $net $x $y]
+    }
+    return $net
+}
+
 # Branch to each pair of columns, then to each column, whose net drives its north and south slice
+set pair_inputs {}
 foreach side {0 1} {
     set pair [lrange $column_xs [expr {2 * $side}] [expr {2 * $side + 1}]]
     set pair_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
-    set pair_net [add_clock_buffer $clock_master "slice_clock_pair_$side" $centre_net $pair_x $middle_y]
+    set run_net [add_clock_run $clock_master "slice_clock_pair_${side}_repeater" $centre_net $centre_x $pair_x \
+        $middle_y $trunk_step]
+    set pair_net [add_clock_buffer $clock_master "slice_clock_pair_$side" $run_net $pair_x $middle_y]
+    foreach iterm [$centre_net getITerms] {
+        if {![$iterm isOutputSignal] && [string match "slice_clock_pair_${side}*" [[$iterm getInst] getName]]} {
+            lappend pair_inputs $iterm
+        }
+    }
     foreach column_x $pair {
         set index [lsearch $column_xs $column_x]
-        set column_net [add_clock_buffer $clock_master "slice_clock_column_$index" $pair_net $column_x $middle_y]
+        set run_net [add_clock_run $clock_master "slice_clock_column_${index}_repeater" $pair_net $pair_x $column_x \
+            $middle_y $trunk_step]
+        set column_net [add_clock_buffer $clock_master "slice_clock_column_$index" $run_net $column_x $middle_y]
         foreach entry [dict get $columns $column_x] {
             [lindex $entry 0] connect $column_net
         }
@@ -132,7 +155,6 @@ foreach net $repeater_nets {
     odb::dbNet_destroy $net
 }
 puts "Hung [llength $register_roots] register tree roots on the trunk's end, [llength $repeaters] repeaters removed"
-set pair_inputs [lmap side {0 1} {[$block findInst slice_clock_pair_$side] findITerm A}]
 global_connect
 estimate_parasitics -placement
 
