@@ -592,6 +592,16 @@ the detailed router's own count of violations at its last pass.
      - not routed
      - wire length 824,572 um
      - :doc:`slice_close_17`
+   * - slice-close-17k
+     - slice, as slice-close-17 with the west pass-through branch balanced and far clock sinks in groups
+     - global routing with repair
+     - -64.6
+     - -2,485
+     - -34.0
+     - 0
+     - not routed
+     - wire length 853,450 um
+     - :doc:`slice_close_17`
    * - slice-close-17
      - slice, small gates and their buffers beside one of their registers
      - GDS and sign-off (SIGNOFF OPEN: ir, slack, clocks)

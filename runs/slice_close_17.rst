@@ -371,3 +371,44 @@ while setup at global routing reads 14 ps worse; the worst setup endpoint of the
 there moved from ``u_passthrough.west_gate.latch/ENA`` to ``u_readout.offer_next_length[12]``,
 and whether the difference comes from the new buffers or from the spreading and the second
 global route after repair was not probed. Trial 17j was not routed.
+
+Trial 17k: balanced west branch with far-sink groups
+----------------------------------------------------
+
+Trial 17k ran the tree and global routing stages of commit 25c07a1 (far-sink groups) from
+slice-close-17's scan database with ``SLICE_EARLY_GATES`` empty on make's command line,
+four threads, so both 17i's and 17j's changes were in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair at global routing
+     - slice-close-17
+     - 17k
+   * - Setup WNS / TNS, slow (ps)
+     - -33.0 / -643
+     - -64.6 / -2,485
+   * - Hold WNS, slow / fast (ps)
+     - +1.4 / -9.6
+     - -17.8 / -34.0
+   * - Wire length (um)
+     - 826,062
+     - 853,450
+
+A probe of its global route (the placement's global routing again, with the stage's layer
+adjustments) lists the worst setup endpoints by group:
+
+::
+
+   3   -62.9  pt_in_data[*] -> u_passthrough.west_data[*]/D
+   5   -60.2  u_queue_manager.flight_queue[*] -> u_scheduler.decision_cell[*]/D
+   4   -40.7  u_ingress.enqueue_queue[*] -> u_scheduler.decision_cell[*]/D
+  14   -38.2  take -> u_readout.offer_next_length[*]/D
+
+The worst path is a pass-through input on which the tree stage's hold repair put two
+``HB4xp67`` delay cells (197 and 125 ps at the slow corner) around the port buffer, ahead
+of a register that the balanced branch clocks at 450 ps against the input's reference of
+511 ps. The input's budget (666 ps, minimum 0) leaves 391 ps for the port buffer and the
+wire, so the branch can be balanced only if hold repair at those inputs stays within that.
+Trial 17k was not routed, and why the repair chose two delay cells for a register clocked
+ahead of the reference was not probed.
