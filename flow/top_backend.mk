@@ -42,6 +42,14 @@ export TOP_CONGESTION_ITERATIONS = 20
 # left are listed. The slice's third pass took its violations only from 5,101 to 4,200.
 export TOP_ROUTE_ITERATIONS = 1
 
+# The ECO's detailed routing goes on from the route stage's wires for up to 15 more passes, and stops
+# early once no violation is left
+export TOP_ECO_ROUTE_ITERATIONS = 14
+
+# The ECO's hold repair may add buffers up to 2% of the instances: at 1% it stopped at its limit
+# (RSZ-0060) on the extracted top of top-route-18, with the MAC inputs still 83 ps short
+export TOP_ECO_HOLD_BUFFER_PERCENT = 2
+
 # Stages run with scan_en free and with the routed slice's views
 TOP_BACKEND_SETTINGS = $(TOP_SETTINGS) flow/top_backend.mk
 top_backend_stage = $(call top_stage,$(1)) IBUF_FLOW=1 SLICE_VIEW_DIR=$(IBUF_ROOT)/$(SLICE_FINAL_VIEW_FOLDER)
@@ -57,7 +65,7 @@ $(TOP_RESULTS)/12_route.odb: $(TOP_RESULTS)/11_global_route.odb flow/top/route.t
 	$(call top_backend_stage,top/route)
 
 # ECO on the routed top, as on the slice, with the platform's global routing adjustments
-TOP_ECO_SETTINGS = ECO_LAYER_ADJUSTMENTS= ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100 ECO_REROUTE_LIMIT=50
+TOP_ECO_SETTINGS = TOP_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) TOP_ROUTE_HOLD_BUFFER_PERCENT=$(TOP_ECO_HOLD_BUFFER_PERCENT) ECO_LAYER_ADJUSTMENTS= ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_LIMIT=100 ECO_MEND_SETUP_ROOM=100 ECO_REROUTE_LIMIT=50
 $(TOP_RESULTS)/12_route.spef: $(TOP_RESULTS)/12_route.odb flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)
 	$(call top_backend_stage,scripts/eco) ECO_STEP=extract RUN_LOG_NAME_STEM=13_eco_extract
 $(TOP_RESULTS)/13_eco.odb: $(TOP_RESULTS)/12_route.spef flow/scripts/eco.tcl $(TOP_BACKEND_SETTINGS)

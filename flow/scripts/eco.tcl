@@ -151,45 +151,61 @@ report_figures "After the threshold swaps"
 set cells_before [cell_state]
 
 
-# Repair slew and capacitance
-# repair_design stops (RSZ-0074) on a net whose routes, rebuilt from the saved guides, miss one of its
+# Run a repair, leaving as routed each net whose saved routes miss a pin
+# The resizer stops (RSZ-0074) on a net whose routes, rebuilt from the saved guides, miss one of its
 # pins, although every pin lies under a guide. Guides written from a fresh global route and read
 # back broke more nets, and a reconnected sink routed again globally broke the same way. Such a net
-# is marked dont_touch, so that the ECO's repairs leave it as routed, and repair starts again. The
-# error names the net only in the log, so each attempt's messages go to a file that is read back.
+# is marked dont_touch, so that the ECO's repairs leave it as routed, and the repair starts again.
+# The error names the net only in the log, so each attempt's messages go to a file that is read
+# back. Any other error is returned.
 set untouchable {}
-set repair_log $::env(LOG_DIR)/13_eco_repair_design.log
-while {1} {
-    sta::redirect_file_begin $repair_log
-    set failed [catch {repair_design -slew_margin 20 -cap_margin 20} message]
-    sta::redirect_file_end
-    set file [open $repair_log]
-    set text [read $file]
-    close $file
-    puts -nonewline $text
-    if {!$failed} break
-    if {$message ne "RSZ-0074" || ![regexp {RSZ-0074[^\n]* and net '([^']+)'} $text -> name]
-            || [lsearch -exact $untouchable $name] >= 0 || [llength $untouchable] >= $::env(ECO_REROUTE_LIMIT)} {
-        error "repair_design stopped: $message"
+proc repair_around_routes {step args} {
+    global untouchable
+    set log $::env(LOG_DIR)/13_eco_$step.log
+    while {1} {
+        sta::redirect_file_begin $log
+        set failed [catch {{*}$args} message]
+        sta::redirect_file_end
+        set file [open $log]
+        set text [read $file]
+        close $file
+        puts -nonewline $text
+        if {!$failed} {
+            return ""
+        }
+        if {$message ne "RSZ-0074" || ![regexp {RSZ-0074[^\n]* and net '([^']+)'} $text -> name]
+                || [lsearch -exact $untouchable $name] >= 0 || [llength $untouchable] >= $::env(ECO_REROUTE_LIMIT)} {
+            return $message
+        }
+        set_dont_touch [get_nets $name]
+        lappend untouchable $name
+        puts "RSZ-0074 on $name: left as routed"
     }
-    set_dont_touch [get_nets $name]
-    lappend untouchable $name
-    puts "RSZ-0074 on $name: left as routed"
 }
-puts "Left [llength $untouchable] nets as routed whose saved routes do not reach every pin: $untouchable"
+
+# Repair slew and capacitance
+set message [repair_around_routes repair_design repair_design -slew_margin 20 -cap_margin 20]
+if {$message ne ""} {
+    error "repair_design stopped: $message"
+}
 
 # Repair setup, then hold with the delay cells freed
 # Pin swaps and gate clones are left out, because they are judged on the stale parasitics of the
 # nets that they change.
-repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations $::env(${level}_SETUP_ITERATIONS) \
-    -skip_pin_swap -skip_gate_cloning -verbose
+set message [repair_around_routes repair_setup repair_timing -setup -setup_margin 0 -repair_tns 50 \
+    -max_iterations $::env(${level}_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning -verbose]
+if {$message ne ""} {
+    error "setup repair stopped: $message"
+}
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 # Hold repair stops at its buffer limit (RSZ-0060) on a few scan inputs that cannot reach the
 # margin. Keep going past that error, and mend what is still negative below.
-if {[catch {repair_timing -hold -hold_margin $::env(${level}_HOLD_MARGIN) -setup_margin 0 \
-        -max_buffer_percent $::env(${level}_ROUTE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+set message [repair_around_routes repair_hold repair_timing -hold -hold_margin $::env(${level}_HOLD_MARGIN) \
+    -setup_margin 0 -max_buffer_percent $::env(${level}_ROUTE_HOLD_BUFFER_PERCENT) -verbose]
+if {$message ne ""} {
     puts "Hold repair stopped: $message"
 }
+puts "Left [llength $untouchable] nets as routed whose saved routes do not reach every pin: $untouchable"
 
 # Mend the hold misses that repair left with a delay cell ahead of each endpoint
 # repair_timing can leave a few endpoints negative in every round (RSZ-0064). Only endpoints with
