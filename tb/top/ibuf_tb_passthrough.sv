@@ -46,7 +46,9 @@ module ibuf_tb_passthrough (
     cycles_seen++;
 
     // Compare each row with its input eight cycles earlier
-    if (cycles_seen > ROW_CYCLES + 2) begin
+    // The bus registers have no reset, so a row is judged from the first cycle in which its eight
+    // registers hold driven words.
+    if (cycles_seen > ROW_CYCLES) begin
       for (int row = 0; row < 2; row++) begin
         if (pt_out_valid[row] !== valid_history[ROW_CYCLES][row]
             || (pt_out_valid[row] && pt_out_data[512*row +: 512] !== data_history[ROW_CYCLES][512*row +: 512])) begin

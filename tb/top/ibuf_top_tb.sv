@@ -973,8 +973,9 @@ module ibuf_top_tb;
         idle_cycles[u]++;
   endfunction
 
-  // Watch the uplinks once the first core reset has reached the top's logic, at edge low+2
-  // Registers start at random in gate-level simulation, so the uplink outputs are not judged before.
+  // Watch the uplinks once the first core reset has reached the uplink multiplexers
+  // Registers start at random in gate-level simulation. The multiplexers take the reset at edge low+3, one
+  // edge after the rest of the spine, so the first cycle that they show in reset is judged at edge low+4.
   bit uplinks_known = 1'b0;
 
   always @(posedge core_clk) begin
@@ -982,7 +983,7 @@ module ibuf_top_tb;
     cycle = edge_count - 1;
     track_resets();
     check_reset_rules();
-    if (core_low_edge > 0 && edge_count >= core_low_edge + 3)
+    if (core_low_edge > 0 && edge_count >= core_low_edge + 4)
       uplinks_known = 1'b1;
     count_idle_cycles();
     record_credits(cycle);

@@ -192,10 +192,17 @@ Open items:
   response latency that the interface leaves free. Top 10, a mutation that restarts the arbiter's
   round-robin at slice 0 after a cycle with an uplink free and no slice ready, is caught by
   the order trials of `top:arbiter`. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
-- With Verilator's random register start (`+verilator+rand+reset+2`), `top:arbiter` stops
-  at cycle 4 on an unknown packet at uplink 0: the testbench's uplink monitor judges `up_sop`
-  before the reset has acted. The sign-off bench runs and `make test-fourstate` pass; this
-  start has not been looked into further.
+- With Verilator's random register start (`+verilator+rand+reset+2`), the uplink
+  multiplexers' assertion on unannounced read-out words can fire in the first three cycles,
+  before the core reset has reached them, because it judges whenever its reset input is high
+  (8 of 45 seeds). The top bench passes those runs, and every run passes from all-zero and
+  all-one starts. The slice's and the arbiter's assertions wait for a whole reset first.
+- The slice bench's read-out and offer monitors start one cycle after the outputs are in
+  reset, so the first reset cycle goes unjudged at power-up and after every reset, and its
+  egress bus check starts at cycle 8 where cycle 2 could be judged. The top bench accepts a
+  packet cut by a core reset from the edge at which the pin falls, four edges before a cut
+  can show, and its AXI monitor stops judging when the AXI reset pin falls, two AXI edges
+  before the AXI logic is in reset (the reset checks still cover the AXI outputs).
 
 ## Tools
 
