@@ -191,9 +191,12 @@ if {$message ne ""} {
 
 # Repair setup, then hold with the delay cells freed
 # Pin swaps and gate clones are left out, because they are judged on the stale parasitics of the
-# nets that they change.
+# nets that they change. Buffer removal is left out too: it took out the driver of a net left as
+# routed (net11476 of top-route-19), whose routes then had to be rebuilt (RSZ-0074), and marking
+# the driver dont_touch stopped repair_design on the net ahead of it (RSZ-3006).
 set message [repair_around_routes repair_setup repair_timing -setup -setup_margin 0 -repair_tns 50 \
-    -max_iterations $::env(${level}_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning -verbose]
+    -max_iterations $::env(${level}_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -verbose]
 if {$message ne ""} {
     error "setup repair stopped: $message"
 }
@@ -222,9 +225,14 @@ foreach corner {fast slow} {
             lappend unmended $name
             continue
         }
-        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-            -buffer_name eco_hold -net_name eco_hold_net
         dict set mended_pins $name 1
+        # Skip a pin that takes no buffer (RSZ-3017), such as one behind a net left as routed
+        if {[catch {insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+                -buffer_name eco_hold -net_name eco_hold_net} message]} {
+            puts "No hold cell at $name: $message"
+            lappend unmended $name
+            continue
+        }
         incr mended
     }
 }
