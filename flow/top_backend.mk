@@ -99,11 +99,12 @@ flow-route-shorts-top-fails: scripts/route_shorts.py
 	if $(PYTHON_EXE) scripts/route_shorts.py $(TOP_SHORTS_FOLDER)/garbled.rpt; then echo "route_shorts passed a report it cannot parse"; exit 1; fi
 	@echo "route_shorts failed on a short and on a garbled report, as it should"
 
-# Picture of the routed top from its GDS
+# Picture of the routed top from its GDS, M4 to M6
+# The M7 straps of the grid, 1.8 um apart, cover the whole die at this scale.
 .PHONY: flow-picture-routed-top
 flow-picture-routed-top: $(TOP_RESULTS)/6_final.gds flow/slice/picture_routed.py
 	$(PYTHON_EXE) flow/slice/picture_routed.py --gds $(TOP_RESULTS)/6_final.gds --out runs/top_routed.png \
-	    --width 1400 --layers M4,M6,M7 --no-outlines
+	    --width 1400 --layers M4,M5,M6 --no-outlines
 
 # Shift a pattern through every top chain and its slices, and show that a swapped pair of scan outputs
 # and two benches that break the scan multicycles' assumptions all fail
