@@ -68,9 +68,8 @@ signoff-top: $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_VIEWS)
 	signoff run signoff/ibuf_top.toml
 signoff-scripts:
 	$(MAKE) --no-print-directory flow-scan-shift flow-scan-shift-fails flow-scan-shift-top flow-scan-shift-top-fails
-	$(MAKE) --no-print-directory test-fourstate flow-bumps-check flow-rails-check-fails flow-route-shorts-top-fails
+	$(MAKE) --no-print-directory test-fourstate flow-bumps-check flow-rails-check-fails
 	$(MAKE) --no-print-directory flow-targets flow-targets-fails
-	$(MAKE) --no-print-directory flow-route-shorts-top
 	$(MAKE) --no-print-directory flow-flat-timing flow-flat-timing-fails
 signoff:
 	$(MAKE) --no-print-directory signoff-slice

@@ -97,9 +97,10 @@ Findings of the first review
      - The 3% drop is shared as 0.5% in the slice and 2.5% in the top, and the M8 and M9
        straps are sized under every bump.
      - Slice sign-off run (ir): 0.65% (VDD) and 0.71% (VSS) against the slice's limit of
-       0.4%. Top sign-off's ir check (top-route-3): 4.0% (VDD) and 6.3% (VSS) against the
-       top's limit of 2%, and ``make flow-targets``: 5.0 to 8.7% at the slice placements
-       against 3%. The fix does not hold yet; open
+       0.4%. Top sign-off's ir check (top-route-19, mesh centred on the bumps): 1.72% (VDD)
+       and 1.73% (VSS) against the top's limit of 2%, and ``make flow-targets``: VSS 2.15
+       to 3.34% at the slice placements against 3%, over at slices 1, 2 and 5, because the
+       slice's own share is still over. Open
    * - R12
      - medium
      - About 1,460 macro inputs need 50 ps of hold, or three to five buffers each, which
@@ -271,10 +272,11 @@ testbench run.
        wire and unshared clock derates, and sign-off's bar on ``in_*`` is the same 580 ps. The queue index no longer passes an adder, and the
        lookups from the pins and from the held word run side by side with the hold
        selecting last, so the slice meets 580 ps after global routing of slice-close-7e
-       (about 3 ps left at the first registers). The top has not been timed with the views
-       of a routed slice since, and the hold side at the top is still open.
+       (about 3 ps left at the first registers). In top-route-19's sign-off, on the routed
+       slice's views, the MAC inputs miss setup by at most 12.8 ps (``in_valid`` of slices 0
+       and 4) and hold by 32.2 ps (FF) at ``in_port[0]`` and ``in_class[2]`` of slices 1,
+       2, 5 and 6, whose clock pins the H-tree reaches 28 ps after the others.
      - slice sign-off's slack check on ``in_*``; top sign-off's slack check on ``mac_*``
-       (estimates of slice-close-7e and top-route-7 only)
    * - R25
      - medium
      - The egress bus inputs (``pt_in_*``) miss hold by 66 ps at the top after the tree of
@@ -288,7 +290,9 @@ testbench run.
        the west stage much more lead: fed from its first net, the earliest that the tree
        offers, the lead was 68 ps at the fast corner against a goal of 140 ps (tree trial
        on slice-close-7e's scan database), so a larger lead needs a clock path of its own
-       to the south-west corner.
+       to the south-west corner. In top-route-19's sign-off, on the routed slice's views,
+       hold at ``pt_in_*`` passes; the ports are still unbuffered, which the electrical
+       check fails (2,052 ports).
      - top sign-off's slack check on ``pt_in_*``
    * - R26
      - medium
@@ -344,8 +348,11 @@ testbench run.
        2 of 7 stages and took the slices' registers from 91.8 and 6.1 ps early (slow, fast)
        to 43.1 ps early and 23.0 ps late (top-route-10c). An equal and opposite skew of
        about 30 ps at each corner stays as long as the chain's cells and the slices'
-       branch scale differently. Repeating the branch would make it faster at both corners
-       and need fewer chain stages, which narrows that skew, and remains to be tried. The
+       branch scale differently. Top-route-19 repeats each 237 um branch once. At
+       global routing its slice pins came 20 ps from the tree's estimate (29 ps in
+       top-route-18, whose extracted pins then came another 95 ps later), and sign-off read the top's registers at 1,013 ps (slow), the
+       slices' clock pins at 579 to 607 ps and their registers 0 to 36 ps after the
+       top's mean; the die inputs into slices 0 and 4 miss setup by up to 12.8 ps. The
        chain's cell cannot be chosen to cancel it: timed alone with the platform's Liberty
        (a chain of five, 20 ps input slew), a ``BUFx4`` stage takes 28.7 and 14.6 ps (LVT,
        slow and fast), 23.8 and 13.3 ps (SLVT) and 38.5 and 17.4 ps (RVT), ratios of 1.97,

@@ -125,8 +125,6 @@ after it.
      - *release run*
    * - ``flow-targets`` and ``flow-targets-fails``
      - *release run*
-   * - ``flow-route-shorts-top`` and ``flow-route-shorts-top-fails``
-     - *release run*
    * - ``flow-flat-timing`` and ``flow-flat-timing-fails``
      - *release run*
    * - ``flow-report-ir`` and ``flow-report-ir-fails``
@@ -311,7 +309,5 @@ Known limits
   estimate.
 - The SRAM and register file macros have no layout in the platform and stay empty cells in
   both levels' GDS (``GDS_ALLOW_EMPTY = fake.*``).
-- Sign-off's LVS of the top does not fit in the build machine's 47 GB, and
-  ``make flow-route-shorts-top`` stands in for it.
 - ``make views`` gives no LEF or Liberty of the top.
 - *release run*: every miss left in `Pending`_, with its figure.

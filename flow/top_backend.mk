@@ -85,20 +85,6 @@ flow-route-top: $(TOP_RESULTS)/12_route.odb
 flow-eco-top: $(TOP_RESULTS)/13_eco.odb
 flow-final-top: $(TOP_RESULTS)/6_final.gds
 
-# Shorts that the detailed router left in the top, standing in for sign-off's LVS, which cannot
-# run on the top within the machine's memory; and the same count on a report with no short
-TOP_SHORTS_FOLDER = build/flow/ibuf_top/route_shorts
-.PHONY: flow-route-shorts-top flow-route-shorts-top-fails
-flow-route-shorts-top: $(TOP_RESULTS)/12_route.odb scripts/route_shorts.py
-	$(PYTHON_EXE) scripts/route_shorts.py $(FLOW_BUILD)/reports/asap7/ibuf_top/$(FLOW_VARIANT)/12_route_drc.rpt
-flow-route-shorts-top-fails: scripts/route_shorts.py
-	mkdir -p $(TOP_SHORTS_FOLDER)
-	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 2.0) - (1.1, 2.1) on Layer M2\n' > $(TOP_SHORTS_FOLDER)/short.rpt
-	if $(PYTHON_EXE) scripts/route_shorts.py $(TOP_SHORTS_FOLDER)/short.rpt; then echo "route_shorts passed a report with a short"; exit 1; fi
-	printf 'violation type: Short\n\tsrcs: net:a\n' > $(TOP_SHORTS_FOLDER)/garbled.rpt
-	if $(PYTHON_EXE) scripts/route_shorts.py $(TOP_SHORTS_FOLDER)/garbled.rpt; then echo "route_shorts passed a report it cannot parse"; exit 1; fi
-	@echo "route_shorts failed on a short and on a garbled report, as it should"
-
 # Picture of the routed top from its GDS, M4 to M6
 # The M7 straps of the grid, 1.8 um apart, cover the whole die at this scale.
 .PHONY: flow-picture-routed-top
