@@ -182,6 +182,16 @@ the detailed router's own count of violations at its last pass.
      - 2,283 after 2 passes
      - worst setup at slice 0's pt_in_valid (R27)
      - :doc:`top_route_18`
+   * - top-route-19
+     - top of top-place-18, final views of slice-close-17, repeaters on the slice clock tree
+     - GDS and sign-off (SIGNOFF FAIL on outgrown pending rows and the egress port buffers; open: slack, clocks, drc)
+     - -120.8 (sign-off)
+     - -476 (sign-off)
+     - -32.2 (sign-off)
+     - 0
+     - 2,312 after 2 passes; 0 after the ECO's 8
+     - 48,486 cells routed without fill
+     - :doc:`top_route_19`
    * - slice-route-1
      - slice, scan chains and clock tree
      - global routing, stopped

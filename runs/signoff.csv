@@ -29,3 +29,23 @@ ibuf_slice,setup_slack_ns,-0.021341
 ibuf_slice,synth_cells,46649
 ibuf_slice,timed_endpoints,32994
 ibuf_slice,wire_length_um,723951
+ibuf_top,bench_credits_uplink_words_per_cycle,1.9987
+ibuf_top,bench_cycles,7688
+ibuf_top,bench_empty_queue_latency_cycles,12
+ibuf_top,bench_two_slice_words_per_cycle,2
+ibuf_top,bench_uplink_words_per_cycle,2
+ibuf_top,bench_window_end_ns,2830.8
+ibuf_top,bench_window_start_ns,608.8
+ibuf_top,cell_area_um2,6715.72
+ibuf_top,core_area_um2,404190
+ibuf_top,die_area_um2,407172
+ibuf_top,excepted_endpoints,16
+ibuf_top,exceptions,3
+ibuf_top,hold_slack_ns,-0.032164
+ibuf_top,max_delays_ns,1.111
+ibuf_top,period_ns,1.111
+ibuf_top,power_mw,914.027
+ibuf_top,setup_slack_ns,-0.120773
+ibuf_top,synth_cells,30038
+ibuf_top,timed_endpoints,29424
+ibuf_top,wire_length_um,1.2941e+06
