@@ -156,7 +156,9 @@ Open items:
   from it. The tree stage now splits far sinks into groups (commit 65a6410, after
   slice-close-17's tree): in trial slice-close-17j the worst register clock slew after the
   tree fell from 83.0 to 52.3 ps, and setup after repair at global routing read -47.2 ps
-  against -33.0.
+  against -33.0. With both (slice-close-17k) it read -64.6 ps, worst at a pass-through
+  input on which the tree's hold repair had put two delay cells (322 ps at the slow
+  corner) within the input's 391 ps of room.
 - Power grids: the slice's static drop on the present grid is 0.94% (VSS) and 0.47% (VDD)
   against its 0.4% share (slice-close-17), and the top's 1.72% (VDD) and 1.73% (VSS)
   against its 2% (top-route-19). Added at each slice's place and scaled to 1.25 times the
