@@ -244,16 +244,14 @@ Open items
 
 The block is not signed off. These items stay open for integration:
 
-- The top's setup at the slow corner missed in the loop from a slice's offer to the arbiter
-  and back through the take. The RTL now ends the offers at the arbiter's view registers
-  (the plan's section on offer and take timing); the top has reached global routing on it
-  (top-route-10b), not detailed routing. The top's hold at the fast corner misses at the
-  MAC inputs and the pass-through inputs of some slices. No routed top has been signed off
-  since the first full pass.
-- The top's static drop has not been signed off on the present grid, and the top's VSS share
-  may miss its 2%.
-- Sign-off's LVS of the top does not fit in the build machine's memory, and a check of the
-  router's shorts stands in for it.
+- The top of the present RTL is routed and signed off with misses (top-route-19): setup on
+  the scan links between slices 3 and 4 in func mode (-120.8 ps) and 13 ps or less
+  elsewhere, setup at the uplink data outputs (-31.7 ps), hold at four MAC inputs (-32.2 ps
+  at the fast corner) and at the AXI inputs in shift mode, clock slew at the configuration
+  registers, the port buffers of the egress bus, and DRC markers on the slices' supply via
+  pads. The offer and take loop across the spine meets timing.
+- Added at each slice's place, the static drop on VSS reaches 3.34% at slice 1 against 3%;
+  the top's own share (1.73%) is within its 2%.
 - The committed bump feed points were written for a die 421.2 um high and must be written
   again from the release run (:doc:`power_grid`).
 - The slice insertion delays in ``flow/top_backend.mk`` must be measured again on the release
