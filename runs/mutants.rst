@@ -420,3 +420,43 @@ latency that the interface leaves free. Survivors 91, 105 and 108 are the ingres
 and ``enqueue && single`` mutations of the first section, whose equivalence rests on
 reasoning by hand and side-by-side simulation, not on a proof. The new trials were not run on
 the gate-level netlists, and coverage was not measured again.
+
+Uplink credit registers
+-----------------------
+
+A one-line fault in the read-out of the top registers passed every test: in
+``rtl/top/config_bus.sv``, line 195, ``uplink_credits[register_index[0]]`` replaced by
+``uplink_credits[register_index[1]]``. ``UPLINK_CREDITS[1]`` (``0x0104``, register index 1)
+then reads uplink 0's counter. The bench judged the two registers' values only at rest
+(at the end of ``top:credits``, ``top:uplink_choice``, ``top:core_reset`` and
+``top:config``), after every credit had come back, when both counters hold the same pool,
+so the two reads could not tell the counters apart.
+
+``top:uplink_choice`` now reads both registers each time it has brought the uplinks to a
+chosen number of credits: the fabric then holds its credits and no packet moves, so each
+register must read the count of its own uplink. Six of the seven such points hold different
+numbers on the two uplinks (89 and 40, 46 and 47, 288 and 256, 256 and 288, 335 and 10,
+47 and 336). The reads add 180 cycles to the run (5,054 in place of 4,874).
+
+The fault was applied by hand to a copy of the RTL of commit dff4549, with the new bench, and
+``signoff run signoff/ibuf_top.toml --only bench`` was run on the copy and on the present
+RTL. The bench check runs with the RTL's assertions; the failures below come from the
+bench's own register judge, not from an assertion:
+
+::
+
+   fault:   ERROR [cycle 713] read of 0104: 89, expected 40
+   fault:   ERROR [cycle 1185] read of 0104: 46, expected 47
+   fault:   ERROR [cycle 1737] read of 0104: 288, expected 256
+   fault:   ERROR [cycle 2229] read of 0104: 256, expected 288
+   fault:   ERROR [cycle 2767] read of 0104: 335, expected 10
+   fault:   ERROR [cycle 3655] read of 0104: 47, expected 336
+   fault:   BENCH FAIL (6 errors); bench 15 of 16 items
+   present: [cycle 714] uplink_choice: UPLINK_CREDITS read back as uplinks 89 and 40 held
+   present: BENCH PASS; bench 16 of 16 items
+
+On the present RTL with the new bench, ``--only lock,design,bench`` passed (bench 16 of 16
+items), ``--only coverage`` passed (3 of 3 items), and the draw of ``--only mutants`` gave
+the same result as before, 29 of 30 (all, survivor 14) and 17 of 20 (control, survivors
+91, 105 and 108); the draw does not contain this fault. The new reads were not run on the
+gate-level netlists.

@@ -2036,7 +2036,9 @@ module ibuf_top_tb;
     return int'(credit_pulses[u] - credit_used[u]);
   endfunction
 
-  // Return credits until the uplinks hold the given numbers, and let the last ones count
+  // Return credits until the uplinks hold the given numbers, and let the last ones count. The fabric then
+  // holds its credits and no packet moves, so each UPLINK_CREDITS register must read its own uplink's count;
+  // the numbers differ between the uplinks in most cases, so a read of the other uplink's counter shows.
   task automatic hold_credits(int first, int second);
     if (credits_held(0) > first || credits_held(1) > second)
       fail($sformatf("uplinks hold %0d and %0d credits, more than %0d and %0d", credits_held(0), credits_held(1),
@@ -2044,6 +2046,9 @@ module ibuf_top_tb;
     return_credits(first - credits_held(0), second - credits_held(1));
     wait_cycles(CREDIT_TO_TAKE + 1);
     note($sformatf("uplinks hold %0d and %0d credits", credits_held(0), credits_held(1)));
+    for (int u = 0; u < uplink_count; u++)
+      expect_register(UPLINK_CREDITS + 4 * u, credits_held(u));
+    note($sformatf("UPLINK_CREDITS read back as uplinks %0d and %0d held", credits_held(0), credits_held(1)));
   endtask
 
   // Give the uplink that the plan gives a packet of the given length while the uplinks in busy stream or hold

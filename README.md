@@ -206,7 +206,9 @@ Open items:
   by hand and by side-by-side simulation, not proved, and top 14 changes only an AXI
   response latency that the interface leaves free. Top 10, a mutation that restarts the arbiter's
   round-robin at slice 0 after a cycle with an uplink free and no slice ready, is caught by
-  the order trials of `top:arbiter`. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
+  the order trials of `top:arbiter`. A fault outside the draw that made `UPLINK_CREDITS[1]`
+  read uplink 0's counter is caught by the register reads of `top:uplink_choice`, taken while
+  the two uplinks hold different credits. Their reasons are in [runs/mutants.rst](runs/mutants.rst).
 - With Verilator's random register start (`+verilator+rand+reset+2`), the uplink
   multiplexers' assertion on unannounced read-out words can fire in the first three cycles,
   before the core reset has reached them, because it judges whenever its reset input is high
